@@ -1,0 +1,153 @@
+=========================
+Culross-TWR design review
+=========================
+
+The plan of record was reviewed before design work by reviewers who had only the requirements and the plan. Each
+finding below was shown with a concrete failing case and checked against the plan and the kit views. Rows 1 to 12
+are that review. Rows R1 to R6 come from a second review of the plan, whose fixes change the architecture as
+described in the Culross-TWR specification. Faults found by the message model and the cycle model are appended as
+rows M1, M2 and so on, each with the bench case that replays its counterexample.
+
+Covering runs are named by their bench plusargs, by model, or by flow run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - CAPACITY 0, N = 8: every batch is 3 flits at rows 8k to 8k+2, so bank 0 takes 4 of 6 accesses, which caps
+       release at 750 flits per kcycle on single-port banks. S = floor(512/WINDOW_DEPTH) is odd at some depths.
+     - critical
+     - S is even. Each batch starts in the bank given by its destination's running flit parity, returned with the
+       grant, so the read stream alternates exactly. Write queues absorb the write imbalance (see R5).
+     - the cycle model, ``+test=review`` (3-, 5- and 7-flit batches in order and mixed, rate and data)
+   * - 2
+     - Software programs the configuration while ``rst_n`` is low. The handshake drops the transfer, nothing
+       resends it, and ``clin_ready`` stays low.
+     - critical
+     - The APB registers are the master copy, the clk side requests the configuration until a set arrives, and
+       ``clin_ready`` waits for it (see R2).
+     - ``+test=reset`` (configure under ``rst_n``, ``clin_ready`` within its bound, ``rst_n`` alone in
+       mid-traffic)
+   * - 3
+     - 16 mW of SRAM per 11,900 um2 slice is 1.35 W/mm2. With one bump per rail per 5,000 um2, scaling the recorded
+       1.3% at 1.6 W/mm2 gives about 3.1% at the top against a 2.0% share.
+     - critical
+     - M8 and M9 carry only power, wide and dense, and the grid is sized by a grid-only IR run at floorplan. The
+       top is sized to 1.2% at virus power (see R6).
+     - grid-only IR run at floorplan, signoff ir at both levels, the combined IR script
+   * - 4
+     - Two slices exchange surplus with a window of two. Local requests granted ahead of earlier remote ones leave
+       each window waiting for a batch that needs the other window's entry.
+     - major
+     - Grants follow one global order (API order) across all sources and destinations, and a batch enters egress
+       only with its token.
+     - the message model, ``+test=order`` (this interleaving)
+   * - 5
+     - An 8-flit batch whose flits stop after the third point flit. The entry matches on its header and the read
+       side reads rows that are not yet written.
+     - major
+     - An entry is complete when all of its flits have been written into the SRAM, and only complete entries
+       match.
+     - the cycle model, ``+test=review`` (gaps inside batches whose token is already expected)
+   * - 6
+     - All masks 0xFF, CAPACITY 0, N = 4. One choice over shared free counts sends every source to the same
+       destination, so one token a cycle is granted, 250 flits per kcycle.
+     - major
+     - No separable allocator, because grants must follow API order (R1). One grant per cycle over the block is a
+       stated bound: eight slices of two-flit batches run at 250 flits per kcycle each whatever the masks. The
+       destination with the most free entries is chosen, so successive grants spread.
+     - ``+test=split`` (all-ones masks against the aggregate token bound)
+   * - 7
+     - CAPACITY 28, N = 56: 15 flits in and 16 out, so the least rate is 937 per kcycle against 1000.
+     - major
+     - The sustained run uses unsplit 28-point patches through a pinned permutation. The specification derives
+       the flit balance of split traffic.
+     - ``+test=workload`` (``FIGURE flits_per_kcycle`` = 1000), ``+test=split`` (against the derived bound)
+   * - 8
+     - ``mbist_en`` rises in mid-traffic. Functional writes are lost in the SRAM multiplexer, windows release March
+       data, and an unsynchronized ``mbist_en`` can miss its rise.
+     - major
+     - ``mbist_en`` passes through ``twr_sync``. While it is high the slices' functional logic, the crossbar and the
+       allocator are held in reset, and leaving BIST is an ordinary reset exit.
+     - ``+test=bist`` (entered and left in mid-traffic), BIST run on the final netlist
+   * - 9
+     - From a random start, window entries behind a closed clock gate keep valid and a stale token through reset
+       and release a phantom batch.
+     - major
+     - ``twr_clock_gate`` opens while its domain is in reset.
+     - four-state reset simulation, ``+test=reset`` on netlists from all ones
+   * - 10
+     - With 450 ps outside at both slice ports, each half of a return-bus hop may take 432 ps, and 864 ps plus pin
+       skew exceed the 882 ps left after uncertainty.
+     - minor
+     - The slice's return-bus ports leave 500 ps outside, which gives the hop 83 ps of margin.
+     - the flat timing script
+   * - 11
+     - The kit's SRAM model ORs every write, so March C- reads back X or 1 after writing 0, and a reused slot keeps
+       the old batch's 1 bits in the project's own simulations.
+     - major
+     - The project's own model of ``fakeram_256x64`` (plain write, X on a disabled read) is used in every
+       simulation and named as the macro's model at both levels.
+     - ``+test=bist`` on RTL and on the final netlist, ``+test=bist_fault +sram_stuck``, ``+test=review`` (reuse of
+       every slot)
+   * - 12
+     - 35 ps inside a slice plus 30 ps between slice pins leaves a top register, placed mid-band, 2.5 ps for its
+       own leaves along a 500 um spine.
+     - minor
+     - Arrival windows around one target latency: slice registers within 17.5 ps, slice pins within 15 ps and top
+       registers within 17.5 ps.
+     - the flat timing script (window check)
+   * - R1
+     - Tokens followed arbitration order. Cluster 0 holds patch 10 and cluster 1 patch 11, both with surplus for
+       cluster 2. Rotating priority happens to serve source 1 first, so patch 11 gets the earlier token and
+       cluster 2 receives the two patches out of API order.
+     - critical
+     - patch_id is the global gapless API sequence number. The allocator grants strictly in API order (patch_id,
+       then batch order) across all sources, so each destination's tokens follow API order. ``tok_req_seq`` and
+       ``tok_req_last`` were added.
+     - the message model, ``+test=order``
+   * - R2
+     - ``presetn`` during the first configuration load drops the transfer and every slice stays blocked. A
+       ``presetn`` pulse alone resets the registers while the core keeps the old values, so readback and
+       behaviour disagree.
+     - critical
+     - The clk side keeps a level request until a set arrives, and the pclk side sends its (default) set after
+       ``presetn``, so the core follows the registers after either reset.
+     - ``+test=reset`` (each reset alone, in each cycle of a transfer), ``+test=apb`` (``presetn`` alone)
+   * - R3
+     - A core reset or a BIST run clears or holds the return-bus registers and destroys L2 return data passing
+       through the block.
+     - critical
+     - ``twr_l2r_stage`` has no reset and no clock gate and is outside the BIST hold.
+     - ``+test=reset`` and ``+test=bist`` (return buses checked word for word through every reset and BIST)
+   * - R4
+     - One pending token request per source: a stream of N = 4 patches from one source waits for every grant and
+       runs at 667 flits per kcycle.
+     - major
+     - Up to four requests outstanding per source, in a FIFO of four at the allocator, still granted in request
+       order. The four-cycle request loop then allows one request per cycle.
+     - ``+test=split`` (one source of 4-point patches at 1000)
+   * - R5
+     - Arrival out of token order, three-flit batches arriving as 0, 2, 1, 3: with writes winning every bank
+       conflict, release falls to 857 flits per kcycle.
+     - major
+     - A write queue of four flits per bank. Reads win a bank while its queue has room, and an entry is complete
+       after its last actual write. Release holds 1000 for a write imbalance up to 7 flits.
+     - the cycle model, ``+test=review`` (0, 2, 1, 3 with three-flit batches)
+   * - R6
+     - The top's IR share allowed 2.5% at 1.25 times virus power at the top alone, against 2% for clock cells
+       over both levels.
+     - major
+     - The project's design target is 1.2% at the top and 0.4% in the slice at virus power, 2.0% combined at 1.25
+       times. The fixed limits (0.4% slice, 2.0% top) stay as they are.
+     - the combined IR script, signoff ir, grid-only IR run at floorplan
+
+Not taken: reading the 50 um bump pitch as one lattice per rail, which two reviewers proposed to ease the top's
+drop. The design keeps one 50 um lattice with VDD and VSS alternating and closes the drop with a dense M8 and M9
+grid. If the grid-only IR run shows the top target out of reach, the finding comes back with its figure.

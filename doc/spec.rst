@@ -1,0 +1,1173 @@
+=========================
+Culross-TWR specification
+=========================
+
+Culross-TWR is the tessellation work redistributor of the eight-cluster GPU. Each shader cluster sends its
+tessellated patches to its own slice. When a patch has more domain points than the cluster can shade, the slice
+keeps a share for its own cluster and splits the surplus into batches for other clusters. Every batch, local ones
+included, receives a sequence token, crosses an 8x8 crossbar, waits in the exchange buffer of its destination
+slice and leaves on that slice's cluster link out in token order. Tokens follow the API order of the patches, so
+every cluster receives its batches in API order.
+
+The block is built on ASAP7 at 1.1 GHz as eight identical hardened slices (``twr_slice``) around a top level
+(``twr_top``) that holds the crossbar, the token allocator, the APB registers, the clock crossings, the reset
+logic and the test controller. Two 512-bit L2 return buses of the memory fabric pass through the slices, one per
+row, and are not part of the redistribution function.
+
+Ports and registers are listed in the Culross-TWR interface document. Figures marked as estimates rest on the
+plan's cell counts or on the kit's abstract SRAM model and are replaced by measured figures when a run gives them.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - level
+     - module
+     - function
+   * - slice
+     - ``twr_ingress``
+     - input register of the cluster link in, descriptor decode, split into local share and surplus
+   * - slice
+     - ``twr_packer``
+     - realignment, batch headers, token requests, staging of batches until their grant
+   * - slice
+     - ``twr_xport``
+     - egress register and input-queue credits, ingress register, release pulse register
+   * - slice
+     - ``twr_xbuf``
+     - two banks of two macros each, slot addressing, write queues, read side, cluster link out
+   * - slice
+     - ``twr_window``
+     - WINDOW_DEPTH entries, one-cycle token match
+   * - slice
+     - ``twr_mbist``
+     - March C- on the four macros
+   * - slice
+     - ``twr_l2r_stage``
+     - one 512-bit register on the row's L2 return bus
+   * - top
+     - ``twr_xbar``
+     - input queues, per-output arbitration, crossbar multiplexers, spine and output registers
+   * - top
+     - ``twr_token_alloc``
+     - request FIFOs, API-order grant, per-destination tokens, parity and free entries
+   * - top
+     - ``twr_apb_regs``
+     - APB register file (pclk)
+   * - top
+     - ``twr_cfg_cdc``
+     - configuration handshake (pclk to clk) and status handshake (clk to pclk)
+   * - top
+     - ``twr_test_ctrl``
+     - starts the slice BIST engines, gathers done and fail
+   * - top
+     - ``twr_reset``
+     - reset synchronizers and the two-stage core reset
+
+The SRAM macro ``fakeram_256x64``, the clock gate ``ICGx1_ASAP7_75t_L`` and every two-flop synchronizer are used
+only through the wrappers ``twr_sram_256x64``, ``twr_clock_gate`` and ``twr_sync``.
+
+Sizing parameter
+================
+
+WINDOW_DEPTH is the number of window entries per slice. Its default is 64 and its legal range is 32 to 96. The
+value is the default of the ``twr_slice`` parameter, and the top uses the same value (``twr_pkg``), since the top
+instantiates the slices without a parameter override. The other sizes follow from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - rule
+     - at 64
+   * - S, flits per slot
+     - 2 * floor(256 / WINDOW_DEPTH)
+     - 8
+   * - MAX_POINTS, points per batch
+     - 4 * (S - 1)
+     - 28
+   * - rows per slot and bank
+     - S / 2
+     - 4
+   * - rows used per bank
+     - WINDOW_DEPTH * S / 2
+     - 256
+
+.. list-table:: S over the legal range
+   :header-rows: 1
+
+   * - WINDOW_DEPTH
+     - 32
+     - 33 to 36
+     - 37 to 42
+     - 43 to 51
+     - 52 to 64
+     - 65 to 85
+     - 86 to 96
+   * - S
+     - 16
+     - 14
+     - 12
+     - 10
+     - 8
+     - 6
+     - 4
+   * - MAX_POINTS
+     - 60
+     - 52
+     - 44
+     - 36
+     - 28
+     - 20
+     - 12
+
+S is even, so a slot fills the same number of rows in both banks. MAX_POINTS is a multiple of four, so every
+batch except the last of a share ends on a flit boundary. A largest batch fills its slot exactly (one header and
+S - 1 point flits). The point-count field of the header (6 bits) holds MAX_POINTS at every legal depth, and
+``tok_req_len`` (4 bits) holds S - 1.
+
+Formats
+=======
+
+Every flit is 128 bits. Points are 32 bits, with u in bits [15:0] and v in bits [31:16] of the point, both
+unsigned 16-bit fractions. Point j (0 to 3) of a point flit occupies bits [32j+31:32j].
+
+Patch on the cluster link in
+----------------------------
+
+A patch is one descriptor flit followed by ceil(N/4) point flits, with ``clin_last`` on the final flit.
+
+.. list-table:: Descriptor
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [15:0]
+     - patch_id, the API sequence number of the patch
+   * - [31:16]
+     - point count N, 1 to 65535
+   * - [63:32]
+     - reserved, ignored
+   * - [127:64]
+     - attributes, 64 bits, copied into every batch header
+
+patch_id is one gapless sequence shared by all clusters. It starts at 0 after a core reset or a BIST run and wraps
+at 2^16. N = 0 is not a legal patch, and its behaviour is unspecified. Point positions beyond N in the final point
+flit are ignored.
+
+Batch
+-----
+
+A batch is one header flit followed by ceil(P/4) point flits, where P is the batch's point count (1 to
+MAX_POINTS). A batch has the same format on the exchange and on the cluster link out.
+
+.. list-table:: Batch header
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [15:0]
+     - patch_id
+   * - [31:16]
+     - first_point, index within the patch of the batch's first point
+   * - [43:32]
+     - batch_index, 0, 1, 2 and so on over the whole patch, modulo 4096
+   * - [49:44]
+     - point count P of the batch
+   * - [52:50]
+     - source cluster, the slice_id of the slice that split the patch
+   * - [53]
+     - 1 on the last batch of the patch
+   * - [63:54]
+     - zero
+   * - [127:64]
+     - attributes from the descriptor
+
+Point flits carry the batch's points in patch order, four per flit. Unused point positions in the final point
+flit are zero. A patch has at most ceil(N/MAX_POINTS) + 1 batches, which is 2,342 at the default depth. At depths
+86 to 96 (MAX_POINTS = 12), a patch of more than 49,140 points has more than 4,096 batches, and batch_index wraps.
+
+Exchange flit
+-------------
+
+On the crossbar a flit carries data (128 bits), ``last`` (final flit of a batch), token (8), bank (1) and dest (3),
+141 bits in all. The crossbar adds the source index (3 bits) on the way out and drops dest. Token, bank and dest
+have the same value on every flit of a batch, and the receive side takes them from the header.
+
+Split and realignment
+=====================
+
+CAPACITY (16 bits per slice, from the SLICE_CFG register, default 0) is sampled when a descriptor is accepted. The
+local share is L = min(N, CAPACITY) and the surplus is R = N - L. The local share is cut into batches of
+MAX_POINTS points, the last one shorter, and then the surplus likewise. An empty share makes no batch. batch_index
+counts over the whole patch, local batches first. first_point of a batch is the number of points in the earlier
+batches of the patch.
+
+Local batches are requested with ``tok_req_remote`` = 0 and go to the own slice. Surplus batches are requested with
+``tok_req_remote`` = 1 and go where the allocator sends them.
+
+The local share starts on a flit boundary, and every local batch but the last is a whole number of flits. When L
+mod 4 is not zero, the surplus starts inside an input flit, and the packer shifts the surplus points by L mod 4
+positions so that every surplus batch starts on a flit boundary.
+
+Flit balance
+------------
+
+With M = MAX_POINTS, a patch of N points at CAPACITY C moves the following flits::
+
+   flits in    F_in  = 1 + ceil(N/4)
+   flits out   F_out = ceil(L/M) + ceil(L/4) + ceil(R/M) + ceil(R/4)
+
+F_out counts one header per batch and the point flits of each share. It exceeds F_in by one header for every batch
+beyond the first, less the descriptor, plus one flit when realignment splits an input flit between the shares
+(both L mod 4 and R mod 4 non-zero with a sum of at most 4). Every batch leaves the slice through its one egress
+register at one flit per cycle, so a slice accepts at most F_in / F_out flits per cycle on its cluster link in.
+
+.. list-table:: Flit balance at the default depth (M = 28)
+   :header-rows: 1
+
+   * - N
+     - CAPACITY
+     - batches
+     - flits in
+     - flits out
+     - acceptance bound, flits per kcycle
+   * - 28
+     - 0 or 28
+     - 1
+     - 8
+     - 8
+     - 1000
+   * - 56
+     - 28
+     - 2
+     - 15
+     - 16
+     - 937.5
+   * - 56
+     - 0
+     - 2
+     - 15
+     - 16
+     - 937.5
+   * - 56
+     - 30
+     - 3
+     - 15
+     - 18
+     - 833.3
+   * - 5
+     - 1
+     - 2
+     - 3
+     - 4
+     - 750
+   * - 2
+     - 1
+     - 2
+     - 2
+     - 4
+     - 500
+   * - 65535
+     - 0
+     - 2341
+     - 16385
+     - 18725
+     - 875
+
+An unsplit patch of at most MAX_POINTS points keeps its flit count and runs at 1000. A long patch tends to 875
+(7/8), since every seven point flits need a header. The lowest ratio is 500, for a patch of at most four points
+that is split in two. The sustained workload uses unsplit 28-point patches.
+
+Ordering
+========
+
+The ordering rule has three parts:
+
+1. Patches are ordered by their global patch_id (API order).
+2. The allocator grants tokens strictly in API order across all sources: all batches of patch k, in batch-index
+   order, before any batch of patch k+1.
+3. Each destination releases its batches in consecutive token order.
+
+Tokens are numbered per destination in grant order, so each cluster link out releases the batches it receives in
+API order, and the batches of one patch leave each destination in batch-index order. A batch enters the egress
+path only with its token.
+
+Grants in API order also keep the protocol free of deadlock. Every grant reserves a window entry at its
+destination. The destination never pushes back on the crossbar, a crossbar output is held only by a batch that
+already has its token, and the token that a destination waits for always belongs to a batch granted earlier than
+every batch behind it. Granting a later request ahead of an earlier one could close a cycle of full windows.
+
+The cost of the rule is that the whole block waits for the next patch in API order. If that patch's source has not
+yet received its descriptor, or its destination has no free window entry, no other grant is made. The clusters
+must present patch_id values without gaps and starting at 0 after a core reset or a BIST run.
+
+Token allocator
+===============
+
+Requests
+--------
+
+A slice requests one token per batch with ``tok_req_valid``, ``tok_req_remote``, ``tok_req_len`` (flits - 1),
+``tok_req_seq`` (the patch_id) and ``tok_req_last`` (last batch of the patch). A slice may have up to four requests
+outstanding (issued but not granted). The allocator registers each request into a FIFO of four entries per source,
+and grants come back to each source in request order.
+
+State
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - width
+     - reset value
+     - meaning
+   * - next_seq
+     - 16
+     - 0
+     - patch_id of the next patch in API order
+   * - next_token[d]
+     - 8
+     - 0
+     - next token of destination d
+   * - free[d]
+     - 7
+     - WINDOW_DEPTH
+     - free window entries of destination d
+   * - parity[d]
+     - 1
+     - 0
+     - parity of the number of flits granted so far to d
+
+Grant
+-----
+
+In each cycle at most one grant is made, to the FIFO head whose seq equals next_seq. Patch ids are unique, so at
+most one source holds that head. Its destination is chosen as follows:
+
+* ``remote`` = 0, or REMOTE_MASK[s] = 0: d = s.
+* otherwise: the destination enabled in REMOTE_MASK[s] with the most free entries, the lowest index on a tie. The
+  own slice is a candidate when its bit is set.
+
+The grant is made only if free[d] > 0. On a grant, token = next_token[d] (then incremented modulo 256), bank =
+parity[d] (then toggled when the batch has an odd number of flits), free[d] is decremented, the FIFO entry is
+popped, and next_seq is incremented when the request has ``last`` = 1. Each ``rel_valid`` pulse from slice d adds
+one to free[d]. A grant and a release for the same destination in the same cycle leave free[d] unchanged.
+
+The grant is registered and returned to the source as ``tok_gnt_valid``, ``tok_gnt_dest``, ``tok_gnt_token`` and
+``tok_gnt_bank``. The loop must sustain one grant in every cycle, so whatever can be computed from registered
+state (the destination with the most free entries, the head matches) is computed ahead.
+
+Tokens and patch ids are compared only for equality. A destination has at most WINDOW_DEPTH (at most 96) tokens
+outstanding, fewer than 256, so two live batches of one destination never share a token value. A false match of
+patch ids would need a request 2^16 ids ahead of next_seq. The block cannot detect one, so no cluster may present a
+patch whose patch_id is 2^16 or more ahead of the oldest patch not yet granted.
+
+Request loop
+------------
+
+A request is registered in the slice (cycle 0), enters the FIFO (1), is granted (2), reaches the slice's grant
+register (3), and the freed request slot can carry a new request at cycle 4. Four outstanding requests therefore
+let one source issue a request in every cycle, which covers the shortest batch (two flits, one request per two
+cycles). With a single outstanding request, a source of two-flit batches would be limited to one request in four
+cycles.
+
+Aggregate token rate
+--------------------
+
+One grant per cycle means at most one batch per cycle over the whole block. With k slices active and batches of F
+flits each, a slice moves at most min(1, F/k) flits per cycle.
+
+.. list-table:: Per-slice bound with all eight slices active
+   :header-rows: 1
+
+   * - flits per batch
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - points per batch
+     - 1 to 4
+     - 5 to 8
+     - 9 to 12
+     - 13 to 16
+     - 17 to 20
+     - 21 to 24
+     - 25 to 28
+   * - flits per kcycle
+     - 250
+     - 375
+     - 500
+     - 625
+     - 750
+     - 875
+     - 1000
+
+Only full batches let all eight slices run at one flit per cycle. The sustained workload (eight slices, one
+8-flit batch every eight cycles each) needs exactly one grant per cycle. Combined with the flit balance, a slice
+among k identical ones accepts at most F_in * min(1/F_out, 1/(k * B)) flits per cycle, where B is the number of
+batches per patch. Small patches with all-ones masks are limited by this bound, not by the destination choice.
+
+Exchange
+========
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - place
+   * - 0
+     - egress register
+     - source slice, spine edge
+   * - 1
+     - input queue (4 entries)
+     - top, beside the source
+   * - 2
+     - per-output arbitration, crossbar multiplexer, spine register
+     - top, spine
+   * - 3
+     - output register
+     - top, beside the destination
+   * - 4
+     - ingress register (``xin_*`` registered in ``twr_xport``)
+     - destination slice, spine edge
+   * - 5
+     - SRAM write
+     - destination macros
+
+Without contention a flit is written five cycles after it leaves the egress register. When the write meets a read
+of the same bank, the flit waits one cycle in the write queue and is written at edge 6. Both are within the limit
+of six cycles.
+
+Each output arbitrates by rotating priority among the inputs whose head flit targets it, starting after the last
+winner. The winner holds the output from its header to its ``last`` flit. An output that passes a ``last`` flit
+can take a new header in the next cycle, so a permutation runs at one flit per cycle on every input. Which input
+wins does not affect correctness, since release follows tokens.
+
+Input-queue credits
+-------------------
+
+A slice starts with four credits and spends one per flit. The input queue returns a credit on ``xeg_credit``,
+registered on the edge that frees the entry. The loop takes four cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 0
+     - flit in the egress register, credit spent
+   * - 1
+     - flit written into the input queue
+   * - 2
+     - flit moves to the spine register, entry freed, ``xeg_credit`` pulse registered
+   * - 3
+     - credit in the slice's input register
+   * - 4
+     - the returned credit is spent on a new flit in the same cycle it is counted
+
+Four entries cover a four-cycle loop, so one input sustains one flit per cycle. The queue depth must equal the
+loop length. A design with one more register in the loop needs five entries.
+
+Exchange buffer and window
+==========================
+
+Each slice has two banks of 256 rows by 128 bits. A bank is two ``fakeram_256x64`` side by side, with the low 64
+bits in macro 0 and the high 64 bits in macro 1 (instances ``u_bank0_lo``, ``u_bank0_hi``, ``u_bank1_lo``,
+``u_bank1_hi``). A single-port bank takes one access per cycle. Read data is valid the cycle after an enabled
+read and is used only after an enabled read.
+
+Slots and start bank
+--------------------
+
+Window entry k owns slot k, which is rows k*S/2 to k*S/2 + S/2 - 1 in both banks. Flit i of a batch with start bank
+b in slot k is written to bank (b + i) mod 2, row k*S/2 + floor(i/2).
+
+The start bank of a batch is the parity of all flits granted earlier to its destination. Release follows token
+order, which is grant order, so the read stream of a destination alternates banks on every cycle. The write stream
+also alternates whenever batches arrive in token order, as from one source or through a permutation.
+
+Window entry
+------------
+
+An entry holds valid, complete, token, start bank, length and a count of written flits. The first flit after a
+``last`` on the ingress is a header. It takes the lowest free entry and records the token, the start bank and the
+length, computed from the header's point count as 1 + ceil(P/4). A free entry always exists, because the
+allocator reserved it with the grant.
+
+Write queues
+------------
+
+Each bank has a write queue of four flits. In each cycle a read takes its bank unless that bank's write queue
+holds four flits, in which case the queued write takes the bank and the read waits a cycle. A bank that is not
+read writes the head of its queue, or the arriving flit directly when the queue is empty. The queue can always take
+the arriving flit.
+
+The queue absorbs the write imbalance between the banks. Writes of one batch alternate, so each batch of odd
+length adds one flit to its start bank and an even batch adds none. Let D be the largest difference, over any
+interval of the arriving stream, between writes to one bank and writes to the other. At full read rate each bank
+has one free cycle in two, and a queue peaks at ceil(D/2) flits. In token order D is 1 and a queue holds at most
+one flit. No read cycle is lost while D is at most 7. Out of order, D grows by one for each odd batch whose extra
+flit falls in the bank that is already ahead.
+
+Complete and match
+------------------
+
+An entry is complete when all of its flits have been written into the SRAM, counting writes that left the queue,
+not arrivals. Only complete entries can match, because flits of one batch can arrive with gaps.
+
+The expected token (reset 0) is compared with the token of every complete entry in one cycle. The one match is
+selected and its entry number registered for the read side. The expected token advances when the batch is issued
+to the read side, so the next match is ready before the current batch is read out, and batches of two or more flits
+follow each other without a gap.
+
+Release and credit
+------------------
+
+The read side reads the batch's flits in order, one per cycle, into a small output FIFO and the registered cluster
+link out. Read issue stops when the FIFO could not take every read in flight, so ``clout_ready`` back-pressure
+never loses a flit. ``clout_last`` marks the final flit of each batch. When the last flit has been read, the entry
+is freed and ``rel_valid`` pulses once (registered in ``twr_xport``), which returns one entry to free[d] at the
+allocator.
+
+Release rate with mixed arrival
+-------------------------------
+
+Release runs at one flit per cycle for any arrival order with D at most 7, which covers in-order arrival, every
+arrival order of even-length batches, and the pattern 0, 2, 1, 3 of three-flit batches. Beyond that, a full
+queue takes cycles from the read side. While every arriving batch has P flits, odd, with the same start bank, the
+full bank spends (P+1)/(2P) of its cycles on writes, and release falls to (P-1)/P of a flit per cycle over that
+run.
+
+.. list-table:: Release rate with a full write queue (floor while the run lasts)
+   :header-rows: 1
+
+   * - batch length
+     - 3 flits
+     - 5 flits
+     - 7 flits
+   * - flits per kcycle
+     - 667
+     - 800
+     - 857
+
+A cycle model of these rules gives the following long-run rates for arrival in alternating runs of r even-token
+batches and r odd-token batches (estimate, the bench measures the real design).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run r
+     - D
+     - queue peak
+     - 3 flits
+     - 5 flits
+     - 7 flits
+   * - 1 (token order)
+     - 1
+     - 1
+     - 1000
+     - 1000
+     - 1000
+   * - 2 (0, 2, 1, 3)
+     - 2
+     - 1
+     - 1000
+     - 1000
+     - 1000
+   * - 4
+     - 4
+     - 2
+     - 1000
+     - 1000
+     - 1000
+   * - 7
+     - 7
+     - 4
+     - 1000
+     - 1000
+     - 1000
+   * - 8
+     - 8
+     - 4
+     - 958
+     - 975
+     - 982
+   * - 13
+     - 13
+     - 4
+     - 929
+     - 934
+     - 938
+
+Window credit round trip
+------------------------
+
+.. list-table:: Round trip of one window entry, batch of F flits, no contention
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 0
+     - request registered in the slice
+   * - 2
+     - grant registered, free[d] decremented
+   * - 3
+     - grant in the slice's input register
+   * - 4
+     - header in the egress register (exchange edge 0)
+   * - 9
+     - header written (edge 5)
+   * - 8 + F, 9 + F
+     - last flit written (the later with one cycle in the write queue)
+   * - 10 + F
+     - complete bit set
+   * - 11 + F
+     - match registered
+   * - 12 + F to 11 + 2F
+     - flits read
+   * - 12 + 2F
+     - entry freed
+   * - 13 + 2F
+     - ``rel_valid`` registered
+   * - 14 + 2F
+     - free[d] incremented at the allocator
+
+An entry is held from grant to release for about 12 + 2F cycles, which is 28 cycles for a full batch (F = 8). A
+destination that receives one flit per cycle holds (12 + 2F)/F entries at a time, 3.5 for full batches and 8 for
+two-flit batches, against WINDOW_DEPTH = 64. Batches that arrive ahead of an earlier token hold their entries
+longer, and the remaining entries cover that reordering. At depth 32 (S = 16) a full batch holds an entry for 44
+cycles, more than 32, while it still needs fewer than three entries at full rate.
+
+Clocks and clock-domain crossings
+=================================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 909 ps in func and bist, 10 ns in shift
+     - slices and the top's core logic
+   * - ``pclk``
+     - 10 ns in every mode
+     - APB registers and the pclk halves of the handshakes, top only
+
+``clk`` and ``pclk`` are asynchronous. Every signal that crosses between them goes through ``twr_sync`` or a
+toggle handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - crossing
+   * - ``rst_n``
+     - pin
+     - clk
+     - ``twr_sync``, then two register stages
+   * - ``presetn``
+     - pin
+     - pclk
+     - ``twr_sync``
+   * - ``mbist_en``
+     - pin
+     - clk
+     - ``twr_sync``, one register at the top, one in each slice
+   * - configuration set
+     - pclk
+     - clk
+     - toggle handshake with a level request (``twr_cfg_cdc``)
+   * - status set
+     - clk
+     - pclk
+     - toggle handshake, sent continuously
+   * - ``mbist_done``, ``mbist_fail``
+     - clk
+     - pclk
+     - ``twr_sync`` on each bit
+
+Configuration handshake
+-----------------------
+
+The APB registers are the master copy of the configuration (REMOTE_MASK and CAPACITY of all eight slices). The
+pclk half holds a snapshot of all of them, a request toggle req and busy = (req != ack_sync). It takes a new
+snapshot and flips req when busy is low and a send is pending. A send becomes pending on every configuration
+write, when presetn ends, and while the synchronized need signal of the clk half is high. The snapshot never
+changes while busy is high.
+
+The clk half holds ``loaded`` (reset 0), an acknowledge toggle ack (reset 0) and need = not loaded. When req_sync
+differs from ack, it captures the snapshot into the core configuration, sets loaded and copies req_sync into ack.
+``cfg_valid`` to every slice is loaded, registered. need stays high until a set arrives, so after either reset the
+core is never left without a configuration. The allocator uses REMOTE_MASK and the slices use CAPACITY from the
+captured set.
+
+A set is a consistent copy of all sixteen fields at one pclk edge. Writes to several registers can reach the core
+in more than one set. A write reaches the core within 4 pclk periods plus 10 clk cycles (49 ns): up to 3 pclk
+periods and 4 clk cycles to finish a transfer in flight, one pclk period to send, 4 clk cycles to synchronize and
+capture, and 2 clk cycles of registers into the slice.
+
+Status handshake
+----------------
+
+The same scheme runs from clk to pclk and sends a new snapshot as soon as the previous one is acknowledged. The
+snapshot holds loaded and the 16-bit flit counters of every slice. One transfer takes at most 4 pclk periods plus
+4 clk cycles, so a value read in STATUS[0] or SLICE_STAT is at most 8 pclk periods plus 8 clk cycles (87 ns) old.
+
+Resets
+======
+
+``rst_n`` (core) and ``presetn`` (APB) are active-low inputs, asynchronous to the clocks. ASAP7 has no scan flop
+with an asynchronous reset, so every flop is reset synchronously by an active-high ``rst`` derived from the
+registered reset. The exceptions are the synchronizer flops, SRAM data path registers (whose use is qualified by
+reset valid bits) and ``twr_l2r_stage``, which has no reset at all. A clock gate opens while its domain is in
+reset, so gated flops see the reset too.
+
+``twr_reset`` passes ``rst_n`` through ``twr_sync`` and one register stage at the top to each slice's ``rst_n``
+port, which the slice registers once more. That register is the slice's reset. The top's core logic takes the same
+two stages, so every slice and the top leave reset on the same edge. ``presetn`` passes through ``twr_sync`` to the
+pclk-domain reset. In test_mode both synchronizers are bypassed.
+
+Every reset needs its clock running. The minimum lengths below assume that ``clk`` and ``pclk`` both run during
+``rst_n`` and during ``presetn``.
+
+What each reset does
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - event
+     - effect
+   * - ``rst_n`` alone
+     - Every clk-domain register of the slices and the top is reset: patches, batches and flits in flight are lost,
+       windows, tokens, next_seq, credits and flit counters return to their reset values, and ``loaded`` falls.
+       ``clin_ready`` is low from the reset until the configuration arrives again. The APB registers keep their
+       values and APB accesses complete as usual. The clk half requests the configuration, and ``clin_ready``
+       rises within 4 pclk periods plus 12 clk cycles (51 ns) of ``rst_n`` rising. The first patch afterwards
+       carries patch_id 0.
+   * - ``presetn`` alone
+     - The APB registers return to their defaults, and ``apb_pready`` is low until the reset ends. The core keeps
+       running with its configuration until the default set arrives (within 7 pclk periods plus 6 clk cycles,
+       76 ns, of ``presetn`` rising), and then uses REMOTE_MASK 0 and CAPACITY 0. ``cfg_valid`` and
+       ``clin_ready`` stay high. STATUS and SLICE_STAT read 0 until the first status set arrives.
+   * - both
+     - Everything above. The two may overlap in any way and end in either order. The core receives the default set
+       within 4 pclk periods plus 12 clk cycles of the later of the two rising edges.
+   * - ``mbist_en`` high
+     - The functional logic of every slice, the crossbar and the allocator are held in reset, with the same loss of
+       traffic as a core reset. The configuration handshake, the APB registers and ``loaded`` are not affected.
+       Only ``twr_mbist`` and ``twr_test_ctrl`` run.
+   * - ``mbist_en`` low again
+     - An ordinary reset exit. ``cfg_valid`` is still high, so ``clin_ready`` rises within 7 clk cycles. The first
+       patch afterwards carries patch_id 0.
+
+No reset and no BIST run touches ``twr_l2r_stage``.
+
+Minimum lengths
+---------------
+
+``rst_n`` must stay low for at least 35 clk cycles (31.8 ns at 909 ps):
+
+* The synchronizer can take its first low sample one edge late and its first high sample one edge early, so the
+  core's reset can be one cycle shorter than ``rst_n``. The two register stages delay entry and exit by the same
+  two edges and cost no length.
+* Every pipeline in the clk domain, including the six exchange stages and the credit loops, is reset on one edge,
+  because all of its registers take the same reset and both ends of every loop are reset together. One cycle
+  clears them.
+* The configuration handshake sets the longest term. The reset returns ack to 0. The pclk half must see that value
+  through its synchronizer, up to three pclk edges (30 ns), before the clk half can capture again. Otherwise the
+  pclk half, still seeing the old ack, can take a new snapshot while the clk half captures the old one. 30 ns is 34
+  clk cycles (33 cycles are 29.997 ns).
+
+The total is 34 cycles of core reset plus one cycle for the synchronizer, 35 clk cycles. The status handshake
+needs no more, because its sender holds its snapshot while busy.
+
+``presetn`` must stay low for at least 2 pclk cycles: one cycle that the synchronizer can lose and one cycle that
+resets every pclk register. Within that cycle the clk half sees the reset value of req and captures the stable
+default snapshot (at most 4 clk cycles, 3.6 ns), and the clk sender of the status handshake sees the reset value of
+the status acknowledge (at most 3 clk cycles).
+
+Held together, each reset needs its own minimum. ``mbist_en`` acts as a reset after two clk cycles high, but a BIST
+run needs it high until ``mbist_done`` (see Memory BIST). Between two runs it must be low for at least two clk
+cycles.
+
+Return buses
+============
+
+Each row carries a 512-bit L2 return bus from west to east: ``l2r0_in`` through slices 0, 1, 2 and 3 to
+``l2r0_out``, and ``l2r1_in`` through slices 4, 5, 6 and 7 to ``l2r1_out``. Each slice registers its row's bus once
+in ``twr_l2r_stage``, 512 flops with no reset, no clock gate and no BIST hold. A word sampled on ``l2r0_in`` at one
+clk edge appears on ``l2r0_out`` exactly four cycles later, unchanged, through every reset and every BIST run.
+
+After power-up the buses carry unknown values until four edges have passed with known input. In shift mode the
+stages are part of the scan chains and the buses carry chain data.
+
+Modes and test
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+     - mbist_en
+     - clk
+   * - func
+     - 0
+     - 0
+     - 0
+     - 909 ps
+   * - shift
+     - 1
+     - 1
+     - 0
+     - 10 ns
+   * - bist
+     - 0
+     - 0
+     - 1
+     - 909 ps
+
+Scan
+----
+
+Every flop is a scan flop except the synchronizer flops. Each slice has four chains (``scan_in[3:0]`` to
+``scan_out[3:0]``), and the top has two clk chains and one pclk chain of its own. The top brings every slice chain
+to its own pins, which gives 35 chains: ``scan_in[4s+k]`` is chain k of slice s, bits 32 and 33 are the top's clk
+chains and bit 34 the pclk chain. Chains never cross a clock domain or a level, so no lockup latch is needed. The
+RTL declares the scan ports with outputs tied low, and the flow swaps flops for SDFHx1 after floorplan and stitches
+by location after global placement. SDFHx1 has only QN, so chains invert. Clock gates take their test enable from
+``scan_en``. No chain ends on a synchronizer's first stage.
+
+Memory BIST
+-----------
+
+``twr_test_ctrl`` starts every slice engine when the synchronized ``mbist_en`` rises. Each engine runs March C-
+(up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on its four macros in parallel, first with a solid
+background (0) and then with a checkerboard (0x5555... at even addresses, 0xAAAA... at odd ones). ``mbist_done``
+rises at the end and holds, ``mbist_fail`` is sticky, and both clear when ``mbist_en`` is low. The top's ports give
+done (AND over the slices) and fail (OR), registered.
+
+March C- makes 10 accesses per address, so two backgrounds over 256 addresses take 2 * 10 * 256 = 5,120 access
+cycles, one access per cycle. The address holds where the direction turns, and compares run one cycle behind the
+reads, so the run adds only the start and the pipeline. ``mbist_done`` rises at the top at most 5,200 clk cycles
+(4.73 us) after ``mbist_en`` rises at the top pin.
+
+STATUS synchronizes done and fail separately, so a read can see done one pclk edge before the final fail. The fail
+bit is final in any read made one pclk period or more after the first read that shows done.
+
+Floorplan
+=========
+
+Slice
+-----
+
+The slice is about 112 x 106 um at 53% utilization. Its north edge faces the spine in the lower-row orientation.
+
+.. list-table:: Slice area (estimate)
+   :header-rows: 1
+
+   * - item
+     - area, um2
+   * - four macros, 16.72 x 42 um each
+     - 2,809
+   * - standard cells, about 24,000 (estimate)
+     - 3,500
+   * - total at 53%
+     - 11,904
+   * - outline 112 x 106 um
+     - 11,872 (53.1%)
+
+Bank 0 stands at the west edge and bank 1 at the east edge, each as two macros stacked into a column of 16.72 x
+84 um, flush with the core edge and with pins facing the centre (west column MY, east column R0). The macros block
+M1 to M4. The logic column between the macro columns is 112 - 2 * 16.72 = 78.6 um wide, about 75 um after halos,
+and carries both vertical flows. The cluster link in enters at the south edge and runs up through ingress and
+packer to the egress registers at the north edge. The exchange ingress enters at the north edge and runs down
+through the buffer and window to the cluster link out at the south edge. The return-bus register row stands in the
+middle of the logic column. The height holds the 84 um macro columns with 22 um to spare.
+
+.. list-table:: Slice pins
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+   * - south
+     - ``clin_*``, ``clout_*``
+     - 262
+   * - north
+     - ``xeg_*``, ``xin_*``, ``tok_*``, ``rel_valid``, ``cfg_*``, ``stat_*``, ``slice_id``, test ports, ``rst_n``,
+       ``clk`` (at the centre)
+     - 390
+   * - west
+     - ``l2r_in[511:0]`` on M6
+     - 512
+   * - east
+     - ``l2r_out[511:0]`` on M6, bit i at the same height as on the west edge
+     - 512
+
+The return bus crosses the macro columns on M6, where it shares the tracks with the M6 power straps. At three M6
+tracks (0.192 um) per bit, the bus spans 98.3 um of the 106 um edge.
+
+Top
+---
+
+The top is about 500 x 290 um. Slices 0 to 3 form the lower row from west to east in R0 and slices 4 to 7 the upper
+row in MX, with 12 um channels between neighbours. The row width is 4 * 112 + 3 * 12 = 484 um. The height is
+2 * 106 + 60 = 272 um with the spine, leaving about 8 um and 9 um of margin at the die edges.
+
+The spine holds the input queues and output registers of slices c and c + 4 under column c, the spine registers
+and arbiters and the allocator at the centre, and the APB registers, handshakes, test controller and reset logic at
+the west end. Its height is set by the horizontal wires at the centre (estimate): the crossbar buses of the four
+western slices in both directions (4 * 141 + 4 * 142 = 1,132), their token ports (4 * 37 = 148), and the
+configuration, status, test and scan wires of the eastern slices (about 250), about 1,500 in all and up to 1,800
+depending on placement. M4 and M6 give 2,187 tracks in 60 um, so the spine routes at 70 to 82% of its horizontal
+tracks. The top's own cells (about 17,000, some 2,500 um2, estimate) fill under a tenth of the spine.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - south
+     - ``clin_*`` and ``clout_*`` of slices 0 to 3, under each slice's own pins
+   * - north
+     - ``clin_*`` and ``clout_*`` of slices 4 to 7, over each slice's own pins
+   * - west
+     - ``l2r0_in`` at the lower row, ``l2r1_in`` at the upper row, and in the spine band ``clk``, ``rst_n``,
+       ``pclk``, ``presetn``, ``apb_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_*``
+   * - east
+     - ``l2r0_out`` at the lower row, ``l2r1_out`` at the upper row
+
+The return-bus pins line up with the slice bits, so each bus crosses every channel as straight wires. The spine band
+of the west edge carries 160 pins in 60 um. The top has 4,304 signal pins.
+
+Clock tree
+==========
+
+The clock enters at the west end of the spine and runs 250 um to the root at the spine centre. From there a
+balanced trunk along the spine centre reaches a tap under each column, with 124 um to each half-row branch point
+and 62 um to each column centre. Each tap feeds the two slice ``clk`` pins above and below it, 30 um away, so every
+slice pin is 216 um from the root. The top's registers hang on leaf clusters padded to match the slice's internal
+insertion delay from its Liberty view. The SRAM clock pins hang on the register tree. Flops and clock buffers use
+LVT.
+
+The 100 ps skew limit is budgeted as arrival windows around one target latency:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - window
+   * - slice registers, around the slice's own mean
+     - +/- 17.5 ps
+   * - slice ``clk`` pins, around their mean
+     - +/- 15 ps
+   * - top registers, around the target latency
+     - +/- 17.5 ps
+
+A slice register lies within 15 + 17.5 = 32.5 ps of the target and a top register within 17.5 ps. The farthest
+pair is two slice registers in different slices, 65 ps apart, a slice and a top register are at most 50 ps apart,
+and two top registers at most 35 ps. The remaining 35 ps of the limit cover the 5% derate on the non-common part of
+the tree, which is 35 ps for a non-common latency of 350 ps (estimate). The flat timing script checks the windows.
+
+Timing budgets
+==============
+
+Every mode is timed at SS (setup and hold) and FF (hold) with a setup uncertainty of 27 ps, a hold uncertainty of
+8 ps and a 5% derate (early and late) on cells and nets, 10% on the macros, which have a typical view only. At
+909 ps a register-to-register path has 882 ps.
+
+.. list-table:: Port budgets (clk 909 ps, APB pclk 10 ns)
+   :header-rows: 1
+
+   * - ports
+     - level
+     - outside
+     - inside (period - outside - 27 ps)
+   * - ``clin_*``, ``clout_*``
+     - top
+     - 400 ps
+     - 482 ps
+   * - ``clin_*``, ``clout_*``
+     - slice
+     - 400 ps
+     - 482 ps
+   * - ``l2r*``
+     - top
+     - 450 ps
+     - 432 ps
+   * - ``l2r_in``, ``l2r_out``
+     - slice
+     - 500 ps
+     - 382 ps
+   * - exchange, token and configuration ports
+     - slice
+     - 60% (545 ps)
+     - 337 ps
+   * - ``apb_*``
+     - top
+     - 4 ns
+     - 5.97 ns
+
+The slice takes the top's cluster-link budget unchanged, which leaves nothing in the budget for the top's wire from
+the die edge to the slice edge (about 9 um) or for pin skew. Every cluster-link port goes straight into or out of a
+plain register at the slice's south edge, whose real path is far shorter than 482 ps, and the flat timing script
+times the sum.
+
+A return-bus hop runs from the ``twr_l2r_stage`` register of one slice to that of its east neighbour and has
+882 ps. Each half is counted from its own slice's mean clock arrival, so the slice's internal skew is inside the
+half budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ps
+   * - output half in slice i (909 - 500 - 27)
+     - 382
+   * - input half in slice i + 1
+     - 382
+   * - skew between the two slices' clock pins (2 * 15)
+     - 30
+   * - 12 um channel on M6 (estimate)
+     - 5
+   * - total
+     - 799
+   * - margin against 882
+     - 83
+
+With 450 ps outside at both slice ports the halves would take 432 ps each, and 864 + 30 exceeds 882. At the top
+ends, the 432 ps inside ``l2r0_in`` cover the slice's 382 ps and leave 50 ps for the 8 um from the die edge and the
+pin offset. The exchange, token and configuration ports leave the top 545 - 27 = 518 ps per crossing, less 15 ps of
+pin offset, for the short wire to the register beside the column.
+
+The macro's view gives 218 ps from clock to read data and 50 ps of setup (estimate, typical view only), 240 ps and
+55 ps with the 10% derate, so the read path to the output register has 642 ps.
+
+Power grid and IR drop
+======================
+
+The supply is 0.63 V at SS. The slice grid has M1 and M2 follow-pin rails, M5 vertical straps that also join the
+SRAM M4 power pins, and M6 horizontal straps, which are the slice's power pins. The top adds M7 straps over the
+whole die, joining the slice M6 pins and the spine grid, and M8 and M9 straps that carry only power from the bumps.
+
+Bumps sit on a 50 um grid starting 25 um from the lower-left die corner, VDD and VSS in a checkerboard, each a
+20 um pad on M9. The 500 x 290 um die has 10 x 6 = 60 sites, 30 per rail, so each rail has one bump for every
+5,000 um2 (4,833 um2 on this die).
+
+Each macro counts 4 mW (estimate, the models carry no power). A slice's four macros draw 16 mW over 11,872 um2,
+1.35 W/mm2, and the 32 macros draw 128 mW, 203 mA at 0.63 V or 6.8 mA per VDD bump before any logic. Logic power
+comes from the bench's sustained run.
+
+The static drop limit is 3% per rail at 1.25 times virus power, in every slice and the top. The levels' drops add,
+and clock buffers and gates must stay under 2% combined at 1.25 times.
+
+.. list-table:: IR budget per rail
+   :header-rows: 1
+
+   * - share
+     - at virus power
+     - at 1.25 times
+   * - limit, both levels together
+     - 2.4% (15.1 mV)
+     - 3.0% (18.9 mV)
+   * - slice, fixed limit
+     - 0.4% (2.52 mV)
+     - 0.5% (3.15 mV)
+   * - top, fixed limit
+     - 2.0% (12.6 mV)
+     - 2.5% (15.75 mV)
+   * - top, design target
+     - 1.2% (7.56 mV)
+     - 1.5% (9.45 mV)
+   * - slice and top at the design target
+     - 1.6% (10.1 mV)
+     - 2.0% (12.6 mV)
+
+The fixed limits add to 3.0% at 1.25 times, which meets the rail limit but not the 2% for clock cells. The grid is
+therefore sized to the design target of 0.4% in the slice and 1.2% at the top at virus power, so that the combined
+drop at 1.25 times stays at or under 2% at every clock cell. The fixed limits remain the pass criteria of the two
+levels. The grid is sized at floorplan by an IR run on the grid alone, with the SRAM power and a logic estimate,
+before any cell is placed.
+
+The virus pattern is the bench's sustained run: every slice moves a flit each way every cycle with inverting data,
+both return buses toggle, and every SRAM is accessed every cycle (each bank takes one write and one read in every
+two cycles).
+
+Verification
+============
+
+The reference model computes, from the patches on each cluster link in and the configuration, the batches that
+each cluster link out must release, with their headers, points and order. The self-checking testbench drives both
+levels through the top, compares every released batch with the model, checks the return buses word for word four
+cycles after entry, and uses the project's own model of ``fakeram_256x64`` (plain write, unknown data on a disabled
+read, and a stuck-at-0 on bit 5 of address 17 in every instance under ``+sram_stuck``).
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 24 76
+
+   * - plusargs
+     - checks
+   * - ``+test=workload``
+     - unsplit 28-point patches at CAPACITY 0 through a permutation pinned by one-bit masks, inverting data, both
+       return buses toggling. Prints ``FIGURE flits_per_kcycle``, the least over all slices of flits accepted,
+       exchanged and released per 1000 cycles in the measured window (target 1000). Its activity gives virus power.
+   * - ``+test=split``
+     - split traffic (CAPACITY 28, N = 56 and others) against the flit balance, all-ones masks and several sources
+       feeding one destination against the aggregate token rate, one source of 4-point patches at 1000
+   * - ``+test=order``
+     - API order across clusters with patches of one API sequence spread over several clusters, tokens and patch_id
+       across their wrap, the interleaving of two sources and two destinations with a window of two
+   * - ``+test=reset``
+     - each reset alone in mid-traffic and both together, at the minimum lengths, from a random start, in each cycle
+       of a configuration transfer, configuration written under ``rst_n``, ``clin_ready`` against its bound, an
+       access in the first cycle after each reset, return buses through every reset
+   * - ``+test=apb``
+     - register map, reset values, read-only and unmapped addresses, accesses during a configuration transfer,
+       ``presetn`` alone with readback against behaviour
+   * - ``+test=bist``
+     - BIST entered and left in mid-traffic, March C- passing, cycle count, return buses through BIST, traffic
+       checked after the exit
+   * - ``+test=bist_fault +sram_stuck``
+     - the stuck-at bit raises ``mbist_fail``
+   * - ``+test=review``
+     - the failing cases of the design review: odd batches of 3, 5 and 7 flits in order and mixed (0, 2, 1, 3),
+       gaps inside batches, reuse of every slot
+
+Protocol models
+---------------
+
+The ordering, token and credit protocol is model-checked in Murphi at the smallest size at which requests collide:
+two slices, each a source and a destination, and a window of two entries. The message model covers requests,
+grants in API order, the crossbar and release, and treats any message that a state does not expect as an error.
+The cycle model covers the receive pipeline cycle by cycle: write queues, start banks, complete bits, the one-cycle
+match, reads and release credits, with only the stalls stated here. Both check ownership of window entries, data,
+order and freedom from deadlock. Each model states what it leaves out, and every counterexample becomes a bench
+case and a row of the findings table in the Culross-TWR design review.
+
+Flow checks
+-----------
+
+The flat timing script times every path across the levels, including each return-bus hop, and checks the clock
+windows. The combined IR script adds the slice and top drops at 1.25 times virus power and checks clock cells
+against 2%. A grid-only IR run at floorplan sizes the grid, and the sign-off IR check (signoff ir) judges both
+levels against their fixed limits.
