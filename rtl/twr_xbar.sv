@@ -1,0 +1,247 @@
+module twr_xbar (
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          scan_en,
+  input  logic [7:0]    in_valid,
+  input  logic [7:0]    in_last,
+  input  logic [23:0]   in_dest,
+  input  logic [63:0]   in_token,
+  input  logic [7:0]    in_bank,
+  input  logic [1023:0] in_data,
+  output logic [7:0]    in_credit,
+  output logic [7:0]    out_valid,
+  output logic [7:0]    out_last,
+  output logic [23:0]   out_src,
+  output logic [63:0]   out_token,
+  output logic [7:0]    out_bank,
+  output logic [1023:0] out_data
+);
+
+  // queued flit: last 140, dest 139:137, token 136:129, bank 128, data 127:0, and the head without dest
+  localparam int FLIT_BITS = 141;
+  localparam int PAYLOAD_BITS = 138;
+
+  function automatic logic [7:0] first_set(input logic [7:0] bits);
+    logic seen;
+    seen = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      first_set[i] = bits[i] & !seen;
+      seen = seen | bits[i];
+    end
+  endfunction
+
+  // bits after the one-hot winner, where the rotating priority starts next
+  function automatic logic [7:0] after(input logic [7:0] winner);
+    logic seen;
+    seen = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      after[i] = seen;
+      seen = seen | winner[i];
+    end
+  endfunction
+
+  logic [63:0]               head_target;
+  logic [7:0]                head_last;
+  logic [8*PAYLOAD_BITS-1:0] head_payload;
+  logic [63:0]               grant;
+  logic [7:0]                pop;
+
+  // input queues
+  // The queue is the head register and three entries behind it. Four entries cover the credit loop of four
+  // cycles (egress register, queue write, spine register with the credit pulse, slice input register, where the
+  // credit is spent in the cycle it arrives). One more register in that loop would need a fifth entry.
+  for (genvar i = 0; i < 8; i++) begin : g_input
+    logic [FLIT_BITS-1:0]    arrival;
+    logic [FLIT_BITS-1:0]    entry [3];
+    logic [FLIT_BITS-1:0]    candidate;
+    logic [PAYLOAD_BITS-1:0] head_q;
+    logic                    head_valid_q;
+    logic [7:0]              target_q;
+    logic [1:0]           count_q;
+    logic [1:0]           read_q;
+    logic [1:0]           write_q;
+    logic                 credit_q;
+    logic                 head_free;
+    logic                 pull;
+    logic                 push_entry;
+    logic                 load_head;
+
+    // the slice clears its egress register in the same reset, so the storage clears through its write path
+    assign arrival = {in_last[i], in_dest[3*i +: 3], in_token[8*i +: 8], in_bank[i], in_data[128*i +: 128]};
+
+    assign pop[i] = grant[i] | grant[8+i] | grant[16+i] | grant[24+i] | grant[32+i] | grant[40+i] | grant[48+i] |
+                    grant[56+i];
+    assign head_free = !head_valid_q | pop[i];
+    assign pull = head_free & (count_q != 2'd0) & !rst;
+    assign push_entry = in_valid[i] & !(head_free & (count_q == 2'd0));
+    assign load_head = head_free & (pull | in_valid[i]);
+    assign candidate = (count_q != 2'd0) ? entry[read_q] : arrival;
+
+    // pointers
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        head_valid_q <= 1'b0;
+        count_q <= 2'd0;
+        read_q <= 2'd0;
+        write_q <= 2'd0;
+      end else begin
+        head_valid_q <= !head_free | pull | in_valid[i];
+        count_q <= count_q + 2'(push_entry) - 2'(pull);
+        if (pull) begin
+          read_q <= (read_q == 2'd2) ? 2'd0 : read_q + 2'd1;
+        end
+        if (push_entry) begin
+          write_q <= (write_q == 2'd2) ? 2'd0 : write_q + 2'd1;
+        end
+      end
+    end
+
+    // head register
+    logic head_clk;
+
+    twr_clock_gate u_head_gate (
+      .clk        (clk),
+      .enable     (load_head | rst),
+      .test_enable(scan_en),
+      .gated_clk  (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_q <= {candidate[140], candidate[136:0]};
+    end
+
+    // destination of the head, one-hot and zero when the head is empty, so each arbiter reads one flop per input
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        target_q <= 8'd0;
+      end else if (head_free) begin
+        target_q <= load_head ? 8'(1 << candidate[139:137]) : 8'd0;
+      end
+    end
+
+    assign head_target[8*i +: 8] = target_q;
+    assign head_last[i] = head_q[137];
+    assign head_payload[PAYLOAD_BITS*i +: PAYLOAD_BITS] = head_q;
+
+    // entries behind the head
+    for (genvar e = 0; e < 3; e++) begin : g_entry
+      logic                 entry_clk;
+      logic [FLIT_BITS-1:0] entry_q;
+
+      twr_clock_gate u_entry_gate (
+        .clk        (clk),
+        .enable     ((push_entry & (write_q == 2'(e))) | rst),
+        .test_enable(scan_en),
+        .gated_clk  (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_q <= arrival;
+      end
+
+      assign entry[e] = entry_q;
+    end
+
+    // credit back to the slice
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        credit_q <= 1'b0;
+      end else begin
+        credit_q <= pop[i];
+      end
+    end
+
+    assign in_credit[i] = credit_q;
+  end
+
+  // per-output arbitration, crossbar and spine register
+  for (genvar d = 0; d < 8; d++) begin : g_output
+    logic [7:0]              request;
+    logic [7:0]              owner;
+    logic [7:0]              pick;
+    logic [7:0]              winner;
+    logic [7:0]              above_q;
+    logic                    locked_q;
+    logic                    granted;
+    logic                    granted_last;
+    logic [2:0]              source;
+    logic [PAYLOAD_BITS-1:0] payload;
+    logic                    spine_valid_q;
+    logic [2:0]              spine_src_q;
+    logic [PAYLOAD_BITS-1:0] spine_payload_q;
+    logic                    out_valid_q;
+    logic [2:0]              out_src_q;
+    logic [PAYLOAD_BITS-1:0] out_payload_q;
+
+    // requests are low in reset, so the payload registers below clear through the grant
+    always_comb begin
+      for (int i = 0; i < 8; i++) begin
+        request[i] = head_target[8*i + d] & !rst;
+      end
+    end
+
+    // above_q marks the inputs after the last winner, so the winner itself is the lowest unmarked input
+    always_comb begin
+      for (int i = 0; i < 8; i++) begin
+        if (i == 7) begin
+          owner[i] = !above_q[i];
+        end else begin
+          owner[i] = !above_q[i] & above_q[i+1];
+        end
+      end
+    end
+
+    assign pick = ((request & above_q) != 8'd0) ? first_set(request & above_q) : first_set(request);
+    assign winner = locked_q ? (request & owner) : pick;
+    assign granted = winner != 8'd0;
+    assign grant[8*d +: 8] = winner;
+
+    always_comb begin
+      granted_last = 1'b0;
+      source = 3'd0;
+      payload = '0;
+      for (int i = 0; i < 8; i++) begin
+        granted_last = granted_last | (winner[i] & head_last[i]);
+        source = source | (winner[i] ? 3'(i) : 3'd0);
+        payload = payload | ({PAYLOAD_BITS{winner[i]}} & head_payload[PAYLOAD_BITS*i +: PAYLOAD_BITS]);
+      end
+    end
+
+    // the output stays with its winner from header to last
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        locked_q <= 1'b0;
+        above_q <= 8'd0;
+      end else if (granted) begin
+        locked_q <= !granted_last;
+        above_q <= after(winner);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        spine_valid_q <= 1'b0;
+        out_valid_q <= 1'b0;
+      end else begin
+        spine_valid_q <= granted;
+        out_valid_q <= spine_valid_q;
+      end
+    end
+
+    // spine register, then the output register beside the destination
+    always_ff @(posedge clk) begin
+      spine_src_q <= source;
+      spine_payload_q <= payload;
+      out_src_q <= spine_src_q;
+      out_payload_q <= spine_payload_q;
+    end
+
+    assign out_valid[d] = out_valid_q;
+    assign out_src[3*d +: 3] = out_src_q;
+    assign out_last[d] = out_payload_q[137];
+    assign out_token[8*d +: 8] = out_payload_q[136:129];
+    assign out_bank[d] = out_payload_q[128];
+    assign out_data[128*d +: 128] = out_payload_q[127:0];
+  end
+
+endmodule

@@ -1,0 +1,1782 @@
+`timescale 1ns/1ps
+
+module twr_tb;
+  import twr_model::*;
+
+  // reset and handshake limits of the specification
+  localparam int RESET_CLK_CYCLES = 35;
+  localparam int PRESET_PCLK_CYCLES = 2;
+  localparam real PCLK_NS = 10.0;
+  localparam int BIST_EXIT_CYCLES = 7;
+  localparam int MBIST_MIN_CYCLES = 5120;
+  localparam int MBIST_MAX_CYCLES = 5200;
+  localparam int MBIST_CLEAR_CYCLES = 12;
+
+  // reset path to the ports: synchronizer, top register, slice register, output register, one late sample
+  localparam int QUIET_LATENCY = 6;
+  localparam int APB_QUIET_LATENCY = 3;
+
+  // throughput bounds in flits per 1000 cycles
+  localparam int FULL_RATE = 1000;
+  localparam int RATE_MARGIN_PCT = 2;
+  localparam int ODD_FLOOR = 667;
+
+  localparam logic [31:0] ID_VALUE = 32'h5457_5201;
+  localparam logic [31:0] WINDOW_VALUE = 32'h0000_0840;
+  localparam logic [31:0] SLICE_CFG_BITS = 32'hffff_00ff;
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_WINDOW = 12'h008;
+  localparam logic [11:0] ADDR_SLICE_CFG = 12'h010;
+  localparam logic [11:0] ADDR_SLICE_STAT = 12'h040;
+
+  // clocks
+  real period_ns;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    int phase_seed;
+    if (!$value$plusargs("seed=%d", phase_seed)) phase_seed = 1;
+    #(0.5 + 0.37 * (phase_seed % 23));
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // design under test
+  logic          rst_n;
+  logic          presetn;
+  logic [11:0]   apb_paddr;
+  logic          apb_psel;
+  logic          apb_penable;
+  logic          apb_pwrite;
+  logic [31:0]   apb_pwdata;
+  logic [31:0]   apb_prdata;
+  logic          apb_pready;
+  logic          apb_pslverr;
+  logic [7:0]    clin_valid;
+  logic [7:0]    clin_ready;
+  logic [7:0]    clin_last;
+  logic [1023:0] clin_data;
+  logic [7:0]    clout_valid;
+  logic [7:0]    clout_ready;
+  logic [7:0]    clout_last;
+  logic [1023:0] clout_data;
+  logic [511:0]  l2r0_in;
+  logic [511:0]  l2r0_out;
+  logic [511:0]  l2r1_in;
+  logic [511:0]  l2r1_out;
+  logic          test_mode;
+  logic          scan_en;
+  logic [34:0]   scan_in;
+  logic [34:0]   scan_out;
+  logic          mbist_en;
+  logic          mbist_done;
+  logic          mbist_fail;
+
+  twr_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_paddr   (apb_paddr),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .clin_valid  (clin_valid),
+    .clin_ready  (clin_ready),
+    .clin_last   (clin_last),
+    .clin_data   (clin_data),
+    .clout_valid (clout_valid),
+    .clout_ready (clout_ready),
+    .clout_last  (clout_last),
+    .clout_data  (clout_data),
+    .l2r0_in     (l2r0_in),
+    .l2r0_out    (l2r0_out),
+    .l2r1_in     (l2r1_in),
+    .l2r1_out    (l2r1_out),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .mbist_en    (mbist_en),
+    .mbist_done  (mbist_done),
+    .mbist_fail  (mbist_fail)
+  );
+
+  // scoreboard records
+  class batch_plan;
+    int capacity;
+    batch_list_t batches;
+    bit alive;
+  endclass
+
+  class patch_record;
+    twr_patch patch;
+    batch_plan plans[$];
+    logic [7:0] masks[$];
+    bit seen[int];
+    int seen_count;
+    bit fixed;
+  endclass
+
+  // run state
+  string test_name;
+  int seed;
+  int errors;
+  longint unsigned cycle_n;
+  longint unsigned watchdog_cycles;
+  bit finished;
+  event tick;
+
+  // cluster link in drivers
+  twr_patch send_queue[SLICES][$];
+  twr_patch current[SLICES];
+  int flit_index[SLICES];
+  bit presenting[SLICES];
+  int idle_percent[SLICES];
+  int gap_left[SLICES];
+  int scripted_gap_flit[int unsigned];
+  int scripted_gap_length[int unsigned];
+
+  // cluster link out sinks
+  int ready_percent[SLICES];
+  bit stall[SLICES];
+  logic [127:0] batch_flits[SLICES][$];
+  int batch_source[SLICES];
+  bit out_held[SLICES];
+  logic [128:0] out_held_flit[SLICES];
+
+  // scoreboard
+  patch_record patch_by_id[logic [15:0]];
+  longint pending[SLICES][$];
+  longint last_key[SLICES];
+  int unsigned next_order;
+  int epoch;
+  int completed;
+  int dropped;
+
+  // configuration as the registers hold it and as the core may hold it
+  config_t regs;
+  config_t core_options[$];
+
+  // counters
+  longint unsigned in_flits[SLICES];
+  longint unsigned out_flits[SLICES];
+  longint unsigned exchanged_flits[SLICES];
+  longint unsigned stat_in[SLICES];
+  longint unsigned stat_out[SLICES];
+  bit stats_valid;
+  longint unsigned measure_cycle;
+  longint unsigned measure_in[SLICES];
+  longint unsigned measure_out[SLICES];
+  longint unsigned measure_exchanged[SLICES];
+  int rate_in[SLICES];
+  int rate_out[SLICES];
+  int rate_exchanged[SLICES];
+
+  // resets, BIST and return buses
+  int hold_age;
+  int functional_age;
+  bit armed;
+  int preset_age;
+  int preset_high_age;
+  bit apb_armed;
+  realtime config_deadline;
+  bit expect_ready_high;
+  realtime rst_release_time;
+  realtime preset_release_time;
+  int bist_age;
+  int bist_done_age;
+  bit l2r_toggle;
+  logic [1023:0] l2r_history[$];
+  longint unsigned l2r_checked;
+
+  // traffic generator
+  bit traffic_on;
+  logic [7:0] traffic_sources;
+  int traffic_min_n;
+  int traffic_max_n;
+  int traffic_depth;
+  bit traffic_odd;
+  int traffic_next_source;
+  bit workload_on;
+  logic [7:0] rounds_sources;
+  int rounds_min_n;
+  int rounds_max_n;
+  int rounds_depth;
+  bit virus;
+  logic [127:0] virus_data[SLICES];
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle_n, message);
+  endfunction
+
+  function automatic void finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    $display("summary: test=%s seed=%0d cycles=%0d patches=%0d dropped=%0d l2r_checks=%0d errors=%0d",
+             test_name, seed, cycle_n, completed, dropped, l2r_checked, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("twr_tb: %0d errors", errors);
+    end
+    $finish(0);
+  endfunction
+
+  function automatic longint batch_key(int unsigned order, int index);
+    return (longint'(order) << 12) | longint'(index);
+  endfunction
+
+  // scoreboard
+
+  function automatic void drop_pending(patch_record record);
+    longint key;
+    for (int d = 0; d < SLICES; d++) begin
+      for (int i = pending[d].size() - 1; i >= 0; i--) begin
+        key = pending[d][i];
+        if ((key >> 12) == longint'(record.patch.order)) pending[d].delete(i);
+      end
+    end
+  endfunction
+
+  function automatic void add_pending(int destination, longint key);
+    int position;
+    position = pending[destination].size();
+    while (position > 0 && pending[destination][position - 1] > key) position--;
+    pending[destination].insert(position, key);
+  endfunction
+
+  function automatic void add_mask(patch_record record, logic [7:0] mask);
+    foreach (record.masks[m]) if (record.masks[m] == mask) return;
+    record.masks.push_back(mask);
+    if (record.fixed && record.masks.size() > 1) begin
+      record.fixed = 1'b0;
+      drop_pending(record);
+    end
+  endfunction
+
+  function automatic void add_config_option(config_t option);
+    bit known;
+    known = 1'b0;
+    foreach (core_options[i]) if (core_options[i] == option) known = 1'b1;
+    if (!known) core_options.push_back(option);
+    foreach (patch_by_id[id]) add_mask(patch_by_id[id], option.remote_mask[patch_by_id[id].patch.source]);
+  endfunction
+
+  function automatic void register_patch(twr_patch patch);
+    patch_record record;
+    batch_plan plan;
+    bit known;
+    int capacity;
+    int destination;
+    record = new;
+    record.patch = patch;
+    record.seen_count = 0;
+    foreach (core_options[i]) begin
+      capacity = int'(core_options[i].capacity[patch.source]);
+      known = 1'b0;
+      foreach (record.plans[p]) if (record.plans[p].capacity == capacity) known = 1'b1;
+      if (!known) begin
+        plan = new;
+        plan.capacity = capacity;
+        plan.batches = split(patch, capacity);
+        plan.alive = 1'b1;
+        record.plans.push_back(plan);
+      end
+      known = 1'b0;
+      foreach (record.masks[m]) if (record.masks[m] == core_options[i].remote_mask[patch.source]) known = 1'b1;
+      if (!known) record.masks.push_back(core_options[i].remote_mask[patch.source]);
+    end
+    record.fixed = (record.plans.size() == 1) && (record.masks.size() == 1);
+    if (record.fixed) begin
+      foreach (record.plans[0].batches[k]) begin
+        destination = record.plans[0].batches[k].fixed_destination(record.masks[0]);
+        if (destination >= 0) add_pending(destination, batch_key(patch.order, k));
+      end
+    end
+    if (patch_by_id.exists(patch.patch_id)) fail($sformatf("patch id %0d reused while outstanding", patch.patch_id));
+    patch_by_id[patch.patch_id] = record;
+  endfunction
+
+  function automatic string compare_batch(batch_plan plan, int index, int destination);
+    twr_batch expected;
+    if (index >= plan.batches.size())
+      return $sformatf("batch index %0d, the patch has %0d batches at capacity %0d", index, plan.batches.size(), plan.capacity);
+    expected = plan.batches[index];
+    if (batch_flits[destination].size() != expected.flits())
+      return $sformatf("batch %0d has %0d flits, expected %0d (capacity %0d)", index, batch_flits[destination].size(),
+                       expected.flits(), plan.capacity);
+    foreach (batch_flits[destination][i]) begin
+      if (batch_flits[destination][i] !== expected.flit(i))
+        return $sformatf("batch %0d flit %0d is %h, expected %h (capacity %0d)", index, i, batch_flits[destination][i],
+                         expected.flit(i), plan.capacity);
+    end
+    return "";
+  endfunction
+
+  function automatic void process_batch(int destination);
+    logic [127:0] header;
+    logic [15:0] id;
+    int index;
+    patch_record record;
+    twr_batch expected;
+    string reason;
+    string first_reason;
+    bit allowed;
+    bit done;
+    longint key;
+    header = batch_flits[destination][0];
+    id = header[15:0];
+    index = int'(header[43:32]);
+    if (!patch_by_id.exists(id)) begin
+      fail($sformatf("slice %0d released a batch of patch %0d, which is not outstanding: header %h", destination, id,
+                     header));
+      return;
+    end
+    record = patch_by_id[id];
+    if (record.seen.exists(index)) begin
+      fail($sformatf("slice %0d released batch %0d of patch %0d twice", destination, index, id));
+      return;
+    end
+
+    // content against every configuration the patch may have been split with
+    expected = null;
+    first_reason = "";
+    foreach (record.plans[p]) begin
+      if (!record.plans[p].alive) continue;
+      reason = compare_batch(record.plans[p], index, destination);
+      if (reason == "") begin
+        if (expected == null) expected = record.plans[p].batches[index];
+      end else begin
+        record.plans[p].alive = 1'b0;
+        if (first_reason == "") first_reason = reason;
+      end
+    end
+    if (expected == null) begin
+      fail($sformatf("slice %0d, patch %0d from slice %0d: %s", destination, id, record.patch.source, first_reason));
+      return;
+    end
+
+    // destination against the masks
+    allowed = 1'b0;
+    foreach (record.masks[m]) if (expected.destination_allowed(record.masks[m], destination)) allowed = 1'b1;
+    if (!allowed)
+      fail($sformatf("batch %0d of patch %0d (source %0d, remote %0d, mask %h) released by slice %0d", index, id,
+                     record.patch.source, expected.remote, record.masks[0], destination));
+
+    // API order at each destination
+    key = batch_key(record.patch.order, index);
+    if (key <= last_key[destination])
+      fail($sformatf("slice %0d released patch %0d batch %0d after patch order %0d batch %0d", destination, id, index,
+                     last_key[destination] >> 12, last_key[destination] & 12'hfff));
+    last_key[destination] = key;
+    if (pending[destination].size() > 0 && pending[destination][0] < key) begin
+      fail($sformatf("slice %0d released patch %0d batch %0d before patch order %0d batch %0d", destination, id, index,
+                     pending[destination][0] >> 12, pending[destination][0] & 12'hfff));
+      while (pending[destination].size() > 0 && pending[destination][0] < key) void'(pending[destination].pop_front());
+    end
+    if (pending[destination].size() > 0 && pending[destination][0] == key) void'(pending[destination].pop_front());
+
+    record.seen[index] = 1'b1;
+    record.seen_count++;
+    done = 1'b0;
+    foreach (record.plans[p]) if (record.plans[p].alive && record.plans[p].batches.size() == record.seen_count) done = 1'b1;
+    if (done) begin
+      patch_by_id.delete(id);
+      completed++;
+    end
+  endfunction
+
+  // a core reset or BIST entry has taken effect: whatever was in flight is gone
+  function automatic void flush_core();
+    dropped += patch_by_id.num();
+    patch_by_id.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      pending[s].delete();
+      last_key[s] = -1;
+      batch_flits[s].delete();
+      out_held[s] = 1'b0;
+      stat_in[s] = 0;
+      stat_out[s] = 0;
+      send_queue[s].delete();
+      current[s] = null;
+      presenting[s] = 1'b0;
+      gap_left[s] = 0;
+    end
+    scripted_gap_flit.delete();
+    scripted_gap_length.delete();
+    next_order = 0;
+    epoch++;
+    add_config_option(regs);
+    stats_valid = 1'b1;
+    armed = 1'b1;
+  endfunction
+
+  function automatic void abort_drivers();
+    for (int s = 0; s < SLICES; s++) begin
+      send_queue[s].delete();
+      current[s] = null;
+      presenting[s] = 1'b0;
+      gap_left[s] = 0;
+    end
+  endfunction
+
+  function automatic int unsigned issue_patch(int source, int count);
+    twr_patch patch;
+    patch = new(next_order, source, count);
+    if (virus) virus_data[source] = patch.set_inverting(virus_data[source]);
+    next_order++;
+    send_queue[source].push_back(patch);
+    return patch.order;
+  endfunction
+
+  function automatic int queued(int source);
+    return send_queue[source].size() + ((current[source] != null) ? 1 : 0);
+  endfunction
+
+  function automatic bit drained();
+    for (int s = 0; s < SLICES; s++) begin
+      if (queued(s) != 0) return 1'b0;
+      if (batch_flits[s].size() != 0) return 1'b0;
+    end
+    return patch_by_id.num() == 0;
+  endfunction
+
+  // one clk cycle of drivers, sinks and port checks, at the falling edge
+  function automatic void cycle_work();
+    logic [1023:0] l2r_value;
+    logic [1023:0] l2r_expected;
+    logic [127:0] data;
+    bit take;
+    bit quiet;
+    twr_patch patch;
+    cycle_n++;
+    if (errors >= 20) finish_run();
+    if (cycle_n > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+      finish_run();
+    end
+
+    // return buses: every word leaves four cycles after it entered
+    if (l2r_history.size() >= 4) begin
+      l2r_expected = l2r_history[l2r_history.size() - 4];
+      if ({l2r1_out, l2r0_out} !== l2r_expected)
+        fail($sformatf("return bus out differs from the word that entered 4 cycles earlier (l2r0 %0d, l2r1 %0d)",
+                       l2r0_out !== l2r_expected[511:0], l2r1_out !== l2r_expected[1023:512]));
+      l2r_checked++;
+    end
+    if (l2r_toggle && l2r_history.size() > 0) begin
+      l2r_value = ~l2r_history[l2r_history.size() - 1];
+    end else begin
+      for (int w = 0; w < 32; w++) l2r_value[32*w +: 32] = $urandom();
+    end
+    {l2r1_in, l2r0_in} = l2r_value;
+    l2r_history.push_back(l2r_value);
+    if (l2r_history.size() > 8) void'(l2r_history.pop_front());
+
+    // core reset and BIST hold
+    if (!rst_n || mbist_en) begin
+      hold_age++;
+      functional_age = 0;
+    end else begin
+      hold_age = 0;
+      functional_age++;
+    end
+    if (hold_age == 1) abort_drivers();
+    if (hold_age == QUIET_LATENCY) flush_core();
+    quiet = hold_age >= QUIET_LATENCY;
+    if (armed) begin
+      if ($isunknown(clin_ready) || $isunknown(clout_valid))
+        fail($sformatf("unknown handshake outputs: clin_ready %b clout_valid %b", clin_ready, clout_valid));
+      if (quiet && clin_ready != 8'h00)
+        fail($sformatf("clin_ready %b while the core is held in reset (age %0d)", clin_ready, hold_age));
+      if (quiet && (clout_valid != 8'h00 || clout_last != 8'h00))
+        fail($sformatf("clout_valid %b clout_last %b while the core is held in reset (age %0d)", clout_valid,
+                       clout_last, hold_age));
+      if (expect_ready_high && clin_ready != 8'hff)
+        fail($sformatf("clin_ready %b fell during presetn alone", clin_ready));
+      if (!mbist_en && functional_age > MBIST_CLEAR_CYCLES && (mbist_done !== 1'b0 || mbist_fail !== 1'b0))
+        fail($sformatf("mbist_done %b mbist_fail %b outside BIST", mbist_done, mbist_fail));
+    end
+    if (mbist_en) begin
+      bist_age++;
+      if (mbist_done === 1'b1 && bist_done_age < 0) bist_done_age = bist_age;
+    end else begin
+      bist_age = 0;
+      bist_done_age = -1;
+    end
+
+    // cluster link out: ready, protocol, capture
+    for (int d = 0; d < SLICES; d++) begin
+      clout_ready[d] = !stall[d] && (($urandom() % 100) < ready_percent[d]);
+      if (!armed || hold_age > 0) begin
+        out_held[d] = 1'b0;
+        continue;
+      end
+      if (out_held[d] && (clout_valid[d] !== 1'b1 || {clout_last[d], clout_data[128*d +: 128]} !== out_held_flit[d]))
+        fail($sformatf("slice %0d dropped or changed a cluster link out flit before it was taken", d));
+      take = clout_valid[d] && clout_ready[d];
+      out_held[d] = clout_valid[d] && !clout_ready[d];
+      out_held_flit[d] = {clout_last[d], clout_data[128*d +: 128]};
+      if (!take) continue;
+      data = clout_data[128*d +: 128];
+      out_flits[d]++;
+      stat_out[d]++;
+      if (batch_flits[d].size() == 0) batch_source[d] = int'(data[52:50]);
+      exchanged_flits[batch_source[d]]++;
+      batch_flits[d].push_back(data);
+      if (clout_last[d]) begin
+        process_batch(d);
+        batch_flits[d].delete();
+      end else if (batch_flits[d].size() >= SLOT_FLITS) begin
+        fail($sformatf("slice %0d sent %0d flits without last", d, batch_flits[d].size()));
+        batch_flits[d].delete();
+      end
+    end
+
+    // cluster link in: present, hold until taken
+    for (int s = 0; s < SLICES; s++) begin
+      if (!presenting[s] && (hold_age == 0 || hold_age >= QUIET_LATENCY)) begin
+        if (current[s] == null && send_queue[s].size() > 0) begin
+          current[s] = send_queue[s].pop_front();
+          flit_index[s] = 0;
+        end
+        if (current[s] != null) begin
+          patch = current[s];
+          if (gap_left[s] > 0) begin
+            gap_left[s]--;
+          end else if (scripted_gap_flit.exists(patch.order) && scripted_gap_flit[patch.order] == flit_index[s]) begin
+            gap_left[s] = scripted_gap_length[patch.order] - 1;
+            scripted_gap_flit.delete(patch.order);
+          end else if (($urandom() % 100) >= idle_percent[s]) begin
+            presenting[s] = 1'b1;
+          end
+        end
+      end
+      clin_valid[s] = presenting[s];
+      if (presenting[s]) begin
+        clin_data[128*s +: 128] = current[s].flit(flit_index[s]);
+        clin_last[s] = (flit_index[s] == current[s].flits() - 1);
+      end else begin
+        clin_last[s] = 1'b0;
+        if (!virus) clin_data[128*s +: 128] = {$urandom(), $urandom(), $urandom(), $urandom()};
+      end
+      if (presenting[s] && clin_ready[s] === 1'b1 && armed) begin
+        in_flits[s]++;
+        stat_in[s]++;
+        if (flit_index[s] == 0) register_patch(current[s]);
+        flit_index[s]++;
+        presenting[s] = 1'b0;
+        if (flit_index[s] == current[s].flits()) current[s] = null;
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (!finished) begin
+      cycle_work();
+      -> tick;
+    end
+  end
+
+  // APB reset check, pclk side
+  always @(negedge pclk) begin
+    if (!presetn) begin
+      preset_age++;
+      preset_high_age = 0;
+    end else begin
+      preset_age = 0;
+      preset_high_age++;
+    end
+    if (preset_age == APB_QUIET_LATENCY) apb_armed = 1'b1;
+    if (apb_armed && preset_age >= APB_QUIET_LATENCY && apb_pready !== 1'b0)
+      fail($sformatf("apb_pready %b while presetn has been low for %0d pclk cycles", apb_pready, preset_age));
+    if (apb_armed && preset_high_age > APB_QUIET_LATENCY && apb_pready !== 1'b1)
+      fail($sformatf("apb_pready %b although presetn has been high for %0d pclk cycles", apb_pready, preset_high_age));
+  end
+
+  // program helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(tick);
+  endtask
+
+  function automatic real ready_after_reset_ns();
+    return 4.0 * PCLK_NS + 12.0 * period_ns;
+  endfunction
+
+  function automatic void extend_deadline(real delay_ns);
+    if ($realtime + delay_ns > config_deadline) config_deadline = $realtime + delay_ns;
+  endfunction
+
+  function automatic int with_margin(int bound);
+    return bound - (bound * RATE_MARGIN_PCT + 99) / 100;
+  endfunction
+
+  function automatic void check_rate(string what, int measured, int bound);
+    if (measured < bound) fail($sformatf("%s: %0d flits per kcycle, bound %0d", what, measured, bound));
+  endfunction
+
+  // the least rate over the listed slices, one error per phase
+  function automatic void check_least(string what, int rates[SLICES], logic [7:0] slices, int bound);
+    int least;
+    int which;
+    least = 1 << 30;
+    which = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (slices[s] && rates[s] < least) begin
+        least = rates[s];
+        which = s;
+      end
+    end
+    $display("  %s: least %0d (slice %0d), bound %0d", what, least, which, bound);
+    check_rate($sformatf("%s, slice %0d", what, which), least, bound);
+  endfunction
+
+  // acceptance bound of k identical slices: F_in * min(1/F_out, 1/(k * B))
+  function automatic int acceptance_bound(int count, int capacity, int slices);
+    batch_list_t batches;
+    twr_patch patch;
+    int out;
+    patch = new(0, 0, count);
+    batches = split(patch, capacity);
+    out = 0;
+    foreach (batches[k]) out += batches[k].flits();
+    if (slices * batches.size() > out) out = slices * batches.size();
+    return (FULL_RATE * flits_for_points(count)) / out;
+  endfunction
+
+  function automatic config_t uniform_config(logic [7:0] mask, int capacity);
+    config_t value;
+    for (int s = 0; s < SLICES; s++) begin
+      value.capacity[s] = 16'(capacity);
+      value.remote_mask[s] = mask;
+    end
+    return value;
+  endfunction
+
+  function automatic config_t pinned_config(int capacity, int shift);
+    config_t value;
+    for (int s = 0; s < SLICES; s++) begin
+      value.capacity[s] = 16'(capacity);
+      value.remote_mask[s] = 8'(1 << ((s + shift) % SLICES));
+    end
+    return value;
+  endfunction
+
+  function automatic config_t random_config(bit one_bit, int max_capacity);
+    config_t value;
+    for (int s = 0; s < SLICES; s++) begin
+      value.capacity[s] = 16'($urandom_range(max_capacity, 0));
+      if (one_bit) value.remote_mask[s] = 8'(1 << $urandom_range(SLICES - 1, 0));
+      else value.remote_mask[s] = 8'($urandom());
+    end
+    return value;
+  endfunction
+
+  function automatic int derangement_shift();
+    return $urandom_range(SLICES - 1, 1);
+  endfunction
+
+  function automatic int odd_points();
+    int flits;
+    flits = 3 + 2 * $urandom_range(2, 0);
+    return 4 * (flits - 2) + $urandom_range(4, 1);
+  endfunction
+
+  // the heavy steps run in one helper process and the program posts requests to it, which keeps the
+  // generated code small: Verilator inlines a task at every call site
+  localparam int DO_APB = 1;
+  localparam int DO_CONFIG = 2;
+  localparam int DO_SETTLE = 3;
+  localparam int DO_DRAIN = 4;
+  localparam int DO_READY = 5;
+  localparam int DO_PRESET = 6;
+  localparam int DO_MEASURE = 7;
+  localparam int DO_STATS = 8;
+  localparam int DO_BIST_DONE = 9;
+  localparam int DO_BIST_EXIT = 10;
+
+  int request = 0;
+  bit arg_write;
+  logic [11:0] arg_address;
+  logic [31:0] arg_data;
+  logic [31:0] arg_expected;
+  logic [31:0] arg_care;
+  bit arg_error;
+  bit arg_check;
+  bit arg_align;
+  bit arg_allow_wait;
+  logic [31:0] result_data;
+  logic result_error;
+  int arg_slice;
+  logic [7:0] arg_mask;
+  logic [15:0] arg_capacity;
+  int arg_count;
+  bit arg_flag;
+  bit arg_second_flag;
+  int arg_slack;
+  logic [7:0] arg_which;
+  realtime arg_start;
+  real arg_bound_ns;
+  string arg_what;
+
+  task automatic serve(int code);
+    request = code;
+    wait (request == 0);
+  endtask
+
+  // APB master, driven and sampled away from the rising edge of pclk
+  task automatic apb_transfer();
+    int waits;
+    if (arg_align) @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = arg_write;
+    apb_paddr = arg_address;
+    apb_pwdata = arg_data;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      #1.0;
+      if (apb_pready === 1'b1) break;
+      waits++;
+      if (waits > 40) begin
+        fail($sformatf("APB access to %h never completed", arg_address));
+        break;
+      end
+      @(negedge pclk);
+    end
+    result_data = apb_prdata;
+    result_error = apb_pslverr;
+    if (waits > 0 && !arg_allow_wait) fail($sformatf("APB access to %h took %0d wait states", arg_address, waits));
+    if (arg_check && result_error !== arg_error)
+      fail($sformatf("APB access to %h (write %0d): pslverr %b, expected %b", arg_address, arg_write, result_error,
+                     arg_error));
+    if (arg_check && !arg_write && (result_data & arg_care) !== (arg_expected & arg_care))
+      fail($sformatf("APB read %h: %h, expected %h (bits %h)", arg_address, result_data, arg_expected, arg_care));
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = 12'($urandom());
+    apb_pwdata = $urandom();
+  endtask
+
+  task automatic set_apb(bit write, logic [11:0] address, logic [31:0] data, bit check, bit expect_error,
+                         logic [31:0] expected, logic [31:0] care, bit align, bit allow_wait);
+    arg_write = write;
+    arg_address = address;
+    arg_data = data;
+    arg_check = check;
+    arg_error = expect_error;
+    arg_expected = expected;
+    arg_care = care;
+    arg_align = align;
+    arg_allow_wait = allow_wait;
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data, bit expect_error = 1'b0);
+    set_apb(1'b1, address, data, 1'b1, expect_error, 32'h0, 32'h0, 1'b1, 1'b0);
+    serve(DO_APB);
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
+    set_apb(1'b0, address, 32'h0, 1'b1, 1'b0, 32'h0, 32'h0, 1'b1, 1'b0);
+    serve(DO_APB);
+    data = result_data;
+  endtask
+
+  task automatic apb_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] care = 32'hffff_ffff,
+                            bit expect_error = 1'b0, bit allow_wait = 1'b0);
+    set_apb(1'b0, address, 32'h0, 1'b1, expect_error, expected, care, 1'b1, allow_wait);
+    serve(DO_APB);
+  endtask
+
+  // configuration: register mirror, candidate core sets and the time by which the core must hold the registers
+  task automatic config_write_body();
+    regs.remote_mask[arg_slice] = arg_mask;
+    regs.capacity[arg_slice] = arg_capacity;
+    add_config_option(regs);
+    set_apb(1'b1, ADDR_SLICE_CFG + 12'(4 * arg_slice), {arg_capacity, 8'h00, arg_mask}, 1'b1, 1'b0, 32'h0, 32'h0, 1'b1,
+            1'b0);
+    apb_transfer();
+    extend_deadline(4.0 * PCLK_NS + 10.0 * period_ns);
+  endtask
+
+  task automatic write_slice_config(int slice, logic [7:0] mask, logic [15:0] capacity);
+    arg_slice = slice;
+    arg_mask = mask;
+    arg_capacity = capacity;
+    serve(DO_CONFIG);
+  endtask
+
+  // without poll the core must hold the registers at the deadline; with poll the handshake must also be idle
+  task automatic settle_body();
+    int idle_reads;
+    int reads;
+    bit poll;
+    poll = arg_flag;
+    while ($realtime < config_deadline) @(tick);
+    @(tick);
+    if (poll) begin
+      idle_reads = 0;
+      reads = 0;
+      while (idle_reads < 2) begin
+        set_apb(1'b0, ADDR_STATUS, 32'h0, 1'b1, 1'b0, 32'h0, 32'h0, 1'b1, 1'b0);
+        apb_transfer();
+        reads++;
+        if (result_data[3] == 1'b0 && result_data[0] == 1'b1) idle_reads++;
+        else idle_reads = 0;
+        if (reads > 40) begin
+          fail($sformatf("configuration transfer never finished, STATUS %h", result_data));
+          break;
+        end
+      end
+      wait_cycles(12);
+    end
+    core_options.delete();
+    core_options.push_back(regs);
+  endtask
+
+  task automatic settle_config(bit poll = 1'b0);
+    arg_flag = poll;
+    serve(DO_SETTLE);
+  endtask
+
+  task automatic program_config(config_t value);
+    for (int s = 0; s < SLICES; s++) write_slice_config(s, value.remote_mask[s], value.capacity[s]);
+    settle_config();
+  endtask
+
+  task automatic drain_body();
+    int waited;
+    waited = 0;
+    while (!drained()) begin
+      if (waited >= arg_count) begin
+        fail($sformatf("%s: not drained after %0d cycles, %0d patches outstanding, queued %0d %0d %0d %0d %0d %0d %0d %0d",
+                       arg_what, arg_count, patch_by_id.num(), queued(0), queued(1), queued(2), queued(3), queued(4),
+                       queued(5), queued(6), queued(7)));
+        foreach (patch_by_id[id])
+          $display("  outstanding patch %0d order %0d source %0d points %0d batches seen %0d", id,
+                   patch_by_id[id].patch.order, patch_by_id[id].patch.source, patch_by_id[id].patch.count,
+                   patch_by_id[id].seen_count);
+        abort_drivers();
+        return;
+      end
+      @(tick);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_drain(int bound, string what);
+    arg_count = bound;
+    arg_what = what;
+    serve(DO_DRAIN);
+  endtask
+
+  // one patch from each listed slice shows the split and the destination the core now uses
+  task automatic probe(logic [7:0] sources, int count, string what);
+    for (int s = 0; s < SLICES; s++) if (sources[s]) void'(issue_patch(s, count));
+    wait_drain(2000, what);
+  endtask
+
+  // bound in ns from start, plus one cycle for sampling at the falling edge
+  task automatic ready_body();
+    while ((clin_ready & arg_which) != arg_which) begin
+      if ($realtime - arg_start > arg_bound_ns + period_ns) begin
+        fail($sformatf("clin_ready %b not up %0.1f ns after %s", clin_ready, arg_bound_ns, arg_what));
+        return;
+      end
+      @(tick);
+    end
+  endtask
+
+  task automatic wait_ready(logic [7:0] which, realtime start, real bound_ns, string what);
+    arg_which = which;
+    arg_start = start;
+    arg_bound_ns = bound_ns;
+    arg_what = what;
+    serve(DO_READY);
+  endtask
+
+  task automatic measure_begin();
+    measure_cycle = cycle_n;
+    for (int s = 0; s < SLICES; s++) begin
+      measure_in[s] = in_flits[s];
+      measure_out[s] = out_flits[s];
+      measure_exchanged[s] = exchanged_flits[s];
+    end
+  endtask
+
+  task automatic measure_body();
+    longint unsigned cycles;
+    cycles = cycle_n - measure_cycle;
+    for (int s = 0; s < SLICES; s++) begin
+      rate_in[s] = int'(((in_flits[s] - measure_in[s]) * 1000) / cycles);
+      rate_out[s] = int'(((out_flits[s] - measure_out[s]) * 1000) / cycles);
+      rate_exchanged[s] = int'(((exchanged_flits[s] - measure_exchanged[s]) * 1000) / cycles);
+    end
+    $display("%s over %0d cycles, flits per kcycle by slice", arg_what, cycles);
+    $display("  accepted  %4d %4d %4d %4d %4d %4d %4d %4d", rate_in[0], rate_in[1], rate_in[2], rate_in[3], rate_in[4],
+             rate_in[5], rate_in[6], rate_in[7]);
+    $display("  exchanged %4d %4d %4d %4d %4d %4d %4d %4d", rate_exchanged[0], rate_exchanged[1], rate_exchanged[2],
+             rate_exchanged[3], rate_exchanged[4], rate_exchanged[5], rate_exchanged[6], rate_exchanged[7]);
+    $display("  released  %4d %4d %4d %4d %4d %4d %4d %4d", rate_out[0], rate_out[1], rate_out[2], rate_out[3],
+             rate_out[4], rate_out[5], rate_out[6], rate_out[7]);
+  endtask
+
+  task automatic measure_end(string what);
+    arg_what = what;
+    serve(DO_MEASURE);
+  endtask
+
+  // resets, each changed at the falling edge of its own clock
+  task automatic pulse_rst(int cycles);
+    @(tick);
+    rst_n = 1'b0;
+    wait_cycles(cycles);
+    rst_n = 1'b1;
+    rst_release_time = $realtime;
+    extend_deadline(ready_after_reset_ns());
+  endtask
+
+  function automatic void preset_low();
+    presetn = 1'b0;
+    regs = default_config();
+    add_config_option(regs);
+  endfunction
+
+  function automatic void preset_high();
+    presetn = 1'b1;
+    preset_release_time = $realtime;
+    extend_deadline(7.0 * PCLK_NS + 6.0 * period_ns);
+  endfunction
+
+  // the first access after presetn reads a configuration register at its default
+  task automatic preset_body();
+    int cycles;
+    bit access_after;
+    cycles = arg_count;
+    access_after = arg_flag;
+    if (arg_second_flag) @(negedge pclk);
+    preset_low();
+    repeat (cycles) @(negedge pclk);
+    preset_high();
+    if (access_after) begin
+      set_apb(1'b0, ADDR_SLICE_CFG + 12'(4 * $urandom_range(7, 0)), 32'h0, 1'b1, 1'b0, 32'h0, 32'hffff_ffff, 1'b0, 1'b1);
+      apb_transfer();
+    end
+  endtask
+
+  task automatic pulse_preset(int cycles, bit access_after, bit align = 1'b1);
+    arg_count = cycles;
+    arg_flag = access_after;
+    arg_second_flag = align;
+    serve(DO_PRESET);
+  endtask
+
+  // both resets overlapping: rst_n from rst_start for rst_cycles, presetn from preset_start for preset_cycles
+  task automatic overlap_resets(int rst_start_ns, int rst_cycles, int preset_start_ns, int preset_cycles);
+    fork
+      begin
+        #(rst_start_ns);
+        pulse_rst(rst_cycles);
+      end
+      begin
+        #(preset_start_ns);
+        pulse_preset(preset_cycles, 1'b0);
+      end
+    join
+  endtask
+
+  function automatic realtime later_release();
+    return (rst_release_time > preset_release_time) ? rst_release_time : preset_release_time;
+  endfunction
+
+  task automatic stats_body();
+    if (!stats_valid) return;
+    wait_cycles(8);
+    repeat (12) @(negedge pclk);
+    for (int s = 0; s < SLICES; s++) begin
+      set_apb(1'b0, ADDR_SLICE_STAT + 12'(4 * s), 32'h0, 1'b1, 1'b0, {stat_out[s][15:0], stat_in[s][15:0]},
+              32'hffff_ffff, 1'b1, 1'b0);
+      apb_transfer();
+    end
+  endtask
+
+  task automatic check_stats(string what);
+    arg_what = what;
+    serve(DO_STATS);
+  endtask
+
+  // slack covers the reset exit when a core reset restarts the run
+  task automatic bist_done_body();
+    int start_age;
+    bit expect_fail;
+    start_age = arg_count;
+    expect_fail = arg_flag;
+    while (mbist_done !== 1'b1 && bist_age <= start_age + MBIST_MAX_CYCLES + arg_slack) @(tick);
+    if (mbist_done !== 1'b1) begin
+      fail($sformatf("%s: mbist_done not up %0d cycles after the start", arg_what, MBIST_MAX_CYCLES));
+      return;
+    end
+    $display("%s: mbist_done after %0d cycles, mbist_fail %b", arg_what, bist_done_age - start_age, mbist_fail);
+    if (bist_done_age - start_age < MBIST_MIN_CYCLES)
+      fail($sformatf("%s: mbist_done after %0d cycles, March C- needs %0d", arg_what, bist_done_age - start_age,
+                     MBIST_MIN_CYCLES));
+    if (mbist_fail !== expect_fail)
+      fail($sformatf("%s: mbist_fail %b, expected %b", arg_what, mbist_fail, expect_fail));
+    repeat (4) @(negedge pclk);
+    set_apb(1'b0, ADDR_STATUS, 32'h0, 1'b0, 1'b0, 32'h0, 32'h0, 1'b1, 1'b0);
+    apb_transfer();
+    set_apb(1'b0, ADDR_STATUS, 32'h0, 1'b1, 1'b0, {29'h0, expect_fail, 2'b10}, 32'h0000_0006, 1'b1, 1'b0);
+    apb_transfer();
+    wait_cycles(50);
+    if (mbist_done !== 1'b1 || mbist_fail !== expect_fail) fail($sformatf("%s: done or fail did not hold", arg_what));
+  endtask
+
+  task automatic wait_bist_done(int start_age, bit expect_fail, string what, int slack = 0);
+    arg_count = start_age;
+    arg_flag = expect_fail;
+    arg_what = what;
+    arg_slack = slack;
+    serve(DO_BIST_DONE);
+  endtask
+
+  task automatic bist_exit_body();
+    mbist_en = 1'b0;
+    arg_which = 8'hff;
+    arg_start = $realtime;
+    arg_bound_ns = BIST_EXIT_CYCLES * period_ns;
+    ready_body();
+    wait_cycles(MBIST_CLEAR_CYCLES + 2);
+    repeat (6) @(negedge pclk);
+    set_apb(1'b0, ADDR_STATUS, 32'h0, 1'b1, 1'b0, 32'h0, 32'h0000_0006, 1'b1, 1'b0);
+    apb_transfer();
+  endtask
+
+  task automatic leave_bist(string what);
+    arg_what = what;
+    serve(DO_BIST_EXIT);
+  endtask
+
+  initial begin
+    forever begin
+      wait (request != 0);
+      case (request)
+        DO_APB: apb_transfer();
+        DO_CONFIG: config_write_body();
+        DO_SETTLE: settle_body();
+        DO_DRAIN: drain_body();
+        DO_READY: ready_body();
+        DO_PRESET: preset_body();
+        DO_MEASURE: measure_body();
+        DO_STATS: stats_body();
+        DO_BIST_DONE: bist_done_body();
+        DO_BIST_EXIT: bist_exit_body();
+        default: fail($sformatf("unknown helper request %0d", request));
+      endcase
+      request = 0;
+    end
+  end
+
+  task automatic set_traffic(logic [7:0] sources, int min_n, int max_n, int idle, int ready);
+    traffic_sources = sources;
+    traffic_min_n = min_n;
+    traffic_max_n = max_n;
+    for (int s = 0; s < SLICES; s++) begin
+      idle_percent[s] = idle;
+      ready_percent[s] = ready;
+      stall[s] = 1'b0;
+    end
+  endtask
+
+  // API order over the clusters: the next patch waits for its cluster's queue
+  task automatic traffic_loop();
+    int count;
+    int issued;
+    forever begin
+      @(tick);
+      if (hold_age > 0 && hold_age < QUIET_LATENCY) continue;
+      if (workload_on) begin
+        for (int s = 0; s < SLICES; s++) begin
+          if (rounds_sources[s] && queued(s) < rounds_depth) begin
+            for (int t = 0; t < SLICES; t++)
+              if (rounds_sources[t]) void'(issue_patch(t, $urandom_range(rounds_max_n, rounds_min_n)));
+            break;
+          end
+        end
+      end
+      if (!traffic_on || traffic_sources == 8'h00) continue;
+      issued = 0;
+      while (issued < 4) begin
+        if (traffic_next_source < 0 || !traffic_sources[traffic_next_source]) begin
+          do traffic_next_source = $urandom_range(SLICES - 1, 0);
+          while (!traffic_sources[traffic_next_source]);
+        end
+        if (queued(traffic_next_source) >= traffic_depth) break;
+        count = traffic_odd ? odd_points() : $urandom_range(traffic_max_n, traffic_min_n);
+        void'(issue_patch(traffic_next_source, count));
+        traffic_next_source = -1;
+        issued++;
+      end
+    end
+  endtask
+
+  // sustained rounds: one patch per listed cluster per round, in slice order
+  task automatic start_rounds(logic [7:0] sources, int min_n, int max_n, int depth);
+    rounds_sources = sources;
+    rounds_min_n = min_n;
+    rounds_max_n = max_n;
+    rounds_depth = depth;
+    workload_on = 1'b1;
+  endtask
+
+  task automatic stop_rounds();
+    workload_on = 1'b0;
+    @(tick);
+  endtask
+
+  task automatic measure_rounds(string what, logic [7:0] sources, int min_n, int max_n, int warm, int window);
+    start_rounds(sources, min_n, max_n, 2);
+    wait_cycles(warm);
+    measure_begin();
+    wait_cycles(window);
+    measure_end(what);
+    stop_rounds();
+  endtask
+
+  task automatic start_run();
+    errors = 0;
+    cycle_n = 0;
+    finished = 1'b0;
+    completed = 0;
+    dropped = 0;
+    epoch = 0;
+    next_order = 0;
+    armed = 1'b0;
+    apb_armed = 1'b0;
+    hold_age = 0;
+    functional_age = 0;
+    preset_age = 0;
+    preset_high_age = 0;
+    bist_age = 0;
+    bist_done_age = -1;
+    stats_valid = 1'b0;
+    l2r_toggle = 1'b0;
+    l2r_checked = 0;
+    traffic_on = 1'b0;
+    traffic_sources = 8'h00;
+    traffic_min_n = 1;
+    traffic_max_n = 1;
+    traffic_depth = 2;
+    traffic_odd = 1'b0;
+    traffic_next_source = -1;
+    workload_on = 1'b0;
+    rounds_sources = 8'h00;
+    rounds_min_n = 1;
+    rounds_max_n = 1;
+    rounds_depth = 2;
+    virus = 1'b0;
+    expect_ready_high = 1'b0;
+    config_deadline = 0;
+    rst_release_time = 0;
+    preset_release_time = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      current[s] = null;
+      presenting[s] = 1'b0;
+      flit_index[s] = 0;
+      idle_percent[s] = 0;
+      gap_left[s] = 0;
+      ready_percent[s] = 100;
+      stall[s] = 1'b0;
+      batch_source[s] = 0;
+      out_held[s] = 1'b0;
+      last_key[s] = -1;
+      in_flits[s] = 0;
+      out_flits[s] = 0;
+      exchanged_flits[s] = 0;
+      stat_in[s] = 0;
+      stat_out[s] = 0;
+      virus_data[s] = {$urandom(), $urandom(), $urandom(), $urandom()};
+    end
+    regs = default_config();
+    core_options.delete();
+    core_options.push_back(regs);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = 12'h0;
+    apb_pwdata = 32'h0;
+    clin_valid = 8'h00;
+    clin_last = 8'h00;
+    clin_data = '0;
+    clout_ready = 8'h00;
+    l2r0_in = '0;
+    l2r1_in = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    mbist_en = 1'b0;
+    fork
+      traffic_loop();
+    join_none
+
+    // both resets together at their minimum lengths, from whatever state the flops start in
+    wait_cycles(4);
+    overlap_resets(0, RESET_CLK_CYCLES, 0, PRESET_PCLK_CYCLES);
+    wait_ready(8'hff, later_release(), ready_after_reset_ns(), "power-on reset");
+    settle_config();
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    int figure;
+    watchdog_cycles = 8000;
+    program_config(pinned_config(0, derangement_shift()));
+    l2r_toggle = 1'b1;
+    virus = 1'b1;
+    measure_rounds("workload", 8'hff, 28, 28, 400, 2000);
+    figure = FULL_RATE;
+    for (int s = 0; s < SLICES; s++) begin
+      if (rate_in[s] < figure) figure = rate_in[s];
+      if (rate_out[s] < figure) figure = rate_out[s];
+      if (rate_exchanged[s] < figure) figure = rate_exchanged[s];
+    end
+    $display("FIGURE flits_per_kcycle %0d", figure);
+    check_rate("workload, least of accepted, exchanged and released", figure, FULL_RATE);
+    wait_drain(1000, "workload");
+    check_stats("workload");
+  endtask
+
+  task automatic test_split();
+    int bound;
+    int total;
+    watchdog_cycles = 24000;
+
+    // split patches through a permutation against the flit balance
+    for (int capacity = 0; capacity <= 28; capacity += 28) begin
+      program_config(pinned_config(capacity, derangement_shift()));
+      bound = acceptance_bound(56, capacity, SLICES);
+      measure_rounds($sformatf("N=56 CAPACITY=%0d", capacity), 8'hff, 56, 56, 300, 1500);
+      check_least($sformatf("N=56 CAPACITY=%0d accepted against the flit balance %0d", capacity, bound), rate_in,
+                  8'hff, with_margin(bound));
+      check_least($sformatf("N=56 CAPACITY=%0d released", capacity), rate_out, 8'hff, with_margin(FULL_RATE));
+      wait_drain(1500, "split through a permutation");
+    end
+
+    // mixed N and capacities, pinned masks, gaps and back-pressure
+    program_config(random_config(1'b1, 60));
+    set_traffic(8'hff, 1, 200, 5, 90);
+    traffic_on = 1'b1;
+    wait_cycles(1500);
+    traffic_on = 1'b0;
+    wait_drain(3000, "split mixed N");
+    set_traffic(8'h00, 1, 1, 0, 100);
+
+    // all-ones masks against the aggregate token rate
+    for (int k = 0; k < 3; k++) begin
+      int count;
+      int capacity;
+      count = (k == 0) ? 28 : (k == 1) ? 4 : 56;
+      capacity = (k == 2) ? 28 : 0;
+      program_config(uniform_config(8'hff, capacity));
+      bound = acceptance_bound(count, capacity, SLICES);
+      measure_rounds($sformatf("all-ones masks, N=%0d CAPACITY=%0d", count, capacity), 8'hff, count, count, 300, 1200);
+      check_least($sformatf("all-ones N=%0d CAPACITY=%0d accepted against the token rate %0d", count, capacity, bound),
+                  rate_in, 8'hff, with_margin(bound));
+      wait_drain(1500, "all-ones");
+    end
+
+    // four sources feeding slice 3
+    program_config(uniform_config(8'h08, 0));
+    measure_rounds("slices 0, 2, 4 and 6 to slice 3", 8'h55, 28, 28, 300, 1200);
+    check_rate("four sources to slice 3, released", rate_out[3], with_margin(FULL_RATE));
+    total = rate_in[0] + rate_in[2] + rate_in[4] + rate_in[6];
+    check_rate("four sources to slice 3, accepted together", total, with_margin(FULL_RATE));
+    wait_drain(1500, "four to one");
+
+    // one source of 4-point patches at one flit per cycle, local and remote
+    for (int remote = 0; remote < 2; remote++) begin
+      program_config(uniform_config(remote ? 8'h01 : 8'h00, 0));
+      for (int k = 0; k < 250; k++) void'(issue_patch(4, 4));
+      wait_cycles(40);
+      measure_begin();
+      wait_cycles(400);
+      measure_end($sformatf("N=4 from slice 4, %s", remote ? "to slice 0" : "local"));
+      check_rate("N=4 patches accepted by slice 4", rate_in[4], with_margin(FULL_RATE));
+      wait_drain(800, "N=4");
+    end
+    check_stats("split");
+  endtask
+
+  task automatic test_order();
+    watchdog_cycles = 90000;
+
+    // every cluster to slice 2, patches spread over the clusters in API order
+    program_config(uniform_config(8'h04, 0));
+    set_traffic(8'hff, 1, 60, 30, 100);
+    traffic_on = 1'b1;
+    wait_cycles(800);
+    traffic_on = 1'b0;
+    wait_drain(2000, "all clusters to slice 2");
+
+    // random spread with pinned masks and split patches
+    program_config(random_config(1'b1, 40));
+    set_traffic(8'hff, 1, 90, 10, 80);
+    traffic_on = 1'b1;
+    wait_cycles(1000);
+    traffic_on = 1'b0;
+    wait_drain(3000, "spread over the clusters");
+    set_traffic(8'h00, 1, 1, 0, 100);
+
+    // two slices swapping through full windows
+    program_config(uniform_config(8'h00, 0));
+    write_slice_config(0, 8'h02, 16'd28);
+    write_slice_config(1, 8'h01, 16'd28);
+    settle_config();
+    stall[0] = 1'b1;
+    stall[1] = 1'b1;
+    for (int k = 0; k < 45; k++) begin
+      void'(issue_patch(0, 56));
+      void'(issue_patch(1, 29 + $urandom_range(27, 0)));
+    end
+    wait_cycles(1200);
+    stall[0] = 1'b0;
+    stall[1] = 1'b0;
+    ready_percent[0] = 60;
+    ready_percent[1] = 60;
+    wait_drain(4000, "swap through full windows");
+    ready_percent[0] = 100;
+    ready_percent[1] = 100;
+
+    // short patches through a permutation until patch_id wraps; every token wraps on the way
+    program_config(pinned_config(0, derangement_shift()));
+    start_rounds(8'hff, 1, 4, 2);
+    while (next_order < 65536 + 512) @(tick);
+    stop_rounds();
+    wait_drain(2000, "patch_id wrap");
+    $display("order: %0d patches, patch_id wrapped at 65536", next_order);
+    check_stats("order");
+  endtask
+
+  task automatic test_reset();
+    watchdog_cycles = 20000;
+    program_config(random_config(1'b1, 50));
+    set_traffic(8'hff, 1, 100, 10, 85);
+    traffic_on = 1'b1;
+
+    // rst_n alone in mid-traffic; the drivers offer a descriptor throughout, so the first cycle after counts
+    for (int k = 0; k < 3; k++) begin
+      wait_cycles($urandom_range(400, 150));
+      pulse_rst(RESET_CLK_CYCLES);
+      wait_ready(8'hff, rst_release_time, ready_after_reset_ns(), "rst_n alone in mid-traffic");
+    end
+    wait_cycles(300);
+    traffic_on = 1'b0;
+    wait_drain(3000, "after rst_n alone");
+    check_stats("reset, rst_n alone");
+
+    // configuration written while rst_n is low
+    fork
+      pulse_rst(400);
+    join_none
+    wait_cycles(10);
+    for (int s = 0; s < SLICES; s++) write_slice_config(s, 8'(1 << $urandom_range(7, 0)), 16'($urandom_range(50, 1)));
+    wait (rst_n === 1'b1);
+    wait_ready(8'hff, rst_release_time, ready_after_reset_ns(), "rst_n with a configuration written during it");
+    settle_config();
+    probe(8'hff, 60, "probe after configuration under rst_n");
+
+    // both resets in mid-traffic: together, presetn ending last, presetn first, rst_n ending last
+    for (int k = 0; k < 4; k++) begin
+      program_config(random_config(1'b1, 50));
+      traffic_on = 1'b1;
+      wait_cycles($urandom_range(300, 100));
+      case (k)
+        0: overlap_resets(0, RESET_CLK_CYCLES, 0, PRESET_PCLK_CYCLES);
+        1: overlap_resets(0, RESET_CLK_CYCLES, 20, 6);
+        2: overlap_resets(15, RESET_CLK_CYCLES, 0, PRESET_PCLK_CYCLES);
+        default: overlap_resets(0, 60, 10, PRESET_PCLK_CYCLES);
+      endcase
+      wait_ready(8'hff, later_release(), ready_after_reset_ns(), $sformatf("both resets, case %0d", k));
+      settle_config();
+      wait_cycles(200);
+      traffic_on = 1'b0;
+      wait_drain(3000, "both resets");
+      probe(8'hff, 60, "probe after both resets");
+    end
+    check_stats("reset");
+  endtask
+
+  // a register write starts a configuration transfer, and a reset lands at each cycle of it
+  task automatic test_reset_cdc();
+    int slice;
+    int offsets[6] = '{0, 5, 12, 20, 30, 42};
+    watchdog_cycles = 40000;
+    program_config(random_config(1'b1, 50));
+
+    // every clk cycle from the write through the acknowledge, about four pclk periods
+    for (int k = 0; k < 48; k++) begin
+      slice = k % SLICES;
+      write_slice_config(slice, 8'(1 << $urandom_range(7, 0)), 16'($urandom_range(50, 1)));
+      wait_cycles(k);
+      pulse_rst(RESET_CLK_CYCLES);
+      wait_ready(8'hff, rst_release_time, ready_after_reset_ns(), $sformatf("rst_n %0d cycles after a write", k));
+      settle_config(1'b1);
+      probe(8'(1 << slice), 60, $sformatf("probe, rst_n at clk offset %0d", k));
+    end
+    for (int k = 0; k < 6; k++) begin
+      slice = k % SLICES;
+      write_slice_config(slice, 8'(1 << $urandom_range(7, 0)), 16'($urandom_range(50, 1)));
+      repeat (k) @(negedge pclk);
+      pulse_preset(PRESET_PCLK_CYCLES, 1'b1, 1'b0);
+      settle_config(1'b1);
+      probe(8'(1 << slice), 60, $sformatf("probe, presetn at pclk offset %0d", k));
+    end
+    for (int k = 0; k < 6; k++) begin
+      slice = (k + 3) % SLICES;
+      write_slice_config(slice, 8'(1 << $urandom_range(7, 0)), 16'($urandom_range(50, 1)));
+      overlap_resets(k * 10, RESET_CLK_CYCLES, k * 10, PRESET_PCLK_CYCLES);
+      wait_ready(8'hff, later_release(), ready_after_reset_ns(), $sformatf("both resets %0d pclk after a write", k));
+      settle_config(1'b1);
+      probe(8'(1 << slice), 60, $sformatf("probe, both resets at pclk offset %0d", k));
+    end
+
+    // presetn during the first configuration load after rst_n
+    foreach (offsets[i]) begin
+      program_config(random_config(1'b1, 50));
+      pulse_rst(RESET_CLK_CYCLES);
+      wait_cycles(offsets[i]);
+      pulse_preset(PRESET_PCLK_CYCLES, 1'b1, 1'b0);
+      wait_ready(8'hff, rst_release_time, ready_after_reset_ns(), "presetn during the configuration load");
+      settle_config(1'b1);
+      probe(8'hff, 60, $sformatf("probe, presetn %0d cycles into the load after rst_n", offsets[i]));
+    end
+    check_stats("reset_cdc");
+  endtask
+
+  task automatic test_apb();
+    logic [31:0] written[SLICES];
+    logic [11:0] unmapped[$];
+    watchdog_cycles = 20000;
+
+    // reset values, once the status handshake has delivered a set
+    repeat (10) @(negedge pclk);
+    apb_expect(ADDR_ID, ID_VALUE);
+    apb_expect(ADDR_WINDOW, WINDOW_VALUE);
+    apb_expect(ADDR_STATUS, 32'h0000_0001);
+    for (int s = 0; s < SLICES; s++) begin
+      apb_expect(ADDR_SLICE_CFG + 12'(4 * s), 32'h0);
+      apb_expect(ADDR_SLICE_STAT + 12'(4 * s), 32'h0);
+    end
+
+    // read and write, reserved bits read as zero
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        written[s] = (pass == 0) ? $urandom() : ~written[s];
+        regs.remote_mask[s] = written[s][7:0];
+        regs.capacity[s] = written[s][31:16];
+        add_config_option(regs);
+        apb_write(ADDR_SLICE_CFG + 12'(4 * s), written[s]);
+        extend_deadline(4.0 * PCLK_NS + 10.0 * period_ns);
+      end
+      for (int s = 0; s < SLICES; s++) apb_expect(ADDR_SLICE_CFG + 12'(4 * s), written[s] & SLICE_CFG_BITS);
+    end
+    settle_config();
+
+    // unmapped and misaligned addresses answer with pslverr, read as zero and change nothing
+    unmapped = '{12'h00c, 12'h001, 12'h006, 12'h011, 12'h013, 12'h02e, 12'h030, 12'h03c, 12'h042, 12'h060, 12'h07c,
+                 12'h080, 12'h400, 12'h810, 12'hffc};
+    foreach (unmapped[i]) begin
+      apb_expect(unmapped[i], 32'h0, 32'hffff_ffff, 1'b1);
+      apb_write(unmapped[i], $urandom(), 1'b1);
+    end
+
+    // writes to read-only registers are ignored without error
+    apb_write(ADDR_ID, 32'h0);
+    apb_write(ADDR_STATUS, 32'hffff_ffff);
+    apb_write(ADDR_WINDOW, 32'h0);
+    apb_write(ADDR_SLICE_STAT + 12'h01c, 32'hffff_ffff);
+    apb_expect(ADDR_ID, ID_VALUE);
+    apb_expect(ADDR_WINDOW, WINDOW_VALUE);
+    apb_expect(ADDR_STATUS, 32'h0000_0001);
+    apb_expect(ADDR_SLICE_STAT + 12'h01c, 32'h0);
+    for (int s = 0; s < SLICES; s++) apb_expect(ADDR_SLICE_CFG + 12'(4 * s), written[s] & SLICE_CFG_BITS);
+    probe(8'hff, 60, "probe after unmapped and read-only writes");
+
+    // accesses during a configuration transfer: busy, immediate readback, the last value wins
+    program_config(random_config(1'b1, 50));
+    write_slice_config(5, 8'h01, 16'd9);
+    apb_expect(ADDR_STATUS, 32'h0000_0009);
+    apb_expect(ADDR_SLICE_CFG + 12'h014, 32'h0009_0001);
+    write_slice_config(5, 8'h80, 16'd17);
+    apb_expect(ADDR_SLICE_CFG + 12'h014, 32'h0011_0080);
+    write_slice_config(2, 8'h40, 16'd33);
+    settle_config();
+    apb_expect(ADDR_STATUS, 32'h0000_0001);
+    probe(8'h24, 60, "probe after writes during a transfer");
+
+    // accesses held through presetn complete after it on reset values
+    @(negedge pclk);
+    preset_low();
+    repeat (4) @(negedge pclk);
+    fork
+      begin
+        set_apb(1'b0, ADDR_SLICE_CFG + 12'h014, 32'h0, 1'b1, 1'b0, 32'h0, 32'hffff_ffff, 1'b1, 1'b1);
+        serve(DO_APB);
+      end
+      begin
+        repeat (3) @(negedge pclk);
+        preset_high();
+      end
+    join
+    @(negedge pclk);
+    preset_low();
+    repeat (4) @(negedge pclk);
+    regs.remote_mask[6] = 8'h08;
+    regs.capacity[6] = 16'd3;
+    fork
+      begin
+        set_apb(1'b1, ADDR_SLICE_CFG + 12'h018, 32'h0003_5508, 1'b1, 1'b0, 32'h0, 32'h0, 1'b1, 1'b1);
+        serve(DO_APB);
+      end
+      begin
+        repeat (2) @(negedge pclk);
+        preset_high();
+      end
+    join
+    add_config_option(regs);
+    extend_deadline(4.0 * PCLK_NS + 10.0 * period_ns);
+    apb_expect(ADDR_SLICE_CFG + 12'h018, 32'h0003_0008);
+    apb_expect(ADDR_SLICE_CFG + 12'h014, 32'h0);
+    settle_config();
+    probe(8'h60, 60, "probe after accesses held through presetn");
+
+    // presetn alone while idle: clin_ready stays up and the core takes the defaults
+    program_config(random_config(1'b1, 50));
+    expect_ready_high = 1'b1;
+    pulse_preset(PRESET_PCLK_CYCLES, 1'b1);
+    for (int s = 0; s < SLICES; s++) apb_expect(ADDR_SLICE_CFG + 12'(4 * s), 32'h0);
+    settle_config();
+    expect_ready_high = 1'b0;
+    probe(8'hff, 60, "probe after presetn alone");
+
+    // presetn alone in mid-traffic, readback against behaviour
+    program_config(random_config(1'b1, 50));
+    set_traffic(8'hff, 1, 100, 10, 85);
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    pulse_preset(PRESET_PCLK_CYCLES, 1'b1);
+    for (int s = 0; s < SLICES; s++) apb_expect(ADDR_SLICE_CFG + 12'(4 * s), 32'h0);
+    settle_config();
+    wait_cycles(300);
+    traffic_on = 1'b0;
+    wait_drain(3000, "presetn alone in mid-traffic");
+    probe(8'hff, 60, "probe after presetn alone in mid-traffic");
+
+    // counters against the traffic
+    program_config(random_config(1'b0, 80));
+    set_traffic(8'hff, 1, 120, 10, 90);
+    traffic_on = 1'b1;
+    wait_cycles(1500);
+    traffic_on = 1'b0;
+    wait_drain(3000, "apb traffic");
+    check_stats("apb");
+  endtask
+
+  task automatic test_bist();
+    watchdog_cycles = 16000;
+    program_config(random_config(1'b1, 50));
+    set_traffic(8'hff, 1, 100, 5, 90);
+    traffic_on = 1'b1;
+    wait_cycles(400);
+
+    // entered and left in mid-traffic
+    mbist_en = 1'b1;
+    wait_bist_done(0, 1'b0, "BIST in mid-traffic");
+    leave_bist("leaving BIST");
+    wait_cycles(600);
+    traffic_on = 1'b0;
+    wait_drain(3000, "after BIST");
+    probe(8'hff, 60, "probe after BIST");
+    check_stats("bist");
+
+    // mbist_en low in the middle of a run stops it
+    traffic_on = 1'b1;
+    wait_cycles(200);
+    mbist_en = 1'b1;
+    wait_cycles(1000);
+    if (mbist_done !== 1'b0) fail("mbist_done up in the middle of a run");
+    leave_bist("leaving BIST in the middle of a run");
+    wait_cycles(600);
+    traffic_on = 1'b0;
+    wait_drain(3000, "after an interrupted BIST");
+    check_stats("bist");
+  endtask
+
+  // rst_n in the middle of the run restarts it, and the restarted run finds the stuck bit
+  task automatic test_bist_fault();
+    int start_age;
+    watchdog_cycles = 10000;
+    mbist_en = 1'b1;
+    wait_cycles(1500);
+    if (mbist_done !== 1'b0) fail("mbist_done up in the middle of a run");
+    pulse_rst(RESET_CLK_CYCLES);
+    start_age = bist_age;
+    wait_bist_done(start_age, 1'b1, "BIST with a stuck bit, restarted by rst_n", QUIET_LATENCY);
+    leave_bist("leaving BIST");
+  endtask
+
+  task automatic test_review();
+    int unsigned order;
+    watchdog_cycles = 24000;
+
+    // one source, odd batch lengths arriving in token order
+    for (int flits = 3; flits <= 7; flits += 2) begin
+      program_config(uniform_config(8'h10, 0));
+      for (int k = 0; k < 600 / flits; k++) void'(issue_patch(1, 4 * (flits - 2) + $urandom_range(4, 1)));
+      wait_cycles(60);
+      measure_begin();
+      wait_cycles(400);
+      measure_end($sformatf("%0d-flit batches, slice 1 to slice 4", flits));
+      check_rate($sformatf("%0d-flit batches in order, released by slice 4", flits), rate_out[4], with_margin(FULL_RATE));
+      wait_drain(1000, "odd batches in order");
+    end
+
+    // two sources alternating odd batches to one destination at full rate: D stays at 2
+    for (int flits = 3; flits <= 7; flits += 2) begin
+      program_config(uniform_config(8'h20, 0));
+      for (int k = 0; k < 500 / flits; k++) begin
+        void'(issue_patch(0, 4 * (flits - 2) + $urandom_range(4, 1)));
+        void'(issue_patch(7, 4 * (flits - 2) + $urandom_range(4, 1)));
+      end
+      wait_cycles(100);
+      measure_begin();
+      wait_cycles(500);
+      measure_end($sformatf("%0d-flit batches, slices 0 and 7 to slice 5", flits));
+      check_rate($sformatf("%0d-flit batches from two sources, released by slice 5", flits), rate_out[5],
+                 with_margin(FULL_RATE));
+      wait_drain(1500, "odd batches from two sources");
+    end
+
+    // token order 0,2,1,3 at slice 6: slice 5 sends a full local batch ahead of each batch for slice 6
+    program_config(uniform_config(8'h40, 0));
+    write_slice_config(5, 8'h40, 16'd28);
+    settle_config();
+    for (int k = 0; k < 40; k++) begin
+      void'(issue_patch(2, 8 * $urandom_range(3, 1)));
+      void'(issue_patch(5, 28 + 8 * $urandom_range(3, 1)));
+    end
+    wait_drain(3000, "two sources out of token order");
+
+    // four sources to slice 7 with random odd lengths and arrival order
+    program_config(uniform_config(8'h80, 0));
+    traffic_odd = 1'b1;
+    set_traffic(8'h0f, 0, 0, 0, 100);
+    traffic_on = 1'b1;
+    wait_cycles(200);
+    measure_begin();
+    wait_cycles(1200);
+    measure_end("odd batches from four sources to slice 7");
+    check_rate("odd batches in mixed order, released by slice 7", rate_out[7], ODD_FLOOR);
+
+    // gaps inside batches and long back-pressure on slice 7
+    set_traffic(8'h0f, 0, 0, 20, 100);
+    wait_cycles(300);
+    stall[7] = 1'b1;
+    wait_cycles(700);
+    stall[7] = 1'b0;
+    wait_cycles(300);
+    ready_percent[7] = 30;
+    wait_cycles(400);
+    traffic_on = 1'b0;
+    traffic_odd = 1'b0;
+    ready_percent[7] = 100;
+    wait_drain(4000, "odd batches with gaps and back-pressure");
+    set_traffic(8'h00, 1, 1, 0, 100);
+
+    // every slot of slice 5 used twice, with different data each time
+    program_config(uniform_config(8'h20, 0));
+    for (int pass = 0; pass < 2; pass++) begin
+      stall[5] = 1'b1;
+      for (int k = 0; k < 9; k++) for (int s = 0; s < SLICES; s++) void'(issue_patch(s, 28));
+      wait_cycles(700);
+      if (clout_valid[5] !== 1'b1) fail("slice 5 shows no batch after its window filled");
+      stall[5] = 1'b0;
+      wait_drain(2000, "slot reuse");
+    end
+
+    // gaps inside batches while the token is already expected, into slots that hold old data
+    order = issue_patch(3, 28);
+    scripted_gap_flit[order] = 4;
+    scripted_gap_length[order] = 60;
+    order = issue_patch(3, 27);
+    scripted_gap_flit[order] = 1;
+    scripted_gap_length[order] = 40;
+    order = issue_patch(6, 21);
+    scripted_gap_flit[order] = 6;
+    scripted_gap_length[order] = 50;
+    wait_drain(1000, "gap with the token expected");
+    check_stats("review");
+  endtask
+
+  task automatic test_random();
+    watchdog_cycles = 20000;
+    for (int phase = 0; phase < 3; phase++) begin
+      program_config(random_config(phase[0], 120));
+      set_traffic(8'($urandom_range(255, 1)), 1, $urandom_range(300, 4), 0, 100);
+      for (int s = 0; s < SLICES; s++) begin
+        idle_percent[s] = $urandom_range(30, 0);
+        ready_percent[s] = $urandom_range(100, 50);
+      end
+      traffic_depth = $urandom_range(3, 1);
+      traffic_on = 1'b1;
+      wait_cycles(1000);
+      traffic_on = 1'b0;
+      wait_drain(5000, $sformatf("random phase %0d", phase));
+    end
+    check_stats("random");
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    watchdog_cycles = 5000;
+    start_run();
+    case (test_name)
+      "workload": test_workload();
+      "split": test_split();
+      "order": test_order();
+      "reset": test_reset();
+      "reset_cdc": test_reset_cdc();
+      "apb": test_apb();
+      "bist": test_bist();
+      "bist_fault": test_bist_fault();
+      "review": test_review();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(20);
+    finish_run();
+  end
+
+endmodule
