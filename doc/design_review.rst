@@ -147,6 +147,35 @@ Covering runs are named by their bench plusargs, by model, or by flow run.
      - The project's design target is 1.2% at the top and 0.4% in the slice at virus power, 2.0% combined at 1.25
        times. The fixed limits (0.4% slice, 2.0% top) stay as they are.
      - the combined IR script, signoff ir, grid-only IR run at floorplan
+   * - M1
+     - Message model variant that grants out of request order (masks 0x02 and 0x01, window of two): slice 0
+       requests L0, A0, A1 and slice 1 requests L2, A2, A3. A0 and A1 take both entries of slice 1, A2 and A3 both
+       of slice 0, and the local batches L0 and L2 wait for ever. Deadlock after 14 steps.
+     - major
+     - None needed in the design, which grants in API order. The variant is kept so that the model is seen to fail.
+     - the message model (passes), its unordered variant (fails), ``+test=order`` (two slices swapping through
+       full windows)
+   * - M2
+     - Cycle model: a match register loaded in the cycle that issues the previous batch matches that batch again,
+       because the expected token only advances at the end of the cycle, and reads its entry after it is freed.
+     - major
+     - The window advances the expected token when a match is registered, not when it is issued, so a registered
+       match can never be the batch just issued.
+     - the cycle model, ``+test=review`` (back-to-back two-flit batches)
+   * - M3
+     - Cycle model: with reads alternating banks and arrivals repeating a bank at most once at a batch boundary, a
+       write queue never holds more than two flits, so the write-wins branch never fires.
+     - minor
+     - None. Depth four is kept as margin for arrival orders that the model does not generate. The branch cannot be
+       reached by the bench, so a mutant inside it survives and is listed.
+     - the cycle model
+   * - O1
+     - CAPACITY 28, N = 56 through a permutation: every crossbar output carries two sources' batches, each held
+       whole, and head-of-line blocking in the input queues holds acceptance at 730 flits per kcycle against the
+       flit balance of 937.5 (642 with all-ones masks).
+     - major
+     - Open. The bench run fails and is listed as pending.
+     - ``+test=split``
 
 Not taken: reading the 50 um bump pitch as one lattice per rail, which two reviewers proposed to ease the top's
 drop. The design keeps one 50 um lattice with VDD and VSS alternating and closes the drop with a dense M8 and M9
