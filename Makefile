@@ -1,9 +1,9 @@
 SHELL := /bin/bash
 JOBS ?= 8
 
-.PHONY: all ci lock bench mutants early views signoff clean
+.PHONY: all ci lock bench mutants early clean
 
-all: views
+all: ci
 
 lock:
 	signoff lock
@@ -16,11 +16,16 @@ bench: lock
 mutants:
 	signoff run signoff/twr_top.toml --only mutants -j $(JOBS) --out build/signoff/twr_top.mutants
 
+# constraints and taps before routing: the slice on its placed database, the top on its netlist
+early: slice-place top-synth
+	signoff run signoff/twr_slice.toml --early build/twr_slice/results/asap7/twr_slice/base/3_place.odb -j $(JOBS)
+	signoff run signoff/twr_top.toml --early build/twr_top/synth.v -j $(JOBS)
+
 -include model/model.mk
 -include flow/flow.mk
 -include scripts/scripts.mk
 
-ci: bench mutants ci-flow
+ci: bench mutants xcheck xcheck-selftest ci-flow early
 
 clean:
 	rm -rf build/signoff build/twr_slice build/twr_top

@@ -64,12 +64,16 @@ module twr_slice #(
 
   assign bist_rst = !rst_n_q;
 
+  // mbist_en is registered without a reset, so a slice whose core reset ends while the memory test
+  // is still enabled stays in functional reset on the same edge as the top
+  always_ff @(posedge clk) begin
+    mbist_en_q <= mbist_en;
+  end
+
   always_ff @(posedge clk) begin
     if (bist_rst) begin
-      mbist_en_q <= 1'b0;
       mbist_start_q <= 1'b0;
     end else begin
-      mbist_en_q <= mbist_en;
       mbist_start_q <= mbist_start;
     end
   end

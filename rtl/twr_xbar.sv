@@ -17,7 +17,7 @@ module twr_xbar (
   output logic [1023:0] out_data
 );
 
-  // queued flit: last 140, dest 139:137, token 136:129, bank 128, data 127:0, and the head without dest
+  // a queued flit is {last, dest, token, bank, data}, the head register keeps it without dest
   localparam int FLIT_BITS = 141;
   localparam int PAYLOAD_BITS = 138;
 
@@ -47,9 +47,9 @@ module twr_xbar (
   logic [7:0]                pop;
 
   // input queues
-  // The queue is the head register and three entries behind it. Four entries cover the credit loop of four
-  // cycles (egress register, queue write, spine register with the credit pulse, slice input register, where the
-  // credit is spent in the cycle it arrives). One more register in that loop would need a fifth entry.
+  // Each queue is the head register and three entries behind it. Four entries match the four-cycle credit loop:
+  // egress register, queue write, spine register with the credit pulse, and the slice's input register, where
+  // the credit is spent in the cycle it arrives. One more register in that loop would need a fifth entry.
   for (genvar i = 0; i < 8; i++) begin : g_input
     logic [FLIT_BITS-1:0]    arrival;
     logic [FLIT_BITS-1:0]    entry [3];
@@ -57,14 +57,14 @@ module twr_xbar (
     logic [PAYLOAD_BITS-1:0] head_q;
     logic                    head_valid_q;
     logic [7:0]              target_q;
-    logic [1:0]           count_q;
-    logic [1:0]           read_q;
-    logic [1:0]           write_q;
-    logic                 credit_q;
-    logic                 head_free;
-    logic                 pull;
-    logic                 push_entry;
-    logic                 load_head;
+    logic [1:0]              count_q;
+    logic [1:0]              read_q;
+    logic [1:0]              write_q;
+    logic                    credit_q;
+    logic                    head_free;
+    logic                    pull;
+    logic                    push_entry;
+    logic                    load_head;
 
     // the slice clears its egress register in the same reset, so the storage clears through its write path
     assign arrival = {in_last[i], in_dest[3*i +: 3], in_token[8*i +: 8], in_bank[i], in_data[128*i +: 128]};
@@ -170,8 +170,8 @@ module twr_xbar (
     logic [2:0]              spine_src_q;
     logic [PAYLOAD_BITS-1:0] spine_payload_q;
     logic                    out_valid_q;
-    logic [2:0]              out_src_q;
-    logic [PAYLOAD_BITS-1:0] out_payload_q;
+    logic [2:0]              out_src_n_q;
+    logic [PAYLOAD_BITS-1:0] out_payload_n_q;
 
     // requests are low in reset, so the payload registers below clear through the grant
     always_comb begin
@@ -180,7 +180,7 @@ module twr_xbar (
       end
     end
 
-    // above_q marks the inputs after the last winner, so the winner itself is the lowest unmarked input
+    // above_q marks the inputs after the last winner, which is the highest input left unmarked
     always_comb begin
       for (int i = 0; i < 8; i++) begin
         if (i == 7) begin
@@ -229,19 +229,21 @@ module twr_xbar (
     end
 
     // spine register, then the output register beside the destination
+    // The output register holds the inverse. The library flop has only an inverting output, so the two stages
+    // then chain without an inverter between them or at the port.
     always_ff @(posedge clk) begin
       spine_src_q <= source;
       spine_payload_q <= payload;
-      out_src_q <= spine_src_q;
-      out_payload_q <= spine_payload_q;
+      out_src_n_q <= ~spine_src_q;
+      out_payload_n_q <= ~spine_payload_q;
     end
 
     assign out_valid[d] = out_valid_q;
-    assign out_src[3*d +: 3] = out_src_q;
-    assign out_last[d] = out_payload_q[137];
-    assign out_token[8*d +: 8] = out_payload_q[136:129];
-    assign out_bank[d] = out_payload_q[128];
-    assign out_data[128*d +: 128] = out_payload_q[127:0];
+    assign out_src[3*d +: 3] = ~out_src_n_q;
+    assign out_last[d] = ~out_payload_n_q[137];
+    assign out_token[8*d +: 8] = ~out_payload_n_q[136:129];
+    assign out_bank[d] = ~out_payload_n_q[128];
+    assign out_data[128*d +: 128] = ~out_payload_n_q[127:0];
   end
 
 endmodule
