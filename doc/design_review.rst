@@ -119,7 +119,8 @@ Covering runs are named by their bench plusargs, by model, or by flow run.
      - critical
      - The clk side keeps a level request until a set arrives, and the pclk side sends its (default) set after
        ``presetn``, so the core follows the registers after either reset.
-     - ``+test=reset`` (each reset alone, in each cycle of a transfer), ``+test=apb`` (``presetn`` alone)
+     - ``+test=reset_cdc`` (``presetn`` during the first load, each reset alone and both in each cycle of a
+       transfer), ``+test=apb`` (``presetn`` alone)
    * - R3
      - A core reset or a BIST run clears or holds the return-bus registers and destroys L2 return data passing
        through the block.
@@ -153,15 +154,15 @@ Covering runs are named by their bench plusargs, by model, or by flow run.
        of slice 0, and the local batches L0 and L2 wait for ever. Deadlock after 14 steps.
      - major
      - None needed in the design, which grants in API order. The variant is kept so that the model is seen to fail.
-     - the message model (passes), its unordered variant (fails), ``+test=order`` (two slices swapping through
-       full windows)
+     - the message model (passes), its unordered variant (fails), ``+test=order`` (this case at full depth, one
+       local and 64 surplus batches per slice, and two slices swapping through full windows)
    * - M2
      - Cycle model: a match register loaded in the cycle that issues the previous batch matches that batch again,
        because the expected token only advances at the end of the cycle, and reads its entry after it is freed.
      - major
      - The window advances the expected token when a match is registered, not when it is issued, so a registered
        match can never be the batch just issued.
-     - the cycle model, ``+test=review`` (back-to-back two-flit batches)
+     - the cycle model, ``+test=split`` (back-to-back two-flit batches from one source at 1000)
    * - M3
      - Cycle model: with reads alternating banks and arrivals repeating a bank at most once at a batch boundary, a
        write queue never holds more than two flits, so the write-wins branch never fires.

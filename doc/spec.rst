@@ -1136,11 +1136,16 @@ read, and a stuck-at-0 on bit 5 of address 17 in every instance under ``+sram_st
        feeding one destination against the aggregate token rate, one source of 4-point patches at 1000
    * - ``+test=order``
      - API order across clusters with patches of one API sequence spread over several clusters, tokens and patch_id
-       across their wrap, the interleaving of two sources and two destinations with a window of two
+       across their wrap, two slices exchanging surplus through full windows, among them the message model's
+       counterexample at full depth
    * - ``+test=reset``
-     - each reset alone in mid-traffic and both together, at the minimum lengths, from a random start, in each cycle
-       of a configuration transfer, configuration written under ``rst_n``, ``clin_ready`` against its bound, an
-       access in the first cycle after each reset, return buses through every reset
+     - each reset alone in mid-traffic and both together, at the minimum lengths, from a random start,
+       configuration written under ``rst_n``, ``clin_ready`` against its bound, an access in the first cycle after
+       each reset, return buses through every reset, both resets once more in test_mode
+   * - ``+test=reset_cdc``
+     - ``rst_n`` in each clk cycle of a configuration transfer, ``presetn`` and both resets in each pclk cycle of
+       one, ``presetn`` during the first configuration load after ``rst_n``, all at the minimum lengths, with the
+       new configuration checked by traffic
    * - ``+test=apb``
      - register map, reset values, read-only and unmapped addresses, accesses during a configuration transfer,
        ``presetn`` alone with readback against behaviour
@@ -1148,10 +1153,12 @@ read, and a stuck-at-0 on bit 5 of address 17 in every instance under ``+sram_st
      - BIST entered and left in mid-traffic, March C- passing, cycle count, return buses through BIST, traffic
        checked after the exit
    * - ``+test=bist_fault +sram_stuck``
-     - the stuck-at bit raises ``mbist_fail``
+     - the stuck-at bit raises ``mbist_fail`` in a run restarted by ``rst_n``
    * - ``+test=review``
      - the failing cases of the design review: odd batches of 3, 5 and 7 flits in order and mixed (0, 2, 1, 3),
        gaps inside batches, reuse of every slot
+   * - ``+test=random``
+     - random configurations, sources, patch sizes, gaps and back-pressure, checked against the reference model
 
 Protocol models
 ---------------

@@ -3,10 +3,22 @@
 module twr_tb;
   import twr_model::*;
 
-  // reset and handshake limits of the specification
+  // minimum reset lengths
   localparam int RESET_CLK_CYCLES = 35;
   localparam int PRESET_PCLK_CYCLES = 2;
   localparam real PCLK_NS = 10.0;
+
+  // handshake bounds, in pclk periods plus clk cycles
+  localparam int READY_AFTER_RESET_PCLK = 4;
+  localparam int READY_AFTER_RESET_CLK = 12;
+  localparam int DEFAULT_SET_PCLK = 7;
+  localparam int DEFAULT_SET_CLK = 6;
+  localparam int CONFIG_WRITE_PCLK = 4;
+  localparam int CONFIG_WRITE_CLK = 10;
+  localparam int STATUS_AGE_PCLK = 8;
+  localparam int STATUS_AGE_CLK = 8;
+
+  // BIST, in clk cycles
   localparam int BIST_EXIT_CYCLES = 7;
   localparam int MBIST_MIN_CYCLES = 5120;
   localparam int MBIST_MAX_CYCLES = 5200;
@@ -163,6 +175,8 @@ module twr_tb;
   int epoch;
   int completed;
   int dropped;
+  bit trace_on;
+  longint release_trace[SLICES][$];
 
   // configuration as the registers hold it and as the core may hold it
   config_t regs;
@@ -388,6 +402,7 @@ module twr_tb;
       while (pending[destination].size() > 0 && pending[destination][0] < key) void'(pending[destination].pop_front());
     end
     if (pending[destination].size() > 0 && pending[destination][0] == key) void'(pending[destination].pop_front());
+    if (trace_on) release_trace[destination].push_back(key);
 
     record.seen[index] = 1'b1;
     record.seen_count++;
@@ -614,7 +629,15 @@ module twr_tb;
   endtask
 
   function automatic real ready_after_reset_ns();
-    return 4.0 * PCLK_NS + 12.0 * period_ns;
+    return READY_AFTER_RESET_PCLK * PCLK_NS + READY_AFTER_RESET_CLK * period_ns;
+  endfunction
+
+  function automatic real default_set_ns();
+    return DEFAULT_SET_PCLK * PCLK_NS + DEFAULT_SET_CLK * period_ns;
+  endfunction
+
+  function automatic real config_write_ns();
+    return CONFIG_WRITE_PCLK * PCLK_NS + CONFIG_WRITE_CLK * period_ns;
   endfunction
 
   function automatic void extend_deadline(real delay_ns);
@@ -814,7 +837,7 @@ module twr_tb;
     set_apb(1'b1, ADDR_SLICE_CFG + 12'(4 * arg_slice), {arg_capacity, 8'h00, arg_mask}, 1'b1, 1'b0, 32'h0, 32'h0, 1'b1,
             1'b0);
     apb_transfer();
-    extend_deadline(4.0 * PCLK_NS + 10.0 * period_ns);
+    extend_deadline(config_write_ns());
   endtask
 
   task automatic write_slice_config(int slice, logic [7:0] mask, logic [15:0] capacity);
@@ -963,7 +986,7 @@ module twr_tb;
   function automatic void preset_high();
     presetn = 1'b1;
     preset_release_time = $realtime;
-    extend_deadline(7.0 * PCLK_NS + 6.0 * period_ns);
+    extend_deadline(default_set_ns());
   endfunction
 
   // the first access after presetn reads a configuration register at its default
@@ -1009,8 +1032,8 @@ module twr_tb;
 
   task automatic stats_body();
     if (!stats_valid) return;
-    wait_cycles(8);
-    repeat (12) @(negedge pclk);
+    wait_cycles(STATUS_AGE_CLK);
+    repeat (STATUS_AGE_PCLK) @(negedge pclk);
     for (int s = 0; s < SLICES; s++) begin
       set_apb(1'b0, ADDR_SLICE_STAT + 12'(4 * s), 32'h0, 1'b1, 1'b0, {stat_out[s][15:0], stat_in[s][15:0]},
               32'hffff_ffff, 1'b1, 1'b0);
@@ -1165,6 +1188,7 @@ module twr_tb;
     cycle_n = 0;
     finished = 1'b0;
     completed = 0;
+    trace_on = 1'b0;
     dropped = 0;
     epoch = 0;
     next_order = 0;
@@ -1327,8 +1351,89 @@ module twr_tb;
     check_stats("split");
   endtask
 
+  // release order at slices 0 and 1 for two patches whose surplus fills the other slice's window
+  function automatic void check_swap_trace(int unsigned first, int unsigned second, int surplus);
+    longint expected[SLICES][$];
+    bit seen_local;
+    int misplaced;
+    expected[0].push_back(batch_key(first, 0));
+    for (int k = 1; k <= surplus; k++) expected[1].push_back(batch_key(first, k));
+    expected[1].push_back(batch_key(second, 0));
+    for (int k = 1; k <= surplus; k++) expected[0].push_back(batch_key(second, k));
+
+    // slice 0: the first patch's local batch ahead of every batch of the second
+    seen_local = 1'b0;
+    misplaced = 0;
+    foreach (release_trace[0][i]) begin
+      if (release_trace[0][i] == batch_key(first, 0)) seen_local = 1'b1;
+      else if ((release_trace[0][i] >> 12) == longint'(second) && !seen_local) misplaced++;
+    end
+    if (misplaced > 0)
+      fail($sformatf("slice 0 released %0d batches of the second patch before the first patch's local batch",
+                     misplaced));
+
+    // slice 1: every batch of the first patch ahead of the second patch's local batch
+    seen_local = 1'b0;
+    misplaced = 0;
+    foreach (release_trace[1][i]) begin
+      if (release_trace[1][i] == batch_key(second, 0)) seen_local = 1'b1;
+      else if ((release_trace[1][i] >> 12) == longint'(first) && seen_local) misplaced++;
+    end
+    if (!seen_local) fail("slice 1 never released the second patch's local batch");
+    if (misplaced > 0)
+      fail($sformatf("slice 1 released %0d batches of the first patch after the second patch's local batch",
+                     misplaced));
+
+    // whole sequences
+    for (int d = 0; d < 2; d++) begin
+      if (release_trace[d].size() != expected[d].size()) begin
+        fail($sformatf("slice %0d released %0d batches of the two patches, expected %0d", d, release_trace[d].size(),
+                       expected[d].size()));
+        continue;
+      end
+      foreach (expected[d][i]) begin
+        if (release_trace[d][i] != expected[d][i]) begin
+          fail($sformatf("slice %0d release %0d is order %0d batch %0d, expected order %0d batch %0d", d, i,
+                         release_trace[d][i] >> 12, release_trace[d][i] & 12'hfff, expected[d][i] >> 12,
+                         expected[d][i] & 12'hfff));
+          break;
+        end
+      end
+    end
+  endfunction
+
   task automatic test_order();
+    int unsigned first;
+    int unsigned second;
     watchdog_cycles = 90000;
+
+    // message model counterexample at full depth: one local and 64 surplus batches per patch, each surplus filling
+    // the other slice's window. Patch ids are 0 and 1, as the power-on reset leaves them.
+    program_config(uniform_config(8'h00, 0));
+    write_slice_config(0, 8'h02, 16'(MAX_POINTS));
+    write_slice_config(1, 8'h01, 16'(MAX_POINTS));
+    settle_config();
+    for (int d = 0; d < SLICES; d++) release_trace[d].delete();
+    trace_on = 1'b1;
+    stall[0] = 1'b1;
+    stall[1] = 1'b1;
+    first = issue_patch(0, MAX_POINTS * (1 + WINDOW_DEPTH));
+    second = issue_patch(1, MAX_POINTS * (1 + WINDOW_DEPTH));
+    wait_cycles(1500);
+    if (queued(0) != 0) fail("slice 0 did not take the whole first patch while both links out were stalled");
+
+    // slice 1 drains the first patch and then releases the second patch's local batch with slice 0 still stalled
+    stall[1] = 1'b0;
+    wait_cycles(800);
+    if (release_trace[1].size() != WINDOW_DEPTH + 1)
+      fail($sformatf("slice 1 released %0d batches with slice 0 stalled, expected %0d", release_trace[1].size(),
+                     WINDOW_DEPTH + 1));
+    stall[0] = 1'b0;
+    wait_drain(3000, "surplus into the other slice's full window");
+    trace_on = 1'b0;
+    check_swap_trace(first, second, WINDOW_DEPTH);
+    $display("order: patches %0d and %0d swapped through full windows, %0d and %0d batches released by slices 0 and 1",
+             first, second, release_trace[0].size(), release_trace[1].size());
 
     // every cluster to slice 2, patches spread over the clusters in API order
     program_config(uniform_config(8'h04, 0));
@@ -1405,14 +1510,15 @@ module twr_tb;
     settle_config();
     probe(8'hff, 60, "probe after configuration under rst_n");
 
-    // both resets in mid-traffic: together, presetn ending last, presetn first, rst_n ending last
+    // both resets in mid-traffic at their minimum lengths (together, presetn ending last, rst_n ending last), then
+    // presetn inside a longer rst_n
     for (int k = 0; k < 4; k++) begin
       program_config(random_config(1'b1, 50));
       traffic_on = 1'b1;
       wait_cycles($urandom_range(300, 100));
       case (k)
         0: overlap_resets(0, RESET_CLK_CYCLES, 0, PRESET_PCLK_CYCLES);
-        1: overlap_resets(0, RESET_CLK_CYCLES, 20, 6);
+        1: overlap_resets(0, RESET_CLK_CYCLES, 20, PRESET_PCLK_CYCLES);
         2: overlap_resets(15, RESET_CLK_CYCLES, 0, PRESET_PCLK_CYCLES);
         default: overlap_resets(0, 60, 10, PRESET_PCLK_CYCLES);
       endcase
@@ -1423,6 +1529,16 @@ module twr_tb;
       wait_drain(3000, "both resets");
       probe(8'hff, 60, "probe after both resets");
     end
+
+    // both resets again with the synchronizers bypassed
+    test_mode = 1'b1;
+    wait_cycles(4);
+    overlap_resets(0, RESET_CLK_CYCLES, 0, PRESET_PCLK_CYCLES);
+    wait_ready(8'hff, later_release(), ready_after_reset_ns(), "both resets in test_mode");
+    settle_config();
+    probe(8'hff, 60, "probe after both resets in test_mode");
+    test_mode = 1'b0;
+    wait_cycles(4);
     check_stats("reset");
   endtask
 
@@ -1479,7 +1595,8 @@ module twr_tb;
     watchdog_cycles = 20000;
 
     // reset values, once the status handshake has delivered a set
-    repeat (10) @(negedge pclk);
+    wait_cycles(STATUS_AGE_CLK);
+    repeat (STATUS_AGE_PCLK) @(negedge pclk);
     apb_expect(ADDR_ID, ID_VALUE);
     apb_expect(ADDR_WINDOW, WINDOW_VALUE);
     apb_expect(ADDR_STATUS, 32'h0000_0001);
@@ -1496,7 +1613,7 @@ module twr_tb;
         regs.capacity[s] = written[s][31:16];
         add_config_option(regs);
         apb_write(ADDR_SLICE_CFG + 12'(4 * s), written[s]);
-        extend_deadline(4.0 * PCLK_NS + 10.0 * period_ns);
+        extend_deadline(config_write_ns());
       end
       for (int s = 0; s < SLICES; s++) apb_expect(ADDR_SLICE_CFG + 12'(4 * s), written[s] & SLICE_CFG_BITS);
     end
@@ -1564,7 +1681,7 @@ module twr_tb;
       end
     join
     add_config_option(regs);
-    extend_deadline(4.0 * PCLK_NS + 10.0 * period_ns);
+    extend_deadline(config_write_ns());
     apb_expect(ADDR_SLICE_CFG + 12'h018, 32'h0003_0008);
     apb_expect(ADDR_SLICE_CFG + 12'h014, 32'h0);
     settle_config();
