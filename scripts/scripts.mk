@@ -21,3 +21,16 @@ xcheck: build/xcheck/rtl.vvp
 xcheck-selftest: build/xcheck/rtl.vvp
 	! vvp -n $< +no_reset | tee build/xcheck/selftest.log | grep -q '^XCHECK PASS'
 	grep -q '^XCHECK FAIL' build/xcheck/selftest.log
+
+# layout picture of the placed slice for the README
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_LEF)/fakeram_256x64.lef
+
+.PHONY: slice-picture
+slice-picture:
+	mkdir -p build/picture
+	echo 'read_db build/twr_slice/results/asap7/twr_slice/base/3_place.odb; write_def build/picture/slice_place.def; exit' > build/picture/write_def.tcl
+	openroad -no_init -no_splash -exit build/picture/write_def.tcl > build/picture/write_def.log
+	IN=build/picture/slice_place.def OUT=runs/slice_place.png LEFS="$(PICTURE_LEFS)" klayout -zz -r scripts/layout_picture.py

@@ -1,0 +1,19 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# views without the boundary drive
+# write_timing_model would fold the SDC's driving cell into every arc of the view, so the
+# command is switched off while the SDC is read.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell { args } { }
+load_design $::env(ABSTRACT_STAGE).odb $::env(ABSTRACT_STAGE).sdc
+rename set_driving_cell ""
+rename sdc_set_driving_cell set_driving_cell
+
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+set corner $::env(ABSTRACT_CORNER)
+write_timing_model -library_name twr_slice_$corner -cell_name twr_slice \
+  $::env(RESULTS_DIR)/twr_slice_$corner.lib
+if { $corner == "slow" } {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/twr_slice.lef
+}

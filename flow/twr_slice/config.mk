@@ -1,0 +1,58 @@
+export PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+
+export PLATFORM = asap7
+export DESIGN_NAME = twr_slice
+export DESIGN_NICKNAME = twr_slice
+
+# design
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+# arrays with a gated clock per element cannot be mapped as memories
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+export SDC_FILE = $(PROJECT_ROOT)/constraints/twr_slice_flow.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+# the RVT buffer view is read only for the SDC's driving cell and is never placed
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+
+# libraries: LVT first gives the flops and clock buffers, SLVT is for repair
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+
+# synthesis
+export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export TWR_DFF_LIB = $(WC_NLDM_DFF_LIB_FILE)
+export CLOCK_GATE_MIN_FLOPS = 8
+
+# floorplan
+# Core 112.752 x 106.92 um (2088 sites, 396 rows) holds the scan netlist, taps and macros at 53%.
+export DIE_AREA = 0 0 114.912 109.08
+export CORE_AREA = 1.08 1.08 113.832 108.0
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/slice_floorplan.tcl
+export SLICE_MACRO_HALO = 2.0
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MAX_ROUTING_LAYER = M6
+
+# power grid, shared with the pin placement of the return bus
+export PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn.tcl
+export SLICE_M5_WIDTH = 0.12
+export SLICE_M5_SPACING = 0.072
+export SLICE_M5_PITCH = 1.8
+export SLICE_M5_OFFSET = 1.12
+export SLICE_M6_WIDTH = 0.288
+export SLICE_M6_SPACING = 0.096
+export SLICE_M6_PITCH = 2.7
+export SLICE_M6_OFFSET = 1.3
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = clk {0 1 2 3}
+export PLACE_DENSITY = 0.62
+export TNS_END_PERCENT = 100

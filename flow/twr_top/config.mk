@@ -1,0 +1,58 @@
+export PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+export SLICE_VIEWS ?= $(PROJECT_ROOT)/build/twr_slice/results/asap7/twr_slice/base
+
+export PLATFORM = asap7
+export DESIGN_NAME = twr_top
+export DESIGN_NICKNAME = twr_top
+
+# design; twr_slice is a hardened block read from its abstract
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+export SDC_FILE = $(PROJECT_ROOT)/constraints/twr_top_flow.sdc
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/twr_slice.lef
+# the SRAM view only lets the slice sources parse; the RVT buffer view serves the SDC's driving cell
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+# Yosys takes the slice as a black box from its sources; the slice's Liberty view would clash
+# with the RTL's parameter there, so it joins the libraries after synthesis.
+export SYNTH_BLACKBOXES = twr_slice
+ifneq ($(TOP_STAGE),synth)
+  export ADDITIONAL_LIBS += $(SLICE_VIEWS)/twr_slice_slow.lib
+endif
+
+# libraries: LVT first gives the flops and clock buffers, SLVT is for repair
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+
+# synthesis
+export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export TWR_DFF_LIB = $(WC_NLDM_DFF_LIB_FILE)
+export CLOCK_GATE_MIN_FLOPS = 8
+
+# floorplan
+# Two rows of four slices with 11.664 um channels and a 60.016 um spine. The slice origins sit on
+# the 0.432 um grid of sites and M5 tracks in x, and on the M6 track grid in y for both orientations.
+export DIE_AREA = 0 0 503.28 286.88
+export CORE_AREA = 1.08 1.08 502.2 285.8
+export TOP_MARGIN_X = 4.32
+export TOP_MARGIN_Y = 4.352
+export TOP_CHANNEL = 11.664
+export TOP_SPINE = 60.016
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MAX_ROUTING_LAYER = M7
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = clk {32 33} pclk {34}
+export PLACE_DENSITY = 0.60
+export TNS_END_PERCENT = 100

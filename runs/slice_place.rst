@@ -1,0 +1,110 @@
+Slice placement
+===============
+
+The slice was taken from synthesis through detailed placement with ``make slice-synth
+slice-floorplan slice-place`` (NUM_CORES=6) and checked with ``make floorplan-check``. Timing is
+at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 27 ps setup uncertainty and the flow SDC
+of the constraints, clocks ideal, parasitics estimated from placement.
+
+Floorplan
+---------
+
+The scan netlist, taps and macros take 6,388 um2 at floorplan (3,579 um2 of standard cells and
+taps, 2,809 um2 of macros by their LEF outlines). A core of 112.752 x 106.92 um (2088 sites,
+396 rows) puts that at 53.0%. The die adds 1.08 um on each side, 114.912 x 109.08 um. The first
+run used a core of 114.48 x 108.54 um, sized for an earlier RTL of 22,139 cells, and reached
+51.4% with the present RTL. The die was derived again from the present cell area.
+
+Both bank 0 macros stand flush with the west core edge in MY and both bank 1 macros flush with
+the east edge in R0, 44 rows above the core's lower edge, with 2 um halos. The flow's macro
+placer finds them fixed and skips (MPL-0017). Pins are fixed by the floorplan script, so the
+flow's pin placer moves none (PPL-0002, 0 I/O).
+
+Results
+-------
+
+=============================  ===============  ===============
+figure                         global place     detailed place
+=============================  ===============  ===============
+WNS, flow SDC                  -11.8 ps         -10.5 ps
+TNS, flow SDC                  -1,709 ps        -1,906 ps
+worst slack, func view         +85.0 ps         +87.9 ps
+worst hold (ideal clocks)      -4.0 ps          -5.1 ps
+design area, utilization       6,480 um2, 54%   6,480 um2, 54%
+=============================  ===============  ===============
+
+The func view holds ``scan_en`` and ``test_mode`` at 0, as the functional mode does.
+
+Every failing endpoint in the flow SDC is a scan enable pin. The flow SDC times ``scan_en`` as a
+``clk`` input with 545 ps outside (60% of the period), and the net has 6,380 loads (every scan
+flop and clock gate), so its buffer tree takes 283 ps::
+
+  545.4  545.4 v input external delay
+   41.6  591.0 v input670/Y (BUFx8_ASAP7_75t_L)
+  127.1  718.0 v place3514/Y (BUFx5_ASAP7_75t_L)
+   45.3  763.4 v place3509/Y (BUFx6f_ASAP7_75t_L)
+   58.8  822.2 v place3508/Y (BUFx10_ASAP7_75t_L)
+    9.8  832.0 v u_xbuf/g_bank[1].g_slot[0].data_q[9]$_DFF_P_/SE (SDFHx1_ASAP7_75t_L)
+  -10.5   slack (VIOLATED)
+
+In the functional mode the pin is constant and in shift mode the period is 10 ns, so this is a
+matter of the flow SDC's budget for ``scan_en``, not of the RTL.
+
+The worst functional paths, all met:
+
+=====================================================  ======  ======  ==========
+path                                                   stages  slack   kind
+=====================================================  ======  ======  ==========
+clin_valid to stat_in_flits[15] (twr_slice)            9       +87.9   input
+u_ingress/read_pointer to u_ingress/split_surplus[14]  11      +162.8  register
+macro rd_out to u_xbuf/u_mbist/mismatch_q[0]           -       +380.5  SRAM read
+write queue to macro wd_in[3]                          -       +249.2  SRAM write
+stat_in_flits[6] to its output port                    -       +110.2  output
+=====================================================  ======  ======  ==========
+
+The input path runs from ``clin_valid`` through the accept condition into the flit counter
+(``in_flit`` into ``stat_in_flits``), eight gate levels after the input buffer. It meets the
+480 ps inside budget of the cluster link, and is the first place to look if that budget shrinks.
+``u_ingress/read_pointer`` drives about 155 loads through two buffers (193 ps), the largest
+fanout on a register path.
+
+Scan
+----
+
+6,283 flops were replaced by SDFHx1 after floorplan (FLW-0911), none of them synchronizer
+stages, and stitched after global placement into four chains of 1,571, 1,571, 1,570 and 1,571
+flops. The RTL has 97 clock gates, all with ``scan_en`` on SE; the Yosys clock gating pass found
+no enable without a synchronous reset and inserted none.
+
+Floorplan check
+---------------
+
+``make floorplan-check`` passed on the placed database (utilization 53.0%, four chains, 6,283
+scan flops each on exactly one chain). It failed as intended on two bad inputs:
+
+- ``make floorplan-check MAX_ROUTING_LAYER=M7``: ``FAIL MAX_ROUTING_LAYER is M7, the slice
+  routes on M1..M6``, exit status 2 from make.
+- a copy of the placed database with ``u_xbuf/u_bank1_hi/u_macro`` moved 5 um west
+  (``CHECK_DB=``): ``FAIL ... ends at x 108.832, planned flush with the core east edge
+  113.832``, ``FAIL ... is not stacked on u_xbuf/u_bank1_lo/u_macro`` and ``FAIL row ROW_192_3
+  reaches into the halo``.
+
+Runtime
+-------
+
+==========================  =========
+stage                       seconds
+==========================  =========
+synthesis                   65
+floorplan, macros, taps     44
+power grid                  10
+global placement            124
+resize                      60
+detailed placement          58
+ir-estimate                 65
+floorplan-check             2
+==========================  =========
+
+Not run: clock tree, routing and hold repair. The hold figures are with ideal clocks and no hold
+repair. The check does not test that the return bus tracks clear the M6 straps, nor the order of
+pins along an edge.

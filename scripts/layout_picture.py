@@ -1,0 +1,13 @@
+# renders a DEF with the kit's LEF views into a small PNG; run by klayout -zz with IN, OUT and LEFS set
+import os
+import pya
+
+options = pya.LoadLayoutOptions()
+options.lefdef_config.lef_files = os.environ["LEFS"].split()
+options.lefdef_config.macro_resolution_mode = 1
+
+view = pya.LayoutView()
+view.load_layout(os.environ["IN"], options, True)
+view.max_hier()
+view.zoom_fit()
+view.save_image(os.environ["OUT"], int(os.environ.get("WIDTH", "600")), int(os.environ.get("HEIGHT", "570")))

@@ -1,0 +1,90 @@
+# Culross-TWR
+
+Culross-TWR is the tessellation work redistributor of an eight-cluster GPU. Each cluster's slice
+(`twr_slice`) splits tessellated patches into batches of domain points, keeps its own share and sends the
+surplus to other clusters through an 8x8 crossbar in the top (`twr_top`). Every batch carries a token from
+the top's allocator, so each cluster receives its batches in API order. The block is built for ASAP7 at
+1.1 GHz as eight hardened slices of about 19,000 cells and four 256x64 SRAM macros each, around a top of about
+24,000 cells. The specification is in `doc/spec.rst`, the port and register reference in `doc/interface.rst`
+and the review table in `doc/design_review.rst`.
+
+![placed twr_slice](runs/slice_place.png)
+
+The picture shows the placed slice (run `slice-place`): bank 0 macros in the west column, bank 1 in the east
+column, logic between them.
+
+**The design is not signed off.** The flow reaches detailed placement of the slice and global placement of the
+top. Clock trees, routing, GDS and a whole `signoff run` are still to come, and `signoff/pending` lists every
+check that is not met.
+
+## Targets
+
+| target | required | measured | run, commit |
+|---|---|---|---|
+| sustained rate (`FIGURE flits_per_kcycle`) | 1000 | 1000 | bench `+test=workload`, 8e05ceb |
+| split traffic, CAPACITY 28, N = 56 | 937.5 (flit balance) | 730, **open** | bench `+test=split`, 8e05ceb |
+| core clock, slice setup at SS (placed, ideal clock) | 909 ps, WNS >= -45 ps at placement | -10.5 ps flow SDC, +87.9 ps functional mode | `slice-place`, SLICE_COMMIT |
+| core clock, top setup at SS (placed) | 909 ps | TOP_WNS | `top-place`, TOP_COMMIT |
+| APB 100 MHz, shift 100 MHz | constrained in every mode | constraints pass the early check at both levels | `make early`, SLICE_COMMIT |
+| uncertainty setup / hold | 27 / 8 ps | in every SDC | `make early` |
+| port budgets | clin/clout 400 ps, l2r 450 ps, APB 4 ns | in every SDC, early check passes | `make early` |
+| skew through the hierarchy | 100 ps | not measured (no clock tree yet) | |
+| SLVT share | at most 35% of cells | SLVT_SHARE | `slice-place`, SLICE_COMMIT |
+| static IR per rail at 1.25x virus power | 3% combined (0.5% slice, 1.5% top by design) | slice grid alone 0.35% at virus power (estimate) | `ir-estimate`, SLICE_COMMIT |
+| clock cells IR | 2% | not measured | |
+| slice cells | about 24,000 (WINDOW_DEPTH 32..96) | 18,971 at depth 64 | `slice-synth`, SLICE_COMMIT |
+| top cells | about 17,000 | TOP_CELLS | `top-synth`, TOP_COMMIT |
+| full scan, chains | 4 per slice, 2 + 1 at the top | slice: 4 chains, 6,283 flops | `slice-place`, SLICE_COMMIT |
+| memory BIST | passes in simulation on the final netlist | passes on RTL (5,129 cycles), netlist not yet | bench `+test=bist` |
+| DRC, LVS, timing and IR sign-off | SIGNOFF PASS at both levels | not run | |
+
+Figures marked estimate rest on a grid-only analysis or on the SRAM's abstract model. The SRAM macro has only a
+typical timing view and no power model, so SRAM power is the specification's 4 mW a macro.
+
+## Open items
+
+- Split traffic runs below its flit-balance bound: every crossbar output is held for a whole batch and the
+  input queues are FIFOs, so head-of-line blocking holds CAPACITY 28, N = 56 to 730 flits per kcycle. The
+  bench run fails and stays in; coverage and mutants cannot be judged by `signoff` while it fails (a copy
+  of the bench with only that rate check off reached 100% of lines and branches at both levels).
+- One token grant per cycle over the block (the price of API order) bounds short batches: eight slices of
+  two-flit batches run at 250 flits per kcycle each.
+- The slice is about 19,000 cells against the plan's 24,000. WINDOW_DEPTH 96 would come nearest, but its
+  four-flit slots split a 28-point patch into three batches and break the 1000 flits per kcycle target, so
+  the depth stays at 64 (runs/slice_window_depth.rst).
+- Clock trees, routing, GDS, hand-off views, the flat timing script, the combined IR script, the scan shift
+  simulation and the BIST netlist simulation are not built yet.
+
+## Use
+
+The project needs the installed tools `signoff` (the sign-off command), OpenROAD-flow-scripts with OpenROAD and
+Yosys (read_slang built in), Verilator 5, Icarus Verilog 13 and KLayout; `make model` also needs Debian's
+`rumur`.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: lock, design and bench at both levels, mutants, the four-state reset check and its self-test, the slice flow to detailed placement with the floorplan check, and the early constraint checks of both levels |
+| `make bench` | `signoff run --only lock,design,bench` at both levels |
+| `make model` | the Murphi protocol models (outside CI) |
+| `make slice-synth slice-floorplan slice-place` | the slice flow, results under build/twr_slice |
+| `make top-synth top-floorplan top-place` | the top flow on the slice's abstract |
+| `make ir-estimate` | grid-only IR estimate of the slice at floorplan |
+| `make floorplan-check` | holds the placed slice to the floorplan and scan plan |
+| `make xcheck` | four-state (Icarus) reset simulation of the top RTL |
+
+`build/` is a scratch folder; every result is rebuilt from the committed files.
+
+## Layout
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog of both levels, one module per file |
+| tb/ | the top-level testbench and the project's SRAM model |
+| model/ | the reference model (SystemVerilog) and the Murphi models |
+| constraints/ | SDC for each level and mode, and the flow SDCs |
+| flow/ | ORFS configurations and hook scripts |
+| signoff/ | sign-off configurations, the locked limits and the pending list |
+| designs/ | design descriptions read by `signoff` |
+| scripts/, tests/ | the project's own checks |
+| runs/ | run table and records |
+| doc/ | specification, interface reference, design review |
