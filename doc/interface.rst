@@ -98,7 +98,9 @@ Cluster link in
 
 A patch is a descriptor and ceil(N/4) point flits with ``clin_last`` on the final one. Flits of consecutive patches
 may follow each other without a gap. ``clin_ready`` does not depend on ``clin_valid`` in the same cycle. A patch
-whose ``clin_last`` disagrees with N, and a patch with N = 0, are protocol errors with unspecified behaviour.
+whose ``clin_last`` disagrees with N, and a patch with N = 0, are protocol errors with unspecified behaviour. What
+the design does with N = 0, which stops release at the batch's destination, is described in the Culross-TWR
+specification, Patch on the cluster link in.
 
 Cluster link out
 ----------------
@@ -228,7 +230,8 @@ Exchange ingress
      - in
      - 3
      - north
-     - source input of the crossbar
+     - source input of the crossbar. Registered but not used by the receive side, since it equals the source
+       field of the batch header.
    * - ``xin_token``
      - in
      - 8
@@ -278,7 +281,7 @@ Tokens and release
      - 4
      - north
      - any
-     - flits of the batch minus one
+     - flits of the batch minus one. The allocator uses only bit 0, the parity of the flit count.
    * - ``tok_req_seq``
      - out
      - 16
@@ -302,19 +305,19 @@ Tokens and release
      - 3
      - north
      -
-     - destination slice
+     - destination slice, valid with ``tok_gnt_valid``
    * - ``tok_gnt_token``
      - in
      - 8
      - north
      -
-     - token at the destination
+     - token at the destination, valid with ``tok_gnt_valid``
    * - ``tok_gnt_bank``
      - in
      - 1
      - north
      -
-     - start bank at the destination
+     - start bank at the destination, valid with ``tok_gnt_valid``
    * - ``rel_valid``
      - out
      - 1
@@ -322,9 +325,12 @@ Tokens and release
      - 0
      - one-cycle pulse for each freed window entry
 
-A slice has at most four requests outstanding (issued and not granted). The requests of one patch are issued in
-batch-index order, local batches first. ``tok_gnt_valid`` rises at the earliest two cycles after the
-``tok_req_valid`` pulse of its request.
+A slice has at most four requests outstanding. A request counts from its ``tok_req_valid`` pulse until the header
+of its batch leaves on ``xeg_*``. The requests of one patch are issued in batch-index order, local batches first.
+``tok_gnt_valid`` rises at the earliest two cycles after the ``tok_req_valid`` pulse of its request. The top drives
+``tok_gnt_dest``, ``tok_gnt_token`` and ``tok_gnt_bank`` of all slices from one shared register, so their values
+mean something only in a cycle where the slice's own ``tok_gnt_valid`` is high. The top registers ``rel_valid``
+once more before it counts the freed entry.
 
 Configuration and status
 ------------------------
@@ -384,7 +390,7 @@ Test
      - 1
      - north
      -
-     - static, 1 in shift mode
+     - static, 1 in shift mode. Not used inside the slice.
    * - ``scan_en``
      - in
      - 1
@@ -408,7 +414,8 @@ Test
      - 1
      - north
      -
-     - synchronized at the top, registered here. While high, the slice's functional logic is held in reset.
+     - synchronized at the top, registered here without a reset. While high, the slice's functional logic is held
+       in reset.
    * - ``mbist_start``
      - in
      - 1
@@ -623,7 +630,7 @@ ignored and completes without error. Reserved bits read as 0 and ignore writes.
    * - 0x004
      - STATUS
      - RO
-     - 0
+     - 0x0000_0008
      - see below
    * - 0x008
      - WINDOW
@@ -653,13 +660,14 @@ ignored and completes without error. Reserved bits read as 0 and ignore writes.
      - the clk side holds a configuration, through the status handshake
    * - 1
      - mbist_done
-     - ``twr_test_ctrl`` done, synchronized into pclk
+     - ``twr_test_ctrl`` done, synchronized into pclk, not cleared by ``presetn``
    * - 2
      - mbist_fail
-     - ``twr_test_ctrl`` fail, synchronized into pclk
+     - ``twr_test_ctrl`` fail, synchronized into pclk, not cleared by ``presetn``
    * - 3
      - cfg_busy
-     - a configuration transfer is in flight (busy of the pclk half)
+     - a configuration transfer is in flight, or a register write has not yet been sent. Set by ``presetn``, so the
+       default set is sent when the reset ends.
    * - 31:4
      - reserved
      - 0
@@ -700,17 +708,19 @@ Collisions and concurrent events
      - Surplus batches stay on the own slice.
    * - Window full at the chosen destination (free = 0).
      - No grant. Because grants follow API order, no other source is granted either until a ``rel_valid`` from
-       that destination arrives. A header never arrives without a free entry.
+       that destination has been counted, one cycle after it arrives. A header never arrives without a free
+       entry.
    * - Grant and release for one destination in the same cycle.
-     - Both apply, and free[d] is unchanged. Releases from several destinations in one cycle all apply.
+     - Both apply, and free[d] is unchanged. The release is the ``rel_valid`` pulse of the cycle before, which the
+       allocator registers. Releases from several destinations in one cycle all apply.
    * - Input-queue credits exhausted.
      - The egress waits with the flit in its staging FIFO. No flit is lost and the queue never overflows.
    * - Four requests outstanding.
-     - The slice issues no further request until a grant returns.
+     - The slice issues no further request until the header of its oldest counted batch leaves on ``xeg_*``.
    * - ``clout_ready`` held low.
-     - The output FIFO fills, read issue stops, and the window keeps its entries. Other slices continue until the
-       next batch in API order needs the stalled slice with its window full, and then the whole block waits. No
-       flit is lost.
+     - The output register and the two rows behind it fill, read issue stops, and the window keeps its entries.
+       Other slices continue until the next batch in API order needs the stalled slice with its window full, and
+       then the whole block waits. No flit is lost.
    * - Token wraps from 255 to 0.
      - Allowed. Tokens are compared for equality only, and at most WINDOW_DEPTH are outstanding per destination.
    * - patch_id wraps from 0xFFFF to 0.
@@ -733,17 +743,20 @@ Collisions and concurrent events
      - The old or the new snapshot, never a mix.
    * - ``presetn`` alone.
      - Registers return to their defaults. The core keeps its configuration until the default set arrives, then
-       uses it. ``cfg_valid`` and ``clin_ready`` stay high. STATUS and SLICE_STAT read 0 until the first status set
-       arrives.
+       uses it. ``cfg_valid`` and ``clin_ready`` stay high. STATUS[0] and SLICE_STAT read 0 until the first status
+       set arrives. STATUS[3] reads 1 until the default set has been acknowledged. STATUS[1] and STATUS[2] keep
+       following the BIST result.
    * - ``rst_n`` in the middle of a patch on the cluster link in.
      - The partial patch is discarded and ``clin_ready`` is low. The cluster restarts at patch_id 0 when
        ``clin_ready`` rises.
    * - ``rst_n`` in the middle of a batch on the cluster link out.
      - ``clout_valid`` falls and the batch is cut short. The receiver discards the partial batch.
    * - ``rst_n`` in the middle of a configuration transfer.
-     - The clk half asks again (need) and receives a complete set.
+     - A transfer that lands during the reset is dropped, while the acknowledge still follows. The clk half asks
+       again (need) and receives a complete set.
    * - ``presetn`` in the middle of a configuration transfer.
-     - The pclk half resends its defaults, and the core ends with the defaults.
+     - The clk half drops the transfer that the reset breaks off. The pclk half sends its defaults when the reset
+       ends, and the core ends with the defaults.
    * - ``rst_n`` and ``presetn`` overlapping.
      - Either order of assertion and release. The core ends with the default set.
    * - ``mbist_en`` rises in mid-traffic.

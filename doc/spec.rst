@@ -74,8 +74,10 @@ Sizing parameter
 ================
 
 WINDOW_DEPTH is the number of window entries per slice. Its default is 64 and its legal range is 32 to 96. The
-value is the default of the ``twr_slice`` parameter, and the top uses the same value (``twr_pkg``), since the top
-instantiates the slices without a parameter override. The other sizes follow from it.
+value is the default of the ``twr_slice`` parameter, which the slice passes to its own units. The top instantiates
+the slices without a parameter override, and ``twr_token_alloc`` (free entries at reset) and ``twr_apb_regs`` (the
+WINDOW register) carry the same default, so a change of depth changes all three defaults. The other sizes follow
+from it.
 
 .. list-table::
    :header-rows: 1
@@ -129,6 +131,38 @@ batch except the last of a share ends on a flit boundary. A largest batch fills 
 S - 1 point flits). The point-count field of the header (6 bits) holds MAX_POINTS at every legal depth, and
 ``tok_req_len`` (4 bits) holds S - 1.
 
+Choice of depth
+---------------
+
+The plan sizes a slice at about 24,000 cells and sets the depth, within the legal range, nearest that size.
+Synthesis of the slice gives the counts below (run record Slice size against WINDOW_DEPTH), with the four macros
+and the clock gates, before scan replacement.
+
+.. list-table:: Slice size from synthesis
+   :header-rows: 1
+
+   * - WINDOW_DEPTH
+     - cells
+     - area, um2
+   * - 32
+     - 17,577
+     - 5,597
+   * - 64
+     - 18,971
+     - 5,830
+   * - 96
+     - 20,054
+     - 6,030
+
+No legal depth reaches 24,000 cells, and 96 comes nearest. Above 64, however, a slot is shorter than eight flits,
+and the 28-point patches of the sustained workload no longer fit one batch. At 96 (S = 4, MAX_POINTS = 12) such a
+patch becomes three batches of 12, 12 and 4 points, 8 flits in and 10 out. The allocator makes one grant per cycle
+over the block (see Aggregate token rate), so eight slices need 24 grants for one patch each, and each slice
+accepts 8 flits in 24 cycles, about 333 flits per kcycle against the required 1000. At 65 to 85 (S = 6,
+MAX_POINTS = 20) the patch becomes two batches, and the same bound gives 500. No depth above 64 can therefore meet
+the throughput requirement. Depths 32 to 64 keep the patch in one batch, and of these 64 gives the largest slice,
+nearest the planned size. WINDOW_DEPTH is therefore 64.
+
 Formats
 =======
 
@@ -155,8 +189,13 @@ A patch is one descriptor flit followed by ceil(N/4) point flits, with ``clin_la
      - attributes, 64 bits, copied into every batch header
 
 patch_id is one gapless sequence shared by all clusters. It starts at 0 after a core reset or a BIST run and wraps
-at 2^16. N = 0 is not a legal patch, and its behaviour is unspecified. Point positions beyond N in the final point
-flit are ignored.
+at 2^16. Point positions beyond N in the final point flit are ignored.
+
+N = 0 is outside the legal input, and no behaviour is guaranteed for it. The slice as built accepts the descriptor
+and sends a header-only batch (point count 0, last-batch flag set), requested as a surplus batch, so it goes where
+REMOTE_MASK sends surplus. The receive side assumes at least two flits per batch. The one-flit batch is never marked
+complete and can share its window entry with the next header, so its destination stops releasing at that token
+until a core reset, and the block stops once that destination's window is full.
 
 Batch
 -----
@@ -195,7 +234,8 @@ Exchange flit
 
 On the crossbar a flit carries data (128 bits), ``last`` (final flit of a batch), token (8), bank (1) and dest (3),
 141 bits in all. The crossbar adds the source index (3 bits) on the way out and drops dest. Token, bank and dest
-have the same value on every flit of a batch, and the receive side takes them from the header.
+have the same value on every flit of a batch, and the receive side takes them from the header. The receive side
+registers the source index but does not use it, because it equals the source field of the batch header.
 
 Split and realignment
 =====================
@@ -313,8 +353,11 @@ Requests
 
 A slice requests one token per batch with ``tok_req_valid``, ``tok_req_remote``, ``tok_req_len`` (flits - 1),
 ``tok_req_seq`` (the patch_id) and ``tok_req_last`` (last batch of the patch). A slice may have up to four requests
-outstanding (issued but not granted). The allocator registers each request into a FIFO of four entries per source,
-and grants come back to each source in request order.
+outstanding. A request counts against that limit from the cycle it is issued until its batch header leaves the
+slice's staging FIFO for the egress register, so the slice never holds more than four grants that it has not yet
+used. The allocator registers each request into a FIFO of four entries per source (a head register and three
+entries behind it), and grants come back to each source in request order. The allocator keeps only bit 0 of
+``tok_req_len``, because the start bank needs nothing of the length but the parity of the flit count.
 
 State
 -----
@@ -355,12 +398,17 @@ most one source holds that head. Its destination is chosen as follows:
 
 The grant is made only if free[d] > 0. On a grant, token = next_token[d] (then incremented modulo 256), bank =
 parity[d] (then toggled when the batch has an odd number of flits), free[d] is decremented, the FIFO entry is
-popped, and next_seq is incremented when the request has ``last`` = 1. Each ``rel_valid`` pulse from slice d adds
-one to free[d]. A grant and a release for the same destination in the same cycle leave free[d] unchanged.
+popped, and next_seq is incremented when the request has ``last`` = 1. Each ``rel_valid`` pulse from slice d is
+registered at the allocator and adds one to free[d] in the following cycle, which keeps the port's timing out of
+the grant loop. A grant and a registered release for the same destination in the same cycle leave free[d]
+unchanged.
 
-The grant is registered and returned to the source as ``tok_gnt_valid``, ``tok_gnt_dest``, ``tok_gnt_token`` and
-``tok_gnt_bank``. The loop must sustain one grant in every cycle, so whatever can be computed from registered
-state (the destination with the most free entries, the head matches) is computed ahead.
+The grant is registered two cycles after the request at the earliest (the request enters the FIFO head in the
+first cycle and is granted in the second). ``tok_gnt_valid`` is one bit per source. ``tok_gnt_dest``,
+``tok_gnt_token`` and ``tok_gnt_bank`` come from one register shared by all sources, since at most one grant is
+made in a cycle, and are meaningful only to the source whose ``tok_gnt_valid`` is high. The loop must sustain one
+grant in every cycle, so whatever can be computed from registered state (the destination with the most free
+entries, the head matches) is computed ahead.
 
 Tokens and patch ids are compared only for equality. A destination has at most WINDOW_DEPTH (at most 96) tokens
 outstanding, fewer than 256, so two live batches of one destination never share a token value. A false match of
@@ -370,11 +418,16 @@ patch whose patch_id is 2^16 or more ahead of the oldest patch not yet granted.
 Request loop
 ------------
 
-A request is registered in the slice (cycle 0), enters the FIFO (1), is granted (2), reaches the slice's grant
-register (3), and the freed request slot can carry a new request at cycle 4. Four outstanding requests therefore
-let one source issue a request in every cycle, which covers the shortest batch (two flits, one request per two
-cycles). With a single outstanding request, a source of two-flit batches would be limited to one request in four
-cycles.
+A request is registered in the slice (cycle 0), enters the FIFO head (1), is granted (2), reaches the slice's grant
+register (3) and its grant queue (4), and its header enters the egress register at cycle 5 at the earliest. The
+request stops counting in that cycle, and its place can carry a new request at cycle 6. Four places therefore let
+one source issue four requests in six cycles, which covers the shortest batch (two flits, one request per two
+cycles). A source of 4-point patches runs at one flit per cycle with at most three requests counted. With a single
+place, a source of two-flit batches would be limited to one request in six cycles.
+
+The packer holds each batch in a staging FIFO of 16 flits until its grant arrives and the batch leaves through the
+egress register. Sixteen flits cover the five cycles that a header waits for its own grant, the turns of up to seven
+other sources in API order, and some further delay at the allocator.
 
 Aggregate token rate
 --------------------
@@ -431,7 +484,7 @@ Pipeline
      - egress register
      - source slice, spine edge
    * - 1
-     - input queue (4 entries)
+     - input queue (head register and three entries)
      - top, beside the source
    * - 2
      - per-output arbitration, crossbar multiplexer, spine register
@@ -478,7 +531,8 @@ registered on the edge that frees the entry. The loop takes four cycles:
      - the returned credit is spent on a new flit in the same cycle it is counted
 
 Four entries cover a four-cycle loop, so one input sustains one flit per cycle. The queue depth must equal the
-loop length. A design with one more register in the loop needs five entries.
+loop length. A design with one more register in the loop needs five entries. A flit that arrives at an empty
+queue whose head is free goes straight into the head register, which the arbiters read.
 
 Exchange buffer and window
 ==========================
@@ -525,21 +579,29 @@ Complete and match
 ------------------
 
 An entry is complete when all of its flits have been written into the SRAM, counting writes that left the queue,
-not arrivals. Only complete entries can match, because flits of one batch can arrive with gaps.
+not arrivals. Only complete entries can match, because flits of one batch can arrive with gaps. Both banks write
+the batches in arrival order, so a batch is complete when the second of its two banks writes its last flit of
+the batch. The complete bit is set on the edge of that write.
 
 The expected token (reset 0) is compared with the token of every complete entry in one cycle. The one match is
-selected and its entry number registered for the read side. The expected token advances when the batch is issued
-to the read side, so the next match is ready before the current batch is read out, and batches of two or more flits
-follow each other without a gap.
+selected and its entry number registered for the read side. The expected token advances when a match is
+registered, not when the batch is issued, so a registered match can never be the batch being issued. The read
+side takes the registered match when it starts the batch, and the register loads the next match in the same
+cycle, so batches of two or more flits follow each other without a gap.
 
 Release and credit
 ------------------
 
-The read side reads the batch's flits in order, one per cycle, into a small output FIFO and the registered cluster
-link out. Read issue stops when the FIFO could not take every read in flight, so ``clout_ready`` back-pressure
-never loses a flit. ``clout_last`` marks the final flit of each batch. When the last flit has been read, the entry
-is freed and ``rel_valid`` pulses once (registered in ``twr_xport``), which returns one entry to free[d] at the
-allocator.
+The read side reads the batch's flits in order, one per cycle, into the output register of the cluster link out,
+which has a skid buffer of two rows behind it. A read is issued only while the flits held in the output register
+and the skid buffer, together with the read in flight, number at most two, so the three places can always take
+every read issued and ``clout_ready`` back-pressure never loses a flit. ``clout_last`` marks the final flit of each
+batch. Without back-pressure, the first flit of a batch leaves on the cluster link out four cycles after the
+batch's last flit enters the ingress register (write, match, read, output register).
+
+The entry is freed on the edge that reads its last flit, and the window registers a release pulse there.
+``twr_xport`` registers it onto ``rel_valid``, and the allocator registers it once more before it adds one entry
+to free[d].
 
 Release rate with mixed arrival
 -------------------------------
@@ -626,29 +688,50 @@ Window credit round trip
    * - 3
      - grant in the slice's input register
    * - 4
+     - grant in the slice's grant queue
+   * - 5
      - header in the egress register (exchange edge 0)
-   * - 9
+   * - 10
      - header written (edge 5)
-   * - 8 + F, 9 + F
-     - last flit written (the later with one cycle in the write queue)
+   * - 9 + F
+     - last flit written, complete bit set
    * - 10 + F
-     - complete bit set
-   * - 11 + F
      - match registered
-   * - 12 + F to 11 + 2F
+   * - 11 + F to 10 + 2F
      - flits read
+   * - 12 + F
+     - first flit on the cluster link out
+   * - 10 + 2F
+     - entry freed, release pulse registered in the window
+   * - 11 + 2F
+     - ``rel_valid`` registered in ``twr_xport``
    * - 12 + 2F
-     - entry freed
+     - release registered at the allocator
    * - 13 + 2F
-     - ``rel_valid`` registered
-   * - 14 + 2F
-     - free[d] incremented at the allocator
+     - free[d] incremented
 
-An entry is held from grant to release for about 12 + 2F cycles, which is 28 cycles for a full batch (F = 8). A
-destination that receives one flit per cycle holds (12 + 2F)/F entries at a time, 3.5 for full batches and 8 for
-two-flit batches, against WINDOW_DEPTH = 64. Batches that arrive ahead of an earlier token hold their entries
-longer, and the remaining entries cover that reordering. At depth 32 (S = 16) a full batch holds an entry for 44
-cycles, more than 32, while it still needs fewer than three entries at full rate.
+When the last write meets a read of its bank and waits a cycle in the write queue, every later event moves by one
+cycle. An entry is held from grant to release for 11 + 2F cycles without contention, which is 27 cycles for a full
+batch (F = 8). A destination that receives one flit per cycle holds (11 + 2F)/F entries at a time, 3.4 for full
+batches and 7.5 for two-flit batches, against WINDOW_DEPTH = 64. Batches that arrive ahead of an earlier token hold
+their entries longer, and the remaining entries cover that reordering. At depth 32 (S = 16) a full batch holds an
+entry for 43 cycles, more than 32, while it still needs fewer than three entries at full rate.
+
+Design limits
+=============
+
+The sustained workload (unsplit 28-point patches through a permutation) runs at one flit per cycle on every slice.
+Two limits of the design hold other traffic below the bounds derived above.
+
+Split traffic meets head-of-line blocking in the crossbar. Each output is held by one input from a batch's header
+to its ``last`` flit, and each input queue is first in, first out, so a flit whose output is held by another
+input's batch stops the flits behind it even when their own output is free. With CAPACITY 28 and N = 56 through a
+permutation, every output carries the batches of two sources, and a slice accepts 730 flits per kcycle against
+the flit balance of 937.5 (642 with all-ones masks). The crossbar alone saturates at 875 flits per kcycle when
+each source alternates a local batch and a remote one.
+
+Short batches are bounded by the allocator's one grant per cycle over the block (see Aggregate token rate). Eight
+slices that send two-flit batches run at 250 flits per kcycle each, whatever the masks.
 
 Clocks and clock-domain crossings
 =================================
@@ -684,6 +767,10 @@ toggle handshake.
      - pin
      - pclk
      - ``twr_sync``
+   * - ``presetn``
+     - pin
+     - clk
+     - ``twr_sync``, holds the clk halves of both handshakes idle
    * - ``mbist_en``
      - pin
      - clk
@@ -705,28 +792,42 @@ Configuration handshake
 -----------------------
 
 The APB registers are the master copy of the configuration (REMOTE_MASK and CAPACITY of all eight slices). The
-pclk half holds a snapshot of all of them, a request toggle req and busy = (req != ack_sync). It takes a new
-snapshot and flips req when busy is low and a send is pending. A send becomes pending on every configuration
-write, when presetn ends, and while the synchronized need signal of the clk half is high. The snapshot never
-changes while busy is high.
+pclk half holds a snapshot of all of them, a request toggle req (reset 0), a pending flag and busy = (req !=
+ack_sync). It takes a new snapshot and flips req when the APB logic is out of reset, busy is low and a send is
+wanted. A send is wanted while the pending flag is set, which every configuration write does and the reset does
+too, so that the default set is sent when presetn ends. A send is also wanted while the clk half's loaded,
+synchronized into pclk, is low (the level request need). STATUS[3] reads busy or pending, so it is 1 while a
+transfer is in flight and while a written value has not yet been sent. Outside reset the snapshot never changes
+while busy is high. While the APB logic is in reset the snapshot loads the registers on every edge, so it takes
+their default values one edge after they reset.
 
-The clk half holds ``loaded`` (reset 0), an acknowledge toggle ack (reset 0) and need = not loaded. When req_sync
-differs from ack, it captures the snapshot into the core configuration, sets loaded and copies req_sync into ack.
-``cfg_valid`` to every slice is loaded, registered. need stays high until a set arrives, so after either reset the
-core is never left without a configuration. The allocator uses REMOTE_MASK and the slices use CAPACITY from the
-captured set.
+The clk half holds ``loaded`` (reset 0) and an acknowledge toggle ack. Ack copies req_sync in every cycle and has
+no reset, so no reset on either side can make or lose a toggle. When req_sync differs from ack, the core is out of
+reset and ``presetn``, synchronized into clk, is high, the clk half captures the snapshot into the core
+configuration and sets loaded. A transfer that lands while either side is in reset is dropped, and ack follows it
+all the same. ``cfg_valid`` to every slice is loaded, registered. Loaded stays low until a set is captured, and the
+pclk half keeps sending while it sees loaded low, so after either reset the core is never left without a
+configuration. The allocator uses REMOTE_MASK and the slices use CAPACITY from the captured set.
 
 A set is a consistent copy of all sixteen fields at one pclk edge. Writes to several registers can reach the core
-in more than one set. A write reaches the core within 4 pclk periods plus 10 clk cycles (49 ns): up to 3 pclk
-periods and 4 clk cycles to finish a transfer in flight, one pclk period to send, 4 clk cycles to synchronize and
-capture, and 2 clk cycles of registers into the slice.
+in more than one set. A write reaches the core configuration within 4 pclk periods plus 4 clk cycles (43.6 ns). A
+transfer in flight, sent on the edge of the write at the latest, is acknowledged within 4 clk cycles, less than one
+pclk period. The pclk half sees that acknowledge within 3 pclk periods of its send (one synchronizer sample can be
+lost) and sends again on the next edge, at most 4 pclk periods after the write. The clk half synchronizes and
+captures the set within 4 clk cycles. The allocator uses a new REMOTE_MASK from the cycle after the capture. The
+slice registers ``cfg_capacity`` once, so a new CAPACITY applies to descriptors accepted from 2 clk cycles after
+the capture (45.5 ns after the write).
 
 Status handshake
 ----------------
 
 The same scheme runs from clk to pclk and sends a new snapshot as soon as the previous one is acknowledged. The
-snapshot holds loaded and the 16-bit flit counters of every slice. One transfer takes at most 4 pclk periods plus
-4 clk cycles, so a value read in STATUS[0] or SLICE_STAT is at most 8 pclk periods plus 8 clk cycles (87 ns) old.
+snapshot holds loaded and the 16-bit flit counters of every slice. It has no reset, so that a core reset cannot
+change it while the pclk half may still be capturing it. The clk half's request toggle is reset with the core. The
+pclk half's acknowledge copies its synchronized request in every cycle without a reset, and the pclk half captures
+nothing while the APB logic is in reset. The clk half sends nothing while the core is in reset or while it sees
+``presetn`` low. One transfer takes at most 4 pclk periods plus 4 clk cycles, so a value read in STATUS[0] or
+SLICE_STAT is at most 8 pclk periods plus 8 clk cycles (87 ns) old.
 
 Resets
 ======
@@ -734,13 +835,21 @@ Resets
 ``rst_n`` (core) and ``presetn`` (APB) are active-low inputs, asynchronous to the clocks. ASAP7 has no scan flop
 with an asynchronous reset, so every flop is reset synchronously by an active-high ``rst`` derived from the
 registered reset. The exceptions are the synchronizer flops, SRAM data path registers (whose use is qualified by
-reset valid bits) and ``twr_l2r_stage``, which has no reset at all. A clock gate opens while its domain is in
-reset, so gated flops see the reset too.
+reset valid bits), ``twr_l2r_stage``, which has no reset at all, and in the handshakes the two acknowledge toggles
+and the status snapshot (see Clocks and clock-domain crossings). A clock gate opens while its domain is in reset,
+so gated flops see the reset too.
+
+Some storage is cleared through the register that writes it, one edge after that register resets: the crossbar's
+input queues (from the slices' egress registers), its output registers (from the spine registers), the allocator's
+request FIFOs (from the slices' request registers) and the configuration snapshot (from the APB registers).
 
 ``twr_reset`` passes ``rst_n`` through ``twr_sync`` and one register stage at the top to each slice's ``rst_n``
 port, which the slice registers once more. That register is the slice's reset. The top's core logic takes the same
-two stages, so every slice and the top leave reset on the same edge. ``presetn`` passes through ``twr_sync`` to the
-pclk-domain reset. In test_mode both synchronizers are bypassed.
+two stages, so every slice and the top leave reset on the same edge. The slice registers ``mbist_en`` without a
+reset, so a slice whose core reset ends while ``mbist_en`` is still high stays in functional reset, on the same
+edge as the top. ``presetn`` passes through ``twr_sync`` to the pclk-domain reset, and through a second
+``twr_sync`` into clk, where it holds the clk halves of both handshakes idle. In test_mode the three reset
+synchronizers are bypassed. The slice's ``test_mode`` port is not used inside the slice.
 
 Every reset needs its clock running. The minimum lengths below assume that ``clk`` and ``pclk`` both run during
 ``rst_n`` and during ``presetn``.
@@ -759,16 +868,19 @@ What each reset does
        windows, tokens, next_seq, credits and flit counters return to their reset values, and ``loaded`` falls.
        ``clin_ready`` is low from the reset until the configuration arrives again. The APB registers keep their
        values and APB accesses complete as usual. The clk half requests the configuration, and ``clin_ready``
-       rises within 4 pclk periods plus 12 clk cycles (51 ns) of ``rst_n`` rising. The first patch afterwards
+       rises within 4 pclk periods plus 9 clk cycles (48.2 ns) of ``rst_n`` rising. The first patch afterwards
        carries patch_id 0.
    * - ``presetn`` alone
-     - The APB registers return to their defaults, and ``apb_pready`` is low until the reset ends. The core keeps
-       running with its configuration until the default set arrives (within 7 pclk periods plus 6 clk cycles,
-       76 ns, of ``presetn`` rising), and then uses REMOTE_MASK 0 and CAPACITY 0. ``cfg_valid`` and
-       ``clin_ready`` stay high. STATUS and SLICE_STAT read 0 until the first status set arrives.
+     - The APB registers return to their defaults, and ``apb_pready`` is low until the reset ends. The clk half
+       drops a configuration transfer that the reset breaks off. The core keeps running with its configuration
+       until the default set arrives (within 4 pclk periods plus 4 clk cycles, 43.6 ns, of ``presetn`` rising),
+       and then uses REMOTE_MASK 0 and CAPACITY 0. ``cfg_valid`` and ``clin_ready`` stay high. STATUS[0] and
+       SLICE_STAT read 0 until the first status set arrives, and STATUS[3] reads 1 until the default set has
+       been acknowledged.
    * - both
      - Everything above. The two may overlap in any way and end in either order. The core receives the default set
-       within 4 pclk periods plus 12 clk cycles of the later of the two rising edges.
+       within 4 pclk periods plus 7 clk cycles (46.4 ns) of the later of the two rising edges, and ``clin_ready``
+       rises 2 clk cycles after that.
    * - ``mbist_en`` high
      - The functional logic of every slice, the crossbar and the allocator are held in reset, with the same loss of
        traffic as a core reset. The configuration handshake, the APB registers and ``loaded`` are not affected.
@@ -782,30 +894,71 @@ No reset and no BIST run touches ``twr_l2r_stage``.
 Minimum lengths
 ---------------
 
-``rst_n`` must stay low for at least 35 clk cycles (31.8 ns at 909 ps):
+``rst_n`` must stay low for at least 28 clk cycles (25.5 ns at 909 ps):
 
 * The synchronizer can take its first low sample one edge late and its first high sample one edge early, so the
   core's reset can be one cycle shorter than ``rst_n``. The two register stages delay entry and exit by the same
   two edges and cost no length.
-* Every pipeline in the clk domain, including the six exchange stages and the credit loops, is reset on one edge,
-  because all of its registers take the same reset and both ends of every loop are reset together. One cycle
-  clears them.
-* The configuration handshake sets the longest term. The reset returns ack to 0. The pclk half must see that value
-  through its synchronizer, up to three pclk edges (30 ns), before the clk half can capture again. Otherwise the
-  pclk half, still seeing the old ack, can take a new snapshot while the clk half captures the old one. 30 ns is 34
-  clk cycles (33 cycles are 29.997 ns).
+* Every pipeline in the clk domain, including the six exchange stages, the credit loops and the windows, is reset
+  on one edge, because both ends of every loop take the same reset. The storage that clears through the register
+  that writes it (the crossbar's input queues and output registers, the allocator's request FIFOs) needs a second
+  edge.
+* The configuration handshake needs nothing. Its acknowledge has no reset, and a set that lands during the reset
+  is dropped and asked for again.
+* The status handshake sets the longest term. The reset returns the clk half's status request to 0 while the pclk
+  half may still hold earlier values of it in its synchronizer. The pclk half goes on capturing the unchanged
+  snapshot for those values, and its acknowledge can rise for the last time on its second edge after the first
+  reset edge, up to 20 ns later. The clk half must not change the snapshot while such a capture can follow. It
+  sends only when its request and the synchronized acknowledge agree, so it is enough that it has seen that last
+  rise, which takes up to 3 clk cycles, by the last reset edge. The last reset edge must therefore come at least
+  20 ns plus 3 clk cycles (22.727 ns) after the first. 26 cycles give 23.6 ns, while 25 cycles give 22.725 ns and
+  fall just short, so the core reset lasts 27 cycles.
 
-The total is 34 cycles of core reset plus one cycle for the synchronizer, 35 clk cycles. The status handshake
-needs no more, because its sender holds its snapshot while busy.
+The total is 27 cycles of core reset plus one cycle for the synchronizer, 28 clk cycles.
 
-``presetn`` must stay low for at least 2 pclk cycles: one cycle that the synchronizer can lose and one cycle that
-resets every pclk register. Within that cycle the clk half sees the reset value of req and captures the stable
-default snapshot (at most 4 clk cycles, 3.6 ns), and the clk sender of the status handshake sees the reset value of
-the status acknowledge (at most 3 clk cycles).
+``presetn`` must stay low for at least 5 pclk cycles (50 ns):
+
+* The synchronizer can lose one cycle, as above.
+* The APB registers reset on the first reset edge, and the configuration snapshot takes their default values on
+  the second.
+* The configuration handshake sets the longest term. The reset returns req to 0 on the first reset edge, which
+  comes up to 4 pclk periods after ``presetn`` falls (one lost sample, two synchronizer stages and the edge). The
+  clk half must see that change while it still sees ``presetn`` low, so that it drops the transfer that the reset
+  breaks off rather than capture a snapshot that is being reloaded from the registers. Its synchronizer takes the
+  new req at most 2 clk cycles after the change (one sample can be lost), and its synchronizer of ``presetn`` must
+  still take a low sample on that edge. ``presetn`` must therefore stay low for 4 pclk periods plus 2 clk cycles,
+  41.8 ns, which takes 5 pclk cycles. With at least four reset edges, the acknowledge
+  of the reset value is back at the pclk half before it leaves reset, so its first set afterwards starts from an
+  idle handshake.
+* The status handshake needs nothing, because its acknowledge follows without a reset and the pclk half captures
+  nothing during the reset.
 
 Held together, each reset needs its own minimum. ``mbist_en`` acts as a reset after two clk cycles high, but a BIST
 run needs it high until ``mbist_done`` (see Memory BIST). Between two runs it must be low for at least two clk
 cycles.
+
+Bounds after a reset
+--------------------
+
+The bounds in What each reset does count from the rising edge at the pin and hold for every length at or above
+the minimum.
+
+After ``rst_n`` alone, the last core reset edge comes at most 5 clk cycles after the pin rises (synchronizer with
+one lost sample, then the two register stages). A set sent up to 2 clk cycles before that edge can still land in
+the reset and be dropped. The pclk half sees the acknowledge and sends again at most 4 pclk periods after its
+first send, the clk half captures within 4 clk cycles, and the slice's ``cfg_valid`` and ``clin_ready`` registers
+add 2 more. ``clin_ready`` therefore rises within 4 pclk periods plus 5 - 2 + 4 + 2 = 9 clk cycles (48.2 ns).
+
+After ``presetn`` alone, the pclk half leaves reset at most 3 pclk periods after the pin rises and sends its
+default set on the next edge, since the handshake is idle by then (see Minimum lengths). The clk half, which sees
+``presetn`` high within 3 clk cycles, captures the set within 4 clk cycles of the send, 4 pclk periods plus 4 clk
+cycles (43.6 ns) in all. The allocator uses it from the next cycle, and the slices apply CAPACITY 0 to descriptors
+accepted from 2 clk cycles after the capture.
+
+When both resets are applied, the later pin sets the bound. If ``presetn`` rises later, the bound for ``presetn``
+alone applies, provided the core is out of reset by then. Otherwise a set can be dropped as for ``rst_n`` alone,
+and the capture comes 2 clk cycles before the ``clin_ready`` bound, 4 pclk periods plus 7 clk cycles (46.4 ns)
+after the later edge.
 
 Return buses
 ============

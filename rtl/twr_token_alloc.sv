@@ -156,6 +156,19 @@ module twr_token_alloc #(
     end
   end
 
+  // local copy of the masks
+  // The configuration register stands at the west end of the spine; this copy beside the allocator keeps
+  // that wire out of the one-cycle grant loop.
+  logic [63:0] remote_mask_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      remote_mask_q <= 64'd0;
+    end else begin
+      remote_mask_q <= remote_mask;
+    end
+  end
+
   // destination and credit check of every head
   // beats_q[a][b] (a < b) holds the order of free_q[a] and free_q[b], ties to a, so no comparator sits in the loop
   logic [7:0] ready;
@@ -166,7 +179,7 @@ module twr_token_alloc #(
     logic [7:0] chosen;
     logic       spread;
 
-    assign enabled = remote_mask[8*s +: 8];
+    assign enabled = remote_mask_q[8*s +: 8];
     assign spread = head_remote[s] & (enabled != 8'd0);
 
     always_comb begin

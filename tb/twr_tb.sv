@@ -4,17 +4,17 @@ module twr_tb;
   import twr_model::*;
 
   // minimum reset lengths
-  localparam int RESET_CLK_CYCLES = 35;
-  localparam int PRESET_PCLK_CYCLES = 2;
+  localparam int RESET_CLK_CYCLES = 28;
+  localparam int PRESET_PCLK_CYCLES = 5;
   localparam real PCLK_NS = 10.0;
 
   // handshake bounds, in pclk periods plus clk cycles
   localparam int READY_AFTER_RESET_PCLK = 4;
-  localparam int READY_AFTER_RESET_CLK = 12;
-  localparam int DEFAULT_SET_PCLK = 7;
-  localparam int DEFAULT_SET_CLK = 6;
+  localparam int READY_AFTER_RESET_CLK = 9;
+  localparam int DEFAULT_SET_PCLK = 4;
+  localparam int DEFAULT_SET_CLK = 4;
   localparam int CONFIG_WRITE_PCLK = 4;
-  localparam int CONFIG_WRITE_CLK = 10;
+  localparam int CONFIG_WRITE_CLK = 6;
   localparam int STATUS_AGE_PCLK = 8;
   localparam int STATUS_AGE_CLK = 8;
 
