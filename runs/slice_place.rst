@@ -9,11 +9,11 @@ of the constraints, clocks ideal, parasitics estimated from placement.
 Floorplan
 ---------
 
-The scan netlist, taps and macros take 6,388 um2 at floorplan (3,579 um2 of standard cells and
+The scan netlist, taps and macros take 6,387 um2 at floorplan (3,578 um2 of standard cells and
 taps, 2,809 um2 of macros by their LEF outlines). A core of 112.752 x 106.92 um (2088 sites,
 396 rows) puts that at 53.0%. The die adds 1.08 um on each side, 114.912 x 109.08 um. The first
 run used a core of 114.48 x 108.54 um, sized for an earlier RTL of 22,139 cells, and reached
-51.4% with the present RTL. The die was derived again from the present cell area.
+51.4% with the smaller RTL that followed. The die was derived again from the present cell area.
 
 Both bank 0 macros stand flush with the west core edge in MY and both bank 1 macros flush with
 the east edge in R0, 44 rows above the core's lower edge, with 2 um halos. The flow's macro
@@ -26,26 +26,30 @@ Results
 =============================  ===============  ===============
 figure                         global place     detailed place
 =============================  ===============  ===============
-WNS, flow SDC                  -11.8 ps         -10.5 ps
-TNS, flow SDC                  -1,709 ps        -1,906 ps
-worst slack, func view         +85.0 ps         +87.9 ps
-worst hold (ideal clocks)      -4.0 ps          -5.1 ps
-design area, utilization       6,480 um2, 54%   6,480 um2, 54%
+WNS, flow SDC                  -22.7 ps         -21.2 ps
+TNS, flow SDC                  -7,550 ps        -6,682 ps
+worst slack, func view         +72.0 ps         +73.5 ps
+worst hold (ideal clocks)      -7.2 ps          -7.1 ps
+design area, utilization       6,477 um2, 54%   6,477 um2, 54%
 =============================  ===============  ===============
 
-The func view holds ``scan_en`` and ``test_mode`` at 0, as the functional mode does.
+The func view holds ``scan_en`` and ``test_mode`` at 0, as the functional mode does. A run on
+the same die one RTL change earlier (the reset of the ``mbist_en`` register) gave -10.5 ps and
++87.9 ps, so the placer's spread from run to run is about 15 ps. The run on the 51.4% core gave
++0.3 ps with the flow SDC.
 
 Every failing endpoint in the flow SDC is a scan enable pin. The flow SDC times ``scan_en`` as a
 ``clk`` input with 545 ps outside (60% of the period), and the net has 6,380 loads (every scan
 flop and clock gate), so its buffer tree takes 283 ps::
 
   545.4  545.4 v input external delay
-   41.6  591.0 v input670/Y (BUFx8_ASAP7_75t_L)
-  127.1  718.0 v place3514/Y (BUFx5_ASAP7_75t_L)
-   45.3  763.4 v place3509/Y (BUFx6f_ASAP7_75t_L)
-   58.8  822.2 v place3508/Y (BUFx10_ASAP7_75t_L)
-    9.8  832.0 v u_xbuf/g_bank[1].g_slot[0].data_q[9]$_DFF_P_/SE (SDFHx1_ASAP7_75t_L)
-  -10.5   slack (VIOLATED)
+   39.9  589.1 v input670/Y (BUFx8_ASAP7_75t_L)
+   93.7  682.8 v place3432/Y (BUFx6f_ASAP7_75t_L)
+   51.7  734.4 v place3416/Y (BUFx5_ASAP7_75t_L)
+   94.3  828.8 v place3413/Y (BUFx5_ASAP7_75t_L)
+    6.0  834.8 v u_packer/g_stage[7].row_q[42]$_DFF_P_/SE (SDFHx1_ASAP7_75t_L)
+  -68.4  813.6   library setup time
+  -21.2   slack (VIOLATED)
 
 In the functional mode the pin is constant and in shift mode the period is 10 ns, so this is a
 matter of the flow SDC's budget for ``scan_en``, not of the RTL.
@@ -55,18 +59,18 @@ The worst functional paths, all met:
 =====================================================  ======  ======  ==========
 path                                                   stages  slack   kind
 =====================================================  ======  ======  ==========
-clin_valid to stat_in_flits[15] (twr_slice)            9       +87.9   input
-u_ingress/read_pointer to u_ingress/split_surplus[14]  11      +162.8  register
-macro rd_out to u_xbuf/u_mbist/mismatch_q[0]           -       +380.5  SRAM read
-write queue to macro wd_in[3]                          -       +249.2  SRAM write
-stat_in_flits[6] to its output port                    -       +110.2  output
+clin_valid to stat_in_flits[11] (twr_slice)            9       +73.5   input
+rst_n_q to u_packer/g_stage[14].row_q[38]              10      +181.4  register
+xeg_data[81] to its output port                        1       +125.8  output
+macro rd_out to u_xbuf/u_mbist/mismatch_q[0]           -       +375.2  SRAM read
+u_xbuf/u_bank0_hi/u_macro/we_in                        -       +275.1  SRAM write
 =====================================================  ======  ======  ==========
 
 The input path runs from ``clin_valid`` through the accept condition into the flit counter
 (``in_flit`` into ``stat_in_flits``), eight gate levels after the input buffer. It meets the
 480 ps inside budget of the cluster link, and is the first place to look if that budget shrinks.
-``u_ingress/read_pointer`` drives about 155 loads through two buffers (193 ps), the largest
-fanout on a register path.
+The worst register path starts at the slice's reset register ``rst_n_q``, whose inverse is
+ANDed into a 33-load net and then gates the load condition of every packer staging row.
 
 Scan
 ----
@@ -95,16 +99,18 @@ Runtime
 ==========================  =========
 stage                       seconds
 ==========================  =========
-synthesis                   65
-floorplan, macros, taps     44
-power grid                  10
-global placement            124
-resize                      60
-detailed placement          58
+synthesis                   53
+floorplan, macros, taps     43
+power grid                  14
+global placement            114
+resize                      50
+detailed placement          76
+timing reports              60
 ir-estimate                 65
 floorplan-check             2
 ==========================  =========
 
 Not run: clock tree, routing and hold repair. The hold figures are with ideal clocks and no hold
 repair. The check does not test that the return bus tracks clear the M6 straps, nor the order of
-pins along an edge.
+pins along an edge, and it reads the floorplan utilization from the flow's own floorplan
+database even when another placed database is given.

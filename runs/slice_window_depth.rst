@@ -10,19 +10,19 @@ committed default stayed in the RTL. Counts are leaf cells from the Yosys statis
 =============  ======  ===========  =========================
 WINDOW_DEPTH   cells   area (um2)   distance from 24,000
 =============  ======  ===========  =========================
-32             17,577  5,597        6,423
-64             18,971  5,830        5,029
-96             20,054  6,030        3,946
+32             17,536  5,593        6,464
+64             18,960  5,831        5,040
+96             20,054  6,026        3,946
 =============  ======  ===========  =========================
 
 The area includes the four macros (2,751 um2 by their Liberty view). An earlier version of the
 slice RTL gave 20,881, 22,139 and 23,475 cells at the same three depths, so the counts follow the
-RTL and are repeated by ``make slice-synth`` at every change.
+RTL. ``make slice-synth`` repeats the count at the committed depth.
 
 Depth 96 comes nearest to 24,000 cells, and no legal depth reaches it. The window grows the
 slice by 35 to 45 cells per entry (the entry registers and the match), so the remaining distance
 is in the rest of the slice, not in the window. Depth 96 also shortens a slot to four flits
-(S = 4, twelve points per batch), which changes the batch format, the split and the bench. The
-committed default stays at 64 until the architecture decides otherwise.
+(S = 4), which cuts the largest batch to 12 points and adds a header flit for every 12 points on
+the exchange. The committed default stays at 64 until the architecture decides otherwise.
 
 Not checked: timing at depths 32 and 96 (only synthesis was run there).

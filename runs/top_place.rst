@@ -38,20 +38,23 @@ flop of a ``twr_sync`` instance found by its ``stage1_q`` flop (22 flops kept, 8
 Results
 -------
 
-=================================  ================  ================
-figure                             global place      detailed place
-=================================  ================  ================
-WNS, flow SDC                      -3,580 ps         -3,578 ps
-TNS, flow SDC                      -995,626 ps       -1,011,229 ps
-WNS, func view                     -152.9 ps         0
-worst clk slack, func view         -                 +54.1 ps
-worst pclk slack, func view        -                 +999.9 ps
-worst hold (ideal clocks)          +39.4 ps          +39.7 ps
-design area, utilization           106,468 um2, 75%  106,492 um2, 75%
-=================================  ================  ================
+=================================  ==================  ==================
+figure                             global place        detailed place
+=================================  ==================  ==================
+WNS, flow SDC                      -3,586 ps           -3,585 ps
+TNS, flow SDC                      -1,694,112 ps       -1,275,231 ps
+WNS, func view                     -186.3 ps           -73.4 ps
+TNS, func view                     -859.5 ps           -546.5 ps
+worst pclk slack, func view        -                   +9,012 ps
+worst hold (ideal clocks)          +39.5 ps            +39.6 ps
+design area, utilization           106,469 um2, 75%    106,491 um2, 75%
+=================================  ==================  ==================
 
 The area counts the eight slices (12,535 um2 each), so the top's own cells take about
-6,200 um2.
+6,200 um2. The run before it placed the same top netlist and floorplan against the views of the
+previous slice placement and met in the func view (worst ``clk`` slack +54.1 ps, in the
+crossbar). The slice views changed only in their arcs, so the placement of the spine moves by
+that much from run to run.
 
 Both flow SDC figures come from test inputs under the clock crossing bound. ``test_mode`` is an
 input timed on ``clk`` and reaches ``apb_pready`` (a ``pclk`` output with 4 ns outside) through
@@ -64,32 +67,50 @@ the reset bypass, so ``set_max_delay 909 -from clk -to pclk`` leaves -3,091 ps o
     0.8  487.4 ^ apb_pready (out)
   -3578.4   slack (VIOLATED)
 
-``scan_en`` reaches the SE pins of the ``pclk`` flops under the same bound (-240 ps). With
-``scan_en`` and ``test_mode`` at 0 (the func view) neither path exists. The path shows that
-``apb_pready`` is not driven from a flop: it passes through the reset logic of ``twr_reset``
-and ``twr_apb_regs`` from ``test_mode``.
+(from the run before; the last run differs by 7 ps). ``scan_en`` reaches the SE pins of the
+``pclk`` flops under the same bound (about -240 ps). With ``scan_en`` and ``test_mode`` at 0
+(the func view) neither path exists. The path shows that ``apb_pready`` is not driven from a
+flop: it passes through the reset logic of ``twr_reset`` and ``twr_apb_regs`` from
+``test_mode``.
 
-The worst functional paths, all met:
+The func view misses on the token allocator's grant loop, 24 endpoints in
+``u_token_alloc`` (``next_seq_q``, ``next_seq_plus_q``, ``next_seq_plus2_q``)::
+
+  162.4  162.4 ^ u_cfg_cdc/core_remote_mask[45]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+  123.4  285.7 v u_cfg_cdc/_1855_/Y (INVx1_ASAP7_75t_L)
+   69.3  355.0 v u_token_alloc/_07570_/Y (OR4x1_ASAP7_75t_SL)
+   ...
+  547.5        v u_token_alloc/_08235_/Y (AND5x1_ASAP7_75t_SL)
+   41.3  588.7 v u_token_alloc/place11481/Y (BUFx10_ASAP7_75t_L)
+  111.2  700.0 v u_token_alloc/place11480/Y (BUFx3_ASAP7_75t_L)
+   98.1  798.1 v u_token_alloc/place11479/Y (BUFx5_ASAP7_75t_L)
+   ...
+  926.7        ^ u_token_alloc/next_seq_plus2_q[4]$_SDFFE_PP0P_/D
+  -73.4   slack (VIOLATED)
+
+The RTL cause is in ``twr_token_alloc``. The destination choice reads REMOTE_MASK straight from
+the configuration registers of ``twr_cfg_cdc``, which are placed at the west end of the spine
+next to the APB logic, 123 ps away through one inverter. The grant decision (mask, free counts,
+sequence match, six gate levels) then drives about 55 loads of the sequence counters through
+three buffers (250 ps) in the same cycle. Either a local register of the mask (or of the
+per-source destination set) inside the allocator, or a grant signal duplicated before its wide
+fan-out, removes the miss. The flow's repair did not.
+
+The worst paths by group in the func view:
 
 =========================================================================  =======
 path                                                                       slack
 =========================================================================  =======
-u_reset/func_rst to u_xbar/g_output[1].spine_payload_q[40] (13 stages)     +54.1
-clin_valid port to u_slice0/clin_valid                                     +86.4
-u_cfg_cdc/snapshot_capacity[1] (pclk) to core_capacity[1] (clk), bound     +642.2
-apb_paddr[2] to apb_prdata[28]                                             +999.9
+u_cfg_cdc/core_remote_mask[45] to u_token_alloc/next_seq_plus2_q[4]        -73.4
+clin_valid port to u_slice4/clin_valid                                     +73.0
+u_cfg_cdc/status_in_flits[2] (clk) to apb_stat_in_flits[2] (pclk), bound   +602.7
+u_reset/u_preset_sync/q to u_cfg_cdc/apb_stat_out_flits[127] (pclk)        +9,012
 =========================================================================  =======
-
-The worst register path starts at the functional reset from ``twr_reset``. In ``twr_xbar`` the
-reset enters the select of each spine register's input mux (OA211, NOR2), and that select then
-fans out over the 128 data bits through three buffers (20, 25 and 18 loads). It leaves 54 ps.
-Taking the reset out of the data select (or registering the select) is the RTL fix if it
-tightens.
 
 Scan chains: 32 and 33 on ``clk`` with 4,166 and 4,165 flops, 34 on ``pclk`` with 644 flops.
 
-Runtime: synthesis 112 s, floorplan and grid 86 s, global placement 407 s, resize 144 s,
-detailed placement 172 s.
+Runtime: synthesis 114 s, floorplan and grid 87 s, global placement 450 s, resize 177 s,
+detailed placement 147 s.
 
 Not run: clock tree, routing and hold repair, the top's IR drop, and flat timing across the
 levels.

@@ -25,23 +25,32 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   set row_length [expr {$row_length + [$box dx]}]
 }
-set spacing [expr {double($row_length) / [llength $cells]}]
+# A cell that would overhang the end of its row goes to the next row, so that every supply pin
+# lands on a rail; the spacing keeps 2% of the row length spare for that.
+set spacing [expr {0.98 * $row_length / [llength $cells]}]
 set cell_power [expr {$logic_power / [llength $cells]}]
 set index 0
 set position [expr {$spacing / 2.0}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   set site [[$row getSite] getWidth]
-  while { $position < [$box dx] && $index < [llength $cells] } {
+  while { $index < [llength $cells] } {
     set inst [lindex $cells $index]
+    set x [expr {[$box xMin] + $site * int($position / $site)}]
+    if { $x + [[$inst getMaster] getWidth] > [$box xMax] } {
+      break
+    }
     $inst setOrient [$row getOrient]
-    $inst setLocation [expr {[$box xMin] + $site * int($position / $site)}] [$box yMin]
+    $inst setLocation $x [$box yMin]
     $inst setPlacementStatus PLACED
     set_pdnsim_inst_power -inst [$inst getName] -power $cell_power
     set position [expr {$position + $spacing}]
     incr index
   }
-  set position [expr {$position - [$box dx]}]
+  set position [expr {max($position - [$box dx], 0.0)}]
+}
+if { $index < [llength $cells] } {
+  utl::error FLW 940 "[expr {[llength $cells] - $index}] cells found no place in the rows"
 }
 
 set sram_count 0
