@@ -23,6 +23,7 @@ early: slice-place top-synth
 
 -include model/model.mk
 -include flow/flow.mk
+-include flow/ir.mk
 -include scripts/scripts.mk
 
 ci: bench mutants xcheck xcheck-selftest ci-flow early

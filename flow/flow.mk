@@ -72,9 +72,16 @@ floorplan-check:
 	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=floorplan_check
 
+# supplies joined, macros legal, placement legal
+.PHONY: placed-check
+placed-check:
+	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placed.tcl \
+	  RUN_LOG_NAME_STEM=placed_check
+
 .PHONY: ci-flow
 ci-flow:
 	$(MAKE) slice-synth
 	$(MAKE) slice-floorplan
 	$(MAKE) slice-place
 	$(MAKE) floorplan-check
+	$(MAKE) placed-check

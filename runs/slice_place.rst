@@ -114,3 +114,19 @@ Not run: clock tree, routing and hold repair. The hold figures are with ideal cl
 repair. The check does not test that the return bus tracks clear the M6 straps, nor the order of
 pins along an edge, and it reads the floorplan utilization from the flow's own floorplan
 database even when another placed database is given.
+
+Supply and macro check
+----------------------
+
+``make placed-check`` reads the placed database and fails unless every supply pin is on its
+net, every macro is fixed, on the manufacturing grid, inside the core and clear of the others,
+and ``check_placement`` is clean. On the first placed database it failed::
+
+  FAIL supply pin output1232/VDD is not on VDD
+  placed check: 4700 failures
+
+The port and repair buffers added during placement had no supply connection, because the flow
+joins supplies only at floorplan. A ``global_connect`` after detailed placement
+(``POST_DETAIL_PLACE_TCL``) fixed it, and the rerun passed with the same timing (flow SDC WNS
+-21.2 ps, TNS -6,682 ps, every failing endpoint a scan enable pin; functional view met). The
+placed slice has 2,090 SLVT cells of 20,062 (10.4%, ``make slvt-share``).

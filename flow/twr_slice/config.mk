@@ -53,6 +53,7 @@ export SLICE_M6_OFFSET = 1.3
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export SCAN_CHAINS = clk {0 1 2 3}
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100

@@ -53,6 +53,7 @@ export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export SCAN_CHAINS = clk {32 33} pclk {34}
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
