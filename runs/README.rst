@@ -17,6 +17,7 @@ slice_place, core 53.0%   detailed placement  -21.2 (func +73.5)    -6,682      
 top_place, blockages      detailed placement  failed (DPL-0033)     not timed   not timed  not run   not run  not reported
 top_place, earlier views  detailed placement  -3,578 (func +54.1)   -1,011,229  +39.7      not run   not run  106,492
 top_place                 detailed placement  -3,585 (func -73.4)   -1,275,231  +39.6      not run   not run  106,491
+top_place, mask copy      detailed placement  -3,574 (func +71.0)   -1,338,999  +39.7      not run   not run  not recorded
 ========================  ==================  ====================  ==========  =========  ========  =======  ==============
 
 Each run that decided something has a record: Slice size against WINDOW_DEPTH, Slice power grid

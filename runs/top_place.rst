@@ -114,3 +114,27 @@ detailed placement 147 s.
 
 Not run: clock tree, routing and hold repair, the top's IR drop, and flat timing across the
 levels.
+
+Grant loop after the mask copy
+------------------------------
+
+The run above missed the functional view by 73.4 ps on 24 endpoints in ``twr_token_alloc``.
+The grant loop read REMOTE_MASK from the configuration register of ``twr_cfg_cdc`` at the west
+end of the spine, about 250 um from the allocator, and drove a grant net of 55 loads. The
+allocator now keeps a registered copy of the masks beside it, which takes the long wire out of
+the loop. Rerun on the same floorplan with fresh slice views (``make slice-abstract top-synth
+top-floorplan top-place``, NUM_CORES=6):
+
+=========================================  =============  =============
+figure                                     before         after
+=========================================  =============  =============
+worst clk slack, functional view           -73.4 ps       +71.0 ps
+worst path group                           grant loop     grant loop (``match_q``), +71.0
+flow SDC WNS (test_mode to apb_pready)     -3,585 ps      -3,574 ps
+hold, ideal clocks                         +39.6 ps       +39.7 ps
+top cells after synthesis                  not recorded   32,132
+SLVT share                                 not counted    10.7%
+=========================================  =============  =============
+
+The flow SDC figure is still open: ``test_mode`` is timed as a ``clk`` input and reaches
+``apb_pready`` through the reset bypass under the clk-to-pclk ``set_max_delay``.

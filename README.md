@@ -5,7 +5,7 @@ Culross-TWR is the tessellation work redistributor of an eight-cluster GPU. Each
 surplus to other clusters through an 8x8 crossbar in the top (`twr_top`). Every batch carries a token from
 the top's allocator, so each cluster receives its batches in API order. The block is built for ASAP7 at
 1.1 GHz as eight hardened slices of about 19,000 cells and four 256x64 SRAM macros each, around a top of about
-24,000 cells. The specification is in `doc/spec.rst`, the port and register reference in `doc/interface.rst`
+32,000 cells. The specification is in `doc/spec.rst`, the port and register reference in `doc/interface.rst`
 and the review table in `doc/design_review.rst`.
 
 ![placed twr_slice](runs/slice_place.png)
@@ -21,21 +21,21 @@ check that is not met.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| sustained rate (`FIGURE flits_per_kcycle`) | 1000 | 1000 | bench `+test=workload`, 8e05ceb |
-| split traffic, CAPACITY 28, N = 56 | 937.5 (flit balance) | 730, **open** | bench `+test=split`, 8e05ceb |
-| core clock, slice setup at SS (placed, ideal clock) | 909 ps, WNS >= -45 ps at placement | -10.5 ps flow SDC, +87.9 ps functional mode | `slice-place`, SLICE_COMMIT |
-| core clock, top setup at SS (placed) | 909 ps | TOP_WNS | `top-place`, TOP_COMMIT |
-| APB 100 MHz, shift 100 MHz | constrained in every mode | constraints pass the early check at both levels | `make early`, SLICE_COMMIT |
-| uncertainty setup / hold | 27 / 8 ps | in every SDC | `make early` |
-| port budgets | clin/clout 400 ps, l2r 450 ps, APB 4 ns | in every SDC, early check passes | `make early` |
+| sustained rate (`FIGURE flits_per_kcycle`) | 1000 | 1000 | bench `+test=workload`, dcc871c |
+| split traffic, CAPACITY 28, N = 56 | 937.5 (flit balance) | 810, **open** (730 to 810 with the start phase) | bench `+test=split`, dcc871c |
+| core clock, slice setup at SS (placed, ideal clock) | 909 ps, WNS >= -45 ps at placement | -21.2 ps on the flow SDC (scan enable pins only), +73.5 ps in the functional view | `slice-place`, d576e9e |
+| core clock, top setup at SS (placed, ideal clock, slice abstract) | 909 ps | +71.0 ps in the functional view; -3,574 ps on the flow SDC, from `test_mode` and `scan_en` under the clk-to-pclk bound, **open** | `top-place`, d576e9e |
+| APB 100 MHz, shift 100 MHz | constrained in every mode | constraints pass the early check at both levels | `make early`, eb7a924 |
+| uncertainty setup / hold | 27 / 8 ps | in every SDC | `make early`, eb7a924 |
+| port budgets | clin/clout 400 ps, l2r 450 ps, APB 4 ns | in every SDC, early check passes | `make early`, eb7a924 |
 | skew through the hierarchy | 100 ps | not measured (no clock tree yet) | |
-| SLVT share | at most 35% of cells | SLVT_SHARE | `slice-place`, SLICE_COMMIT |
-| static IR per rail at 1.25x virus power | 3% combined (0.5% slice, 1.5% top by design) | slice grid alone 0.35% at virus power (estimate) | `ir-estimate`, SLICE_COMMIT |
+| SLVT share | at most 35% of cells | slice 10.4%, top 10.7% (placed) | `slvt-share`, d576e9e |
+| static IR per rail at 1.25x virus power | 3% combined (0.5% slice, 1.5% top by design) | slice grid alone 0.25% VDD, 0.27% VSS at virus power (estimate) | `ir-estimate`, a9406c9 |
 | clock cells IR | 2% | not measured | |
-| slice cells | about 24,000 (WINDOW_DEPTH 32..96) | 18,971 at depth 64 | `slice-synth`, SLICE_COMMIT |
-| top cells | about 17,000 | TOP_CELLS | `top-synth`, TOP_COMMIT |
-| full scan, chains | 4 per slice, 2 + 1 at the top | slice: 4 chains, 6,283 flops | `slice-place`, SLICE_COMMIT |
-| memory BIST | passes in simulation on the final netlist | passes on RTL (5,129 cycles), netlist not yet | bench `+test=bist` |
+| slice cells | about 24,000 (WINDOW_DEPTH 32..96) | 18,960 at depth 64 (17,536 at 32, 20,054 at 96) | `slice-synth`, a9406c9 |
+| top cells | about 17,000 | 32,132 after flow synthesis, **over** (crossbar queues and registers) | `top-synth`, d576e9e |
+| full scan, chains | 4 per slice, 2 + 1 at the top | slice 4 chains of 1,570 to 1,571 flops; top 4,166 + 4,165 on clk, 644 on pclk | `slice-place`, `top-place`, a9406c9 |
+| memory BIST | passes in simulation on the final netlist | passes on RTL (5,129 cycles), netlist not yet | bench `+test=bist`, dcc871c |
 | DRC, LVS, timing and IR sign-off | SIGNOFF PASS at both levels | not run | |
 
 Figures marked estimate rest on a grid-only analysis or on the SRAM's abstract model. The SRAM macro has only a
@@ -63,7 +63,7 @@ Yosys (read_slang built in), Verilator 5, Icarus Verilog 13 and KLayout; `make m
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench at both levels, mutants, the four-state reset check and its self-test, the slice flow to detailed placement with the floorplan check, and the early constraint checks of both levels |
+| `make ci` | the test command: lock, design and bench at both levels, mutants, the four-state reset check and its self-test, the slice flow to detailed placement with the floorplan and placed checks, and the early constraint checks of both levels |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make slice-synth slice-floorplan slice-place` | the slice flow, results under build/twr_slice |
@@ -71,6 +71,9 @@ Yosys (read_slang built in), Verilator 5, Icarus Verilog 13 and KLayout; `make m
 | `make ir-estimate` | grid-only IR estimate of the slice at floorplan |
 | `make floorplan-check` | holds the placed slice to the floorplan and scan plan |
 | `make xcheck` | four-state (Icarus) reset simulation of the top RTL |
+| `make slvt-share` | SLVT share of a placed database (SLVT_DB) |
+| `make top-ir-estimate` | grid-only IR estimate of the top at floorplan |
+| `make slice-picture` | the layout picture above |
 
 `build/` is a scratch folder; every result is rebuilt from the committed files.
 
