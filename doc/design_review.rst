@@ -179,5 +179,10 @@ Covering runs are named by their bench plusargs, by model, or by flow run.
      - ``+test=split``
 
 Not taken: reading the 50 um bump pitch as one lattice per rail, which two reviewers proposed to ease the top's
-drop. The design keeps one 50 um lattice with VDD and VSS alternating and closes the drop with a dense M8 and M9
-grid. If the grid-only IR run shows the top target out of reach, the finding comes back with its figure.
+drop. The design keeps one 50 um lattice with VDD and VSS alternating and meets the drop with a dense M8 and M9
+grid. The grid-only IR run at the top's floorplan, with M8 and M9 at their widest (2.0 um) and a 6.25 um
+pitch, reads 1.59% on VDD and 1.18% on VSS at virus power. VDD misses the top target of 1.2% at the south-east
+corner, about 80 um from the nearest VDD bump, and with the slice's 0.30% the combined drop at 1.25 times is
+2.26% against 2% for clock cells. The finding therefore comes back with that figure: the grid alone cannot close
+it under the present bump reading.
+

@@ -7,9 +7,9 @@ before any cell was placed. The run draws each slice at its own estimate at viru
 straps, and the slice current enters them in equal parts at the vias from the M7 straps (about
 410 vias a rail in each slice). The slice pins are taken off the supply nets for this run,
 because the analysis joins all nodes of a block pin to one point and would short the straps of a
-slice together. The top's own cells (31,940) are spread evenly over its rows with the timer's
-power when every top input and every slice output toggles each cycle, 49.2 mW. The total is
-470 mW, or 746 mA a rail and 25 mA a bump.
+slice together. The top's own cells (32,149) are spread evenly over its rows with the timer's
+power when every top input and every slice output toggles each cycle, 49.7 mW. The total is
+470.5 mW, or 747 mA a rail and 25 mA a bump.
 
 The grid is fed only at the bumps of the plan. Each 20 um pad on the 50 um lattice becomes pin
 shapes on the M9 straps of its own net under it, so 30 pads a rail feed the grid and nothing else
@@ -22,10 +22,10 @@ Findings
 
 The committed grid failed on both rails::
 
-  ir estimate VDD: worst drop 20.58 mV, 3.266% of 0.63 V at virus power, 4.083% at 1.25 times
-  ir estimate VDD M9: worst 19.21 mV in the bin at 490,0
-  ir estimate VSS: worst drop 32.12 mV, 5.098% of 0.63 V at virus power, 6.372% at 1.25 times
-  ir estimate VSS: worst at u_cfg_cdc/_1665_ VSS M1 443.5290 114.4800
+  ir estimate VDD: worst drop 20.37 mV, 3.234% of 0.63 V at virus power, 4.042% at 1.25 times
+  ir estimate VDD M9: worst 19.24 mV in the bin at 490,0
+  ir estimate VSS: worst drop 32.64 mV, 5.181% of 0.63 V at virus power, 6.477% at 1.25 times
+  ir estimate VSS: worst at u_cfg_cdc/_1639_ VSS M1 312.5250 114.4800
 
 The layer maps show two separate causes. Almost all of the drop was already on M9, so the
 current spreads from the bumps through M8 and M9 straps that are too sparse. The 1.6 um straps
@@ -42,10 +42,10 @@ and margins. With a halo of 0.5 um the same rail gets 278.
 =========================================  ============  ============  ===========  ===========
 grid                                       VDD drop      VSS drop      VDD at 1.25  VSS at 1.25
 =========================================  ============  ============  ===========  ===========
-committed (M8 and M9 1.6 um at 12.5 um)    3.266%        5.098%        4.083%       6.372%
-slice halo 0.5 um                          3.266%        2.676%        4.083%       3.344%
-M8 and M9 2.0 um at 6.25 um                1.614%        4.539%        2.017%       5.674%
-both changes                               1.622%        1.215%        2.027%       1.519%
+committed (M8 and M9 1.6 um at 12.5 um)    3.234%        5.181%        4.042%       6.477%
+slice halo 0.5 um                          3.234%        2.747%        4.042%       3.433%
+M8 and M9 2.0 um at 6.25 um                1.578%        4.752%        1.973%       5.940%
+both changes                               1.586%        1.175%        1.983%       1.469%
 =========================================  ============  ============  ===========  ===========
 
 The proposed lines for the top grid script are these::
@@ -55,15 +55,15 @@ The proposed lines for the top grid script are these::
   define_pdn_grid -name slices -voltage_domains CORE -macro -cells twr_slice -orient {R0 MX} \
     -halo {0.5 0.5 0.5 0.5}
 
-With both changes the worst drop at the slice pins is 1.506% (VDD) and 1.144% (VSS). The
+With both changes the worst drop at the slice pins is 1.508% (VDD) and 1.144% (VSS). The
 worst top cells sit in the corners that have no bump of their own rail, VDD in the south-east
 and VSS in the south-west, about 80 um from the nearest own bump. There M9 alone still carries
-9.05 mV of the 10.22 mV on VDD. Both rails stay under the 2.0% limit, but VDD misses the design
-target of 1.2% and VSS misses it by 0.1 mV. Since M8 and M9 are at their widest and densest, the
-grid alone will not reach the target with this bump plan. Adding the slice's own 0.297% at the
-worst slice pin gives 1.80% at virus power and 2.25% at 1.25 times, which is over the 2% for
-clock cells. The Culross-TWR design review (finding 3, and the bump reading that was not taken)
-asks for this figure when the top target is out of reach.
+9.06 mV of the 9.99 mV on VDD. Both rails stay under the 2.0% limit and VSS meets the design
+target of 1.2%, but VDD misses it by 2.4 mV. Since M8 and M9 are at their widest and densest,
+the grid alone will not bring VDD to the target with this bump plan. Adding the slice's own
+0.297% at the worst slice pin gives 1.81% at virus power and 2.26% at 1.25 times, which is over
+the 2% for clock cells. The Culross-TWR design review (finding 3, and the bump reading that was
+not taken) asks for this figure when the top target is out of reach.
 
 VDD reads about a third higher than VSS over the whole die. With the 6.25 um pitch a VDD pad
 covers three of its straps, while a VSS pad covers three and part of a fourth. The run feeds
@@ -91,3 +91,12 @@ routing near the slice edges. DRC of the wider straps and of their via arrays wa
 the extraction rules' resistances for M8 and M9 (8.4e-3 and 8.9e-3 kohm/um) the drop would be
 somewhat lower, which was not run. Electromigration and the current of each feed point were not
 checked.
+
+Both changes are now in the top grid script. ``make top-floorplan top-ir-estimate`` on the
+rebuilt floorplan reads the same figures::
+
+  ir estimate VDD: worst drop 9.99 mV, 1.586% of 0.63 V at virus power, 1.983% at 1.25 times
+  ir estimate VSS: worst drop 7.40 mV, 1.175% of 0.63 V at virus power, 1.469% at 1.25 times
+
+Both rails are inside the limit of 2.0%, VSS meets the target of 1.2% and VDD misses it by
+2.4 mV. The top placement recorded in Top placement was made on the earlier grid.
