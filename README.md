@@ -31,7 +31,8 @@ check that is not met.
 | skew through the hierarchy | 100 ps | not measured (no clock tree yet) | |
 | SLVT share | at most 35% of cells | slice 10.4%, top 10.7% (placed) | `slvt-share`, d576e9e |
 | static IR per rail at 1.25x virus power | 3% combined (0.5% slice, 1.5% top by design) | slice grid alone 0.25% VDD, 0.27% VSS at virus power (estimate) | `ir-estimate`, a9406c9 |
-| clock cells IR | 2% | not measured | |
+| top IR at virus power (design target 1.2%, limit 2.0%) | 1.2% | grid alone, VDD 1.59% **open**, VSS 1.18% (estimate) | `top-ir-estimate`, 93912e2 |
+| clock cells IR | 2% at 1.25x, both levels | about 2.26% at the worst slice pin from the two grid-only estimates, **open** | `top-ir-estimate`, 93912e2 |
 | slice cells | about 24,000 (WINDOW_DEPTH 32..96) | 18,960 at depth 64 (17,536 at 32, 20,054 at 96) | `slice-synth`, a9406c9 |
 | top cells | about 17,000 | 32,132 after flow synthesis, **over** (crossbar queues and registers) | `top-synth`, d576e9e |
 | full scan, chains | 4 per slice, 2 + 1 at the top | slice 4 chains of 1,570 to 1,571 flops; top 4,166 + 4,165 on clk, 644 on pclk | `slice-place`, `top-place`, a9406c9 |
@@ -52,6 +53,9 @@ typical timing view and no power model, so SRAM power is the specification's 4 m
 - The slice is about 19,000 cells against the plan's 24,000. WINDOW_DEPTH 96 would come nearest, but its
   four-flit slots split a 28-point patch into three batches and break the 1000 flits per kcycle target, so
   the depth stays at 64 (runs/slice_window_depth.rst).
+- The top grid with M8 and M9 at their widest reads 1.59% on VDD (grid only) against the 1.2% design target,
+  so clock cells over the worst slice pin would see about 2.26% at 1.25 times. The grid alone cannot close
+  it with one 50 um lattice of alternating bumps (runs/top_power_grid.rst).
 - Clock trees, routing, GDS, hand-off views, the flat timing script, the combined IR script, the scan shift
   simulation and the BIST netlist simulation are not built yet.
 
@@ -72,7 +76,7 @@ Yosys (read_slang built in), Verilator 5, Icarus Verilog 13 and KLayout; `make m
 | `make floorplan-check` | holds the placed slice to the floorplan and scan plan |
 | `make xcheck` | four-state (Icarus) reset simulation of the top RTL |
 | `make slvt-share` | SLVT share of a placed database (SLVT_DB) |
-| `make top-ir-estimate` | grid-only IR estimate of the top at floorplan |
+| `make top-ir-estimate` | grid-only IR estimate of the top at floorplan (fails while a rail is over 2.0%) |
 | `make slice-picture` | the layout picture above |
 
 `build/` is a scratch folder; every result is rebuilt from the committed files.
