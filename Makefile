@@ -18,7 +18,7 @@ mutants:
 
 # constraints and taps before routing: the slice on its placed database, the top on its netlist
 early: slice-place top-synth
-	signoff run signoff/twr_slice.toml --early build/twr_slice/results/asap7/twr_slice/base/3_place.odb -j $(JOBS)
+	signoff run signoff/twr_slice.toml --early $(SLICE_RESULTS)/3_place.odb -j $(JOBS)
 	signoff run signoff/twr_top.toml --early build/twr_top/synth.v -j $(JOBS)
 
 -include model/model.mk

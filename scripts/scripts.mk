@@ -31,13 +31,13 @@ PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc
 .PHONY: slice-picture
 slice-picture:
 	mkdir -p build/picture
-	echo 'read_db build/twr_slice/results/asap7/twr_slice/base/3_place.odb; write_def build/picture/slice_place.def; exit' > build/picture/write_def.tcl
+	echo 'read_db $(SLICE_RESULTS)/3_place.odb; write_def build/picture/slice_place.def; exit' > build/picture/write_def.tcl
 	openroad -no_init -no_splash -exit build/picture/write_def.tcl > build/picture/write_def.log
 	IN=build/picture/slice_place.def OUT=runs/slice_place.png LEFS="$(PICTURE_LEFS)" klayout -zz -r scripts/layout_picture.py
 
 # share of SLVT cells in a placed or routed database
 .PHONY: slvt-share
-SLVT_DB ?= build/twr_slice/results/asap7/twr_slice/base/3_place.odb
+SLVT_DB ?= $(SLICE_RESULTS)/3_place.odb
 slvt-share:
 	CHECK_DB=$(SLVT_DB) openroad -no_init -no_splash -exit scripts/slvt_share.tcl | tee build/slvt_share.log
 	grep -q '^SLVT PASS' build/slvt_share.log
