@@ -18,7 +18,13 @@ top_place, blockages      detailed placement  failed (DPL-0033)     not timed   
 top_place, earlier views  detailed placement  -3,578 (func +54.1)   -1,011,229  +39.7      not run   not run  106,492
 top_place                 detailed placement  -3,585 (func -73.4)   -1,275,231  +39.6      not run   not run  106,491
 top_place, mask copy      detailed placement  -3,574 (func +71.0)   -1,338,999  +39.7      not run   not run  not recorded
+top_power_grid, first     floorplan, grid     not timed             not timed   not timed  not run   not run  not recorded
+top_power_grid, widened   floorplan, grid     not timed             not timed   not timed  not run   not run  not recorded
 ========================  ==================  ====================  ==========  =========  ========  =======  ==============
+
+The two top_power_grid rows are grid-only IR runs at the top's floorplan. The first grid failed
+the 2.0% limit (VDD 3.234%, VSS 5.181% at virus power); the widened grid reads VDD 1.586% and
+VSS 1.175% (Top power grid at floorplan).
 
 Each run that decided something has a record: Slice size against WINDOW_DEPTH, Slice power grid
 at floorplan, Slice synthesis mapping (the adder map run), Slice placement (the other slice
