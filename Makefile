@@ -1,9 +1,10 @@
 SHELL := /bin/bash
 JOBS ?= 8
 
-.PHONY: all ci lock bench mutants early clean
+.PHONY: all ci lock bench mutants early clean handoff signoff signoff-run
 
-all: ci
+# hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
+all: handoff
 
 lock:
 	signoff lock
@@ -27,6 +28,39 @@ early: slice-place top-synth
 -include scripts/scripts.mk
 
 ci: bench mutants xcheck xcheck-selftest ci-flow early
+
+# both levels from their sources to GDS and the hand-off views, the slice first
+handoff:
+	$(MAKE) slice-synth
+	$(MAKE) slice-floorplan
+	$(MAKE) slice-place
+	$(MAKE) slice-cts
+	$(MAKE) slice-route
+	$(MAKE) slice-final
+	$(MAKE) slice-handoff
+	$(MAKE) top-synth
+	$(MAKE) top-floorplan
+	$(MAKE) top-place
+	$(MAKE) top-cts
+	$(MAKE) top-route
+	$(MAKE) top-final
+	$(MAKE) top-handoff
+
+# every check of both levels on the hand-off set: the whole sign-off run and the project's own
+# scripts; every target runs and the first failure is reported at the end
+SIGNOFF_CHECKS := signoff-slice signoff-top floorplan-check placed-check slvt-share xcheck xcheck-selftest
+
+signoff: handoff
+	$(MAKE) -k signoff-run
+
+signoff-run: $(SIGNOFF_CHECKS)
+
+.PHONY: signoff-slice signoff-top
+signoff-slice:
+	signoff run signoff/twr_slice.toml -j $(JOBS) --out build/signoff/twr_slice
+
+signoff-top:
+	signoff run signoff/twr_top.toml -j $(JOBS) --out build/signoff/twr_top
 
 clean:
 	rm -rf build/signoff build/twr_slice build/twr_top

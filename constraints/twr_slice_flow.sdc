@@ -9,3 +9,8 @@ if {[info exists ::env(PROJECT_ROOT)]} {
 } else {
   source [file join [file dirname [info script]] twr_slice_common.tcl]
 }
+
+# scan_en switches only in shift mode, whose 10 ns period leaves it 4 ns inside the slice; at the
+# functional period the flow gives it the whole cycle, so that repair does not size its tree for a
+# budget that no mode has
+set_input_delay {*}$outside -max 0 [get_ports scan_en]

@@ -11,3 +11,11 @@ if {[info exists ::env(PROJECT_ROOT)]} {
 } else {
   source [file join [file dirname [info script]] twr_top_common.tcl]
 }
+
+# test_mode is static in every mode; held at 0 here, the flow times the functional paths through the
+# reset bypass and not a combinational path from test_mode to the APB outputs that no mode has
+set_case_analysis 0 [get_ports test_mode]
+# scan_en is held by case analysis in every sign-off mode (0 in func and bist, 1 in shift), so no
+# mode times a path from it; the flow leaves it free for hold repair of both the shift and the
+# functional inputs of the scan flops, and does not size its tree for a setup check that no mode has
+set_false_path -setup -from [get_ports scan_en]

@@ -37,13 +37,46 @@ slice-place:
 	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_report.tcl \
 	  RUN_LOG_NAME_STEM=timing_3_place REPORT_STAGE=3_place REPORT_SDC=3_place.sdc
 
-# slice views for the top, one session for each corner
+# clock tree, routing and the final stage of the slice, two corners loaded
+SLICE_CORNERS := CORNERS="slow fast"
+
+.PHONY: slice-cts
+slice-cts:
+	$(ORFS_SLICE) clean_cts
+	$(ORFS_SLICE) $(SLICE_CORNERS) do-cts
+
+.PHONY: slice-route
+slice-route:
+	$(ORFS_SLICE) clean_route
+	$(ORFS_SLICE) $(SLICE_CORNERS) do-grt
+	$(ORFS_SLICE) $(SLICE_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+.PHONY: slice-final
+slice-final:
+	$(ORFS_SLICE) $(SLICE_CORNERS) do-finish
+	$(ORFS_SLICE) do-gds
+
+# slice views for the top, one session for each corner; SLICE_VIEW_STAGE = 3_place gives early views
+SLICE_VIEW_STAGE ?= 6_final
 .PHONY: slice-abstract
 slice-abstract:
 	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_STAGE=3_place ABSTRACT_CORNER=slow CORNER=WC
+	  RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_STAGE=$(SLICE_VIEW_STAGE) ABSTRACT_CORNER=slow CORNER=WC
 	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_STAGE=3_place ABSTRACT_CORNER=fast CORNER=BC
+	  RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_STAGE=$(SLICE_VIEW_STAGE) ABSTRACT_CORNER=typical CORNER=TC
+	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_STAGE=$(SLICE_VIEW_STAGE) ABSTRACT_CORNER=fast CORNER=BC
+
+# the slice's hand-off set where sign-off and the top read it
+.PHONY: slice-handoff
+slice-handoff: slice-abstract
+	cp $(SLICE_RESULTS)/twr_slice.lef $(SLICE_RESULTS)/twr_slice_slow.lib $(SLICE_RESULTS)/twr_slice_typical.lib \
+	  $(SLICE_RESULTS)/twr_slice_fast.lib $(SLICE_WORK)/
+	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_WORK)/final.odb
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/final.gds
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_WORK)/final.v
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_WORK)/final.spef
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_WORK)/final.sdc
 
 .PHONY: top-synth
 top-synth:
@@ -65,6 +98,31 @@ top-place:
 	  RUN_LOG_NAME_STEM=timing_3_3_place_gp REPORT_STAGE=3_3_place_gp REPORT_SDC=2_floorplan.sdc
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_report.tcl \
 	  RUN_LOG_NAME_STEM=timing_3_place REPORT_STAGE=3_place REPORT_SDC=3_place.sdc
+
+# clock tree, routing and the final stage of the top, two corners loaded
+.PHONY: top-cts
+top-cts:
+	$(ORFS_TOP) clean_cts
+	$(ORFS_TOP) $(SLICE_CORNERS) do-cts
+
+.PHONY: top-route
+top-route:
+	$(ORFS_TOP) clean_route
+	$(ORFS_TOP) $(SLICE_CORNERS) do-grt
+	$(ORFS_TOP) $(SLICE_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+.PHONY: top-final
+top-final:
+	$(ORFS_TOP) $(SLICE_CORNERS) do-finish
+	$(ORFS_TOP) do-gds
+
+.PHONY: top-handoff
+top-handoff:
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_WORK)/final.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_WORK)/final.spef
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_WORK)/final.sdc
 
 # placed slice against the floorplan and scan plan
 .PHONY: floorplan-check

@@ -1,9 +1,9 @@
-# renders a DEF with the kit's LEF views into a small PNG; run by klayout -zz with IN, OUT and LEFS set
+# renders a DEF (with the kit's LEF views in LEFS) or a GDS into a small PNG; run by klayout -zz with IN and OUT set
 import os
 import pya
 
 options = pya.LoadLayoutOptions()
-options.lefdef_config.lef_files = os.environ["LEFS"].split()
+options.lefdef_config.lef_files = os.environ.get("LEFS", "").split()
 options.lefdef_config.macro_resolution_mode = 1
 
 view = pya.LayoutView()

@@ -35,6 +35,12 @@ slice-picture:
 	openroad -no_init -no_splash -exit build/picture/write_def.tcl > build/picture/write_def.log
 	IN=build/picture/slice_place.def OUT=runs/slice_place.png LEFS="$(PICTURE_LEFS)" klayout -zz -r scripts/layout_picture.py
 
+# layout pictures of the routed levels from their GDS
+.PHONY: final-pictures
+final-pictures:
+	IN=$(SLICE_WORK)/final.gds OUT=runs/slice_final.png klayout -zz -r scripts/layout_picture.py
+	IN=$(TOP_WORK)/final.gds OUT=runs/top_final.png WIDTH=900 HEIGHT=520 klayout -zz -r scripts/layout_picture.py
+
 # share of SLVT cells in a placed or routed database
 .PHONY: slvt-share
 SLVT_DB ?= $(SLICE_RESULTS)/3_place.odb

@@ -9,7 +9,17 @@ load_design $::env(ABSTRACT_STAGE).odb $::env(ABSTRACT_STAGE).sdc
 rename set_driving_cell ""
 rename sdc_set_driving_cell set_driving_cell
 
-estimate_parasitics -placement
+# one corner in this session, so that each view carries its own corner's delays
+set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).spef
+if { [file exists $spef] } {
+  read_spef $spef
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+  if { [string match "4*" $::env(ABSTRACT_STAGE)] || [string match "5*" $::env(ABSTRACT_STAGE)] } {
+    set_propagated_clock [all_clocks]
+  }
+}
 set_clock_latency -source 0 [all_clocks]
 set corner $::env(ABSTRACT_CORNER)
 write_timing_model -library_name twr_slice_$corner -cell_name twr_slice \

@@ -57,3 +57,24 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export SCAN_CHAINS = clk {0 1 2 3}
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
+
+# corners for the tree, repair and routing: slow for setup, fast for hold, macros in both
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+
+# clock tree: SRAM clock pins on the register tree, port budgets from the built tree, then repair
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/slice_pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/twr_post_cts.tcl
+export TWR_FLOW_SDC = $(PROJECT_ROOT)/constraints/twr_slice_flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# hold repaired with margin for the flat timing of the top (a few ps worse than the block alone)
+export HOLD_SLACK_MARGIN = 3
+export SETUP_SLACK_MARGIN = 5
+
+# routing
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl

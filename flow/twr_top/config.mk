@@ -1,6 +1,7 @@
 export PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 export SLICE_VIEWS ?= $(PROJECT_ROOT)/build/twr_slice/results/asap7/twr_slice/base
+export SLICE_GDS ?= $(SLICE_VIEWS)/6_final.gds
 
 export PLATFORM = asap7
 export DESIGN_NAME = twr_top
@@ -57,3 +58,26 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export SCAN_CHAINS = clk {32 33} pclk {34}
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
+
+# corners for the tree, repair and routing: slow for setup, fast for hold, slice views in both
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+                        $(SLICE_VIEWS)/twr_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
+                        $(SLICE_VIEWS)/twr_slice_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
+                        $(SLICE_VIEWS)/twr_slice_typical.lib
+
+# clock tree: port budgets from the built tree, then repair
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/twr_post_cts.tcl
+export TWR_FLOW_SDC = $(PROJECT_ROOT)/constraints/twr_top_flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 8
+export SETUP_SLACK_MARGIN = 5
+
+# routing and the final stage: M8 and M9 carry the grid, and the platform gives them no resistance
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export SKIP_REPORT_METRICS = 1

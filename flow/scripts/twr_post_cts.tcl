@@ -1,0 +1,28 @@
+# shared by both levels after the clock tree: macros back on the tree, port budgets from the tree,
+# then timing repair
+
+source $::env(FLOW_SCRIPTS)/hang_macro_clocks.tcl
+
+# the SDC's port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+source $::env(TWR_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "after the tree, before repair"
+report_worst_slack -max
+report_worst_slack -min
+orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_1_pre_repair.sdc
+# hold buffers on the shift paths exceed the default fifth of the instances
+repair_timing_helper -max_buffer_percent 40
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+puts "after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
