@@ -26,6 +26,9 @@ early: slice-place top-synth
 -include flow/flow.mk
 -include flow/ir.mk
 -include scripts/scripts.mk
+-include scripts/combined_ir.mk
+-include scripts/gatesim.mk
+-include scripts/flat_timing.mk
 
 ci: bench mutants xcheck xcheck-selftest ci-flow early
 

@@ -175,7 +175,14 @@ Covering runs are named by their bench plusargs, by model, or by flow run.
        whole, and head-of-line blocking in the input queues holds acceptance at 730 flits per kcycle against the
        flit balance of 937.5 (642 with all-ones masks).
      - major
-     - Open. The bench run fails and is listed as pending.
+     - Open, listed as pending after three attempts, none adopted. A 12-entry input FIFO reaches 902 with the
+       pinned permutation at one seed and 625 to 664 with all-ones masks at any depth up to 24. A single-read-port
+       lookahead or per-output queue at each input reaches at most 780 with all-ones masks. Two read ports at each
+       input over a 12-flit buffer shared by all batches, with each output choosing among 16 ports, reaches 937 in
+       both cases and 1000 released, but takes the top from 32,132 to 85,231 cells after flow synthesis (5,016 to
+       13,303 um2), over the size bar of 1.5 times the planned cells, and would fill about 45% of the spine, so the
+       design keeps the FIFO queues. The bound holds only if an input can send to two outputs in one cycle, since
+       the egress, the allocator and each output all run at one flit a cycle at the flit balance.
      - ``+test=split``
 
 Not taken: reading the 50 um bump pitch as one lattice per rail, which two reviewers proposed to ease the top's
