@@ -2,6 +2,7 @@
 # then timing repair
 
 source $::env(FLOW_SCRIPTS)/hang_macro_clocks.tcl
+source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
 
 # the SDC's port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1

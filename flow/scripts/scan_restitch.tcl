@@ -1,0 +1,201 @@
+# clock-aware scan order after the tree: each chain keeps its flops, and flops on one leaf clock
+# net follow each other, so that most shift paths see no skew and need no hold buffer
+set block [ord::get_db_block]
+
+proc twr_is_scan_flop { inst } {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+# the flop or port that drives a scan input, through buffers and inverters
+proc twr_scan_source { net } {
+  while { 1 } {
+    if { [llength [$net getBTerms]] > 0 } {
+      foreach bterm [$net getBTerms] {
+        if { [$bterm getIoType] eq "INPUT" } {
+          return [list port [$bterm getName]]
+        }
+      }
+    }
+    set driver ""
+    foreach it [$net getITerms] {
+      if { [$it isOutputSignal] } {
+        set driver $it
+      }
+    }
+    if { $driver eq "" } {
+      return [list none ""]
+    }
+    set inst [$driver getInst]
+    if { [twr_is_scan_flop $inst] } {
+      return [list flop $inst]
+    }
+    set master [[$inst getMaster] getName]
+    if { ![string match BUF* $master] && ![string match INV* $master] } {
+      return [list none ""]
+    }
+    dict set ::twr_scan_path_cells [$inst getName] 1
+    set input ""
+    foreach it [$inst getITerms] {
+      if { [$it isInputSignal] } {
+        set input $it
+      }
+    }
+    set net [$input getNet]
+  }
+}
+
+set ::twr_scan_path_cells [dict create]
+
+# predecessor of every scan flop, and the chain head at each scan input port
+set pred [dict create]
+set head [dict create]
+foreach inst [$block getInsts] {
+  if { ![twr_is_scan_flop $inst] } {
+    continue
+  }
+  lassign [twr_scan_source [[$inst findITerm SI] getNet]] kind src
+  if { $kind eq "flop" } {
+    dict set pred [$src getName] $inst
+  } elseif { $kind eq "port" } {
+    dict set head $src $inst
+  } else {
+    utl::error FLW 930 "scan input of [$inst getName] has no scan source"
+  }
+}
+
+set restitch_report [open $::env(REPORTS_DIR)/scan_restitch.txt w]
+dict for {clock chains} $::env(SCAN_CHAINS) {
+  foreach chain $chains {
+    set port_name "scan_in\[$chain\]"
+    if { ![dict exists $head $port_name] } {
+      utl::error FLW 931 "no flop behind $port_name"
+    }
+    # the chain as stitched
+    set order {}
+    set inst [dict get $head $port_name]
+    while { 1 } {
+      lappend order $inst
+      if { ![dict exists $pred [$inst getName]] } {
+        break
+      }
+      set inst [dict get $pred [$inst getName]]
+    }
+    set last_old [lindex $order end]
+
+    # groups by leaf clock net, kept in the order of their mean position along the chain
+    set groups [dict create]
+    set index 0
+    foreach inst $order {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      dict lappend groups $leaf [list $index $inst]
+      incr index
+    }
+    set keyed {}
+    dict for {leaf members} $groups {
+      set sum 0
+      foreach m $members {
+        set sum [expr {$sum + [lindex $m 0]}]
+      }
+      lappend keyed [list [expr {double($sum) / [llength $members]}] $members]
+    }
+    set new_order {}
+    foreach group [lsort -real -index 0 $keyed] {
+      foreach m [lsort -integer -index 0 [lindex $group 1]] {
+        lappend new_order [lindex $m 1]
+      }
+    }
+    # a chain never ends on a synchronizer's first stage
+    if { [string match *stage1_q* [[lindex $new_order end] getName]] } {
+      set tail [lindex $new_order end]
+      set new_order [linsert [lrange $new_order 0 end-1] end-1 $tail]
+    }
+
+    # the scan output keeps its driver cell, if any, and takes the new last flop's output
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set out_net [$out_port getNet]
+    set out_target ""
+    lassign [twr_scan_source $out_net] kind src
+    if { $kind ne "flop" || $src ne $last_old } {
+      utl::error FLW 932 "scan_out\[$chain\] is not driven by the chain's last flop"
+    }
+    # the last pin before the old flop's output net: the port itself or a buffer's input
+    set probe $out_net
+    set out_sink "port"
+    while { 1 } {
+      set driver ""
+      foreach it [$probe getITerms] {
+        if { [$it isOutputSignal] } {
+          set driver $it
+        }
+      }
+      set dinst [$driver getInst]
+      if { $dinst eq $last_old } {
+        break
+      }
+      foreach it [$dinst getITerms] {
+        if { [$it isInputSignal] } {
+          set out_sink $it
+        }
+      }
+      set probe [$out_sink getNet]
+    }
+
+    # reconnect the scan inputs in the new order
+    set net [[$block findBTerm $port_name] getNet]
+    set first_in [lindex $new_order 0]
+    set n 0
+    foreach inst $new_order {
+      set si [$inst findITerm SI]
+      if { $n == 0 } {
+        # the first flop stays behind whatever the port drives; it may differ from the old head
+        set old_head [dict get $head $port_name]
+        set si_net [[$old_head findITerm SI] getNet]
+        $si disconnect
+        $si connect $si_net
+      } else {
+        $si disconnect
+        $si connect [[$prev findITerm QN] getNet]
+      }
+      set prev $inst
+      incr n
+    }
+    set last_new [lindex $new_order end]
+    if { $out_sink eq "port" } {
+      $out_port disconnect
+      $out_port connect [[$last_new findITerm QN] getNet]
+    } else {
+      $out_sink disconnect
+      $out_sink connect [[$last_new findITerm QN] getNet]
+    }
+    puts $restitch_report "chain $chain clock $clock length [llength $new_order] leaf groups [dict size $groups] last [$last_new getName]"
+  }
+}
+close $restitch_report
+
+# buffers of the old shift paths left without a load
+set removed 0
+set again 1
+while { $again } {
+  set again 0
+  foreach name [dict keys $::twr_scan_path_cells] {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    foreach it [$inst getITerms] {
+      if { [$it isOutputSignal] } {
+        set onet [$it getNet]
+        if { $onet eq "NULL" || ([llength [$onet getITerms]] == 1 && [llength [$onet getBTerms]] == 0) } {
+          odb::dbInst_destroy $inst
+          if { $onet ne "NULL" } {
+            odb::dbNet_destroy $onet
+          }
+          incr removed
+          set again 1
+        }
+        break
+      }
+    }
+  }
+}
+utl::info FLW 933 "scan: chains ordered by leaf clock net, $removed unloaded buffers removed, see scan_restitch.txt"
