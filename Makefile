@@ -11,8 +11,8 @@ lock:
 
 # function checks of both levels on the RTL
 bench: lock
-	signoff run signoff/twr_slice.toml --only lock,design,bench -j $(JOBS) --out build/signoff/twr_slice.bench
-	signoff run signoff/twr_top.toml --only lock,design,bench -j $(JOBS) --out build/signoff/twr_top.bench
+	signoff run signoff/twr_slice.toml --only lock,design,bench,coverage -j $(JOBS) --out build/signoff/twr_slice.bench
+	signoff run signoff/twr_top.toml --only lock,design,bench,coverage -j $(JOBS) --out build/signoff/twr_top.bench
 
 mutants:
 	signoff run signoff/twr_top.toml --only mutants -j $(JOBS) --out build/signoff/twr_top.mutants

@@ -105,11 +105,15 @@ top-cts:
 	$(ORFS_TOP) clean_cts
 	$(ORFS_TOP) $(SLICE_CORNERS) do-cts
 
+# Late detailed-routing passes run on one thread for about 3 minutes each on the slice, whatever
+# is left; the first pass of the top stops after TOP_ROUTE_ITERATIONS and keeps what remains.
+TOP_ROUTE_ITERATIONS ?= 8
 .PHONY: top-route
 top-route:
 	$(ORFS_TOP) clean_route
 	$(ORFS_TOP) $(SLICE_CORNERS) do-grt
-	$(ORFS_TOP) $(SLICE_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_TOP) $(SLICE_CORNERS) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 .PHONY: top-final
 top-final:

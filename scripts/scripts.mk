@@ -47,3 +47,10 @@ SLVT_DB ?= $(SLICE_RESULTS)/3_place.odb
 slvt-share:
 	CHECK_DB=$(SLVT_DB) openroad -no_init -no_splash -exit scripts/slvt_share.tcl | tee build/slvt_share.log
 	grep -q '^SLVT PASS' build/slvt_share.log
+
+# outline of both levels at floorplan, as declared with the RTL freeze
+.PHONY: outline
+outline:
+	OUTLINE_DB=$(SLICE_RESULTS)/2_floorplan.odb openroad -no_init -no_splash -exit scripts/floorplan_outline.tcl | grep '^OUTLINE' | tee build/outline.txt
+	OUTLINE_DB=$(TOP_RESULTS)/2_floorplan.odb openroad -no_init -no_splash -exit scripts/floorplan_outline.tcl | grep '^OUTLINE' | tee -a build/outline.txt
+	! grep -q 'OUTLINE FAIL' build/outline.txt

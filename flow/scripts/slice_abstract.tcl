@@ -27,3 +27,22 @@ write_timing_model -library_name twr_slice_$corner -cell_name twr_slice \
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/twr_slice.lef
 }
+
+# mean clock arrival at the registers, which the top's trunk balances against its own registers
+set sum 0.0
+set count 0
+foreach pin [get_pins -hierarchical */CLK] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if { ![string match "*DF*" $master] } {
+    continue
+  }
+  set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+  incr count
+}
+if { $count == 0 } {
+  error "no register clock pins found"
+}
+set latency [open $::env(RESULTS_DIR)/twr_slice_${corner}_latency.txt w]
+puts $latency [format "%.2f %d" [expr { $sum / $count }] $count]
+close $latency
+puts [format "mean register clock arrival at %s: %.2f ps over %d registers" $corner [expr { $sum / $count }] $count]

@@ -3,6 +3,9 @@
 
 source $::env(FLOW_SCRIPTS)/hang_macro_clocks.tcl
 source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
+if { [info exists ::twr_slice_clk_pins] } {
+  source $::env(FLOW_SCRIPTS)/top_trunk.tcl
+}
 
 # the SDC's port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
@@ -14,6 +17,21 @@ report_worst_slack -max
 report_worst_slack -min
 orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_1_pre_repair.sdc
+# spread of the register clock arrivals at the slow corner, before repair
+set arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if { [string match "*DF*" [get_property [get_cells -of_objects $pin] ref_name]] } {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set arrivals [lsort -real $arrivals]
+set n [llength $arrivals]
+puts [format "register clock arrivals: %d, min %.1f, p5 %.1f, median %.1f, p95 %.1f, max %.1f ps" $n \
+  [lindex $arrivals 0] [lindex $arrivals [expr { $n / 20 }]] [lindex $arrivals [expr { $n / 2 }]] \
+  [lindex $arrivals [expr { $n * 19 / 20 }]] [lindex $arrivals end]]
+if { [info exists ::env(TWR_CTS_TRIAL)] } {
+  error "clock tree trial: stopped before repair"
+}
 # hold buffers on the shift paths exceed the default fifth of the instances
 repair_timing_helper -max_buffer_percent 40
 set_placement_padding -global \
