@@ -107,11 +107,14 @@ top-cts:
 
 # Late detailed-routing passes run on one thread for about 3 minutes each on the slice, whatever
 # is left; the first pass of the top stops after TOP_ROUTE_ITERATIONS and keeps what remains.
-TOP_ROUTE_ITERATIONS ?= 8
+# Global routing of the top leaves about 20 congested spots at the spine's centre after 25
+# rounds (runs/top_route.rst); the first pass keeps them for detailed routing after 5 rounds.
+TOP_ROUTE_ITERATIONS ?= 3
+TOP_GRT_ARGS ?= -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
 .PHONY: top-route
 top-route:
 	$(ORFS_TOP) clean_route
-	$(ORFS_TOP) $(SLICE_CORNERS) do-grt
+	$(ORFS_TOP) $(SLICE_CORNERS) GLOBAL_ROUTE_ARGS='$(TOP_GRT_ARGS)' do-grt
 	$(ORFS_TOP) $(SLICE_CORNERS) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -17,6 +17,22 @@ column, logic between them.
 top. Clock trees, routing, GDS and a whole `signoff run` are still to come, and `signoff/pending` lists every
 check that is not met.
 
+## RTL freeze
+
+The RTL is frozen at commit dcc871c (the last change under rtl/; this declaration lands with the
+first full pass). A later RTL change needs a reason from a report, a review or a failing test, and
+the run that shows it. Outline at freeze, as `make outline` measures it on the floorplan databases
+(cells, taps and macros over the core):
+
+| level | die (um) | core (um) | utilization at floorplan |
+|---|---|---|---|
+| twr_slice | 114.912 x 109.080 | 112.752 x 106.920 | 53.0% |
+| twr_top | 503.280 x 286.880 | 501.120 x 284.580 | 74.4% (eight slices included) |
+
+Open against the frozen RTL: split traffic below its flit-balance bound (+test=split fails; three
+attempts in the review table, finding O1, none adopted), so `signoff` judges neither coverage
+nor mutants.
+
 ## Targets
 
 | target | required | measured | run, commit |
@@ -67,17 +83,23 @@ Yosys (read_slang built in), Verilator 5, Icarus Verilog 13 and KLayout; `make m
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench at both levels, mutants, the four-state reset check and its self-test, the slice flow to detailed placement with the floorplan and placed checks, and the early constraint checks of both levels |
-| `make bench` | `signoff run --only lock,design,bench` at both levels |
+| `make ci` | the test command: lock, design, bench and coverage at both levels, mutants, the four-state reset check and its self-test, the slice flow to detailed placement with the floorplan and placed checks, and the early constraint checks of both levels |
+| `make` | both levels from their sources to GDS and the hand-off views under build/twr_slice and build/twr_top: GDS, LEF, Liberty for each corner (slice), netlist, SPEF and SDC |
+| `make signoff` | `make`, then the whole `signoff run` at both levels and the project's own checks (`signoff-run` alone runs the checks on what is built) |
+| `make bench` | `signoff run --only lock,design,bench,coverage` at both levels |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make slice-synth slice-floorplan slice-place` | the slice flow, results under build/twr_slice |
-| `make top-synth top-floorplan top-place` | the top flow on the slice's abstract |
-| `make ir-estimate` | grid-only IR estimate of the slice at floorplan |
-| `make floorplan-check` | holds the placed slice to the floorplan and scan plan |
+| `make slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-handoff` | the slice flow stage by stage, results under build/twr_slice |
+| `make top-synth top-floorplan top-place top-cts top-route top-final top-handoff` | the top flow on the slice's views |
+| `make scan-sim scan-sim-selftest` | scan shift simulation through every chain of the final netlists of both levels (Icarus), and the same on a broken chain, which must fail |
+| `make bist-netlist bist-netlist-selftest` | March C- memory BIST on the final top netlist, and with a stuck SRAM bit, which must fail |
+| `make flat-timing flat-timing-selftest` | flat timing of both final netlists with each slice copy's SPEF: slack across the slice edges, every return-bus hop, the skew windows |
+| `make combined-ir combined-ir-selftest` | combined static IR (top at each slice pin plus the slice's own) at 1.25 times virus power, per rail and for clock cells, with maps under build/combined_ir/pictures |
+| `make outline` | die, core and utilization at floorplan of both levels |
+| `make ir-estimate`, `make top-ir-estimate` | grid-only IR estimates at floorplan |
+| `make floorplan-check`, `make placed-check` | hold the placed slice to the floorplan and scan plan, and check its placement |
 | `make xcheck` | four-state (Icarus) reset simulation of the top RTL |
-| `make slvt-share` | SLVT share of a placed database (SLVT_DB) |
-| `make top-ir-estimate` | grid-only IR estimate of the top at floorplan (fails while a rail is over 2.0%) |
-| `make slice-picture` | the layout picture above |
+| `make slvt-share` | SLVT share of a database (SLVT_DB) |
+| `make slice-picture`, `make final-pictures` | the layout pictures |
 
 `build/` is a scratch folder; every result is rebuilt from the committed files.
 
