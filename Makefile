@@ -51,7 +51,9 @@ handoff:
 
 # every check of both levels on the hand-off set: the whole sign-off run and the project's own
 # scripts; every target runs and the first failure is reported at the end
-SIGNOFF_CHECKS := signoff-slice signoff-top floorplan-check placed-check slvt-share xcheck xcheck-selftest
+SIGNOFF_CHECKS := signoff-slice signoff-top floorplan-check placed-check slvt-share-final xcheck xcheck-selftest \
+  scan-sim scan-sim-selftest bist-netlist bist-netlist-selftest flat-timing flat-timing-selftest \
+  combined-ir combined-ir-selftest outline
 
 signoff: handoff
 	$(MAKE) -k signoff-run

@@ -109,12 +109,14 @@ top-cts:
 # is left; the first pass of the top stops after TOP_ROUTE_ITERATIONS and keeps what remains.
 # Global routing of the top leaves about 20 congested spots at the spine's centre after 25
 # rounds (runs/top_route.rst); the first pass keeps them for detailed routing after 5 rounds.
-TOP_ROUTE_ITERATIONS ?= 3
+# The incremental reroutes after repair at global route took over 20 minutes each on the
+# congested spine, so the first pass repairs only after the tree and after routing.
+TOP_ROUTE_ITERATIONS ?= 1
 TOP_GRT_ARGS ?= -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
 .PHONY: top-route
 top-route:
 	$(ORFS_TOP) clean_route
-	$(ORFS_TOP) $(SLICE_CORNERS) GLOBAL_ROUTE_ARGS='$(TOP_GRT_ARGS)' do-grt
+	$(ORFS_TOP) $(SLICE_CORNERS) GLOBAL_ROUTE_ARGS='$(TOP_GRT_ARGS)' SKIP_INCREMENTAL_REPAIR=1 do-grt
 	$(ORFS_TOP) $(SLICE_CORNERS) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -54,3 +54,11 @@ outline:
 	OUTLINE_DB=$(SLICE_RESULTS)/2_floorplan.odb openroad -no_init -no_splash -exit scripts/floorplan_outline.tcl | grep '^OUTLINE' | tee build/outline.txt
 	OUTLINE_DB=$(TOP_RESULTS)/2_floorplan.odb openroad -no_init -no_splash -exit scripts/floorplan_outline.tcl | grep '^OUTLINE' | tee -a build/outline.txt
 	! grep -q 'OUTLINE FAIL' build/outline.txt
+
+# SLVT share of both levels' final databases
+.PHONY: slvt-share-final
+slvt-share-final:
+	$(MAKE) --no-print-directory slvt-share SLVT_DB=$(SLICE_WORK)/final.odb
+	cp build/slvt_share.log build/slvt_share_slice.log
+	$(MAKE) --no-print-directory slvt-share SLVT_DB=$(TOP_WORK)/final.odb
+	cp build/slvt_share.log build/slvt_share_top.log
