@@ -116,7 +116,8 @@ TOP_GRT_ARGS ?= -congestion_iterations 5 -congestion_report_iter_step 5 -verbose
 .PHONY: top-route
 top-route:
 	$(ORFS_TOP) clean_route
-	$(ORFS_TOP) $(SLICE_CORNERS) GLOBAL_ROUTE_ARGS='$(TOP_GRT_ARGS)' SKIP_INCREMENTAL_REPAIR=1 do-grt
+	$(ORFS_TOP) $(SLICE_CORNERS) GLOBAL_ROUTE_ARGS='$(TOP_GRT_ARGS)' SKIP_INCREMENTAL_REPAIR=1 TWR_ALLOW_CONGESTION=1 \
+	  MAX_REPAIR_ANTENNAS_ITER_GRT= do-grt
 	$(ORFS_TOP) $(SLICE_CORNERS) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 

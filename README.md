@@ -13,9 +13,10 @@ and the review table in `doc/design_review.rst`.
 The picture shows the placed slice (run `slice-place`): bank 0 macros in the west column, bank 1 in the east
 column, logic between them.
 
-**The design is not signed off.** The flow reaches detailed placement of the slice and global placement of the
-top. Clock trees, routing, GDS and a whole `signoff run` are still to come, and `signoff/pending` lists every
-check that is not met.
+**The design is not signed off.** The slice has been routed and through a whole `signoff run`
+(runs/slice_signoff.rst); the top has its clock trunk and global routing in a first pass with congestion
+left at the spine's centre (runs/top_route.rst). `signoff/pending` lists every check that is not met, with its
+figure.
 
 ## RTL freeze
 
@@ -37,23 +38,25 @@ nor mutants.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| sustained rate (`FIGURE flits_per_kcycle`) | 1000 | 1000 | bench `+test=workload`, dcc871c |
-| split traffic, CAPACITY 28, N = 56 | 937.5 (flit balance) | 810, **open** (730 to 810 with the start phase) | bench `+test=split`, dcc871c |
-| core clock, slice setup at SS (placed, ideal clock) | 909 ps, WNS >= -45 ps at placement | -21.2 ps on the flow SDC (scan enable pins only), +73.5 ps in the functional view | `slice-place`, d576e9e |
-| core clock, top setup at SS (placed, ideal clock, slice abstract) | 909 ps | +71.0 ps in the functional view; -3,574 ps on the flow SDC, from `test_mode` and `scan_en` under the clk-to-pclk bound, **open** | `top-place`, d576e9e |
-| APB 100 MHz, shift 100 MHz | constrained in every mode | constraints pass the early check at both levels | `make early`, eb7a924 |
-| uncertainty setup / hold | 27 / 8 ps | in every SDC | `make early`, eb7a924 |
-| port budgets | clin/clout 400 ps, l2r 450 ps, APB 4 ns | in every SDC, early check passes | `make early`, eb7a924 |
-| skew through the hierarchy | 100 ps | not measured (no clock tree yet) | |
-| SLVT share | at most 35% of cells | slice 10.4%, top 10.7% (placed) | `slvt-share`, d576e9e |
-| static IR per rail at 1.25x virus power | 3% combined (0.5% slice, 1.5% top by design) | slice grid alone 0.25% VDD, 0.27% VSS at virus power (estimate) | `ir-estimate`, a9406c9 |
-| top IR at virus power (design target 1.2%, limit 2.0%) | 1.2% | grid alone, VDD 1.59% **open**, VSS 1.18% (estimate) | `top-ir-estimate`, 93912e2 |
-| clock cells IR | 2% at 1.25x, both levels | about 2.26% at the worst slice pin from the two grid-only estimates, **open** | `top-ir-estimate`, 93912e2 |
-| slice cells | about 24,000 (WINDOW_DEPTH 32..96) | 18,960 at depth 64 (17,536 at 32, 20,054 at 96) | `slice-synth`, a9406c9 |
+| sustained rate (`FIGURE flits_per_kcycle`) | 1000 | 1000 (RTL, synthesized and final slice netlists) | bench `+test=workload`, dcc871c; slice sign-off run, fed4802 |
+| split traffic, CAPACITY 28, N = 56 | 937.5 (flit balance) | 810, **open** (730 to 810 with the start phase); a two-port input buffer reaches 937 at 85,231 top cells, not adopted | bench `+test=split`, dcc871c; review finding O1 |
+| slice setup at 909 ps, func SS / TT / FF | >= 0 | +51.3 / +171.2 / +219.4 ps (bist alike; shift +3,755 ps) | slice sign-off run (flow 785d694), fed4802 |
+| slice hold, every mode | >= 0 | -11.2 ps SS, -9.2 ps TT, -14.4 ps FF, **open** (31 `l2r_in` endpoints) | slice sign-off run, fed4802 |
+| slice DRC / LVS / routing | clean | DRC 0, LVS pass, 2 router spacing violations at SRAM pins, **open** | slice sign-off run, fed4802 |
+| slice static IR (sign-off, workload power) | 0.4% | 0.221% (1.39 mV) | slice sign-off run, fed4802 |
+| slice power (workload, SS) | reported | 44.74 mW (SRAMs 28.46 mW) | slice sign-off run, fed4802 |
+| slice clock | skew plan: registers within 17.5 ps of the mean | latency 275.4 ps, skew 57.8 ps, port skew 33.2 ps (sign-off's clocks check passes), **window open** | slice sign-off run, fed4802 |
+| top timing, DRC, LVS, IR | SIGNOFF PASS | see the top's rows in signoff/pending | top first pass, this commit |
+| APB 100 MHz, shift 100 MHz | constrained in every mode | constrained; slice sdc, constrained and exceptions checks pass | slice sign-off run, fed4802 |
+| uncertainty setup / hold | 27 / 8 ps | in every SDC | slice sign-off run, fed4802 |
+| port budgets | clin/clout 400 ps, l2r 450 ps, APB 4 ns | in every SDC | `make early`, eb7a924; slice sign-off run, fed4802 |
+| SLVT share | at most 35% of cells | slice 8.2% (final) | `slvt-share-final`, 0c18a63 |
+| combined IR at 1.25x virus power | 3% per rail, clock cells 2% | 1.64% VDD / 1.45% VSS, clock cells 1.64% (placed databases, top grid of 93912e2 rebuilt); final run open | `combined-ir` on placed databases, e1635be |
+| slice cells | about 24,000 (WINDOW_DEPTH 32..96) | 18,956 synthesized at depth 64, 26,759 placed with 4,730 hold buffers | slice sign-off run, fed4802 |
 | top cells | about 17,000 | 32,132 after flow synthesis, **over** (crossbar queues and registers) | `top-synth`, d576e9e |
-| full scan, chains | 4 per slice, 2 + 1 at the top | slice 4 chains of 1,570 to 1,571 flops; top 4,166 + 4,165 on clk, 644 on pclk | `slice-place`, `top-place`, a9406c9 |
-| memory BIST | passes in simulation on the final netlist | passes on RTL (5,129 cycles), netlist not yet | bench `+test=bist`, dcc871c |
-| DRC, LVS, timing and IR sign-off | SIGNOFF PASS at both levels | not run | |
+| full scan, chains | 4 per slice, 2 + 1 at the top | slice 4 chains of 1,570 to 1,571, shift simulation passes on the final slice netlist | `scan-sim-slice`, 0c18a63 |
+| memory BIST | passes in simulation on the final netlist | passes on RTL (5,129 cycles) and on the placed top netlist; final top netlist open | `bist-netlist`, e1635be |
+| DRC, LVS, timing and IR sign-off | SIGNOFF PASS at both levels | slice FAIL (open items above), top first pass | signoff/pending |
 
 Figures marked estimate rest on a grid-only analysis or on the SRAM's abstract model. The SRAM macro has only a
 typical timing view and no power model, so SRAM power is the specification's 4 mW a macro.
@@ -61,19 +64,26 @@ typical timing view and no power model, so SRAM power is the specification's 4 m
 ## Open items
 
 - Split traffic runs below its flit-balance bound: every crossbar output is held for a whole batch and the
-  input queues are FIFOs, so head-of-line blocking holds CAPACITY 28, N = 56 to 730 flits per kcycle. The
-  bench run fails and stays in; coverage and mutants cannot be judged by `signoff` while it fails (a copy
-  of the bench with only that rate check off reached 100% of lines and branches at both levels).
+  input queues are FIFOs, so head-of-line blocking holds CAPACITY 28, N = 56 to 730 to 810 flits per kcycle.
+  The bench run fails and stays in; coverage and mutants cannot be judged by `signoff` while it fails (a copy
+  of the bench with only that rate check off reached 100% of lines and branches at both levels). Of three
+  attempts only a two-port shared input buffer met the bound, at 85,231 top cells, over the size bar.
 - One token grant per cycle over the block (the price of API order) bounds short batches: eight slices of
   two-flit batches run at 250 flits per kcycle each.
 - The slice is about 19,000 cells against the plan's 24,000. WINDOW_DEPTH 96 would come nearest, but its
   four-flit slots split a 28-point patch into three batches and break the 1000 flits per kcycle target, so
   the depth stays at 64 (runs/slice_window_depth.rst).
-- The top grid with M8 and M9 at their widest reads 1.59% on VDD (grid only) against the 1.2% design target,
-  so clock cells over the worst slice pin would see about 2.26% at 1.25 times. The grid alone cannot close
-  it with one 50 um lattice of alternating bumps (runs/top_power_grid.rst).
-- Clock trees, routing, GDS, hand-off views, the flat timing script, the combined IR script, the scan shift
-  simulation and the BIST netlist simulation are not built yet.
+- Clock trees: the builder puts clock gates on a tree of their own, so slice registers spread over about
+  60 ps (skew plan: 17.5 ps), and the top's tree over the long spine spreads its registers over 130 ps and
+  needs about 11,000 hold buffers (runs/slice_clock_tree.rst, runs/top_clock_tree.rst).
+- The top's spine is congested at its centre, where every exchange bus crosses on M2, M4 and M6: global
+  routing keeps about 10,000 units of overflow in the first pass, mostly M6 (runs/top_route.rst). The cure is
+  in the floorplan (a taller spine centre, or output registers spread next to their slices).
+- Slice: hold -14.4 ps at FF on `l2r_in`, 2 slew misses, `scan_out` without port buffers and 2 router
+  violations at SRAM pins wait for an ECO stage on the routed slice; `test_mode` and `xin_src` are unread.
+- The top grid-only estimate read VDD 1.59% at virus power against the 1.2% design target; that script set
+  power with Liberty loaded, which doubles the logic current, so the figure is pessimistic; the combined IR
+  script reads 1.64% at 1.25 times with the same grid (placed databases).
 
 ## Use
 
