@@ -113,33 +113,10 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
     # the scan output keeps its driver cell, if any, and takes the new last flop's output
     set out_port [$block findBTerm "scan_out\[$chain\]"]
     set out_net [$out_port getNet]
-    set out_target ""
     lassign [twr_scan_source $out_net] kind src
     if { $kind ne "flop" || $src ne $last_old } {
       utl::error FLW 932 "scan_out\[$chain\] is not driven by the chain's last flop"
     }
-    # the last pin before the old flop's output net: the port itself or a buffer's input
-    set probe $out_net
-    set out_sink "port"
-    while { 1 } {
-      set driver ""
-      foreach it [$probe getITerms] {
-        if { [$it isOutputSignal] } {
-          set driver $it
-        }
-      }
-      set dinst [$driver getInst]
-      if { $dinst eq $last_old } {
-        break
-      }
-      foreach it [$dinst getITerms] {
-        if { [$it isInputSignal] } {
-          set out_sink $it
-        }
-      }
-      set probe [$out_sink getNet]
-    }
-
     # reconnect the scan inputs in the new order
     set net [[$block findBTerm $port_name] getNet]
     set first_in [lindex $new_order 0]
@@ -159,14 +136,18 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
       set prev $inst
       incr n
     }
+    # the scan output gets a buffer of its own on the new last flop: the cells that drove it may
+    # drive functional loads too, and those stay where they are
     set last_new [lindex $new_order end]
-    if { $out_sink eq "port" } {
-      $out_port disconnect
-      $out_port connect [[$last_new findITerm QN] getNet]
-    } else {
-      $out_sink disconnect
-      $out_sink connect [[$last_new findITerm QN] getNet]
-    }
+    $out_port disconnect
+    set port_net [odb::dbNet_create $block "scan_out_${chain}_port"]
+    $out_port connect $port_net
+    set port_buf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_${chain}_buf"]
+    lassign [[$last_new findITerm QN] getAvgXY] ok bx by
+    $port_buf setLocation $bx $by
+    $port_buf setPlacementStatus PLACED
+    [$port_buf findITerm A] connect [[$last_new findITerm QN] getNet]
+    [$port_buf findITerm Y] connect $port_net
     puts $restitch_report "chain $chain clock $clock length [llength $new_order] leaf groups [dict size $groups] last [$last_new getName]"
   }
 }

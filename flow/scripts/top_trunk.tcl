@@ -15,8 +15,9 @@ proc twr_place_buffer { block master name x y } {
   return $inst
 }
 
+# nets take a suffix, so that no net shares its name with the buffer that drives it
 proc twr_clock_net { block name } {
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   return $net
 }
