@@ -8,15 +8,15 @@ the top's allocator, so each cluster receives its batches in API order. The bloc
 32,000 cells. The specification is in `doc/spec.rst`, the port and register reference in `doc/interface.rst`
 and the review table in `doc/design_review.rst`.
 
-![placed twr_slice](runs/slice_place.png)
+![routed twr_slice](runs/slice_final.png)
 
-The picture shows the placed slice (run `slice-place`): bank 0 macros in the west column, bank 1 in the east
-column, logic between them.
+The picture shows the routed slice from its GDS (slice sign-off run, flow 785d694): bank 0 macros in the
+west column, bank 1 in the east column, logic and routing between them.
 
-**The design is not signed off.** The slice has been routed and through a whole `signoff run`
-(runs/slice_signoff.rst); the top has its clock trunk and global routing in a first pass with congestion
-left at the spine's centre (runs/top_route.rst). `signoff/pending` lists every check that is not met, with its
-figure.
+**The design is not signed off.** Both levels have been through a whole `signoff run`: the slice routed
+(runs/slice_signoff.rst), the top in a first pass with its clock trunk and global routes only, since global
+routing left congestion at the spine's centre (runs/top_route.rst, runs/top_signoff.rst). `signoff/pending`
+lists every check that is not met, with its figure.
 
 ## RTL freeze
 
@@ -46,17 +46,18 @@ nor mutants.
 | slice static IR (sign-off, workload power) | 0.4% | 0.221% (1.39 mV) | slice sign-off run, fed4802 |
 | slice power (workload, SS) | reported | 44.74 mW (SRAMs 28.46 mW) | slice sign-off run, fed4802 |
 | slice clock | skew plan: registers within 17.5 ps of the mean | latency 275.4 ps, skew 57.8 ps, port skew 33.2 ps (sign-off's clocks check passes), **window open** | slice sign-off run, fed4802 |
-| top timing, DRC, LVS, IR | SIGNOFF PASS | see the top's rows in signoff/pending | top first pass, this commit |
+| top timing, DRC, LVS, IR | SIGNOFF PASS | not judged: the first pass is globally routed only (10,401 units of overflow at the spine centre), so every timing check cannot run, **open** | top sign-off run (runs/top_signoff.rst), 39022b6 |
+| flat timing across both levels | setup and hold >= 0, windows 17.5 / 15 / 17.5 ps | setup -54.7 ps SS, hold -86.7 ps FF; slice pins 0.9 ps; slice registers 33.1 ps, top registers 158 ps from target, **open** (top parasitics estimated) | `flat-timing`, 39022b6 |
 | APB 100 MHz, shift 100 MHz | constrained in every mode | constrained; slice sdc, constrained and exceptions checks pass | slice sign-off run, fed4802 |
 | uncertainty setup / hold | 27 / 8 ps | in every SDC | slice sign-off run, fed4802 |
 | port budgets | clin/clout 400 ps, l2r 450 ps, APB 4 ns | in every SDC | `make early`, eb7a924; slice sign-off run, fed4802 |
 | SLVT share | at most 35% of cells | slice 8.2% (final) | `slvt-share-final`, 0c18a63 |
-| combined IR at 1.25x virus power | 3% per rail, clock cells 2% | 1.64% VDD / 1.45% VSS, clock cells 1.64% (placed databases, top grid of 93912e2 rebuilt); final run open | `combined-ir` on placed databases, e1635be |
+| combined IR at 1.25x virus power | 3% per rail, clock cells 2% | VDD 1.765%, VSS 1.512%, clock cells 1.691% (slice) and 1.370% (top) on the final databases | `combined-ir`, 39022b6 |
 | slice cells | about 24,000 (WINDOW_DEPTH 32..96) | 18,956 synthesized at depth 64, 26,759 placed with 4,730 hold buffers | slice sign-off run, fed4802 |
 | top cells | about 17,000 | 32,132 after flow synthesis, **over** (crossbar queues and registers) | `top-synth`, d576e9e |
-| full scan, chains | 4 per slice, 2 + 1 at the top | slice 4 chains of 1,570 to 1,571, shift simulation passes on the final slice netlist | `scan-sim-slice`, 0c18a63 |
+| full scan, chains | 4 per slice, 2 + 1 at the top | slice 4 chains of 1,570 to 1,571; top 35 chains (32 through the slices, 4,198 + 4,197 on clk, 644 on pclk); shift simulation passes on the final netlists of both levels | `scan-sim`, 39022b6 |
 | memory BIST | passes in simulation on the final netlist | passes on RTL (5,129 cycles) and on the placed top netlist; final top netlist open | `bist-netlist`, e1635be |
-| DRC, LVS, timing and IR sign-off | SIGNOFF PASS at both levels | slice FAIL (open items above), top first pass | signoff/pending |
+| DRC, LVS, timing and IR sign-off | SIGNOFF PASS at both levels | not signed off: slice and top each through a whole run, failures by class in signoff/pending | runs/slice_signoff.rst, runs/top_signoff.rst |
 
 Figures marked estimate rest on a grid-only analysis or on the SRAM's abstract model. The SRAM macro has only a
 typical timing view and no power model, so SRAM power is the specification's 4 mW a macro.
