@@ -51,12 +51,12 @@ nor mutants.
 | APB 100 MHz, shift 100 MHz | constrained in every mode | constrained; slice sdc, constrained and exceptions checks pass | slice sign-off run, fed4802 |
 | uncertainty setup / hold | 27 / 8 ps | in every SDC | slice sign-off run, fed4802 |
 | port budgets | clin/clout 400 ps, l2r 450 ps, APB 4 ns | in every SDC | `make early`, eb7a924; slice sign-off run, fed4802 |
-| SLVT share | at most 35% of cells | slice 8.2% (final) | `slvt-share-final`, 0c18a63 |
+| SLVT share | at most 35% of cells | slice 8.2%, top 8.6% (final databases) | `slvt-share-final`, 39022b6 |
 | combined IR at 1.25x virus power | 3% per rail, clock cells 2% | VDD 1.765%, VSS 1.512%, clock cells 1.691% (slice) and 1.370% (top) on the final databases | `combined-ir`, 39022b6 |
 | slice cells | about 24,000 (WINDOW_DEPTH 32..96) | 18,956 synthesized at depth 64, 26,759 placed with 4,730 hold buffers | slice sign-off run, fed4802 |
 | top cells | about 17,000 | 32,132 after flow synthesis, **over** (crossbar queues and registers) | `top-synth`, d576e9e |
 | full scan, chains | 4 per slice, 2 + 1 at the top | slice 4 chains of 1,570 to 1,571; top 35 chains (32 through the slices, 4,198 + 4,197 on clk, 644 on pclk); shift simulation passes on the final netlists of both levels | `scan-sim`, 39022b6 |
-| memory BIST | passes in simulation on the final netlist | passes on RTL (5,129 cycles) and on the placed top netlist; final top netlist open | `bist-netlist`, e1635be |
+| memory BIST | passes in simulation on the final netlist | passes on the final top netlist with the eight final slice netlists (done after 5,129 cycles, no slice failing, STATUS 0x3); with a stuck SRAM bit every slice fails, as it must | `bist-netlist`, `bist-netlist-selftest` (placed netlists), 39022b6 |
 | DRC, LVS, timing and IR sign-off | SIGNOFF PASS at both levels | not signed off: slice and top each through a whole run, failures by class in signoff/pending | runs/slice_signoff.rst, runs/top_signoff.rst |
 
 Figures marked estimate rest on a grid-only analysis or on the SRAM's abstract model. The SRAM macro has only a
