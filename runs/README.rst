@@ -20,12 +20,29 @@ top_place                 detailed placement  -3,585 (func -73.4)   -1,275,231  
 top_place, mask copy      detailed placement  -3,574 (func +71.0)   -1,338,999  +39.7      not run   not run  not recorded
 top_power_grid, first     floorplan, grid     not timed             not timed   not timed  not run   not run  not recorded
 top_power_grid, widened   floorplan, grid     not timed             not timed   not timed  not run   not run  not recorded
+slice_clock_tree, 1       clock tree          -17.3 (SE pins)       -3,472      stopped    not run   not run  not recorded
+slice_clock_tree, 2       clock tree          +43.8                 0           +2.9       not run   not run  not recorded
+slice_clock_tree, 3       clock tree, trial   +48.2                 0           +3.0       not run   not run  not recorded
+slice_signoff             routed, sign-off    +51.3 (extracted)     0           -14.4      0         0        4,276
+top_clock_tree, 1, 2      clock tree          stopped               stopped     stopped    not run   not run  not recorded
+top_clock_tree, 4         clock tree          -21.4                 -59.1       -13.1      not run   not run  not recorded
+top_clock_tree, 5 to 7    clock tree, trials  not repaired          not run     not run    not run   not run  not recorded
+top_clock_tree, taken     clock tree          -27.2                 -62.1       -10.7      not run   not run  not recorded
+top_route, stock          global route        not timed             not timed   not timed  22 gc     not run  not recorded
+top_signoff               global route only   not timed             not timed   not timed  10,401    not run  not recorded
 ========================  ==================  ====================  ==========  =========  ========  =======  ==============
 
 The two top_power_grid rows are grid-only IR runs at the top's floorplan. The first grid failed
 the 2.0% limit (VDD 3.234%, VSS 5.181% at virus power); the widened grid reads VDD 1.586% and
 VSS 1.175% (Top power grid at floorplan).
 
+Clock tree, routing and sign-off rows: the clock-tree rows are after repair, with placement
+estimates at SS (hold at FF); slice_signoff is signoff's own extraction and timing, hold at FF;
+top_signoff ran on global routes only (Top routing), so its DRC row is not a routed figure.
+Overflow is in units of track demand, or in gcells (gc).
+
 Each run that decided something has a record: Slice size against WINDOW_DEPTH, Slice power grid
 at floorplan, Slice synthesis mapping (the adder map run), Slice placement (the other slice
-placements and the floorplan check) and Top placement (all three top placements).
+placements and the floorplan check), Top placement (all three top placements), Slice clock
+tree, Top clock tree, Top routing, Slice: first whole sign-off run and Top: first whole sign-off
+run.

@@ -35,6 +35,10 @@ parasitics estimated from placement.
        644 included at the low end)
      - stock: 95% 807.1 ps, max 819.2 ps; leaf clusters of 10 within 25 um: 810.9 / 825.2 ps;
        BUFx12 and BUFx16f with balanced levels: 794.0 / 803.0 ps, taken for the flow
+   * - taken
+     - as 4 with the settings of run 7, hold margin 3 ps (commit 590efe3)
+     - setup -157.4 ps, hold -120.4 ps before repair; after repair setup -27.2 ps (TNS -62.1 ps),
+       hold -10.7 ps, with 11,226 hold buffers; this database went on to global routing
 
 Top register arrivals on the clk tree in run 4 spread from 677 to 858 ps (5% to 95%: 688 to
 822 ps); one leaf buffer of the register tree took 194 ps. The skew window of the plan (17.5 ps
