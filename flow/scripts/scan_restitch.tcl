@@ -110,7 +110,7 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
       set new_order [linsert [lrange $new_order 0 end-1] end-1 $tail]
     }
 
-    # the scan output keeps its driver cell, if any, and takes the new last flop's output
+    # before the reorder, the scan output is driven by the chain's last flop
     set out_port [$block findBTerm "scan_out\[$chain\]"]
     set out_net [$out_port getNet]
     lassign [twr_scan_source $out_net] kind src
@@ -119,7 +119,6 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
     }
     # reconnect the scan inputs in the new order
     set net [[$block findBTerm $port_name] getNet]
-    set first_in [lindex $new_order 0]
     set n 0
     foreach inst $new_order {
       set si [$inst findITerm SI]
