@@ -14,8 +14,12 @@ Every check ran. What fails, by class:
   ``u_slice5/xin_data[74]``; equiv, rtl and every final-netlist gatesim run find it (fixed in the
   flow at 39022b6). Power and IR need the workload on the final netlist and therefore fail too.
 - not routed: 57,485 of 57,517 signal nets open, so routing, parasitics and every timing check
-  (slack, clocks, corners, electrical, sdc, exceptions, constrained) cannot run; drc and lvs
-  read a GDS without signal wires.
+  (slack, clocks, corners, electrical, sdc, exceptions, constrained) cannot run; lvs finds the
+  same opens. drc passes on a GDS without signal wires (deck on 296 of 1,479 windows, 3,672 s),
+  which says nothing yet of the routed top.
+- passing: lock, design, goals; size, placement, macros, grid, crossings and antenna failed only
+  on pending rows written before this run, since removed. Synthesized cells 32,124; cell area
+  7,273 um2 with 11,226 hold buffers.
 - RTL: ``+test=split`` (bench, coverage, mutants, synthesized-netlist gatesim); 8 unread APB
   inputs (structure).
 - levels: the slice has no passing run.
