@@ -29,20 +29,10 @@ if { $corner == "slow" } {
 }
 
 # mean clock arrival at the registers, which the top's trunk balances against its own registers
-set sum 0.0
-set count 0
-foreach pin [get_pins -hierarchical */CLK] {
-  set master [get_property [get_cells -of_objects $pin] ref_name]
-  if { ![string match "*DF*" $master] } {
-    continue
-  }
-  set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
-  incr count
-}
-if { $count == 0 } {
-  error "no register clock pins found"
-}
+source $::env(FLOW_SCRIPTS)/clock_arrivals.tcl
+set registers [twr_register_clock_pins]
+set mean [twr_mean_arrival $registers]
 set latency [open $::env(RESULTS_DIR)/twr_slice_${corner}_latency.txt w]
-puts $latency [format "%.2f %d" [expr { $sum / $count }] $count]
+puts $latency [format "%.2f %d" $mean [llength $registers]]
 close $latency
-puts [format "mean register clock arrival at %s: %.2f ps over %d registers" $corner [expr { $sum / $count }] $count]
+puts [format "mean register clock arrival at %s: %.2f ps over %d registers" $corner $mean [llength $registers]]

@@ -3,8 +3,8 @@
 # slices, each tap in the spine between the column's two clock pins. The top's own tree is then
 # padded at its root so that the top registers reach the slice registers' mean arrival: the
 # taps' arrival plus the slice's insertion delay from its slow view.
+source $::env(FLOW_SCRIPTS)/clock_arrivals.tcl
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set buf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
@@ -80,24 +80,6 @@ set f [open $latency_file]
 set slice_insertion [lindex [gets $f] 0]
 close $f
 
-proc twr_mean_register_arrival { } {
-  set sum 0.0
-  set count 0
-  foreach pin [get_pins -hierarchical */CLK] {
-    if { ![string match "*DF*" [get_property [get_cells -of_objects $pin] ref_name]] } {
-      continue
-    }
-    # the pclk domain has no slice to meet
-    set clocks [get_property $pin clocks]
-    if { [llength $clocks] == 0 || [get_name [lindex $clocks 0]] ne "clk" } {
-      continue
-    }
-    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
-    incr count
-  }
-  return [expr { $sum / $count }]
-}
-
 proc twr_mean_slice_pin_arrival { } {
   set sum 0.0
   foreach entry $::twr_slice_clk_pins {
@@ -136,14 +118,6 @@ proc twr_gated_register_pins { block } {
   return $pins
 }
 
-proc twr_mean_arrival { pins } {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr { $sum + [get_property [get_pins $pin] arrival_max_rise] }]
-  }
-  return [expr { $sum / [llength $pins] }]
-}
-
 # insert one delay buffer ahead of an input pin
 proc twr_pad_input { block master iterm name } {
   lassign [$iterm getAvgXY] ok x y
@@ -160,6 +134,8 @@ proc twr_pad_input { block master iterm name } {
 # tree only roughly; its root is padded until the gated registers reach the others' mean.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# the pclk domain has no slice to meet
+set clk_registers [twr_register_clock_pins clk]
 set gated [twr_gated_register_pins $block]
 set gate_root [$block findInst clkbuf_0_$source_name]
 if { [llength $gated] > 0 && $gate_root ne "NULL" } {
@@ -168,19 +144,10 @@ if { [llength $gated] > 0 && $gate_root ne "NULL" } {
     dict set gated_set $pin 1
   }
   set ungated {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    set name [get_full_name $pin]
-    if { [dict exists $gated_set $name] } {
-      continue
+  foreach name $clk_registers {
+    if { ![dict exists $gated_set $name] } {
+      lappend ungated $name
     }
-    if { ![string match "*DF*" [get_property [get_cells -of_objects $pin] ref_name]] } {
-      continue
-    }
-    set clocks [get_property $pin clocks]
-    if { [llength $clocks] == 0 || [get_name [lindex $clocks 0]] ne "clk" } {
-      continue
-    }
-    lappend ungated $name
   }
   set gate_pads 0
   set gated_at [twr_mean_arrival $gated]
@@ -206,10 +173,8 @@ foreach it [$source getITerms] {
   }
 }
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 set pins_at [twr_mean_slice_pin_arrival]
-set regs_at [twr_mean_register_arrival]
+set regs_at [twr_mean_arrival $clk_registers]
 set target [expr { $pins_at + $slice_insertion }]
 puts [format "slice pins at %.1f ps, slice registers at %.1f ps, top registers at %.1f ps (slow)" \
   $pins_at $target $regs_at]
@@ -218,7 +183,6 @@ puts [format "slice pins at %.1f ps, slice registers at %.1f ps, top registers a
 set pads 0
 set pad_net $source
 while { $regs_at < $target - 8.0 && $pads < 40 } {
-  set anchor [[lindex $tree_roots 0] getInst]
   lassign [[lindex $tree_roots 0] getAvgXY] ok ax ay
   set pad [twr_place_buffer $block $delay_master top_tree_pad$pads $ax $ay]
   [$pad findITerm A] connect $pad_net
@@ -231,7 +195,7 @@ while { $regs_at < $target - 8.0 && $pads < 40 } {
   set pad_net $next
   incr pads
   estimate_parasitics -placement
-  set regs_at [twr_mean_register_arrival]
+  set regs_at [twr_mean_arrival $clk_registers]
 }
 set pins_at [twr_mean_slice_pin_arrival]
 puts [format "top tree padded by %d buffers: top registers at %.1f ps against %.1f ps" $pads $regs_at \

@@ -18,11 +18,10 @@ report_worst_slack -min
 orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_1_pre_repair.sdc
 # spread of the register clock arrivals at the slow corner, before repair
+source $::env(FLOW_SCRIPTS)/clock_arrivals.tcl
 set arrivals {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if { [string match "*DF*" [get_property [get_cells -of_objects $pin] ref_name]] } {
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
+foreach pin [twr_register_clock_pins] {
+  lappend arrivals [get_property [get_pins $pin] arrival_max_rise]
 }
 set arrivals [lsort -real $arrivals]
 set n [llength $arrivals]
