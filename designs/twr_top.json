@@ -46,7 +46,9 @@
       "+test=bist +seed=7",
       "+test=bist_fault +seed=8 +sram_stuck",
       "+test=review +seed=9",
-      "+test=random +seed=10"
+      "+test=random +seed=10",
+      "+test=local +seed=11",
+      "+test=ingress +seed=12"
     ],
     "timescale": "1ns/1ps",
     "seconds": 16

@@ -156,6 +156,9 @@ module twr_tb;
   bit presenting[SLICES];
   int idle_percent[SLICES];
   int gap_left[SLICES];
+  int offer_every[SLICES];
+  int pace_period[SLICES];
+  longint unsigned pace_next[SLICES];
   int scripted_gap_flit[int unsigned];
   int scripted_gap_length[int unsigned];
 
@@ -469,6 +472,13 @@ module twr_tb;
     return patch_by_id.num() == 0;
   endfunction
 
+  // a cluster may offer only every few cycles, or start each patch on a schedule that it catches up with when late
+  function automatic bit offer_slot(int source);
+    if (offer_every[source] > 1 && (cycle_n % longint'(offer_every[source])) != 0) return 1'b0;
+    if (flit_index[source] == 0 && cycle_n < pace_next[source]) return 1'b0;
+    return 1'b1;
+  endfunction
+
   // one clk cycle of drivers, sinks and port checks, at the falling edge
   function automatic void cycle_work();
     logic [1023:0] l2r_value;
@@ -575,8 +585,8 @@ module twr_tb;
           end else if (scripted_gap_flit.exists(patch.order) && scripted_gap_flit[patch.order] == flit_index[s]) begin
             gap_left[s] = scripted_gap_length[patch.order] - 1;
             scripted_gap_flit.delete(patch.order);
-          end else if (($urandom() % 100) >= idle_percent[s]) begin
-            presenting[s] = 1'b1;
+          end else if (offer_slot(s)) begin
+            if (($urandom() % 100) >= idle_percent[s]) presenting[s] = 1'b1;
           end
         end
       end
@@ -591,7 +601,10 @@ module twr_tb;
       if (presenting[s] && clin_ready[s] === 1'b1 && armed) begin
         in_flits[s]++;
         stat_in[s]++;
-        if (flit_index[s] == 0) register_patch(current[s]);
+        if (flit_index[s] == 0) begin
+          register_patch(current[s]);
+          if (pace_period[s] > 0) pace_next[s] += longint'(pace_period[s]);
+        end
         flit_index[s]++;
         presenting[s] = 1'b0;
         if (flit_index[s] == current[s].flits()) current[s] = null;
@@ -679,6 +692,24 @@ module twr_tb;
     foreach (batches[k]) out += batches[k].flits();
     if (slices * batches.size() > out) out = slices * batches.size();
     return (FULL_RATE * flits_for_points(count)) / out;
+  endfunction
+
+  function automatic int patch_out_flits(int count, int capacity);
+    batch_list_t batches;
+    twr_patch patch;
+    int out;
+    patch = new(0, 0, count);
+    batches = split(patch, capacity);
+    out = 0;
+    foreach (batches[k]) out += batches[k].flits();
+    return out;
+  endfunction
+
+  function automatic int least_of(int rates[SLICES], logic [7:0] slices, int start);
+    int least;
+    least = start;
+    for (int s = 0; s < SLICES; s++) if (slices[s] && rates[s] < least) least = rates[s];
+    return least;
   endfunction
 
   function automatic config_t uniform_config(logic [7:0] mask, int capacity);
@@ -1226,6 +1257,9 @@ module twr_tb;
       flit_index[s] = 0;
       idle_percent[s] = 0;
       gap_left[s] = 0;
+      offer_every[s] = 1;
+      pace_period[s] = 0;
+      pace_next[s] = 0;
       ready_percent[s] = 100;
       stall[s] = 1'b0;
       batch_source[s] = 0;
@@ -1855,6 +1889,116 @@ module twr_tb;
     check_stats("review");
   endtask
 
+  // short batches from all eight slices, one grant per source and cycle
+  task automatic test_local();
+    int counts[2] = '{4, 12};
+    int figure;
+    int bound;
+    int total;
+    watchdog_cycles = 16000;
+
+    // every batch local
+    foreach (counts[i]) begin
+      program_config(pinned_config(MAX_POINTS, derangement_shift()));
+      measure_rounds($sformatf("local N=%0d", counts[i]), 8'hff, counts[i], counts[i], 300, 2000);
+      check_least($sformatf("local N=%0d accepted", counts[i]), rate_in, 8'hff, with_margin(FULL_RATE));
+      check_least($sformatf("local N=%0d released", counts[i]), rate_out, 8'hff, with_margin(FULL_RATE));
+      figure = least_of(rate_out, 8'hff, least_of(rate_in, 8'hff, FULL_RATE));
+      $display("FIGURE local_n%0d_flits_per_kcycle %0d", counts[i], figure);
+      wait_drain(1500, "local batches");
+    end
+
+    // every batch surplus, through a pinned permutation
+    program_config(pinned_config(0, derangement_shift()));
+    measure_rounds("N=4 through a permutation", 8'hff, 4, 4, 300, 2000);
+    check_least("N=4 permutation accepted", rate_in, 8'hff, with_margin(FULL_RATE));
+    check_least("N=4 permutation exchanged", rate_exchanged, 8'hff, with_margin(FULL_RATE));
+    check_least("N=4 permutation released", rate_out, 8'hff, with_margin(FULL_RATE));
+    figure = least_of(rate_out, 8'hff, least_of(rate_exchanged, 8'hff, least_of(rate_in, 8'hff, FULL_RATE)));
+    $display("FIGURE permutation_n4_flits_per_kcycle %0d", figure);
+    wait_drain(1500, "N=4 through a permutation");
+
+    // all-ones masks, N = 4, CAPACITY 0: each patch (F_in = 2) becomes one surplus batch (B = 1, F_out = 2). The
+    // egress allows F_in / F_out = 1 flit a cycle, one grant per source and cycle allows F_in / B = 2, and the eight
+    // destinations take eight flits a cycle, what the eight egress registers send, so the bound is 1000
+    program_config(uniform_config(8'hff, 0));
+    bound = acceptance_bound(4, 0, 1);
+    measure_rounds("all-ones masks, N=4 CAPACITY=0", 8'hff, 4, 4, 300, 2000);
+    check_least($sformatf("all-ones N=4 accepted against the flit balance %0d", bound), rate_in, 8'hff,
+                with_margin(bound));
+    check_least("all-ones N=4 exchanged", rate_exchanged, 8'hff, with_margin(bound));
+    total = 0;
+    for (int s = 0; s < SLICES; s++) total += rate_out[s];
+    $display("  all-ones N=4 released together: %0d, bound %0d", total, with_margin(SLICES * bound));
+    check_rate("all-ones N=4 released together", total, with_margin(SLICES * bound));
+    figure = least_of(rate_exchanged, 8'hff, least_of(rate_in, 8'hff, FULL_RATE));
+    $display("FIGURE all_ones_n4_flits_per_kcycle %0d", figure);
+    wait_drain(1500, "all-ones N=4");
+    check_stats("local");
+  endtask
+
+  // crossbar and local streams sharing one buffer ingress
+  task automatic test_ingress();
+    int offsets[2][SLICES] = '{'{0, 1, 2, 3, 4, 5, 6, 11}, '{7, 7, 8, 9, 10, 12, 13, 14}};
+    int phase[SLICES];
+    int shift;
+    int period;
+    int rounds;
+    int bound;
+    int figure;
+    watchdog_cycles = 16000;
+
+    // slice 1 pinned to slice 2, its cluster offering a flit every second cycle, slice 2's local batches in between
+    program_config(uniform_config(8'h00, 0));
+    write_slice_config(1, 8'h04, 16'd0);
+    write_slice_config(2, 8'h04, 16'(MAX_POINTS));
+    settle_config();
+    offer_every[1] = 2;
+    measure_rounds("slice 1 every second cycle and slice 2 local, into slice 2", 8'h06, MAX_POINTS, MAX_POINTS, 300,
+                   2000);
+    offer_every[1] = 1;
+    check_rate("slice 1 to slice 2 at its offered rate, exchanged", rate_exchanged[1], with_margin(FULL_RATE / 2));
+    check_rate("shared ingress, released by slice 2", rate_out[2], with_margin(FULL_RATE));
+    $display("FIGURE shared_ingress_flits_per_kcycle %0d", rate_out[2]);
+    wait_drain(1500, "shared ingress");
+
+    // split permutation through an odd shift, each cluster paced to one patch per F_out cycles, which fills every
+    // destination. A pattern holds the start offset, modulo F_out, of each destination's crossbar source against its
+    // own cluster, and the two patterns give 15 of the 16 offsets, so crossbar bursts enter the local batches after
+    // every flit count, odd ones included. Patches are issued in order of their start within a period, so none waits
+    // for an earlier patch id.
+    shift = 2 * $urandom_range(3, 0) + 1;
+    program_config(pinned_config(MAX_POINTS, shift));
+    bound = acceptance_bound(2 * MAX_POINTS, MAX_POINTS, 1);
+    period = patch_out_flits(2 * MAX_POINTS, MAX_POINTS);
+    rounds = (300 + 1500) / period + 4;
+    figure = FULL_RATE;
+    foreach (offsets[pattern]) begin
+      phase[0] = 0;
+      for (int i = 1; i < SLICES; i++)
+        phase[(i * shift) % SLICES] = (phase[((i - 1) * shift) % SLICES] - offsets[pattern][i - 1] + period) % period;
+      for (int s = 0; s < SLICES; s++) begin
+        pace_period[s] = period;
+        pace_next[s] = cycle_n + 2 + longint'(phase[s]);
+      end
+      for (int round = 0; round < rounds; round++)
+        for (int start = 0; start < period; start++)
+          for (int s = 0; s < SLICES; s++) if (phase[s] == start) void'(issue_patch(s, 2 * MAX_POINTS));
+      wait_cycles(300);
+      measure_begin();
+      wait_cycles(1500);
+      measure_end($sformatf("split permutation, shift %0d, pattern %0d", shift, pattern));
+      for (int s = 0; s < SLICES; s++) pace_period[s] = 0;
+      check_least($sformatf("split pattern %0d accepted against the flit balance %0d", pattern, bound), rate_in, 8'hff,
+                  with_margin(bound));
+      check_least($sformatf("split pattern %0d released", pattern), rate_out, 8'hff, with_margin(FULL_RATE));
+      figure = least_of(rate_out, 8'hff, figure);
+      wait_drain(3000, "paced split permutation");
+    end
+    $display("FIGURE split_ingress_flits_per_kcycle %0d", figure);
+    check_stats("ingress");
+  endtask
+
   task automatic test_random();
     watchdog_cycles = 20000;
     for (int phase = 0; phase < 3; phase++) begin
@@ -1889,6 +2033,8 @@ module twr_tb;
       "bist": test_bist();
       "bist_fault": test_bist_fault();
       "review": test_review();
+      "local": test_local();
+      "ingress": test_ingress();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
