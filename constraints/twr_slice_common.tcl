@@ -32,8 +32,8 @@ set_output_delay {*}$outside -max 400 [get_ports {clin_ready clout_valid clout_l
 set_output_delay {*}$outside -min 0 [get_ports {clin_ready clout_valid clout_last clout_data[*]}]
 
 # exchange egress and ingress
-set_input_delay {*}$outside -max $spine_outside [get_ports {xeg_credit xin_valid xin_last xin_src[*] xin_token[*] xin_bank xin_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {xeg_credit xin_valid xin_last xin_src[*] xin_token[*] xin_bank xin_data[*]}]
+set_input_delay {*}$outside -max $spine_outside [get_ports {xeg_credit xin_valid xin_last xin_token[*] xin_bank xin_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {xeg_credit xin_valid xin_last xin_token[*] xin_bank xin_data[*]}]
 set_output_delay {*}$outside -max $spine_outside [get_ports {xeg_valid xeg_last xeg_dest[*] xeg_token[*] xeg_bank xeg_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {xeg_valid xeg_last xeg_dest[*] xeg_token[*] xeg_bank xeg_data[*]}]
 

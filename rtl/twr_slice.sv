@@ -21,7 +21,6 @@ module twr_slice #(
   input  logic         xeg_credit,
   input  logic         xin_valid,
   input  logic         xin_last,
-  input  logic [2:0]   xin_src,
   input  logic [7:0]   xin_token,
   input  logic         xin_bank,
   input  logic [127:0] xin_data,
@@ -62,7 +61,8 @@ module twr_slice #(
     rst_n_q <= rst_n;
   end
 
-  assign bist_rst = !rst_n_q;
+  // in test mode the reset follows the pin, so that scan capture controls it
+  assign bist_rst = test_mode ? !rst_n : !rst_n_q;
 
   // mbist_en is registered without a reset, so a slice whose core reset ends while the memory test
   // is still enabled stays in functional reset on the same edge as the top
@@ -120,6 +120,12 @@ module twr_slice #(
   logic [2:0]   egress_dest;
   logic [7:0]   egress_token;
   logic         egress_bank;
+  logic         local_valid;
+  logic         local_ready;
+  logic         local_last;
+  logic [127:0] local_data;
+  logic [7:0]   local_token;
+  logic         local_bank;
 
   twr_ingress #(
     .WINDOW_DEPTH(WINDOW_DEPTH)
@@ -151,7 +157,9 @@ module twr_slice #(
     .pack_patch_last (pack_patch_last)
   );
 
-  twr_packer u_packer (
+  twr_packer #(
+    .WINDOW_DEPTH(WINDOW_DEPTH)
+  ) u_packer (
     .clk             (clk),
     .rst             (rst),
     .scan_en         (scan_en),
@@ -187,51 +195,72 @@ module twr_slice #(
     .egress_data     (egress_data),
     .egress_dest     (egress_dest),
     .egress_token    (egress_token),
-    .egress_bank     (egress_bank)
+    .egress_bank     (egress_bank),
+    .local_valid     (local_valid),
+    .local_ready     (local_ready),
+    .local_last      (local_last),
+    .local_data      (local_data),
+    .local_token     (local_token),
+    .local_bank      (local_bank)
   );
 
   // exchange port
   logic         rx_valid;
   logic         rx_last;
-  logic [2:0]   rx_src;
   logic [7:0]   rx_token;
   logic         rx_bank;
   logic [127:0] rx_data;
   logic         rel_pulse;
+  logic         local_take;
+  logic         local_rx_valid;
+  logic         local_rx_last;
+  logic [7:0]   local_rx_token;
+  logic         local_rx_bank;
+  logic [127:0] local_rx_data;
 
   twr_xport u_xport (
-    .clk         (clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .egress_valid(egress_valid),
-    .egress_ready(egress_ready),
-    .egress_first(egress_first),
-    .egress_last (egress_last),
-    .egress_data (egress_data),
-    .egress_dest (egress_dest),
-    .egress_token(egress_token),
-    .egress_bank (egress_bank),
-    .xeg_valid   (xeg_valid),
-    .xeg_last    (xeg_last),
-    .xeg_dest    (xeg_dest),
-    .xeg_token   (xeg_token),
-    .xeg_bank    (xeg_bank),
-    .xeg_data    (xeg_data),
-    .xeg_credit  (xeg_credit),
-    .xin_valid   (xin_valid),
-    .xin_last    (xin_last),
-    .xin_src     (xin_src),
-    .xin_token   (xin_token),
-    .xin_bank    (xin_bank),
-    .xin_data    (xin_data),
-    .rx_valid    (rx_valid),
-    .rx_last     (rx_last),
-    .rx_src      (rx_src),
-    .rx_token    (rx_token),
-    .rx_bank     (rx_bank),
-    .rx_data     (rx_data),
-    .rel_pulse   (rel_pulse),
-    .rel_valid   (rel_valid)
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .egress_valid  (egress_valid),
+    .egress_ready  (egress_ready),
+    .egress_first  (egress_first),
+    .egress_last   (egress_last),
+    .egress_data   (egress_data),
+    .egress_dest   (egress_dest),
+    .egress_token  (egress_token),
+    .egress_bank   (egress_bank),
+    .xeg_valid     (xeg_valid),
+    .xeg_last      (xeg_last),
+    .xeg_dest      (xeg_dest),
+    .xeg_token     (xeg_token),
+    .xeg_bank      (xeg_bank),
+    .xeg_data      (xeg_data),
+    .xeg_credit    (xeg_credit),
+    .xin_valid     (xin_valid),
+    .xin_last      (xin_last),
+    .xin_token     (xin_token),
+    .xin_bank      (xin_bank),
+    .xin_data      (xin_data),
+    .local_valid   (local_valid),
+    .local_ready   (local_ready),
+    .local_last    (local_last),
+    .local_data    (local_data),
+    .local_token   (local_token),
+    .local_bank    (local_bank),
+    .rx_valid      (rx_valid),
+    .rx_last       (rx_last),
+    .rx_token      (rx_token),
+    .rx_bank       (rx_bank),
+    .rx_data       (rx_data),
+    .local_take    (local_take),
+    .local_rx_valid(local_rx_valid),
+    .local_rx_last (local_rx_last),
+    .local_rx_token(local_rx_token),
+    .local_rx_bank (local_rx_bank),
+    .local_rx_data (local_rx_data),
+    .rel_pulse     (rel_pulse),
+    .rel_valid     (rel_valid)
   );
 
   // receive side
@@ -240,26 +269,31 @@ module twr_slice #(
   twr_xbuf #(
     .WINDOW_DEPTH(WINDOW_DEPTH)
   ) u_xbuf (
-    .clk        (clk),
-    .rst        (rst),
-    .bist_rst   (bist_rst),
-    .scan_en    (scan_en),
-    .rx_valid   (rx_valid),
-    .rx_last    (rx_last),
-    .rx_src     (rx_src),
-    .rx_token   (rx_token),
-    .rx_bank    (rx_bank),
-    .rx_data    (rx_data),
-    .rel_pulse  (rel_pulse),
-    .clout_valid(clout_valid),
-    .clout_ready(clout_ready),
-    .clout_last (clout_last),
-    .clout_data (clout_data),
-    .out_flit   (out_flit),
-    .mbist_en   (mbist_en_q),
-    .mbist_start(mbist_start_q),
-    .mbist_done (mbist_done),
-    .mbist_fail (mbist_fail)
+    .clk           (clk),
+    .rst           (rst),
+    .bist_rst      (bist_rst),
+    .scan_en       (scan_en),
+    .rx_valid      (rx_valid),
+    .rx_last       (rx_last),
+    .rx_token      (rx_token),
+    .rx_bank       (rx_bank),
+    .rx_data       (rx_data),
+    .local_rx_valid(local_rx_valid),
+    .local_rx_last (local_rx_last),
+    .local_rx_token(local_rx_token),
+    .local_rx_bank (local_rx_bank),
+    .local_rx_data (local_rx_data),
+    .local_take    (local_take),
+    .rel_pulse     (rel_pulse),
+    .clout_valid   (clout_valid),
+    .clout_ready   (clout_ready),
+    .clout_last    (clout_last),
+    .clout_data    (clout_data),
+    .out_flit      (out_flit),
+    .mbist_en      (mbist_en_q),
+    .mbist_start   (mbist_start_q),
+    .mbist_done    (mbist_done),
+    .mbist_fail    (mbist_fail)
   );
 
   // return bus

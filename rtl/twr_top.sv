@@ -65,7 +65,6 @@ module twr_top (
   logic [7:0]    xeg_credit;
   logic [7:0]    xin_valid;
   logic [7:0]    xin_last;
-  logic [23:0]   xin_src;
   logic [63:0]   xin_token;
   logic [7:0]    xin_bank;
   logic [1023:0] xin_data;
@@ -112,7 +111,6 @@ module twr_top (
     .xeg_credit    (xeg_credit[0]),
     .xin_valid     (xin_valid[0]),
     .xin_last      (xin_last[0]),
-    .xin_src       (xin_src[2:0]),
     .xin_token     (xin_token[7:0]),
     .xin_bank      (xin_bank[0]),
     .xin_data      (xin_data[127:0]),
@@ -163,7 +161,6 @@ module twr_top (
     .xeg_credit    (xeg_credit[1]),
     .xin_valid     (xin_valid[1]),
     .xin_last      (xin_last[1]),
-    .xin_src       (xin_src[5:3]),
     .xin_token     (xin_token[15:8]),
     .xin_bank      (xin_bank[1]),
     .xin_data      (xin_data[255:128]),
@@ -214,7 +211,6 @@ module twr_top (
     .xeg_credit    (xeg_credit[2]),
     .xin_valid     (xin_valid[2]),
     .xin_last      (xin_last[2]),
-    .xin_src       (xin_src[8:6]),
     .xin_token     (xin_token[23:16]),
     .xin_bank      (xin_bank[2]),
     .xin_data      (xin_data[383:256]),
@@ -265,7 +261,6 @@ module twr_top (
     .xeg_credit    (xeg_credit[3]),
     .xin_valid     (xin_valid[3]),
     .xin_last      (xin_last[3]),
-    .xin_src       (xin_src[11:9]),
     .xin_token     (xin_token[31:24]),
     .xin_bank      (xin_bank[3]),
     .xin_data      (xin_data[511:384]),
@@ -316,7 +311,6 @@ module twr_top (
     .xeg_credit    (xeg_credit[4]),
     .xin_valid     (xin_valid[4]),
     .xin_last      (xin_last[4]),
-    .xin_src       (xin_src[14:12]),
     .xin_token     (xin_token[39:32]),
     .xin_bank      (xin_bank[4]),
     .xin_data      (xin_data[639:512]),
@@ -367,7 +361,6 @@ module twr_top (
     .xeg_credit    (xeg_credit[5]),
     .xin_valid     (xin_valid[5]),
     .xin_last      (xin_last[5]),
-    .xin_src       (xin_src[17:15]),
     .xin_token     (xin_token[47:40]),
     .xin_bank      (xin_bank[5]),
     .xin_data      (xin_data[767:640]),
@@ -418,7 +411,6 @@ module twr_top (
     .xeg_credit    (xeg_credit[6]),
     .xin_valid     (xin_valid[6]),
     .xin_last      (xin_last[6]),
-    .xin_src       (xin_src[20:18]),
     .xin_token     (xin_token[55:48]),
     .xin_bank      (xin_bank[6]),
     .xin_data      (xin_data[895:768]),
@@ -469,7 +461,6 @@ module twr_top (
     .xeg_credit    (xeg_credit[7]),
     .xin_valid     (xin_valid[7]),
     .xin_last      (xin_last[7]),
-    .xin_src       (xin_src[23:21]),
     .xin_token     (xin_token[63:56]),
     .xin_bank      (xin_bank[7]),
     .xin_data      (xin_data[1023:896]),
@@ -513,7 +504,6 @@ module twr_top (
     .in_credit(xeg_credit),
     .out_valid(xin_valid),
     .out_last (xin_last),
-    .out_src  (xin_src),
     .out_token(xin_token),
     .out_bank (xin_bank),
     .out_data (xin_data)

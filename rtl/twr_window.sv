@@ -11,8 +11,8 @@ module twr_window #(
   input  logic                  alloc_bank,
   input  logic [LAST_BITS-1:0]  alloc_last,
   output logic [ENTRY_BITS-1:0] alloc_entry,
-  input  logic                  done_valid,
-  input  logic [ENTRY_BITS-1:0] done_entry,
+  input  logic [1:0]            done_valid,
+  input  logic [ENTRY_BITS-1:0] done_entry [2],
   output logic                  pick_valid,
   output logic [ENTRY_BITS-1:0] pick_entry,
   output logic                  pick_bank,
@@ -50,7 +50,8 @@ module twr_window #(
   always_comb begin
     for (int k = 0; k < WINDOW_DEPTH; k++) begin
       alloc_hit[k] = alloc_valid && (alloc_entry == ENTRY_BITS'(k));
-      done_hit[k] = done_valid && (done_entry == ENTRY_BITS'(k));
+      done_hit[k] = (done_valid[0] && (done_entry[0] == ENTRY_BITS'(k)))
+                 || (done_valid[1] && (done_entry[1] == ENTRY_BITS'(k)));
       free_hit[k] = free_valid && (free_entry == ENTRY_BITS'(k));
     end
   end
@@ -97,9 +98,9 @@ module twr_window #(
   end
 
   // lowest vacant entry, registered for the next header
-  // The offer lags the table by one cycle. A batch has at least two flits, so the header after
-  // the one that took an entry comes a cycle later at the earliest and sees that entry taken.
-  assign vacant = ~entry_valid;
+  // The two ingress streams can bring headers in consecutive cycles, so the entry taken in this
+  // cycle is left out of the next offer before the table shows it.
+  assign vacant = ~entry_valid & ~alloc_hit;
 
   // prefix or in log steps, then the first vacant bit is encoded by a plain or
   always_comb begin

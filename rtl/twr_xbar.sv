@@ -11,7 +11,6 @@ module twr_xbar (
   output logic [7:0]    in_credit,
   output logic [7:0]    out_valid,
   output logic [7:0]    out_last,
-  output logic [23:0]   out_src,
   output logic [63:0]   out_token,
   output logic [7:0]    out_bank,
   output logic [1023:0] out_data
@@ -164,13 +163,10 @@ module twr_xbar (
     logic                    locked_q;
     logic                    granted;
     logic                    granted_last;
-    logic [2:0]              source;
     logic [PAYLOAD_BITS-1:0] payload;
     logic                    spine_valid_q;
-    logic [2:0]              spine_src_q;
     logic [PAYLOAD_BITS-1:0] spine_payload_q;
     logic                    out_valid_q;
-    logic [2:0]              out_src_n_q;
     logic [PAYLOAD_BITS-1:0] out_payload_n_q;
 
     // requests are low in reset, so the payload registers below clear through the grant
@@ -198,11 +194,9 @@ module twr_xbar (
 
     always_comb begin
       granted_last = 1'b0;
-      source = 3'd0;
       payload = '0;
       for (int i = 0; i < 8; i++) begin
         granted_last = granted_last | (winner[i] & head_last[i]);
-        source = source | (winner[i] ? 3'(i) : 3'd0);
         payload = payload | ({PAYLOAD_BITS{winner[i]}} & head_payload[PAYLOAD_BITS*i +: PAYLOAD_BITS]);
       end
     end
@@ -232,14 +226,11 @@ module twr_xbar (
     // The output register holds the inverse. The library flop has only an inverting output, so the two stages
     // then chain without an inverter between them or at the port.
     always_ff @(posedge clk) begin
-      spine_src_q <= source;
       spine_payload_q <= payload;
-      out_src_n_q <= ~spine_src_q;
       out_payload_n_q <= ~spine_payload_q;
     end
 
     assign out_valid[d] = out_valid_q;
-    assign out_src[3*d +: 3] = ~out_src_n_q;
     assign out_last[d] = ~out_payload_n_q[137];
     assign out_token[8*d +: 8] = ~out_payload_n_q[136:129];
     assign out_bank[d] = ~out_payload_n_q[128];

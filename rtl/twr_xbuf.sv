@@ -7,10 +7,15 @@ module twr_xbuf #(
   input  logic         scan_en,
   input  logic         rx_valid,
   input  logic         rx_last,
-  input  logic [2:0]   rx_src,
   input  logic [7:0]   rx_token,
   input  logic         rx_bank,
   input  logic [127:0] rx_data,
+  input  logic         local_rx_valid,
+  input  logic         local_rx_last,
+  input  logic [7:0]   local_rx_token,
+  input  logic         local_rx_bank,
+  input  logic [127:0] local_rx_data,
+  output logic         local_take,
   output logic         rel_pulse,
   output logic         clout_valid,
   input  logic         clout_ready,
@@ -29,8 +34,8 @@ module twr_xbuf #(
   localparam int QUEUE_DEPTH = 4;
 
   logic [ENTRY_BITS-1:0] alloc_entry;
-  logic                  done_valid;
-  logic [ENTRY_BITS-1:0] done_entry;
+  logic [1:0]            done_valid;
+  logic [ENTRY_BITS-1:0] done_entry [2];
   logic                  pick_valid;
   logic [ENTRY_BITS-1:0] pick_entry;
   logic                  pick_bank;
@@ -39,13 +44,33 @@ module twr_xbuf #(
   logic                  free_valid;
   logic [ENTRY_BITS-1:0] free_entry;
 
-  // receive side
-  logic                  expect_header;
-  logic                  recv_bank;
-  logic                  recv_odd;
-  logic [7:0]            recv_row;
-  logic [ENTRY_BITS-1:0] recv_entry;
-  logic [LAST_BITS-1:0]  recv_left;
+  // ingress select
+  // A crossbar flit always has the cycle, because the crossbar cannot be held back. The local
+  // flit takes a cycle the crossbar leaves free, while the queue of its bank has room for it and
+  // for one crossbar flit behind it.
+  logic [1:0]   local_room;
+  logic         stream;
+  logic         in_valid;
+  logic         in_last;
+  logic [7:0]   in_token;
+  logic         in_bank;
+  logic [127:0] in_data;
+
+  assign local_take = local_rx_valid & !rx_valid & local_room[local_rx_bank];
+  assign stream = local_take;
+  assign in_valid = rx_valid | local_take;
+  assign in_last = local_take ? local_rx_last : rx_last;
+  assign in_token = local_take ? local_rx_token : rx_token;
+  assign in_bank = local_take ? local_rx_bank : rx_bank;
+  assign in_data = local_take ? local_rx_data : rx_data;
+
+  // receive side, one batch context for the crossbar stream (0) and one for the local stream (1)
+  logic [1:0]            expect_header;
+  logic [1:0]            recv_bank;
+  logic [1:0]            recv_odd;
+  logic [7:0]            recv_row [2];
+  logic [ENTRY_BITS-1:0] recv_entry [2];
+  logic [LAST_BITS-1:0]  recv_left [2];
   logic                  header;
   logic [5:0]            header_points;
   logic [LAST_BITS-1:0]  header_last;
@@ -53,35 +78,39 @@ module twr_xbuf #(
   logic                  arrive_odd;
   logic [7:0]            arrive_row;
   logic [ENTRY_BITS-1:0] arrive_entry;
+  logic [LAST_BITS-1:0]  arrive_left;
   logic                  arrive_final;
 
-  assign header = rx_valid & expect_header;
-  assign header_points = rx_data[49:44];
+  assign header = in_valid & expect_header[stream];
+  assign header_points = in_data[49:44];
   assign header_last = LAST_BITS'((7'(header_points) + 7'd3) >> 2);
 
-  assign arrive_bank = header ? rx_bank : recv_bank;
-  assign arrive_odd = header ? 1'b0 : recv_odd;
-  assign arrive_row = header ? 8'(alloc_entry * SLOT_ROWS) : recv_row;
-  assign arrive_entry = header ? alloc_entry : recv_entry;
+  assign arrive_bank = header ? in_bank : recv_bank[stream];
+  assign arrive_odd = header ? 1'b0 : recv_odd[stream];
+  assign arrive_row = header ? 8'(alloc_entry * SLOT_ROWS) : recv_row[stream];
+  assign arrive_entry = header ? alloc_entry : recv_entry[stream];
+  assign arrive_left = recv_left[stream];
 
   // the last flit in each bank closes the batch there
-  assign arrive_final = header ? (header_points <= 6'd4) : (recv_left <= LAST_BITS'(2));
+  assign arrive_final = header ? (header_points <= 6'd4) : (arrive_left <= LAST_BITS'(2));
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      expect_header <= 1'b1;
-      recv_bank <= 1'b0;
-      recv_odd <= 1'b0;
-      recv_row <= 8'd0;
-      recv_entry <= '0;
-      recv_left <= '0;
-    end else if (rx_valid) begin
-      expect_header <= rx_last;
-      recv_bank <= ~arrive_bank;
-      recv_odd <= ~arrive_odd;
-      recv_row <= arrive_row + 8'(arrive_odd);
-      recv_entry <= arrive_entry;
-      recv_left <= header ? header_last : recv_left - LAST_BITS'(1);
+  for (genvar s = 0; s < 2; s++) begin : g_stream
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        expect_header[s] <= 1'b1;
+        recv_bank[s] <= 1'b0;
+        recv_odd[s] <= 1'b0;
+        recv_row[s] <= 8'd0;
+        recv_entry[s] <= '0;
+        recv_left[s] <= '0;
+      end else if (in_valid & (stream == 1'(s))) begin
+        expect_header[s] <= in_last;
+        recv_bank[s] <= ~arrive_bank;
+        recv_odd[s] <= ~arrive_odd;
+        recv_row[s] <= arrive_row + 8'(arrive_odd);
+        recv_entry[s] <= arrive_entry;
+        recv_left[s] <= header ? header_last : arrive_left - LAST_BITS'(1);
+      end
     end
   end
 
@@ -153,7 +182,8 @@ module twr_xbuf #(
   // With one flit a cycle in and out, each bank has one cycle in two for writes, and a queue holds
   // the flits that its bank receives beyond that share. Depth 4 absorbs a swing of 6 in the running
   // difference between flits arriving for bank 0 and for bank 1 (token order swings it by 1, each
-  // odd batch that arrives ahead of its turn by 1 more) before a read waits a cycle.
+  // odd batch that arrives ahead of its turn by 1 more, and each switch between the two streams
+  // that repeats a bank by 1 more) before a read waits a cycle.
   logic [1:0]            arrive_here;
   logic [1:0]            queue_full;
   logic [1:0]            queue_empty;
@@ -162,6 +192,7 @@ module twr_xbuf #(
   logic [1:0]            enqueue;
   logic [1:0]            dequeue;
   logic [1:0]            write_final;
+  logic [1:0]            write_stream;
   logic [ENTRY_BITS-1:0] write_entry [2];
   logic [7:0]            write_row [2];
   logic [127:0]          write_data [2];
@@ -172,10 +203,12 @@ module twr_xbuf #(
   logic [7:0]            slot_row_d;
   logic [ENTRY_BITS-1:0] slot_entry_d;
   logic                  slot_final_d;
+  logic                  slot_stream_d;
 
   assign slot_row_d = rst ? 8'd0 : arrive_row;
   assign slot_entry_d = rst ? '0 : arrive_entry;
   assign slot_final_d = rst ? 1'b0 : arrive_final;
+  assign slot_stream_d = rst ? 1'b0 : stream;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic [2:0]            count;
@@ -186,9 +219,10 @@ module twr_xbuf #(
     logic [7:0]            slot_row [QUEUE_DEPTH];
     logic [ENTRY_BITS-1:0] slot_entry [QUEUE_DEPTH];
     logic                  slot_final [QUEUE_DEPTH];
+    logic                  slot_stream [QUEUE_DEPTH];
     logic [127:0]          slot_data [QUEUE_DEPTH];
 
-    assign arrive_here[b] = rx_valid & (arrive_bank == 1'(b));
+    assign arrive_here[b] = in_valid & (arrive_bank == 1'(b));
     assign queue_empty[b] = (count == 3'd0);
     assign queue_full[b] = (count == 3'(QUEUE_DEPTH));
     assign read_go[b] = read_request & (read_bank == 1'(b)) & ~queue_full[b];
@@ -200,7 +234,8 @@ module twr_xbuf #(
     assign write_row[b] = queue_empty[b] ? arrive_row : slot_row[head];
     assign write_entry[b] = queue_empty[b] ? arrive_entry : slot_entry[head];
     assign write_final[b] = queue_empty[b] ? arrive_final : slot_final[head];
-    assign write_data[b] = queue_empty[b] ? rx_data : head_data;
+    assign write_stream[b] = queue_empty[b] ? stream : slot_stream[head];
+    assign write_data[b] = queue_empty[b] ? in_data : head_data;
 
     // the data rows take a one-hot copy of the head pointer, so that the completion path through
     // slot_final and slot_entry does not wait for the buffering of a 128-bit select
@@ -214,6 +249,8 @@ module twr_xbuf #(
     assign bank_ce[b] = read_go[b] | write_go[b];
     assign bank_we[b] = write_go[b];
     assign bank_addr[b] = read_go[b] ? read_row : write_row[b];
+
+    assign local_room[b] = count <= 3'(QUEUE_DEPTH - 2);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -237,6 +274,7 @@ module twr_xbuf #(
       logic [7:0]            row_q;
       logic [ENTRY_BITS-1:0] entry_q;
       logic                  final_q;
+      logic                  stream_q;
       logic [127:0]          data_q;
 
       twr_clock_gate u_gate (
@@ -250,12 +288,14 @@ module twr_xbuf #(
         row_q <= slot_row_d;
         entry_q <= slot_entry_d;
         final_q <= slot_final_d;
-        data_q <= rx_data;
+        stream_q <= slot_stream_d;
+        data_q <= in_data;
       end
 
       assign slot_row[j] = row_q;
       assign slot_entry[j] = entry_q;
       assign slot_final[j] = final_q;
+      assign slot_stream[j] = stream_q;
       assign slot_data[j] = data_q;
     end
   end
@@ -263,28 +303,38 @@ module twr_xbuf #(
   assign read_issue = |read_go;
 
   // completion
-  // Both banks write the batches in arrival order, so a batch is complete when the bank that
-  // closes it second writes its last flit there. bank_lead counts batches closed in bank 0 minus
-  // those closed in bank 1 (two's complement, never beyond 5 either way).
-  logic [3:0] bank_lead;
+  // Each stream's batches close in the same order in both banks, so a batch is complete when the
+  // bank that closes it second writes its last flit there. lead counts a stream's batches closed in
+  // bank 0 minus those closed in bank 1 (two's complement, never beyond 5 either way). When both
+  // banks close the same batch in one cycle, bank 0 reports it. The two streams can complete one
+  // batch each in the same cycle.
+  logic [3:0] lead [2];
   logic [1:0] close;
-  logic       lead_zero;
-  logic       lead_negative;
+  logic [3:0] lead_write [2];
+  logic       same_close;
 
   assign close = write_go & write_final;
-  assign lead_zero = (bank_lead == 4'd0);
-  assign lead_negative = bank_lead[3];
+  assign lead_write[0] = lead[write_stream[0]];
+  assign lead_write[1] = lead[write_stream[1]];
+  assign same_close = close[1] & (write_stream[1] == write_stream[0]);
 
-  assign done_valid = (close[0] & lead_negative)
-                    | (close[1] & ~lead_negative & ~lead_zero)
-                    | (close[0] & close[1] & lead_zero);
-  assign done_entry = (close[0] & (lead_negative | lead_zero)) ? write_entry[0] : write_entry[1];
+  assign done_valid[0] = close[0] & (lead_write[0][3] | ((lead_write[0] == 4'd0) & same_close));
+  assign done_valid[1] = close[1] & ~lead_write[1][3] & (lead_write[1] != 4'd0);
+  assign done_entry[0] = write_entry[0];
+  assign done_entry[1] = write_entry[1];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      bank_lead <= 4'd0;
-    end else begin
-      bank_lead <= bank_lead + 4'(close[0]) - 4'(close[1]);
+  for (genvar s = 0; s < 2; s++) begin : g_lead
+    logic [1:0] closed;
+
+    assign closed[0] = close[0] & (write_stream[0] == 1'(s));
+    assign closed[1] = close[1] & (write_stream[1] == 1'(s));
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        lead[s] <= 4'd0;
+      end else begin
+        lead[s] <= lead[s] + 4'(closed[0]) - 4'(closed[1]);
+      end
     end
   end
 
@@ -296,8 +346,8 @@ module twr_xbuf #(
     .rst        (rst),
     .scan_en    (scan_en),
     .alloc_valid(header),
-    .alloc_token(rx_token),
-    .alloc_bank (rx_bank),
+    .alloc_token(in_token),
+    .alloc_bank (in_bank),
     .alloc_last (header_last),
     .alloc_entry(alloc_entry),
     .done_valid (done_valid),

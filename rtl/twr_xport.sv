@@ -19,16 +19,26 @@ module twr_xport (
   input  logic         xeg_credit,
   input  logic         xin_valid,
   input  logic         xin_last,
-  input  logic [2:0]   xin_src,
   input  logic [7:0]   xin_token,
   input  logic         xin_bank,
   input  logic [127:0] xin_data,
+  input  logic         local_valid,
+  output logic         local_ready,
+  input  logic         local_last,
+  input  logic [127:0] local_data,
+  input  logic [7:0]   local_token,
+  input  logic         local_bank,
   output logic         rx_valid,
   output logic         rx_last,
-  output logic [2:0]   rx_src,
   output logic [7:0]   rx_token,
   output logic         rx_bank,
   output logic [127:0] rx_data,
+  input  logic         local_take,
+  output logic         local_rx_valid,
+  output logic         local_rx_last,
+  output logic [7:0]   local_rx_token,
+  output logic         local_rx_bank,
+  output logic [127:0] local_rx_data,
   input  logic         rel_pulse,
   output logic         rel_valid
 );
@@ -95,17 +105,51 @@ module twr_xport (
     if (rst) begin
       rx_valid <= 1'b0;
       rx_last <= 1'b0;
-      rx_src <= 3'd0;
       rx_token <= 8'd0;
       rx_bank <= 1'b0;
       rx_data <= 128'd0;
     end else begin
       rx_valid <= xin_valid;
       rx_last <= xin_last;
-      rx_src <= xin_src;
       rx_token <= xin_token;
       rx_bank <= xin_bank;
       rx_data <= xin_data;
+    end
+  end
+
+  // local ingress register, emptied by the buffer in a cycle that the crossbar leaves free
+  logic local_load;
+  logic local_clk;
+
+  assign local_ready = !local_rx_valid | local_take;
+  assign local_load = local_valid & local_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      local_rx_valid <= 1'b0;
+    end else if (local_ready) begin
+      local_rx_valid <= local_valid;
+    end
+  end
+
+  twr_clock_gate u_local_gate (
+    .clk        (clk),
+    .enable     (rst | local_load),
+    .test_enable(scan_en),
+    .gated_clk  (local_clk)
+  );
+
+  always_ff @(posedge local_clk) begin
+    if (rst) begin
+      local_rx_last <= 1'b0;
+      local_rx_token <= 8'd0;
+      local_rx_bank <= 1'b0;
+      local_rx_data <= 128'd0;
+    end else begin
+      local_rx_last <= local_last;
+      local_rx_token <= local_token;
+      local_rx_bank <= local_bank;
+      local_rx_data <= local_data;
     end
   end
 

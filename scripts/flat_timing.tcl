@@ -136,7 +136,7 @@ proc worst_through {pins side} {
 # paths across the slice edges, all eight copies together
 set crossings {
   exchange_out {xeg_valid xeg_last xeg_dest[*] xeg_token[*] xeg_bank xeg_data[*]}
-  exchange_in {xeg_credit xin_valid xin_last xin_src[*] xin_token[*] xin_bank xin_data[*]}
+  exchange_in {xeg_credit xin_valid xin_last xin_token[*] xin_bank xin_data[*]}
   token_out {tok_req_valid tok_req_remote tok_req_len[*] tok_req_seq[*] tok_req_last rel_valid}
   token_in {tok_gnt_valid tok_gnt_dest[*] tok_gnt_token[*] tok_gnt_bank}
   config_in {rst_n cfg_valid cfg_capacity[*] mbist_en mbist_start scan_in[*]}

@@ -73,7 +73,6 @@ module scan_shift_tb;
       .xeg_credit     (1'b0),
       .xin_valid      (1'b0),
       .xin_last       (1'b0),
-      .xin_src        (3'd0),
       .xin_token      (8'h0),
       .xin_bank       (1'b0),
       .xin_data       (128'h0),
