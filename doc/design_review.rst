@@ -5,8 +5,10 @@ Culross-TWR design review
 The plan of record was reviewed before design work by reviewers who had only the requirements and the plan. Each
 finding below was shown with a concrete failing case and checked against the plan and the kit views. Rows 1 to 12
 are that review. Rows R1 to R6 come from a second review of the plan, whose fixes change the architecture as
-described in the Culross-TWR specification. Faults found by the message model and the cycle model are appended as
-rows M1, M2 and so on, each with the bench case that replays its counterexample.
+described in the Culross-TWR specification. Rows 13 to 17 come from the review of the revisions after the first
+full pass (the local path, the placement of the crossbar by destination, the clock entry and the allocator's
+several grants per cycle), by a reviewer who had no part in them. Faults found by the message model and the cycle
+model are appended as rows M1, M2 and so on, each with the bench case that replays its counterexample.
 
 Covering runs are named by their bench plusargs, by model, or by flow run.
 
@@ -59,10 +61,11 @@ Covering runs are named by their bench plusargs, by model, or by flow run.
      - All masks 0xFF, CAPACITY 0, N = 4. One choice over shared free counts sends every source to the same
        destination, so one token a cycle is granted, 250 flits per kcycle.
      - major
-     - No separable allocator, because grants must follow API order (R1). One grant per cycle over the block is a
-       stated bound: eight slices of two-flit batches run at 250 flits per kcycle each whatever the masks. The
-       destination with the most free entries is chosen, so successive grants spread.
-     - ``+test=split`` (all-ones masks against the aggregate token bound)
+     - No separable allocator, because grants must follow API order (R1). The cap of one grant per cycle came
+       back with it and is removed by row 13: the allocator grants a run of up to one request per source a cycle,
+       and the grants of one run take the enabled destinations in rank order of free entries, so the bound at N = 4
+       is 1000.
+     - ``+test=local`` (all-ones masks at N = 4 against 1000), ``+test=split``
    * - 7
      - CAPACITY 28, N = 56: 15 flits in and 16 out, so the least rate is 937 per kcycle against 1000.
      - major
@@ -148,14 +151,59 @@ Covering runs are named by their bench plusargs, by model, or by flow run.
      - The project's design target is 1.2% at the top and 0.4% in the slice at virus power, 2.0% combined at 1.25
        times. The fixed limits (0.4% slice, 2.0% top) stay as they are.
      - the combined IR script, signoff ir, grid-only IR run at floorplan
-   * - M1
-     - Message model variant that grants out of request order (masks 0x02 and 0x01, window of two): slice 0
-       requests L0, A0, A1 and slice 1 requests L2, A2, A3. A0 and A1 take both entries of slice 1, A2 and A3 both
-       of slice 0, and the local batches L0 and L2 wait for ever. Deadlock after 14 steps.
+   * - 13
+     - N = 12 at CAPACITY 28 on all eight clusters: every patch is one local four-flit batch, so eight slices need
+       two grants a cycle, and one grant a cycle over the block holds each slice at 500 flits per kcycle (250 at
+       N = 4) while the crossbar stays idle.
+     - critical
+     - The allocator grants, each cycle, the run of FIFO heads that continues API order from next_seq, at most one
+       per source and ending after a head that is not the last batch of its patch. Tokens, start banks and free
+       entries of each destination advance in run order, and position k of a run takes the enabled destination of
+       rank k by free entries. Grants come from one register per source, three cycles after the request.
+     - ``+test=local`` (N = 4 and N = 12 with every batch local at 1000, N = 4 through a pinned permutation at
+       1000, all-ones masks at N = 4 against 1000), the message model (runs of two grants, to one destination and
+       to both)
+   * - 14
+     - Slice 1 pinned to slice 2 at CAPACITY 0 with cluster 1 offering a flit every second cycle, and slice 2's
+       local batches in the other cycles: writes go to banks 0, 0, 1, 1, so one write in two meets a read of its
+       bank. With writes always winning, release falls to about 667 flits per kcycle.
      - major
-     - None needed in the design, which grants in API order. The variant is kept so that the model is seen to fail.
-     - the message model (passes), its unordered variant (fails), ``+test=order`` (this case at full depth, one
-       local and 64 surplus batches per slice, and two slices swapping through full windows)
+     - Reads win while the bank's write queue has room. A local flit enters only in a cycle without a crossbar flit
+       and while its bank queue holds at most two flits, so local flits never take the last places. Completion is
+       followed per stream, because the two streams can close batches in different orders in the two banks.
+     - the cycle model with both streams (queue bound, M5), ``+test=ingress`` (this case, and the split
+       permutation with crossbar bursts entering a local batch after an odd number of flits, release at 1000)
+   * - 15
+     - Slice clock gates among the window's registers and the top's leaf clusters beside the crossbar outputs sit
+       under the two expected hot spots. With 2.5% at the top and 0.5% in the slice, such a cell can reach 3.0% at
+       1.25 times virus power against the 2% clock-cell limit.
+     - major
+     - The grid is designed to 1.5% at the top and 0.5% in the slice at 1.25 times (1.2% and 0.4% at virus power),
+       and the combined IR script reports the worst clock cell after every change to the tree or the grid.
+     - the combined IR script at 1.25 times on every final database, the grid ECO for the hot spots
+   * - 16
+     - Patch 6 reaches cluster 0 a few cycles before patch 5 reaches cluster 1, both pinned to slice 2. A request
+       without the patch id is granted in arrival order, and patch 6 leaves first.
+     - major
+     - None needed in the design: the request carries the patch id and a last-batch flag (``tok_req_seq``,
+       ``tok_req_last``), which the port tables list.
+     - ``+test=order``, the message model
+   * - 17
+     - With about 450 ps from the clock pin to a return-bus register, an output budget counted from the clock pin
+       leaves every ``l2r*_out`` and ``clout_*`` bit failing.
+     - wrong as stated
+     - None needed: port budgets count from the mean register clock arrival, so latency does not use them up.
+       Registers that drive or take a top port directly must lie near that mean.
+     - signoff port budgets at both levels, the flat timing script
+   * - M1
+     - Message model variant with one staging queue per slice that grants out of request order (masks 0x02 and
+       0x01, window of two): slice 0 requests L0, A0, A1 and slice 1 requests L2, A2, A3. A0 and A1 take both
+       entries of slice 1, A2 and A3 both of slice 0, and the local batches L0 and L2 wait for ever. Deadlock after
+       14 steps.
+     - major
+     - None needed in the design, which grants in API order. The local path has since removed this case (M4).
+     - ``+test=order`` (this case at full depth, one local and 64 surplus batches per slice, and two slices
+       swapping through full windows)
    * - M2
      - Cycle model: a match register loaded in the cycle that issues the previous batch matches that batch again,
        because the expected token only advances at the end of the cycle, and reads its entry after it is freed.
@@ -170,19 +218,42 @@ Covering runs are named by their bench plusargs, by model, or by flow run.
      - None. Depth four is kept as margin for arrival orders that the model does not generate. The branch cannot be
        reached by the bench, so a mutant inside it survives and is listed.
      - the cycle model
+   * - M4
+     - Message model with separate local and surplus staging queues, variant that grants out of request order
+       (only one source's requests to one destination keep their order): with the masks swapped and four patches,
+       the M1 deadlock no longer occurs (14,514,841 states, no error), because a granted batch never waits behind a
+       batch of the other queue. The variant breaks API order instead: patch 0 is a surplus batch of cluster 1 for
+       slice 0 and patch 1 a local batch of cluster 0, the local request is granted first, and slice 0 releases
+       patch 1 before patch 0 (10 steps).
+     - minor
+     - None needed in the design, which grants in API order. The variant is kept, and must fail, so that the model
+       is seen to catch an order fault.
+     - the message model (passes), its unordered variant (fails), ``+test=order`` (a local batch of a later patch
+       beside a surplus batch of an earlier one for the same slice)
+   * - M5
+     - Cycle model with both ingress streams, a window of three and a crossbar batch overtaken by the next: a write
+       queue never holds more than two flits, so the room test never holds a local flit back and the write-wins
+       branch never fires. A variant whose ingress takes a crossbar flit and a local flit in one cycle breaks that
+       bound.
+     - minor
+     - None. The room test and the queue depth of four are kept for longer lags between the streams than the
+       model generates. Neither branch can be reached by the bench, so a mutant inside them can survive and is
+       listed.
+     - the cycle model (invariant on the queue depth), ``+test=ingress``
    * - O1
      - CAPACITY 28, N = 56 through a permutation: every crossbar output carries two sources' batches, each held
        whole, and head-of-line blocking in the input queues holds acceptance at 730 flits per kcycle against the
        flit balance of 937.5 (642 with all-ones masks).
      - major
-     - Open, listed as pending after three attempts, none adopted. A 12-entry input FIFO reaches 902 with the
-       pinned permutation at one seed and 625 to 664 with all-ones masks at any depth up to 24. A single-read-port
-       lookahead or per-output queue at each input reaches at most 780 with all-ones masks. Two read ports at each
-       input over a 12-flit buffer shared by all batches, with each output choosing among 16 ports, reaches 937 in
-       both cases and 1000 released, but takes the top from 32,132 to 85,231 cells after flow synthesis (5,016 to
-       13,303 um2), over the size bar of 1.5 times the planned cells, and would fill about 45% of the spine, so the
-       design keeps the FIFO queues. The bound holds only if an input can send to two outputs in one cycle, since
-       the egress, the allocator and each output all run at one flit a cycle at the flit balance.
+     - The local path: local batches no longer cross the crossbar, so through a permutation each output carries
+       one source's surplus, the egress and each output carry about half a flit a cycle, and the bound is the
+       flit balance of 937.5. Three attempts at the crossbar came before it, none adopted. A 12-entry input FIFO
+       reaches 902 with the pinned permutation at one seed and 625 to 664 with all-ones masks at any depth up to
+       24. A single-read-port lookahead or per-output queue at each input reaches at most 780 with all-ones masks.
+       Two read ports at each input over a 12-flit buffer shared by all batches, with each output choosing among
+       16 ports, reaches 937 in both cases and 1000 released, but takes the top from 32,132 to 85,231 cells after
+       flow synthesis (5,016 to 13,303 um2), over the top's cell ceiling of 34,000, and would fill about 45% of the
+       spine.
      - ``+test=split``
 
 Not taken: reading the 50 um bump pitch as one lattice per rail, which two reviewers proposed to ease the top's

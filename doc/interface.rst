@@ -15,7 +15,8 @@ accepted. Vectors are little-endian, and a packed top port carries slice s at ``
 W.
 
 Every slice input except ``clk``, ``slice_id``, ``test_mode``, ``scan_en`` and ``scan_in`` is registered inside the
-slice before use, and every slice output comes straight from a flop. No combinational path runs from a slice input
+slice before use, and every slice output comes straight from a flop. The one exception is ``rst_n`` in test_mode,
+which then resets the slice without its register. No combinational path runs from a slice input
 to a slice output. A narrow control input (for example ``clout_ready``) may pass a few gates into a flop enable,
 but wide inputs (``clin_data``, ``xin_*``, ``tok_gnt_*``, ``cfg_*``) go into a plain input register first.
 
@@ -50,7 +51,7 @@ Clock, reset and identity
      - 1
      - north
      - core reset from the top, already synchronized and registered once, active low. The slice registers it again,
-       and that register is the slice's reset.
+       and that register is the slice's reset. While ``test_mode`` is 1 the port resets the slice directly.
    * - ``slice_id``
      - in
      - 3
@@ -200,9 +201,10 @@ Exchange egress
      -
      - one-cycle pulse for each freed input-queue entry
 
-The slice starts with four credits after reset and sends a flit only with a credit. Batches leave in grant order,
-each from header to ``last`` without another batch between them. A credit returned in the slice's input register
-can be spent in the same cycle.
+The slice starts with four credits after reset and sends a flit only with a credit. Only surplus batches leave
+here, also those that the allocator sends to the own slice. They leave in grant order, each from header to
+``last`` without another batch between them. A credit returned in the slice's input register can be spent in the
+same cycle. Local batches never appear on ``xeg_*``.
 
 Exchange ingress
 ----------------
@@ -226,12 +228,6 @@ Exchange ingress
      - 1
      - north
      - final flit of a batch. The first flit after a ``last`` (or after reset) is a header.
-   * - ``xin_src``
-     - in
-     - 3
-     - north
-     - source input of the crossbar. Registered but not used by the receive side, since it equals the source
-       field of the batch header.
    * - ``xin_token``
      - in
      - 8
@@ -249,7 +245,8 @@ Exchange ingress
      - batch flit
 
 The slice never pushes back on the ingress. Flits of one batch arrive in order and without another batch between
-header and ``last``, but ``xin_valid`` may be low between them.
+header and ``last``, but ``xin_valid`` may be low between them. The ports carry no source index, because a crossbar
+output is held for a whole batch and the source cluster is in the batch header.
 
 Tokens and release
 ------------------
@@ -326,11 +323,13 @@ Tokens and release
      - one-cycle pulse for each freed window entry
 
 A slice has at most four requests outstanding. A request counts from its ``tok_req_valid`` pulse until the header
-of its batch leaves on ``xeg_*``. The requests of one patch are issued in batch-index order, local batches first.
-``tok_gnt_valid`` rises at the earliest two cycles after the ``tok_req_valid`` pulse of its request. The top drives
-``tok_gnt_dest``, ``tok_gnt_token`` and ``tok_gnt_bank`` of all slices from one shared register, so their values
-mean something only in a cycle where the slice's own ``tok_gnt_valid`` is high. The top registers ``rel_valid``
-once more before it counts the freed entry.
+of its batch leaves its staging queue, on ``xeg_*`` for a surplus batch and into the slice's own buffer for a local
+one. The requests of one patch are issued in batch-index order, local batches first. ``tok_gnt_valid`` rises at
+the earliest three cycles after the ``tok_req_valid`` pulse of its request, at most once per cycle, and grants
+return in request order. Several slices can receive grants in the same cycle. The top drives ``tok_gnt_dest``,
+``tok_gnt_token`` and ``tok_gnt_bank`` of each slice from that slice's own grant register, and their values mean
+something only in a cycle where the slice's ``tok_gnt_valid`` is high. A local request always returns the own
+slice as its destination. The top registers ``rel_valid`` once more before it counts the freed entry.
 
 Configuration and status
 ------------------------
@@ -390,7 +389,7 @@ Test
      - 1
      - north
      -
-     - static, 1 in shift mode. Not used inside the slice.
+     - static, 1 in shift mode. Bypasses the slice's reset register, so ``rst_n`` resets the slice directly.
    * - ``scan_en``
      - in
      - 1
@@ -571,7 +570,7 @@ Slices 0 to 3 form the lower row and slices 4 to 7 the upper row, each from west
      - in
      - 1
      - static
-     - 1 in shift mode, bypasses the reset synchronizers
+     - 1 in shift mode, bypasses the reset synchronizers and each slice's reset register
    * - ``scan_en``
      - in
      - 1
@@ -689,8 +688,28 @@ Collisions and concurrent events
    * - case
      - outcome
    * - Two sources have requests for one destination in the same cycle.
-     - One grant per cycle, only to the request whose seq equals next_seq. The other waits for its turn in API
-       order, whatever the destination.
+     - Both are granted in that cycle if they continue API order from next_seq (the earlier patch's head has
+       ``last`` = 1 and the destination has a free entry for each), and the earlier patch takes the lower token.
+       Otherwise the request of the later patch waits for its turn in API order, whatever the destination.
+   * - Several grants to one destination in one cycle.
+     - Tokens and start banks follow run order, which is API order, so the destination receives consecutive
+       tokens. free[d] falls by the number of grants. Each slice receives at most one grant per cycle.
+   * - Two heads of one source continue API order (a patch of several batches, or two patches in a row on one
+       cluster).
+     - One grant per cycle for that source. Every batch but the last of a patch ends the cycle's run, so later
+       patches wait one cycle for each of them.
+   * - A local flit and a crossbar flit reach the buffer ingress in one cycle.
+     - The crossbar flit goes, and the local flit waits at the head of the local staging queue. Apart from this, the
+       order in which the flits of the two streams enter the buffer is free. Release follows tokens.
+   * - A local flit whose bank write queue holds three or four flits.
+     - The local flit waits, even when no crossbar flit arrives, until the queue holds at most two flits at the
+       start of a cycle.
+   * - Flits of both streams for one bank.
+     - One write queue per bank takes them in arrival order, and each stream keeps its own batch context. A batch
+       is complete when its last flit in each bank has been written, in whichever order the streams close.
+   * - Local batch granted while the surplus queue's head waits for its grant or for credits, or the other way
+       round.
+     - Each staging queue drains on its own. Requests and grants stay in batch order over both queues.
    * - Two inputs' headers reach one crossbar output in the same cycle.
      - Rotating priority, starting after the last winner, picks one, which holds the output until its ``last``.
        The other waits. The order in which the two batches reach the destination is free, because release follows
@@ -701,22 +720,28 @@ Collisions and concurrent events
      - The read takes the bank unless the bank's write queue holds four flits. Then the write takes it and the read
        waits one cycle.
    * - All-ones REMOTE_MASK.
-     - Surplus batches go to the slice with the most free window entries among all eight, the own slice included,
-       the lowest index on a tie. Free entries fall with each grant, so successive grants spread over the slices.
-       The rate is bounded by one grant per cycle over the block.
+     - The grant at position k of a cycle's run goes to the slice of rank k among all eight, ranked by free window
+       entries at the start of the cycle (most first, the lower index on a tie), the own slice included. Position
+       0 takes the slice with the most free entries, and the grants of one run go to different slices. Surplus to
+       the own slice crosses the crossbar.
+   * - REMOTE_MASK with several bits but not all.
+     - As for all-ones, with ranks among the enabled slices only and k taken modulo their number.
    * - REMOTE_MASK with only the own bit, or 0.
-     - Surplus batches stay on the own slice.
-   * - Window full at the chosen destination (free = 0).
-     - No grant. Because grants follow API order, no other source is granted either until a ``rel_valid`` from
-       that destination has been counted, one cycle after it arrives. A header never arrives without a free
-       entry.
-   * - Grant and release for one destination in the same cycle.
-     - Both apply, and free[d] is unchanged. The release is the ``rel_valid`` pulse of the cycle before, which the
-       allocator registers. Releases from several destinations in one cycle all apply.
+     - Surplus batches go to the own slice through the egress and the crossbar, not the local path.
+   * - Window full at the chosen destination (free[d] no larger than the grants earlier in the run to d).
+     - The run ends before that request, and the earlier positions of the run are granted. Because grants follow
+       API order, no later request is granted either until a ``rel_valid`` from that destination has been counted,
+       one cycle after it arrives. A header never arrives without a free entry.
+   * - Grants and a release for one destination in the same cycle.
+     - All apply, and free[d] changes by one less than the number of grants. The release is the ``rel_valid`` pulse
+       of the cycle before, which the allocator registers. Releases from several destinations in one cycle all
+       apply.
    * - Input-queue credits exhausted.
-     - The egress waits with the flit in its staging FIFO. No flit is lost and the queue never overflows.
+     - The egress waits with the flit in the surplus staging queue, and the local queue goes on. No flit is lost
+       and the input queue never overflows.
    * - Four requests outstanding.
-     - The slice issues no further request until the header of its oldest counted batch leaves on ``xeg_*``.
+     - The slice issues no further request until the header of one of its counted batches leaves its staging
+       queue.
    * - ``clout_ready`` held low.
      - The output register and the two rows behind it fill, read issue stops, and the window keeps its entries.
        Other slices continue until the next batch in API order needs the stalled slice with its window full, and

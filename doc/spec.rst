@@ -5,9 +5,10 @@ Culross-TWR specification
 Culross-TWR is the tessellation work redistributor of the eight-cluster GPU. Each shader cluster sends its
 tessellated patches to its own slice. When a patch has more domain points than the cluster can shade, the slice
 keeps a share for its own cluster and splits the surplus into batches for other clusters. Every batch, local ones
-included, receives a sequence token, crosses an 8x8 crossbar, waits in the exchange buffer of its destination
-slice and leaves on that slice's cluster link out in token order. Tokens follow the API order of the patches, so
-every cluster receives its batches in API order.
+included, receives a sequence token and waits in the exchange buffer of its destination slice until it leaves on
+that slice's cluster link out in token order. Surplus batches cross an 8x8 crossbar, and local batches go from the
+slice's packer straight into its own exchange buffer. Tokens follow the API order of the patches, so every cluster
+receives its batches in API order.
 
 The block is built on ASAP7 at 1.1 GHz as eight identical hardened slices (``twr_slice``) around a top level
 (``twr_top``) that holds the crossbar, the token allocator, the APB registers, the clock crossings, the reset
@@ -32,13 +33,14 @@ Units
      - input register of the cluster link in, descriptor decode, split into local share and surplus
    * - slice
      - ``twr_packer``
-     - realignment, batch headers, token requests, staging of batches until their grant
+     - realignment, batch headers, token requests, local and surplus staging queues, grant steering
    * - slice
      - ``twr_xport``
      - egress register and input-queue credits, ingress register, release pulse register
    * - slice
      - ``twr_xbuf``
-     - two banks of two macros each, slot addressing, write queues, read side, cluster link out
+     - buffer ingress for the crossbar and local streams, two banks of two macros each, slot addressing, write
+       queues, read side, cluster link out
    * - slice
      - ``twr_window``
      - WINDOW_DEPTH entries, one-cycle token match
@@ -53,7 +55,8 @@ Units
      - input queues, per-output arbitration, crossbar multiplexers, spine and output registers
    * - top
      - ``twr_token_alloc``
-     - request FIFOs, API-order grant, per-destination tokens, parity and free entries
+     - request FIFOs, API-order grant runs, per-destination tokens, parity and free entries, per-source grant
+       registers
    * - top
      - ``twr_apb_regs``
      - APB register file (pclk)
@@ -156,12 +159,16 @@ and the clock gates, before scan replacement.
 
 No legal depth reaches 24,000 cells, and 96 comes nearest. Above 64, however, a slot is shorter than eight flits,
 and the 28-point patches of the sustained workload no longer fit one batch. At 96 (S = 4, MAX_POINTS = 12) such a
-patch becomes three batches of 12, 12 and 4 points, 8 flits in and 10 out. The allocator makes one grant per cycle
-over the block (see Aggregate token rate), so eight slices need 24 grants for one patch each, and each slice
-accepts 8 flits in 24 cycles, about 333 flits per kcycle against the required 1000. At 65 to 85 (S = 6,
-MAX_POINTS = 20) the patch becomes two batches, and the same bound gives 500. No depth above 64 can therefore meet
-the throughput requirement. Depths 32 to 64 keep the patch in one batch, and of these 64 gives the largest slice,
-nearest the planned size. WINDOW_DEPTH is therefore 64.
+patch becomes three batches of 12, 12 and 4 points, 8 flits in and 10 out, so the flit balance alone holds a slice
+at 800 flits per kcycle, and the allocator's run rule (see Aggregate token rate) at 500 with eight slices active.
+At 65 to 85 (S = 6, MAX_POINTS = 20) the patch becomes two batches of 20 and 8 points, 8 flits in and 9 out, which
+gives 889. No depth above 64 can therefore meet the throughput requirement. Depths 32 to 64 keep the patch in one
+batch, and of these 64 gives the largest slice, nearest the planned size. WINDOW_DEPTH is therefore 64.
+
+The planned sizes (about 24,000 cells for a slice and 17,000 for the top) are estimates. The specification's cell
+limit of each level is a ceiling at twice its estimate, 48,000 cells for the slice and 34,000 for the top, because
+synthesis settings alone move a count by about half. A level passes its size check anywhere below its ceiling, and
+a count below the estimate is no fault. The table above and the floorplan use the estimates.
 
 Formats
 =======
@@ -233,9 +240,14 @@ Exchange flit
 -------------
 
 On the crossbar a flit carries data (128 bits), ``last`` (final flit of a batch), token (8), bank (1) and dest (3),
-141 bits in all. The crossbar adds the source index (3 bits) on the way out and drops dest. Token, bank and dest
-have the same value on every flit of a batch, and the receive side takes them from the header. The receive side
-registers the source index but does not use it, because it equals the source field of the batch header.
+141 bits in all. The crossbar drops dest on the way out, so a flit reaches the destination's ``xin_*`` ports with
+138 bits and its valid. Token, bank and dest have the same value on every flit of a batch, and the receive side
+takes them from the header. The flit carries no source index. A crossbar output is held for a whole batch, so the
+receive side needs no source to keep the flits of one batch together, and the source cluster is in the batch
+header.
+
+A local batch has the same content on the slice's local path from the packer to its own buffer ingress, without
+dest.
 
 Split and realignment
 =====================
@@ -246,8 +258,9 @@ MAX_POINTS points, the last one shorter, and then the surplus likewise. An empty
 counts over the whole patch, local batches first. first_point of a batch is the number of points in the earlier
 batches of the patch.
 
-Local batches are requested with ``tok_req_remote`` = 0 and go to the own slice. Surplus batches are requested with
-``tok_req_remote`` = 1 and go where the allocator sends them.
+Local batches are requested with ``tok_req_remote`` = 0, go to the own slice and take the local path. Surplus
+batches are requested with ``tok_req_remote`` = 1, go where the allocator sends them and always cross the
+crossbar, also when the allocator sends them to the own slice (the own bit of REMOTE_MASK, or a mask of 0).
 
 The local share starts on a flit boundary, and every local batch but the last is a whole number of flits. When L
 mod 4 is not zero, the surplus starts inside an input flit, and the packer shifts the surplus points by L mod 4
@@ -263,8 +276,19 @@ With M = MAX_POINTS, a patch of N points at CAPACITY C moves the following flits
 
 F_out counts one header per batch and the point flits of each share. It exceeds F_in by one header for every batch
 beyond the first, less the descriptor, plus one flit when realignment splits an input flit between the shares
-(both L mod 4 and R mod 4 non-zero with a sum of at most 4). Every batch leaves the slice through its one egress
-register at one flit per cycle, so a slice accepts at most F_in / F_out flits per cycle on its cluster link in.
+(both L mod 4 and R mod 4 non-zero with a sum of at most 4). The packer writes one flit per cycle into its two
+staging queues, and the destination releases one flit per cycle, so a slice accepts at most F_in / F_out flits per
+cycle on its cluster link in. The egress register and the local path share the F_out flits between them.
+
+The allocator adds a second bound when a patch has B >= 2 batches (see Aggregate token rate): every batch but the
+last ends the grant run of its cycle, so the block completes at most one such patch per B - 1 cycles. Among k
+slices that send identical patches in turn, a slice then accepts at most::
+
+   B = 1     F_in / F_out
+   B >= 2    F_in * min(1 / F_out, 1 / (k * (B - 1)))
+
+flits per cycle. The table gives both bounds with all eight slices active (k = 8). The destination choice does not
+enter them.
 
 .. list-table:: Flit balance at the default depth (M = 28)
    :header-rows: 1
@@ -274,12 +298,35 @@ register at one flit per cycle, so a slice accepts at most F_in / F_out flits pe
      - batches
      - flits in
      - flits out
-     - acceptance bound, flits per kcycle
+     - flit balance, flits per kcycle
+     - bound with eight slices
+   * - 4
+     - 0
+     - 1
+     - 2
+     - 2
+     - 1000
+     - 1000
+   * - 4
+     - 28
+     - 1
+     - 2
+     - 2
+     - 1000
+     - 1000
+   * - 12
+     - 28
+     - 1
+     - 4
+     - 4
+     - 1000
+     - 1000
    * - 28
      - 0 or 28
      - 1
      - 8
      - 8
+     - 1000
      - 1000
    * - 56
      - 28
@@ -287,11 +334,13 @@ register at one flit per cycle, so a slice accepts at most F_in / F_out flits pe
      - 15
      - 16
      - 937.5
+     - 937.5
    * - 56
      - 0
      - 2
      - 15
      - 16
+     - 937.5
      - 937.5
    * - 56
      - 30
@@ -299,28 +348,37 @@ register at one flit per cycle, so a slice accepts at most F_in / F_out flits pe
      - 15
      - 18
      - 833.3
+     - 833.3
    * - 5
      - 1
      - 2
      - 3
      - 4
      - 750
+     - 375
    * - 2
      - 1
      - 2
      - 2
      - 4
      - 500
+     - 250
    * - 65535
      - 0
      - 2341
      - 16385
      - 18725
      - 875
+     - 875
 
-An unsplit patch of at most MAX_POINTS points keeps its flit count and runs at 1000. A long patch tends to 875
-(7/8), since every seven point flits need a header. The lowest ratio is 500, for a patch of at most four points
-that is split in two. The sustained workload uses unsplit 28-point patches.
+An unsplit patch of at most MAX_POINTS points keeps its flit count and runs at 1000, whatever its size and masks.
+This includes every slice at N = 4 or N = 12 with every batch local (CAPACITY 28), and every slice at N = 4 with
+all-ones masks (CAPACITY 0), where the bound is 1000 and the grants of one run go to different destinations (see
+Grant). With all-ones masks every destination then receives one flit
+per cycle on average, which is exactly its ingress rate, so that case reaches its bound only while the spread stays
+even. A long patch tends to 875 (7/8), since every seven point flits need a header. The lowest flit balance is 500,
+for a patch of at most four points that is split in two, and the allocator holds such patches at 250 with eight
+slices. The sustained workload uses unsplit 28-point patches.
 
 Ordering
 ========
@@ -329,20 +387,24 @@ The ordering rule has three parts:
 
 1. Patches are ordered by their global patch_id (API order).
 2. The allocator grants tokens strictly in API order across all sources: all batches of patch k, in batch-index
-   order, before any batch of patch k+1.
+   order, before any batch of patch k+1. Several grants can be made in one cycle, in that order.
 3. Each destination releases its batches in consecutive token order.
 
 Tokens are numbered per destination in grant order, so each cluster link out releases the batches it receives in
-API order, and the batches of one patch leave each destination in batch-index order. A batch enters the egress
-path only with its token.
+API order, and the batches of one patch leave each destination in batch-index order. A batch leaves its staging
+queue only with its token, local batches included, so local batches stand in API order among the batches that
+arrive from other slices.
 
 Grants in API order also keep the protocol free of deadlock. Every grant reserves a window entry at its
 destination. The destination never pushes back on the crossbar, a crossbar output is held only by a batch that
 already has its token, and the token that a destination waits for always belongs to a batch granted earlier than
-every batch behind it. Granting a later request ahead of an earlier one could close a cycle of full windows.
+every batch behind it. The local stream of a slice can wait behind crossbar flits at its buffer ingress, but the
+crossbar stream to a slice stops once the batches granted to it have arrived, because each of them holds a
+reserved entry. Each staging queue drains on its own, so a granted batch never waits behind a batch of the other
+queue that has no grant.
 
 The cost of the rule is that the whole block waits for the next patch in API order. If that patch's source has not
-yet received its descriptor, or its destination has no free window entry, no other grant is made. The clusters
+yet received its descriptor, or its destination has no free window entry, no later patch is granted. The clusters
 must present patch_id values without gaps and starting at 0 after a core reset or a BIST run.
 
 Token allocator
@@ -352,12 +414,13 @@ Requests
 --------
 
 A slice requests one token per batch with ``tok_req_valid``, ``tok_req_remote``, ``tok_req_len`` (flits - 1),
-``tok_req_seq`` (the patch_id) and ``tok_req_last`` (last batch of the patch). A slice may have up to four requests
-outstanding. A request counts against that limit from the cycle it is issued until its batch header leaves the
-slice's staging FIFO for the egress register, so the slice never holds more than four grants that it has not yet
-used. The allocator registers each request into a FIFO of four entries per source (a head register and three
-entries behind it), and grants come back to each source in request order. The allocator keeps only bit 0 of
-``tok_req_len``, because the start bank needs nothing of the length but the parity of the flit count.
+``tok_req_seq`` (the patch_id) and ``tok_req_last`` (last batch of the patch). Requests leave in batch order over
+both staging queues. A slice may have up to four requests outstanding. A request counts against that limit from
+the cycle it is issued until its batch header leaves its staging queue, for the egress register or for the buffer
+ingress, so the slice never holds more than four grants that it has not yet used. The allocator registers each
+request into a FIFO of four entries per source (a head register and three entries behind it), and grants come back
+to each source in request order. The allocator keeps only bit 0 of ``tok_req_len``, because the start bank needs
+nothing of the length but the parity of the flit count.
 
 State
 -----
@@ -385,30 +448,59 @@ State
      - 1
      - 0
      - parity of the number of flits granted so far to d
+   * - decision[s]
+     - 1 + 3 + 3 + 1
+     - 0
+     - grant made to source s in the previous cycle, its destination, the number of grants earlier in the same
+       run to that destination, and the parity of their flits
+   * - grant[s]
+     - 1 + 3 + 8 + 1
+     - 0
+     - grant register of source s (``tok_gnt_valid``, ``tok_gnt_dest``, ``tok_gnt_token``, ``tok_gnt_bank``)
 
 Grant
 -----
 
-In each cycle at most one grant is made, to the FIFO head whose seq equals next_seq. Patch ids are unique, so at
-most one source holds that head. Its destination is chosen as follows:
+In each cycle the allocator grants a run of FIFO heads. The run starts with the head whose seq equals next_seq.
+Position k + 1 of the run follows position k when the head at position k has ``last`` = 1 and another source's head
+holds patch next_seq + k + 1. A source therefore takes at most one grant a cycle, and the run stops after a head
+that is not the last batch of its patch, because the next batch of that patch waits in the same FIFO. Patch ids
+are unique, so at most one head holds each of them.
+
+The destination d of the head at position k is chosen as follows:
 
 * ``remote`` = 0, or REMOTE_MASK[s] = 0: d = s.
-* otherwise: the destination enabled in REMOTE_MASK[s] with the most free entries, the lowest index on a tie. The
-  own slice is a candidate when its bit is set.
+* REMOTE_MASK[s] with one bit set: that slice.
+* otherwise the enabled slices are ranked by free entries at the start of the cycle, most first and the lower
+  index on a tie, and d is the slice of rank k mod n among them, where n is the number of enabled slices. The own
+  slice is a candidate when its bit is set.
 
-The grant is made only if free[d] > 0. On a grant, token = next_token[d] (then incremented modulo 256), bank =
-parity[d] (then toggled when the batch has an odd number of flits), free[d] is decremented, the FIFO entry is
-popped, and next_seq is incremented when the request has ``last`` = 1. Each ``rel_valid`` pulse from slice d is
-registered at the allocator and adds one to free[d] in the following cycle, which keeps the port's timing out of
-the grant loop. A grant and a registered release for the same destination in the same cycle leave free[d]
-unchanged.
+Position 0 thus takes the slice with the most free entries, as a single grant would, and the grants of one run
+spread over the enabled slices in rank order instead of all going to the slice that led at the start of the cycle.
+The rank and the position come from registers (the free counts and the head's seq against next_seq), so the choice
+stays out of the cycle's loop.
 
-The grant is registered two cycles after the request at the earliest (the request enters the FIFO head in the
-first cycle and is granted in the second). ``tok_gnt_valid`` is one bit per source. ``tok_gnt_dest``,
-``tok_gnt_token`` and ``tok_gnt_bank`` come from one register shared by all sources, since at most one grant is
-made in a cycle, and are meaningful only to the source whose ``tok_gnt_valid`` is high. The loop must sustain one
-grant in every cycle, so whatever can be computed from registered state (the destination with the most free
-entries, the head matches) is computed ahead.
+Position k is granted only if free[d] exceeds the number of grants at positions 0 to k - 1 of the same run to d.
+The run ends at the first position that fails this test or has no head. For each grant of the run, free[d] is
+decremented, the FIFO entry is popped, and next_seq advances by the number of granted heads with ``last`` = 1, all
+on the edge that ends the cycle. Each ``rel_valid`` pulse from slice d is registered at the allocator and adds one
+to free[d] in the following cycle, which keeps the port's timing out of the grant loop. Releases and grants for one
+destination in the same cycle add and subtract together.
+
+The decision is registered per source. In the next cycle the token and start bank of each grant are computed from
+it, counted in run order: the grant at a destination's j-th place in the run (j from 0) takes token next_token[d] +
+j modulo 256 and bank parity[d] XOR the parity of the flits granted to d at the earlier places of the run. Then
+next_token[d] advances by the number of grants to d and parity[d] by the parity of their flits, so the tokens that a
+destination receives in one cycle are consecutive. The result is loaded into the grant register of each source.
+Only next_seq and free[d] close a loop within one cycle, and whatever those can use from registered state (the
+head offsets against next_seq, the rank order, the free counts above each small threshold) is computed ahead.
+next_token and parity are read only by the second stage, so computing them a cycle after the decision changes no
+value.
+
+``tok_gnt_valid`` rises three cycles after the request's ``tok_req_valid`` at the earliest: the request enters the
+FIFO head in the first cycle, is decided in it, and its token is computed in the second cycle. ``tok_gnt_dest``,
+``tok_gnt_token`` and ``tok_gnt_bank`` come from the source's own grant register and are meaningful only while its
+``tok_gnt_valid`` is high.
 
 Tokens and patch ids are compared only for equality. A destination has at most WINDOW_DEPTH (at most 96) tokens
 outstanding, fewer than 256, so two live batches of one destination never share a token value. A false match of
@@ -418,55 +510,58 @@ patch whose patch_id is 2^16 or more ahead of the oldest patch not yet granted.
 Request loop
 ------------
 
-A request is registered in the slice (cycle 0), enters the FIFO head (1), is granted (2), reaches the slice's grant
-register (3) and its grant queue (4), and its header enters the egress register at cycle 5 at the earliest. The
-request stops counting in that cycle, and its place can carry a new request at cycle 6. Four places therefore let
-one source issue four requests in six cycles, which covers the shortest batch (two flits, one request per two
-cycles). A source of 4-point patches runs at one flit per cycle with at most three requests counted. With a single
-place, a source of two-flit batches would be limited to one request in six cycles.
+A request is registered in the slice (cycle 0), enters the FIFO head and is decided (1), has its token computed
+(2), reaches the slice's grant register (3) and its input register (4) and the grant queue of its staging queue
+(5). Its header leaves the staging queue in cycle 5 at the earliest and enters the egress register, or is written
+from the buffer ingress, at cycle 6. The request stops counting in cycle 5, and its place can carry a new request
+at cycle 7. Four places therefore let one source issue four requests in seven cycles, which covers the shortest
+batch (two flits, one request per two cycles, so requests at cycles 0, 2, 4 and 6 are all counted in cycle 6). With
+a single place, a source of two-flit batches would be limited to one request in seven cycles.
 
-The packer holds each batch in a staging FIFO of 16 flits until its grant arrives and the batch leaves through the
-egress register. Sixteen flits cover the five cycles that a header waits for its own grant, the turns of up to seven
-other sources in API order, and some further delay at the allocator.
+A source takes at most one grant per cycle, since its FIFO yields one head per cycle. Its grants can come in
+consecutive cycles when its FIFO holds several requests, as for the batches of a split patch, each of which ends
+the run of its cycle. The packer issues at most one request per two cycles, so a source that is not behind
+receives its grants at least two cycles apart, each three cycles after its request.
+
+The packer keeps two staging queues, one for local and one for surplus batches, and writes each flit into the
+queue of its batch's type. Grants return in request order, so a queue of request types (four places, one per
+request counted) steers each grant to the oldest batch of its type without a grant. Each queue has its own grant
+queue and drains on its own once its head batch holds its grant: the surplus queue through the egress register,
+the local queue into the slice's own buffer ingress. The surplus queue holds 16 flits and the local queue 16 + S
+(24 at the default depth). Sixteen flits cover the six cycles from a header's write into its queue to its exit, and
+a delay at the allocator while the block waits for the next patch in API order. The local queue also waits for the
+cycles that crossbar flits take at the own ingress, and holds one full batch more for that.
 
 Aggregate token rate
 --------------------
 
-One grant per cycle means at most one batch per cycle over the whole block. With k slices active and batches of F
-flits each, a slice moves at most min(1, F/k) flits per cycle.
+The allocator makes at most one grant per source in a cycle, so a slice of batches of two flits or more is never
+held below one flit per cycle by the number of grants, and eight slices can take up to eight grants in one cycle.
+The sustained workload (eight slices, one 8-flit batch every eight cycles each) needs one grant per cycle on average,
+and eight slices of two-flit batches need four.
 
-.. list-table:: Per-slice bound with all eight slices active
+Patches of several batches are bound by the run rule. Every batch but the last of a patch ends the run of its
+cycle, and the last can share its cycle only with later patches. A patch of B >= 2 batches thus takes B - 1 cycles
+of the whole block, and the block completes at most one such patch per B - 1 cycles whatever the number of
+sources. With k slices sending such patches in turn, each slice accepts at most F_in / (k * (B - 1)) flits per
+cycle, the second bound of the flit balance.
+
+.. list-table:: Per-slice bound of the run rule with all eight slices active
    :header-rows: 1
 
-   * - flits per batch
+   * - batches per patch
+     - 1
      - 2
      - 3
-     - 4
-     - 5
-     - 6
-     - 7
-     - 8
-   * - points per batch
-     - 1 to 4
-     - 5 to 8
-     - 9 to 12
-     - 13 to 16
-     - 17 to 20
-     - 21 to 24
-     - 25 to 28
-   * - flits per kcycle
-     - 250
-     - 375
-     - 500
-     - 625
-     - 750
-     - 875
-     - 1000
+     - B
+   * - patches per slice and kcycle
+     - 1000 / F_out
+     - 125
+     - 62.5
+     - 125 / (B - 1)
 
-Only full batches let all eight slices run at one flit per cycle. The sustained workload (eight slices, one
-8-flit batch every eight cycles each) needs exactly one grant per cycle. Combined with the flit balance, a slice
-among k identical ones accepts at most F_in * min(1/F_out, 1/(k * B)) flits per cycle, where B is the number of
-batches per patch. Small patches with all-ones masks are limited by this bound, not by the destination choice.
+With two batches a patch and eight slices, a slice needs F_in of at least 8 flits (N of at least 25 points) to
+reach one flit per cycle. The split permutation of the bench (N = 56, 15 flits) is bound by its flit balance, 937.5.
 
 Exchange
 ========
@@ -501,12 +596,22 @@ Pipeline
 
 Without contention a flit is written five cycles after it leaves the egress register. When the write meets a read
 of the same bank, the flit waits one cycle in the write queue and is written at edge 6. Both are within the limit
-of six cycles.
+of six cycles. A crossbar flit never waits for a local flit at the buffer ingress.
 
 Each output arbitrates by rotating priority among the inputs whose head flit targets it, starting after the last
 winner. The winner holds the output from its header to its ``last`` flit. An output that passes a ``last`` flit
 can take a new header in the next cycle, so a permutation runs at one flit per cycle on every input. Which input
 wins does not affect correctness, since release follows tokens.
+
+Local path
+----------
+
+A local batch leaves the local staging queue one flit per cycle, from its header once its grant is in the queue's
+grant queue, and enters the slice's own buffer ingress in the same cycle, where it is written or queued like a flit
+from the ingress register. Its header is written one cycle after it leaves, five cycles sooner than a crossbar
+header, and no crossbar stage, credit or input queue is involved. The flit takes a cycle only when the crossbar
+leaves it free and its bank queue has room (see Buffer ingress), and otherwise stays at the head of the local
+queue. Surplus that the allocator sends to the own slice does not use this path.
 
 Input-queue credits
 -------------------
@@ -548,25 +653,53 @@ Slots and start bank
 Window entry k owns slot k, which is rows k*S/2 to k*S/2 + S/2 - 1 in both banks. Flit i of a batch with start bank
 b in slot k is written to bank (b + i) mod 2, row k*S/2 + floor(i/2).
 
-The start bank of a batch is the parity of all flits granted earlier to its destination. Release follows token
-order, which is grant order, so the read stream of a destination alternates banks on every cycle. The write stream
-also alternates whenever batches arrive in token order, as from one source or through a permutation.
+The start bank of a batch is the parity of all flits granted earlier to its destination, local batches included.
+Release follows token order, which is grant order, so the read stream of a destination alternates banks on every
+cycle. The write stream also alternates whenever batches arrive in token order on one stream, as from one source or
+through a permutation. Two streams that interleave by flit break that alternation (see Write queues).
 
 Window entry
 ------------
 
-An entry holds valid, complete, token, start bank, length and a count of written flits. The first flit after a
-``last`` on the ingress is a header. It takes the lowest free entry and records the token, the start bank and the
+An entry holds valid, complete, token, start bank, length and a count of written flits. On each stream of the
+buffer ingress, the first flit after a ``last`` (or after reset) is a header. It takes the lowest entry that was
+free at the previous edge and was not taken by a header then, and records the token, the start bank and the
 length, computed from the header's point count as 1 + ceil(P/4). A free entry always exists, because the
-allocator reserved it with the grant.
+allocator reserved it with the grant. At most one header arrives per cycle, from either stream.
+
+Buffer ingress
+--------------
+
+The buffer ingress takes one flit per cycle from two streams: the crossbar stream from the ingress register, and
+the local stream from the head of the local staging queue. It keeps one batch context per stream (window entry,
+bank and row of the next flit, flits left), so the two streams can interleave flit by flit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - in the cycle
+     - the ingress takes
+   * - a crossbar flit is in the ingress register
+     - the crossbar flit. The crossbar cannot be held back, so it always has the cycle.
+   * - no crossbar flit, and the local queue's head flit has its grant
+     - the local flit, if the write queue of its bank holds at most two flits at the start of the cycle
+   * - otherwise
+     - nothing
+
+The room test reads the queue's occupancy at the start of the cycle, not the result of that cycle's bank
+arbitration. Two free places leave room for the local flit and for a crossbar flit that arrives in the next cycle
+while the bank is read in both, so local flits never take the last place of a queue. Apart from these rules, the
+order in which flits of the two streams enter the buffer is free. The local stream waits while crossbar flits
+arrive, and the crossbar stream to a slice stops once the batches granted to it have arrived.
 
 Write queues
 ------------
 
-Each bank has a write queue of four flits. In each cycle a read takes its bank unless that bank's write queue
-holds four flits, in which case the queued write takes the bank and the read waits a cycle. A bank that is not
-read writes the head of its queue, or the arriving flit directly when the queue is empty. The queue can always take
-the arriving flit.
+Each bank has a write queue of four flits, shared by both streams in arrival order. In each cycle a read takes
+its bank unless that bank's write queue holds four flits, in which case the queued write takes the bank and the
+read waits a cycle. A bank that is not read writes the head of its queue, or the arriving flit directly when the
+queue is empty. At most one flit arrives per cycle, so the queue can always take it.
 
 The queue absorbs the write imbalance between the banks. Writes of one batch alternate, so each batch of odd
 length adds one flit to its start bank and an even batch adds none. Let D be the largest difference, over any
@@ -575,13 +708,24 @@ has one free cycle in two, and a queue peaks at ceil(D/2) flits. In token order 
 one flit. No read cycle is lost while D is at most 7. Out of order, D grows by one for each odd batch whose extra
 flit falls in the bank that is already ahead.
 
+With two streams D counts the flits of both. Each stream alternates banks within a batch, but a switch between the
+streams can repeat a bank. Two streams whose flits fall in cycles of opposite parity write banks 0, 0, 1, 1 (D = 2),
+and a queue holds at most one flit, so reads keep winning and release keeps one flit per cycle. The start banks
+follow the parity over both streams together, so a stream that lags the other can add one to D for each odd batch
+of the leading stream. The cycle model, with both streams, a window of three and a crossbar batch overtaken by the
+next one, finds at most two flits in a queue (Protocol models). Within that scope the room test never holds a
+local flit back and a read never waits for a write. Longer lags between the streams can take a queue further, and
+then only crossbar flits can fill it.
+
 Complete and match
 ------------------
 
 An entry is complete when all of its flits have been written into the SRAM, counting writes that left the queue,
-not arrivals. Only complete entries can match, because flits of one batch can arrive with gaps. Both banks write
-the batches in arrival order, so a batch is complete when the second of its two banks writes its last flit of
-the batch. The complete bit is set on the edge of that write.
+not arrivals. Only complete entries can match, because flits of one batch can arrive with gaps. The batches of one
+stream close in the same order in both banks, but the two streams can close theirs in different orders in the two
+banks. Completion is therefore followed per stream, and a batch is complete when the second of its two banks
+writes its last flit of the batch. The two streams can complete one batch each in the same cycle. The complete bit
+is set on the edge of that write.
 
 The expected token (reset 0) is compared with the token of every complete entry in one cycle. The one match is
 selected and its entry number registered for the read side. The expected token advances when a match is
@@ -597,7 +741,8 @@ which has a skid buffer of two rows behind it. A read is issued only while the f
 and the skid buffer, together with the read in flight, number at most two, so the three places can always take
 every read issued and ``clout_ready`` back-pressure never loses a flit. ``clout_last`` marks the final flit of each
 batch. Without back-pressure, the first flit of a batch leaves on the cluster link out four cycles after the
-batch's last flit enters the ingress register (write, match, read, output register).
+batch's last flit enters the ingress register (write, match, read, output register), and as many after the last
+flit of a local batch leaves the local staging queue.
 
 The entry is freed on the edge that reads its last flit, and the window registers a release pulse there.
 ``twr_xport`` registers it onto ``rel_valid``, and the allocator registers it once more before it adds one entry
@@ -679,59 +824,87 @@ Window credit round trip
 .. list-table:: Round trip of one window entry, batch of F flits, no contention
    :header-rows: 1
 
-   * - cycle
+   * - cycle, surplus batch
+     - cycle, local batch
      - event
    * - 0
+     - 0
      - request registered in the slice
    * - 2
-     - grant registered, free[d] decremented
+     - 2
+     - decision registered, free[d] decremented
    * - 3
-     - grant in the slice's input register
+     - 3
+     - grant registered with token and start bank
    * - 4
-     - grant in the slice's grant queue
+     - 4
+     - grant in the slice's input register
    * - 5
+     - 5
+     - grant in the staging queue's grant queue, header leaves the queue
+   * - 6
+     -
      - header in the egress register (exchange edge 0)
-   * - 10
-     - header written (edge 5)
-   * - 9 + F
-     - last flit written, complete bit set
+   * - 11
+     - 6
+     - header written (edge 5 for a surplus batch)
    * - 10 + F
+     - 5 + F
+     - last flit written, complete bit set
+   * - 11 + F
+     - 6 + F
      - match registered
-   * - 11 + F to 10 + 2F
+   * - 12 + F to 11 + 2F
+     - 7 + F to 6 + 2F
      - flits read
-   * - 12 + F
+   * - 13 + F
+     - 8 + F
      - first flit on the cluster link out
-   * - 10 + 2F
-     - entry freed, release pulse registered in the window
    * - 11 + 2F
-     - ``rel_valid`` registered in ``twr_xport``
+     - 6 + 2F
+     - entry freed, release pulse registered in the window
    * - 12 + 2F
-     - release registered at the allocator
+     - 7 + 2F
+     - ``rel_valid`` registered in ``twr_xport``
    * - 13 + 2F
+     - 8 + 2F
+     - release registered at the allocator
+   * - 14 + 2F
+     - 9 + 2F
      - free[d] incremented
 
 When the last write meets a read of its bank and waits a cycle in the write queue, every later event moves by one
-cycle. An entry is held from grant to release for 11 + 2F cycles without contention, which is 27 cycles for a full
-batch (F = 8). A destination that receives one flit per cycle holds (11 + 2F)/F entries at a time, 3.4 for full
-batches and 7.5 for two-flit batches, against WINDOW_DEPTH = 64. Batches that arrive ahead of an earlier token hold
-their entries longer, and the remaining entries cover that reordering. At depth 32 (S = 16) a full batch holds an
-entry for 43 cycles, more than 32, while it still needs fewer than three entries at full rate.
+cycle. An entry is held from the decision to the increment for 12 + 2F cycles without contention for a surplus
+batch, which is 28 cycles for a full batch (F = 8), and 7 + 2F cycles for a local one. A destination that receives
+one surplus flit per cycle holds (12 + 2F)/F entries at a time, 3.5 for full batches and 8 for two-flit batches,
+against WINDOW_DEPTH = 64. Batches that arrive ahead of an earlier token hold their entries longer, and the
+remaining entries cover that reordering. At depth 32 (S = 16) a full batch holds an entry for 44 cycles, more than
+32, while it still needs fewer than three entries at full rate.
 
 Design limits
 =============
 
-The sustained workload (unsplit 28-point patches through a permutation) runs at one flit per cycle on every slice.
-Two limits of the design hold other traffic below the bounds derived above.
+The sustained workload (unsplit 28-point patches through a permutation) runs at one flit per cycle on every slice,
+and so do unsplit patches of any size with any masks, up to the bounds of the flit balance. Four limits of the
+design can hold other traffic below those bounds.
 
 Split traffic meets head-of-line blocking in the crossbar. Each output is held by one input from a batch's header
 to its ``last`` flit, and each input queue is first in, first out, so a flit whose output is held by another
-input's batch stops the flits behind it even when their own output is free. With CAPACITY 28 and N = 56 through a
-permutation, every output carries the batches of two sources, and a slice accepts 730 flits per kcycle against
-the flit balance of 937.5 (642 with all-ones masks). The crossbar alone saturates at 875 flits per kcycle when
-each source alternates a local batch and a remote one.
+input's batch stops the flits behind it even when their own output is free. Local batches no longer use the
+crossbar, so with CAPACITY 28 and N = 56 through a permutation each output carries the surplus of one source, and
+the egress and every output carry about half a flit per cycle. Only the destination's banks, with one write and
+one read per cycle, run full, and the bound is the flit balance of 937.5. With all-ones masks several sources can
+share an output again, and the blocking can hold a slice below its bound.
 
-Short batches are bounded by the allocator's one grant per cycle over the block (see Aggregate token rate). Eight
-slices that send two-flit batches run at 250 flits per kcycle each, whatever the masks.
+The buffer ingress takes one flit per cycle over both streams, and the crossbar stream has priority. A slice whose
+buffer receives crossbar flits at a rate x gives its own local batches at most 1 - x flits per cycle, and its
+acceptance on the cluster link in falls with them. The release side still runs at one flit per cycle.
+
+Patches of several batches are bound by the allocator's run rule (see Aggregate token rate). Eight slices that
+split every patch of at most four points in two run at 250 flits per kcycle each.
+
+The whole block follows API order. A cluster that presents its next patch late, or a destination without a free
+entry, holds every later grant, so the slowest source sets the pace of a workload whose patches are dealt in turn.
 
 Clocks and clock-domain crossings
 =================================
@@ -848,8 +1021,13 @@ port, which the slice registers once more. That register is the slice's reset. T
 two stages, so every slice and the top leave reset on the same edge. The slice registers ``mbist_en`` without a
 reset, so a slice whose core reset ends while ``mbist_en`` is still high stays in functional reset, on the same
 edge as the top. ``presetn`` passes through ``twr_sync`` to the pclk-domain reset, and through a second
-``twr_sync`` into clk, where it holds the clk halves of both handshakes idle. In test_mode the three reset
-synchronizers are bypassed. The slice's ``test_mode`` port is not used inside the slice.
+``twr_sync`` into clk, where it holds the clk halves of both handshakes idle.
+
+In test_mode the three reset synchronizers are bypassed, and each slice also bypasses its own reset register and
+takes its reset straight from its ``rst_n`` port, so that the reset is controlled from the pin in scan capture. The
+slices then enter and leave reset one edge before the top's core logic. In that cycle no transfer passes, because
+``cfg_valid`` is still low and the slices' outputs hold their reset values. In func and bist test_mode is 0, so the
+bypass paths are not timed there. In shift they are timed at 10 ns.
 
 Every reset needs its clock running. The minimum lengths below assume that ``clk`` and ``pclk`` both run during
 ``rst_n`` and during ``presetn``.
@@ -1041,7 +1219,7 @@ The slice is about 112 x 106 um at 53% utilization. Its north edge faces the spi
      - area, um2
    * - four macros, 16.72 x 42 um each
      - 2,809
-   * - standard cells, about 24,000 (estimate)
+   * - standard cells, about 24,000 (estimate, against a ceiling of 48,000, see Choice of depth)
      - 3,500
    * - total at 53%
      - 11,904
@@ -1068,7 +1246,7 @@ middle of the logic column. The height holds the 84 um macro columns with 22 um 
    * - north
      - ``xeg_*``, ``xin_*``, ``tok_*``, ``rel_valid``, ``cfg_*``, ``stat_*``, ``slice_id``, test ports, ``rst_n``,
        ``clk`` (at the centre)
-     - 390
+     - 387
    * - west
      - ``l2r_in[511:0]`` on M6
      - 512
@@ -1285,12 +1463,21 @@ read, and a stuck-at-0 on bit 5 of address 17 in every instance under ``+sram_st
        return buses toggling. Prints ``FIGURE flits_per_kcycle``, the least over all slices of flits accepted,
        exchanged and released per 1000 cycles in the measured window (target 1000). Its activity gives virus power.
    * - ``+test=split``
-     - split traffic (CAPACITY 28, N = 56 and others) against the flit balance, all-ones masks and several sources
-       feeding one destination against the aggregate token rate, one source of 4-point patches at 1000
+     - split traffic (CAPACITY 28, N = 56 and others) and all-ones masks against the bounds of the flit balance,
+       several sources feeding one destination at 1000 released, one source of 4-point patches at 1000
+   * - ``+test=local``
+     - all eight slices at N = 4 and at N = 12 with every batch local (CAPACITY 28) at 1000, N = 4 through a
+       pinned permutation at 1000, all-ones masks at N = 4 (CAPACITY 0) against its bound of 1000
+   * - ``+test=ingress``
+     - both ingress streams at one slice: slice 1 pinned to slice 2 at CAPACITY 0 with cluster 1 offering a flit
+       every second cycle while slice 2's local batches fill the other cycles, and the split permutation with
+       crossbar bursts that enter a local batch after an odd number of flits, release at 1000 and data checked
    * - ``+test=order``
-     - API order across clusters with patches of one API sequence spread over several clusters, tokens and patch_id
-       across their wrap, two slices exchanging surplus through full windows, among them the message model's
-       counterexample at full depth
+     - API order across clusters with patches of one API sequence spread over several clusters, a later patch
+       whose request reaches the allocator before an earlier patch's, a local batch of a later patch beside a
+       surplus batch of an earlier one for the same slice, several grants in one cycle to one destination, tokens
+       and patch_id across their wrap, two slices exchanging surplus through full windows, among them the message
+       models' counterexamples at full depth
    * - ``+test=reset``
      - each reset alone in mid-traffic and both together, at the minimum lengths, from a random start,
        configuration written under ``rst_n``, ``clin_ready`` against its bound, an access in the first cycle after
@@ -1317,10 +1504,13 @@ Protocol models
 ---------------
 
 The ordering, token and credit protocol is model-checked in Murphi at the smallest size at which requests collide:
-two slices, each a source and a destination, and a window of two entries. The message model covers requests,
-grants in API order, the crossbar and release, and treats any message that a state does not expect as an error.
-The cycle model covers the receive pipeline cycle by cycle: write queues, start banks, complete bits, the one-cycle
-match, reads and release credits, with only the stalls stated here. Both check ownership of window entries, data,
+two slices, each a source and a destination, and a window of two entries. The message model covers requests in
+batch order over both staging queues, the steering of grants by request type, runs of one or two grants in one
+cycle to one destination or to both, the local path, the crossbar with the crossbar stream's priority at the
+buffer ingress, and release, and treats any message that a state does not expect as an error. The cycle model
+covers the receive pipeline cycle by cycle: the buffer ingress with both streams and its room test, write queues,
+start banks, complete bits, the one-cycle match, reads and release credits, with only the stalls stated here, and
+it holds the depth of every write queue to the bound it finds. Both check ownership of window entries, data,
 order and freedom from deadlock. Each model states what it leaves out, and every counterexample becomes a bench
 case and a row of the findings table in the Culross-TWR design review.
 

@@ -1,7 +1,10 @@
 -- two slices, each a source and a destination, a window of two entries and
 -- two-flit batches (header and one point flit). every workload of up to four
 -- patches and eight batches is covered, a patch being a local batch, a surplus
--- batch or both.
+-- batch or both. local batches wait in the local staging queue and enter the
+-- own slice's buffer ingress, surplus batches wait in the surplus queue and
+-- cross the crossbar, also when they go to the own slice. the allocator grants
+-- a run of one or two requests in one step, to one destination or to both.
 --
 -- left out, because the checker already covers the same behaviour:
 --   the exchange pipeline registers, which are first-in first-out stages
@@ -9,11 +12,18 @@
 --   at the destination in the same step
 --   grant and egress credit delays, which only hold back a step that the
 --   checker may hold back anyway
---   gaps from the cluster inside a batch, given by delaying egress and
---   crossbar steps
--- left out otherwise: start banks, write queues and the match pipeline (cycle
--- model), patch_id wrap, masks without a remote destination, and five or more
--- patches, which take longer than five minutes.
+--   gaps from the cluster inside a batch, given by delaying egress, crossbar
+--   and local steps
+--   the registers that carry a release credit back to the allocator, which
+--   only hold back grants
+--   the allocator's tie-break towards the lower index when two destinations
+--   have as many free entries, which the model leaves to the checker, so that
+--   the two slices are symmetric
+-- left out otherwise: start banks, write queues, the one flit a cycle of the
+-- buffer ingress and the match pipeline (cycle model), patch_id wrap, masks
+-- without a remote destination, and five or more patches, which take longer
+-- than five minutes. the crossbar flit's priority at the buffer ingress is kept:
+-- a local flit waits while a crossbar flit for its slice can move.
 --
 -- every rule but "finished" advances the workload, so the state graph has no
 -- cycle and the stuck-state check shows that every state can reach the end.
@@ -29,7 +39,7 @@ const
   BATCHES: 8;
 
 type
-  slice_t: 0..SLICES-1;
+  slice_t: scalarset(SLICES);
   token_t: 0..TOKENS-1;
   entry_t: 0..WINDOW-1;
   seq_t: 0..PATCHES;
@@ -37,8 +47,12 @@ type
   count_t: 0..BATCHES;
   flit_t: 0..FLITS-1;
   fill_t: 0..FLITS;
-  mask_t: 0..3;
   shape_t: 1..3;
+  run_t: 1..SLICES;
+  place_t: 0..REQUESTS-1;
+
+  -- buffer ingress streams: 0 from the crossbar, 1 from the local queue
+  stream_t: 0..1;
 
   phase_t: enum { packing, requested, granted };
 
@@ -76,32 +90,36 @@ type
   end;
 
 var
-  mask: array[slice_t] of mask_t;
+  -- remote_mask[s][d] enables destination d for the surplus of slice s
+  remote_mask: array[slice_t] of array[slice_t] of boolean;
   made: seq_t;
   numbered: count_t;
   released: count_t;
 
-  -- source slices
+  -- source slices: both staging queues in one list in batch order, each
+  -- batch in the queue of its type (remote), and the types of the requests
+  -- whose grants are still to come
   staging: array[slice_t] of array[order_t] of staged_t;
   staged: array[slice_t] of count_t;
+  types: array[slice_t] of array[place_t] of boolean;
+  typed: array[slice_t] of 0..REQUESTS;
   credits: array[slice_t] of 0..QUEUE;
 
   -- token allocator
-  requests: array[slice_t] of array[0..REQUESTS-1] of request_t;
+  requests: array[slice_t] of array[place_t] of request_t;
   pending: array[slice_t] of 0..REQUESTS;
   next_seq: seq_t;
   next_token: array[slice_t] of token_t;
   free: array[slice_t] of 0..WINDOW;
-  release_wire: array[slice_t] of 0..WINDOW;
 
   -- crossbar
   queue: array[slice_t] of array[0..QUEUE-1] of flit_rec_t;
   queued: array[slice_t] of 0..QUEUE;
   holder: array[slice_t] of slice_t;
 
-  -- destination slices
+  -- destination slices, one batch context per ingress stream
   window: array[slice_t] of array[entry_t] of entry_rec_t;
-  filling: array[slice_t] of entry_t;
+  filling: array[slice_t] of array[stream_t] of entry_t;
   expected: array[slice_t] of token_t;
 
   -- batch holding each token, from grant to release
@@ -119,23 +137,6 @@ begin
     end;
   end;
   return n;
-end;
-
-function destination(s: slice_t; remote: boolean): slice_t;
-begin
-  if !remote | mask[s] = 0 then
-    return s;
-  end;
-  if mask[s] = 1 then
-    return 0;
-  end;
-  if mask[s] = 2 then
-    return 1;
-  end;
-  if free[1] > free[0] then
-    return 1;
-  end;
-  return 0;
 end;
 
 function held_tokens(d: slice_t): count_t;
@@ -162,11 +163,12 @@ begin
   return staged[s];
 end;
 
-function first_requested(s: slice_t): count_t;
+-- head of the local (remote = false) or surplus (remote = true) queue
+function queue_head(s: slice_t; remote: boolean): count_t;
 begin
   for i: order_t do
     if i < staged[s] then
-      if staging[s][i].phase = requested then
+      if staging[s][i].remote = remote then
         return i;
       end;
     end;
@@ -174,14 +176,143 @@ begin
   return staged[s];
 end;
 
+-- oldest batch of one type still waiting for its grant
+function oldest_requested(s: slice_t; remote: boolean): count_t;
+begin
+  for i: order_t do
+    if i < staged[s] then
+      if staging[s][i].phase = requested & staging[s][i].remote = remote then
+        return i;
+      end;
+    end;
+  end;
+  return staged[s];
+end;
+
+function heads(s: slice_t; seq: seq_t): boolean;
+begin
+  return pending[s] > 0 & requests[s][0].seq = seq;
+end;
+
+function has_holder(seq: seq_t): boolean;
+begin
+  return exists s: slice_t do heads(s, seq) end;
+end;
+
+-- source whose FIFO head holds patch seq, when one does
+function holder_of(seq: seq_t): slice_t;
+var h: slice_t;
+begin
+  for s: slice_t do
+    if heads(s, seq) then
+      h := s;
+    end;
+  end;
+  return h;
+end;
+
+function enabled_count(s: slice_t): 0..SLICES;
+var n: 0..SLICES;
+begin
+  n := 0;
+  for d: slice_t do
+    if remote_mask[s][d] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- destination of the request at position k of a run: the enabled
+-- destination of rank k among the source's enabled ones, rank 0 having the
+-- most free entries at the start of the cycle. with both slices enabled,
+-- first is the slice of rank 0, which the rule chooses among the slices
+-- that the allocator could rank first.
+function destination(s: slice_t; remote: boolean; k: 0..SLICES-1; first: slice_t): slice_t;
+var d: slice_t;
+begin
+  if !remote | enabled_count(s) = 0 then
+    return s;
+  end;
+  if enabled_count(s) = 1 then
+    for x: slice_t do
+      if remote_mask[s][x] then
+        d := x;
+      end;
+    end;
+    return d;
+  end;
+  if k % 2 = 0 then
+    return first;
+  end;
+  for x: slice_t do
+    if x != first then
+      d := x;
+    end;
+  end;
+  return d;
+end;
+
+function ranks_first(d: slice_t): boolean;
+begin
+  return forall x: slice_t do free[x] <= free[d] end;
+end;
+
+-- the first n positions of this cycle's run can all be granted
+function run_ready(n: run_t; first: slice_t): boolean;
+var s: slice_t;
+var taken: array[slice_t] of 0..SLICES;
+var d: slice_t;
+begin
+  for x: slice_t do
+    taken[x] := 0;
+  end;
+  for k: 0..SLICES-1 do
+    if k < n then
+      if next_seq + k > PATCHES then
+        return false;
+      end;
+      if !has_holder(next_seq + k) then
+        return false;
+      end;
+      s := holder_of(next_seq + k);
+      for j: 0..SLICES-1 do
+        if j < k then
+          if holder_of(next_seq + j) = s then
+            return false;
+          end;
+          if !requests[holder_of(next_seq + j)][0].last then
+            return false;
+          end;
+        end;
+      end;
+      d := destination(s, requests[s][0].remote, k, first);
+      if free[d] <= taken[d] then
+        return false;
+      end;
+      taken[d] := taken[d] + 1;
+    end;
+  end;
+  return true;
+end;
+
 function all_done(): boolean;
 begin
   return (made = PATCHES | numbered = BATCHES) & released = numbered & next_seq = made
     & forall s: slice_t do
-        staged[s] = 0 & pending[s] = 0 & queued[s] = 0
-        & credits[s] = QUEUE & release_wire[s] = 0
-        & free[s] = WINDOW & isundefined(holder[s]) & isundefined(filling[s])
+        staged[s] = 0 & pending[s] = 0 & typed[s] = 0 & queued[s] = 0
+        & credits[s] = QUEUE & free[s] = WINDOW & isundefined(holder[s])
+        & forall x: stream_t do isundefined(filling[s][x]) end
       end;
+end;
+
+-- a crossbar flit for slice d can move in this step
+function crossbar_waiting(d: slice_t): boolean;
+begin
+  return exists i: slice_t do
+    queued[i] > 0 & queue[i][0].dest = d
+    & (queue[i][0].index = 0 -> isundefined(holder[d]))
+  end;
 end;
 
 procedure add_batch(s: slice_t; remote: boolean; last: boolean);
@@ -198,13 +329,24 @@ begin
   numbered := numbered + 1;
 end;
 
-procedure write_flit(d: slice_t; f: flit_rec_t);
+procedure remove_batch(s: slice_t; i: order_t);
+begin
+  for j: order_t do
+    if j >= i & j < BATCHES - 1 then
+      staging[s][j] := staging[s][j + 1];
+    end;
+  end;
+  undefine staging[s][BATCHES - 1];
+  staged[s] := staged[s] - 1;
+end;
+
+procedure write_flit(d: slice_t; x: stream_t; f: flit_rec_t);
 var k: entry_t;
 var found: boolean;
 begin
   if f.index = 0 then
-    if !isundefined(filling[d]) then
-      error "header while a batch is being written";
+    if !isundefined(filling[d][x]) then
+      error "header while a batch of the same stream is being written";
     end;
     found := false;
     for e: entry_t do
@@ -220,13 +362,13 @@ begin
     window[d][k].token := f.token;
     window[d][k].written := 1;
     if FLITS > 1 then
-      filling[d] := k;
+      filling[d][x] := k;
     end;
   else
-    if isundefined(filling[d]) then
+    if isundefined(filling[d][x]) then
       error "point flit with no batch being written";
     end;
-    k := filling[d];
+    k := filling[d][x];
     alias w: window[d][k] do
       if isundefined(w.owner) then
         error "point flit into a free window entry";
@@ -235,10 +377,57 @@ begin
       assert w.written = f.index "flit out of order within a batch";
       w.written := w.written + 1;
       if w.written = FLITS then
-        undefine filling[d];
+        undefine filling[d][x];
       end;
     end;
   end;
+end;
+
+-- one grant of a run; the grant returns to the source in request order and
+-- the type queue steers it to the oldest batch of that type without one
+procedure grant(s: slice_t; d: slice_t);
+var t: token_t;
+var b: count_t;
+var remote: boolean;
+begin
+  t := next_token[d];
+  if !isundefined(token_owner[d][t]) then
+    error "token reused while outstanding";
+  end;
+  token_owner[d][t] := requests[s][0].order;
+  free[d] := free[d] - 1;
+  next_token[d] := (t + 1) % TOKENS;
+  if requests[s][0].last then
+    next_seq := next_seq + 1;
+  end;
+
+  if typed[s] = 0 then
+    error "grant with no request type queued";
+  end;
+  remote := types[s][0];
+  for j: place_t do
+    if j + 1 < typed[s] then
+      types[s][j] := types[s][j + 1];
+    end;
+  end;
+  undefine types[s][typed[s] - 1];
+  typed[s] := typed[s] - 1;
+  b := oldest_requested(s, remote);
+  if b = staged[s] then
+    error "grant with no batch of its type waiting";
+  end;
+  if staging[s][b].order != requests[s][0].order then
+    error "grant steered to a batch other than its request's";
+  end;
+  staging[s][b].phase := granted;
+  staging[s][b].dest := d;
+  staging[s][b].token := t;
+
+  for i := 0 to REQUESTS - 2 do
+    requests[s][i] := requests[s][i + 1];
+  end;
+  undefine requests[s][REQUESTS - 1];
+  pending[s] := pending[s] - 1;
 end;
 
 -- api distributor hands the next patch to a cluster
@@ -259,7 +448,7 @@ ruleset s: slice_t; shape: shape_t do
   end;
 end;
 
--- token request
+-- token request, in batch order over both queues
 ruleset s: slice_t do
   rule "request"
     outstanding(s) < REQUESTS & first_packing(s) < staged[s]
@@ -274,68 +463,58 @@ ruleset s: slice_t do
       r.seq := b.seq;
       r.last := b.last;
       r.order := b.order;
+      types[s][typed[s]] := b.remote;
       b.phase := requested;
       undefine b.seq;
-      undefine b.remote;
       undefine b.last;
     end;
     end;
     pending[s] := pending[s] + 1;
+    typed[s] := typed[s] + 1;
   end;
 end;
 
--- allocator grants the head whose patch_id is next in api order
-ruleset s: slice_t do
+-- allocator grants the run of heads that continues api order from next_seq,
+-- at most one per source, destinations and free entries counted in run order
+ruleset n: run_t; first: slice_t do
   rule "grant"
-    pending[s] > 0 & requests[s][0].seq = next_seq
-    & free[destination(s, requests[s][0].remote)] > 0
+    ranks_first(first)
+    & run_ready(n, first) & (n < SLICES -> !run_ready(n + 1, first))
   ==>
-  var d: slice_t;
-  var t: token_t;
-  var b: count_t;
+  var source: array[0..SLICES-1] of slice_t;
+  var dest: array[0..SLICES-1] of slice_t;
   begin
-    d := destination(s, requests[s][0].remote);
-    t := next_token[d];
-    if !isundefined(token_owner[d][t]) then
-      error "token reused while outstanding";
+    for k: 0..SLICES-1 do
+      if k < n then
+        source[k] := holder_of(next_seq + k);
+        dest[k] := destination(source[k], requests[source[k]][0].remote, k, first);
+      else
+        undefine source[k];
+        undefine dest[k];
+      end;
     end;
-    token_owner[d][t] := requests[s][0].order;
-    free[d] := free[d] - 1;
-    next_token[d] := (t + 1) % TOKENS;
-    if requests[s][0].last then
-      next_seq := next_seq + 1;
+    for k: 0..SLICES-1 do
+      if k < n then
+        grant(source[k], dest[k]);
+      end;
     end;
-
-    b := first_requested(s);
-    if b = staged[s] then
-      error "grant with no request outstanding";
-    end;
-    if staging[s][b].order != requests[s][0].order then
-      error "grant for a batch other than the oldest requested";
-    end;
-    staging[s][b].phase := granted;
-    staging[s][b].dest := d;
-    staging[s][b].token := t;
-
-    for i := 0 to REQUESTS - 2 do
-      requests[s][i] := requests[s][i + 1];
-    end;
-    undefine requests[s][REQUESTS - 1];
-    pending[s] := pending[s] - 1;
   end;
 end;
 
--- egress sends the oldest batch, which leaves only with its token
+-- egress sends the surplus queue's head batch, which leaves only with its token
 ruleset s: slice_t do
   rule "egress"
-    staged[s] > 0 & staging[s][0].phase = granted
+    queue_head(s, true) < staged[s]
+    & staging[s][queue_head(s, true)].phase = granted
     & credits[s] > 0
   ==>
+  var i: order_t;
   begin
+    i := queue_head(s, true);
     if queued[s] = QUEUE then
       error "input queue overflow";
     end;
-    alias b: staging[s][0] do
+    alias b: staging[s][i] do
     alias f: queue[s][queued[s]] do
       f.order := b.order;
       f.dest := b.dest;
@@ -349,12 +528,37 @@ ruleset s: slice_t do
     queued[s] := queued[s] + 1;
     credits[s] := credits[s] - 1;
 
-    if staging[s][0].sent = FLITS then
-      for i := 0 to BATCHES - 2 do
-        staging[s][i] := staging[s][i + 1];
+    if staging[s][i].sent = FLITS then
+      remove_batch(s, i);
+    end;
+  end;
+end;
+
+-- the local queue's head batch enters the own buffer ingress with its token,
+-- in a step that no crossbar flit for this slice can take
+ruleset s: slice_t do
+  rule "local"
+    queue_head(s, false) < staged[s]
+    & staging[s][queue_head(s, false)].phase = granted
+    & !crossbar_waiting(s)
+  ==>
+  var i: order_t;
+  var f: flit_rec_t;
+  begin
+    i := queue_head(s, false);
+    alias b: staging[s][i] do
+      if b.dest != s then
+        error "local batch granted another destination";
       end;
-      undefine staging[s][BATCHES - 1];
-      staged[s] := staged[s] - 1;
+      f.order := b.order;
+      f.dest := s;
+      f.token := b.token;
+      f.index := b.sent;
+      b.sent := b.sent + 1;
+    end;
+    write_flit(s, 1, f);
+    if staging[s][i].sent = FLITS then
+      remove_batch(s, i);
     end;
   end;
 end;
@@ -392,7 +596,7 @@ ruleset i: slice_t do
     end;
     credits[i] := credits[i] + 1;
 
-    write_flit(o, f);
+    write_flit(o, 0, f);
   end;
 end;
 
@@ -419,21 +623,11 @@ ruleset d: slice_t; k: entry_t do
     undefine token_owner[d][expected[d]];
     undefine window[d][k];
     expected[d] := (expected[d] + 1) % TOKENS;
-    release_wire[d] := release_wire[d] + 1;
-    released := released + 1;
-  end;
-end;
-
-ruleset d: slice_t do
-  rule "release credit"
-    release_wire[d] > 0
-  ==>
-  begin
     if free[d] = WINDOW then
       error "release credit beyond the window depth";
     end;
     free[d] := free[d] + 1;
-    release_wire[d] := release_wire[d] - 1;
+    released := released + 1;
   end;
 end;
 
@@ -448,8 +642,11 @@ end;
 ruleset both: boolean do
   startstate "reset"
   begin
-    mask[0] := both ? 3 : 2;
-    mask[1] := both ? 3 : 1;
+    for s: slice_t do
+      for d: slice_t do
+        remote_mask[s][d] := both | s != d;
+      end;
+    end;
     made := 0;
     numbered := 0;
     released := 0;
@@ -457,12 +654,13 @@ ruleset both: boolean do
     for s: slice_t do
       undefine staging[s];
       staged[s] := 0;
+      undefine types[s];
+      typed[s] := 0;
       credits[s] := QUEUE;
       undefine requests[s];
       pending[s] := 0;
       next_token[s] := 0;
       free[s] := WINDOW;
-      release_wire[s] := 0;
       undefine queue[s];
       queued[s] := 0;
       undefine holder[s];
@@ -475,10 +673,18 @@ ruleset both: boolean do
 end;
 
 invariant "one source holds the next patch_id"
-  !(pending[0] > 0 & pending[1] > 0
-    & requests[0][0].seq = next_seq & requests[1][0].seq = next_seq);
+  forall s: slice_t do
+    forall x: slice_t do
+      (heads(s, next_seq) & heads(x, next_seq)) -> s = x
+    end
+  end;
+
+invariant "one request type queued for each request without a grant"
+  forall s: slice_t do
+    typed[s] = pending[s] & typed[s] = outstanding(s)
+  end;
 
 invariant "window credits conserved"
   forall d: slice_t do
-    free[d] + release_wire[d] + held_tokens(d) = WINDOW
+    free[d] + held_tokens(d) = WINDOW
   end;

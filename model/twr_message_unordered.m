@@ -1,8 +1,8 @@
 -- the message model with grants out of request order across destinations. a
 -- request is granted as soon as its destination has a free entry, and only
--- one source's requests to the same destination keep their order. masks are
--- swapped (slice 0 sends surplus to slice 1 and slice 1 to slice 0). the
--- checker must report a deadlock.
+-- one source's requests to the same destination keep their order, so each
+-- grant is steered to its batch by the batch's identity. every other rule and
+-- check is the message model's. the checker must report an error.
 
 const
   SLICES: 2;
@@ -15,7 +15,7 @@ const
   BATCHES: 8;
 
 type
-  slice_t: 0..SLICES-1;
+  slice_t: scalarset(SLICES);
   token_t: 0..TOKENS-1;
   entry_t: 0..WINDOW-1;
   seq_t: 0..PATCHES;
@@ -23,8 +23,11 @@ type
   count_t: 0..BATCHES;
   flit_t: 0..FLITS-1;
   fill_t: 0..FLITS;
-  mask_t: 0..3;
   shape_t: 1..3;
+  place_t: 0..REQUESTS-1;
+
+  -- buffer ingress streams: 0 from the crossbar, 1 from the local queue
+  stream_t: 0..1;
 
   phase_t: enum { packing, requested, granted };
 
@@ -60,36 +63,39 @@ type
   end;
 
 var
-  mask: array[slice_t] of mask_t;
+  -- remote_mask[s][d] enables destination d for the surplus of slice s
+  remote_mask: array[slice_t] of array[slice_t] of boolean;
   made: seq_t;
   numbered: count_t;
   released: count_t;
 
-  -- source slices
+  -- source slices: both staging queues in one list in batch order, each
+  -- batch in the queue of its type (remote), and the types of the requests
+  -- whose grants are still to come
   staging: array[slice_t] of array[order_t] of staged_t;
   staged: array[slice_t] of count_t;
+  types: array[slice_t] of array[place_t] of boolean;
+  typed: array[slice_t] of 0..REQUESTS;
   credits: array[slice_t] of 0..QUEUE;
 
   -- token allocator
-  requests: array[slice_t] of array[0..REQUESTS-1] of request_t;
+  requests: array[slice_t] of array[place_t] of request_t;
   pending: array[slice_t] of 0..REQUESTS;
   next_token: array[slice_t] of token_t;
   free: array[slice_t] of 0..WINDOW;
-  release_wire: array[slice_t] of 0..WINDOW;
 
   -- crossbar
   queue: array[slice_t] of array[0..QUEUE-1] of flit_rec_t;
   queued: array[slice_t] of 0..QUEUE;
   holder: array[slice_t] of slice_t;
 
-  -- destination slices
+  -- destination slices, one batch context per ingress stream
   window: array[slice_t] of array[entry_t] of entry_rec_t;
-  filling: array[slice_t] of entry_t;
+  filling: array[slice_t] of array[stream_t] of entry_t;
   expected: array[slice_t] of token_t;
 
   -- batch holding each token, from grant to release
   token_owner: array[slice_t] of array[token_t] of order_t;
-  token_source: array[slice_t] of array[token_t] of slice_t;
 
 function outstanding(s: slice_t): count_t;
 var n: count_t;
@@ -103,23 +109,6 @@ begin
     end;
   end;
   return n;
-end;
-
-function destination(s: slice_t; remote: boolean): slice_t;
-begin
-  if !remote | mask[s] = 0 then
-    return s;
-  end;
-  if mask[s] = 1 then
-    return 0;
-  end;
-  if mask[s] = 2 then
-    return 1;
-  end;
-  if free[1] > free[0] then
-    return 1;
-  end;
-  return 0;
 end;
 
 function held_tokens(d: slice_t): count_t;
@@ -146,11 +135,12 @@ begin
   return staged[s];
 end;
 
-function first_requested(s: slice_t): count_t;
+-- head of the local (remote = false) or surplus (remote = true) queue
+function queue_head(s: slice_t; remote: boolean): count_t;
 begin
   for i: order_t do
     if i < staged[s] then
-      if staging[s][i].phase = requested then
+      if staging[s][i].remote = remote then
         return i;
       end;
     end;
@@ -158,14 +148,83 @@ begin
   return staged[s];
 end;
 
+-- oldest batch of one type still waiting for its grant
+function oldest_requested(s: slice_t; remote: boolean): count_t;
+begin
+  for i: order_t do
+    if i < staged[s] then
+      if staging[s][i].phase = requested & staging[s][i].remote = remote then
+        return i;
+      end;
+    end;
+  end;
+  return staged[s];
+end;
+
+function enabled_count(s: slice_t): 0..SLICES;
+var n: 0..SLICES;
+begin
+  n := 0;
+  for d: slice_t do
+    if remote_mask[s][d] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- destination of the request at position k of a run: the enabled
+-- destination of rank k among the source's enabled ones, rank 0 having the
+-- most free entries at the start of the cycle. with both slices enabled,
+-- first is the slice of rank 0, which the rule chooses among the slices
+-- that the allocator could rank first.
+function destination(s: slice_t; remote: boolean; k: 0..SLICES-1; first: slice_t): slice_t;
+var d: slice_t;
+begin
+  if !remote | enabled_count(s) = 0 then
+    return s;
+  end;
+  if enabled_count(s) = 1 then
+    for x: slice_t do
+      if remote_mask[s][x] then
+        d := x;
+      end;
+    end;
+    return d;
+  end;
+  if k % 2 = 0 then
+    return first;
+  end;
+  for x: slice_t do
+    if x != first then
+      d := x;
+    end;
+  end;
+  return d;
+end;
+
+function ranks_first(d: slice_t): boolean;
+begin
+  return forall x: slice_t do free[x] <= free[d] end;
+end;
+
 function all_done(): boolean;
 begin
   return (made = PATCHES | numbered = BATCHES) & released = numbered
     & forall s: slice_t do
-        staged[s] = 0 & pending[s] = 0 & queued[s] = 0
-        & credits[s] = QUEUE & release_wire[s] = 0
-        & free[s] = WINDOW & isundefined(holder[s]) & isundefined(filling[s])
+        staged[s] = 0 & pending[s] = 0 & typed[s] = 0 & queued[s] = 0
+        & credits[s] = QUEUE & free[s] = WINDOW & isundefined(holder[s])
+        & forall x: stream_t do isundefined(filling[s][x]) end
       end;
+end;
+
+-- a crossbar flit for slice d can move in this step
+function crossbar_waiting(d: slice_t): boolean;
+begin
+  return exists i: slice_t do
+    queued[i] > 0 & queue[i][0].dest = d
+    & (queue[i][0].index = 0 -> isundefined(holder[d]))
+  end;
 end;
 
 procedure add_batch(s: slice_t; remote: boolean; last: boolean);
@@ -182,13 +241,24 @@ begin
   numbered := numbered + 1;
 end;
 
-procedure write_flit(d: slice_t; f: flit_rec_t);
+procedure remove_batch(s: slice_t; i: order_t);
+begin
+  for j: order_t do
+    if j >= i & j < BATCHES - 1 then
+      staging[s][j] := staging[s][j + 1];
+    end;
+  end;
+  undefine staging[s][BATCHES - 1];
+  staged[s] := staged[s] - 1;
+end;
+
+procedure write_flit(d: slice_t; x: stream_t; f: flit_rec_t);
 var k: entry_t;
 var found: boolean;
 begin
   if f.index = 0 then
-    if !isundefined(filling[d]) then
-      error "header while a batch is being written";
+    if !isundefined(filling[d][x]) then
+      error "header while a batch of the same stream is being written";
     end;
     found := false;
     for e: entry_t do
@@ -204,13 +274,13 @@ begin
     window[d][k].token := f.token;
     window[d][k].written := 1;
     if FLITS > 1 then
-      filling[d] := k;
+      filling[d][x] := k;
     end;
   else
-    if isundefined(filling[d]) then
+    if isundefined(filling[d][x]) then
       error "point flit with no batch being written";
     end;
-    k := filling[d];
+    k := filling[d][x];
     alias w: window[d][k] do
       if isundefined(w.owner) then
         error "point flit into a free window entry";
@@ -219,10 +289,53 @@ begin
       assert w.written = f.index "flit out of order within a batch";
       w.written := w.written + 1;
       if w.written = FLITS then
-        undefine filling[d];
+        undefine filling[d][x];
       end;
     end;
   end;
+end;
+
+-- grant of request i of source s, steered to its batch by identity
+procedure grant(s: slice_t; i: place_t; d: slice_t);
+var t: token_t;
+var b: count_t;
+begin
+  t := next_token[d];
+  if !isundefined(token_owner[d][t]) then
+    error "token reused while outstanding";
+  end;
+  token_owner[d][t] := requests[s][i].order;
+  free[d] := free[d] - 1;
+  next_token[d] := (t + 1) % TOKENS;
+
+  b := staged[s];
+  for k: order_t do
+    if k < staged[s] then
+      if staging[s][k].order = requests[s][i].order then
+        b := k;
+      end;
+    end;
+  end;
+  if b = staged[s] then
+    error "grant with no request outstanding";
+  end;
+  if staging[s][b].phase != requested then
+    error "grant for a batch that is not waiting for one";
+  end;
+  staging[s][b].phase := granted;
+  staging[s][b].dest := d;
+  staging[s][b].token := t;
+
+  for k: place_t do
+    if k >= i & k + 1 < pending[s] then
+      requests[s][k] := requests[s][k + 1];
+      types[s][k] := types[s][k + 1];
+    end;
+  end;
+  undefine requests[s][pending[s] - 1];
+  undefine types[s][pending[s] - 1];
+  pending[s] := pending[s] - 1;
+  typed[s] := typed[s] - 1;
 end;
 
 -- api distributor hands the next patch to a cluster
@@ -243,7 +356,7 @@ ruleset s: slice_t; shape: shape_t do
   end;
 end;
 
--- token request
+-- token request, in batch order over both queues
 ruleset s: slice_t do
   rule "request"
     outstanding(s) < REQUESTS & first_packing(s) < staged[s]
@@ -256,78 +369,47 @@ ruleset s: slice_t do
     alias r: requests[s][pending[s]] do
       r.remote := b.remote;
       r.order := b.order;
+      types[s][typed[s]] := b.remote;
       b.phase := requested;
       undefine b.seq;
-      undefine b.remote;
       undefine b.last;
     end;
     end;
     pending[s] := pending[s] + 1;
+    typed[s] := typed[s] + 1;
   end;
 end;
 
 -- allocator grants any request whose destination has room, keeping only the
 -- order of one source's requests to the same destination
-ruleset s: slice_t; i: 0..REQUESTS-1 do
+ruleset s: slice_t; i: place_t; first: slice_t do
   rule "grant"
-    i < pending[s] & free[destination(s, requests[s][i].remote)] > 0
-    & forall j: 0..REQUESTS-1 do
-        j < i -> destination(s, requests[s][j].remote) != destination(s, requests[s][i].remote)
+    i < pending[s] & ranks_first(first)
+    & free[destination(s, requests[s][i].remote, 0, first)] > 0
+    & forall j: place_t do
+        j < i -> destination(s, requests[s][j].remote, 0, first)
+                   != destination(s, requests[s][i].remote, 0, first)
       end
   ==>
-  var d: slice_t;
-  var t: token_t;
-  var b: count_t;
   begin
-    d := destination(s, requests[s][i].remote);
-    t := next_token[d];
-    if !isundefined(token_owner[d][t]) then
-      error "token reused while outstanding";
-    end;
-    token_owner[d][t] := requests[s][i].order;
-    token_source[d][t] := s;
-    free[d] := free[d] - 1;
-    next_token[d] := (t + 1) % TOKENS;
-
-    b := staged[s];
-    for k: order_t do
-      if k < staged[s] then
-        if staging[s][k].order = requests[s][i].order then
-          b := k;
-        end;
-      end;
-    end;
-    if b = staged[s] then
-      error "grant with no request outstanding";
-    end;
-    if staging[s][b].phase != requested then
-      error "grant for a batch that is not waiting for one";
-    end;
-    staging[s][b].phase := granted;
-    staging[s][b].dest := d;
-    staging[s][b].token := t;
-
-    for k := 0 to REQUESTS - 2 do
-      if k >= i then
-        requests[s][k] := requests[s][k + 1];
-      end;
-    end;
-    undefine requests[s][REQUESTS - 1];
-    pending[s] := pending[s] - 1;
+    grant(s, i, destination(s, requests[s][i].remote, 0, first));
   end;
 end;
 
--- egress sends the oldest batch, which leaves only with its token
+-- egress sends the surplus queue's head batch, which leaves only with its token
 ruleset s: slice_t do
   rule "egress"
-    staged[s] > 0 & staging[s][0].phase = granted
+    queue_head(s, true) < staged[s]
+    & staging[s][queue_head(s, true)].phase = granted
     & credits[s] > 0
   ==>
+  var i: order_t;
   begin
+    i := queue_head(s, true);
     if queued[s] = QUEUE then
       error "input queue overflow";
     end;
-    alias b: staging[s][0] do
+    alias b: staging[s][i] do
     alias f: queue[s][queued[s]] do
       f.order := b.order;
       f.dest := b.dest;
@@ -341,12 +423,37 @@ ruleset s: slice_t do
     queued[s] := queued[s] + 1;
     credits[s] := credits[s] - 1;
 
-    if staging[s][0].sent = FLITS then
-      for i := 0 to BATCHES - 2 do
-        staging[s][i] := staging[s][i + 1];
+    if staging[s][i].sent = FLITS then
+      remove_batch(s, i);
+    end;
+  end;
+end;
+
+-- the local queue's head batch enters the own buffer ingress with its token,
+-- in a step that no crossbar flit for this slice can take
+ruleset s: slice_t do
+  rule "local"
+    queue_head(s, false) < staged[s]
+    & staging[s][queue_head(s, false)].phase = granted
+    & !crossbar_waiting(s)
+  ==>
+  var i: order_t;
+  var f: flit_rec_t;
+  begin
+    i := queue_head(s, false);
+    alias b: staging[s][i] do
+      if b.dest != s then
+        error "local batch granted another destination";
       end;
-      undefine staging[s][BATCHES - 1];
-      staged[s] := staged[s] - 1;
+      f.order := b.order;
+      f.dest := s;
+      f.token := b.token;
+      f.index := b.sent;
+      b.sent := b.sent + 1;
+    end;
+    write_flit(s, 1, f);
+    if staging[s][i].sent = FLITS then
+      remove_batch(s, i);
     end;
   end;
 end;
@@ -384,7 +491,7 @@ ruleset i: slice_t do
     end;
     credits[i] := credits[i] + 1;
 
-    write_flit(o, f);
+    write_flit(o, 0, f);
   end;
 end;
 
@@ -406,28 +513,16 @@ ruleset d: slice_t; k: entry_t do
     end;
     assert token_owner[d][expected[d]] = b "released batch is not the one granted this token";
     assert forall t: token_t do
-             isundefined(token_owner[d][t]) | token_source[d][t] != token_source[d][expected[d]]
-             | token_owner[d][t] >= b
-           end "destination released one source's batches out of order";
+             isundefined(token_owner[d][t]) | token_owner[d][t] >= b
+           end "destination released out of api order";
     undefine token_owner[d][expected[d]];
-    undefine token_source[d][expected[d]];
     undefine window[d][k];
     expected[d] := (expected[d] + 1) % TOKENS;
-    release_wire[d] := release_wire[d] + 1;
-    released := released + 1;
-  end;
-end;
-
-ruleset d: slice_t do
-  rule "release credit"
-    release_wire[d] > 0
-  ==>
-  begin
     if free[d] = WINDOW then
       error "release credit beyond the window depth";
     end;
     free[d] := free[d] + 1;
-    release_wire[d] := release_wire[d] - 1;
+    released := released + 1;
   end;
 end;
 
@@ -438,23 +533,28 @@ rule "finished"
 begin
 end;
 
--- remote masks swapped
-startstate "reset"
+-- remote masks: swapped single destinations, or both enabled
+ruleset both: boolean do
+  startstate "reset"
   begin
-    mask[0] := 2;
-    mask[1] := 1;
+    for s: slice_t do
+      for d: slice_t do
+        remote_mask[s][d] := both | s != d;
+      end;
+    end;
     made := 0;
     numbered := 0;
     released := 0;
     for s: slice_t do
       undefine staging[s];
       staged[s] := 0;
+      undefine types[s];
+      typed[s] := 0;
       credits[s] := QUEUE;
       undefine requests[s];
       pending[s] := 0;
       next_token[s] := 0;
       free[s] := WINDOW;
-      release_wire[s] := 0;
       undefine queue[s];
       queued[s] := 0;
       undefine holder[s];
@@ -462,11 +562,16 @@ startstate "reset"
       undefine filling[s];
       expected[s] := 0;
       undefine token_owner[s];
-      undefine token_source[s];
     end;
+  end;
+end;
+
+invariant "one request type queued for each request without a grant"
+  forall s: slice_t do
+    typed[s] = pending[s] & typed[s] = outstanding(s)
   end;
 
 invariant "window credits conserved"
   forall d: slice_t do
-    free[d] + release_wire[d] + held_tokens(d) = WINDOW
+    free[d] + held_tokens(d) = WINDOW
   end;
