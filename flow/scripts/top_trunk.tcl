@@ -1,12 +1,7 @@
-# The slices' clock: a trunk along the spine with equal taps. A root buffer at the spine's centre
-# drives one branch buffer for each half, and each branch two tap buffers, one for each column of
-# slices, each tap in the spine between the column's two clock pins. The top's own tree is then
-# padded at its root so that the top registers reach the slice registers' mean arrival: the
-# taps' arrival plus the slice's insertion delay from its slow view.
-source $::env(FLOW_SCRIPTS)/clock_arrivals.tcl
+# clock trunk and H-tree, placed before the tree builder runs
 set block [ord::get_db_block]
-set buf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set driver_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
 proc twr_place_buffer { block master name x y } {
   set inst [odb::dbInst_create $block $master $name]
@@ -22,184 +17,239 @@ proc twr_clock_net { block name } {
   return $net
 }
 
-# the slice pins by column, from their positions
+proc twr_drive { block master name x y input } {
+  set inst [twr_place_buffer $block $master $name $x $y]
+  [$inst findITerm A] connect $input
+  set net [twr_clock_net $block $name]
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+proc twr_centre { iterms } {
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    set sx [expr { $sx + $x }]
+    set sy [expr { $sy + $y }]
+  }
+  return [list [expr { int($sx / [llength $iterms]) }] [expr { int($sy / [llength $iterms]) }]]
+}
+
+# loads of the clock port
+set port [$block findBTerm clk]
+set source [$port getNet]
+set slice_pins {}
+set gate_cells {}
+set register_pins {}
+foreach iterm [$source getITerms] {
+  set master [[[$iterm getInst] getMaster] getName]
+  if { $master eq "twr_slice" } {
+    lappend slice_pins $iterm
+  } elseif { [string match ICG* $master] } {
+    lappend gate_cells [$iterm getInst]
+  } elseif { [string match *DF* $master] } {
+    lappend register_pins $iterm
+  } else {
+    error "unexpected load on the clock port: [[$iterm getInst] getName] ($master)"
+  }
+}
+if { [llength $slice_pins] != 8 } {
+  error "expected eight slice clk pins on the clock port, found [llength $slice_pins]"
+}
+
+# slice pins by column, from their positions
 set columns [dict create]
-set source_name ""
-foreach entry $::twr_slice_clk_pins {
-  lassign $entry inst_name source_name
-  set iterm [[$block findInst $inst_name] findITerm clk]
+set spine_y 0.0
+foreach iterm $slice_pins {
   lassign [$iterm getAvgXY] ok x y
-  dict lappend columns $x [list $iterm $y]
+  dict lappend columns $x $iterm
+  set spine_y [expr { $spine_y + $y / 8.0 }]
 }
-set source [$block findNet $source_name]
-if { $source eq "NULL" } {
-  error "clock source net $source_name not found"
-}
+set spine_y [expr { int($spine_y) }]
 set xs [lsort -integer [dict keys $columns]]
 if { [llength $xs] != 4 } {
   error "expected four columns of slices, found [llength $xs]"
 }
-set spine_y 0
+set root_x [expr { ([lindex $xs 0] + [lindex $xs 1] + [lindex $xs 2] + [lindex $xs 3]) / 4 }]
+
+# a leaf cluster for each slice: the top's sinks nearest to its column on its side of the spine
+set ::twr_slice_clk_pins {}
+set cluster_slice [dict create]
+set cluster_registers [dict create]
+set cluster_gates [dict create]
 foreach x $xs {
-  foreach pin [dict get $columns $x] {
-    set spine_y [expr { $spine_y + [lindex $pin 1] }]
+  foreach iterm [dict get $columns $x] {
+    lassign [$iterm getAvgXY] ok px py
+    set name [[$iterm getInst] getName]
+    dict set cluster_slice "$x [expr { $py > $spine_y }]" [string range $name [string length u_slice] end]
+    lappend ::twr_slice_clk_pins [list $name [$source getName]]
   }
 }
-set spine_y [expr { $spine_y / 8.0 }]
 
-set root_x [expr { ([lindex $xs 0] + [lindex $xs 3]) / 2.0 }]
-set root [twr_place_buffer $block $buf_master slice_trunk_root $root_x $spine_y]
-[$root findITerm A] connect $source
-set trunk [twr_clock_net $block slice_trunk]
-[$root findITerm Y] connect $trunk
+proc twr_cluster_of { iterm } {
+  upvar xs xs spine_y spine_y
+  lassign [$iterm getAvgXY] ok px py
+  set column [lindex $xs 0]
+  foreach x $xs {
+    if { abs($px - $x) < abs($px - $column) } {
+      set column $x
+    }
+  }
+  return "$column [expr { $py > $spine_y }]"
+}
 
+foreach iterm $register_pins {
+  dict lappend cluster_registers [twr_cluster_of $iterm] $iterm
+}
+
+# A clock gate whose registers lie in several clusters gets a clone in each, so that every gated
+# tree stays inside one cluster; the gate keeps the registers of its largest cluster. The gates
+# of pclk are split alike, and their clones join pclk's own tree.
+set pclk_gates {}
+foreach iterm [[[$block findBTerm pclk] getNet] getITerms] {
+  if { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+    lappend pclk_gates [$iterm getInst]
+  }
+}
+set cloned 0
+foreach gate [concat $gate_cells $pclk_gates] {
+  set on_clk [expr { [lsearch -exact $gate_cells $gate] >= 0 }]
+  set gclk [[$gate findITerm GCLK] getNet]
+  set parts [dict create]
+  foreach iterm [$gclk getITerms] {
+    if { [$iterm isInputSignal] } {
+      dict lappend parts [twr_cluster_of $iterm] $iterm
+    }
+  }
+  set largest ""
+  dict for {key pins} $parts {
+    if { $largest eq "" || [llength $pins] > [llength [dict get $parts $largest]] } {
+      set largest $key
+    }
+  }
+  dict for {key pins} $parts {
+    set owner $gate
+    if { $key ne $largest } {
+      set index [dict get $cluster_slice $key]
+      set owner [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_s$index"]
+      lassign [twr_centre $pins] cx cy
+      $owner setLocation $cx $cy
+      $owner setPlacementStatus PLACED
+      foreach pin {ENA SE} {
+        [$owner findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      if { !$on_clk } {
+        [$owner findITerm CLK] connect [[$gate findITerm CLK] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gclk getName]_s$index"]
+      $net setSigType CLOCK
+      [$owner findITerm GCLK] connect $net
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr cloned
+    }
+    if { $on_clk } {
+      dict lappend cluster_gates $key [$owner findITerm CLK]
+    }
+  }
+}
+puts "clock gates: [llength $gate_cells] on clk, [llength $pclk_gates] on pclk, $cloned clones"
+
+foreach iterm $slice_pins {
+  $iterm disconnect
+}
+foreach iterm $register_pins {
+  $iterm disconnect
+}
+foreach gate $gate_cells {
+  [$gate findITerm CLK] disconnect
+}
+
+# trunk: an input buffer beside the pin, then one wire down the channel to the root
+lassign [$port getFirstPinLocation] ok pin_x pin_y
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set input_x [expr { min(max($pin_x, [$core xMin]), [$core xMax] - [$trunk_master getWidth]) }]
+set input_y [expr { min(max($pin_y, [$core yMin]), [$core yMax] - $row_height) }]
+set trunk [twr_drive $block $trunk_master clk_input $input_x $input_y $source]
+set root [twr_drive $block $trunk_master clk_root $root_x $spine_y $trunk]
+
+# two branches and four taps at equal distances, each tap with its column's two slice pins and a
+# column buffer for the top's clusters beside them
+set ::twr_clock_taps {}
+set leaf_nets {}
 foreach half {0 1} {
   set x0 [lindex $xs [expr { 2 * $half }]]
   set x1 [lindex $xs [expr { 2 * $half + 1 }]]
-  set branch [twr_place_buffer $block $buf_master slice_trunk_branch$half [expr { ($x0 + $x1) / 2.0 }] $spine_y]
-  [$branch findITerm A] connect $trunk
-  set branch_net [twr_clock_net $block slice_trunk_branch$half]
-  [$branch findITerm Y] connect $branch_net
+  set branch [twr_drive $block $trunk_master clk_branch$half [expr { ($x0 + $x1) / 2 }] $spine_y $root]
   foreach x [list $x0 $x1] {
-    set tap [twr_place_buffer $block $buf_master slice_trunk_tap_$x $x $spine_y]
-    [$tap findITerm A] connect $branch_net
-    set tap_net [twr_clock_net $block slice_clk_tap_$x]
-    [$tap findITerm Y] connect $tap_net
-    foreach pin [dict get $columns $x] {
-      [lindex $pin 0] connect $tap_net
+    set column [lsearch $xs $x]
+    set tap [twr_drive $block $trunk_master clk_tap$column $x $spine_y $branch]
+    lappend ::twr_clock_taps [$tap getName]
+    foreach iterm [dict get $columns $x] {
+      $iterm connect $tap
     }
-  }
-}
-
-# insertion delay of the slice at the slow corner, written with its views
-set latency_file $::env(SLICE_VIEWS)/twr_slice_slow_latency.txt
-if { ![file exists $latency_file] } {
-  error "slice insertion delay not found: $latency_file"
-}
-set f [open $latency_file]
-set slice_insertion [lindex [gets $f] 0]
-close $f
-
-proc twr_mean_slice_pin_arrival { } {
-  set sum 0.0
-  foreach entry $::twr_slice_clk_pins {
-    set sum [expr { $sum + [get_property [get_pins [lindex $entry 0]/clk] arrival_max_rise] }]
-  }
-  return [expr { $sum / [llength $::twr_slice_clk_pins] }]
-}
-
-# registers behind a clock gate: collected from each gate's output through clock buffers
-proc twr_gated_register_pins { block } {
-  set pins {}
-  foreach inst [$block getInsts] {
-    if { ![string match ICG* [[$inst getMaster] getName]] } {
-      continue
-    }
-    set todo [list [[$inst findITerm GCLK] getNet]]
-    while { [llength $todo] > 0 } {
-      set net [lindex $todo 0]
-      set todo [lrange $todo 1 end]
-      if { $net eq "NULL" } {
-        continue
-      }
-      foreach it [$net getITerms] {
-        if { ![$it isInputSignal] } {
+    set column_net [twr_drive $block $driver_master clk_column$column $x $spine_y $tap]
+    foreach side {0 1} {
+      set key "$x $side"
+      set index [dict get $cluster_slice $key]
+      foreach {kind prefix} {registers clk_leaf gates clk_gate} {
+        set pins {}
+        if { [dict exists [set cluster_$kind] $key] } {
+          set pins [dict get [set cluster_$kind] $key]
+        }
+        if { [llength $pins] == 0 } {
           continue
         }
-        set master [[[$it getInst] getMaster] getName]
-        if { [string match BUF* $master] } {
-          lappend todo [[[$it getInst] findITerm Y] getNet]
-        } elseif { [string match *DF* $master] && [[$it getMTerm] getName] eq "CLK" } {
-          lappend pins "[[$it getInst] getName]/CLK"
+        lassign [twr_centre $pins] cx cy
+        set net [twr_drive $block $driver_master $prefix$index $cx $cy $column_net]
+        foreach iterm $pins {
+          $iterm connect $net
         }
+        if { $kind eq "registers" } {
+          lappend leaf_nets [$net getName]
+        }
+        puts [format "%s%s: %d sinks around (%.1f, %.1f) um" $prefix $index [llength $pins] \
+          [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
       }
     }
   }
-  return $pins
 }
 
-# insert one delay buffer ahead of an input pin
-proc twr_pad_input { block master iterm name } {
-  lassign [$iterm getAvgXY] ok x y
-  set net [$iterm getNet]
-  set pad [twr_place_buffer $block $master $name $x $y]
-  [$pad findITerm A] connect $net
-  set next [twr_clock_net $block $name]
-  [$pad findITerm Y] connect $next
-  $iterm disconnect
-  $iterm connect $next
-}
-
-# The builder puts the clock gates on a tree of their own and balances it against the register
-# tree only roughly; its root is padded until the gated registers reach the others' mean.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-# the pclk domain has no slice to meet
-set clk_registers [twr_register_clock_pins clk]
-set gated [twr_gated_register_pins $block]
-set gate_root [$block findInst clkbuf_0_$source_name]
-if { [llength $gated] > 0 && $gate_root ne "NULL" } {
-  set gated_set [dict create]
-  foreach pin $gated {
-    dict set gated_set $pin 1
-  }
-  set ungated {}
-  foreach name $clk_registers {
-    if { ![dict exists $gated_set $name] } {
-      lappend ungated $name
-    }
-  }
-  set gate_pads 0
-  set gated_at [twr_mean_arrival $gated]
-  set ungated_at [twr_mean_arrival $ungated]
-  puts [format "gated registers (%d) at %.1f ps, ungated (%d) at %.1f ps" [llength $gated] $gated_at \
-    [llength $ungated] $ungated_at]
-  while { $gated_at < $ungated_at - 8.0 && $gate_pads < 40 } {
-    twr_pad_input $block $delay_master [$gate_root findITerm A] gate_tree_pad$gate_pads
-    incr gate_pads
-    estimate_parasitics -placement
-    set gated_at [twr_mean_arrival $gated]
-    set ungated_at [twr_mean_arrival $ungated]
-  }
-  puts [format "gate tree padded by %d buffers: gated registers at %.1f ps, ungated at %.1f ps" $gate_pads \
-    $gated_at $ungated_at]
-}
-
-# the top tree's roots are the other loads of the source net
-set tree_roots {}
-foreach it [$source getITerms] {
-  if { [$it isInputSignal] && [[$it getInst] getName] ne "slice_trunk_root" } {
-    lappend tree_roots $it
+# The builder makes trees below the leaf drivers, below every clock gate and for pclk, and
+# nowhere above them. The gate drivers reach their gates directly, since a tree there only adds
+# latency that the gated registers don't need. The list goes into CTS_ARGS, which the flow reads
+# after this hook.
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
 
-set pins_at [twr_mean_slice_pin_arrival]
-set regs_at [twr_mean_arrival $clk_registers]
-set target [expr { $pins_at + $slice_insertion }]
-puts [format "slice pins at %.1f ps, slice registers at %.1f ps, top registers at %.1f ps (slow)" \
-  $pins_at $target $regs_at]
-
-# pad the top tree at its roots, one delay buffer at a time, measured after each
-set pads 0
-set pad_net $source
-while { $regs_at < $target - 8.0 && $pads < 40 } {
-  lassign [[lindex $tree_roots 0] getAvgXY] ok ax ay
-  set pad [twr_place_buffer $block $delay_master top_tree_pad$pads $ax $ay]
-  [$pad findITerm A] connect $pad_net
-  set next [twr_clock_net $block top_tree_pad$pads]
-  [$pad findITerm Y] connect $next
-  foreach it $tree_roots {
-    $it disconnect
-    $it connect $next
+# pclk's ungated registers get a leaf driver too, so that they can be padded to its gates
+set pclk_net [[$block findBTerm pclk] getNet]
+set pclk_registers {}
+foreach iterm [$pclk_net getITerms] {
+  if { [string match *DF* [[[$iterm getInst] getMaster] getName]] } {
+    lappend pclk_registers $iterm
   }
-  set pad_net $next
-  incr pads
-  estimate_parasitics -placement
-  set regs_at [twr_mean_arrival $clk_registers]
 }
-set pins_at [twr_mean_slice_pin_arrival]
-puts [format "top tree padded by %d buffers: top registers at %.1f ps against %.1f ps" $pads $regs_at \
-  [expr { $pins_at + $slice_insertion }]]
-foreach entry $::twr_slice_clk_pins {
-  puts [format "  %s clk at %.1f ps" [lindex $entry 0] [get_property [get_pins [lindex $entry 0]/clk] arrival_max_rise]]
+if { [llength $pclk_registers] } {
+  lassign [twr_centre $pclk_registers] cx cy
+  foreach iterm $pclk_registers {
+    $iterm disconnect
+  }
+  set net [twr_drive $block $driver_master pclk_leaf $cx $cy $pclk_net]
+  foreach iterm $pclk_registers {
+    $iterm connect $net
+  }
+  lappend leaf_nets [$net getName]
 }
+lappend leaf_nets [$pclk_net getName]
+
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $leaf_nets " "]]]
+puts [format "clock trunk: root at (%.1f, %.1f) um, %d nets for the tree builder" \
+  [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $spine_y] [llength $leaf_nets]]
