@@ -91,12 +91,18 @@ for { set slice 0 } { $slice < $link_width } { incr slice } {
   }
 }
 
-# clock, reset, APB and test at the west end of the spine, clock in the middle
+# clock in the middle of the north edge, over the channel between slices 5 and 6, on an M5 track
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_origin [ord::dbu_to_microns [lindex [$m5_grid getGridPatternX 0] 0]]
+set m5_pitch [ord::dbu_to_microns [lindex [$m5_grid getGridPatternX 0] 2]]
+set channel_middle [expr {$margin_x + 2 * $slice_width + 1.5 * $channel}]
+set clock_x [expr {$m5_origin + round(($channel_middle - $m5_origin) / $m5_pitch) * $m5_pitch}]
+place_pin -pin_name clk -layer M5 -location [list $clock_x $die_uy] -pin_size {0.024 0.36} \
+  -force_to_die_boundary
+
+# reset, APB and test at the west end of the spine
 set spine_low [expr {$lower_y + $slice_height + 2.0}]
 set spine_high [expr {$upper_y - 2.0}]
-set spine_middle [expr {($spine_low + $spine_high) / 2.0}]
-place_pin -pin_name clk -layer M4 -location [list 0 $spine_middle] -pin_size {0.36 0.024} \
-  -force_to_die_boundary
 set west_pins {}
 foreach pattern {pclk presetn rst_n apb_* test_mode scan_en scan_in* scan_out* mbist_*} {
   set group {}
@@ -109,12 +115,8 @@ set pitch [expr {($spine_high - $spine_low) / ([llength $west_pins] + 1)}]
 set index 0
 foreach name $west_pins {
   incr index
-  set y [expr {$spine_low + $index * $pitch}]
-  if { abs($y - $spine_middle) < $pitch / 2.0 } {
-    set y [expr {$y + $pitch / 2.0}]
-  }
-  place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size {0.36 0.024} \
-    -force_to_die_boundary
+  place_pin -pin_name $name -layer M4 -location [list 0 [expr {$spine_low + $index * $pitch}]] \
+    -pin_size {0.36 0.024} -force_to_die_boundary
 }
 
 foreach bterm [$block getBTerms] {
@@ -124,3 +126,200 @@ foreach bterm [$block getBTerms] {
 }
 
 source $::env(FLOW_SCRIPTS)/scan_replace.tcl
+
+# crossbar placed by destination
+# Each input queue stands beside its source slice, and each output's arbiter, multiplexer and
+# registers beside its destination, so a cut across the spine carries each source bus once. The
+# spine registers stay free and go where the bus needs them. Gates are found by their fan-in
+# cones: a gate that feeds one output joins it, else one that feeds one input queue joins that.
+proc is_boundary { inst } {
+  set master [$inst getMaster]
+  return [expr {[$master getType] eq "BLOCK" || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]}]
+}
+
+proc fanin_cone { seeds } {
+  set cone [dict create]
+  set nets [dict create]
+  set pending $seeds
+  for { set index 0 } { $index < [llength $pending] } { incr index } {
+    set inst [lindex $pending $index]
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [dict exists $nets $net] } {
+        continue
+      }
+      dict set nets $net 1
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" } {
+        continue
+      }
+      set source [$driver getInst]
+      if { ![is_boundary $source] } {
+        dict set cone [$source getName] $source
+        lappend pending $source
+      }
+    }
+  }
+  return $cone
+}
+
+proc fanin_boundary { inst } {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    if { [is_boundary [$driver getInst]] } {
+      lappend found [$driver getInst]
+    } else {
+      lappend found {*}[fanin_boundary [$driver getInst]]
+    }
+  }
+  return $found
+}
+
+set registers [dict create]
+set register_group [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [regexp {^u_xbar/g_(input|output)\\\[([0-7])\\\]\.([a-z_]+)} $name -> side port stage] } {
+    dict lappend registers $side$port $inst
+    dict set register_group $name $side$port
+  }
+}
+
+set cones [dict create]
+dict for {key seeds} $registers {
+  foreach name [dict keys [fanin_cone $seeds]] {
+    dict lappend cones $name $key
+  }
+}
+
+# A gate in more than one cone or in none, such as a bus buffer behind a head register or an
+# inverter at a port, joins the group whose registers alone feed it.
+set members [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $register_group $name] } {
+    if { ![string match *.spine_* $name] } {
+      dict lappend members [dict get $register_group $name] $inst
+    }
+    continue
+  }
+  if { [string match u_token_alloc/* $name] } {
+    dict lappend members allocator $inst
+    continue
+  }
+  if { [regexp {^u_(apb_regs|cfg_cdc|test_ctrl|reset)/} $name] } {
+    dict lappend members west $inst
+    continue
+  }
+  if { ![string match u_xbar/* $name] || [is_boundary $inst] } {
+    continue
+  }
+  set keys [expr {[dict exists $cones $name] ? [dict get $cones $name] : {}}]
+  set outputs [lsearch -all -inline $keys output*]
+  set inputs [lsearch -all -inline $keys input*]
+  if { [llength $outputs] == 1 } {
+    dict lappend members [lindex $outputs 0] $inst
+  } elseif { [llength $outputs] == 0 && [llength $inputs] == 1 } {
+    dict lappend members [lindex $inputs 0] $inst
+  } else {
+    set sources {}
+    foreach register [fanin_boundary $inst] {
+      set register_name [$register getName]
+      if { [dict exists $register_group $register_name] } {
+        lappend sources [dict get $register_group $register_name]
+      }
+    }
+    set sources [lsort -unique $sources]
+    if { [llength $sources] == 1 } {
+      dict lappend members [lindex $sources 0] $inst
+    }
+  }
+}
+
+# fences
+# Queues and outputs take bands along the slice edges, under the slice's egress and ingress pins;
+# the allocator sits at the centre and the APB side with the configuration crossing at the west
+# end, both in the middle of the spine. Each height follows from its group's area at half fill, in whole rows, and the sides
+# lie on the site grid, or the placement check finds cells astride them.
+set fill 0.5
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set core [$block getCoreArea]
+set core_lx [ord::dbu_to_microns [$core xMin]]
+set core_ly [ord::dbu_to_microns [$core yMin]]
+set spine_bottom [expr {$lower_y + $slice_height}]
+set spine_middle [expr {($spine_bottom + $upper_y) / 2.0}]
+set band_bottom [expr {$core_ly + ceil(($spine_bottom + 1.0 - $core_ly) / $row_height) * $row_height}]
+set band_top [expr {$core_ly + floor(($upper_y - 1.0 - $core_ly) / $row_height) * $row_height}]
+
+proc group_area { insts } {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc make_fence { name insts lx ly ux uy } {
+  upvar 1 core_lx core_lx site_width site_width
+  set lx [expr {$core_lx + ceil(($lx - $core_lx) / $site_width) * $site_width}]
+  set ux [expr {$core_lx + floor(($ux - $core_lx) / $site_width) * $site_width}]
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $lx] [ord::microns_to_dbu $ly] \
+    [ord::microns_to_dbu $ux] [ord::microns_to_dbu $uy]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  set area [group_area $insts]
+  utl::info FLW 940 [format "fence %s: %d cells, %.0f um2 in (%.2f %.2f) (%.2f %.2f), %.0f%%" $name \
+    [llength $insts] $area $lx $ly $ux $uy [expr {100.0 * $area / (($ux - $lx) * ($uy - $ly))}]]
+}
+
+proc band_height { insts width } {
+  upvar 1 fill fill row_height row_height
+  return [expr {ceil([group_area $insts] / ($width * $fill) / $row_height) * $row_height}]
+}
+
+set band_width 48.0
+for { set slice 0 } { $slice < 8 } { incr slice } {
+  set column_x [expr {$margin_x + ($slice % 4) * ($slice_width + $channel)}]
+  foreach side {input output} offset {4.0 59.0} {
+    set insts [dict get $members $side$slice]
+    set height [band_height $insts $band_width]
+    set lx [expr {$column_x + $offset}]
+    if { $slice < 4 } {
+      make_fence ${side}_$slice $insts $lx $band_bottom [expr {$lx + $band_width}] \
+        [expr {$band_bottom + $height}]
+    } else {
+      make_fence ${side}_$slice $insts $lx [expr {$band_top - $height}] [expr {$lx + $band_width}] \
+        $band_top
+    }
+  }
+}
+
+foreach name {allocator west} width {70.0 40.0} {
+  set insts [dict get $members $name]
+  set height [band_height $insts $width]
+  set ly [expr {$core_ly + round(($spine_middle - $height / 2.0 - $core_ly) / $row_height) * $row_height}]
+  if { $name eq "allocator" } {
+    set lx [expr {$die_ux / 2.0 - $width / 2.0}]
+  } else {
+    set lx $core_lx
+  }
+  make_fence $name $insts $lx $ly [expr {$lx + $width}] [expr {$ly + $height}]
+}

@@ -9,10 +9,10 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "non-default rules cleared on $cleared nets"
 
-# The first pass keeps the congestion that global routing leaves (runs/top_route.rst). With no
-# repair at global route and no power recovery, the flow's incremental pair has nothing to
-# reroute, and its closing call would reject the congestion: both become no-ops, and the full
-# call accepts the congestion.
+# With TWR_ALLOW_CONGESTION set, the congestion that global routing leaves is kept for detailed
+# routing, as in the first pass. With no repair at global route and no power recovery, the flow's
+# incremental pair has nothing to reroute, and its closing call would reject the congestion: both
+# become no-ops, and the full call accepts the congestion.
 if { [info exists ::env(TWR_ALLOW_CONGESTION)] && [llength [info commands ::twr_global_route]] == 0 } {
   rename ::global_route ::twr_global_route
   proc ::global_route { args } {

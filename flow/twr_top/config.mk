@@ -37,14 +37,14 @@ export TWR_DFF_LIB = $(WC_NLDM_DFF_LIB_FILE)
 export CLOCK_GATE_MIN_FLOPS = 8
 
 # floorplan
-# Two rows of four slices with 11.664 um channels and a 60.016 um spine. The slice origins sit on
+# Two rows of four slices with 11.664 um channels and a 63.6 um spine. The slice origins sit on
 # the 0.432 um grid of sites and M5 tracks in x, and on the M6 track grid in y for both orientations.
-export DIE_AREA = 0 0 503.28 286.88
-export CORE_AREA = 1.08 1.08 502.2 285.8
+export DIE_AREA = 0 0 503.28 290.464
+export CORE_AREA = 1.08 1.08 502.2 289.384
 export TOP_MARGIN_X = 4.32
 export TOP_MARGIN_Y = 4.352
 export TOP_CHANNEL = 11.664
-export TOP_SPINE = 60.016
+export TOP_SPINE = 63.6
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
@@ -53,7 +53,7 @@ export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 
 # placement
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export SCAN_CHAINS = clk {32 33} pclk {34}
 export PLACE_DENSITY = 0.60
@@ -72,10 +72,14 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/twr_post_cts.tcl
 export TWR_FLOW_SDC = $(PROJECT_ROOT)/constraints/twr_top_flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-# strong buffers and balanced levels: of three trees tried on the placed top, this one spread the
-# registers least (p95 794 ps, max 803 ps at SS before repair, against 807/819 stock)
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+# The builder works only below the nets that top_trunk.tcl appends here with -clk_nets: the leaf
+# drivers, the clock gates and pclk. The trunk above them is placed by that script.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list "BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L"
+# The slice's views give its insertion delay with an ideal edge at clk. Behind the top's taps, flat
+# timing (placement estimates, routed slice) measured the slice registers' mean 5.6 ps (slow) and
+# 3.3 ps (fast) later than the views predict, so the top's registers are balanced to that.
+export TWR_SLICE_INSERTION_OFFSET = 5.6 3.3
 export HOLD_SLACK_MARGIN = 3
 export SETUP_SLACK_MARGIN = 5
 
