@@ -56,8 +56,25 @@ slice-final:
 	$(ORFS_SLICE) $(SLICE_CORNERS) do-finish
 	$(ORFS_SLICE) do-gds
 
-# slice views for the top, one session for each corner; SLICE_VIEW_STAGE = 3_place gives early views
-SLICE_VIEW_STAGE ?= 6_final
+# ECO on the routed slice: hold, slew and routing violations that the final stage leaves are
+# repaired on 6_final and written as 6_1_fill of the eco variant, whose final stage and GDS the
+# views and the hand-off take. SLICE_ECO_SPEF names a folder with sign-off's SS.spef and FF.spef
+# of the same database; left empty, the ECO extracts its own.
+SLICE_ECO_SPEF ?=
+SLICE_ECO_ROUTE_ITERATIONS ?= 10
+SLICE_ECO_RESULTS := $(SLICE_WORK)/results/asap7/twr_slice/eco
+.PHONY: slice-eco
+slice-eco:
+	$(ORFS_SLICE) $(SLICE_CORNERS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(SLICE_RESULTS)/6_final.odb ECO_SPEF_DIR=$(SLICE_ECO_SPEF) \
+	  ECO_DRC_REPORT=$(SLICE_WORK)/reports/asap7/twr_slice/base/5_route_drc.rpt \
+	  ECO_ROUTE_ITERATIONS=$(SLICE_ECO_ROUTE_ITERATIONS)
+	$(ORFS_SLICE) $(SLICE_CORNERS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	$(ORFS_SLICE) FLOW_VARIANT=eco do-gds
+
+# slice views for the top, one session for each corner, from the ECO's database; they stay in the
+# base results, where the top reads them. SLICE_VIEW_STAGE = 3_place gives early views.
+SLICE_VIEW_STAGE ?= ../eco/6_final
 .PHONY: slice-abstract
 slice-abstract:
 	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl \
@@ -67,16 +84,16 @@ slice-abstract:
 	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_STAGE=$(SLICE_VIEW_STAGE) ABSTRACT_CORNER=fast CORNER=BC
 
-# the slice's hand-off set where sign-off and the top read it
+# the slice's hand-off set where sign-off and the top read it, from the ECO's final stage
 .PHONY: slice-handoff
-slice-handoff: slice-abstract
+slice-handoff: slice-eco slice-abstract
 	cp $(SLICE_RESULTS)/twr_slice.lef $(SLICE_RESULTS)/twr_slice_slow.lib $(SLICE_RESULTS)/twr_slice_typical.lib \
 	  $(SLICE_RESULTS)/twr_slice_fast.lib $(SLICE_WORK)/
-	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_WORK)/final.odb
-	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/final.gds
-	cp $(SLICE_RESULTS)/6_final.v $(SLICE_WORK)/final.v
-	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_WORK)/final.spef
-	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_WORK)/final.sdc
+	cp $(SLICE_ECO_RESULTS)/6_final.odb $(SLICE_WORK)/final.odb
+	cp $(SLICE_ECO_RESULTS)/6_final.gds $(SLICE_WORK)/final.gds
+	cp $(SLICE_ECO_RESULTS)/6_final.v $(SLICE_WORK)/final.v
+	cp $(SLICE_ECO_RESULTS)/6_final.spef $(SLICE_WORK)/final.spef
+	cp $(SLICE_ECO_RESULTS)/6_final.sdc $(SLICE_WORK)/final.sdc
 
 .PHONY: top-synth
 top-synth:
@@ -107,16 +124,16 @@ top-cts:
 
 # Late detailed-routing passes run on one thread for about 3 minutes each on the slice, whatever
 # is left; the first pass of the top stops after TOP_ROUTE_ITERATIONS and keeps what remains.
-# Global routing of the top leaves about 20 congested spots at the spine's centre after 25
-# rounds (runs/top_route.rst); the first pass keeps them for detailed routing after 5 rounds.
-# The incremental reroutes after repair at global route took over 20 minutes each on the
-# congested spine, so the first pass repairs only after the tree and after routing.
+# With the crossbar placed by destination, global routing of the placed top ends without overflow
+# after 7 rounds, so a route that still overflows stops here; TWR_ALLOW_CONGESTION=1 keeps the
+# congestion for detailed routing instead. Repair at global route stays off: its incremental
+# reroutes took over 20 minutes each on the first pass's congested spine and have not been timed since.
 TOP_ROUTE_ITERATIONS ?= 1
-TOP_GRT_ARGS ?= -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
+TOP_GRT_ARGS ?= -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 .PHONY: top-route
 top-route:
 	$(ORFS_TOP) clean_route
-	$(ORFS_TOP) $(SLICE_CORNERS) GLOBAL_ROUTE_ARGS='$(TOP_GRT_ARGS)' SKIP_INCREMENTAL_REPAIR=1 TWR_ALLOW_CONGESTION=1 \
+	$(ORFS_TOP) $(SLICE_CORNERS) GLOBAL_ROUTE_ARGS='$(TOP_GRT_ARGS)' SKIP_INCREMENTAL_REPAIR=1 \
 	  MAX_REPAIR_ANTENNAS_ITER_GRT= do-grt
 	$(ORFS_TOP) $(SLICE_CORNERS) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -74,8 +74,10 @@ foreach {name side orient below} $plan {
   }
   if { $below != "" } {
     set lower [[$block findInst $below] getBBox]
-    if { [$box yMin] != [$lower yMax] || [$box xMin] != [$lower xMin] } {
-      fail "$name is not stacked on $below"
+    # the planned gap keeps the upper macro's lowest pin clear of the lower macro's blockage
+    set gap [ord::microns_to_dbu $::env(SLICE_MACRO_GAP)]
+    if { [$box yMin] != [$lower yMax] + $gap || [$box xMin] != [$lower xMin] } {
+      fail "$name is not stacked on $below with a gap of $::env(SLICE_MACRO_GAP) um"
     }
   }
   set inst_halo [$inst getHalo]

@@ -1,5 +1,6 @@
-# each SRAM clock pin taken off before the tree joins the ungated leaf net whose driving clock
-# buffer is nearest to it, so that the macros sit on the register tree at leaf latency
+# each SRAM clock pin taken off before the tree gets a buffer of its own, a copy of the nearest
+# ungated leaf buffer on that buffer's input net, so that the macros sit on the register tree at
+# leaf latency and the leaf's registers do not carry the macro's clock pin
 if { ![info exists ::twr_sram_clk_pins] } {
   set ::twr_sram_clk_pins {}
 }
@@ -38,6 +39,16 @@ proc twr_ungated_nets { block root_name } {
   return [dict values $seen]
 }
 
+proc twr_leaf_driver { net } {
+  foreach it [$net getITerms] {
+    if { [$it isOutputSignal] } {
+      return $it
+    }
+  }
+  return ""
+}
+
+set index 0
 foreach entry $::twr_sram_clk_pins {
   lassign $entry inst_name root_name
   set inst [$block findInst $inst_name]
@@ -69,7 +80,17 @@ foreach entry $::twr_sram_clk_pins {
   if { $best eq "" } {
     error "no ungated leaf clock net found for $inst_name"
   }
-  $iterm connect $best
-  puts [format "sram %s clock on %s, driver %.1f um away" $inst_name [$best getName] \
+  set leaf_buffer [[twr_leaf_driver $best] getInst]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "sram_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lassign [$leaf_buffer getLocation] lx ly
+  $buffer setLocation $lx $ly
+  $buffer setPlacementStatus PLACED
+  puts [format "sram %s clock from a copy of %s, %.1f um away" $inst_name [$leaf_buffer getName] \
     [expr { $best_d / double([$block getDbUnitsPerMicron]) }]]
+  incr index
 }

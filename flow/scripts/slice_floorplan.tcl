@@ -12,6 +12,9 @@ set centre_x [expr {$die_ux / 2.0}]
 # sram columns
 # Each bank is two macros stacked, 84 um tall. The column starts 44 rows above the core edge,
 # which centres it and puts the macro M4 pins on M4 tracks (row 0.27, track 0.048).
+# The upper macro's lowest pin (rd_out[0]) lies 48 nm above its edge, and the lower macro's M4
+# blockage is wide metal, which needs 72 nm, so abutted macros leave that pin without a legal
+# access. The gap between them is a whole number of M4 tracks, so the upper pins stay on tracks.
 proc place_bank { name x y orient } {
   set inst [[ord::get_db_block] findInst $name]
   if { $inst == "NULL" || [[$inst getMaster] getName] != "fakeram_256x64" } {
@@ -26,10 +29,11 @@ set macro_height [ord::dbu_to_microns [$macro getHeight]]
 set column_y [expr {$core_ly + 44 * 0.27}]
 set west_x $core_lx
 set east_x [expr {$core_ux - $macro_width}]
+set upper_y [expr {$column_y + $macro_height + $::env(SLICE_MACRO_GAP)}]
 place_bank u_xbuf/u_bank0_lo/u_macro $west_x $column_y MY
-place_bank u_xbuf/u_bank0_hi/u_macro $west_x [expr {$column_y + $macro_height}] MY
+place_bank u_xbuf/u_bank0_hi/u_macro $west_x $upper_y MY
 place_bank u_xbuf/u_bank1_lo/u_macro $east_x $column_y R0
-place_bank u_xbuf/u_bank1_hi/u_macro $east_x [expr {$column_y + $macro_height}] R0
+place_bank u_xbuf/u_bank1_hi/u_macro $east_x $upper_y R0
 
 # keep-out around every macro; rows are cut to the same margin by the tapcell step
 set halo_dbu [ord::microns_to_dbu $::env(SLICE_MACRO_HALO)]
@@ -83,7 +87,7 @@ set egress [port_names {xeg_valid xeg_last xeg_dest* xeg_token* xeg_bank xeg_dat
   tok_req_*}]
 set middle_west [port_names {rst_n slice_id* cfg_valid cfg_capacity* test_mode scan_en scan_in*}]
 set middle_east [port_names {stat_in_flits* stat_out_flits* mbist_* scan_out*}]
-set ingress [port_names {xin_valid xin_last xin_src* xin_token* xin_bank xin_data* tok_gnt_*
+set ingress [port_names {xin_valid xin_last xin_token* xin_bank xin_data* tok_gnt_*
   rel_valid}]
 spread_pins $egress M5 north [expr {$centre_x - 46.0}] [expr {$centre_x - 8.0}]
 spread_pins $middle_west M5 north [expr {$centre_x - 8.0}] [expr {$centre_x - 0.5}]

@@ -3,8 +3,11 @@
 
 source $::env(FLOW_SCRIPTS)/hang_macro_clocks.tcl
 source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
-if { [info exists ::twr_slice_clk_pins] } {
-  source $::env(FLOW_SCRIPTS)/top_trunk.tcl
+if { $::env(DESIGN_NAME) eq "twr_slice" } {
+  source $::env(FLOW_SCRIPTS)/slice_clock_balance.tcl
+}
+if { [info exists ::twr_clock_taps] } {
+  source $::env(FLOW_SCRIPTS)/top_clock_balance.tcl
 }
 
 # the SDC's port budgets count from the mean arrival of the built tree

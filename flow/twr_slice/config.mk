@@ -30,11 +30,13 @@ export TWR_DFF_LIB = $(WC_NLDM_DFF_LIB_FILE)
 export CLOCK_GATE_MIN_FLOPS = 8
 
 # floorplan
-# Core 112.752 x 106.92 um (2088 sites, 396 rows) holds the scan netlist, taps and macros at 53%.
-export DIE_AREA = 0 0 114.912 109.08
-export CORE_AREA = 1.08 1.08 113.832 108.0
+# Core 127.008 x 119.34 um (2352 sites, 442 rows) holds the scan netlist, taps and macros at 53%
+# (8,037 um2 with the local staging queue); the die width stays a multiple of the 0.432 um M5 pitch.
+export DIE_AREA = 0 0 129.168 121.5
+export CORE_AREA = 1.08 1.08 128.088 120.42
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/slice_floorplan.tcl
 export SLICE_MACRO_HALO = 2.0
+export SLICE_MACRO_GAP = 0.096
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -68,13 +70,22 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram
 
 # clock tree: SRAM clock pins on the register tree, port budgets from the built tree, then repair
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/slice_pre_cts.tcl
+export SLICE_PORT_BUFFER_INSET = 3.0
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/twr_post_cts.tcl
 export TWR_FLOW_SDC = $(PROJECT_ROOT)/constraints/twr_slice_flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# branches are balanced after the tree to within this of the latest branch at SS, well inside the
+# 17.5 ps register window, so that routing's own parasitics have room
+export SLICE_CLOCK_BALANCE_TOLERANCE = 4
 # hold repaired with margin for the flat timing of the top (a few ps worse than the block alone)
 export HOLD_SLACK_MARGIN = 3
 export SETUP_SLACK_MARGIN = 5
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_post_grt.tcl
+# repair_design at global route reads estimated parasitics, which left the slowest nets a few
+# percent under the slew that extraction gives at sign-off
+export SLEW_MARGIN = 20
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl

@@ -1,0 +1,10 @@
+# Pin access on ASAP7 takes much of M2 and M3, yet the platform's flat 25% adjustment let global
+# routing fill M2 to its last track in a fifth of the logic column's cells, and detailed routing's
+# first pass then left 13,345 violations, nearly all on M2 and M3. These adjustments cap M2 at 40%
+# and M3 at 55% of their tracks and move that demand to M4 to M6. They are set here, not in the
+# floorplan, because the placer reads the floorplan's adjustments for its own congestion estimate.
+set_global_routing_layer_adjustment M2 0.60
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.15
