@@ -25,6 +25,7 @@ early: slice-place top-synth
 -include model/model.mk
 -include flow/flow.mk
 -include flow/ir.mk
+-include flow/eco.mk
 -include scripts/scripts.mk
 -include scripts/combined_ir.mk
 -include scripts/gatesim.mk

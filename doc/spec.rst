@@ -1260,17 +1260,125 @@ tracks (0.192 um) per bit, the bus spans 98.3 um of the 106 um edge.
 Top
 ---
 
-The top is about 500 x 290 um. Slices 0 to 3 form the lower row from west to east in R0 and slices 4 to 7 the upper
-row in MX, with 12 um channels between neighbours. The row width is 4 * 112 + 3 * 12 = 484 um. The height is
-2 * 106 + 60 = 272 um with the spine, leaving about 8 um and 9 um of margin at the die edges.
+The top is 503.28 x 290.464 um, with its core 1.08 um inside the die edge. Slices 0 to 3 form the lower row
+from west to east in R0 and slices 4 to 7 the upper row in MX, 11.664 um apart. The slice is 114.912 x 109.08 um,
+so the rows are 4 * 114.912 + 3 * 11.664 = 494.64 um wide and, with the 63.6 um spine, 2 * 109.08 + 63.6 =
+281.76 um high. Margins of 4.32 um (west and east) and 4.352 um (south and north) hold the port buffers. Slice
+origins lie on the 0.432 um grid of sites and M5 tracks in x and on the M6 track grid in y in both orientations,
+so every slice pin lands on a track. Rows exist only in the spine and in the margins, and the channels carry
+only the return buses as straight wires.
 
-The spine holds the input queues and output registers of slices c and c + 4 under column c, the spine registers
-and arbiters and the allocator at the centre, and the APB registers, handshakes, test controller and reset logic at
-the west end. Its height is set by the horizontal wires at the centre (estimate): the crossbar buses of the four
-western slices in both directions (4 * 141 + 4 * 142 = 1,132), their token ports (4 * 37 = 148), and the
-configuration, status, test and scan wires of the eastern slices (about 250), about 1,500 in all and up to 1,800
-depending on placement. M4 and M6 give 2,187 tracks in 60 um, so the spine routes at 70 to 82% of its horizontal
-tracks. The top's own cells (about 17,000, some 2,500 um2, estimate) fill under a tenth of the spine.
+The crossbar is placed by destination. The input queue of source s (head register, three entries, destination
+and pointer registers, their clock gates and the credit register) stands in a band along the spine edge of
+slice s, under the slice's egress pins. The arbiter, multiplexer and output registers of output d stand in a
+band under the ingress pins of slice d. Each source then drives one bus of 138 bits (payload, last, token and
+bank) along the spine to the eight multiplexers, and no cut across the spine carries a bus twice. The spine
+registers between multiplexer and output register are left to the placer, which puts them beside their
+outputs. The token allocator stands at the centre of the spine. The APB registers, the configuration crossing,
+the test controller and the reset logic stand at the west end, next to their pins.
+
+Each group is held by an exclusive placement region. Registers are found by name, and a gate joins the output
+or queue whose fan-in cone alone contains it. A gate in several cones or in none, such as a bus buffer behind
+a head register, joins the group whose registers alone drive it. A band is 48 um wide, the allocator 70 um and
+the west group 40 um, and each height is the group's cell area at half fill in whole rows, so the boxes follow
+the netlist. For the first pass's netlist they are:
+
+.. list-table:: Placement regions (um)
+   :header-rows: 1
+
+   * - group
+     - cells
+     - x
+     - y
+     - height
+   * - input queue s
+     - 1,457 to 1,750
+     - Xs + 4.05 to Xs + 51.95
+     - up from 114.48 (lower row), down from 175.77 (upper row)
+     - 12.42 to 12.96
+   * - output d
+     - 923 to 1,061
+     - Xs + 59.02 to Xs + 106.97
+     - as the input queues
+     - 6.48 to 7.02
+   * - token allocator
+     - 6,624
+     - 216.65 to 286.63
+     - 131.49 to 159.03
+     - 27.54
+   * - APB, configuration crossing, test controller, reset
+     - 3,154
+     - 1.08 to 41.04
+     - 130.68 to 159.84
+     - 29.16
+
+Xs is 4.32 + 126.576 * (s mod 4) for slice s. The regions fill their boxes to 49 to 50%, and the spine's middle,
+about 35 um high, is left to the spine registers and to the buffers that placement and repair add.
+
+Spine height
+~~~~~~~~~~~~
+
+The spine's height is set by the horizontal wires that cross a vertical cut of it. The worst cut lies between
+columns 0 and 1, where all eight source buses, the token ports of slices 0 and 4 and the configuration, status
+and test wires of the six slices east of it cross:
+
+.. list-table:: Wires across the cut between columns 0 and 1
+   :header-rows: 1
+
+   * - nets
+     - wires
+   * - source buses, 8 * 138
+     - 1,104
+   * - requests and grants between the two sources west of the cut and the six outputs east of it, and back
+     - 48
+   * - token ports of slices 0 and 4 (request 23, grant 13, release 1), 2 * 37
+     - 74
+   * - capacity, status and test of slices 1, 2, 3, 5, 6 and 7 (16 + 32 + 10), 6 * 58
+     - 348
+   * - REMOTE_MASK to the allocator, and cfg_valid, rst_n, test_mode, scan_en, mbist_en and mbist_start
+     - 70
+   * - total
+     - 1,644
+
+The cut at the centre carries 1,618 wires (four slices' token ports, 32 requests and grants) and the others
+fewer. The spine's horizontal tracks are on M2, M4 and M6:
+
+.. list-table:: Horizontal tracks in 1 um of spine height
+   :header-rows: 1
+
+   * - layer
+     - tracks
+     - less power
+     - less pin access
+     - less 25% adjustment
+   * - M2 (seven tracks in each 0.27 um row)
+     - 25.9
+     - 22.2
+     - 11.1
+     - 8.3
+   * - M4 (48 nm)
+     - 20.8
+     - 20.8
+     - 20.8
+     - 15.6
+   * - M6 (64 nm)
+     - 15.6
+     - 11.2
+     - 11.2
+     - 8.4
+   * - total
+     - 62.3
+     - 54.2
+     - 43.1
+     - 32.3
+
+One M2 track in each row lies under the follow-pin rail. The VDD and VSS straps on M6 (0.288 um wide, 0.096 um
+apart, every 2.7 um) cover 12 of the 42 tracks of each pitch. Pin access is allowed half of M2 in the spine's
+rows. The cut may use at most 80% of what is left, 25.9 wires per um, so the worst cut needs 1,644 / 25.9 =
+63.5 um. The spine is 63.6 um, the nearest height at which the upper row's origin stays on the M6 track grid
+(a spine height of 0.048 um above a multiple of 0.064 um). The top's own cells (6,707 um2 after placement) fill
+21% of the spine. Global routing of the placed top ends without overflow (run record Top floorplan with the
+crossbar placed by destination).
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -1280,25 +1388,67 @@ tracks. The top's own cells (about 17,000, some 2,500 um2, estimate) fill under 
    * - south
      - ``clin_*`` and ``clout_*`` of slices 0 to 3, under each slice's own pins
    * - north
-     - ``clin_*`` and ``clout_*`` of slices 4 to 7, over each slice's own pins
+     - ``clin_*`` and ``clout_*`` of slices 4 to 7, over each slice's own pins, and ``clk`` on M5 at x = 251.628 um,
+       over the channel between slices 5 and 6
    * - west
-     - ``l2r0_in`` at the lower row, ``l2r1_in`` at the upper row, and in the spine band ``clk``, ``rst_n``,
+     - ``l2r0_in`` at the lower row, ``l2r1_in`` at the upper row, and in the spine band ``rst_n``,
        ``pclk``, ``presetn``, ``apb_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_*``
    * - east
      - ``l2r0_out`` at the lower row, ``l2r1_out`` at the upper row
 
 The return-bus pins line up with the slice bits, so each bus crosses every channel as straight wires. The spine band
-of the west edge carries 160 pins in 60 um. The top has 4,304 signal pins.
+of the west edge carries 159 pins in 59.6 um. The top has 4,304 signal pins.
 
 Clock tree
 ==========
 
-The clock enters at the west end of the spine and runs 250 um to the root at the spine centre. From there a
-balanced trunk along the spine centre reaches a tap under each column, with 124 um to each half-row branch point
-and 62 um to each column centre. Each tap feeds the two slice ``clk`` pins above and below it, 30 um away, so every
-slice pin is 216 um from the root. The top's registers hang on leaf clusters padded to match the slice's internal
-insertion delay from its Liberty view. The SRAM clock pins hang on the register tree. Flops and clock buffers use
-LVT.
+The clock pin sits in the middle of the north edge, over the channel between slices 5 and 6. An input buffer
+beside the pin drives one wire down the channel, about 145 um, to the root buffer at the spine's centre. The
+channel has no rows, so that wire carries no repeater. From the root an H-tree of equal arms runs along the
+spine's centre line: one column pitch (126.6 um) to a branch buffer at the middle of each half-row, and half a pitch
+(63.3 um) on to a tap at each column centre. Each tap drives the two slice ``clk`` pins above and below it, half a
+spine (about 32 um) away, and one column buffer for the top's leaf clusters beside those two slices. Every slice
+pin is therefore about 366 um of wire and four buffers from the clock pin.
+
+.. list-table:: Clock tree levels
+   :header-rows: 1
+
+   * - level
+     - cells
+     - load
+   * - input buffer
+     - 1 BUFx16f
+     - channel wire to the root
+   * - root
+     - 1 BUFx16f
+     - two branch arms of 126.6 um
+   * - branch
+     - 2 BUFx16f
+     - two tap arms of 63.3 um
+   * - tap
+     - 4 BUFx16f
+     - two slice ``clk`` pins and one column buffer
+   * - column buffer
+     - 4 BUFx12
+     - the drivers of the column's clusters
+   * - cluster drivers
+     - one BUFx12 for the registers and one for the clock gates of each cluster
+     - a builder tree below the register driver, the gates directly
+
+A leaf cluster holds the top's registers and clock gates nearest to one slice's column on that slice's side of the
+spine. A clock gate whose registers fall into several clusters is cloned, one copy in each, so that no gated tree
+leaves its cluster. The tree builder makes a tree only below each cluster's register driver, below every clock
+gate and for ``pclk``. Delay buffers ahead of each column buffer, each register driver and each clock gate then
+bring every group of top registers to the target latency, the mean arrival of the slice registers, which is the
+slice pins' arrival plus the slice's insertion delay. A slice takes that delay inside its own tree, so the top's
+registers need the same amount after the tap, and both halves of every path between a slice and the top registers
+beside it part only at the tap. The ``pclk`` gates and the ungated ``pclk`` registers are padded to the latest of
+them. Hold buffers repair the paths that remain after this balance and do not balance the tree. The SRAM clock
+pins hang on the register tree. Flops and clock buffers use LVT.
+
+The budget from the clock pin to any register is about 450 ps at SS. The slice's insertion delay from its views
+is 236.5 ps at SS (the late mean of 248.3 ps without its 5% derate), which leaves about 213 ps from the clock pin
+to the slice pins.
 
 The 100 ps skew limit is budgeted as arrival windows around one target latency:
 
@@ -1317,7 +1467,9 @@ The 100 ps skew limit is budgeted as arrival windows around one target latency:
 A slice register lies within 15 + 17.5 = 32.5 ps of the target and a top register within 17.5 ps. The farthest
 pair is two slice registers in different slices, 65 ps apart, a slice and a top register are at most 50 ps apart,
 and two top registers at most 35 ps. The remaining 35 ps of the limit cover the 5% derate on the non-common part of
-the tree, which is 35 ps for a non-common latency of 350 ps (estimate). The flat timing script checks the windows.
+the tree. Two registers beside one tap part there and have about 240 ps each to their sinks at SS, 24 ps of
+derate. Registers under the two outer taps part at the root and add the branch and tap stages (about 100 ps,
+estimate), 34 ps of derate. The flat timing script checks the windows.
 
 Timing budgets
 ==============
@@ -1441,7 +1593,90 @@ before any cell is placed.
 
 The virus pattern is the bench's sustained run: every slice moves a flit each way every cycle with inverting data,
 both return buses toggle, and every SRAM is accessed every cycle (each bank takes one write and one read in every
-two cycles).
+two cycles). The combined IR script takes each net's toggles and high time from that run on the final netlist,
+over the bench's measured window of 2,000 cycles, and scales the power by 1.25.
+
+Hot spots
+---------
+
+A hot spot is a connected group of map bins (2 um in the slice, 5 um at the top) whose worst cell is within 80% of
+the level's peak. Each level's own drop is mapped: the slice fed at its M6 pins, the top at its bumps with every
+slice drawing its current at its pins. The maps of the first pass, at 1.25 times virus power, give these spots
+(slice routed, top globally routed, top activity with every input and slice output toggling each cycle, because
+the first-pass top netlist fails the bench at slice 5's exchange data bit 74 before the measured window):
+
+.. list-table:: Hot spots before the grid ECO (% of 0.63 V at 1.25 times)
+   :header-rows: 1
+   :widths: 10 8 26 10 46
+
+   * - level
+     - rail
+     - place (um)
+     - peak
+     - cells, worst clock cell near
+   * - slice
+     - VDD
+     - 0 to 4, 8 to 12
+     - 0.296%
+     - return-bus input and hold buffers at the row ends under bank 0, no clock cell within 5 um
+   * - slice
+     - VDD
+     - 112 to 114, 98 to 100
+     - 0.259%
+     - return-bus output buffers above bank 1, leaf buffer at 0.070% (0.936% combined)
+   * - slice
+     - VDD
+     - 112 to 114, 10 to 12
+     - 0.252%
+     - return-bus output buffers under bank 1, leaf buffer at 0.095% (1.190% combined)
+   * - slice
+     - VSS
+     - 0 to 2, 6 to 12
+     - 0.199%
+     - return-bus input buffers under bank 0, no clock cell
+   * - top
+     - VDD
+     - 250 to 300, 110 to 160
+     - 1.564%
+     - crossbar east of the spine centre, the worst cell a register leaf buffer at 1.564%
+   * - top
+     - VDD
+     - 195 to 250, 150 to 175
+     - 1.390%
+     - crossbar output registers, leaf buffer at 1.379%
+   * - top
+     - VDD
+     - 160 to 205, 110 to 150
+     - 1.375%
+     - crossbar input queues and allocator, clock gate buffer at 1.375%
+   * - top
+     - VSS
+     - 0 to 5, 210 to 245
+     - 1.293%
+     - hold buffers at the west end of the spine, no clock cell
+   * - top
+     - VSS
+     - 160 to 250, 110 to 170
+     - 1.291%
+     - crossbar, input-queue clock buffer at 1.283%
+
+The reorder window is not a hot spot: its cells peak below 0.11% in the slice. The slice's spots lie at the ends
+of the rows above and below the macro columns, where the rails run 1.1 um past the outermost M5 strap to the core
+edge and the return-bus buffers draw the most current. The top's lie in the crossbar at the spine centre, where the
+M7 straps stand 10.8 um apart and the M6 straps carry the current between them.
+
+The grid ECO adds straps of the same width on the strap layer of each level between the existing pairs over every
+spot, half a pair pitch across (0.864 um in the slice on M5, 5.376 um at the top on M7), with copies of the
+existing straps' via stacks, in tracks that no signal wire, pin or cell shape uses. It leaves cells, signal
+wiring, pins and outline as routed, which its own sign-off configuration checks against the routed database.
+Its targets, set from the maps above, are:
+
+* every slice spot at most 0.25% at 1.25 times, 15% below the worst spot, since halving the strap pitch at a row
+  end halves the length of rail that feeds it while the via stacks stay;
+* every top spot at most 1.5% at 1.25 times, the top's design target, which the crossbar spot misses by 0.06%.
+
+The combined IR script measures each spot again in the same boxes after the ECO and fails a level whose spot
+exceeds its target.
 
 Verification
 ============

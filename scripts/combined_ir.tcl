@@ -32,13 +32,83 @@ if { $::env(IR_STEP) == "power" } {
   }
   close $stream
 
+  # wire load
+  if { [env_var_exists_and_non_empty IR_SPEF] } {
+    read_spef $::env(IR_SPEF)
+    puts "combined ir $level: parasitics from $::env(IR_SPEF)"
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    puts "combined ir $level: parasitics estimated from placement"
+  }
+
   # virus activity
-  # Every input toggles each cycle, and at the top every slice output too, as in the grid-only
-  # runs.
-  set_power_activity -input -activity 1.0
-  if { $level == "top" } {
-    set_power_activity -pins [get_pins -of_objects [get_cells u_slice*] -filter "direction == output"] \
-      -activity 1.0
+  # With a workload file, every net takes the toggles and high time that the bench's sustained
+  # run gave it over the measured window. Without one, every input toggles each cycle, and at the
+  # top every slice output too, as in the grid-only runs.
+  if { [env_var_exists_and_non_empty IR_ACTIVITY] } {
+    set stream [open $::env(IR_ACTIVITY) r]
+    gets $stream header
+    if { ![regexp {cycles (\d+) samples (\d+)} $header -> cycles samples] } {
+      error "combined ir: $::env(IR_ACTIVITY) starts without its window"
+    }
+    gets $stream
+    # The simulator keeps an escaped name's backslash and closing space.
+    while { [gets $stream line] >= 0 } {
+      lassign [split $line ,] name toggles high
+      set counts([string trim [string map {\\ {}} $name]]) [list $toggles $high]
+    }
+    close $stream
+    set clock [get_clocks clk]
+    set annotated 0
+    set missing {}
+    foreach net [$block getNets] {
+      if { [$net getSigType] == "POWER" || [$net getSigType] == "GROUND" } {
+        continue
+      }
+      set name [string map {\\ {}} [$net getName]]
+      set drivers {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          lappend drivers [[sta::find_instance [[$iterm getInst] getName]] find_pin \
+            [[$iterm getMTerm] getName]]
+        }
+      }
+      set ports {}
+      foreach bterm [$net getBTerms] {
+        if { [$bterm getIoType] == "INPUT" } {
+          lappend ports [get_ports [string map {\\ {}} [$bterm getName]]]
+        }
+      }
+      if { [llength $drivers] + [llength $ports] == 0 } {
+        continue
+      }
+      if { ![info exists counts($name)] } {
+        lappend missing $name
+        continue
+      }
+      lassign $counts($name) toggles high
+      set activity [expr {double($toggles) / $cycles}]
+      set duty [expr {double($high) / $samples}]
+      if { [llength $drivers] > 0 } {
+        set_power_activity -pins $drivers -activity $activity -duty $duty -clock $clock
+      }
+      if { [llength $ports] > 0 } {
+        set_power_activity -input_ports $ports -activity $activity -duty $duty -clock $clock
+      }
+      incr annotated
+    }
+    puts [format "combined ir %s: workload activity over %d cycles on %d nets, %d driven nets not in %s" \
+      $level $cycles $annotated [llength $missing] $::env(IR_ACTIVITY)]
+    if { [llength $missing] > 0.01 * $annotated } {
+      error "combined ir: [llength $missing] nets have no activity, such as [lindex $missing 0]"
+    }
+  } else {
+    set_power_activity -input -activity 1.0
+    if { $level == "top" } {
+      set_power_activity -pins [get_pins -of_objects [get_cells u_slice*] -filter "direction == output"] \
+        -activity 1.0
+    }
   }
   set scene [sta::cmd_scene]
 
