@@ -11,7 +11,7 @@ set centre_x [expr {$die_ux / 2.0}]
 
 # sram columns
 # Each bank is two macros stacked, 84 um tall. The column starts 44 rows above the core edge,
-# which centres it and puts the macro M4 pins on M4 tracks (row 0.27, track 0.048).
+# which puts the macro M4 pins on M4 tracks (row 0.27, track 0.048).
 # The upper macro's lowest pin (rd_out[0]) lies 48 nm above its edge, and the lower macro's M4
 # blockage is wide metal, which needs 72 nm, so abutted macros leave that pin without a legal
 # access. The gap between them is a whole number of M4 tracks, so the upper pins stay on tracks.

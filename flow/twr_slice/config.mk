@@ -30,10 +30,12 @@ export TWR_DFF_LIB = $(WC_NLDM_DFF_LIB_FILE)
 export CLOCK_GATE_MIN_FLOPS = 8
 
 # floorplan
-# Core 127.008 x 119.34 um (2352 sites, 442 rows) holds the scan netlist, taps and macros at 53%
-# (8,037 um2 with the local staging queue); the die width stays a multiple of the 0.432 um M5 pitch.
-export DIE_AREA = 0 0 129.168 121.5
-export CORE_AREA = 1.08 1.08 128.088 120.42
+# Core 131.328 x 115.56 um (2432 sites, 428 rows) holds the scan netlist, taps and macros at 53%
+# (8,037 um2 with the local staging queue). The die width is a multiple of the 0.432 um M5 pitch,
+# and its height leaves 0.024 um over the 0.064 um M6 pitch, as the first outline did, so that a
+# mirrored slice's M6 tracks stay on the top's grid.
+export DIE_AREA = 0 0 133.488 117.72
+export CORE_AREA = 1.08 1.08 132.408 116.64
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/slice_floorplan.tcl
 export SLICE_MACRO_HALO = 2.0
 export SLICE_MACRO_GAP = 0.096

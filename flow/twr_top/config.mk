@@ -39,8 +39,8 @@ export CLOCK_GATE_MIN_FLOPS = 8
 # floorplan
 # Two rows of four slices with 11.664 um channels and a 63.6 um spine. The slice origins sit on
 # the 0.432 um grid of sites and M5 tracks in x, and on the M6 track grid in y for both orientations.
-export DIE_AREA = 0 0 503.28 290.464
-export CORE_AREA = 1.08 1.08 502.2 289.384
+export DIE_AREA = 0 0 577.584 307.744
+export CORE_AREA = 1.08 1.08 576.504 306.664
 export TOP_MARGIN_X = 4.32
 export TOP_MARGIN_Y = 4.352
 export TOP_CHANNEL = 11.664
