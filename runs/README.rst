@@ -30,6 +30,9 @@ top_clock_tree, 5 to 7    clock tree, trials  not repaired          not run     
 top_clock_tree, taken     clock tree          -27.2                 -62.1       -10.7      not run   not run  not recorded
 top_route, stock          global route        not timed             not timed   not timed  22 gc     not run  not recorded
 top_signoff               global route only   not timed             not timed   not timed  10,401    not run  not recorded
+top_clock_tree_north      clock tree          +4.7                  0           +1.6       not run   not run  not recorded
+top_floorplan             global route        -183.1 / +42.3        not run     -29.1      0         not run  6,707 (top)
+slice_rebuild             detailed route (1)  +6.9                  0           -0.03      0         22,427   8,152
 ========================  ==================  ====================  ==========  =========  ========  =======  ==============
 
 The two top_power_grid rows are grid-only IR runs at the top's floorplan. The first grid failed
@@ -46,3 +49,9 @@ at floorplan, Slice synthesis mapping (the adder map run), Slice placement (the 
 placements and the floorplan check), Top placement (all three top placements), Slice clock
 tree, Top clock tree, Top routing, Slice: first whole sign-off run and Top: first whole sign-off
 run.
+
+Rows of this pass: top_clock_tree_north ran on the first floorplan with the clock pin moved
+(runs/top_clock_tree_north.rst); top_floorplan is placement and a global route without the
+tree (runs/top_floorplan_destination.rst), WNS at placement and at global route;
+slice_rebuild is the slice of RTL 02f9eed, whose DRC figure is detailed routing's first pass
+before the run was ended for memory (runs/slice_rebuild.rst).

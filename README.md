@@ -4,7 +4,7 @@ Culross-TWR is the tessellation work redistributor of an eight-cluster GPU. Each
 (`twr_slice`) splits tessellated patches into batches of domain points, keeps its own share and sends the
 surplus to other clusters through an 8x8 crossbar in the top (`twr_top`). Every batch carries a token from
 the top's allocator, so each cluster receives its batches in API order. The block is built for ASAP7 at
-1.1 GHz as eight hardened slices of about 19,000 cells and four 256x64 SRAM macros each, around a top of about
+1.1 GHz as eight hardened slices of about 26,000 cells and four 256x64 SRAM macros each, around a top of about
 32,000 cells. The specification is in `doc/spec.rst`, the port and register reference in `doc/interface.rst`
 and the review table in `doc/design_review.rst`.
 
@@ -13,33 +13,35 @@ and the review table in `doc/design_review.rst`.
 The picture shows the routed slice from its GDS (slice sign-off run, flow 785d694): bank 0 macros in the
 west column, bank 1 in the east column, logic and routing between them.
 
-**The design is not signed off.** Both levels have been through a whole `signoff run`: the slice routed
-(runs/slice_signoff.rst), the top in a first pass with its clock trunk and global routes only, since global
-routing left congestion at the spine's centre (runs/top_route.rst, runs/top_signoff.rst). `signoff/pending`
-lists every check that is not met, with its figure.
+**The design is not signed off.** The recorded sign-off runs (runs/slice_signoff.rst, runs/top_signoff.rst)
+are the first pass's, on the RTL before the local path and the allocator revision. The current RTL
+(02f9eed) passes every bench run at both levels; its slice has been through the clock tree and global
+routing, and the top's new floorplan and clock tree through global routing and the tree on the first
+pass's netlist. Neither level of the current RTL has been detail-routed. `signoff/pending` lists every
+check that is not met, with its figure.
 
 ## RTL freeze
 
-The RTL is frozen at commit dcc871c (the last change under rtl/; this declaration lands with the
-first full pass). A later RTL change needs a reason from a report, a review or a failing test, and
-the run that shows it. Outline at freeze, as `make outline` measures it on the floorplan databases
-(cells, taps and macros over the core):
+The RTL is frozen at commit 02f9eed: the local path for local batches (the slice's second staging queue
+and ingress stream) and the allocator's one grant per source each cycle, both with their reasons in the
+run table and the review table (findings 13 and 14). A later RTL change needs a reason from a report, a
+review or a failing test, and the run that shows it. One such reason is already known: the crossbar's
+grant loop crosses the spine in one cycle once the crossbar is placed by destination (-183.1 ps at
+placement, runs/top_floorplan_destination.rst).
 
-| level | die (um) | core (um) | utilization at floorplan |
-|---|---|---|---|
-| twr_slice | 114.912 x 109.080 | 112.752 x 106.920 | 53.0% |
-| twr_top | 503.280 x 286.880 | 501.120 x 284.580 | 74.4% (eight slices included) |
-
-Open against the frozen RTL: split traffic below its flit-balance bound (+test=split fails; three
-attempts in the review table, finding O1, none adopted), so `signoff` judges neither coverage
-nor mutants.
+| level | die (um) | core (um) | utilization at floorplan | source |
+|---|---|---|---|---|
+| twr_slice | 133.488 x 117.720 | 131.328 x 115.560 | 53% (8,041 um2 with taps and macros) | slice floorplan at 025fd84 |
+| twr_top | 577.584 x 307.744 | 576.504 x 306.664 less the margins | not measured | flow configuration at 025fd84; the top has not been floorplanned around the larger slice |
 
 ## Targets
 
 | target | required | measured | run, commit |
 |---|---|---|---|
 | sustained rate (`FIGURE flits_per_kcycle`) | 1000 | 1000 (RTL, synthesized and final slice netlists) | bench `+test=workload`, dcc871c; slice sign-off run, fed4802 |
-| split traffic, CAPACITY 28, N = 56 | 937.5 (flit balance) | 810, **open** (730 to 810 with the start phase); a two-port input buffer reaches 937 at 85,231 top cells, not adopted | bench `+test=split`, dcc871c; review finding O1 |
+| split traffic, CAPACITY 28, N = 56 | 937.5 (flit balance) | accepts 937, releases 1000 (810 and 863 before the local path) | bench `+test=split`, 02f9eed |
+| short local batches, pinned N = 4, all-ones N = 4, shared ingress | 1000 each | 1000 in every case (250 and 500 before the allocator revision) | bench `+test=local`, `+test=ingress`, 02f9eed |
+| coverage, mutants | signoff's bars | coverage passes at both levels; mutants 25 of 30 caught (83.3% against 85%), **open** | `make bench`, `make mutants`, 02f9eed |
 | slice setup at 909 ps, func SS / TT / FF | >= 0 | +51.3 / +171.2 / +219.4 ps (bist alike; shift +3,755 ps) | slice sign-off run (flow 785d694), fed4802 |
 | slice hold, every mode | >= 0 | -11.2 ps SS, -9.2 ps TT, -14.4 ps FF, **open** (31 `l2r_in` endpoints) | slice sign-off run, fed4802 |
 | slice DRC / LVS / routing | clean | DRC 0, LVS pass, 2 router spacing violations at SRAM pins, **open** | slice sign-off run, fed4802 |
@@ -53,7 +55,7 @@ nor mutants.
 | port budgets | clin/clout 400 ps, l2r 450 ps, APB 4 ns | in every SDC | `make early`, eb7a924; slice sign-off run, fed4802 |
 | SLVT share | at most 35% of cells | slice 8.2%, top 8.6% (final databases) | `slvt-share-final`, 39022b6 |
 | combined IR at 1.25x virus power | 3% per rail, clock cells 2% | VDD 1.765%, VSS 1.512%, clock cells 1.691% (slice) and 1.370% (top) on the final databases | `combined-ir`, 39022b6 |
-| slice cells | about 24,000 (WINDOW_DEPTH 32..96) | 18,956 synthesized at depth 64, 26,759 placed with 4,730 hold buffers | slice sign-off run, fed4802 |
+| slice cells | about 24,000 (WINDOW_DEPTH 32..96) | 26,153 synthesized at depth 64 (18,956 before the local path); 2,684 hold buffers after the tree | runs/slice_rebuild.rst, 02f9eed |
 | top cells | about 17,000 | 32,132 after flow synthesis, **over** (crossbar queues and registers) | `top-synth`, d576e9e |
 | full scan, chains | 4 per slice, 2 + 1 at the top | slice 4 chains of 1,570 to 1,571; top 35 chains (32 through the slices, 4,198 + 4,197 on clk, 644 on pclk); shift simulation passes on the final netlists of both levels | `scan-sim`, 39022b6 |
 | memory BIST | passes in simulation on the final netlist | passes on the final top netlist with the eight final slice netlists (done after 5,129 cycles, no slice failing, STATUS 0x3); with a stuck SRAM bit every slice fails, as it must | `bist-netlist`, `bist-netlist-selftest` (placed netlists), 39022b6 |
@@ -64,27 +66,21 @@ typical timing view and no power model, so SRAM power is the specification's 4 m
 
 ## Open items
 
-- Split traffic runs below its flit-balance bound: every crossbar output is held for a whole batch and the
-  input queues are FIFOs, so head-of-line blocking holds CAPACITY 28, N = 56 to 730 to 810 flits per kcycle.
-  The bench run fails and stays in; coverage and mutants cannot be judged by `signoff` while it fails (a copy
-  of the bench with only that rate check off reached 100% of lines and branches at both levels). Of three
-  attempts only a two-port shared input buffer met the bound, at 85,231 top cells, over the size bar.
-- One token grant per cycle over the block (the price of API order) bounds short batches: eight slices of
-  two-flit batches run at 250 flits per kcycle each.
-- The slice is about 19,000 cells against the plan's 24,000. WINDOW_DEPTH 96 would come nearest, but its
-  four-flit slots split a 28-point patch into three batches and break the 1000 flits per kcycle target, so
-  the depth stays at 64 (runs/slice_window_depth.rst).
-- Clock trees: the builder puts clock gates on a tree of their own, so slice registers spread over about
-  60 ps (skew plan: 17.5 ps), and the top's tree over the long spine spreads its registers over 130 ps and
-  needs about 11,000 hold buffers (runs/slice_clock_tree.rst, runs/top_clock_tree.rst).
-- The top's spine is congested at its centre, where every exchange bus crosses on M2, M4 and M6: global
-  routing keeps about 10,000 units of overflow in the first pass, mostly M6 (runs/top_route.rst). The cure is
-  in the floorplan (a taller spine centre, or output registers spread next to their slices).
-- Slice: hold -14.4 ps at FF on `l2r_in`, 2 slew misses, `scan_out` without port buffers and 2 router
-  violations at SRAM pins wait for an ECO stage on the routed slice; `test_mode` and `xin_src` are unread.
-- The top grid-only estimate read VDD 1.59% at virus power against the 1.2% design target; that script set
-  power with Liberty loaded, which doubles the logic current, so the figure is pessimistic; the combined IR
-  script reads 1.64% at 1.25 times with the same grid (placed databases).
+- Neither level of the current RTL is detail-routed. The slice's first detailed-routing pass left
+  22,427 violations and the run was ended for memory (runs/slice_rebuild.rst); the figures of the slice
+  rows above marked fed4802 are the first pass's.
+- The top's floorplan by destination routes globally with zero overflow (10,401 units at the first pass),
+  but the crossbar's grant loop then spans the spine in one cycle: -183.1 ps at placement, +42.3 ps at
+  global route (runs/top_floorplan_destination.rst). A registered grant beside each output is the fix.
+- The top's clock tree from the north-edge pin cuts hold buffers from 11,226 to 321 and keeps top
+  registers within 14.9 ps of their mean, but the slice registers sit at 476.7 ps against the 450 ps
+  budget, and flat hold at FF misses by 11.2 ps on the return-bus and cluster-link inputs
+  (runs/top_clock_tree_north.rst). It was built on the first floorplan.
+- The top's outline follows from the larger slice and has not been floorplanned yet.
+- Mutants: 25 of 30 caught; four survivors need bench cases, the fifth (a clock gate's test enable held at
+  1) changes only power.
+- The grid ECO, the hand-off views target and doc/integration.rst are written (flow/eco.mk) but have not
+  run on a closed database.
 
 ## Use
 
@@ -94,7 +90,7 @@ Yosys (read_slang built in), Verilator 5, Icarus Verilog 13 and KLayout; `make m
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and coverage at both levels, mutants, the four-state reset check and its self-test, the slice flow to detailed placement with the floorplan and placed checks, and the early constraint checks of both levels |
+| `make ci` | the test command (`.ci/run` calls it): lock, design, bench and coverage at both levels, mutants, the four-state reset check and its self-test, the slice flow to detailed placement with the floorplan and placed checks, and the early constraint checks of both levels |
 | `make` | both levels from their sources to GDS and the hand-off views under build/twr_slice and build/twr_top: GDS, LEF, Liberty for each corner (slice), netlist, SPEF and SDC |
 | `make signoff` | `make`, then the whole `signoff run` at both levels and the project's own checks (`signoff-run` alone runs the checks on what is built) |
 | `make bench` | `signoff run --only lock,design,bench,coverage` at both levels |
