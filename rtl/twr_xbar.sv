@@ -39,8 +39,9 @@ module twr_xbar (
     end
   endfunction
 
-  logic [63:0]               head_target;
+  logic [63:0]               request_target;
   logic [7:0]                head_last;
+  logic [7:0]                send;
   logic [8*PAYLOAD_BITS-1:0] head_payload;
   logic [63:0]               grant;
   logic [7:0]                pop;
@@ -56,35 +57,60 @@ module twr_xbar (
     logic [PAYLOAD_BITS-1:0] head_q;
     logic                    head_valid_q;
     logic [7:0]              target_q;
+    logic                    owned_q;
     logic [1:0]              count_q;
     logic [1:0]              read_q;
     logic [1:0]              write_q;
     logic                    credit_q;
+    logic                    granted;
     logic                    head_free;
     logic                    pull;
     logic                    push_entry;
     logic                    load_head;
+    logic                    ahead;
 
     // the slice clears its egress register in the same reset, so the storage clears through its write path
     assign arrival = {in_last[i], in_dest[3*i +: 3], in_token[8*i +: 8], in_bank[i], in_data[128*i +: 128]};
 
-    assign pop[i] = grant[i] | grant[8+i] | grant[16+i] | grant[24+i] | grant[32+i] | grant[40+i] | grant[48+i] |
-                    grant[56+i];
+    // a grant sends the header, an owned output takes the rest of the batch without one
+    assign granted = grant[i] | grant[8+i] | grant[16+i] | grant[24+i] | grant[32+i] | grant[40+i] | grant[48+i] |
+                     grant[56+i];
+    assign send[i] = head_valid_q & owned_q;
+    assign pop[i] = send[i] | granted;
+
     assign head_free = !head_valid_q | pop[i];
     assign pull = head_free & (count_q != 2'd0) & !rst;
     assign push_entry = in_valid[i] & !(head_free & (count_q == 2'd0));
     assign load_head = head_free & (pull | in_valid[i]);
     assign candidate = (count_q != 2'd0) ? entry[read_q] : arrival;
 
+    // request to the outputs
+    // Grants are registered beside the output and pop the queue one cycle later. While the head is the last
+    // flit of an owned batch, or the queue is empty, the request is made for the flit that will be the head
+    // when the grant arrives, so a new batch follows the previous one without an idle cycle.
+    assign ahead = head_valid_q ? (owned_q & head_q[137]) : !owned_q;
+
+    always_comb begin
+      if (ahead & ((count_q != 2'd0) | in_valid[i])) begin
+        request_target[8*i +: 8] = 8'(1 << candidate[139:137]);
+      end else begin
+        request_target[8*i +: 8] = owned_q ? 8'd0 : target_q;
+      end
+    end
+
     // pointers
     always_ff @(posedge clk) begin
       if (rst) begin
         head_valid_q <= 1'b0;
+        owned_q <= 1'b0;
         count_q <= 2'd0;
         read_q <= 2'd0;
         write_q <= 2'd0;
       end else begin
         head_valid_q <= !head_free | pull | in_valid[i];
+        if (pop[i]) begin
+          owned_q <= !head_q[137];
+        end
         count_q <= count_q + 2'(push_entry) - 2'(pull);
         if (pull) begin
           read_q <= (read_q == 2'd2) ? 2'd0 : read_q + 2'd1;
@@ -109,7 +135,7 @@ module twr_xbar (
       head_q <= {candidate[140], candidate[136:0]};
     end
 
-    // destination of the head, one-hot and zero when the head is empty, so each arbiter reads one flop per input
+    // destination of the head, one-hot and zero when the head is empty
     always_ff @(posedge clk) begin
       if (rst) begin
         target_q <= 8'd0;
@@ -118,7 +144,6 @@ module twr_xbar (
       end
     end
 
-    assign head_target[8*i +: 8] = target_q;
     assign head_last[i] = head_q[137];
     assign head_payload[PAYLOAD_BITS*i +: PAYLOAD_BITS] = head_q;
 
@@ -156,59 +181,56 @@ module twr_xbar (
   // per-output arbitration, crossbar and spine register
   for (genvar d = 0; d < 8; d++) begin : g_output
     logic [7:0]              request;
-    logic [7:0]              owner;
     logic [7:0]              pick;
     logic [7:0]              winner;
     logic [7:0]              above_q;
-    logic                    locked_q;
-    logic                    granted;
-    logic                    granted_last;
+    logic [7:0]              grant_q;
+    logic [7:0]              select_q;
+    logic                    flit_valid;
+    logic                    free;
     logic [PAYLOAD_BITS-1:0] payload;
     logic                    spine_valid_q;
     logic [PAYLOAD_BITS-1:0] spine_payload_q;
     logic                    out_valid_q;
     logic [PAYLOAD_BITS-1:0] out_payload_n_q;
 
-    // requests are low in reset, so the payload registers below clear through the grant
+    // the input granted last cycle still shows its header until the grant pops it
     always_comb begin
       for (int i = 0; i < 8; i++) begin
-        request[i] = head_target[8*i + d] & !rst;
+        request[i] = request_target[8*i + d] & !grant_q[i];
       end
     end
 
-    // above_q marks the inputs after the last winner, which is the highest input left unmarked
-    always_comb begin
-      for (int i = 0; i < 8; i++) begin
-        if (i == 7) begin
-          owner[i] = !above_q[i];
-        end else begin
-          owner[i] = !above_q[i] & above_q[i+1];
+    // select_q holds the input from its grant to its last flit, and the output takes a new header as that flit passes
+    assign flit_valid = (grant_q != 8'd0) | ((select_q & send) != 8'd0);
+    assign free = (select_q == 8'd0) | (flit_valid & ((select_q & head_last) != 8'd0));
+
+    // rotating priority, above_q marks the inputs after the last winner
+    assign pick = ((request & above_q) != 8'd0) ? first_set(request & above_q) : first_set(request);
+    assign winner = free ? pick : 8'd0;
+    assign grant[8*d +: 8] = grant_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        grant_q <= 8'd0;
+        select_q <= 8'd0;
+        above_q <= 8'd0;
+      end else begin
+        grant_q <= winner;
+        if (winner != 8'd0) begin
+          select_q <= winner;
+          above_q <= after(winner);
+        end else if (free) begin
+          select_q <= 8'd0;
         end
       end
     end
 
-    assign pick = ((request & above_q) != 8'd0) ? first_set(request & above_q) : first_set(request);
-    assign winner = locked_q ? (request & owner) : pick;
-    assign granted = winner != 8'd0;
-    assign grant[8*d +: 8] = winner;
-
+    // select_q is clear in reset, so the payload registers below clear through the multiplexer
     always_comb begin
-      granted_last = 1'b0;
       payload = '0;
       for (int i = 0; i < 8; i++) begin
-        granted_last = granted_last | (winner[i] & head_last[i]);
-        payload = payload | ({PAYLOAD_BITS{winner[i]}} & head_payload[PAYLOAD_BITS*i +: PAYLOAD_BITS]);
-      end
-    end
-
-    // the output stays with its winner from header to last
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        locked_q <= 1'b0;
-        above_q <= 8'd0;
-      end else if (granted) begin
-        locked_q <= !granted_last;
-        above_q <= after(winner);
+        payload = payload | ({PAYLOAD_BITS{select_q[i]}} & head_payload[PAYLOAD_BITS*i +: PAYLOAD_BITS]);
       end
     end
 
@@ -217,7 +239,7 @@ module twr_xbar (
         spine_valid_q <= 1'b0;
         out_valid_q <= 1'b0;
       end else begin
-        spine_valid_q <= granted;
+        spine_valid_q <= flit_valid;
         out_valid_q <= spine_valid_q;
       end
     end

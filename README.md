@@ -25,9 +25,10 @@ check that is not met, with its figure.
 The RTL is frozen at commit 02f9eed: the local path for local batches (the slice's second staging queue
 and ingress stream) and the allocator's one grant per source each cycle, both with their reasons in the
 run table and the review table (findings 13 and 14). A later RTL change needs a reason from a report, a
-review or a failing test, and the run that shows it. One such reason is already known: the crossbar's
-grant loop crosses the spine in one cycle once the crossbar is placed by destination (-183.1 ps at
-placement, runs/top_floorplan_destination.rst).
+review or a failing test, and the run that shows it. The first such change is the crossbar's grant
+register beside each output: placed by destination, the crossbar's grant loop crossed the spine in one
+cycle (-183.1 ps at placement, runs/top_floorplan_destination.rst). Its bench and coverage pass; it has
+not been through placement yet.
 
 | level | die (um) | core (um) | utilization at floorplan | source |
 |---|---|---|---|---|
@@ -71,7 +72,8 @@ typical timing view and no power model, so SRAM power is the specification's 4 m
   rows above marked fed4802 are the first pass's.
 - The top's floorplan by destination routes globally with zero overflow (10,401 units at the first pass),
   but the crossbar's grant loop then spans the spine in one cycle: -183.1 ps at placement, +42.3 ps at
-  global route (runs/top_floorplan_destination.rst). A registered grant beside each output is the fix.
+  global route (runs/top_floorplan_destination.rst). A registered grant beside each output is in the RTL
+  and passes the bench, but has not been placed.
 - The top's clock tree from the north-edge pin cuts hold buffers from 11,226 to 321 and keeps top
   registers within 14.9 ps of their mean, but the slice registers sit at 476.7 ps against the 450 ps
   budget, and flat hold at FF misses by 11.2 ps on the return-bus and cluster-link inputs
