@@ -165,13 +165,16 @@ for { set round 1 } { $round <= 4 } { incr round } {
       lassign [[$gate findITerm CLK] getAvgXY] ok x y
       set buffer [insert_buffer -buffer_cell [lindex $balance_cells 2] -load_pins [get_pins "$name/CLK"] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name clock_balance -net_name clock_balance]
+        -buffer_name clock_balance -net_name clock_balance_net]
     } else {
+      # A leaf net can also feed clock buffers further down, which are balanced on their own, so
+      # only the branch's registers move behind the new buffer.
       set net [$block findNet $name]
       lassign [[twr_driver $net] getAvgXY] ok x y
-      set buffer [insert_buffer -buffer_cell [lindex $balance_cells 2] -net [get_nets $name] \
+      set buffer [insert_buffer -buffer_cell [lindex $balance_cells 2] \
+        -load_pins [get_pins [dict get $::twr_clock_branches $branch]] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name clock_balance -net_name clock_balance]
+        -buffer_name clock_balance -net_name clock_balance_net]
     }
     lappend inserted [list [sta::sta_to_db_inst $buffer] $branch]
     incr added
@@ -216,8 +219,10 @@ dict for {branch pins} $::twr_clock_branches {
       }
     }
   } else {
-    set own [[twr_driver [$block findNet $name]] getInst]
-    if { ![string match BUF* [[$own getMaster] getName]] } {
+    set net [$block findNet $name]
+    set own [[twr_driver $net] getInst]
+    if { ![string match BUF* [[$own getMaster] getName]]
+         || [llength [$net getITerms]] != [llength $pins] + 1 } {
       set own ""
     }
   }
