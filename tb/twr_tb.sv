@@ -181,6 +181,11 @@ module twr_tb;
   bit trace_on;
   longint release_trace[SLICES][$];
 
+  // cycles of each patch's descriptor and of its first flit out
+  bit latency_on;
+  longint unsigned accepted_cycle[logic [15:0]];
+  longint unsigned released_cycle[logic [15:0]];
+
   // configuration as the registers hold it and as the core may hold it
   config_t regs;
   config_t core_options[$];
@@ -559,7 +564,10 @@ module twr_tb;
       data = clout_data[128*d +: 128];
       out_flits[d]++;
       stat_out[d]++;
-      if (batch_flits[d].size() == 0) batch_source[d] = int'(data[52:50]);
+      if (batch_flits[d].size() == 0) begin
+        batch_source[d] = int'(data[52:50]);
+        if (latency_on && !released_cycle.exists(data[15:0])) released_cycle[data[15:0]] = cycle_n;
+      end
       exchanged_flits[batch_source[d]]++;
       batch_flits[d].push_back(data);
       if (clout_last[d]) begin
@@ -603,6 +611,7 @@ module twr_tb;
         stat_in[s]++;
         if (flit_index[s] == 0) begin
           register_patch(current[s]);
+          if (latency_on) accepted_cycle[current[s].patch_id] = cycle_n;
           if (pace_period[s] > 0) pace_next[s] += longint'(pace_period[s]);
         end
         flit_index[s]++;
@@ -1220,6 +1229,7 @@ module twr_tb;
     finished = 1'b0;
     completed = 0;
     trace_on = 1'b0;
+    latency_on = 1'b0;
     dropped = 0;
     epoch = 0;
     next_order = 0;
@@ -1743,6 +1753,29 @@ module twr_tb;
     wait_drain(3000, "presetn alone in mid-traffic");
     probe(8'hff, 60, "probe after presetn alone in mid-traffic");
 
+    // presetn alone under full traffic. The core keeps its set until the default set is sent, which the APB logic
+    // does only after its own synchronizer releases it, so descriptors accepted up to two pclk periods after presetn
+    // rises still take CAPACITY 12 and must not be split as the default CAPACITY 0 would split them.
+    program_config(pinned_config(12, derangement_shift()));
+    set_traffic(8'hff, 28, 28, 0, 100);
+    traffic_on = 1'b1;
+    wait_cycles(200);
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (PRESET_PCLK_CYCLES) @(negedge pclk);
+    presetn = 1'b1;
+    preset_release_time = $realtime;
+    repeat (2) @(negedge pclk);
+    regs = default_config();
+    add_config_option(regs);
+    extend_deadline(default_set_ns());
+    settle_config();
+    wait_cycles(100);
+    traffic_on = 1'b0;
+    wait_drain(3000, "old set held through presetn");
+    for (int s = 0; s < SLICES; s++) apb_expect(ADDR_SLICE_CFG + 12'(4 * s), 32'h0);
+    set_traffic(8'h00, 1, 1, 0, 100);
+
     // counters against the traffic
     program_config(random_config(1'b0, 80));
     set_traffic(8'hff, 1, 120, 10, 90);
@@ -1862,6 +1895,20 @@ module twr_tb;
     traffic_odd = 1'b0;
     ready_percent[7] = 100;
     wait_drain(4000, "odd batches with gaps and back-pressure");
+
+    // four sources to slice 0 with random odd lengths and arrival order
+    program_config(uniform_config(8'h01, 0));
+    traffic_odd = 1'b1;
+    set_traffic(8'hf0, 0, 0, 0, 100);
+    traffic_on = 1'b1;
+    wait_cycles(200);
+    measure_begin();
+    wait_cycles(600);
+    measure_end("odd batches from four sources to slice 0");
+    check_rate("odd batches in mixed order, released by slice 0", rate_out[0], ODD_FLOOR);
+    traffic_on = 1'b0;
+    traffic_odd = 1'b0;
+    wait_drain(2000, "odd batches to slice 0");
     set_traffic(8'h00, 1, 1, 0, 100);
 
     // every slot of slice 5 used twice, with different data each time
@@ -1873,6 +1920,17 @@ module twr_tb;
       if (clout_valid[5] !== 1'b1) fail("slice 5 shows no batch after its window filled");
       stall[5] = 1'b0;
       wait_drain(2000, "slot reuse");
+    end
+
+    // every slot of every slice used twice, each window filled by one source through a pinned permutation
+    program_config(pinned_config(0, derangement_shift()));
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int s = 0; s < SLICES; s++) stall[s] = 1'b1;
+      for (int k = 0; k < WINDOW_DEPTH + 8; k++) for (int s = 0; s < SLICES; s++) void'(issue_patch(s, 28));
+      wait_cycles(800);
+      if (clout_valid !== 8'hff) fail($sformatf("clout_valid %b after every window filled", clout_valid));
+      for (int s = 0; s < SLICES; s++) stall[s] = 1'b0;
+      wait_drain(3000, "every slot of every slice");
     end
 
     // gaps inside batches while the token is already expected, into slots that hold old data
@@ -1887,6 +1945,74 @@ module twr_tb;
     scripted_gap_length[order] = 50;
     wait_drain(1000, "gap with the token expected");
     check_stats("review");
+  endtask
+
+  // every listed patch leaves its slice exactly latency cycles after the descriptor of the patch that starts its run
+  function automatic void check_run_latency(logic [15:0] ids[$], logic [15:0] start, int latency, string what);
+    longint unsigned due;
+    if (!accepted_cycle.exists(start)) begin
+      fail($sformatf("%s: patch %0d was never accepted", what, start));
+      return;
+    end
+    due = accepted_cycle[start] + longint'(latency);
+    foreach (ids[i]) begin
+      if (!released_cycle.exists(ids[i]))
+        fail($sformatf("%s: patch %0d never left", what, ids[i]));
+      else if (released_cycle[ids[i]] != due)
+        fail($sformatf("%s: patch %0d left %0d cycles after the descriptor of patch %0d, expected %0d", what, ids[i],
+                       longint'(released_cycle[ids[i]]) - longint'(accepted_cycle[start]), start, latency));
+    end
+  endfunction
+
+  // single-batch local patches, alone and in runs of eight. A run's first patch in API order comes up to six cycles
+  // late, so the others wait at offsets 1 to 7 from next_seq, and the runs start at every offset of the 4-bit wrap,
+  // with every source at every position. The allocator grants a whole run in one cycle, so each patch leaves at the
+  // latency of a patch alone, counted from the descriptor that completes its run.
+  task automatic grant_runs();
+    logic [15:0] ids[$];
+    int latency;
+    int singles;
+    int runs;
+    int source;
+    int step;
+    int late;
+    program_config(pinned_config(MAX_POINTS, 1));
+    latency_on = 1'b1;
+    latency = -1;
+    singles = 0;
+    runs = 0;
+    for (int group = 0; group < 64; group++) begin
+      for (int k = 0; k < 1 + group % 2; k++) begin
+        ids.delete();
+        accepted_cycle.delete();
+        released_cycle.delete();
+        ids.push_back(16'(issue_patch((group + group / 8 + 3 * k) % SLICES, 4)));
+        wait_drain(200, "single patch");
+        if (latency < 0 && accepted_cycle.exists(ids[0]) && released_cycle.exists(ids[0]))
+          latency = int'(released_cycle[ids[0]] - accepted_cycle[ids[0]]);
+        check_run_latency(ids, ids[0], latency, "single patch");
+        singles++;
+      end
+      if (group % 2 == 0) continue;
+
+      ids.delete();
+      accepted_cycle.delete();
+      released_cycle.delete();
+      step = 2 * (group / 16) + 1;
+      late = 3 * (group % 3);
+      for (int k = 0; k < SLICES; k++) begin
+        source = (group / 2 + k * step) % SLICES;
+        ids.push_back(16'(issue_patch(source, 4)));
+        if (k == 0) pace_next[source] = cycle_n + 1 + longint'(late);
+      end
+      wait_drain(200, "run of eight");
+      check_run_latency(ids, ids[0], latency, $sformatf("run of eight from patch %0d, step %0d, %0d cycles late", ids[0],
+                        step, late));
+      runs++;
+    end
+    latency_on = 1'b0;
+    $display("grant runs: %0d single patches and %0d runs of eight, each patch out %0d cycles after its run's descriptor",
+             singles, runs, latency);
   endtask
 
   // short batches from all eight slices, one grant per source and cycle
@@ -1934,6 +2060,8 @@ module twr_tb;
     figure = least_of(rate_exchanged, 8'hff, least_of(rate_in, 8'hff, FULL_RATE));
     $display("FIGURE all_ones_n4_flits_per_kcycle %0d", figure);
     wait_drain(1500, "all-ones N=4");
+
+    grant_runs();
     check_stats("local");
   endtask
 
