@@ -323,13 +323,14 @@ Tokens and release
      - one-cycle pulse for each freed window entry
 
 A slice has at most four requests outstanding. A request counts from its ``tok_req_valid`` pulse until the header
-of its batch leaves its staging queue, on ``xeg_*`` for a surplus batch and into the slice's own buffer for a local
-one. The requests of one patch are issued in batch-index order, local batches first. ``tok_gnt_valid`` rises at
-the earliest three cycles after the ``tok_req_valid`` pulse of its request, at most once per cycle, and grants
-return in request order. Several slices can receive grants in the same cycle. The top drives ``tok_gnt_dest``,
-``tok_gnt_token`` and ``tok_gnt_bank`` of each slice from that slice's own grant register, and their values mean
-something only in a cycle where the slice's ``tok_gnt_valid`` is high. A local request always returns the own
-slice as its destination. The top registers ``rel_valid`` once more before it counts the freed entry.
+of its batch leaves its staging queue, on ``xeg_*`` for a surplus batch and into the slice's own local ingress
+register for a local one. The requests of one patch are issued in batch-index order, local batches first.
+``tok_gnt_valid`` rises at the earliest three cycles after the ``tok_req_valid`` pulse of its request, at most once
+per cycle, and grants return in request order. Several slices can receive grants in the same cycle. The top drives
+``tok_gnt_dest``, ``tok_gnt_token`` and ``tok_gnt_bank`` of each slice from that slice's own grant register, and
+their values mean something only in a cycle where the slice's ``tok_gnt_valid`` is high. A local request always
+returns the own slice as its destination. The top registers ``rel_valid`` once more before it counts the freed
+entry.
 
 Configuration and status
 ------------------------
@@ -699,8 +700,9 @@ Collisions and concurrent events
      - One grant per cycle for that source. Every batch but the last of a patch ends the cycle's run, so later
        patches wait one cycle for each of them.
    * - A local flit and a crossbar flit reach the buffer ingress in one cycle.
-     - The crossbar flit goes, and the local flit waits at the head of the local staging queue. Apart from this, the
-       order in which the flits of the two streams enter the buffer is free. Release follows tokens.
+     - The crossbar flit goes, and the local flit waits in the slice's local ingress register, with the next local
+       flit at the head of the local staging queue. Apart from this, the order in which the flits of the two streams
+       enter the buffer is free. Release follows tokens.
    * - A local flit whose bank write queue holds three or four flits.
      - The local flit waits, even when no crossbar flit arrives, until the queue holds at most two flits at the
        start of a cycle.

@@ -36,7 +36,8 @@ Units
      - realignment, batch headers, token requests, local and surplus staging queues, grant steering
    * - slice
      - ``twr_xport``
-     - egress register and input-queue credits, ingress register, release pulse register
+     - egress register and input-queue credits, exchange ingress register, local ingress register, release pulse
+       register
    * - slice
      - ``twr_xbuf``
      - buffer ingress for the crossbar and local streams, two banks of two macros each, slot addressing, write
@@ -579,11 +580,11 @@ Pipeline
      - egress register
      - source slice, spine edge
    * - 1
-     - input queue (head register and three entries)
-     - top, beside the source
+     - input queue (head register and three entries), grant and select registers of the output
+     - top, the queue beside the source, the registers beside the destination
    * - 2
-     - per-output arbitration, crossbar multiplexer, spine register
-     - top, spine
+     - crossbar multiplexer, spine register
+     - top, beside the destination
    * - 3
      - output register
      - top, beside the destination
@@ -598,20 +599,92 @@ Without contention a flit is written five cycles after it leaves the egress regi
 of the same bank, the flit waits one cycle in the write queue and is written at edge 6. Both are within the limit
 of six cycles. A crossbar flit never waits for a local flit at the buffer ingress.
 
-Each output arbitrates by rotating priority among the inputs whose head flit targets it, starting after the last
-winner. The winner holds the output from its header to its ``last`` flit. An output that passes a ``last`` flit
-can take a new header in the next cycle, so a permutation runs at one flit per cycle on every input. Which input
-wins does not affect correctness, since release follows tokens.
+Each one-cycle path between an input queue and an output runs from a register beside one of them to a register
+beside the other. Requests, head flits and the signal with which an owning input sends a flit go from the input
+to the output, and the grant comes back from the output's grant register, so no path crosses the spine and
+returns in the same cycle.
+
+Arbitration
+-----------
+
+Each output has a grant register and a select register, and each input requests one output at a time. In every
+cycle an output that is free picks one of the inputs that request it, by rotating priority starting after the
+last winner, and loads the winner into both registers. In the next cycle the grant pops the winner's header from
+its head register, and the select register steers the output's crossbar multiplexer to that input, so the header
+enters the spine register at the end of that cycle. From then on the input owns the output. Every later flit of
+the batch leaves the head register in the cycle after it is written there, without a request or a grant, and the
+select register holds the input until the batch's ``last`` flit has passed. Which input wins does not affect
+correctness, since release follows tokens.
+
+The grant arrives one cycle after the request, so an input requests the output of the flit that will be at its
+head by then:
+
+.. list-table:: Request of an input
+   :header-rows: 1
+
+   * - input queue
+     - request
+   * - head register empty, no output owned
+     - output of the first queued flit, or of the flit arriving from the egress register
+   * - head holds the ``last`` flit of an owned batch
+     - output of the flit behind it, queued or arriving
+   * - head holds a header
+     - output of the header
+   * - head holds another flit of an owned batch, or is empty while the input owns an output
+     - none
+
+A header that arrives at an empty queue, or that stands right behind the ``last`` flit of the previous batch, is
+requested in the cycle before it reaches the head register. Its grant is loaded on the edge that writes it into the
+head register, and it leaves the head in the next cycle. The grant register therefore adds no cycle to the pipeline
+above or to the credit loop below. For a batch of F flits that reaches an idle output at full rate, with cycle n
+following edge n of the pipeline table:
+
+.. list-table:: A batch of F flits through input s and output d
+   :header-rows: 1
+
+   * - cycle
+     - input s
+     - output d
+   * - 0
+     - header arrives from the egress register, request for d
+     - picks s, grant and select loaded at edge 1
+   * - 1
+     - header in the head register, popped by the grant, credit registered at edge 2
+     - multiplexer passes the header, spine register loaded at edge 2
+   * - 2 to F - 1
+     - flits 2 to F - 1 in the head register, each sent in its cycle (none for F = 2)
+     - select holds s
+   * - F
+     - ``last`` flit sent, request for the flit behind it
+     - free, picks the next winner, which may be s again
+   * - F + 1
+     - next header popped by its grant if s won
+     - multiplexer passes the next header
+
+An output is free when its select register is empty, or when the flit that passes it in the cycle is the selected
+input's ``last`` flit. Only a free output picks a winner. A waiting header is picked in the cycle the previous
+batch's ``last`` flit passes and follows it without an idle cycle, so an output carries one flit per cycle while
+requests wait for it. With each input feeding a different output, as in a permutation, every input and every
+output carries 1000 flits per kcycle, since the credit loop below also lets each input send one flit per cycle.
+
+In the cycle in which its grant register holds an input, that input still holds its header and still requests the
+output, so the output ignores that input for the cycle. A batch of two flits or more makes its next request no
+earlier than the cycle in which its ``last`` flit is at the head, which comes after that cycle, so the rule never
+hides a live request. A one-flit batch, which only N = 0 produces, costs its input one idle cycle, because the next
+header is requested only once it is at the head.
 
 Local path
 ----------
 
 A local batch leaves the local staging queue one flit per cycle, from its header once its grant is in the queue's
-grant queue, and enters the slice's own buffer ingress in the same cycle, where it is written or queued like a flit
-from the ingress register. Its header is written one cycle after it leaves, five cycles sooner than a crossbar
-header, and no crossbar stage, credit or input queue is involved. The flit takes a cycle only when the crossbar
-leaves it free and its bank queue has room (see Buffer ingress), and otherwise stays at the head of the local
-queue. Surplus that the allocator sends to the own slice does not use this path.
+grant queue, into the local ingress register in ``twr_xport``. The buffer ingress takes the flit from that register
+and writes or queues it like a flit from the exchange ingress register. Its header is written on the second edge
+after it leaves the staging queue, four cycles sooner than a crossbar header, and no crossbar stage, credit or
+input queue is involved. The buffer ingress takes a local flit only in a cycle that the crossbar leaves free and
+while its bank queue has room (see Buffer ingress). Until then the flit stays in the local ingress register, and
+the next flit waits at the head of the local staging queue. The register takes the next flit in the cycle the
+buffer ingress empties it, so the path carries one flit per cycle. Surplus that the allocator sends to the own
+slice does not use this path.
 
 Input-queue credits
 -------------------
@@ -635,9 +708,12 @@ registered on the edge that frees the entry. The loop takes four cycles:
    * - 4
      - the returned credit is spent on a new flit in the same cycle it is counted
 
-Four entries cover a four-cycle loop, so one input sustains one flit per cycle. The queue depth must equal the
-loop length. A design with one more register in the loop needs five entries. A flit that arrives at an empty
-queue whose head is free goes straight into the head register, which the arbiters read.
+The loop closes in four cycles because every flit leaves the head register in the cycle after its write, as long as
+its input owns the output or wins it. A flit of an owned batch needs no grant. A header needs its grant on the edge
+that writes it, which the request for the arriving or queued flit provides (see Arbitration). Four entries then
+cover the four-cycle loop, so one input sustains one flit per cycle. The queue depth must be at least the loop
+length, and a design with one more register in the loop needs five entries. A flit that arrives at an empty queue
+whose head is free goes straight into the head register.
 
 Exchange buffer and window
 ==========================
@@ -670,9 +746,10 @@ allocator reserved it with the grant. At most one header arrives per cycle, from
 Buffer ingress
 --------------
 
-The buffer ingress takes one flit per cycle from two streams: the crossbar stream from the ingress register, and
-the local stream from the head of the local staging queue. It keeps one batch context per stream (window entry,
-bank and row of the next flit, flits left), so the two streams can interleave flit by flit.
+The buffer ingress takes one flit per cycle from two streams: the crossbar stream from the exchange ingress
+register, and the local stream from the local ingress register. It keeps one batch context per stream (window
+entry, bank and row of the next flit, flits left), so the two streams can interleave flit by flit. A local flit
+reaches the local ingress register only with its batch's grant, so the buffer ingress checks no grant.
 
 .. list-table::
    :header-rows: 1
@@ -680,9 +757,9 @@ bank and row of the next flit, flits left), so the two streams can interleave fl
 
    * - in the cycle
      - the ingress takes
-   * - a crossbar flit is in the ingress register
+   * - a crossbar flit is in the exchange ingress register
      - the crossbar flit. The crossbar cannot be held back, so it always has the cycle.
-   * - no crossbar flit, and the local queue's head flit has its grant
+   * - no crossbar flit, and a flit is in the local ingress register
      - the local flit, if the write queue of its bank holds at most two flits at the start of the cycle
    * - otherwise
      - nothing
@@ -690,8 +767,8 @@ bank and row of the next flit, flits left), so the two streams can interleave fl
 The room test reads the queue's occupancy at the start of the cycle, not the result of that cycle's bank
 arbitration. Two free places leave room for the local flit and for a crossbar flit that arrives in the next cycle
 while the bank is read in both, so local flits never take the last place of a queue. Apart from these rules, the
-order in which flits of the two streams enter the buffer is free. The local stream waits while crossbar flits
-arrive, and the crossbar stream to a slice stops once the batches granted to it have arrived.
+order in which flits of the two streams enter the buffer is free. The local stream waits in its register while
+crossbar flits arrive, and the crossbar stream to a slice stops once the batches granted to it have arrived.
 
 Write queues
 ------------
@@ -741,8 +818,8 @@ which has a skid buffer of two rows behind it. A read is issued only while the f
 and the skid buffer, together with the read in flight, number at most two, so the three places can always take
 every read issued and ``clout_ready`` back-pressure never loses a flit. ``clout_last`` marks the final flit of each
 batch. Without back-pressure, the first flit of a batch leaves on the cluster link out four cycles after the
-batch's last flit enters the ingress register (write, match, read, output register), and as many after the last
-flit of a local batch leaves the local staging queue.
+batch's last flit enters its ingress register, the exchange or the local one (write, match, read, output
+register). For a local batch that is five cycles after its last flit leaves the local staging queue.
 
 The entry is freed on the edge that reads its last flit, and the window registers a release pulse there.
 ``twr_xport`` registers it onto ``rel_valid``, and the allocator registers it once more before it adds one entry
@@ -843,41 +920,42 @@ Window credit round trip
      - 5
      - grant in the staging queue's grant queue, header leaves the queue
    * - 6
-     -
-     - header in the egress register (exchange edge 0)
-   * - 11
      - 6
+     - header in the egress register (exchange edge 0) or in the local ingress register
+   * - 11
+     - 7
      - header written (edge 5 for a surplus batch)
    * - 10 + F
-     - 5 + F
+     - 6 + F
      - last flit written, complete bit set
    * - 11 + F
-     - 6 + F
+     - 7 + F
      - match registered
    * - 12 + F to 11 + 2F
-     - 7 + F to 6 + 2F
+     - 8 + F to 7 + 2F
      - flits read
    * - 13 + F
-     - 8 + F
+     - 9 + F
      - first flit on the cluster link out
    * - 11 + 2F
-     - 6 + 2F
+     - 7 + 2F
      - entry freed, release pulse registered in the window
    * - 12 + 2F
-     - 7 + 2F
+     - 8 + 2F
      - ``rel_valid`` registered in ``twr_xport``
    * - 13 + 2F
-     - 8 + 2F
+     - 9 + 2F
      - release registered at the allocator
    * - 14 + 2F
-     - 9 + 2F
+     - 10 + 2F
      - free[d] incremented
 
 When the last write meets a read of its bank and waits a cycle in the write queue, every later event moves by one
 cycle. An entry is held from the decision to the increment for 12 + 2F cycles without contention for a surplus
-batch, which is 28 cycles for a full batch (F = 8), and 7 + 2F cycles for a local one. A destination that receives
-one surplus flit per cycle holds (12 + 2F)/F entries at a time, 3.5 for full batches and 8 for two-flit batches,
-against WINDOW_DEPTH = 64. Batches that arrive ahead of an earlier token hold their entries longer, and the
+batch, which is 28 cycles for a full batch (F = 8), and 8 + 2F cycles for a local one, 24 for a full batch. A
+destination that receives one surplus flit per cycle holds (12 + 2F)/F entries at a time, 3.5 for full batches and
+8 for two-flit batches, against WINDOW_DEPTH = 64. A slice whose batches are all local holds (8 + 2F)/F, 3 for full
+batches and 6 for two-flit batches. Batches that arrive ahead of an earlier token hold their entries longer, and the
 remaining entries cover that reordering. At depth 32 (S = 16) a full batch holds an entry for 44 cycles, more than
 32, while it still needs fewer than three entries at full rate.
 
@@ -1013,8 +1091,10 @@ and the status snapshot (see Clocks and clock-domain crossings). A clock gate op
 so gated flops see the reset too.
 
 Some storage is cleared through the register that writes it, one edge after that register resets: the crossbar's
-input queues (from the slices' egress registers), its output registers (from the spine registers), the allocator's
-request FIFOs (from the slices' request registers) and the configuration snapshot (from the APB registers).
+input queues (from the slices' egress registers), its spine registers (from the select registers, through the
+multiplexers), the allocator's request FIFOs (from the slices' request registers) and the configuration snapshot
+(from the APB registers). The crossbar's output registers clear from the spine registers one edge later, on the
+third reset edge.
 
 ``twr_reset`` passes ``rst_n`` through ``twr_sync`` and one register stage at the top to each slice's ``rst_n``
 port, which the slice registers once more. That register is the slice's reset. The top's core logic takes the same
@@ -1079,8 +1159,8 @@ Minimum lengths
   two edges and cost no length.
 * Every pipeline in the clk domain, including the six exchange stages, the credit loops and the windows, is reset
   on one edge, because both ends of every loop take the same reset. The storage that clears through the register
-  that writes it (the crossbar's input queues and output registers, the allocator's request FIFOs) needs a second
-  edge.
+  that writes it (the crossbar's input queues and spine registers, the allocator's request FIFOs) needs a second
+  edge, and the crossbar's output registers a third.
 * The configuration handshake needs nothing. Its acknowledge has no reset, and a set that lands during the reset
   is dropped and asked for again.
 * The status handshake sets the longest term. The reset returns the clk half's status request to 0 while the pclk
