@@ -1782,7 +1782,9 @@ read, and a stuck-at-0 on bit 5 of address 17 in every instance under ``+sram_st
        several sources feeding one destination at 1000 released, one source of 4-point patches at 1000
    * - ``+test=local``
      - all eight slices at N = 4 and at N = 12 with every batch local (CAPACITY 28) at 1000, N = 4 through a
-       pinned permutation at 1000, all-ones masks at N = 4 (CAPACITY 0) against its bound of 1000
+       pinned permutation at 1000, all-ones masks at N = 4 (CAPACITY 0) against its bound of 1000, and runs of
+       single-batch patches sent alone and eight together from every source position and 4-bit offset, each
+       patch leaving at the latency of a patch alone after the descriptor that completes its run
    * - ``+test=ingress``
      - both ingress streams at one slice: slice 1 pinned to slice 2 at CAPACITY 0 with cluster 1 offering a flit
        every second cycle while slice 2's local batches fill the other cycles, and the split permutation with
@@ -1803,7 +1805,8 @@ read, and a stuck-at-0 on bit 5 of address 17 in every instance under ``+sram_st
        new configuration checked by traffic
    * - ``+test=apb``
      - register map, reset values, read-only and unmapped addresses, accesses during a configuration transfer,
-       ``presetn`` alone with readback against behaviour
+       ``presetn`` alone with readback against behaviour, ``presetn`` alone under traffic with the written
+       configuration held until the crossing releases the defaults
    * - ``+test=bist``
      - BIST entered and left in mid-traffic, March C- passing, cycle count, return buses through BIST, traffic
        checked after the exit
@@ -1811,7 +1814,8 @@ read, and a stuck-at-0 on bit 5 of address 17 in every instance under ``+sram_st
      - the stuck-at bit raises ``mbist_fail`` in a run restarted by ``rst_n``
    * - ``+test=review``
      - the failing cases of the design review: odd batches of 3, 5 and 7 flits in order and mixed (0, 2, 1, 3),
-       gaps inside batches, reuse of every slot
+       gaps inside batches, reuse of every slot, four sources into one slice with random odd batches, every
+       window slot of every slice filled twice with the cluster links out stalled
    * - ``+test=random``
      - random configurations, sources, patch sizes, gaps and back-pressure, checked against the reference model
 
