@@ -1,0 +1,74 @@
+Slice closure on the committed outline
+======================================
+
+The slice of RTL 02f9eed was taken from the placement of the committed outline (die 133.488 x
+117.72 um, core 131.328 x 115.56 um, 53% at floorplan) through the clock tree, global routing
+and detailed routing, with the flow at 52e8929 and eight threads.
+
+Clock tree
+----------
+
+The first tree on this outline left one group of registers 55 ps late after the balance pass::
+
+    clock balance after the tree: 9620 registers, mean 339.8, min 306.4, max 363.8, worst 33.4 from the mean
+    clock balance resizing pass 2: worst branch 55.2 ps from the target
+    clock balance after balancing: 9620 registers, mean 359.8, min 350.4, max 414.9, worst 55.1 from the mean
+
+The late registers (u_xport/xeg_token[*], xeg_bank, u_packer/tok_req_seq[*], cfg_valid_q, all at
+410 to 417 ps) sat below clkbuf_leaf_8_clk_regs, whose input came from a balance buffer of fanout
+11 with a 77 ps slew. That buffer had been put on a leaf net that drove both registers and ten
+lower clock buffers, so balancing the net's own registers delayed ten other branches that were
+already on target. The balance pass now moves only the branch's own register pins behind a new
+leaf buffer (insert_buffer -load_pins), and resizes a leaf's driver only when it drives nothing
+but that branch::
+
+    clock balance resizing pass 2: worst branch 9.4 ps from the target
+    clock balance after balancing: 9620 registers, mean 359.6, min 348.6, max 369.3, worst 11.0 from the mean
+    [INFO RSZ-0032] Inserted 2341 hold buffers.
+
+=====================================  ==============  ==============
+figure (SS, placement estimates)       first tree      balance fixed
+=====================================  ==============  ==============
+registers from their mean              55.1 ps         11.0 ps
+hold buffers                           2,814           2,341
+setup WNS after repair                 +16.9 ps        +15.1 ps
+hold WNS after repair                  +1.8 ps         +1.8 ps
+=====================================  ==============  ==============
+
+The window of the specification is 17.5 ps around the mean, so 11.0 ps with placement
+estimates leaves 6.5 ps for routing's parasitics. Routed and extracted, the spread has not yet
+been measured.
+
+Global routing
+--------------
+
+With the first tree, global routing ended with overflow, which stops the flow::
+
+    M5              344809        125278           36.33%             1 /  1 / 10
+    Total          1308786        656174           50.14%             4 /  1 / 13
+    [WARNING GRT-0704] Try reduce the layer adjustment from 15.000001% to 14%
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The two hot spots lie in the packer's column (52.4, 107.7 and 50.7, 91.2 um) among the gated
+clock nets of queue 1, while M5 as a whole carried 36% of its derated capacity. The M5
+adjustment was lowered from 15% to 10% (flow/scripts/slice_pre_grt.tcl). With the fixed tree
+global routing ends with none::
+
+    M2              143422         84394           58.84%             0 /  0 /  0
+    M3              278688        158055           56.71%             0 /  0 /  0
+    M4              292767        172530           58.93%             0 /  0 /  0
+    M5              355015        120047           33.81%             0 /  0 /  0
+    M6              249100        108685           43.63%             0 /  0 /  0
+    Total          1318992        643711           48.80%             0 /  0 /  0
+
+Detailed routing
+----------------
+
+The detailed router ran with the machine shared by the top's placement runs (load 12 to 18 on
+15 cores), at 17 to 18.5 GB::
+
+    [INFO DRT-0199]   Number of violations = 20115.
+    [INFO DRT-0199]   Number of violations = 3503.
+
+The first pass took 52 minutes and the second 62. The later passes are recorded below as
+they finish.

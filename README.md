@@ -42,7 +42,7 @@ not been through placement yet.
 | sustained rate (`FIGURE flits_per_kcycle`) | 1000 | 1000 (RTL, synthesized and final slice netlists) | bench `+test=workload`, dcc871c; slice sign-off run, fed4802 |
 | split traffic, CAPACITY 28, N = 56 | 937.5 (flit balance) | accepts 937, releases 1000 (810 and 863 before the local path) | bench `+test=split`, 02f9eed |
 | short local batches, pinned N = 4, all-ones N = 4, shared ingress | 1000 each | 1000 in every case (250 and 500 before the allocator revision) | bench `+test=local`, `+test=ingress`, 02f9eed |
-| coverage, mutants | signoff's bars | coverage passes at both levels; mutants 25 of 30 caught (83.3% against 85%), **open** | `make bench`, `make mutants`, 02f9eed |
+| coverage, mutants | signoff's bars | coverage passes at both levels; top mutants 30 of 30, control 20 of 20; slice mutants 28 of 30, control 19 of 20 (25 of 30 at the top before the new bench cases) | `make bench`, `make mutants`, 125a0e5 |
 | slice setup at 909 ps, func SS / TT / FF | >= 0 | +51.3 / +171.2 / +219.4 ps (bist alike; shift +3,755 ps) | slice sign-off run (flow 785d694), fed4802 |
 | slice hold, every mode | >= 0 | -11.2 ps SS, -9.2 ps TT, -14.4 ps FF, **open** (31 `l2r_in` endpoints) | slice sign-off run, fed4802 |
 | slice DRC / LVS / routing | clean | DRC 0, LVS pass, 2 router spacing violations at SRAM pins, **open** | slice sign-off run, fed4802 |
@@ -56,7 +56,7 @@ not been through placement yet.
 | port budgets | clin/clout 400 ps, l2r 450 ps, APB 4 ns | in every SDC | `make early`, eb7a924; slice sign-off run, fed4802 |
 | SLVT share | at most 35% of cells | slice 8.2%, top 8.6% (final databases) | `slvt-share-final`, 39022b6 |
 | combined IR at 1.25x virus power | 3% per rail, clock cells 2% | VDD 1.765%, VSS 1.512%, clock cells 1.691% (slice) and 1.370% (top) on the final databases | `combined-ir`, 39022b6 |
-| slice cells | about 24,000 (WINDOW_DEPTH 32..96) | 26,153 synthesized at depth 64 (18,956 before the local path); 2,684 hold buffers after the tree | runs/slice_rebuild.rst, 02f9eed |
+| slice cells | about 24,000 (WINDOW_DEPTH 32..96) | 26,153 synthesized at depth 64 (18,956 before the local path); 2,341 hold buffers after the tree | runs/slice_closure.rst, 52e8929 |
 | top cells | about 17,000 | 32,132 after flow synthesis, **over** (crossbar queues and registers) | `top-synth`, d576e9e |
 | full scan, chains | 4 per slice, 2 + 1 at the top | slice 4 chains of 1,570 to 1,571; top 35 chains (32 through the slices, 4,198 + 4,197 on clk, 644 on pclk); shift simulation passes on the final netlists of both levels | `scan-sim`, 39022b6 |
 | memory BIST | passes in simulation on the final netlist | passes on the final top netlist with the eight final slice netlists (done after 5,129 cycles, no slice failing, STATUS 0x3); with a stuck SRAM bit every slice fails, as it must | `bist-netlist`, `bist-netlist-selftest` (placed netlists), 39022b6 |
@@ -67,9 +67,11 @@ typical timing view and no power model, so SRAM power is the specification's 4 m
 
 ## Open items
 
-- Neither level of the current RTL is detail-routed. The slice's first detailed-routing pass left
-  22,427 violations and the run was ended for memory (runs/slice_rebuild.rst); the figures of the slice
-  rows above marked fed4802 are the first pass's.
+- Neither level of the current RTL is detail-routed. On the committed outline the slice's tree keeps
+  its registers within 11.0 ps of their mean and global routing ends without overflow; detailed routing
+  was at 2,451 violations after its third pass when this was written, at about an hour a pass on a
+  shared machine (runs/slice_closure.rst). The figures of the slice rows above marked fed4802 are the
+  first pass's.
 - The top's floorplan by destination routes globally with zero overflow (10,401 units at the first pass),
   but the crossbar's grant loop then spans the spine in one cycle: -183.1 ps at placement, +42.3 ps at
   global route (runs/top_floorplan_destination.rst). A registered grant beside each output is in the RTL
@@ -79,8 +81,6 @@ typical timing view and no power model, so SRAM power is the specification's 4 m
   budget, and flat hold at FF misses by 11.2 ps on the return-bus and cluster-link inputs
   (runs/top_clock_tree_north.rst). It was built on the first floorplan.
 - The top's outline follows from the larger slice and has not been floorplanned yet.
-- Mutants: 25 of 30 caught; four survivors need bench cases, the fifth (a clock gate's test enable held at
-  1) changes only power.
 - The grid ECO, the hand-off views target and doc/integration.rst are written (flow/eco.mk) but have not
   run on a closed database.
 
