@@ -31,7 +31,20 @@ early: slice-place top-synth
 -include scripts/gatesim.mk
 -include scripts/flat_timing.mk
 
-ci: bench mutants xcheck xcheck-selftest ci-flow early
+# the function checks and the placed slice run side by side, about 8 and 6 cores
+.PHONY: ci-function ci-physical
+ci:
+	$(MAKE) -j 2 --output-sync=target ci-function ci-physical
+
+ci-function:
+	$(MAKE) bench
+	$(MAKE) mutants
+	$(MAKE) xcheck
+	$(MAKE) xcheck-selftest
+
+ci-physical:
+	$(MAKE) ci-flow
+	$(MAKE) early
 
 # both levels from their sources to GDS and the hand-off views, the slice first
 handoff:
