@@ -36,15 +36,17 @@ early: slice-place top-synth
 ci:
 	$(MAKE) -j 2 --output-sync=target ci-function ci-physical
 
+# The flow's own makefile races on its stage files when it inherits the job server, so each side
+# runs serially inside.
 ci-function:
-	$(MAKE) bench
-	$(MAKE) mutants
-	$(MAKE) xcheck
-	$(MAKE) xcheck-selftest
+	$(MAKE) -j 1 bench
+	$(MAKE) -j 1 mutants
+	$(MAKE) -j 1 xcheck
+	$(MAKE) -j 1 xcheck-selftest
 
 ci-physical:
-	$(MAKE) ci-flow
-	$(MAKE) early
+	$(MAKE) -j 1 ci-flow
+	$(MAKE) -j 1 early
 
 # both levels from their sources to GDS and the hand-off views, the slice first
 handoff:
