@@ -69,6 +69,18 @@ The detailed router ran with the machine shared by the top's placement runs (loa
 
     [INFO DRT-0199]   Number of violations = 20115.
     [INFO DRT-0199]   Number of violations = 3503.
+    [INFO DRT-0199]   Number of violations = 2451.
+    [INFO DRT-0199]   Number of violations = 201.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0195] Start 5th guides tiles iteration.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0195] Start 6th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
 
-The first pass took 52 minutes and the second 62. The later passes are recorded below as
-they finish.
+The router ended clean after seven passes, in 3 h 53 min at a peak of 18.5 GB (the first pass
+52 minutes, the second 62, the third 55, the last three about 2 minutes each). The violation
+left after the fifth pass was one M4 spacing error. Routing took the stacked SRAMs' pins
+without the M4 spacing errors of the first pass, so the one-track gap between the macros holds.
+
+Not yet run on this database: the final stage's extraction and timing, the ECO stage, the
+views for the top and the slice's sign-off run.
