@@ -82,5 +82,26 @@ The router ended clean after seven passes, in 3 h 53 min at a peak of 18.5 GB (t
 left after the fifth pass was one M4 spacing error. Routing took the stacked SRAMs' pins
 without the M4 spacing errors of the first pass, so the one-track gap between the macros holds.
 
-Not yet run on this database: the final stage's extraction and timing, the ECO stage, the
-views for the top and the slice's sign-off run.
+Final stage
+-----------
+
+The final stage's own report (flow extraction, both corners in one session, which sign-off
+does not do) reads::
+
+    tns max -151.22
+    worst slack max -33.17
+    clk period_min = 942.17 fmax = 1061.38
+    max slew violation count 0
+
+Setup misses by 33.2 ps at SS from u_packer/g_queue[1].read_pointer[1] to u_xport/xeg_data[42],
+and hold by 33.3 ps at FF from u_packer/g_queue[0].g_row[22].row_q[15] to g_row[12].row_q[67].
+On the hold path the capture clock crosses one gated-clock net with a 55.3 ps wire delay at FF::
+
+     4   30.59   11.21   17.21  143.07 ^ clkbuf_0_u_packer/g_queue[0].g_row[12].gated_clk/Y (BUFx8_ASAP7_75t_L)
+                165.93   55.32  198.39 ^ clkbuf_2_1_0_u_packer/g_queue[0].g_row[12].gated_clk/A (BUFx12_ASAP7_75t_L)
+
+A net of 30.6 fF with a 166 ps slew is a long or detoured route of that gated tree's root, which
+placement estimates did not show (the tree and hold repair were judged at +15.1 and +1.8 ps).
+The cause is to be read from the routed net's layers and length before the ECO stage is judged;
+the ECO stage (make slice-eco) was started on this database and had not finished when this was
+written. Sign-off, the views for the top and the flat timing have not been run on it.
