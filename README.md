@@ -70,8 +70,9 @@ typical timing view and no power model, so SRAM power is the specification's 4 m
 
 - The top of the current RTL is not routed. On the committed outline the slice's tree keeps
   its registers within 11.0 ps of their mean and global routing ends without overflow; detailed routing
-  ends with no violation after seven passes (3 h 53 min, runs/slice_closure.rst). Its extraction,
-  ECO stage, views and sign-off run have not been run. The figures of the slice rows above marked fed4802 are the
+  ends with no violation after seven passes (3 h 53 min, runs/slice_closure.rst). The final stage's
+  own report reads setup -33.2 ps at SS and hold -33.3 ps at FF, the hold miss behind a gated-clock
+  net with 55 ps of wire delay. The ECO stage, the views and the sign-off run have not completed. The figures of the slice rows above marked fed4802 are the
   first pass's.
 - The top's floorplan by destination routes globally with zero overflow (10,401 units at the first pass),
   but the crossbar's grant loop then spans the spine in one cycle: -183.1 ps at placement, +42.3 ps at
