@@ -100,8 +100,11 @@ On the hold path the capture clock crosses one gated-clock net with a 55.3 ps wi
      4   30.59   11.21   17.21  143.07 ^ clkbuf_0_u_packer/g_queue[0].g_row[12].gated_clk/Y (BUFx8_ASAP7_75t_L)
                 165.93   55.32  198.39 ^ clkbuf_2_1_0_u_packer/g_queue[0].g_row[12].gated_clk/A (BUFx12_ASAP7_75t_L)
 
-A net of 30.6 fF with a 166 ps slew is a long or detoured route of that gated tree's root, which
-placement estimates did not show (the tree and hold repair were judged at +15.1 and +1.8 ps).
-The cause is to be read from the routed net's layers and length before the ECO stage is judged;
+The net is the root of one packer row's gated tree. Its four loads, the tree's next level, lie
+at (35.5, 74.3), (45.0, 61.0), (76.1, 70.2) and (77.1, 88.8) um around a root at (55.2, 80.7) um,
+so the registers of that single row are spread over about 42 x 28 um, and the root's BUFx8
+drives 30.6 fF across them with a 166 ps slew. Placement estimates did not show this (the tree
+and hold repair were judged at +15.1 and +1.8 ps). Whether the row's spread comes from its
+readers pulling the registers apart, or the route's layers add to it, is still to be read;
 the ECO stage (make slice-eco) was started on this database and had not finished when this was
 written. Sign-off, the views for the top and the flat timing have not been run on it.
