@@ -33,6 +33,7 @@ top_signoff               global route only   not timed             not timed   
 top_clock_tree_north      clock tree          +4.7                  0           +1.6       not run   not run  not recorded
 top_floorplan             global route        -183.1 / +42.3        not run     -29.1      0         not run  6,707 (top)
 slice_rebuild             detailed route (1)  +6.9                  0           -0.03      0         22,427   8,152
+slice_closure, 1st tree   global route        +16.9                 0           +1.8       13        not run  not recorded
 slice_closure             detailed route      +15.1 / -33.2         -151.2      -33.3      0         0        not recorded
 ========================  ==================  ====================  ==========  =========  ========  =======  ==============
 
@@ -59,4 +60,6 @@ before the run was ended for memory (runs/slice_rebuild.rst).
 slice_closure is the slice of the committed outline with the tree's balance fixed and M5's
 routing adjustment at 10% (runs/slice_closure.rst); its WNS is after the tree with placement
 estimates and then from the final stage's report, TNS and hold from that report (hold at FF), and
-its DRC figure is the detailed router's own count after its seventh pass.
+its DRC figure is the detailed router's own count after its seventh pass. The row before it is
+the first tree on that outline, whose balance pass left registers 55.1 ps from their mean and
+whose global route stopped with 13 units of overflow.

@@ -16,7 +16,7 @@ west column, bank 1 in the east column, logic and routing between them.
 **The design is not signed off.** The recorded sign-off runs (runs/slice_signoff.rst, runs/top_signoff.rst)
 are the first pass's, on the RTL before the local path and the allocator revision. The current RTL
 (02f9eed) passes every bench run at both levels. Its slice is detail-routed with no router violation
-(runs/slice_closure.rst) but has not been through extraction, the ECO stage or a sign-off run. The top's
+(runs/slice_closure.rst) but has not been through the ECO stage or a sign-off run. The top's
 new floorplan and clock tree went through global routing and the tree on the first pass's netlist;
 the top of the current RTL has not been routed. `signoff/pending` lists every check that is not met,
 with its figure.
@@ -68,7 +68,8 @@ typical timing view and no power model, so SRAM power is the specification's 4 m
 
 ## Open items
 
-- The top of the current RTL is not routed. On the committed outline the slice's tree keeps
+- The top of the current RTL is not routed.
+- On the committed outline the slice's tree keeps
   its registers within 11.0 ps of their mean and global routing ends without overflow; detailed routing
   ends with no violation after seven passes (3 h 53 min, runs/slice_closure.rst). The final stage's
   own report reads setup -33.2 ps at SS and hold -33.3 ps at FF, the hold miss behind a gated-clock
