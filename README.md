@@ -10,8 +10,9 @@ and the review table in `doc/design_review.rst`.
 
 ![routed twr_slice](runs/slice_final.png)
 
-The picture shows the routed slice from its GDS (slice sign-off run, flow 785d694): bank 0 macros in the
-west column, bank 1 in the east column, logic and routing between them.
+The picture shows the routed slice of RTL 02f9eed on the committed outline, from the final stage's GDS
+before the ECO stage (flow 52e8929, runs/slice_closure.rst): bank 0 macros in the west column, bank 1 in
+the east column, logic and routing between them.
 
 **The design is not signed off.** The recorded sign-off runs (runs/slice_signoff.rst, runs/top_signoff.rst)
 are the first pass's, on the RTL before the local path and the allocator revision. The current RTL
