@@ -1008,6 +1008,19 @@ module twr_tb;
   endtask
 
   // resets, each changed at the falling edge of its own clock
+  task automatic odd_batches_to(int destination, logic [7:0] sources, int window);
+    program_config(uniform_config(8'(1 << destination), 0));
+    traffic_odd = 1'b1;
+    set_traffic(sources, 0, 0, 0, 100);
+    traffic_on = 1'b1;
+    wait_cycles(200);
+    measure_begin();
+    wait_cycles(window);
+    measure_end($sformatf("odd batches from four sources to slice %0d", destination));
+    check_rate($sformatf("odd batches in mixed order, released by slice %0d", destination),
+               rate_out[destination], ODD_FLOOR);
+  endtask
+
   task automatic pulse_rst(int cycles);
     @(tick);
     rst_n = 1'b0;
@@ -1872,15 +1885,7 @@ module twr_tb;
     wait_drain(3000, "two sources out of token order");
 
     // four sources to slice 7 with random odd lengths and arrival order
-    program_config(uniform_config(8'h80, 0));
-    traffic_odd = 1'b1;
-    set_traffic(8'h0f, 0, 0, 0, 100);
-    traffic_on = 1'b1;
-    wait_cycles(200);
-    measure_begin();
-    wait_cycles(1200);
-    measure_end("odd batches from four sources to slice 7");
-    check_rate("odd batches in mixed order, released by slice 7", rate_out[7], ODD_FLOOR);
+    odd_batches_to(7, 8'h0f, 1200);
 
     // gaps inside batches and long back-pressure on slice 7
     set_traffic(8'h0f, 0, 0, 20, 100);
@@ -1897,15 +1902,7 @@ module twr_tb;
     wait_drain(4000, "odd batches with gaps and back-pressure");
 
     // four sources to slice 0 with random odd lengths and arrival order
-    program_config(uniform_config(8'h01, 0));
-    traffic_odd = 1'b1;
-    set_traffic(8'hf0, 0, 0, 0, 100);
-    traffic_on = 1'b1;
-    wait_cycles(200);
-    measure_begin();
-    wait_cycles(600);
-    measure_end("odd batches from four sources to slice 0");
-    check_rate("odd batches in mixed order, released by slice 0", rate_out[0], ODD_FLOOR);
+    odd_batches_to(0, 8'hf0, 600);
     traffic_on = 1'b0;
     traffic_odd = 1'b0;
     wait_drain(2000, "odd batches to slice 0");
