@@ -28,3 +28,16 @@ proc twr_mean_arrival { pins } {
   }
   return [expr { $sum / [llength $pins] }]
 }
+
+# spread of the register clock arrivals at the slow corner
+proc twr_report_arrivals { } {
+  set arrivals {}
+  foreach pin [twr_register_clock_pins] {
+    lappend arrivals [get_property [get_pins $pin] arrival_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  set n [llength $arrivals]
+  puts [format "register clock arrivals: %d, min %.1f, p5 %.1f, median %.1f, p95 %.1f, max %.1f ps" $n \
+    [lindex $arrivals 0] [lindex $arrivals [expr { $n / 20 }]] [lindex $arrivals [expr { $n / 2 }]] \
+    [lindex $arrivals [expr { $n * 19 / 20 }]] [lindex $arrivals end]]
+}

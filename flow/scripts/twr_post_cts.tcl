@@ -22,15 +22,7 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_1_pre_repair.sdc
 # spread of the register clock arrivals at the slow corner, before repair
 source $::env(FLOW_SCRIPTS)/clock_arrivals.tcl
-set arrivals {}
-foreach pin [twr_register_clock_pins] {
-  lappend arrivals [get_property [get_pins $pin] arrival_max_rise]
-}
-set arrivals [lsort -real $arrivals]
-set n [llength $arrivals]
-puts [format "register clock arrivals: %d, min %.1f, p5 %.1f, median %.1f, p95 %.1f, max %.1f ps" $n \
-  [lindex $arrivals 0] [lindex $arrivals [expr { $n / 20 }]] [lindex $arrivals [expr { $n / 2 }]] \
-  [lindex $arrivals [expr { $n * 19 / 20 }]] [lindex $arrivals end]]
+twr_report_arrivals
 if { [info exists ::env(TWR_CTS_TRIAL)] } {
   error "clock tree trial: stopped before repair"
 }
