@@ -108,3 +108,42 @@ and hold repair were judged at +15.1 and +1.8 ps). Whether the row's spread come
 readers pulling the registers apart, or the route's layers add to it, is still to be read;
 the ECO stage (make slice-eco) was started on this database and had not finished when this was
 written. Sign-off, the views for the top and the flat timing have not been run on it.
+
+Clock roots at global routing
+-----------------------------
+
+The slice was rebuilt from the same sources and flow (the tree repeats exactly: 11.0 ps from the
+mean, 2,341 hold buffers). Read at global routing, before detailed routing, the late capture
+clock of the routed run was already there, 100 ps behind its launch at FF::
+
+     4   39.0   13.1   18.4  154.6 ^ clkbuf_0_u_packer/g_queue[0].g_row[12].gated_clk/Y (BUFx8_ASAP7_75t_L)
+               202.3   67.5  222.2 ^ clkbuf_2_1_0_u_packer/g_queue[0].g_row[12].gated_clk/A (BUFx12_ASAP7_75t_L)
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    register clock arrivals at SS: min 358.3, p5 365.7, p95 397.8, max 461.0 ps (579 beyond mean + 17.5)
+
+Each packer row has one clock gate for its 129 registers, and the registers of every row are
+spread over the whole queue (about 55 x 38 um at placement, since each bit's 24 row registers
+sit by that bit's read multiplexer). So the forty gated trees of the two queues have their root
+nets laid over the same area, and the tree builder gives every root double spacing. The global
+router detoured some of them: the root of row 12 took about 2.5 times the guide length of row
+22's for the same four loads, so its one branch carried 67.5 ps of wire delay. Hold repair at
+global route then stopped at -41.2 ps on scan inputs of those rows (TNS -611 ps), because the
+chain's previous flop drives the scan input from its only output, which also feeds
+setup-critical logic.
+
+The 254 clock nets now leave the non-default rule before global routing
+(flow/scripts/slice_pre_grt.tcl), and scan inputs that hold repair leaves get a buffer of their
+own (flow/scripts/slice_post_grt.tcl). From the same tree database:
+
+======================================  ===================  =================
+figure (global route, SS unless noted)  double-spaced roots  default spacing
+======================================  ===================  =================
+overflow                                0                    0
+routing resources used                  48.8%                45.4%
+register clock arrivals, min to max     358.3 to 461.0 ps    356.6 to 391.5 ps
+register clock arrivals, mean           375.9 ps             375.0 ps
+registers beyond mean +/- 17.5 ps       579 late             7 early, 0 late
+hold after repair (FF)                  -41.2 ps             +3.0 ps
+setup after repair                      +5.3 ps              +10.6 ps
+hold patches on scan inputs             not written yet      0
+======================================  ===================  =================
