@@ -56,44 +56,52 @@ slice-final:
 	$(ORFS_SLICE) $(SLICE_CORNERS) do-finish
 	$(ORFS_SLICE) do-gds
 
-# ECO on the routed slice: hold, slew and routing violations that the final stage leaves are
-# repaired on 6_final and written as 6_1_fill of the eco variant, whose final stage and GDS the
-# views and the hand-off take. SLICE_ECO_SPEF names a folder with sign-off's SS.spef and FF.spef
+# ECO on the routed slice with new cells: hold, slew and routing violations that the final stage
+# leaves are repaired on 6_final, and the patched database is routed again from the start as
+# 6_1_fill of the eco variant. It is not in the hand-off: on the committed outline the second
+# routing moved hold at FF from -5.1 to -28.7 ps (runs/slice_closure.rst), so the hand-off takes
+# the threshold-swap ECO below. SLICE_ECO_SPEF names a folder with sign-off's SS.spef and FF.spef
 # of the same database; left empty, the ECO extracts its own.
 SLICE_ECO_SPEF ?=
-SLICE_ECO_ROUTE_ITERATIONS ?= 10
+SLICE_ECO_ROUTE_ITERATIONS ?= 64
+# hold and setup margins of the ECO, which routes the patched database again (about 7 ps of slack
+# moved between two such routings)
+SLICE_ECO_HOLD_MARGIN ?= 8
+SLICE_ECO_SETUP_MARGIN ?= 5
+# The route stage left no slew violation with the flow's extraction, so the ECO buffers only nets
+# within 5% of the limit, where sign-off's extraction may still differ.
+SLICE_ECO_SLEW_MARGIN ?= 5
 SLICE_ECO_RESULTS := $(SLICE_WORK)/results/asap7/twr_slice/eco
 .PHONY: slice-eco
 slice-eco:
 	$(ORFS_SLICE) $(SLICE_CORNERS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(SLICE_RESULTS)/6_final.odb ECO_SPEF_DIR=$(SLICE_ECO_SPEF) \
 	  ECO_DRC_REPORT=$(SLICE_WORK)/reports/asap7/twr_slice/base/5_route_drc.rpt \
-	  ECO_ROUTE_ITERATIONS=$(SLICE_ECO_ROUTE_ITERATIONS)
+	  ECO_ROUTE_ITERATIONS=$(SLICE_ECO_ROUTE_ITERATIONS) ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN) \
+	  ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN)
 	$(ORFS_SLICE) $(SLICE_CORNERS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(ORFS_SLICE) FLOW_VARIANT=eco do-gds
 
-# slice views for the top, one session for each corner, from the ECO's database; they stay in the
-# base results, where the top reads them. SLICE_VIEW_STAGE = 3_place gives early views.
-SLICE_VIEW_STAGE ?= ../eco/6_final
+# slice views for the top, one session for each corner, from the threshold-swap ECO's database;
+# they stay in the base results, where the top reads them. SLICE_VIEW_STAGE = 3_place gives early
+# views. The ECO's RVT cells need their libraries.
+SLICE_VIEW_STAGE ?= ../vt/6_final
 .PHONY: slice-abstract
 slice-abstract:
 	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_STAGE=$(SLICE_VIEW_STAGE) ABSTRACT_CORNER=slow CORNER=WC
+	  RUN_LOG_NAME_STEM=abstract_slow ASAP7_USE_VT="LVT SLVT RVT" ABSTRACT_STAGE=$(SLICE_VIEW_STAGE) ABSTRACT_CORNER=slow CORNER=WC
 	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_STAGE=$(SLICE_VIEW_STAGE) ABSTRACT_CORNER=typical CORNER=TC
+	  RUN_LOG_NAME_STEM=abstract_typical ASAP7_USE_VT="LVT SLVT RVT" ABSTRACT_STAGE=$(SLICE_VIEW_STAGE) ABSTRACT_CORNER=typical CORNER=TC
 	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_STAGE=$(SLICE_VIEW_STAGE) ABSTRACT_CORNER=fast CORNER=BC
+	  RUN_LOG_NAME_STEM=abstract_fast ASAP7_USE_VT="LVT SLVT RVT" ABSTRACT_STAGE=$(SLICE_VIEW_STAGE) ABSTRACT_CORNER=fast CORNER=BC
 
-# the slice's hand-off set where sign-off and the top read it, from the ECO's final stage
+# the slice's hand-off set where sign-off and the top read it, from the threshold-swap ECO's final
+# stage
 .PHONY: slice-handoff
-slice-handoff: slice-eco slice-abstract
+slice-handoff: slice-vt-eco slice-abstract
 	cp $(SLICE_RESULTS)/twr_slice.lef $(SLICE_RESULTS)/twr_slice_slow.lib $(SLICE_RESULTS)/twr_slice_typical.lib \
 	  $(SLICE_RESULTS)/twr_slice_fast.lib $(SLICE_WORK)/
-	cp $(SLICE_ECO_RESULTS)/6_final.odb $(SLICE_WORK)/final.odb
-	cp $(SLICE_ECO_RESULTS)/6_final.gds $(SLICE_WORK)/final.gds
-	cp $(SLICE_ECO_RESULTS)/6_final.v $(SLICE_WORK)/final.v
-	cp $(SLICE_ECO_RESULTS)/6_final.spef $(SLICE_WORK)/final.spef
-	cp $(SLICE_ECO_RESULTS)/6_final.sdc $(SLICE_WORK)/final.sdc
+	for file in odb gds v spef sdc; do cp $(SLICE_VT_RESULTS)/6_final.$$file $(SLICE_WORK)/final.$$file; done
 
 .PHONY: top-synth
 top-synth:
@@ -170,3 +178,46 @@ ci-flow:
 	$(MAKE) slice-place
 	$(MAKE) floorplan-check
 	$(MAKE) placed-check
+
+# Threshold-swap ECO on the routed slice: cells on the paths that sign-off reads as failing change
+# flavour only (faster on setup paths, slower on hold paths, RVT included), so no wire moves and
+# sign-off's own parasitics of the routed database stay valid. One session a corner reads that
+# SPEF and the func SDC, as sign-off does; the swaps are applied to 6_final and written as
+# 6_1_fill of the vt variant, whose final stage and GDS the hand-off takes.
+NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+# The register libraries are sign-off's run-time copies, whose clock gates time their registers
+# without the enable condition.
+VT_ECO_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,RVT LVT SLVT, \
+  $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))) $(NLDM)/fakeram_256x64.lib \
+  $(foreach vt,RVT LVT SLVT,build/signoff/slice_route_parasitics/liberty$(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+VT_ECO_WORK := build/vt_eco
+VT_ECO_SPEF := build/signoff/slice_route_parasitics/parasitics
+VT_ECO_SOURCE := $(SLICE_RESULTS)/6_final.odb
+SLICE_VT_RESULTS := $(SLICE_WORK)/results/asap7/twr_slice/vt
+# Sessions read sign-off's own copy of the database, whose net names its SPEF follows.
+VT_ECO_SESSION = ECO_SOURCE=build/signoff/slice_route_parasitics/layout/final.odb ECO_SWAPS=$(VT_ECO_WORK)/swaps.txt ECO_SDC=constraints/twr_slice_func.sdc \
+  ECO_EXTRA_LEFS=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  ECO_LIBS="$(call VT_ECO_LIBS,$(1))" ECO_SPEF=$(VT_ECO_SPEF)/$(1).spef ECO_CORNER=$(1) ECO_ACTION=$(2) \
+  ECO_MARGIN=$(3) openroad -exit -no_init -threads 4 flow/scripts/slice_vt_eco.tcl \
+  > $(VT_ECO_WORK)/$(4)_$(1)_$(2).log 2>&1 || { tail -20 $(VT_ECO_WORK)/$(4)_$(1)_$(2).log; exit 1; }
+VT_ECO_VARIANT = FLOW_VARIANT=vt ASAP7_USE_VT="LVT SLVT RVT"
+
+.PHONY: slice-vt-eco
+slice-vt-eco:
+	rm -rf $(VT_ECO_WORK) $(SLICE_VT_RESULTS)
+	mkdir -p $(VT_ECO_WORK) $(SLICE_VT_RESULTS)
+	for file in odb gds v spef sdc; do cp $(SLICE_RESULTS)/6_final.$$file $(SLICE_WORK)/final.$$file; done
+	signoff run signoff/twr_slice.toml --only parasitics -j 4 --out build/signoff/slice_route_parasitics
+	$(call VT_ECO_SESSION,SS,setup,3,1)
+	$(call VT_ECO_SESSION,FF,hold,2,2)
+	$(call VT_ECO_SESSION,TT,hold,2,3)
+	$(call VT_ECO_SESSION,SS,setup,3,4)
+	$(call VT_ECO_SESSION,FF,hold,2,5)
+	$(call VT_ECO_SESSION,SS,report,0,6)
+	$(call VT_ECO_SESSION,TT,report,0,7)
+	grep -h "^vt eco" $(VT_ECO_WORK)/*.log
+	$(ORFS_SLICE) $(VT_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_vt_apply.tcl RUN_LOG_NAME_STEM=6_0_vt \
+	  ECO_SOURCE=$(VT_ECO_SOURCE) ECO_SWAPS=$(CURDIR)/$(VT_ECO_WORK)/swaps.txt \
+	  ECO_EXTRA_LEFS=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+	$(ORFS_SLICE) $(SLICE_CORNERS) $(VT_ECO_VARIANT) do-6_final.sdc do-6_report
+	$(ORFS_SLICE) $(VT_ECO_VARIANT) do-gds

@@ -147,3 +147,74 @@ hold after repair (FF)                  -41.2 ps             +3.0 ps
 setup after repair                      +5.3 ps              +10.6 ps
 hold patches on scan inputs             not written yet      0
 ======================================  ===================  =================
+
+Detailed routing with default-spaced clock roots
+------------------------------------------------
+
+From that global route, with ten threads on a lightly loaded machine, the detailed router ended
+clean after eight passes in 37 min 56 s at a peak of 24.2 GB::
+
+    [INFO DRT-0199]   Number of violations = 16726.
+    [INFO DRT-0199]   Number of violations = 2789.
+    [INFO DRT-0199]   Number of violations = 2124.
+    [INFO DRT-0199]   Number of violations = 98.
+    [INFO DRT-0199]   Number of violations = 13.
+    [INFO DRT-0199]   Number of violations = 12.
+    [INFO DRT-0199]   Number of violations = 12.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The first pass took 8 min 36 s, against 52 min with the double-spaced roots on a loaded machine.
+
+Sign-off on the routed database (``signoff run signoff/twr_slice.toml``, before any ECO, out
+folder slice_base) passed every check but slack and the record, and the pending rows that no
+longer fail (routing, slew, port buffers, gate-level simulation), which were then removed:
+
+===============================  ==========================================================
+setup, func and bist SS          -16.9 ps, 10 endpoints (read_pointer[1] of queue 1 to xeg_data)
+hold, FF                         -5.1 ps, 15 endpoints (scan hops and l2r inputs)
+hold, TT                         -0.6 ps, 2 endpoints
+hold, SS                         +5.2 ps
+clocks                           pass: latency 362.1 ps SS, skew 44.2 ps, port skew 23.2 ps
+routing, DRC, LVS                pass (router 0, DRC 0 with 35,892 markers of stock rules)
+static IR, power                 0.186%, 49.5 mW on the workload at SS
+===============================  ==========================================================
+
+The flow's own final report, with both corners in one session, read hold -14.5 ps at FF on the
+same database, 9 ps worse than sign-off's one-corner sessions.
+
+ECO
+---
+
+Three attempts with new cells failed, and a fourth, which changes only threshold flavours, is
+taken.
+
+1. Hold and setup repair on the routed database, then an incremental global route and the
+   detailed router on what the patch touched (the committed ECO of 52e8929, and a variant that
+   read the route stage's guides back into the global router first). The incremental global
+   route printed nothing, and the detailed router's first pass reached half a million
+   violations by 30% of the die, with ``pin not visited`` on the patched nets. The runs were
+   stopped.
+2. The same repair (hold margin 8 ps, 695 hold buffers, 1 slew buffer, one pin swap), then
+   every signal wire taken off and the database routed again from a fresh global route. It
+   routed clean in eight passes, but sign-off's timing (out folder slice_eco_t) read hold -28.7
+   ps at FF on 19 endpoints, setup -17.3 ps and one slew over: the second routing moved the
+   gated roots of other packer rows, so the scan hops between rows miss by more than before.
+   The hand-off does not take this ECO.
+3. Threshold swaps only (flow/scripts/slice_vt_eco.tcl, ``make slice-vt-eco``): sign-off's own
+   copy of the database and its SPEF, one corner a session, the func SDC. On setup paths, logic
+   cells go to SLVT; on hold paths, logic cells go one flavour slower, and where a scan hop has
+   no logic cell the launching register goes to RVT. No wire moves, so the parasitics stay
+   those of the routed database. 97 cells changed flavour (34 for setup, the rest for hold):
+
+=================  ====================  ====================
+session            before                after
+=================  ====================  ====================
+SS setup           -16.9 ps              +14.2 ps
+SS hold            +5.2 ps               +9.4 ps
+TT hold            -0.6 ps               +5.3 ps
+FF hold            -5.1 ps               +2.0 ps
+=================  ====================  ====================
+
+The sessions matched sign-off only once they read sign-off's copy of the database, whose net
+names its SPEF follows (the route stage's database left 1,001 SPEF nets unmatched and read setup
+-32.7 ps), and sign-off's register libraries, whose clock gates drop the enable condition.

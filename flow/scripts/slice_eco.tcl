@@ -66,35 +66,17 @@ if { $open + $drc_open == 0 } {
   exit
 }
 
-# cells and nets as routed
+# cells as routed
 set before_master [dict create]
-set before_location [dict create]
 foreach inst [$block getInsts] {
   dict set before_master [$inst getName] [[$inst getMaster] getName]
-  dict set before_location [$inst getName] [$inst getLocation]
-}
-proc twr_net_pins { net } {
-  set pins {}
-  foreach it [$net getITerms] {
-    lappend pins "[[$it getInst] getName]/[[$it getMTerm] getName]"
-  }
-  foreach bt [$net getBTerms] {
-    lappend pins [$bt getName]
-  }
-  return [lsort $pins]
-}
-set before_pins [dict create]
-foreach net [$block getNets] {
-  if { ![$net isSpecial] } {
-    dict set before_pins [$net getName] [twr_net_pins $net]
-  }
 }
 
 # repairs
 remove_fillers
-global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 \
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
   -max_buffer_percent 10 -verbose
 
 # Hold misses that repair_timing leaves (RSZ-0064) get a buffer of their own in front of the
@@ -105,118 +87,70 @@ set patched 0
 foreach path $leftover {
   set pin [get_full_name [get_property $path endpoint]]
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] \
-    -buffer_name eco_hold -net_name eco_hold
+    -buffer_name eco_hold -net_name eco_hold_net
   incr patched
 }
 puts "eco: $patched hold endpoints patched by hand"
 
-# placement: only new and resized cells move
+# placement: only new and resized cells move, each with a free site on both sides
+set locked {}
+set padded {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $before_master $name] && [dict get $before_master $name] eq [[$inst getMaster] getName]
        && [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif { ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED" } {
+    lappend padded $name
   }
 }
+set_placement_padding -instances [get_cells $padded] -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# every net whose pins changed or moved loses its wires and is routed again
-set moved [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $before_location $name] || [dict get $before_location $name] ne [$inst getLocation]
-       || [dict get $before_master $name] ne [[$inst getMaster] getName] } {
-    dict set moved $name 1
-  }
-}
-set rerouted 0
+# routing again from global routes
+# Detailed routing of the patch on the routed database ended its first pass with half a million
+# violations in one band of the die, with and without the route stage's guides read back into
+# the global router, so the patched database is routed again from the start, as the route stage
+# routes it. The margins above cover the difference between the two routings.
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
     continue
   }
-  set changed [expr { ![dict exists $before_pins [$net getName]]
-    || [dict get $before_pins [$net getName]] ne [twr_net_pins $net] }]
-  foreach it [$net getITerms] {
-    if { [dict exists $moved [[$it getInst] getName]] } {
-      set changed 1
-    }
-  }
-  if { $changed && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-# The router recomputes access for the cells beside a new one, and an old wire there can then end
-# where no access point is left (DRT-1231, on nets the ECO never touched), so the nets of every
-# cell in the same or an adjacent row and within a micron of a changed cell are routed again too.
-set rows [dict create]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend rows [expr { [$box yMin] / $row_height }] $inst
-}
-set reach [ord::microns_to_dbu 1.0]
-set neighbours [dict create]
-foreach name [dict keys $moved] {
-  set box [[$block findInst $name] getBBox]
-  set row [expr { [$box yMin] / $row_height }]
-  foreach near_row [list [expr { $row - 1 }] $row [expr { $row + 1 }]] {
-    if { ![dict exists $rows $near_row] } {
-      continue
-    }
-    foreach inst [dict get $rows $near_row] {
-      set near [$inst getBBox]
-      if { [$near xMax] >= [$box xMin] - $reach && [$near xMin] <= [$box xMax] + $reach } {
-        dict set neighbours [$inst getName] 1
-      }
-    }
-  }
-}
-foreach name [dict keys $neighbours] {
-  foreach it [[$block findInst $name] getITerms] {
-    set net [$it getNet]
-    if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-}
-puts "eco: [dict size $moved] cells new, resized or moved, [dict size $neighbours] cells beside them, $rerouted nets to route again"
-# The routed nets around the patch count with their real wires, so the patch's global routes can
-# find every cell near their mouth taken; detailed routing settles those.
-global_route -end_incremental -allow_congestion
-# should a pin still lose its access, its net is routed again from scratch and the router rerun
-set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-for { set attempt 1 } { 1 } { incr attempt } {
-  if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 \
-                   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) } message] } {
-    break
-  }
-  set text [read [set handle [open $log]]]
-  close $handle
-  if { $attempt == 3 || ![regexp {.*DRT-1231\] Pin (\S+) does not have access point} $text all pin] } {
-    error $message
-  }
-  global_route -start_incremental
-  set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
-  puts "eco: $pin had no access point, [$net getName] routed again"
-  global_route -end_incremental -allow_congestion
+  $net clearGuides
 }
+source $::env(FLOW_SCRIPTS)/slice_pre_grt.tcl
+global_route -congestion_iterations 30 -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
 filler_placement $::env(FILL_CELLS)
 global_connect
+
+# A net that shares its name with an instance is ambiguous in the SPEF name map, and sign-off then
+# finds it without parasitics, so such nets take a suffix.
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  if { [dict exists $instance_names [$net getName]] } {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed apart from instances"
 
 twr_read_parasitics
 twr_eco_report "after"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# the final stage takes its SDC from the route stage's name
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
