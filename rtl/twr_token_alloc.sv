@@ -42,8 +42,16 @@ module twr_token_alloc #(
   // next patch in API order
   logic [15:0] next_seq_q;
   logic [11:0] next_high_plus_q;
+  logic [15:0] wrap;
 
-  // this cycle's run: places are offsets from next_seq, one-hot, and none beyond 7
+  // offset k reaches the next block of 16 patch ids
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      wrap[k] = 5'(next_seq_q[3:0]) + 5'(k) >= 5'd16;
+    end
+  end
+
+  // this cycle's run: one-hot run position and destination of each source's head
   logic [7:0] place [8];
   logic [7:0] choice [8];
   logic [7:0] head_last;
@@ -52,108 +60,97 @@ module twr_token_alloc #(
   logic [7:0] granted;
   logic [7:0] granted_place;
   logic [8:0] advance;
-  logic [3:0] advance_count;
 
   // free entries
-  // The count is held as last cycle's value and last cycle's grants, so its subtraction waits a cycle. The
-  // credit flags that the run reads are exact, computed at the end of each cycle from that cycle's grants.
+  // The count is held as last cycle's count plus its release and, apart, last cycle's grants, so the
+  // subtraction waits a cycle. The credit flags that the run reads are exact, set at the end of each
+  // cycle from that cycle's grants and releases.
   logic [6:0] total_q [8];
   logic [3:0] taken_q [8];
-  logic [7:0] some_q;
-  logic [7:0] eight_q;
-  logic [7:0] seven_q;
-  logic [7:0] release_q;
+  logic [7:0] first_ok_q;
+  logic [7:0] later_ok_q;
   logic [6:0] free_now [8];
 
   always_comb begin
     for (int d = 0; d < 8; d++) begin
-      free_now[d] = total_q[d] - 7'(taken_q[d]) + 7'(release_q[d]);
+      free_now[d] = total_q[d] - 7'(taken_q[d]);
     end
   end
 
   // rank of each destination among a source's enabled ones, by free entries at the start of the cycle
-  // The ranks and the offsets from this cycle's next_seq are registered, so the next cycle's choice costs one compare.
+  // ahead[d][e] is set when e ranks before d: more free entries, or as many and a lower index.
+  logic [7:0]  ahead [8];
   logic [23:0] rank [8];
-  logic        ahead;
 
   always_comb begin
-    ahead = 1'b0;
+    for (int d = 0; d < 8; d++) begin
+      ahead[d][d] = 1'b0;
+      for (int e = 0; e < d; e++) begin
+        ahead[d][e] = free_now[e] >= free_now[d];
+        ahead[e][d] = !ahead[d][e];
+      end
+    end
     for (int s = 0; s < 8; s++) begin
       for (int d = 0; d < 8; d++) begin
-        rank[s][3*d +: 3] = 3'd0;
-        for (int e = 0; e < 8; e++) begin
-          if (e < d) ahead = free_now[e] >= free_now[d];
-          else ahead = free_now[e] > free_now[d];
-          if (e != d) rank[s][3*d +: 3] = rank[s][3*d +: 3] + 3'(remote_mask_q[8*s + e] & ahead);
-        end
+        rank[s][3*d +: 3] = 3'($countones(remote_mask_q[8*s +: 8] & ahead[d]));
       end
     end
   end
 
-  // request queues, a head register and three entries behind it
+  // request queues: four entries in a ring, the oldest is the head
   for (genvar s = 0; s < 8; s++) begin : g_source
     logic [REQUEST_BITS-1:0] arrival;
-    logic [REQUEST_BITS-1:0] entry [3];
-    logic [REQUEST_BITS-1:0] head_q;
-    logic                    head_valid_q;
-    logic [1:0]              count_q;
-    logic [1:0]              read_q;
-    logic [1:0]              write_q;
-    logic                    head_free;
-    logic                    pull;
-    logic                    push_entry;
-    logic                    load_head;
-    logic [REQUEST_BITS-1:0] candidate;
+    logic [REQUEST_BITS-1:0] entry [4];
+    logic [REQUEST_BITS-1:0] head;
+    logic [REQUEST_BITS-1:0] second;
+    logic [15:0]             candidate_seq;
+    logic                    candidate_remote;
     logic                    candidate_valid;
+    logic [2:0]              count_q;
+    logic [3:0]              read_q;
+    logic [1:0]              write_q;
+    logic                    head_valid;
+    logic                    head_free;
 
     // the slice clears its request registers in the same reset, so the storage clears through its write path
     assign arrival = {req_remote[s], req_last[s], !req_len[4*s], req_seq[16*s +: 16]};
-    assign candidate = (count_q != 2'd0) ? entry[read_q] : arrival;
-    assign candidate_valid = (count_q != 2'd0) | req_valid[s];
+    assign head_valid = count_q != 3'd0;
 
-    assign head_free = !head_valid_q | granted[s];
-    assign pull = head_free & (count_q != 2'd0) & !rst;
-    assign push_entry = req_valid[s] & !(head_free & (count_q == 2'd0));
-    assign load_head = head_free & (pull | req_valid[s]);
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        head_valid_q <= 1'b0;
-        count_q <= 2'd0;
-        read_q <= 2'd0;
-        write_q <= 2'd0;
-      end else begin
-        head_valid_q <= !head_free | pull | req_valid[s];
-        count_q <= count_q + 2'(push_entry) - 2'(pull);
-        if (pull) begin
-          read_q <= (read_q == 2'd2) ? 2'd0 : read_q + 2'd1;
-        end
-        if (push_entry) begin
-          write_q <= (write_q == 2'd2) ? 2'd0 : write_q + 2'd1;
-        end
+    always_comb begin
+      head = '0;
+      second = '0;
+      for (int e = 0; e < 4; e++) begin
+        head = head | (entry[e] & {REQUEST_BITS{read_q[e]}});
+        second = second | (entry[e] & {REQUEST_BITS{read_q[(e + 3) % 4]}});
       end
     end
 
-    logic head_clk;
+    assign candidate_seq = (count_q[2:1] != 2'd0) ? second[15:0] : arrival[15:0];
+    assign candidate_remote = (count_q[2:1] != 2'd0) ? second[18] : arrival[18];
+    assign candidate_valid = (count_q[2:1] != 2'd0) | req_valid[s];
+    assign head_free = !head_valid | granted[s];
 
-    twr_clock_gate u_head_gate (
-      .clk        (clk),
-      .enable     (load_head | rst),
-      .test_enable(scan_en),
-      .gated_clk  (head_clk)
-    );
-
-    always_ff @(posedge head_clk) begin
-      head_q <= candidate;
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        count_q <= 3'd0;
+        read_q <= 4'b0001;
+        write_q <= 2'd0;
+      end else begin
+        count_q <= count_q + 3'(req_valid[s]) - 3'(granted[s]);
+        if (granted[s]) begin
+          read_q <= {read_q[2:0], read_q[3]};
+        end
+        write_q <= write_q + 2'(req_valid[s]);
+      end
     end
 
-    for (genvar e = 0; e < 3; e++) begin : g_entry
+    for (genvar e = 0; e < 4; e++) begin : g_entry
       logic                    entry_clk;
       logic [REQUEST_BITS-1:0] entry_q;
 
       twr_clock_gate u_entry_gate (
         .clk        (clk),
-        .enable     ((push_entry & (write_q == 2'(e))) | rst),
+        .enable     ((req_valid[s] & (write_q == 2'(e))) | rst),
         .test_enable(scan_en),
         .gated_clk  (entry_clk)
       );
@@ -165,124 +162,113 @@ module twr_token_alloc #(
       assign entry[e] = entry_q;
     end
 
-    assign head_last[s] = head_q[17];
-    assign head_odd[s] = head_q[16];
+    assign head_last[s] = head[17];
+    assign head_odd[s] = head[16];
 
-    // place and rank index for the next cycle, of the head and of the request that would replace it
-    // Each is its own instance, so that synthesis does not move the late head_free select in front of it.
-    logic [3:0]  head_low;
-    logic [3:0]  candidate_low;
-    logic        head_in_reach;
-    logic        candidate_in_reach;
+    // offsets and rank indices of the head and of the request that would replace it
+    logic [15:0] head_near;
+    logic [15:0] candidate_near;
     logic [2:0]  head_index;
     logic [2:0]  candidate_index;
 
     twr_token_place u_head_place (
-      .valid         (head_valid_q),
-      .seq           (head_q[15:0]),
+      .valid         (head_valid),
+      .seq           (head[15:0]),
       .next_seq      (next_seq_q),
       .next_high_plus(next_high_plus_q),
+      .wrap          (wrap),
       .enabled_count (enabled_count_q[s]),
-      .low           (head_low),
-      .in_reach      (head_in_reach),
+      .near          (head_near),
       .index         (head_index)
     );
 
     twr_token_place u_candidate_place (
       .valid         (candidate_valid),
-      .seq           (candidate[15:0]),
+      .seq           (candidate_seq),
       .next_seq      (next_seq_q),
       .next_high_plus(next_high_plus_q),
+      .wrap          (wrap),
       .enabled_count (enabled_count_q[s]),
-      .low           (candidate_low),
-      .in_reach      (candidate_in_reach),
+      .near          (candidate_near),
       .index         (candidate_index)
     );
 
-    logic [3:0] low;
-    logic       in_reach;
-    logic [4:0] low_next;
+    // next cycle's place: the offset of the next head less this cycle's completed patches
     logic [7:0] place_next;
-    logic [7:0] place_q;
-    logic [2:0]  index_q;
-    logic [23:0] rank_q;
-    logic [7:0]  ranked_q;
 
-    assign low = head_free ? candidate_low : head_low;
-    assign in_reach = head_free ? candidate_in_reach : head_in_reach;
-    assign low_next = {1'b0, low} - {1'b0, advance_count};
-    assign place_next = (in_reach & (low_next[4:3] == 2'd0)) ? 8'(1 << low_next[2:0]) : 8'd0;
+    twr_token_shift u_shift (
+      .head_near     (head_near),
+      .candidate_near(candidate_near),
+      .advance       (advance),
+      .head_free     (head_free),
+      .place_next    (place_next)
+    );
+
+    // next cycle's destination: the own slice, or the enabled destination whose rank matches the index
+    logic [7:0] mask;
+    logic [7:0] head_choice;
+    logic [7:0] candidate_choice;
+
+    assign mask = remote_mask_q[8*s +: 8];
+
+    always_comb begin
+      for (int d = 0; d < 8; d++) begin
+        head_choice[d] = (head[18] & (mask != 8'd0)) ? (mask[d] & (rank[s][3*d +: 3] == head_index))
+                                                     : (d == s);
+        candidate_choice[d] = (candidate_remote & (mask != 8'd0))
+                              ? (mask[d] & (rank[s][3*d +: 3] == candidate_index)) : (d == s);
+      end
+    end
+
+    // Both destinations are registered, and the next cycle selects one by whether the head moved, which
+    // keeps head_free away from the rank compare.
+    logic [7:0] place_q;
+    logic [7:0] head_choice_q;
+    logic [7:0] candidate_choice_q;
+    logic       moved_q;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         place_q <= 8'd0;
-        index_q <= 3'd0;
-        rank_q <= 24'd0;
-        ranked_q <= 8'd0;
+        head_choice_q <= 8'd0;
+        candidate_choice_q <= 8'd0;
+        moved_q <= 1'b0;
       end else begin
         place_q <= place_next;
-        index_q <= head_free ? candidate_index : head_index;
-        rank_q <= rank[s];
-        ranked_q <= remote_mask_q[8*s +: 8];
+        head_choice_q <= head_choice;
+        candidate_choice_q <= candidate_choice;
+        moved_q <= head_free;
       end
     end
 
     assign place[s] = place_q;
+    assign choice[s] = moved_q ? candidate_choice_q : head_choice_q;
+  end
 
-    // destination: the own slice, or the ranked destination that matches the index
-    // The mask is taken from the cycle of the ranks, so that a mask write cannot match two destinations.
-    always_comb begin
-      for (int d = 0; d < 8; d++) begin
-        choice[s][d] = (head_q[18] & (ranked_q != 8'd0)) ? (ranked_q[d] & (rank_q[3*d +: 3] == index_q)) : (d == s);
-      end
+  // credit: position 0 needs one free entry, a later one eight, more than the positions before it can take
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      credit[s] = |(choice[s] & (place[s][0] ? first_ok_q : later_ok_q));
     end
   end
 
-  // credit: the first place needs one free entry, a later one eight, more than the places before it can take
-  logic [7:0] first_ok;
-  logic [7:0] later_ok;
+  // the run
+  logic [63:0] place_flat;
 
   always_comb begin
-    first_ok = some_q | release_q;
-    later_ok = eight_q | (release_q & seven_q);
     for (int s = 0; s < 8; s++) begin
-      credit[s] = |(choice[s] & (place[s][0] ? first_ok : later_ok));
+      place_flat[8*s +: 8] = place[s];
     end
   end
 
-  // the run: places from 0, each with credit, up to the first batch that does not end its patch
-  logic [7:0] open_place;
-  logic [7:0] closed_place;
-  logic [8:0] reach;
-
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      open_place[k] = 1'b0;
-      closed_place[k] = 1'b0;
-      for (int s = 0; s < 8; s++) begin
-        open_place[k] = open_place[k] | (place[s][k] & credit[s]);
-        closed_place[k] = closed_place[k] | (place[s][k] & credit[s] & head_last[s]);
-      end
-    end
-    for (int k = 0; k <= 8; k++) begin
-      reach[k] = 1'b1;
-      for (int j = 0; j < k; j++) begin
-        reach[k] = reach[k] & closed_place[j];
-      end
-    end
-    for (int k = 0; k < 8; k++) begin
-      granted_place[k] = reach[k] & open_place[k];
-      advance[k] = reach[k] & !closed_place[k];
-    end
-    advance[8] = reach[8];
-    advance_count = 4'd0;
-    for (int j = 1; j <= 8; j++) begin
-      advance_count = advance_count | (4'(j) & {4{advance[j]}});
-    end
-    for (int s = 0; s < 8; s++) begin
-      granted[s] = |(place[s] & granted_place);
-    end
-  end
+  twr_token_run u_run (
+    .place        (place_flat),
+    .credit       (credit),
+    .last         (head_last),
+    .granted      (granted),
+    .granted_place(granted_place),
+    .advance      (advance)
+  );
 
   // next_seq, its high part kept with its successor so that no carry runs through the loop
   logic [4:0] low_next;
@@ -294,23 +280,32 @@ module twr_token_alloc #(
     end
   end
 
+  // The increment is kept as a net of its own, or synthesis folds the late carry into a ripple adder.
+  (* keep *) logic [11:0] high_after;
+
+  always_comb begin
+    for (int i = 0; i < 12; i++) begin
+      high_after[i] = next_high_plus_q[i] ^ (&(next_high_plus_q | ~12'((1 << i) - 1)));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       next_seq_q <= 16'd0;
       next_high_plus_q <= 12'd1;
     end else begin
       next_seq_q <= {low_next[4] ? next_high_plus_q : next_seq_q[15:4], low_next[3:0]};
-      next_high_plus_q <= low_next[4] ? next_high_plus_q + 12'd1 : next_high_plus_q;
+      next_high_plus_q <= low_next[4] ? high_after : next_high_plus_q;
     end
   end
 
-  // grants per destination, and next cycle's credit flags before the release registered then
+  // positions that chose each destination, and how many of them come before each position
+  // column[k][d] is set when the head at position k chose d. The run grants a prefix of the positions,
+  // so the grants to d are the count before the run's end.
   logic [7:0] column [8];
+  logic [3:0] preceding [8][9];
+  logic [8:0] run_end;
   logic [3:0] taken_count [8];
-  logic [8:0] taken [8];
-  logic [7:0] some_next;
-  logic [7:0] eight_next;
-  logic [7:0] seven_next;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
@@ -321,40 +316,67 @@ module twr_token_alloc #(
         end
       end
     end
+    run_end[0] = !granted_place[0];
+    for (int m = 1; m < 8; m++) begin
+      run_end[m] = granted_place[m - 1] & !granted_place[m];
+    end
+    run_end[8] = granted_place[7];
     for (int d = 0; d < 8; d++) begin
-      taken_count[d] = 4'd0;
-      for (int k = 0; k < 8; k++) begin
-        taken_count[d] = taken_count[d] + 4'(granted_place[k] & column[k][d]);
+      for (int m = 0; m <= 8; m++) begin
+        preceding[d][m] = 4'd0;
+        for (int k = 0; k < m; k++) begin
+          preceding[d][m] = preceding[d][m] + 4'(column[k][d]);
+        end
       end
-      some_next[d] = 1'b0;
-      eight_next[d] = 1'b0;
-      seven_next[d] = 1'b0;
-      for (int j = 0; j <= 8; j++) begin
-        taken[d][j] = taken_count[d] == 4'(j);
-        some_next[d] = some_next[d] | (taken[d][j] & (free_now[d] > 7'(j)));
-        eight_next[d] = eight_next[d] | (taken[d][j] & (free_now[d] >= 7'(8 + j)));
-        seven_next[d] = seven_next[d] | (taken[d][j] & (free_now[d] == 7'(7 + j)));
+      taken_count[d] = 4'd0;
+      for (int m = 0; m <= 8; m++) begin
+        taken_count[d] = taken_count[d] | (preceding[d][m] & {4{run_end[m]}});
       end
     end
   end
 
-  // releases are registered here, which keeps the grant loop free of port timing
+  // next cycle's credit flags, with the release that arrives meanwhile
+  // The flags are decided from the positions rather than from the grant count, which comes too late.
+  // Below eight free entries only position 0 can take a destination, so the last free entry goes only
+  // to a position-0 grant at a count of one, or to eight grants at a count of eight. Between 8 and 15
+  // entries, eight are kept while the run stops short of the position that holds the destination's
+  // choice beyond the spare entries.
+  logic [7:0] first_ok_next;
+  logic [7:0] later_ok_next;
+  logic [7:0] spare_hit [8];
+
+  always_comb begin
+    for (int d = 0; d < 8; d++) begin
+      logic [7:0] with_release;
+      logic [7:0] positions;
+
+      for (int k = 0; k < 8; k++) begin
+        positions[k] = column[k][d];
+      end
+      with_release = 8'(free_now[d]) + 8'(rel_valid[d]);
+      for (int k = 0; k < 8; k++) begin
+        spare_hit[d][k] = positions[k] & (preceding[d][k][2:0] == with_release[2:0]);
+      end
+      first_ok_next[d] = rel_valid[d]
+                         | ((free_now[d] >= 7'd2) & !((free_now[d] == 7'd8) & granted_place[7] & (&positions)))
+                         | ((free_now[d] == 7'd1) & !(granted_place[0] & positions[0]));
+      later_ok_next[d] = (with_release >= 8'd16)
+                         | ((with_release >= 8'd8) & !(|(granted_place & spare_hit[d])));
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int d = 0; d < 8; d++) begin
       if (rst) begin
         total_q[d] <= 7'(WINDOW_DEPTH);
         taken_q[d] <= 4'd0;
-        some_q[d] <= 1'b1;
-        eight_q[d] <= WINDOW_DEPTH >= 8;
-        seven_q[d] <= WINDOW_DEPTH == 7;
-        release_q[d] <= 1'b0;
+        first_ok_q[d] <= WINDOW_DEPTH >= 1;
+        later_ok_q[d] <= WINDOW_DEPTH >= 8;
       end else begin
-        total_q[d] <= free_now[d];
+        total_q[d] <= free_now[d] + 7'(rel_valid[d]);
         taken_q[d] <= taken_count[d];
-        some_q[d] <= some_next[d];
-        eight_q[d] <= eight_next[d];
-        seven_q[d] <= seven_next[d];
-        release_q[d] <= rel_valid[d];
+        first_ok_q[d] <= first_ok_next[d];
+        later_ok_q[d] <= later_ok_next[d];
       end
     end
   end
@@ -390,11 +412,20 @@ module twr_token_alloc #(
   logic [7:0] odd_taken;
 
   always_comb begin
+    // each pair of grants is compared once, as two grants of one run never share a position
     for (int s = 0; s < 8; s++) begin
-      for (int t = 0; t < 8; t++) begin
-        earlier[s][t] = decided_q[t] & (decided_dest_q[t] == decided_dest_q[s])
-                        & (decided_place_q[t] < decided_place_q[s]);
+      earlier[s][s] = 1'b0;
+      for (int t = 0; t < s; t++) begin
+        logic same_dest;
+        logic t_first;
+
+        same_dest = decided_q[s] & decided_q[t] & (decided_dest_q[t] == decided_dest_q[s]);
+        t_first = decided_place_q[t] < decided_place_q[s];
+        earlier[s][t] = same_dest & t_first;
+        earlier[t][s] = same_dest & !t_first;
       end
+    end
+    for (int s = 0; s < 8; s++) begin
       token[s] = token_q[decided_dest_q[s]] + 8'($countones(earlier[s]));
       bank[s] = parity_q[decided_dest_q[s]] ^ (^(earlier[s] & decided_odd_q));
     end
