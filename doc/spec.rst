@@ -417,10 +417,10 @@ Requests
 A slice requests one token per batch with ``tok_req_valid``, ``tok_req_remote``, ``tok_req_len`` (flits - 1),
 ``tok_req_seq`` (the patch_id) and ``tok_req_last`` (last batch of the patch). Requests leave in batch order over
 both staging queues. A slice may have up to four requests outstanding. A request counts against that limit from
-the cycle it is issued until its batch header leaves its staging queue, for the egress register or for the buffer
-ingress, so the slice never holds more than four grants that it has not yet used. The allocator registers each
-request into a FIFO of four entries per source (a head register and three entries behind it), and grants come back
-to each source in request order. The allocator keeps only bit 0 of ``tok_req_len``, because the start bank needs
+the cycle it is issued until its batch header leaves its staging queue, for the egress register or for the local
+ingress register, so the slice never holds more than four grants that it has not yet used. The allocator registers each
+request into a queue of four entries per source, a ring whose oldest entry is the head, and grants come back to each
+source in request order. The allocator keeps only bit 0 of ``tok_req_len``, because the start bank needs
 nothing of the length but the parity of the flit count.
 
 State
@@ -445,15 +445,29 @@ State
      - 7
      - WINDOW_DEPTH
      - free window entries of destination d
+   * - credit[d]
+     - 1 + 1
+     - 1, 1
+     - free[d] >= 1 and free[d] >= 8 at the start of the cycle
    * - parity[d]
      - 1
      - 0
      - parity of the number of flits granted so far to d
+   * - position[s]
+     - 8
+     - 0
+     - run position of the head of source s in this cycle, one-hot, none when there is no head or it is 8 or
+       more patch ids ahead of next_seq
+   * - choice[s]
+     - 8 + 8 + 1
+     - 0
+     - destination of the head of source s and of the request that would replace it, one-hot, and whether the
+       head was replaced
    * - decision[s]
      - 1 + 3 + 3 + 1
      - 0
-     - grant made to source s in the previous cycle, its destination, the number of grants earlier in the same
-       run to that destination, and the parity of their flits
+     - grant made to source s in the previous cycle, its destination, its run position and the parity of its
+       flit count
    * - grant[s]
      - 1 + 3 + 8 + 1
      - 0
@@ -462,46 +476,98 @@ State
 Grant
 -----
 
-In each cycle the allocator grants a run of FIFO heads. The run starts with the head whose seq equals next_seq.
+In each cycle the allocator grants a run of queue heads. The run starts with the head whose seq equals next_seq.
 Position k + 1 of the run follows position k when the head at position k has ``last`` = 1 and another source's head
 holds patch next_seq + k + 1. A source therefore takes at most one grant a cycle, and the run stops after a head
-that is not the last batch of its patch, because the next batch of that patch waits in the same FIFO. Patch ids
+that is not the last batch of its patch, because the next batch of that patch waits in the same queue. Patch ids
 are unique, so at most one head holds each of them.
 
 The destination d of the head at position k is chosen as follows:
 
 * ``remote`` = 0, or REMOTE_MASK[s] = 0: d = s.
 * REMOTE_MASK[s] with one bit set: that slice.
-* otherwise the enabled slices are ranked by free entries at the start of the cycle, most first and the lower
-  index on a tie, and d is the slice of rank k mod n among them, where n is the number of enabled slices. The own
-  slice is a candidate when its bit is set.
+* otherwise the enabled slices are ranked by free[d] at the start of the previous cycle, most first and the
+  lower index on a tie, and d is the slice of rank i = ((seq - p) mod 8) mod n among them, where seq is the
+  head's patch_id, p is next_seq in the previous cycle and n is the number of enabled slices. The own slice is a
+  candidate when its bit is set.
 
-Position 0 thus takes the slice with the most free entries, as a single grant would, and the grants of one run
-spread over the enabled slices in rank order instead of all going to the slice that led at the start of the cycle.
-The rank and the position come from registers (the free counts and the head's seq against next_seq), so the choice
-stays out of the cycle's loop.
+The choice is made one cycle ahead. In each cycle the allocator ranks the destinations of every source by the
+free counts of that cycle, which do not yet include its grants, and computes two destinations per source: one for
+the head, and one for the request that replaces the head if it is granted (the second queue entry, or the
+arriving request when the queue holds one entry or none). Both are registered in choice[s], and the next cycle
+takes one of them by whether the head moved. The ranks, the mask and n come from the same cycle (the copy of
+REMOTE_MASK beside the allocator), so a mask write cannot match two destinations or none.
 
-Position k is granted only if free[d] exceeds the number of grants at positions 0 to k - 1 of the same run to d.
-The run ends at the first position that fails this test or has no head. For each grant of the run, free[d] is
-decremented, the FIFO entry is popped, and next_seq advances by the number of granted heads with ``last`` = 1, all
-on the edge that ends the cycle. Each ``rel_valid`` pulse from slice d is registered at the allocator and adds one
-to free[d] in the following cycle, which keeps the port's timing out of the grant loop. Releases and grants for one
+With a the advance of next_seq in the previous cycle, a head at position k has i = ((k + a) mod 8) mod n, so the
+positions of one run take the ranks in turn and its grants spread over the enabled slices in rank order instead
+of all going to the slice that led. When next_seq did not advance, position 0 takes the slice that had the most
+free entries, as a single grant would. A one-bit mask gives n = 1 and i = 0.
+
+Position 0 is granted only if free[d] >= 1, and a later position only if free[d] >= 8, with free[d] as at the start
+of the cycle. A run makes at most eight grants, so a later position needs no count of the grants before it to the
+same destination. The cost is that a destination with one to seven free entries takes at most one grant a cycle,
+at position 0. The run ends at the first position that fails its test or has no head. For each grant of the run,
+free[d] is decremented, the queue entry is popped, and next_seq advances by the number of granted heads with
+``last`` = 1, all on the edge that ends the cycle. Each ``rel_valid`` pulse from slice d adds one to free[d] and
+to its credit flags on the edge that ends its cycle, so it counts from the following cycle. The port feeds only
+those registers and never the run, which keeps its timing out of the grant loop. Releases and grants for one
 destination in the same cycle add and subtract together.
 
-The decision is registered per source. In the next cycle the token and start bank of each grant are computed from
-it, counted in run order: the grant at a destination's j-th place in the run (j from 0) takes token next_token[d] +
-j modulo 256 and bank parity[d] XOR the parity of the flits granted to d at the earlier places of the run. Then
-next_token[d] advances by the number of grants to d and parity[d] by the parity of their flits, so the tokens that a
-destination receives in one cycle are consecutive. The result is loaded into the grant register of each source.
-Only next_seq and free[d] close a loop within one cycle, and whatever those can use from registered state (the
-head offsets against next_seq, the rank order, the free counts above each small threshold) is computed ahead.
-next_token and parity are read only by the second stage, so computing them a cycle after the decision changes no
-value.
+The decision is registered per source in decision[s]: whether the head was granted, its destination, its run
+position and the parity of its flit count. In the next cycle the token and start bank of each grant are computed
+from these registers in run order. A grant to d takes j, the number of grants of the same decision to d at lower
+positions, and receives token next_token[d] + j modulo 256 and bank parity[d] XOR the parity of the flits of those
+j grants. Then next_token[d] advances by the number of grants to d and parity[d] by the parity of their flits, so
+the tokens that a destination receives in one cycle are consecutive. The result is loaded into the grant register
+of each source.
 
-``tok_gnt_valid`` rises three cycles after the request's ``tok_req_valid`` at the earliest: the request enters the
-FIFO head in the first cycle, is decided in it, and its token is computed in the second cycle. ``tok_gnt_dest``,
-``tok_gnt_token`` and ``tok_gnt_bank`` come from the source's own grant register and are meaningful only while its
-``tok_gnt_valid`` is high.
+Only next_seq and free[d] close a loop within one cycle. The loop reads only registers that were prepared a cycle
+ahead: position[s], which is the offset of the next head from next_seq less the cycle's advance, choice[s] and the
+two credit flags of each destination. The flags are set from the positions that chose d and the end of the run,
+not from a count of the grants to d, and free[d] is held as the previous cycle's count with its release and,
+apart, the previous cycle's grants, so no subtraction lies in the loop. next_token and parity are read only by
+the second stage, so computing them a cycle after the decision changes no value.
+
+At 909 ps, the 27 ps setup uncertainty and about 20 ps of flip-flop setup leave about 862 ps for the loop. Its
+longest path starts at the register that records whether the head moved, selects the choice, tests the credit,
+forms the run and shifts each source's next position by the advance:
+
+.. list-table:: Grant loop at 909 ps, allocator placed alone at SS, wires estimated from placement
+   :header-rows: 1
+
+   * - stage
+     - logic
+     - delay (ps)
+   * - head moved
+     - clock to output, fanout of nine
+     - 92.0
+   * - choice and credit
+     - select between the two registered choices, AND with the flag of position 0 or of later positions, OR over
+       the eight destinations
+     - 214.9
+   * - run
+     - credited and closing heads at each position, prefix over eight positions, granted positions and the
+       one-hot advance
+     - 296.7
+   * - shift
+     - advance selects each source's offset for the head and for the request behind it, then whether the head
+       is granted or absent picks one
+     - 177.0
+   * - reset
+     - synchronous reset of the position register
+     - 32.8
+   * - total
+     - arrival at the position register, against 862.1 ps required
+     - 813.4
+
+The path ends with 48.8 ps of slack. The update of next_seq closes with 100 ps and the credit flags with 84 ps.
+The request inputs, with 40% of the period outside (363.6 ps), reach the registered choice of the request that
+would replace the head with 25 ps.
+
+``tok_gnt_valid`` rises three cycles after the request's ``tok_req_valid`` at the earliest: the request is
+written into its queue in its own cycle, decided in the next one and has its token computed in the one after that.
+``tok_gnt_dest``, ``tok_gnt_token`` and ``tok_gnt_bank`` come from the source's own grant register and are
+meaningful only while its ``tok_gnt_valid`` is high.
 
 Tokens and patch ids are compared only for equality. A destination has at most WINDOW_DEPTH (at most 96) tokens
 outstanding, fewer than 256, so two live batches of one destination never share a token value. A false match of
@@ -511,16 +577,17 @@ patch whose patch_id is 2^16 or more ahead of the oldest patch not yet granted.
 Request loop
 ------------
 
-A request is registered in the slice (cycle 0), enters the FIFO head and is decided (1), has its token computed
-(2), reaches the slice's grant register (3) and its input register (4) and the grant queue of its staging queue
-(5). Its header leaves the staging queue in cycle 5 at the earliest and enters the egress register, or is written
-from the buffer ingress, at cycle 6. The request stops counting in cycle 5, and its place can carry a new request
-at cycle 7. Four places therefore let one source issue four requests in seven cycles, which covers the shortest
-batch (two flits, one request per two cycles, so requests at cycles 0, 2, 4 and 6 are all counted in cycle 6). With
-a single place, a source of two-flit batches would be limited to one request in seven cycles.
+A request is registered in the slice (cycle 0). In the same cycle the allocator writes it into its queue and, if
+it will be the head in cycle 1, computes its run position and destination. It is decided in cycle 1, has its token
+computed (2), reaches the slice's grant register (3) and its input register (4) and the grant queue of its staging
+queue (5). Its header leaves the staging queue in cycle 5 at the earliest and enters the egress register or the
+local ingress register at cycle 6. A local header is written from the local ingress register at cycle 7. The
+request stops counting in cycle 5, and its place can carry a new request at cycle 7. Four places therefore let one source issue four requests in seven cycles, which covers the
+shortest batch (two flits, one request per two cycles, so requests at cycles 0, 2, 4 and 6 are all counted in cycle
+6). With a single place, a source of two-flit batches would be limited to one request in seven cycles.
 
-A source takes at most one grant per cycle, since its FIFO yields one head per cycle. Its grants can come in
-consecutive cycles when its FIFO holds several requests, as for the batches of a split patch, each of which ends
+A source takes at most one grant per cycle, since its queue yields one head per cycle. Its grants can come in
+consecutive cycles when its queue holds several requests, as for the batches of a split patch, each of which ends
 the run of its cycle. The packer issues at most one request per two cycles, so a source that is not behind
 receives its grants at least two cycles apart, each three cycles after its request.
 
@@ -528,7 +595,7 @@ The packer keeps two staging queues, one for local and one for surplus batches, 
 queue of its batch's type. Grants return in request order, so a queue of request types (four places, one per
 request counted) steers each grant to the oldest batch of its type without a grant. Each queue has its own grant
 queue and drains on its own once its head batch holds its grant: the surplus queue through the egress register,
-the local queue into the slice's own buffer ingress. The surplus queue holds 16 flits and the local queue 16 + S
+the local queue through the local ingress register into the slice's own buffer ingress. The surplus queue holds 16 flits and the local queue 16 + S
 (24 at the default depth). Sixteen flits cover the six cycles from a header's write into its queue to its exit, and
 a delay at the allocator while the block waits for the next patch in API order. The local queue also waits for the
 cycles that crossbar flits take at the own ingress, and holds one full batch more for that.
