@@ -5,7 +5,7 @@ Culross-TWR is the tessellation work redistributor of an eight-cluster GPU. Each
 surplus to other clusters through an 8x8 crossbar in the top (`twr_top`). Every batch carries a token from
 the top's allocator, so each cluster receives its batches in API order. The block is built for ASAP7 at
 1.1 GHz as eight hardened slices of about 26,000 cells and four 256x64 SRAM macros each, around a top of about
-32,000 cells. The specification is in `doc/spec.rst`, the port and register reference in `doc/interface.rst`
+43,000 cells. The specification is in `doc/spec.rst`, the port and register reference in `doc/interface.rst`
 and the review table in `doc/design_review.rst`.
 
 ![routed twr_slice](runs/slice_final.png)
@@ -30,7 +30,10 @@ run table and the review table (findings 13 and 14). A later RTL change needs a 
 review or a failing test, and the run that shows it. The first such change is the crossbar's grant
 register beside each output: placed by destination, the crossbar's grant loop crossed the spine in one
 cycle (-183.1 ps at placement, runs/top_floorplan_destination.rst). Its bench and coverage pass; it has
-not been through placement yet.
+not been through placement yet. The second is the allocator's grant loop, which now reads only registers
+prepared a cycle ahead and gives the grants of 02f9eed cycle for cycle. Placed alone at SS with the top's
+synthesis settings it closes at 909 ps (loop +48.8 ps, worst path +25.2 ps from a request input); it has not
+been placed in the top.
 
 | level | die (um) | core (um) | utilization at floorplan | source |
 |---|---|---|---|---|
@@ -59,7 +62,7 @@ not been through placement yet.
 | SLVT share | at most 35% of cells | slice 8.2%, top 8.6% (final databases) | `slvt-share-final`, 39022b6 |
 | combined IR at 1.25x virus power | 3% per rail, clock cells 2% | VDD 1.765%, VSS 1.512%, clock cells 1.691% (slice) and 1.370% (top) on the final databases | `combined-ir`, 39022b6 |
 | slice cells | about 24,000 (WINDOW_DEPTH 32..96) | 26,153 synthesized at depth 64 (18,956 before the local path); 2,341 hold buffers after the tree | runs/slice_closure.rst, 52e8929 |
-| top cells | about 17,000 | 32,132 after flow synthesis, **over** (crossbar queues and registers) | `top-synth`, d576e9e |
+| top cells | about 17,000 | 42,912 after flow synthesis, 38,745 without buffers and ties (sign-off's bar 51,000), **over** (crossbar 23,392, allocator 16,262) | `top-synth`, db0a477 |
 | full scan, chains | 4 per slice, 2 + 1 at the top | slice 4 chains of 1,570 to 1,571; top 35 chains (32 through the slices, 4,198 + 4,197 on clk, 644 on pclk); shift simulation passes on the final netlists of both levels | `scan-sim`, 39022b6 |
 | memory BIST | passes in simulation on the final netlist | passes on the final top netlist with the eight final slice netlists (done after 5,129 cycles, no slice failing, STATUS 0x3); with a stuck SRAM bit every slice fails, as it must | `bist-netlist`, `bist-netlist-selftest` (placed netlists), 39022b6 |
 | DRC, LVS, timing and IR sign-off | SIGNOFF PASS at both levels | not signed off: slice and top each through a whole run, failures by class in signoff/pending | runs/slice_signoff.rst, runs/top_signoff.rst |
