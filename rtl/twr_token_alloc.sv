@@ -41,8 +41,13 @@ module twr_token_alloc #(
 
   // next patch in API order
   logic [15:0] next_seq_q;
-  logic [11:0] next_high_plus_q;
   logic [15:0] wrap;
+
+  // The successor of the high part comes from the register alone, so the run only selects it. It is
+  // kept as a net of its own, or synthesis folds the late carry into a ripple adder.
+  (* keep *) logic [11:0] next_high_plus;
+
+  assign next_high_plus = next_seq_q[15:4] + 12'd1;
 
   // offset k reaches the next block of 16 patch ids
   always_comb begin
@@ -60,6 +65,7 @@ module twr_token_alloc #(
   logic [7:0] granted;
   logic [7:0] granted_place;
   logic [8:0] advance;
+  logic [8:0] reach;
 
   // free entries
   // The count is held as last cycle's count plus its release and, apart, last cycle's grants, so the
@@ -175,7 +181,7 @@ module twr_token_alloc #(
       .valid         (head_valid),
       .seq           (head[15:0]),
       .next_seq      (next_seq_q),
-      .next_high_plus(next_high_plus_q),
+      .next_high_plus(next_high_plus),
       .wrap          (wrap),
       .enabled_count (enabled_count_q[s]),
       .near          (head_near),
@@ -186,7 +192,7 @@ module twr_token_alloc #(
       .valid         (candidate_valid),
       .seq           (candidate_seq),
       .next_seq      (next_seq_q),
-      .next_high_plus(next_high_plus_q),
+      .next_high_plus(next_high_plus),
       .wrap          (wrap),
       .enabled_count (enabled_count_q[s]),
       .near          (candidate_near),
@@ -267,35 +273,31 @@ module twr_token_alloc #(
     .last         (head_last),
     .granted      (granted),
     .granted_place(granted_place),
+    .reach        (reach),
     .advance      (advance)
   );
 
-  // next_seq, its high part kept with its successor so that no carry runs through the loop
-  logic [4:0] low_next;
+  // next_seq
+  // The high part steps when the run reaches an offset that leaves the block of 16.
+  logic [3:0] low_next;
+  logic       carry;
 
   always_comb begin
-    low_next = 5'd0;
+    low_next = 4'd0;
     for (int j = 0; j <= 8; j++) begin
-      low_next = low_next | (({1'b0, next_seq_q[3:0]} + 5'(j)) & {5{advance[j]}});
+      low_next = low_next | ((next_seq_q[3:0] + 4'(j)) & {4{advance[j]}});
     end
-  end
-
-  // The increment is kept as a net of its own, or synthesis folds the late carry into a ripple adder.
-  (* keep *) logic [11:0] high_after;
-
-  always_comb begin
-    for (int i = 0; i < 12; i++) begin
-      high_after[i] = next_high_plus_q[i] ^ (&(next_high_plus_q | ~12'((1 << i) - 1)));
+    carry = 1'b0;
+    for (int j = 1; j <= 8; j++) begin
+      carry = carry | (reach[j] & wrap[j]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       next_seq_q <= 16'd0;
-      next_high_plus_q <= 12'd1;
     end else begin
-      next_seq_q <= {low_next[4] ? next_high_plus_q : next_seq_q[15:4], low_next[3:0]};
-      next_high_plus_q <= low_next[4] ? high_after : next_high_plus_q;
+      next_seq_q <= {carry ? next_high_plus : next_seq_q[15:4], low_next};
     end
   end
 

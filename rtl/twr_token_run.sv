@@ -4,13 +4,13 @@ module twr_token_run (
   input  logic [7:0]  last,
   output logic [7:0]  granted,
   output logic [7:0]  granted_place,
+  output logic [8:0]  reach,
   output logic [8:0]  advance
 );
 
   // heads with credit at each position, and those that end their patch
   logic [7:0] open_place;
   logic [7:0] closed_place;
-  logic [8:0] reach;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
