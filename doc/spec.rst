@@ -416,11 +416,11 @@ Requests
 
 A slice requests one token per batch with ``tok_req_valid``, ``tok_req_remote``, ``tok_req_len`` (flits - 1),
 ``tok_req_seq`` (the patch_id) and ``tok_req_last`` (last batch of the patch). Requests leave in batch order over
-both staging queues. A slice may have up to four requests outstanding. A request counts against that limit from
-the cycle it is issued until its batch header leaves its staging queue, for the egress register or for the local
-ingress register, so the slice never holds more than four grants that it has not yet used. The allocator registers each
-request into a queue of four entries per source, a ring whose oldest entry is the head, and grants come back to each
-source in request order. The allocator keeps only bit 0 of ``tok_req_len``, because the start bank needs
+both staging queues. A slice may have up to four requests outstanding. A request counts against that limit from the
+cycle it is issued until its batch header leaves its staging queue, for the egress register or for the local
+ingress register, so the slice never holds more than four grants that it has not yet used. The allocator registers
+each request into a queue of four entries per source, a ring whose oldest entry is the head, and grants come back
+to each source in request order. The allocator keeps only bit 0 of ``tok_req_len``, because the start bank needs
 nothing of the length but the parity of the flit count.
 
 State
@@ -528,11 +528,12 @@ not from a count of the grants to d, and free[d] is held as the previous cycle's
 apart, the previous cycle's grants, so no subtraction lies in the loop. next_token and parity are read only by
 the second stage, so computing them a cycle after the decision changes no value.
 
-At 909 ps, the 27 ps setup uncertainty and about 20 ps of flip-flop setup leave about 862 ps for the loop. Its
-longest path starts at the register that records whether the head moved, selects the choice, tests the credit,
-forms the run and shifts each source's next position by the advance:
+At 909 ps, the 27 ps setup uncertainty and about 23 ps of scan flip-flop setup leave about 860 ps for the
+loop. Its longest path starts at the register that records whether the head moved, selects the choice, tests the
+credit, forms the run and counts the grants of each destination up to the run's end:
 
-.. list-table:: Grant loop at 909 ps, allocator placed alone at SS, wires estimated from placement
+.. list-table:: Grant loop at 909 ps, allocator placed alone with scan flip-flops at SS, wires estimated from
+   placement
    :header-rows: 1
 
    * - stage
@@ -540,29 +541,34 @@ forms the run and shifts each source's next position by the advance:
      - delay (ps)
    * - head moved
      - clock to output, fanout of nine
-     - 92.0
+     - 98.7
    * - choice and credit
      - select between the two registered choices, AND with the flag of position 0 or of later positions, OR over
        the eight destinations
-     - 214.9
+     - 183.5
    * - run
-     - credited and closing heads at each position, prefix over eight positions, granted positions and the
-       one-hot advance
-     - 296.7
-   * - shift
-     - advance selects each source's offset for the head and for the request behind it, then whether the head
-       is granted or absent picks one
-     - 177.0
+     - credited and closing heads at each position, prefix over eight positions
+     - 203.7
+   * - run's end
+     - granted positions and the one-hot end of the run, fanout of 22
+     - 141.0
+   * - grant count
+     - end of the run selects the count of earlier choices for each destination
+     - 169.1
    * - reset
-     - synchronous reset of the position register
-     - 32.8
+     - synchronous reset of the count register
+     - 22.9
    * - total
-     - arrival at the position register, against 862.1 ps required
-     - 813.4
+     - arrival at the count register, against 859.5 ps required
+     - 818.9
 
-The path ends with 48.8 ps of slack. The update of next_seq closes with 100 ps and the credit flags with 84 ps.
-The request inputs, with 40% of the period outside (363.6 ps), reach the registered choice of the request that
-would replace the head with 25 ps.
+The path ends with 40.6 ps of slack. The other loop registers close with more: the update of next_seq with 62.4 ps,
+the positions with 63.3 ps and the credit flags with 77.6 ps. The high part of next_seq steps by a select between
+the register and its increment, which are both ready before the run ends, so no carry runs through the loop. The
+request inputs, with 40% of the period outside (363.6 ps), reach the registered choice of the request that would
+replace the head with 31.5 ps and the positions with 44.6 ps. Placed in the spine of the top, the loop has less
+margin than this, because its eight sources and their registers spread over a wider region (runs, Allocator grant
+loop).
 
 ``tok_gnt_valid`` rises three cycles after the request's ``tok_req_valid`` at the earliest: the request is
 written into its queue in its own cycle, decided in the next one and has its token computed in the one after that.
@@ -577,28 +583,30 @@ patch whose patch_id is 2^16 or more ahead of the oldest patch not yet granted.
 Request loop
 ------------
 
-A request is registered in the slice (cycle 0). In the same cycle the allocator writes it into its queue and, if
-it will be the head in cycle 1, computes its run position and destination. It is decided in cycle 1, has its token
+A request is registered in the slice (cycle 0). In the same cycle the allocator writes it into its queue and, if it
+will be the head in cycle 1, computes its run position and destination. It is decided in cycle 1, has its token
 computed (2), reaches the slice's grant register (3) and its input register (4) and the grant queue of its staging
 queue (5). Its header leaves the staging queue in cycle 5 at the earliest and enters the egress register or the
 local ingress register at cycle 6. A local header is written from the local ingress register at cycle 7. The
-request stops counting in cycle 5, and its place can carry a new request at cycle 7. Four places therefore let one source issue four requests in seven cycles, which covers the
-shortest batch (two flits, one request per two cycles, so requests at cycles 0, 2, 4 and 6 are all counted in cycle
-6). With a single place, a source of two-flit batches would be limited to one request in seven cycles.
+request stops counting in cycle 5, and its place can carry a new request at cycle 7. Four places therefore let one
+source issue four requests in seven cycles, which covers the shortest batch (two flits, one request per two cycles,
+so requests at cycles 0, 2, 4 and 6 are all counted in cycle 6). With a single place, a source of two-flit batches
+would be limited to one request in seven cycles.
 
 A source takes at most one grant per cycle, since its queue yields one head per cycle. Its grants can come in
 consecutive cycles when its queue holds several requests, as for the batches of a split patch, each of which ends
 the run of its cycle. The packer issues at most one request per two cycles, so a source that is not behind
 receives its grants at least two cycles apart, each three cycles after its request.
 
-The packer keeps two staging queues, one for local and one for surplus batches, and writes each flit into the
-queue of its batch's type. Grants return in request order, so a queue of request types (four places, one per
-request counted) steers each grant to the oldest batch of its type without a grant. Each queue has its own grant
-queue and drains on its own once its head batch holds its grant: the surplus queue through the egress register,
-the local queue through the local ingress register into the slice's own buffer ingress. The surplus queue holds 16 flits and the local queue 16 + S
-(24 at the default depth). Sixteen flits cover the six cycles from a header's write into its queue to its exit, and
-a delay at the allocator while the block waits for the next patch in API order. The local queue also waits for the
-cycles that crossbar flits take at the own ingress, and holds one full batch more for that.
+The packer keeps two staging queues, one for local and one for surplus batches, and writes each flit into the queue
+of its batch's type. Grants return in request order, so a queue of request types (four places, one per request
+counted) steers each grant to the oldest batch of its type without a grant. Each queue has its own grant queue and
+drains on its own once its head batch holds its grant: the surplus queue through the egress register, the local
+queue through the local ingress register into the slice's own buffer ingress. The surplus queue holds 16 flits and
+the local queue 16 + S (24 at the default depth). Sixteen flits cover the six cycles from a header's write into its
+queue to its exit, and a delay at the allocator while the block waits for the next patch in API order. The local
+queue also waits for the cycles that crossbar flits take at the own ingress, and holds one full batch more for
+that.
 
 Aggregate token rate
 --------------------
