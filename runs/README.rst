@@ -35,6 +35,8 @@ top_floorplan             global route        -183.1 / +42.3        not run     
 slice_rebuild             detailed route (1)  +6.9                  0           -0.03      0         22,427   8,152
 slice_closure, 1st tree   global route        +16.9                 0           +1.8       13        not run  not recorded
 slice_closure             detailed route      +15.1 / -33.2         -151.2      -33.3      0         0        not recorded
+alloc_loop, alone         detailed placement  +31.5 (loop +40.6)    0           +19.0      not run   not run  2,089
+alloc_loop, top           detailed placement  -122.9 (alloc -17.9)  -3,225      +1.7       not run   not run  133,927
 ========================  ==================  ====================  ==========  =========  ========  =======  ==============
 
 The two top_power_grid rows are grid-only IR runs at the top's floorplan. The first grid failed
@@ -49,8 +51,8 @@ Overflow is in units of track demand, or in gcells (gc).
 Each run that decided something has a record: Slice size against WINDOW_DEPTH, Slice power grid
 at floorplan, Slice synthesis mapping (the adder map run), Slice placement (the other slice
 placements and the floorplan check), Top placement (all three top placements), Slice clock
-tree, Top clock tree, Top routing, Slice: first whole sign-off run and Top: first whole sign-off
-run.
+tree, Top clock tree, Top routing, Slice: first whole sign-off run, Top: first whole sign-off
+run and Allocator grant loop.
 
 Rows of this pass: top_clock_tree_north ran on the first floorplan with the clock pin moved
 (runs/top_clock_tree_north.rst); top_floorplan is placement and a global route without the
@@ -63,3 +65,7 @@ estimates and then from the final stage's report, TNS and hold from that report 
 its DRC figure is the detailed router's own count after its seventh pass. The row before it is
 the first tree on that outline, whose balance pass left registers 55.1 ps from their mean and
 whose global route stopped with 13 units of overflow.
+
+The alloc_loop rows are the allocator of f70b1f7 alone with scan flip-flops in a scratch flow, and the
+top of the same RTL with the allocator's region widened to 126 um (runs/allocator_loop.rst). The top's
+WNS is the crossbar's, with the allocator's own worst path in parentheses.

@@ -1,0 +1,84 @@
+Allocator grant loop
+====================
+
+The allocator's next-id and free-entry loop was restructured to close in one cycle (specification, Token
+allocator, Grant) and timed at placement twice: the allocator alone, and inside the top.
+
+The allocator alone ran through placement in a scratch ORFS flow under build/, which the Makefile does not
+hold. It used the top's synthesis settings (LVT and SLVT, ``SYNTH_ARGS = -noabc``, no adder map,
+``flow/scripts/synth.tcl``, corner WC, the flow's don't-use list), 50% core utilization, a placement density of
+0.60 and NUM_CORES=4. Its SDC sets ``clk`` to 909 ps with 27 ps and 8 ps of uncertainty, the 5% derates,
+``BUFx2_ASAP7_75t_R`` drivers and 10 fF loads, and 363.6 ps (40% of the period) outside on every data port, which
+is what the slice's spine ports leave to the top. In the runs marked scan, ``flow/scripts/scan_replace.tcl``
+swaps in the scan flip-flops after floorplan, as the top flow does.
+
+The top ran with ``make top-synth top-floorplan top-place`` (FLOW_CORES=4) on slice views of the committed
+outline taken at the clock-tree stage. Timing is the func view with placement estimates at SS.
+
+Allocator alone
+---------------
+
+=======  =====  ======  ===  ============================================  =================================
+RTL      flops  cells   WNS  worst path (ps)                               loop (ps)
+=======  =====  ======  ===  ============================================  =================================
+02f9eed  plain  13,750  0    +18.9, ``index_q`` to ``some_q``              +18.9
+db0a477  plain  16,018  0    +25.2, ``req_seq`` to ``candidate_choice_q``  +48.8, ``moved_q`` to ``place_q``
+db0a477  scan   16,018  0    +20.7, ``req_seq`` to ``candidate_choice_q``  +51.8, ``moved_q`` to ``place_q``
+f70b1f7  scan   16,075  0    +31.5, ``req_seq`` to ``candidate_choice_q``  +40.6, ``moved_q`` to ``taken_q``
+=======  =====  ======  ===  ============================================  =================================
+
+Alone, both the allocator of 02f9eed and the restructured one close, so this flow does not show the top's miss.
+
+Top
+---
+
+On the committed floorplan the top of db0a477 stops in detailed placement::
+
+  [INFO FLW-0940] fence input_2: 1611 cells, 308 um2 in (298.67 123.12) (346.57 136.08), 50%
+  [INFO FLW-0940] fence allocator: 16281 cells, 2124 um2 in (253.80 123.39) (323.78 184.14), 50%
+  [ERROR DPL-0017] cannot place instance u_xbar/g_input\[2\].g_entry\[0\].entry_q\[133\]$_DFF_P_.
+
+The allocator's region is 70 um wide and sized at half fill, so at 16,281 cells it is 60.75 um high and covers
+the whole spine, over the bands of input_2 and output_1 below and input_6 and output_5 above. The runs below
+widened it to 126 um in a copy of ``flow/scripts/top_floorplan.tcl`` under build/, which keeps it in the strip
+between the bands (225.83 136.89 to 351.76 170.64). That change is not committed.
+
+=======================================  =================  =============================  ==========  ============
+RTL, allocator region                    top WNS / TNS      allocator worst (ps)           endpoints   allocator
+                                         (ps)                                              failing     TNS (ps)
+=======================================  =================  =============================  ==========  ============
+57c34f9, 126 um strip                    -161.2 / -14,780   -130.5, ``index_q`` to         278         -10,820
+                                                            ``eight_q``
+db0a477, 126 um strip                    -127.2 / -7,083    -61.2, ``place_q`` to          154         -3,599
+                                                            ``next_high_plus_q``
+db0a477, cross of strip and column       -147.6 / -12,842   -104.9, ``moved_q`` to         247         -9,732
+                                                            ``next_high_plus_q``
+f70b1f7, 126 um strip                    -122.9 / -3,225    -17.9, ``place_q`` to          16          -98
+                                                            ``taken_q``
+f70b1f7 with the credit select last      -131.2 / -4,554    -53.6, ``later_ok_q`` to       89          -1,267
+                                                            ``taken_q``
+=======================================  =================  =============================  ==========  ============
+
+At db0a477 the worst path in the allocator ran from a position register through the credit test and the run to
+the carry of next_seq, which drove the enables of 24 flip-flops, the high part and its registered successor::
+
+   98.8   98.8 v u_token_alloc/g_source[2].place_q[0]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+  ...
+  584.0        ^ u_token_alloc/u_run/_278_/Y (AND2x2_ASAP7_75t_L)
+  ...
+  110.6  808.6 v u_token_alloc/_19413_/Y (NOR2x1_ASAP7_75t_L)
+  ...
+  915.0        ^ u_token_alloc/next_high_plus_q[11]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)
+  -61.2   slack (VIOLATED)
+
+At f70b1f7 the successor is an increment of the register, so only 12 flip-flops wait for the carry, and the
+carry comes from the run's reach instead of the advanced low part. The allocator's worst path is now the grant
+count after the run (-17.9 ps), and next_seq closes with +10.3 ps. The restructure with this change takes the
+allocator from -130.5 ps on 278 endpoints (main) to -17.9 ps on 16 in the same floorplan. Selecting the credit
+by the head's move and position last, after testing both choices against both flags, made the flags the start of
+the worst path (-53.6 ps) and was taken out again.
+
+Not closed or not checked: the allocator still misses by 17.9 ps in the top. Placement varies by 30 to 40 ps from
+run to run at the same logic (the choice registers read -37.3 ps at db0a477 and +35.4 ps at f70b1f7 without a
+change to their logic). The top's worst path is the crossbar's (``u_xbar/g_input[0].target_q``), untouched here.
+The region that fits the larger allocator is a trial, not a floorplan. No clock tree, hold repair or routing ran.

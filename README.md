@@ -31,9 +31,9 @@ review or a failing test, and the run that shows it. The first such change is th
 register beside each output: placed by destination, the crossbar's grant loop crossed the spine in one
 cycle (-183.1 ps at placement, runs/top_floorplan_destination.rst). Its bench and coverage pass; it has
 not been through placement yet. The second is the allocator's grant loop, which now reads only registers
-prepared a cycle ahead and gives the grants of 02f9eed cycle for cycle. Placed alone at SS with the top's
-synthesis settings it closes at 909 ps (loop +48.8 ps, worst path +25.2 ps from a request input); it has not
-been placed in the top.
+prepared a cycle ahead and gives the grants of 02f9eed cycle for cycle. Placed alone with scan flip-flops it
+closes at 909 ps (loop +40.6 ps). Placed in the top, in a region widened to fit it, it misses by 17.9 ps on 16
+endpoints, against 130.5 ps on 278 for the allocator of 02f9eed (runs/allocator_loop.rst).
 
 | level | die (um) | core (um) | utilization at floorplan | source |
 |---|---|---|---|---|
@@ -62,7 +62,7 @@ been placed in the top.
 | SLVT share | at most 35% of cells | slice 8.2%, top 8.6% (final databases) | `slvt-share-final`, 39022b6 |
 | combined IR at 1.25x virus power | 3% per rail, clock cells 2% | VDD 1.765%, VSS 1.512%, clock cells 1.691% (slice) and 1.370% (top) on the final databases | `combined-ir`, 39022b6 |
 | slice cells | about 24,000 (WINDOW_DEPTH 32..96) | 26,153 synthesized at depth 64 (18,956 before the local path); 2,341 hold buffers after the tree | runs/slice_closure.rst, 52e8929 |
-| top cells | about 17,000 | 42,912 after flow synthesis, 38,745 without buffers and ties (sign-off's bar 51,000), **over** (crossbar 23,392, allocator 16,262) | `top-synth`, db0a477 |
+| top cells | about 17,000 | 42,844 after flow synthesis, 38,658 without buffers and ties (sign-off's bar 51,000), **over** (crossbar 23,392, allocator 16,194) | `top-synth`, f70b1f7 |
 | full scan, chains | 4 per slice, 2 + 1 at the top | slice 4 chains of 1,570 to 1,571; top 35 chains (32 through the slices, 4,198 + 4,197 on clk, 644 on pclk); shift simulation passes on the final netlists of both levels | `scan-sim`, 39022b6 |
 | memory BIST | passes in simulation on the final netlist | passes on the final top netlist with the eight final slice netlists (done after 5,129 cycles, no slice failing, STATUS 0x3); with a stuck SRAM bit every slice fails, as it must | `bist-netlist`, `bist-netlist-selftest` (placed netlists), 39022b6 |
 | DRC, LVS, timing and IR sign-off | SIGNOFF PASS at both levels | not signed off: slice and top each through a whole run, failures by class in signoff/pending | runs/slice_signoff.rst, runs/top_signoff.rst |
@@ -87,7 +87,9 @@ typical timing view and no power model, so SRAM power is the specification's 4 m
   registers within 14.9 ps of their mean, but the slice registers sit at 476.7 ps against the 450 ps
   budget, and flat hold at FF misses by 11.2 ps on the return-bus and cluster-link inputs
   (runs/top_clock_tree_north.rst). It was built on the first floorplan.
-- The top's outline follows from the larger slice and has not been floorplanned yet.
+- The top's outline follows from the larger slice and has not been floorplanned yet. The allocator's region
+  at 70 um wide now covers the whole spine and overlaps four crossbar bands, so detailed placement stops
+  (DPL-0017). Widened to 126 um it fits, and the allocator then misses by 17.9 ps (runs/allocator_loop.rst).
 - The grid ECO, the hand-off views target and doc/integration.rst are written (flow/eco.mk) but have not
   run on a closed database.
 
