@@ -57,6 +57,8 @@ f70b1f7, 126 um strip                    -122.9 / -3,225    -17.9, ``place_q`` t
                                                             ``taken_q``
 f70b1f7 with the credit select last      -131.2 / -4,554    -53.6, ``later_ok_q`` to       89          -1,267
                                                             ``taken_q``
+f70b1f7 with the reset ahead of the run  -127.9 / -3,932    -25.5, ``place_q`` to          22          -199
+                                                            ``taken_q``
 =======================================  =================  =============================  ==========  ============
 
 At db0a477 the worst path in the allocator ran from a position register through the credit test and the run to
@@ -76,7 +78,10 @@ carry comes from the run's reach instead of the advanced low part. The allocator
 count after the run (-17.9 ps), and next_seq closes with +10.3 ps. The restructure with this change takes the
 allocator from -130.5 ps on 278 endpoints (main) to -17.9 ps on 16 in the same floorplan. Selecting the credit
 by the head's move and position last, after testing both choices against both flags, made the flags the start of
-the worst path (-53.6 ps) and was taken out again.
+the worst path (-53.6 ps) and was taken out again. Clearing the positions, the grant counts and next_seq through
+their inputs, so that no reset gate follows the run, brought the positions to +7.8 ps and next_seq to +5.7 ps,
+but the grant count read -25.5 ps in that placement. Two mutants of the gate on the count's inputs survived,
+because a reset of 27 cycles clears the count through the positions anyway, so that change was taken out too.
 
 Not closed or not checked: the allocator still misses by 17.9 ps in the top. Placement varies by 30 to 40 ps from
 run to run at the same logic (the choice registers read -37.3 ps at db0a477 and +35.4 ps at f70b1f7 without a
