@@ -10,17 +10,15 @@ and the review table in `doc/design_review.rst`.
 
 ![routed twr_slice](runs/slice_final.png)
 
-The picture shows the routed slice of RTL 02f9eed on the committed outline, from the final stage's GDS
-before the ECO stage (flow 52e8929, runs/slice_closure.rst): bank 0 macros in the west column, bank 1 in
-the east column, logic and routing between them.
+The picture shows the routed slice of RTL 02f9eed on the committed outline, from the GDS that sign-off
+signs (flow 652653e, threshold-swap ECO cbe051c, runs/slice_closure.rst): bank 0 macros in the west column,
+bank 1 in the east column, logic and routing between them.
 
-**The design is not signed off.** The recorded sign-off runs (runs/slice_signoff.rst, runs/top_signoff.rst)
-are the first pass's, on the RTL before the local path and the allocator revision. The current RTL
-(02f9eed) passes every bench run at both levels. Its slice is detail-routed with no router violation
-(runs/slice_closure.rst) but has not been through the ECO stage or a sign-off run. The top's
-new floorplan and clock tree went through global routing and the tree on the first pass's netlist;
-the top of the current RTL has not been routed. `signoff/pending` lists every check that is not met,
-with its figure.
+**The slice is signed off; the top is not.** `signoff run signoff/twr_slice.toml` on the routed slice
+after its threshold-swap ECO gives SIGNOFF PASS (run twr_slice, recorded in runs/signoff.csv; see the
+targets below for the commit). The top of the current RTL has not been routed: its floorplan around the
+larger slice is being reworked, and its recorded sign-off run (runs/top_signoff.rst) is the first pass's,
+on global routes only. `signoff/pending` lists every check that is not met, with its figure.
 
 ## RTL freeze
 
@@ -48,12 +46,12 @@ endpoints, against 130.5 ps on 278 for the allocator of 02f9eed (runs/allocator_
 | split traffic, CAPACITY 28, N = 56 | 937.5 (flit balance) | accepts 937, releases 1000 (810 and 863 before the local path) | bench `+test=split`, 02f9eed |
 | short local batches, pinned N = 4, all-ones N = 4, shared ingress | 1000 each | 1000 in every case (250 and 500 before the allocator revision) | bench `+test=local`, `+test=ingress`, 02f9eed |
 | coverage, mutants | signoff's bars | coverage passes at both levels; top mutants 30 of 30, control 20 of 20; slice mutants 28 of 30, control 19 of 20 (25 of 30 at the top before the new bench cases) | `make bench`, `make mutants`, 125a0e5 |
-| slice setup at 909 ps, func SS / TT / FF | >= 0 | +51.3 / +171.2 / +219.4 ps (bist alike; shift +3,755 ps) | slice sign-off run (flow 785d694), fed4802 |
-| slice hold, every mode | >= 0 | -11.2 ps SS, -9.2 ps TT, -14.4 ps FF, **open** (31 `l2r_in` endpoints) | slice sign-off run, fed4802 |
-| slice DRC / LVS / routing | clean | DRC 0, LVS pass, 2 router spacing violations at SRAM pins, **open** | slice sign-off run, fed4802 |
-| slice static IR (sign-off, workload power) | 0.4% | 0.221% (1.39 mV) | slice sign-off run, fed4802 |
-| slice power (workload, SS) | reported | 44.74 mW (SRAMs 28.46 mW) | slice sign-off run, fed4802 |
-| slice clock | skew plan: registers within 17.5 ps of the mean | latency 275.4 ps, skew 57.8 ps, port skew 33.2 ps (sign-off's clocks check passes), **window open** | slice sign-off run, fed4802 |
+| slice setup at 909 ps, func SS / TT / FF | >= 0 | +14.2 / +134.4 / +191.5 ps (bist alike; shift +3,071 ps); -16.9 ps at SS before the ECO | slice sign-off run twr_slice, 60841e8 |
+| slice hold, every mode | >= 0 | +9.4 ps SS, +5.3 ps TT, +2.0 ps FF (-5.1 ps at FF before the ECO) | slice sign-off run twr_slice, 60841e8 |
+| slice DRC / LVS / routing | clean | DRC 0 (deck on 36 of 168 windows; 35,892 markers of rules that stock blocks break too), LVS pass, router 0 | slice sign-off run twr_slice, 60841e8 |
+| slice static IR (sign-off, workload power) | 0.4% | 0.186% (1.17 mV) | slice sign-off run twr_slice, 60841e8 |
+| slice power (workload, SS) | reported | 49.5 mW (SRAMs 28.5 mW, clock 4.0 mW, leakage 1.3 mW) | slice sign-off run twr_slice, 60841e8 |
+| slice clock | skew plan: registers within 17.5 ps of the mean | latency 362.1 ps at SS, skew 44.2 ps, port skew 23.2 ps, clock slew 36.9 ps (sign-off's clocks check passes); the 17.5 ps window is judged by the project's flat timing, which has not run on this database (at global route the registers lay 356.6 to 391.5 ps around a 375.0 ps mean, 7 of them early), **open** | slice sign-off run twr_slice, 60841e8; runs/slice_closure.rst |
 | top timing, DRC, LVS, IR | SIGNOFF PASS | not judged: the first pass is globally routed only (10,401 units of overflow at the spine centre), so every timing check cannot run, **open** | top sign-off run (runs/top_signoff.rst), 39022b6 |
 | flat timing across both levels | setup and hold >= 0, windows 17.5 / 15 / 17.5 ps | setup -54.7 ps SS, hold -86.7 ps FF; slice pins 0.9 ps; slice registers 33.1 ps, top registers 158 ps from target, **open** (top parasitics estimated) | `flat-timing`, 39022b6 |
 | APB 100 MHz, shift 100 MHz | constrained in every mode | constrained; slice sdc, constrained and exceptions checks pass | slice sign-off run, fed4802 |
@@ -61,11 +59,11 @@ endpoints, against 130.5 ps on 278 for the allocator of 02f9eed (runs/allocator_
 | port budgets | clin/clout 400 ps, l2r 450 ps, APB 4 ns | in every SDC | `make early`, eb7a924; slice sign-off run, fed4802 |
 | SLVT share | at most 35% of cells | slice 8.2%, top 8.6% (final databases) | `slvt-share-final`, 39022b6 |
 | combined IR at 1.25x virus power | 3% per rail, clock cells 2% | VDD 1.765%, VSS 1.512%, clock cells 1.691% (slice) and 1.370% (top) on the final databases | `combined-ir`, 39022b6 |
-| slice cells | about 24,000 (WINDOW_DEPTH 32..96) | 26,153 synthesized at depth 64 (18,956 before the local path); 2,341 hold buffers after the tree | runs/slice_closure.rst, 52e8929 |
+| slice cells | about 24,000 (WINDOW_DEPTH 32..96) | 26,149 synthesized at depth 64, 24,458 logic cells, 9,620 registers, 32,615 placed with taps, tree and repair; cell area 5,934 um2 (57.9%) | slice sign-off run twr_slice, 60841e8 |
 | top cells | about 17,000 | 42,844 after flow synthesis, 38,658 without buffers and ties (sign-off's bar 51,000), **over** (crossbar 23,392, allocator 16,194) | `top-synth`, f70b1f7 |
 | full scan, chains | 4 per slice, 2 + 1 at the top | slice 4 chains of 1,570 to 1,571; top 35 chains (32 through the slices, 4,198 + 4,197 on clk, 644 on pclk); shift simulation passes on the final netlists of both levels | `scan-sim`, 39022b6 |
 | memory BIST | passes in simulation on the final netlist | passes on the final top netlist with the eight final slice netlists (done after 5,129 cycles, no slice failing, STATUS 0x3); with a stuck SRAM bit every slice fails, as it must | `bist-netlist`, `bist-netlist-selftest` (placed netlists), 39022b6 |
-| DRC, LVS, timing and IR sign-off | SIGNOFF PASS at both levels | not signed off: slice and top each through a whole run, failures by class in signoff/pending | runs/slice_signoff.rst, runs/top_signoff.rst |
+| DRC, LVS, timing and IR sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: not signed off (not routed), failures by class in signoff/pending | runs/slice_closure.rst, runs/top_signoff.rst |
 
 Figures marked estimate rest on a grid-only analysis or on the SRAM's abstract model. The SRAM macro has only a
 typical timing view and no power model, so SRAM power is the specification's 4 mW a macro.
@@ -73,12 +71,12 @@ typical timing view and no power model, so SRAM power is the specification's 4 m
 ## Open items
 
 - The top of the current RTL is not routed.
-- On the committed outline the slice's tree keeps
-  its registers within 11.0 ps of their mean and global routing ends without overflow; detailed routing
-  ends with no violation after seven passes (3 h 53 min, runs/slice_closure.rst). The final stage's
-  own report reads setup -33.2 ps at SS and hold -33.3 ps at FF, the hold miss behind a gated-clock
-  net with 55 ps of wire delay. The ECO stage, the views and the sign-off run have not completed. The figures of the slice rows above marked fed4802 are the
-  first pass's.
+- The slice is signed off on the committed outline (runs/slice_closure.rst). Three causes were fixed on
+  the way: the packer rows' gated clock roots, forty of them over one area, were detoured by global routing
+  while double-spaced (now routed at default spacing); the ECO with new cells could not patch the routed
+  database (its incremental route broke, and a second routing moved hold by 24 ps); the threshold-swap ECO
+  (97 cells) closes setup and hold without moving a wire. Its views for the top were written from this database;
+  its flat timing, scan shift, BIST and combined IR on it have not been run.
 - The top's floorplan by destination routes globally with zero overflow (10,401 units at the first pass),
   but the crossbar's grant loop then spans the spine in one cycle: -183.1 ps at placement, +42.3 ps at
   global route (runs/top_floorplan_destination.rst). A registered grant beside each output is in the RTL
