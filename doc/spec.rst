@@ -1340,28 +1340,35 @@ tracks (0.192 um) per bit, the bus spans 98.3 um of the 106 um edge.
 Top
 ---
 
-The top is 503.28 x 290.464 um, with its core 1.08 um inside the die edge. Slices 0 to 3 form the lower row
-from west to east in R0 and slices 4 to 7 the upper row in MX, 11.664 um apart. The slice is 114.912 x 109.08 um,
-so the rows are 4 * 114.912 + 3 * 11.664 = 494.64 um wide and, with the 63.6 um spine, 2 * 109.08 + 63.6 =
-281.76 um high. Margins of 4.32 um (west and east) and 4.352 um (south and north) hold the port buffers. Slice
+The top is 577.584 x 308.0 um, with its core 1.08 um inside the die edge. Slices 0 to 3 form the lower row
+from west to east in R0 and slices 4 to 7 the upper row in MX, 11.664 um apart. The slice is 133.488 x 117.72 um,
+so the rows are 4 * 133.488 + 3 * 11.664 = 568.944 um wide and, with the 63.856 um spine, 2 * 117.72 + 63.856 =
+299.296 um high. Margins of 4.32 um (west and east) and 4.352 um (south and north) hold the port buffers. Slice
 origins lie on the 0.432 um grid of sites and M5 tracks in x and on the M6 track grid in y in both orientations,
 so every slice pin lands on a track. Rows exist only in the spine and in the margins, and the channels carry
 only the return buses as straight wires.
 
 The crossbar is placed by destination. The input queue of source s (head register, three entries, destination
 and pointer registers, their clock gates and the credit register) stands in a band along the spine edge of
-slice s, under the slice's egress pins. The arbiter, multiplexer and output registers of output d stand in a
-band under the ingress pins of slice d. Each source then drives one bus of 138 bits (payload, last, token and
-bank) along the spine to the eight multiplexers, and no cut across the spine carries a bus twice. The spine
-registers between multiplexer and output register are left to the placer, which puts them beside their
-outputs. The token allocator stands at the centre of the spine. The APB registers, the configuration crossing,
-the test controller and the reset logic stand at the west end, next to their pins.
+slice s, centred under the slice's egress data pins. The arbiter, grant and select registers, multiplexer and
+output registers of output d stand in a band centred under the ingress data pins of slice d. Each source then
+drives one bus of 138 bits (payload, last, token and bank) along the spine to the eight multiplexers, and no
+cut across the spine carries a bus twice. The spine registers between multiplexer and output register are left
+to the placer, which puts them beside their outputs. The token allocator stands at the centre of the spine.
+The APB registers, the configuration crossing and the test controller stand at the west end, next to their
+pins. The reset synchronizers are left to the placer, and the core reset register, which reaches every queue,
+output and the allocator in one cycle, is held at the centre of the spine under the allocator.
 
-Each group is held by an exclusive placement region. Registers are found by name, and a gate joins the output
-or queue whose fan-in cone alone contains it. A gate in several cones or in none, such as a bus buffer behind
-a head register, joins the group whose registers alone drive it. A band is 48 um wide, the allocator 70 um and
-the west group 40 um, and each height is the group's cell area at half fill in whole rows, so the boxes follow
-the netlist. For the first pass's netlist they are:
+Each group is held by an exclusive placement region. Registers are found by name. A gate joins the queue whose
+fan-in cone alone contains it, else the output whose cone alone contains it. The queue is tried first because
+synthesis shares the destination decode between a queue's target register and its request to the output, and
+that decode must stay with the queue. A gate in several cones or in none, such as a bus buffer behind a head
+register, joins the group whose registers alone drive it. A band is 48 um wide and the west group 40 um, and
+each height is the group's cell area at half fill in whole rows. The allocator takes the height between the two
+rows of bands, less a channel of 2.16 um on each side for the source buses and the spine registers, and the
+width that its area needs at 40% fill. It is filled less than the bands because its cells crowd towards the two
+ends that face the slices' token pins. The boxes follow the netlist. For RTL with the registered grant they
+are:
 
 .. list-table:: Placement regions (um)
    :header-rows: 1
@@ -1372,35 +1379,42 @@ the netlist. For the first pass's netlist they are:
      - y
      - height
    * - input queue s
-     - 1,457 to 1,750
-     - Xs + 4.05 to Xs + 51.95
-     - up from 114.48 (lower row), down from 175.77 (upper row)
-     - 12.42 to 12.96
+     - 1,615 to 1,755
+     - Xs + 14.63 to Xs + 62.59
+     - up from 123.12 (lower row), down from 184.68 (upper row)
+     - 12.96 to 13.23
    * - output d
-     - 923 to 1,061
-     - Xs + 59.02 to Xs + 106.97
+     - 1,118 to 1,133
+     - Xs + 69.39 to Xs + 117.35
      - as the input queues
-     - 6.48 to 7.02
+     - 7.56
    * - token allocator
-     - 6,624
-     - 216.65 to 286.63
-     - 131.49 to 159.03
-     - 27.54
-   * - APB, configuration crossing, test controller, reset
-     - 3,154
+     - 16,281
+     - 203.31 to 374.27
+     - 138.24 to 169.29
+     - 31.05
+   * - core reset register
+     - 1
+     - 286.79 to 290.79
+     - 136.08 to 138.24
+     - 2.16
+   * - APB, configuration crossing, test controller
+     - 3,219
      - 1.08 to 41.04
-     - 130.68 to 159.84
+     - 139.32 to 168.48
      - 29.16
 
-Xs is 4.32 + 126.576 * (s mod 4) for slice s. The regions fill their boxes to 49 to 50%, and the spine's middle,
-about 35 um high, is left to the spine registers and to the buffers that placement and repair add.
+Xs is 4.32 + 145.152 * (s mod 4) for slice s. The bands fill their boxes to 49 to 50% and the allocator to 40%.
+The spine's middle, about 35 um high, holds the allocator at the centre and is left to the spine registers and
+to the buffers that placement and repair add elsewhere.
 
 Spine height
 ~~~~~~~~~~~~
 
 The spine's height is set by the horizontal wires that cross a vertical cut of it. The worst cut lies between
-columns 0 and 1, where all eight source buses, the token ports of slices 0 and 4 and the configuration, status
-and test wires of the six slices east of it cross:
+columns 0 and 1, where all eight source buses, the requests, grants and send strobes between the sources and
+outputs on either side, the token ports of slices 0 and 4 and the configuration, status and test wires of the
+six slices east of it cross:
 
 .. list-table:: Wires across the cut between columns 0 and 1
    :header-rows: 1
@@ -1411,6 +1425,8 @@ and test wires of the six slices east of it cross:
      - 1,104
    * - requests and grants between the two sources west of the cut and the six outputs east of it, and back
      - 48
+   * - send strobe of each source (its owned output takes the flit), 8
+     - 8
    * - token ports of slices 0 and 4 (request 23, grant 13, release 1), 2 * 37
      - 74
    * - capacity, status and test of slices 1, 2, 3, 5, 6 and 7 (16 + 32 + 10), 6 * 58
@@ -1418,9 +1434,9 @@ and test wires of the six slices east of it cross:
    * - REMOTE_MASK to the allocator, and cfg_valid, rst_n, test_mode, scan_en, mbist_en and mbist_start
      - 70
    * - total
-     - 1,644
+     - 1,652
 
-The cut at the centre carries 1,618 wires (four slices' token ports, 32 requests and grants) and the others
+The cut at the centre carries 1,626 wires (four slices' token ports, 32 requests and 32 grants) and the others
 fewer. The spine's horizontal tracks are on M2, M4 and M6:
 
 .. list-table:: Horizontal tracks in 1 um of spine height
@@ -1435,30 +1451,30 @@ fewer. The spine's horizontal tracks are on M2, M4 and M6:
      - 25.9
      - 22.2
      - 11.1
-     - 8.3
+     - 8.33
    * - M4 (48 nm)
      - 20.8
      - 20.8
      - 20.8
-     - 15.6
+     - 15.63
    * - M6 (64 nm)
      - 15.6
      - 11.2
      - 11.2
-     - 8.4
+     - 8.39
    * - total
-     - 62.3
+     - 62.4
      - 54.2
      - 43.1
-     - 32.3
+     - 32.34
 
 One M2 track in each row lies under the follow-pin rail. The VDD and VSS straps on M6 (0.288 um wide, 0.096 um
-apart, every 2.7 um) cover 12 of the 42 tracks of each pitch. Pin access is allowed half of M2 in the spine's
-rows. The cut may use at most 80% of what is left, 25.9 wires per um, so the worst cut needs 1,644 / 25.9 =
-63.5 um. The spine is 63.6 um, the nearest height at which the upper row's origin stays on the M6 track grid
-(a spine height of 0.048 um above a multiple of 0.064 um). The top's own cells (6,707 um2 after placement) fill
-21% of the spine. Global routing of the placed top ends without overflow (run record Top floorplan with the
-crossbar placed by destination).
+apart, every 2.7 um) cover 12 of the 42.2 tracks of each pitch. Pin access is allowed half of M2 in the spine's
+rows. The 25% is the router's own adjustment on every layer. The cut may use at most 80% of what is left, 25.87
+wires per um, so the worst cut needs 1,652 / 25.87 = 63.85 um. The spine is 63.856 um, the lowest height above
+that at which the upper row's origin stays on the M6 track grid. For the 117.72 um slice that is a spine height
+of 0.048 um above a multiple of 0.064 um, and the next lower one, 63.792 um, would leave the worst cut at 80.1%.
+At 63.856 um the worst cut uses 80.0% and the centre cut 78.7%.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -1468,7 +1484,7 @@ crossbar placed by destination).
    * - south
      - ``clin_*`` and ``clout_*`` of slices 0 to 3, under each slice's own pins
    * - north
-     - ``clin_*`` and ``clout_*`` of slices 4 to 7, over each slice's own pins, and ``clk`` on M5 at x = 251.628 um,
+     - ``clin_*`` and ``clout_*`` of slices 4 to 7, over each slice's own pins, and ``clk`` on M5 at x = 288.78 um,
        over the channel between slices 5 and 6
    * - west
      - ``l2r0_in`` at the lower row, ``l2r1_in`` at the upper row, and in the spine band ``rst_n``,
@@ -1477,7 +1493,7 @@ crossbar placed by destination).
      - ``l2r0_out`` at the lower row, ``l2r1_out`` at the upper row
 
 The return-bus pins line up with the slice bits, so each bus crosses every channel as straight wires. The spine band
-of the west edge carries 159 pins in 59.6 um. The top has 4,304 signal pins.
+of the west edge carries 159 pins in 59.9 um. The top has 4,304 signal pins.
 
 Clock tree
 ==========

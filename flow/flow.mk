@@ -101,10 +101,12 @@ top-synth:
 	$(ORFS_TOP) TOP_STAGE=synth do-yosys-canonicalize do-yosys
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
 
-# the netlist is linked against the slice views here, so slice-abstract comes first
+# The netlist is linked against the slice views here, so slice-abstract comes first. SLICE_VIEWS
+# on make's command line takes the views from another folder.
+SLICE_VIEWS ?= $(SLICE_RESULTS)
 .PHONY: top-floorplan
 top-floorplan:
-	test -f $(SLICE_RESULTS)/twr_slice.lef || { echo "run slice-abstract first"; exit 1; }
+	test -f $(SLICE_VIEWS)/twr_slice.lef || { echo "run slice-abstract first"; exit 1; }
 	$(ORFS_TOP) do-1_synth
 	$(ORFS_TOP) do-floorplan
 

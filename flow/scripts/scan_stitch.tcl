@@ -1,18 +1,3 @@
-set block [ord::get_db_block]
-
-# scan flops by clock
-# SCAN_CHAINS pairs each clock with the scan ports of its chains, for example {clk {0 1 2 3}}.
-set flops_by_clock [dict create]
-foreach inst [$block getInsts] {
-  if { ![string match SDFH* [[$inst getMaster] getName]] } {
-    continue
-  }
-  set clock [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] clocks]
-  set clock_name [get_name [lindex $clock 0]]
-  set location [$inst getLocation]
-  dict lappend flops_by_clock $clock_name [list $inst [lindex $location 0] [lindex $location 1]]
-}
-
 proc connect_port { block port_name net } {
   set port [$block findBTerm $port_name]
   set old_net [$port getNet]
@@ -32,6 +17,70 @@ proc connect_port { block port_name net } {
   $port connect $net
 }
 
+# Stitches the scan flops of each clock into the chains that SCAN_CHAINS pairs with it, for
+# example {clk {0 1 2 3}}. Each flop is a list of instance, x and y. The order command sorts
+# all flops of a clock, which are then cut into one stripe for each chain, and the stripe
+# command, if given, orders each stripe.
+proc stitch_scan_chains { order { stripe_order "" } } {
+  set block [ord::get_db_block]
+
+  # scan flops by clock
+  set flops_by_clock [dict create]
+  foreach inst [$block getInsts] {
+    if { ![string match SDFH* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set clock [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] clocks]
+    lassign [$inst getLocation] x y
+    dict lappend flops_by_clock [get_name [lindex $clock 0]] [list $inst $x $y]
+  }
+
+  set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+  dict for {clock chains} $::env(SCAN_CHAINS) {
+    if { ![dict exists $flops_by_clock $clock] } {
+      utl::error FLW 920 "no scan flops on clock $clock"
+    }
+    set flops [{*}$order [dict get $flops_by_clock $clock]]
+    set stripe_size [expr {double([llength $flops]) / [llength $chains]}]
+    set stripe 0
+    foreach chain $chains {
+      set first [expr {int(round($stripe * $stripe_size))}]
+      set last [expr {int(round(($stripe + 1) * $stripe_size)) - 1}]
+      incr stripe
+      set members [lrange $flops $first $last]
+      if { $stripe_order ne "" } {
+        set members [{*}$stripe_order $members]
+      }
+
+      set scan_in [$block findBTerm "scan_in\[$chain\]"]
+      set net [$scan_in getNet]
+      if { $net == "NULL" } {
+        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $scan_in connect $net
+      }
+      set length 0
+      foreach flop $members {
+        set inst [lindex $flop 0]
+        [$inst findITerm SI] connect $net
+        set output [$inst findITerm QN]
+        set net [$output getNet]
+        if { $net == "NULL" } {
+          set net [odb::dbNet_create $block "scan_${chain}_$length"]
+          $output connect $net
+        }
+        incr length
+      }
+      if { [string match *stage1_q* [$inst getName]] } {
+        utl::error FLW 921 "chain $chain ends on synchronizer stage [$inst getName]"
+      }
+      connect_port $block "scan_out\[$chain\]" $net
+      puts $report "chain $chain clock $clock length $length last [$inst getName]"
+    }
+  }
+  close $report
+  utl::info FLW 922 "scan: chains stitched, see scan_chains.txt"
+}
+
 # order within a stripe
 # A chain runs south through the west half of its stripe and back north through the east half,
 # so both of its ports sit on the spine edge and neighbours in the chain are neighbours on the die.
@@ -43,43 +92,7 @@ proc stripe_order { flops } {
   return [concat $west $east]
 }
 
-set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-dict for {clock chains} $::env(SCAN_CHAINS) {
-  if { ![dict exists $flops_by_clock $clock] } {
-    utl::error FLW 920 "no scan flops on clock $clock"
-  }
-  set flops [lsort -real -index 1 [dict get $flops_by_clock $clock]]
-  set stripe_size [expr {double([llength $flops]) / [llength $chains]}]
-  set stripe 0
-  foreach chain $chains {
-    set first [expr {int(round($stripe * $stripe_size))}]
-    set last [expr {int(round(($stripe + 1) * $stripe_size)) - 1}]
-    incr stripe
-
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set net [$scan_in getNet]
-    if { $net == "NULL" } {
-      set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-      $scan_in connect $net
-    }
-    set length 0
-    foreach flop [stripe_order [lrange $flops $first $last]] {
-      set inst [lindex $flop 0]
-      [$inst findITerm SI] connect $net
-      set output [$inst findITerm QN]
-      set net [$output getNet]
-      if { $net == "NULL" } {
-        set net [odb::dbNet_create $block "scan_${chain}_$length"]
-        $output connect $net
-      }
-      incr length
-    }
-    if { [string match *stage1_q* [$inst getName]] } {
-      utl::error FLW 921 "chain $chain ends on synchronizer stage [$inst getName]"
-    }
-    connect_port $block "scan_out\[$chain\]" $net
-    puts $report "chain $chain clock $clock length $length last [$inst getName]"
-  }
+# the top sources the procedures and stitches in its own order
+if { $::env(DESIGN_NAME) eq "twr_slice" } {
+  stitch_scan_chains {lsort -real -index 1} stripe_order
 }
-close $report
-utl::info FLW 922 "scan: chains stitched, see scan_chains.txt"

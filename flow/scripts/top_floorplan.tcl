@@ -131,7 +131,10 @@ source $::env(FLOW_SCRIPTS)/scan_replace.tcl
 # Each input queue stands beside its source slice, and each output's arbiter, multiplexer and
 # registers beside its destination, so a cut across the spine carries each source bus once. The
 # spine registers stay free and go where the bus needs them. Gates are found by their fan-in
-# cones: a gate that feeds one output joins it, else one that feeds one input queue joins that.
+# cones: a gate that feeds one input queue joins it, else one that feeds one output joins that.
+# Synthesis shares the destination decode between a queue's own target register and the
+# request to that output, and the decode must stay with the queue, or the queue's own path
+# runs to the output and back.
 proc is_boundary { inst } {
   set master [$inst getMaster]
   return [expr {[$master getType] eq "BLOCK" || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]}]
@@ -217,7 +220,9 @@ foreach inst [$block getInsts] {
     dict lappend members allocator $inst
     continue
   }
-  if { [regexp {^u_(apb_regs|cfg_cdc|test_ctrl|reset)/} $name] } {
+  # The reset logic stays free: its core reset reaches every queue and the allocator in one
+  # cycle, and from the west end that path spanned the die.
+  if { [regexp {^u_(apb_regs|cfg_cdc|test_ctrl)/} $name] } {
     dict lappend members west $inst
     continue
   }
@@ -227,10 +232,10 @@ foreach inst [$block getInsts] {
   set keys [expr {[dict exists $cones $name] ? [dict get $cones $name] : {}}]
   set outputs [lsearch -all -inline $keys output*]
   set inputs [lsearch -all -inline $keys input*]
-  if { [llength $outputs] == 1 } {
-    dict lappend members [lindex $outputs 0] $inst
-  } elseif { [llength $outputs] == 0 && [llength $inputs] == 1 } {
+  if { [llength $inputs] == 1 } {
     dict lappend members [lindex $inputs 0] $inst
+  } elseif { [llength $outputs] == 1 } {
+    dict lappend members [lindex $outputs 0] $inst
   } else {
     set sources {}
     foreach register [fanin_boundary $inst] {
@@ -247,10 +252,10 @@ foreach inst [$block getInsts] {
 }
 
 # fences
-# Queues and outputs take bands along the slice edges, under the slice's egress and ingress pins;
-# the allocator sits at the centre and the APB side with the configuration crossing at the west
-# end, both in the middle of the spine. Each height follows from its group's area at half fill, in whole rows, and the sides
-# lie on the site grid, or the placement check finds cells astride them.
+# Queues and outputs take bands along the slice edges. The allocator sits at the centre between
+# the bands, and the APB side with the configuration crossing at the west end in the middle of
+# the spine. Every fence is sized for its group's area at half fill, and the sides lie on the site
+# grid, or the placement check finds cells astride them.
 set fill 0.5
 set site [[lindex [$block getRows] 0] getSite]
 set row_height [ord::dbu_to_microns [$site getHeight]]
@@ -295,31 +300,69 @@ proc band_height { insts width } {
   return [expr {ceil([group_area $insts] / ($width * $fill) / $row_height) * $row_height}]
 }
 
+# Each band is centred under its slice pins: the egress data for the input queue, the ingress
+# data for the output.
 set band_width 48.0
+set lower_top 0.0
+set upper_bottom $die_uy
 for { set slice 0 } { $slice < 8 } { incr slice } {
-  set column_x [expr {$margin_x + ($slice % 4) * ($slice_width + $channel)}]
-  foreach side {input output} offset {4.0 59.0} {
+  foreach side {input output} pin {xeg_data xin_data} {
     set insts [dict get $members $side$slice]
     set height [band_height $insts $band_width]
-    set lx [expr {$column_x + $offset}]
+    set first [lindex [pin_centre u_slice$slice "$pin\[0\]"] 0]
+    set last [lindex [pin_centre u_slice$slice "$pin\[127\]"] 0]
+    set lx [expr {($first + $last) / 2.0 - $band_width / 2.0}]
     if { $slice < 4 } {
       make_fence ${side}_$slice $insts $lx $band_bottom [expr {$lx + $band_width}] \
         [expr {$band_bottom + $height}]
+      set lower_top [expr {max($lower_top, $band_bottom + $height)}]
     } else {
       make_fence ${side}_$slice $insts $lx [expr {$band_top - $height}] [expr {$lx + $band_width}] \
         $band_top
+      set upper_bottom [expr {min($upper_bottom, $band_top - $height)}]
     }
   }
 }
 
-foreach name {allocator west} width {70.0 40.0} {
-  set insts [dict get $members $name]
-  set height [band_height $insts $width]
-  set ly [expr {$core_ly + round(($spine_middle - $height / 2.0 - $core_ly) / $row_height) * $row_height}]
-  if { $name eq "allocator" } {
-    set lx [expr {$die_ux / 2.0 - $width / 2.0}]
-  } else {
-    set lx $core_lx
+# The allocator takes the height between the two rows of bands, less a channel on each side for
+# the source buses and the spine registers, and the width that its area needs at that height.
+# It is filled to 40% only: its cells crowd towards the two ends that face the slices' token
+# pins, and at half fill those ends overflowed global routing across the whole spine.
+set bus_channel 2.16
+set allocator_fill 0.4
+set insts [dict get $members allocator]
+set ly [expr {$lower_top + $bus_channel}]
+set uy [expr {$upper_bottom - $bus_channel}]
+set width [expr {[group_area $insts] / ($allocator_fill * ($uy - $ly))}]
+set lx [expr {$die_ux / 2.0 - $width / 2.0}]
+make_fence allocator $insts $lx $ly [expr {$lx + $width}] $uy
+
+# The core reset register drives every queue, output and the allocator, clock-gate enables
+# included, in one cycle. Left to the placer it stays by the synchronizers at the west end, so it
+# is held at the centre, in the bus channel under the allocator.
+set insts [list [$block findInst {u_reset/func_rst$_DFF_P_}]]
+if { [lindex $insts 0] eq "NULL" } {
+  utl::error FLW 943 "core reset register u_reset/func_rst not found"
+}
+set lx [expr {$die_ux / 2.0 - 2.0}]
+make_fence reset $insts $lx $lower_top [expr {$lx + 4.0}] [expr {$lower_top + $bus_channel}]
+
+set insts [dict get $members west]
+set width 40.0
+set height [band_height $insts $width]
+set ly [expr {$core_ly + round(($spine_middle - $height / 2.0 - $core_ly) / $row_height) * $row_height}]
+make_fence west $insts $core_lx $ly [expr {$core_lx + $width}] [expr {$ly + $height}]
+
+# Exclusive regions that overlap leave the cells of both short of room, which detailed placement
+# reports only as cells it cannot place.
+set regions [$block getRegions]
+foreach region $regions {
+  set box [lindex [$region getBoundaries] 0]
+  foreach other [lrange $regions [expr {[lsearch $regions $region] + 1}] end] {
+    set other_box [lindex [$other getBoundaries] 0]
+    if { [$box xMax] > [$other_box xMin] && [$other_box xMax] > [$box xMin] &&
+         [$box yMax] > [$other_box yMin] && [$other_box yMax] > [$box yMin] } {
+      utl::error FLW 942 "fences [$region getName] and [$other getName] overlap"
+    }
   }
-  make_fence $name $insts $lx $ly [expr {$lx + $width}] [expr {$ly + $height}]
 }

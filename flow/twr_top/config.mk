@@ -37,23 +37,26 @@ export TWR_DFF_LIB = $(WC_NLDM_DFF_LIB_FILE)
 export CLOCK_GATE_MIN_FLOPS = 8
 
 # floorplan
-# Two rows of four slices with 11.664 um channels and a 63.6 um spine. The slice origins sit on
-# the 0.432 um grid of sites and M5 tracks in x, and on the M6 track grid in y for both orientations.
-export DIE_AREA = 0 0 577.584 307.744
-export CORE_AREA = 1.08 1.08 576.504 306.664
+# Two rows of four slices with 11.664 um channels and a 63.856 um spine. The slice origins sit on
+# the 0.432 um grid of sites and M5 tracks in x, and on the M6 track grid in y for both orientations,
+# which holds for a spine 0.048 um above a multiple of 0.064 um.
+export DIE_AREA = 0 0 577.584 308.0
+export CORE_AREA = 1.08 1.08 576.504 306.92
 export TOP_MARGIN_X = 4.32
 export TOP_MARGIN_Y = 4.352
 export TOP_CHANNEL = 11.664
-export TOP_SPINE = 63.6
+export TOP_SPINE = 63.856
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_post_pdn.tcl
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/top_pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export SCAN_CHAINS = clk {32 33} pclk {34}
 export PLACE_DENSITY = 0.60
