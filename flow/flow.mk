@@ -132,11 +132,13 @@ top-cts:
 # reroutes took over 20 minutes each on the first pass's congested spine and have not been timed since.
 TOP_ROUTE_ITERATIONS ?= 1
 TOP_GRT_ARGS ?= -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
-.PHONY: top-route
-top-route:
+.PHONY: top-grt top-route
+top-grt:
 	$(ORFS_TOP) clean_route
 	$(ORFS_TOP) $(SLICE_CORNERS) GLOBAL_ROUTE_ARGS='$(TOP_GRT_ARGS)' SKIP_INCREMENTAL_REPAIR=1 \
 	  MAX_REPAIR_ANTENNAS_ITER_GRT= do-grt
+
+top-route: top-grt
 	$(ORFS_TOP) $(SLICE_CORNERS) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 

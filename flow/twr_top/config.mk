@@ -89,6 +89,7 @@ export SETUP_SLACK_MARGIN = 5
 # routing and the final stage: M8 and M9 carry the grid, and the platform gives them no resistance
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_post_grt.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl
 export ADDITIONAL_GDS = $(SLICE_GDS)
 export SKIP_REPORT_METRICS = 1
