@@ -1411,10 +1411,9 @@ to the buffers that placement and repair add elsewhere.
 Spine height
 ~~~~~~~~~~~~
 
-The spine's height is set by the horizontal wires that cross a vertical cut of it. The worst cut lies between
-columns 0 and 1, where all eight source buses, the requests, grants and send strobes between the sources and
-outputs on either side, the token ports of slices 0 and 4 and the configuration, status and test wires of the
-six slices east of it cross:
+The spine's height is set by the horizontal wires that cross a vertical cut of it. Between columns 0 and 1, all
+eight source buses, the requests, grants and send strobes between the sources and outputs on either side, the
+token ports of slices 0 and 4 and the configuration, status and test wires of the six slices east of it cross:
 
 .. list-table:: Wires across the cut between columns 0 and 1
    :header-rows: 1
@@ -1436,8 +1435,10 @@ six slices east of it cross:
    * - total
      - 1,652
 
-The cut at the centre carries 1,626 wires (four slices' token ports, 32 requests and 32 grants) and the others
-fewer. The spine's horizontal tracks are on M2, M4 and M6:
+The cut at the centre carries 1,626 of these wires (four slices' token ports, 32 requests and 32 grants). The
+allocator stands across the centre, and its own nets cross every cut through it as well. On the placement of
+the RTL with the registered grant, 508 of them crossed the centre and up to 592 another cut through the
+allocator. The spine's horizontal tracks are on M2, M4 and M6:
 
 .. list-table:: Horizontal tracks in 1 um of spine height
    :header-rows: 1
@@ -1470,11 +1471,19 @@ fewer. The spine's horizontal tracks are on M2, M4 and M6:
 
 One M2 track in each row lies under the follow-pin rail. The VDD and VSS straps on M6 (0.288 um wide, 0.096 um
 apart, every 2.7 um) cover 12 of the 42.2 tracks of each pitch. Pin access is allowed half of M2 in the spine's
-rows. The 25% is the router's own adjustment on every layer. The cut may use at most 80% of what is left, 25.87
-wires per um, so the worst cut needs 1,652 / 25.87 = 63.85 um. The spine is 63.856 um, the lowest height above
-that at which the upper row's origin stays on the M6 track grid. For the 117.72 um slice that is a spine height
-of 0.048 um above a multiple of 0.064 um, and the next lower one, 63.792 um, would leave the worst cut at 80.1%.
-At 63.856 um the worst cut uses 80.0% and the centre cut 78.7%.
+rows, and the 25% is the platform's routing adjustment. A cut may use at most 80% of what is left, 25.87 wires
+per um, so the cut between columns 0 and 1 needs 1,652 / 25.87 = 63.85 um. The spine is 63.856 um, the lowest
+height above that at which the upper row's origin stays on the M6 track grid. For the 117.72 um slice that is
+a spine height of 0.048 um above a multiple of 0.064 um.
+
+The cuts through the allocator do not meet that rule. With its own nets the worst of them carries 1,626 + 592 =
+2,218 wires, which would need a spine of 85.7 um. A spine of 85.744 um was placed once. The placer spread the
+crossbar's bus buffers and spine registers over the free middle of the taller spine, and the cuts carried more
+wires than before, so the spine keeps the crossbar's height. Global routing of the top instead gives M4 and M6
+an adjustment of 10%, which adds 4.8 tracks in each um of spine height. The long straight runs of the source
+buses on those layers need fewer spare tracks than the local wiring that the platform's 25% provides for. With
+it the top routes globally after its clock tree without overflow, where 25% left 2,723 units after five rounds
+and 15% left 8 units after 25 (run record Top floorplan for the larger slice).
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -1499,12 +1508,12 @@ Clock tree
 ==========
 
 The clock pin sits in the middle of the north edge, over the channel between slices 5 and 6. An input buffer
-beside the pin drives one wire down the channel, about 145 um, to the root buffer at the spine's centre. The
+beside the pin drives one wire down the channel, about 154 um, to the root buffer at the spine's centre. The
 channel has no rows, so that wire carries no repeater. From the root an H-tree of equal arms runs along the
-spine's centre line: one column pitch (126.6 um) to a branch buffer at the middle of each half-row, and half a pitch
-(63.3 um) on to a tap at each column centre. Each tap drives the two slice ``clk`` pins above and below it, half a
+spine's centre line: one column pitch (145.2 um) to a branch buffer at the middle of each half-row, and half a pitch
+(72.6 um) on to a tap at each column centre. Each tap drives the two slice ``clk`` pins above and below it, half a
 spine (about 32 um) away, and one column buffer for the top's leaf clusters beside those two slices. Every slice
-pin is therefore about 366 um of wire and four buffers from the clock pin.
+pin is therefore about 404 um of wire and four buffers from the clock pin.
 
 .. list-table:: Clock tree levels
    :header-rows: 1
@@ -1517,10 +1526,10 @@ pin is therefore about 366 um of wire and four buffers from the clock pin.
      - channel wire to the root
    * - root
      - 1 BUFx16f
-     - two branch arms of 126.6 um
+     - two branch arms of 145.2 um
    * - branch
      - 2 BUFx16f
-     - two tap arms of 63.3 um
+     - two tap arms of 72.6 um
    * - tap
      - 4 BUFx16f
      - two slice ``clk`` pins and one column buffer

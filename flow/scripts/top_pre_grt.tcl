@@ -1,3 +1,12 @@
+# horizontal capacity of the spine
+# The spine's horizontal wires are mostly long straight runs of the source buses on M4 and M6, with
+# few vias, so those layers keep 10% of their tracks spare, not the platform's 25%. With 25% the
+# cuts through the allocator ended five rounds with 2,723 units of overflow, and with 15% 8 units
+# were left after 25 rounds, all at the allocator's west edge. M2 keeps 25%, because pin access
+# takes much of it.
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M6 0.10
+
 # the tree's root nets carry the builder's double-spacing rule; at the congested spine centre the
 # router drops it one net per round of five, so the first pass routes them without it
 set cleared 0
