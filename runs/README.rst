@@ -35,6 +35,7 @@ top_floorplan             global route        -183.1 / +42.3        not run     
 slice_rebuild             detailed route (1)  +6.9                  0           -0.03      0         22,427   8,152
 slice_closure, 1st tree   global route        +16.9                 0           +1.8       13        not run  not recorded
 slice_closure             detailed route      +15.1 / -33.2         -151.2      -33.3      0         0        not recorded
+top_floorplan3            global route        -57.4 / -158.1        -22,716     -18.3      0         not run  8,055 (top)
 ========================  ==================  ====================  ==========  =========  ========  =======  ==============
 
 The two top_power_grid rows are grid-only IR runs at the top's floorplan. The first grid failed
@@ -63,3 +64,6 @@ estimates and then from the final stage's report, TNS and hold from that report 
 its DRC figure is the detailed router's own count after its seventh pass. The row before it is
 the first tree on that outline, whose balance pass left registers 55.1 ps from their mean and
 whose global route stopped with 13 units of overflow.
+top_floorplan3 is the top around the larger slice, with the 63.856 um spine, the registered grant and the
+allocator of the working tree (runs/top_floorplan3.rst). Its WNS is at placement and at global route, TNS and
+hold at global route (hold at FF), and its overflow is after global routing with M4 and M6 at 10% adjustment.

@@ -29,13 +29,13 @@ and ingress stream) and the allocator's one grant per source each cycle, both wi
 run table and the review table (findings 13 and 14). A later RTL change needs a reason from a report, a
 review or a failing test, and the run that shows it. The first such change is the crossbar's grant
 register beside each output: placed by destination, the crossbar's grant loop crossed the spine in one
-cycle (-183.1 ps at placement, runs/top_floorplan_destination.rst). Its bench and coverage pass; it has
-not been through placement yet.
+cycle (-183.1 ps at placement, runs/top_floorplan_destination.rst). Its bench and coverage pass, and it has
+been through placement, the clock tree and global routing (runs/top_floorplan3.rst).
 
 | level | die (um) | core (um) | utilization at floorplan | source |
 |---|---|---|---|---|
 | twr_slice | 133.488 x 117.720 | 131.328 x 115.560 | 53% (8,041 um2 with taps and macros) | slice floorplan at 025fd84 |
-| twr_top | 577.584 x 307.744 | 576.504 x 306.664 less the margins | not measured | flow configuration at 025fd84; the top has not been floorplanned around the larger slice |
+| twr_top | 577.584 x 308.0 | 575.424 x 305.640 | 75.6% with the slices | top floorplan (runs/top_floorplan3.rst), spine 63.856 um |
 
 ## Targets
 
@@ -79,12 +79,16 @@ typical timing view and no power model, so SRAM power is the specification's 4 m
 - The top's floorplan by destination routes globally with zero overflow (10,401 units at the first pass),
   but the crossbar's grant loop then spans the spine in one cycle: -183.1 ps at placement, +42.3 ps at
   global route (runs/top_floorplan_destination.rst). A registered grant beside each output is in the RTL
-  and passes the bench, but has not been placed.
+  and passes the bench. Placed with the larger slice, the crossbar's paths across the spine still read down
+  to -139.1 ps at global route.
 - The top's clock tree from the north-edge pin cuts hold buffers from 11,226 to 321 and keeps top
   registers within 14.9 ps of their mean, but the slice registers sit at 476.7 ps against the 450 ps
   budget, and flat hold at FF misses by 11.2 ps on the return-bus and cluster-link inputs
   (runs/top_clock_tree_north.rst). It was built on the first floorplan.
-- The top's outline follows from the larger slice and has not been floorplanned yet.
+- The top around the larger slice routes globally without overflow after its clock tree, with M4 and M6 at
+  10% routing adjustment, but reads setup -158.1 ps and hold -18.3 ps there: the crossbar's request and grant
+  across the spine, and the scan inputs to the far slices (runs/top_floorplan3.rst). It has not been
+  detail-routed.
 - The grid ECO, the hand-off views target and doc/integration.rst are written (flow/eco.mk) but have not
   run on a closed database.
 
