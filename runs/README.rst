@@ -41,6 +41,7 @@ slice_closure, cell ECO   sign-off timing     -17.3 (extracted)     -25.1       
 slice_closure, vt ECO     ECO sessions        +14.2 (extracted)     0           +2.0       0         0        not recorded
 alloc_loop, alone         detailed placement  +31.5 (loop +40.6)    0           +19.0      not run   not run  2,089
 alloc_loop, top           detailed placement  -122.9 (alloc -17.9)  -3,225      +1.7       not run   not run  133,927
+top_floorplan3            global route        -57.4 / -158.1        -22,716     -18.3      0         not run  8,055 (top)
 ========================  ==================  ====================  ==========  =========  ========  =======  ==============
 
 The two top_power_grid rows are grid-only IR runs at the top's floorplan. The first grid failed
@@ -77,3 +78,6 @@ whose global route stopped with 13 units of overflow.
 The alloc_loop rows are the allocator of f70b1f7 alone with scan flip-flops in a scratch flow, and the
 top of the same RTL with the allocator's region widened to 126 um (runs/allocator_loop.rst). The top's
 WNS is the crossbar's, with the allocator's own worst path in parentheses.
+top_floorplan3 is the top around the larger slice, with the 63.856 um spine, the registered grant and the
+allocator of db0a477 (runs/top_floorplan3.rst). Its WNS is at placement and at global route, TNS and
+hold at global route (hold at FF), and its overflow is after global routing with M4 and M6 at 10% adjustment.
