@@ -16,11 +16,4 @@ set_global_routing_layer_adjustment M6 0.15
 # it. With the tree builder's double spacing on every root, global routing detoured some of them to
 # 2.5 times their length (row 12 of queue 0: 67 ps of wire delay at FF, 579 registers beyond the
 # window at SS), so the roots are routed at default spacing.
-set ndr_removed 0
-foreach net [[ord::get_db_block] getNets] {
-  if { [$net getNonDefaultRule] ne "NULL" } {
-    $net setNonDefaultRule NULL
-    incr ndr_removed
-  }
-}
-puts "clock nets taken off the non-default rule: $ndr_removed"
+source $::env(FLOW_SCRIPTS)/clear_ndr.tcl

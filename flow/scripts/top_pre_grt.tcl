@@ -9,14 +9,7 @@ set_global_routing_layer_adjustment M6 0.10
 
 # the tree's root nets carry the builder's double-spacing rule; at the congested spine centre the
 # router drops it one net per round of five, so the first pass routes them without it
-set cleared 0
-foreach net [[ord::get_db_block] getNets] {
-  if { [$net getNonDefaultRule] ne "NULL" } {
-    $net setNonDefaultRule NULL
-    incr cleared
-  }
-}
-puts "non-default rules cleared on $cleared nets"
+source $::env(FLOW_SCRIPTS)/clear_ndr.tcl
 
 # With TWR_ALLOW_CONGESTION set, the congestion that global routing leaves is kept for detailed
 # routing, as in the first pass. With no repair at global route and no power recovery, the flow's
