@@ -690,7 +690,8 @@ Collisions and concurrent events
      - outcome
    * - Two sources have requests for one destination in the same cycle.
      - Both are granted in that cycle if they continue API order from next_seq (the earlier patch's head has
-       ``last`` = 1 and the destination has a free entry for each), and the earlier patch takes the lower token.
+       ``last`` = 1) and the destination has enough free entries for both run positions (see the row on too few
+       free entries), and the earlier patch takes the lower token.
        Otherwise the request of the later patch waits for its turn in API order, whatever the destination.
    * - Several grants to one destination in one cycle.
      - Tokens and start banks follow run order, which is API order, so the destination receives consecutive
@@ -722,18 +723,22 @@ Collisions and concurrent events
      - The read takes the bank unless the bank's write queue holds four flits. Then the write takes it and the read
        waits one cycle.
    * - All-ones REMOTE_MASK.
-     - The grant at position k of a cycle's run goes to the slice of rank k among all eight, ranked by free window
-       entries at the start of the cycle (most first, the lower index on a tie), the own slice included. Position
-       0 takes the slice with the most free entries, and the grants of one run go to different slices. Surplus to
-       the own slice crosses the crossbar.
+     - The slices are ranked by free window entries at the start of the previous cycle (most first, the lower
+       index on a tie), the own slice included. The head of patch seq goes to the slice of rank ((seq - p) mod 8)
+       mod n, where p is next_seq in the previous cycle and n is the number of enabled slices (eight here). The
+       positions of one run therefore take the ranks in turn, and when next_seq did not advance in the previous
+       cycle, position 0 takes the slice that had the most free entries. A run in which every source has the
+       all-ones mask sends its grants to different slices. Surplus to the own slice crosses the crossbar.
    * - REMOTE_MASK with several bits but not all.
-     - As for all-ones, with ranks among the enabled slices only and k taken modulo their number.
+     - As for all-ones, with ranks among the enabled slices only and n their number.
    * - REMOTE_MASK with only the own bit, or 0.
      - Surplus batches go to the own slice through the egress and the crossbar, not the local path.
-   * - Window full at the chosen destination (free[d] no larger than the grants earlier in the run to d).
+   * - Too few free entries at the chosen destination. Position 0 of a run needs free[d] >= 1 and a later
+       position free[d] >= 8, with free[d] as at the start of the cycle.
      - The run ends before that request, and the earlier positions of the run are granted. Because grants follow
        API order, no later request is granted either until a ``rel_valid`` from that destination has been counted,
-       one cycle after it arrives. A header never arrives without a free entry.
+       one cycle after it arrives. A destination with one to seven free entries takes at most one grant a cycle,
+       at position 0. A header never arrives without a free entry.
    * - Grants and a release for one destination in the same cycle.
      - All apply, and free[d] changes by one less than the number of grants. The release is the ``rel_valid`` pulse
        of the cycle before, which the allocator registers. Releases from several destinations in one cycle all
