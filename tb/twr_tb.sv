@@ -181,6 +181,9 @@ module twr_tb;
   bit trace_on;
   longint release_trace[SLICES][$];
 
+  // destination that the allocator's rule gives a single-batch patch, where the bench can work it out
+  int expected_destination[logic [15:0]];
+
   // cycles of each patch's descriptor and of its first flit out
   bit latency_on;
   longint unsigned accepted_cycle[logic [15:0]];
@@ -398,6 +401,13 @@ module twr_tb;
       fail($sformatf("batch %0d of patch %0d (source %0d, remote %0d, mask %h) released by slice %0d", index, id,
                      record.patch.source, expected.remote, record.masks[0], destination));
 
+    if (index == 0 && expected_destination.exists(id)) begin
+      if (destination != expected_destination[id])
+        fail($sformatf("patch %0d (source %0d, mask %h) released by slice %0d, the rank rule gives slice %0d", id,
+                       record.patch.source, record.masks[0], destination, expected_destination[id]));
+      expected_destination.delete(id);
+    end
+
     // API order at each destination
     key = batch_key(record.patch.order, index);
     if (key <= last_key[destination])
@@ -440,6 +450,7 @@ module twr_tb;
     end
     scripted_gap_flit.delete();
     scripted_gap_length.delete();
+    expected_destination.delete();
     next_order = 0;
     epoch++;
     add_config_option(regs);
@@ -2015,13 +2026,81 @@ module twr_tb;
              singles, runs, latency);
   endtask
 
+  // runs of eight single-batch surplus patches under masks of two to eight bits, with every link out stalled so
+  // that the free counts move only with the grants. The run's first patch comes late, so the other heads wait in
+  // their queues, and nothing is granted in the cycle before the run. The head at position k then takes the slice
+  // of rank k mod n among its enabled ones, ranked by free entries (most first, lower index on a tie). Batches of
+  // four flits or more keep their entries, because a stalled link out lets at most three flits be read.
+  task automatic destination_runs();
+    config_t value;
+    int free_count[SLICES];
+    int ranked[$];
+    int enabled[$];
+    int granted[SLICES];
+    int source;
+    int step;
+    int late;
+    int bits;
+    int checked;
+    logic [15:0] id;
+    checked = 0;
+    for (int setting = 0; setting < 3; setting++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        bits = 2 + (s + 3 * setting) % 7;
+        value.capacity[s] = 16'd0;
+        value.remote_mask[s] = 8'((((1 << bits) - 1) << ((3 * s + setting) % SLICES)) |
+                                  (((1 << bits) - 1) >> (SLICES - (3 * s + setting) % SLICES)));
+      end
+      program_config(value);
+      wait_cycles(8);
+      for (int d = 0; d < SLICES; d++) begin
+        free_count[d] = WINDOW_DEPTH;
+        stall[d] = 1'b1;
+      end
+
+      for (int run = 0; run < 4; run++) begin
+        // rank order of the free counts
+        ranked.delete();
+        for (int d = 0; d < SLICES; d++) begin
+          int position;
+          position = 0;
+          while (position < ranked.size() && free_count[ranked[position]] >= free_count[d]) position++;
+          ranked.insert(position, d);
+        end
+
+        step = 2 * ((run + setting) % 4) + 1;
+        late = 1 + 4 * (run % 2);
+        for (int d = 0; d < SLICES; d++) granted[d] = 0;
+        for (int k = 0; k < SLICES; k++) begin
+          source = (run + 3 * setting + k * step) % SLICES;
+          id = 16'(issue_patch(source, $urandom_range(MAX_POINTS, 12)));
+          if (k == 0) pace_next[source] = cycle_n + 1 + longint'(late);
+          enabled.delete();
+          foreach (ranked[r]) if (value.remote_mask[source][ranked[r]]) enabled.push_back(ranked[r]);
+          expected_destination[id] = enabled[k % enabled.size()];
+          granted[expected_destination[id]]++;
+        end
+        wait_cycles(40);
+        for (int d = 0; d < SLICES; d++) free_count[d] -= granted[d];
+        checked += SLICES;
+      end
+
+      for (int d = 0; d < SLICES; d++) stall[d] = 1'b0;
+      wait_drain(1000, "runs under multi-bit masks");
+      if (expected_destination.num() != 0)
+        fail($sformatf("%0d patches of the multi-bit mask runs were never checked", expected_destination.num()));
+      expected_destination.delete();
+    end
+    $display("destination runs: %0d surplus batches under multi-bit masks, each at the slice of its rank", checked);
+  endtask
+
   // short batches from all eight slices, one grant per source and cycle
   task automatic test_local();
     int counts[2] = '{4, 12};
     int figure;
     int bound;
     int total;
-    watchdog_cycles = 16000;
+    watchdog_cycles = 20000;
 
     // every batch local
     foreach (counts[i]) begin
@@ -2062,6 +2141,7 @@ module twr_tb;
     wait_drain(1500, "all-ones N=4");
 
     grant_runs();
+    destination_runs();
     check_stats("local");
   endtask
 
