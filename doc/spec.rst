@@ -1860,8 +1860,9 @@ read, and a stuck-at-0 on bit 5 of address 17 in every instance under ``+sram_st
        pinned permutation at 1000, all-ones masks at N = 4 (CAPACITY 0) against its bound of 1000, and runs of
        single-batch patches sent alone and eight together from every source position and 4-bit offset, each
        patch leaving at the latency of a patch alone after the descriptor that completes its run. Runs of eight
-       surplus patches under masks of two to eight bits, with every cluster link out stalled and the heads
-       waiting for a late first patch, check each batch's destination against the rank rule of Grant.
+       surplus patches under masks of two to eight bits and then all ones (every source once at position 7), with
+       every cluster link out stalled and the heads waiting for a late first patch, check each batch's destination
+       against the rank rule of Grant.
    * - ``+test=ingress``
      - both ingress streams at one slice: slice 1 pinned to slice 2 at CAPACITY 0 with cluster 1 offering a flit
        every second cycle while slice 2's local batches fill the other cycles, and the split permutation with

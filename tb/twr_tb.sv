@@ -2026,40 +2026,46 @@ module twr_tb;
              singles, runs, latency);
   endtask
 
-  // runs of eight single-batch surplus patches under masks of two to eight bits, with every link out stalled so
-  // that the free counts move only with the grants. The run's first patch comes late, so the other heads wait in
-  // their queues, and nothing is granted in the cycle before the run. The head at position k then takes the slice
-  // of rank k mod n among its enabled ones, ranked by free entries (most first, lower index on a tie). Batches of
-  // four flits or more keep their entries, because a stalled link out lets at most three flits be read.
+  // runs of eight single-batch surplus patches under masks of two to eight bits and then all ones, with every link
+  // out stalled so that the free counts move only with the grants. The run's first patch comes late, so the other
+  // heads wait in their queues and nothing is granted in the cycle before the run. The head at position k then
+  // takes the slice of rank k mod n among its enabled ones. Batches of four flits or more keep their entries,
+  // because a stalled link out lets at most three flits be read.
   task automatic destination_runs();
     config_t value;
     int free_count[SLICES];
     int ranked[$];
     int enabled[$];
     int granted[SLICES];
+    int runs;
+    int anchor;
     int source;
     int step;
     int late;
     int bits;
     int checked;
+    int least;
     logic [15:0] id;
     checked = 0;
-    for (int setting = 0; setting < 3; setting++) begin
+    least = WINDOW_DEPTH;
+    for (int d = 0; d < SLICES; d++) free_count[d] = WINDOW_DEPTH;
+    for (int setting = 0; setting < 4; setting++) begin
       for (int s = 0; s < SLICES; s++) begin
         bits = 2 + (s + 3 * setting) % 7;
         value.capacity[s] = 16'd0;
         value.remote_mask[s] = 8'((((1 << bits) - 1) << ((3 * s + setting) % SLICES)) |
                                   (((1 << bits) - 1) >> (SLICES - (3 * s + setting) % SLICES)));
+        if (setting == 3) value.remote_mask[s] = 8'hff;
       end
       program_config(value);
-      wait_cycles(8);
-      for (int d = 0; d < SLICES; d++) begin
-        free_count[d] = WINDOW_DEPTH;
-        stall[d] = 1'b1;
+      if (setting == 0) begin
+        wait_cycles(8);
+        for (int d = 0; d < SLICES; d++) stall[d] = 1'b1;
       end
 
-      for (int run = 0; run < 4; run++) begin
-        // rank order of the free counts
+      // all-ones masks put every source once at position 7
+      runs = (setting == 3) ? SLICES : 4;
+      for (int run = 0; run < runs; run++) begin
         ranked.delete();
         for (int d = 0; d < SLICES; d++) begin
           int position;
@@ -2068,11 +2074,12 @@ module twr_tb;
           ranked.insert(position, d);
         end
 
+        anchor = run + 3 * setting;
         step = 2 * ((run + setting) % 4) + 1;
         late = 1 + 4 * (run % 2);
         for (int d = 0; d < SLICES; d++) granted[d] = 0;
         for (int k = 0; k < SLICES; k++) begin
-          source = (run + 3 * setting + k * step) % SLICES;
+          source = (anchor + (k + 1) * step) % SLICES;
           id = 16'(issue_patch(source, $urandom_range(MAX_POINTS, 12)));
           if (k == 0) pace_next[source] = cycle_n + 1 + longint'(late);
           enabled.delete();
@@ -2081,17 +2088,21 @@ module twr_tb;
           granted[expected_destination[id]]++;
         end
         wait_cycles(40);
-        for (int d = 0; d < SLICES; d++) free_count[d] -= granted[d];
+        for (int d = 0; d < SLICES; d++) begin
+          free_count[d] -= granted[d];
+          if (free_count[d] < least) least = free_count[d];
+        end
         checked += SLICES;
       end
-
-      for (int d = 0; d < SLICES; d++) stall[d] = 1'b0;
-      wait_drain(1000, "runs under multi-bit masks");
-      if (expected_destination.num() != 0)
-        fail($sformatf("%0d patches of the multi-bit mask runs were never checked", expected_destination.num()));
-      expected_destination.delete();
     end
-    $display("destination runs: %0d surplus batches under multi-bit masks, each at the slice of its rank", checked);
+
+    for (int d = 0; d < SLICES; d++) stall[d] = 1'b0;
+    wait_drain(2000, "runs under multi-bit masks");
+    if (expected_destination.num() != 0)
+      fail($sformatf("%0d patches of the multi-bit mask runs were never checked", expected_destination.num()));
+    expected_destination.delete();
+    $display("destination runs: %0d surplus batches, each at the slice of its rank, down to %0d free entries", checked,
+             least);
   endtask
 
   // short batches from all eight slices, one grant per source and cycle
