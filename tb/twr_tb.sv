@@ -181,6 +181,9 @@ module twr_tb;
   bit trace_on;
   longint release_trace[SLICES][$];
 
+  // destination that the allocator's rule gives a single-batch patch, where the bench can work it out
+  int expected_destination[logic [15:0]];
+
   // cycles of each patch's descriptor and of its first flit out
   bit latency_on;
   longint unsigned accepted_cycle[logic [15:0]];
@@ -398,6 +401,13 @@ module twr_tb;
       fail($sformatf("batch %0d of patch %0d (source %0d, remote %0d, mask %h) released by slice %0d", index, id,
                      record.patch.source, expected.remote, record.masks[0], destination));
 
+    if (index == 0 && expected_destination.exists(id)) begin
+      if (destination != expected_destination[id])
+        fail($sformatf("patch %0d (source %0d, mask %h) released by slice %0d, the rank rule gives slice %0d", id,
+                       record.patch.source, record.masks[0], destination, expected_destination[id]));
+      expected_destination.delete(id);
+    end
+
     // API order at each destination
     key = batch_key(record.patch.order, index);
     if (key <= last_key[destination])
@@ -440,6 +450,7 @@ module twr_tb;
     end
     scripted_gap_flit.delete();
     scripted_gap_length.delete();
+    expected_destination.delete();
     next_order = 0;
     epoch++;
     add_config_option(regs);
@@ -2012,13 +2023,92 @@ module twr_tb;
              singles, runs, latency);
   endtask
 
+  // runs of eight single-batch surplus patches under masks of two to eight bits and then all ones, with every link
+  // out stalled so that the free counts move only with the grants. The run's first patch comes late, so the other
+  // heads wait in their queues and nothing is granted in the cycle before the run. The head at position k then
+  // takes the slice of rank k mod n among its enabled ones. Batches of four flits or more keep their entries,
+  // because a stalled link out lets at most three flits be read.
+  task automatic destination_runs();
+    config_t value;
+    int free_count[SLICES];
+    int ranked[$];
+    int enabled[$];
+    int granted[SLICES];
+    int runs;
+    int anchor;
+    int source;
+    int step;
+    int late;
+    int bits;
+    int checked;
+    int least;
+    logic [15:0] id;
+    checked = 0;
+    least = WINDOW_DEPTH;
+    for (int d = 0; d < SLICES; d++) free_count[d] = WINDOW_DEPTH;
+    for (int setting = 0; setting < 4; setting++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        bits = 2 + (s + 3 * setting) % 7;
+        value.capacity[s] = 16'd0;
+        value.remote_mask[s] = 8'((((1 << bits) - 1) << ((3 * s + setting) % SLICES)) |
+                                  (((1 << bits) - 1) >> (SLICES - (3 * s + setting) % SLICES)));
+        if (setting == 3) value.remote_mask[s] = 8'hff;
+      end
+      program_config(value);
+      if (setting == 0) begin
+        wait_cycles(8);
+        for (int d = 0; d < SLICES; d++) stall[d] = 1'b1;
+      end
+
+      // all-ones masks put every source once at position 7
+      runs = (setting == 3) ? SLICES : 4;
+      for (int run = 0; run < runs; run++) begin
+        ranked.delete();
+        for (int d = 0; d < SLICES; d++) begin
+          int position;
+          position = 0;
+          while (position < ranked.size() && free_count[ranked[position]] >= free_count[d]) position++;
+          ranked.insert(position, d);
+        end
+
+        anchor = run + 3 * setting;
+        step = 2 * ((run + setting) % 4) + 1;
+        late = 1 + 4 * (run % 2);
+        for (int d = 0; d < SLICES; d++) granted[d] = 0;
+        for (int k = 0; k < SLICES; k++) begin
+          source = (anchor + (k + 1) * step) % SLICES;
+          id = 16'(issue_patch(source, $urandom_range(MAX_POINTS, 12)));
+          if (k == 0) pace_next[source] = cycle_n + 1 + longint'(late);
+          enabled.delete();
+          foreach (ranked[r]) if (value.remote_mask[source][ranked[r]]) enabled.push_back(ranked[r]);
+          expected_destination[id] = enabled[k % enabled.size()];
+          granted[expected_destination[id]]++;
+        end
+        wait_cycles(40);
+        for (int d = 0; d < SLICES; d++) begin
+          free_count[d] -= granted[d];
+          if (free_count[d] < least) least = free_count[d];
+        end
+        checked += SLICES;
+      end
+    end
+
+    for (int d = 0; d < SLICES; d++) stall[d] = 1'b0;
+    wait_drain(2000, "runs under multi-bit masks");
+    if (expected_destination.num() != 0)
+      fail($sformatf("%0d patches of the multi-bit mask runs were never checked", expected_destination.num()));
+    expected_destination.delete();
+    $display("destination runs: %0d surplus batches, each at the slice of its rank, down to %0d free entries", checked,
+             least);
+  endtask
+
   // short batches from all eight slices, one grant per source and cycle
   task automatic test_local();
     int counts[2] = '{4, 12};
     int figure;
     int bound;
     int total;
-    watchdog_cycles = 16000;
+    watchdog_cycles = 20000;
 
     // every batch local
     foreach (counts[i]) begin
@@ -2059,6 +2149,7 @@ module twr_tb;
     wait_drain(1500, "all-ones N=4");
 
     grant_runs();
+    destination_runs();
     check_stats("local");
   endtask
 
