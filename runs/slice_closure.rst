@@ -218,3 +218,33 @@ FF hold            -5.1 ps               +2.0 ps
 The sessions matched sign-off only once they read sign-off's copy of the database, whose net
 names its SPEF follows (the route stage's database left 1,001 SPEF nets unmatched and read setup
 -32.7 ps), and sign-off's register libraries, whose clock gates drop the enable condition.
+
+Sign-off
+--------
+
+``make slice-handoff`` steps (the threshold-swap ECO, the views, the copies) and then
+``signoff run signoff/twr_slice.toml`` on its final stage::
+
+    PASS  slack        54 of 54 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    SIGNOFF PASS twr_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+That run wrote its figures to runs/signoff.csv (``--record``). The first run on the same database
+failed only on the record and on the pending rows that no longer failed. After the bench gained
+the allocator's destination check, the whole run at 6ecca32 passed again, the record included
+(28 passed).
+
+=======================================  ==================================================
+setup, func and bist, SS / TT / FF       +14.2 / +134.4 / +191.5 ps (shift +3,071 ps at SS)
+hold, every mode, SS / TT / FF           +9.4 / +5.3 / +2.0 ps
+clock (SS)                               latency 362.1 ps, skew 44.2 ps, port skew 23.2 ps
+cells                                    26,149 synthesized, 32,615 placed, 5,934 um2 (57.9%)
+wire                                     348,131 um, 416,383 vias, 0 router violations
+DRC                                      0 (36 of 168 windows; 35,892 stock-rule markers)
+power and static IR (workload, SS)       49.5 mW (SRAMs 28.5 mW), 0.186% (1.17 mV)
+mutants                                  28 of 30, control 19 of 20
+=======================================  ==================================================
+
+Not run on this database: the project's flat timing (which judges the 17.5 ps register window),
+scan shift simulation, BIST on the final netlist, combined IR and the grid ECO.

@@ -15,8 +15,7 @@ signs (flow 652653e, threshold-swap ECO cbe051c, runs/slice_closure.rst): bank 0
 bank 1 in the east column, logic and routing between them.
 
 **The slice is signed off; the top is not.** `signoff run signoff/twr_slice.toml` on the routed slice
-after its threshold-swap ECO gives SIGNOFF PASS (run twr_slice, recorded in runs/signoff.csv; see the
-targets below for the commit). The top of the current RTL has not been routed: its floorplan around the
+after its threshold-swap ECO gives SIGNOFF PASS (run twr_slice at 6ecca32, figures in runs/signoff.csv). The top of the current RTL has not been routed: its floorplan around the
 larger slice is being reworked, and its recorded sign-off run (runs/top_signoff.rst) is the first pass's,
 on global routes only. `signoff/pending` lists every check that is not met, with its figure.
 
@@ -46,13 +45,13 @@ region widened to fit it, it misses by 17.9 ps on 16 endpoints, against 130.5 ps
 | sustained rate (`FIGURE flits_per_kcycle`) | 1000 | 1000 (RTL, synthesized and final slice netlists) | bench `+test=workload`, dcc871c; slice sign-off run, fed4802 |
 | split traffic, CAPACITY 28, N = 56 | 937.5 (flit balance) | accepts 937, releases 1000 (810 and 863 before the local path) | bench `+test=split`, 02f9eed |
 | short local batches, pinned N = 4, all-ones N = 4, shared ingress | 1000 each | 1000 in every case (250 and 500 before the allocator revision) | bench `+test=local`, `+test=ingress`, 02f9eed |
-| coverage, mutants | signoff's bars | coverage passes at both levels; top mutants 30 of 30, control 20 of 20; slice mutants 28 of 30, control 19 of 20 (25 of 30 at the top before the new bench cases) | `make bench`, `make mutants`, 125a0e5 |
-| slice setup at 909 ps, func SS / TT / FF | >= 0 | +14.2 / +134.4 / +191.5 ps (bist alike; shift +3,071 ps); -16.9 ps at SS before the ECO | slice sign-off run twr_slice, 60841e8 |
-| slice hold, every mode | >= 0 | +9.4 ps SS, +5.3 ps TT, +2.0 ps FF (-5.1 ps at FF before the ECO) | slice sign-off run twr_slice, 60841e8 |
-| slice DRC / LVS / routing | clean | DRC 0 (deck on 36 of 168 windows; 35,892 markers of rules that stock blocks break too), LVS pass, router 0 | slice sign-off run twr_slice, 60841e8 |
-| slice static IR (sign-off, workload power) | 0.4% | 0.186% (1.17 mV) | slice sign-off run twr_slice, 60841e8 |
-| slice power (workload, SS) | reported | 49.5 mW (SRAMs 28.5 mW, clock 4.0 mW, leakage 1.3 mW) | slice sign-off run twr_slice, 60841e8 |
-| slice clock | skew plan: registers within 17.5 ps of the mean | latency 362.1 ps at SS, skew 44.2 ps, port skew 23.2 ps, clock slew 36.9 ps (sign-off's clocks check passes); the 17.5 ps window is judged by the project's flat timing, which has not run on this database (at global route the registers lay 356.6 to 391.5 ps around a 375.0 ps mean, 7 of them early), **open** | slice sign-off run twr_slice, 60841e8; runs/slice_closure.rst |
+| coverage, mutants | signoff's bars | coverage 100% of lines and branches at both levels; top mutants 30 of 30, control 20 of 20 (29 of 30 with the restructured allocator before the destination check of the `local` run); slice mutants 28 of 30, control 19 of 20 | top: `make bench`, `make mutants`, 39f1cd9; slice: sign-off run twr_slice, 6ecca32 |
+| slice setup at 909 ps, func SS / TT / FF | >= 0 | +14.2 / +134.4 / +191.5 ps (bist alike; shift +3,071 ps); -16.9 ps at SS before the ECO | slice sign-off run twr_slice, 6ecca32 |
+| slice hold, every mode | >= 0 | +9.4 ps SS, +5.3 ps TT, +2.0 ps FF (-5.1 ps at FF before the ECO) | slice sign-off run twr_slice, 6ecca32 |
+| slice DRC / LVS / routing | clean | DRC 0 (deck on 36 of 168 windows; 35,892 markers of rules that stock blocks break too), LVS pass, router 0 | slice sign-off run twr_slice, 6ecca32 |
+| slice static IR (sign-off, workload power) | 0.4% | 0.186% (1.17 mV) | slice sign-off run twr_slice, 6ecca32 |
+| slice power (workload, SS) | reported | 49.5 mW (SRAMs 28.5 mW, clock 4.0 mW, leakage 1.3 mW) | slice sign-off run twr_slice, 6ecca32 |
+| slice clock | skew plan: registers within 17.5 ps of the mean | latency 362.1 ps at SS, skew 44.2 ps, port skew 23.2 ps, clock slew 36.9 ps (sign-off's clocks check passes); the 17.5 ps window is judged by the project's flat timing, which has not run on this database (at global route the registers lay 356.6 to 391.5 ps around a 375.0 ps mean, 7 of them early), **open** | slice sign-off run twr_slice, 6ecca32; runs/slice_closure.rst |
 | top timing, DRC, LVS, IR | SIGNOFF PASS | not judged: the first pass is globally routed only (10,401 units of overflow at the spine centre), so every timing check cannot run, **open** | top sign-off run (runs/top_signoff.rst), 39022b6 |
 | flat timing across both levels | setup and hold >= 0, windows 17.5 / 15 / 17.5 ps | setup -54.7 ps SS, hold -86.7 ps FF; slice pins 0.9 ps; slice registers 33.1 ps, top registers 158 ps from target, **open** (top parasitics estimated) | `flat-timing`, 39022b6 |
 | APB 100 MHz, shift 100 MHz | constrained in every mode | constrained; slice sdc, constrained and exceptions checks pass | slice sign-off run, fed4802 |
@@ -60,7 +59,7 @@ region widened to fit it, it misses by 17.9 ps on 16 endpoints, against 130.5 ps
 | port budgets | clin/clout 400 ps, l2r 450 ps, APB 4 ns | in every SDC | `make early`, eb7a924; slice sign-off run, fed4802 |
 | SLVT share | at most 35% of cells | slice 8.2%, top 8.6% (final databases) | `slvt-share-final`, 39022b6 |
 | combined IR at 1.25x virus power | 3% per rail, clock cells 2% | VDD 1.765%, VSS 1.512%, clock cells 1.691% (slice) and 1.370% (top) on the final databases | `combined-ir`, 39022b6 |
-| slice cells | about 24,000 (WINDOW_DEPTH 32..96) | 26,149 synthesized at depth 64, 24,458 logic cells, 9,620 registers, 32,615 placed with taps, tree and repair; cell area 5,934 um2 (57.9%) | slice sign-off run twr_slice, 60841e8 |
+| slice cells | about 24,000 (WINDOW_DEPTH 32..96) | 26,149 synthesized at depth 64, 24,458 logic cells, 9,620 registers, 32,615 placed with taps, tree and repair; cell area 5,934 um2 (57.9%) | slice sign-off run twr_slice, 6ecca32 |
 | top cells | about 17,000 | 42,844 after flow synthesis, 38,658 without buffers and ties (sign-off's bar 51,000), **over** (crossbar 23,392, allocator 16,194) | `top-synth`, f70b1f7 |
 | full scan, chains | 4 per slice, 2 + 1 at the top | slice 4 chains of 1,570 to 1,571; top 35 chains (32 through the slices, 4,198 + 4,197 on clk, 644 on pclk); shift simulation passes on the final netlists of both levels | `scan-sim`, 39022b6 |
 | memory BIST | passes in simulation on the final netlist | passes on the final top netlist with the eight final slice netlists (done after 5,129 cycles, no slice failing, STATUS 0x3); with a stuck SRAM bit every slice fails, as it must | `bist-netlist`, `bist-netlist-selftest` (placed netlists), 39022b6 |
