@@ -57,7 +57,7 @@ region widened to fit it, it misses by 17.9 ps on 16 endpoints, against 130.5 ps
 | APB 100 MHz, shift 100 MHz | constrained in every mode | constrained; slice sdc, constrained and exceptions checks pass | slice sign-off run, fed4802 |
 | uncertainty setup / hold | 27 / 8 ps | in every SDC | slice sign-off run, fed4802 |
 | port budgets | clin/clout 400 ps, l2r 450 ps, APB 4 ns | in every SDC | `make early`, eb7a924; slice sign-off run, fed4802 |
-| SLVT share | at most 35% of cells | slice 8.2%, top 8.6% (final databases) | `slvt-share-final`, 39022b6 |
+| SLVT share | at most 35% of cells | slice 8.7% (2,836 of 32,613 cells, signed-off database); top 8.6% (first pass's final database, 39022b6) | `slvt-share` on the slice's threshold-swap ECO database, 22fb9c8; `slvt-share-final`, 39022b6 |
 | combined IR at 1.25x virus power | 3% per rail, clock cells 2% | VDD 1.765%, VSS 1.512%, clock cells 1.691% (slice) and 1.370% (top) on the final databases | `combined-ir`, 39022b6 |
 | slice cells | about 24,000 (WINDOW_DEPTH 32..96) | 26,149 synthesized at depth 64, 24,458 logic cells, 9,620 registers, 32,615 placed with taps, tree and repair; cell area 5,934 um2 (57.9%) | slice sign-off run twr_slice, 6ecca32 |
 | top cells | about 17,000 | 42,844 after flow synthesis, 38,658 without buffers and ties (sign-off's bar 51,000), **over** (crossbar 23,392, allocator 16,194) | `top-synth`, f70b1f7 |
