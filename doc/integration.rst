@@ -149,8 +149,10 @@ timing, first pass):
      - 641.4 to 802.4 ps
      - 408.2 to 562.5 ps
 
-The slice's own insertion delay, as its timing views give it, is 248.3 ps at SS, 184.0 ps at TT and 147.5 ps at FF
-(mean over its 6,283 registers). The skew plan is 100 ps between any two registers of the block. In the first
+The signed-off slice's own insertion delay, as its timing views give it (no driving cell at ``clk``), is 316.9 ps
+at SS, 235.6 ps at TT and 188.4 ps at FF (mean over its 9,620 registers). With the sign-off driver at its ``clk``
+pin, sign-off reads 362.1 ps at SS, 44.2 ps of skew and 23.2 ps at the port registers. The first pass's slice gave
+248.3, 184.0 and 147.5 ps over 6,283 registers. The skew plan is 100 ps between any two registers of the block. In the first
 pass the top registers spread 161 ps and the slice registers 66 ps (both open, see Known misses). The rebuild's
 H-tree aims at about 450 ps at SS from the pin to any register.
 
@@ -370,8 +372,8 @@ top lists their centres. The grid was sized for that lattice and no other feed.
      - 35.1 mW (logic 19.1 mW, four SRAMs 16 mW)
      - combined IR script, final slice netlist
    * - slice, whole workload run
-     - 44.7 mW (SRAMs 28.5 mW)
-     - slice sign-off run
+     - 49.5 mW (SRAMs 28.5 mW, clock 4.0 mW); 44.7 mW in the first pass
+     - slice sign-off run of the signed-off slice
    * - top's own logic
      - 91.5 mW (estimate: every input and slice output toggling each cycle)
      - combined IR script, final top netlist
