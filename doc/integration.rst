@@ -362,7 +362,7 @@ The chip must place bumps on the block's 50 um lattice, starting 25 um from the 
 in a checkerboard with VDD at (25, 25), each a 20 um pad on M9: 30 bumps a rail. The sign-off configuration of the
 top lists their centres. The grid was sized for that lattice and no other feed.
 
-.. list-table:: Power at SS (first pass)
+.. list-table:: Power at SS
    :header-rows: 1
 
    * - item
@@ -370,13 +370,13 @@ top lists their centres. The grid was sized for that lattice and no other feed.
      - source
    * - slice, sustained workload, measured window
      - 35.1 mW (logic 19.1 mW, four SRAMs 16 mW)
-     - combined IR script, final slice netlist
+     - combined IR script, first pass's final slice netlist
    * - slice, whole workload run
      - 49.5 mW (SRAMs 28.5 mW, clock 4.0 mW); 44.7 mW in the first pass
      - slice sign-off run of the signed-off slice
    * - top's own logic
      - 91.5 mW (estimate: every input and slice output toggling each cycle)
-     - combined IR script, final top netlist
+     - combined IR script, first pass's final top netlist
    * - block, virus power
      - 372 mW, 591 mA
      - eight slices and the top
