@@ -1365,29 +1365,30 @@ Floorplan
 Slice
 -----
 
-The slice is about 112 x 106 um at 53% utilization. Its north edge faces the spine in the lower-row orientation.
+The slice die is 133.488 x 117.72 um, with a core of 131.328 x 115.56 um at 53% utilization. Its north edge faces
+the spine in the lower-row orientation.
 
-.. list-table:: Slice area (estimate)
+.. list-table:: Slice area at floorplan
    :header-rows: 1
 
    * - item
      - area, um2
    * - four macros, 16.72 x 42 um each
      - 2,809
-   * - standard cells, about 24,000 (estimate, against a ceiling of 48,000, see Choice of depth)
-     - 3,500
-   * - total at 53%
-     - 11,904
-   * - outline 112 x 106 um
-     - 11,872 (53.1%)
+   * - scan netlist and taps (26,149 cells synthesized, against a ceiling of 48,000, see Choice of depth)
+     - 5,232
+   * - total
+     - 8,041
+   * - core 131.328 x 115.56 um
+     - 15,176 (53.0%)
 
 Bank 0 stands at the west edge and bank 1 at the east edge, each as two macros stacked into a column of 16.72 x
 84 um, flush with the core edge and with pins facing the centre (west column MY, east column R0). The macros block
-M1 to M4. The logic column between the macro columns is 112 - 2 * 16.72 = 78.6 um wide, about 75 um after halos,
+M1 to M4. The logic column between the macro columns is 131.328 - 2 * 16.72 = 97.9 um wide, about 94 um after halos,
 and carries both vertical flows. The cluster link in enters at the south edge and runs up through ingress and
 packer to the egress registers at the north edge. The exchange ingress enters at the north edge and runs down
 through the buffer and window to the cluster link out at the south edge. The return-bus register row stands in the
-middle of the logic column. The height holds the 84 um macro columns with 22 um to spare.
+middle of the logic column. The core height holds the 84 um macro columns with 31.6 um to spare.
 
 .. list-table:: Slice pins
    :header-rows: 1
@@ -1410,7 +1411,7 @@ middle of the logic column. The height holds the 84 um macro columns with 22 um 
      - 512
 
 The return bus crosses the macro columns on M6, where it shares the tracks with the M6 power straps. At three M6
-tracks (0.192 um) per bit, the bus spans 98.3 um of the 106 um edge.
+tracks (0.192 um) per bit, the bus spans 98.3 um of the 117.72 um edge.
 
 Top
 ---
@@ -1626,9 +1627,9 @@ beside it part only at the tap. The ``pclk`` gates and the ungated ``pclk`` regi
 them. Hold buffers repair the paths that remain after this balance and do not balance the tree. The SRAM clock
 pins hang on the register tree. Flops and clock buffers use LVT.
 
-The budget from the clock pin to any register is about 450 ps at SS. The slice's insertion delay from its views
-is 236.5 ps at SS (the late mean of 248.3 ps without its 5% derate), which leaves about 213 ps from the clock pin
-to the slice pins.
+The budget from the clock pin to any register is about 450 ps at SS. The signed-off slice's insertion delay from
+its views is 316.9 ps at SS (mean over its 9,620 registers, no driving cell at its pin), which leaves about 133 ps
+from the clock pin to the slice pins. The first pass's slice gave 248.3 ps.
 
 The 100 ps skew limit is budgeted as arrival windows around one target latency:
 
