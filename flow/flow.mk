@@ -71,7 +71,6 @@ SLICE_ECO_SETUP_MARGIN ?= 5
 # The route stage left no slew violation with the flow's extraction, so the ECO buffers only nets
 # within 5% of the limit, where sign-off's extraction may still differ.
 SLICE_ECO_SLEW_MARGIN ?= 5
-SLICE_ECO_RESULTS := $(SLICE_WORK)/results/asap7/twr_slice/eco
 .PHONY: slice-eco
 slice-eco:
 	$(ORFS_SLICE) $(SLICE_CORNERS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_eco.tcl \

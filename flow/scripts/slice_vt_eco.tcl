@@ -10,22 +10,12 @@ read_db $::env(ECO_SOURCE)
 foreach lef $::env(ECO_EXTRA_LEFS) {
   read_lef -library $lef
 }
-set block [ord::get_db_block]
-set db [ord::get_db]
 
 # swaps of earlier sessions
+source [file join [file dirname [info script]] vt_swaps.tcl]
 set swaps [dict create]
 if { [file exists $::env(ECO_SWAPS)] } {
-  set handle [open $::env(ECO_SWAPS)]
-  foreach line [split [read $handle] \n] {
-    if { [llength $line] == 2 } {
-      dict set swaps [lindex $line 0] [lindex $line 1]
-    }
-  }
-  close $handle
-}
-dict for {name master} $swaps {
-  [$block findInst $name] swapMaster [$db findMaster $master]
+  set swaps [twr_apply_swaps $::env(ECO_SWAPS)]
 }
 puts "vt eco: [dict size $swaps] swaps of earlier sessions applied"
 
@@ -83,77 +73,75 @@ proc twr_path_insts { path } {
   return $insts
 }
 
-set margin $::env(ECO_MARGIN)
+set ::margin $::env(ECO_MARGIN)
 set ::swapped 0
 puts [format "vt eco %s before: setup %.1f ps, hold %.1f ps" $::env(ECO_CORNER) [twr_slack max] [twr_slack min]]
 
-# setup: logic cells of each failing path to the fastest flavour
-if { $::env(ECO_ACTION) eq "setup" } {
-  for { set round 1 } { $round <= 6 } { incr round } {
-    set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-      -slack_max $margin]
+# rounds of repair: each failing path gets the action, until none fails or nothing changes
+proc twr_repair_rounds { delay rounds action } {
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    set paths [find_timing_paths -path_delay $delay -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $::margin]
     if { [llength $paths] == 0 } {
-      break
+      return
     }
     set changed 0
     foreach path $paths {
-      foreach inst [lrange [twr_path_insts $path] 1 end] {
-        set master [[$inst getMaster] getName]
-        if { [string match *DFF* $master] || [string match SDF* $master] || [string match ICG* $master] } {
-          continue
-        }
-        if { [string match *_75t_SL $master] } {
-          continue
-        }
-        set target [twr_flavour $master [expr { [string match *_75t_R $master] ? "L" : "SL" }]]
-        incr changed [twr_swap $inst $target]
-      }
+      incr changed [$action $path]
     }
-    puts [format "vt eco setup round %d: %d paths, %d cells swapped, setup %.1f ps" $round \
-      [llength $paths] $changed [twr_slack max]]
+    puts [format "vt eco %s round %d: %d paths, %d cells swapped, %s %.1f ps" $::env(ECO_ACTION) $round \
+      [llength $paths] $changed $::env(ECO_ACTION) [twr_slack $delay]]
     if { $changed == 0 } {
-      break
+      return
     }
   }
 }
 
-# hold: logic cells of each failing path one flavour slower, or the launching register where the
-# path has no logic cell (a scan hop)
-if { $::env(ECO_ACTION) eq "hold" } {
-  for { set round 1 } { $round <= 4 } { incr round } {
-    set paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
-      -slack_max $margin]
-    if { [llength $paths] == 0 } {
-      break
+# setup: logic cells of the path to the fastest flavour
+proc twr_speed_up { path } {
+  set changed 0
+  foreach inst [lrange [twr_path_insts $path] 1 end] {
+    set master [[$inst getMaster] getName]
+    if { [string match *DFF* $master] || [string match SDF* $master] || [string match ICG* $master] } {
+      continue
     }
-    set changed 0
-    foreach path $paths {
-      set insts [twr_path_insts $path]
-      set logic [lrange $insts 1 end-1]
-      set slowed 0
-      foreach inst $logic {
-        set master [[$inst getMaster] getName]
-        if { [string match *_75t_R $master] } {
-          continue
-        }
-        set target [twr_flavour $master [expr { [string match *_75t_SL $master] ? "L" : "R" }]]
-        incr slowed [twr_swap $inst $target]
-      }
-      if { $slowed == 0 } {
-        set launch [lindex $insts 0]
-        set master [[$launch getMaster] getName]
-        if { [string match SDF* $master] && ![string match *_75t_R $master] } {
-          set slowed [twr_swap $launch [twr_flavour $master R]]
-        }
-      }
-      incr changed $slowed
+    if { [string match *_75t_SL $master] } {
+      continue
     }
-    puts [format "vt eco hold round %d: %d paths, %d cells swapped, hold %.1f ps" $round \
-      [llength $paths] $changed [twr_slack min]]
-    if { $changed == 0 } {
-      break
+    set target [twr_flavour $master [expr { [string match *_75t_R $master] ? "L" : "SL" }]]
+    incr changed [twr_swap $inst $target]
+  }
+  return $changed
+}
+
+# hold: logic cells of the path one flavour slower, or the launching register where the path has
+# no logic cell (a scan hop)
+proc twr_slow_down { path } {
+  set insts [twr_path_insts $path]
+  set slowed 0
+  foreach inst [lrange $insts 1 end-1] {
+    set master [[$inst getMaster] getName]
+    if { [string match *_75t_R $master] } {
+      continue
+    }
+    set target [twr_flavour $master [expr { [string match *_75t_SL $master] ? "L" : "R" }]]
+    incr slowed [twr_swap $inst $target]
+  }
+  if { $slowed == 0 } {
+    set launch [lindex $insts 0]
+    set master [[$launch getMaster] getName]
+    if { [string match SDF* $master] && ![string match *_75t_R $master] } {
+      set slowed [twr_swap $launch [twr_flavour $master R]]
     }
   }
+  return $slowed
+}
+
+if { $::env(ECO_ACTION) eq "setup" } {
+  twr_repair_rounds max 6 twr_speed_up
+}
+if { $::env(ECO_ACTION) eq "hold" } {
+  twr_repair_rounds min 4 twr_slow_down
 }
 
 puts [format "vt eco %s after: setup %.1f ps, hold %.1f ps, %d cells swapped in this session" \
