@@ -37,6 +37,7 @@ slice_closure, 1st tree   global route        +16.9                 0           
 slice_closure             detailed route      +15.1 / -33.2         -151.2      -33.3      0         0        not recorded
 slice_closure, roots GRT  global route        +10.6                 0           +3.0       0         not run  not recorded
 slice_closure, routed     sign-off (no ECO)   -16.9 (extracted)     -58.8       -5.1       0         0        5,934
+slice_closure, incr. ECO  detailed route      not timed (stopped)   not timed   not timed  not run   1.2 M    not recorded
 slice_closure, cell ECO   sign-off timing     -17.3 (extracted)     -25.1       -28.7      0         0        not recorded
 slice_closure, vt ECO     ECO sessions        +14.2 (extracted)     0           +2.0       0         0        not recorded
 alloc_loop, alone         detailed placement  +31.5 (loop +40.6)    0           +19.0      not run   not run  2,089
@@ -67,10 +68,11 @@ before the run was ended for memory (runs/slice_rebuild.rst).
 slice_closure is the slice of the committed outline with the tree's balance fixed and M5's
 routing adjustment at 10% (runs/slice_closure.rst); its WNS is after the tree with placement
 estimates and then from the final stage's report, TNS and hold from that report (hold at FF), and
-its DRC figure is the detailed router's own count after its seventh pass. The four rows
+its DRC figure is the detailed router's own count after its seventh pass. The five rows
 after it are the rebuild with the gated roots at default spacing: global route (placement
 estimates), sign-off's own run on the routed database before any ECO (cell area from it), the
-ECO with new cells routed again from the start (TNS from the flow's report), and the
+ECO with new cells and an incremental route (stopped; its DRC figure is the router's count after
+its first pass, 1,223,266; a second try with the guides read back had 492,998 by 30% of the die), the ECO with new cells routed again from the start (TNS from the flow's report), and the
 threshold-swap ECO as its corner sessions read it with sign-off's SPEF. The row before it is
 the first tree on that outline, whose balance pass left registers 55.1 ps from their mean and
 whose global route stopped with 13 units of overflow.
