@@ -95,12 +95,19 @@ Signal pins of the top, by edge and layer (first pass, top final database):
      - ``l2r0_out``, ``l2r1_out``, at the same heights as the inputs
    * - west
      - M4
-     - 160
-     - in the spine band: ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*``, ``test_mode``, ``scan_en``,
-       ``scan_in``, ``scan_out``, ``mbist_*``
+     - 127
+     - in the spine band: ``rst_n``, ``pclk``, ``presetn``, ``apb_*``, ``test_mode``, ``scan_en``, ``mbist_*``,
+       and ``scan_in`` and ``scan_out`` bits 0 to 7, 16 to 23 and 32 to 34 (slices 0, 1, 4, 5 and the top)
+   * - east
+     - M4
+     - 32
+     - in the spine band: ``scan_in`` and ``scan_out`` bits 8 to 15 and 24 to 31 (slices 2, 3, 6 and 7)
+   * - north
+     - M5
+     - 1
+     - ``clk``, in the plain channel between slices 5 and 6
 
-The rebuild moves ``clk`` to the middle of the north edge, in the plain channel between slices 5 and 6, with
-the other spine pins unchanged. The slice's pins are for reference: ``clin_*`` and ``clout_*`` on M5 at its south
+A slice's scan chains leave at the nearer end of the spine, so that no shift path crosses the die. The slice's pins are for reference: ``clin_*`` and ``clout_*`` on M5 at its south
 edge (262), the spine ports and ``clk`` on M5 at its north edge (390), ``l2r_in`` and ``l2r_out`` on M6 at its
 west and east edges (512 each). The top routes signals on M1 to M7, and M8 and M9 carry only the power grid. The
 top abstract blocks every layer that the block uses outside its pins.

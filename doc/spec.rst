@@ -1426,17 +1426,25 @@ only the return buses as straight wires.
 
 The crossbar is placed by destination. The input queue of source s (head register, three entries, destination
 and pointer registers, their clock gates and the credit register) stands in a band along the spine edge of
-slice s, centred under the slice's egress data pins. The arbiter, grant and select registers, multiplexer and
-output registers of output d stand in a band centred under the ingress data pins of slice d. Each source then
-drives one bus of 138 bits (payload, last, token and bank) along the spine to the eight multiplexers, and no
-cut across the spine carries a bus twice. The spine registers between multiplexer and output register are left
+slice s, centred under the slice's egress data pins. The multiplexer and output registers of output d stand in
+a band centred under the ingress data pins of slice d. Each source then drives one bus of 138 bits (payload,
+last, token and bank) along the spine to the eight multiplexers, and no cut across the spine carries a bus
+twice. The eight arbiters (request masking, rotating priority, and the grant, select and priority registers)
+stand together at the centre of the spine, between the two halves of the allocator. A request runs from its
+queue to the arbiter in one cycle, and the registered grant runs back to the queue's pop, pointer and clock-gate
+enables in the next. With each arbiter beside its destination, both paths spanned the spine: at global route
+slice 4's request into output 7's arbiter missed setup by 133.6 ps and output 4's grant into queue 7's entry
+clock gate by 139.1 ps (run record Top floorplan for the larger slice, run 5). From the centre each path is at
+most half the spine. The select registers drive their multiplexer across the other half, with the whole cycle
+for it. The spine registers between multiplexer and output register are left
 to the placer, which puts them beside their outputs. The token allocator stands at the centre of the spine.
 The APB registers, the configuration crossing and the test controller stand at the west end, next to their
 pins. The reset synchronizers are left to the placer, and the core reset register, which reaches every queue,
 output and the allocator in one cycle, is held at the centre of the spine under the allocator.
 
 Each group is held by an exclusive placement region. Registers are found by name. A gate joins the queue whose
-fan-in cone alone contains it, else the output whose cone alone contains it. The queue is tried first because
+fan-in cone alone contains it, else the arbiters if an arbiter's cone contains it, else the output whose cone
+alone contains it. The queue is tried first because
 synthesis shares the destination decode between a queue's target register and its request to the output, and
 that decode must stay with the queue. A gate in several cones or in none, such as a bus buffer behind a head
 register, joins the group whose registers alone drive it. A band is 48 um wide and the west group 40 um, and
@@ -1460,15 +1468,20 @@ are:
      - up from 123.12 (lower row), down from 184.68 (upper row)
      - 12.96 to 13.23
    * - output d
-     - 1,118 to 1,133
+     - 932 to 934
      - Xs + 69.39 to Xs + 117.35
      - as the input queues
-     - 7.56
+     - 6.48
+   * - arbiters of the eight outputs
+     - 1,637
+     - 282.26 to 295.27
+     - 138.24 to 169.56
+     - 31.32
    * - token allocator
-     - 16,281
-     - 203.31 to 374.27
-     - 138.24 to 169.29
-     - 31.05
+     - 16,223
+     - 198.29 to 282.26 and 295.27 to 379.24
+     - 138.24 to 169.56
+     - 31.32
    * - core reset register
      - 1
      - 286.79 to 290.79
@@ -1480,7 +1493,8 @@ are:
      - 139.32 to 168.48
      - 29.16
 
-Xs is 4.32 + 145.152 * (s mod 4) for slice s. The bands fill their boxes to 49 to 50% and the allocator to 40%.
+Xs is 4.32 + 145.152 * (s mod 4) for slice s. The bands and the arbiters fill their boxes to 49 to 50% and the
+allocator to 40%.
 The spine's middle, about 35 um high, holds the allocator at the centre and is left to the spine registers and
 to the buffers that placement and repair add elsewhere.
 
@@ -1573,12 +1587,16 @@ and 15% left 8 units after 25 (run record Top floorplan for the larger slice).
        over the channel between slices 5 and 6
    * - west
      - ``l2r0_in`` at the lower row, ``l2r1_in`` at the upper row, and in the spine band ``rst_n``,
-       ``pclk``, ``presetn``, ``apb_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_*``
+       ``pclk``, ``presetn``, ``apb_*``, ``test_mode``, ``scan_en``, ``mbist_*``, and ``scan_in`` and ``scan_out``
+       of the top's chains and of slices 0, 1, 4 and 5
    * - east
-     - ``l2r0_out`` at the lower row, ``l2r1_out`` at the upper row
+     - ``l2r0_out`` at the lower row, ``l2r1_out`` at the upper row, and in the spine band ``scan_in`` and
+       ``scan_out`` of slices 2, 3, 6 and 7
 
 The return-bus pins line up with the slice bits, so each bus crosses every channel as straight wires. The spine band
-of the west edge carries 159 pins in 59.9 um. The top has 4,304 signal pins.
+of the west edge carries 127 pins and that of the east edge 32, in 59.9 um each. A slice's chains leave at the
+nearer end of the spine: from the west edge, slice 7's shift input spanned the die and missed setup by 158.1 ps at
+global route (run record Top floorplan for the larger slice, run 5). The top has 4,304 signal pins.
 
 Clock tree
 ==========

@@ -131,13 +131,13 @@ top-cts:
 	$(ORFS_TOP) clean_cts
 	$(ORFS_TOP) $(SLICE_CORNERS) do-cts
 
-# Late detailed-routing passes run on one thread for about 3 minutes each on the slice, whatever
-# is left; the first pass of the top stops after TOP_ROUTE_ITERATIONS and keeps what remains.
-# With the crossbar placed by destination, global routing of the placed top ends without overflow
-# after 7 rounds, so a route that still overflows stops here; TWR_ALLOW_CONGESTION=1 keeps the
-# congestion for detailed routing instead. Repair at global route stays off: its incremental
-# reroutes took over 20 minutes each on the first pass's congested spine and have not been timed since.
-TOP_ROUTE_ITERATIONS ?= 1
+# Detailed routing runs to the router's own end (64 passes at most); TOP_ROUTE_ITERATIONS on make's
+# command line stops it earlier and keeps what remains. With the crossbar placed by destination and
+# M4 and M6 at a 10% adjustment, global routing of the top ends without overflow, so a route that
+# still overflows stops here; TWR_ALLOW_CONGESTION=1 keeps the congestion for detailed routing
+# instead. Repair at global route stays off: its incremental reroutes took over 20 minutes each on
+# the first pass's congested spine and have not been timed since.
+TOP_ROUTE_ITERATIONS ?= 64
 TOP_GRT_ARGS ?= -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 .PHONY: top-grt top-route
 top-grt:

@@ -101,23 +101,37 @@ place_pin -pin_name clk -layer M5 -location [list $clock_x $die_uy] -pin_size {0
   -force_to_die_boundary
 
 # reset, APB and test at the west end of the spine
+# The scan chains of the slices in the two east columns (slices 2, 3, 6 and 7) leave at the east
+# end instead: from the west edge, the shift path into slice 7 spanned the die and missed setup by
+# 158.1 ps at global route (run 5 of the top floorplan record).
 set spine_low [expr {$lower_y + $slice_height + 2.0}]
 set spine_high [expr {$upper_y - 2.0}]
 set west_pins {}
+set east_pins {}
 foreach pattern {pclk presetn rst_n apb_* test_mode scan_en scan_in* scan_out* mbist_*} {
   set group {}
   foreach port [get_ports $pattern] {
-    lappend group [get_full_name $port]
+    set name [get_full_name $port]
+    if { [regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction bit] && $bit < 32 &&
+         ($bit / 4) % 4 >= 2 } {
+      lappend east_pins $name
+    } else {
+      lappend group $name
+    }
   }
   lappend west_pins {*}[lsort -dictionary $group]
 }
-set pitch [expr {($spine_high - $spine_low) / ([llength $west_pins] + 1)}]
-set index 0
-foreach name $west_pins {
-  incr index
-  place_pin -pin_name $name -layer M4 -location [list 0 [expr {$spine_low + $index * $pitch}]] \
-    -pin_size {0.36 0.024} -force_to_die_boundary
+set east_pins [lsort -dictionary $east_pins]
+foreach {names x} [list $west_pins 0 $east_pins $die_ux] {
+  set pitch [expr {($spine_high - $spine_low) / ([llength $names] + 1)}]
+  set index 0
+  foreach name $names {
+    incr index
+    place_pin -pin_name $name -layer M4 -location [list $x [expr {$spine_low + $index * $pitch}]] \
+      -pin_size {0.36 0.024} -force_to_die_boundary
+  }
 }
+utl::info FLW 944 "spine pins: [llength $west_pins] on the west edge, [llength $east_pins] on the east edge"
 
 foreach bterm [$block getBTerms] {
   if { [$bterm getFirstPinPlacementStatus] == "NONE" } {
@@ -128,10 +142,16 @@ foreach bterm [$block getBTerms] {
 source $::env(FLOW_SCRIPTS)/scan_replace.tcl
 
 # crossbar placed by destination
-# Each input queue stands beside its source slice, and each output's arbiter, multiplexer and
-# registers beside its destination, so a cut across the spine carries each source bus once. The
-# spine registers stay free and go where the bus needs them. Gates are found by their fan-in
-# cones: a gate that feeds one input queue joins it, else one that feeds one output joins that.
+# Each input queue stands beside its source slice, and each output's multiplexer and registers
+# beside its destination, so a cut across the spine carries each source bus once. The spine
+# registers stay free and go where the bus needs them. The eight arbiters (grant, select and
+# priority registers with their logic) stand together at the spine's centre: a request goes from
+# its queue to the arbiter and the grant back in one cycle each, and with each arbiter beside its
+# destination those paths spanned the spine (slice 4's request into output 7's arbiter -133.6 ps,
+# output 4's grant into queue 7's entry gate -139.1 ps at global route, run 5 of the top floorplan
+# record). From the centre each is half as long. Gates are found by their fan-in cones: a gate
+# that feeds one input queue joins it, else one that feeds an arbiter joins the arbiters, else
+# one that feeds one output joins that.
 # Synthesis shares the destination decode between a queue's own target register and the
 # request to that output, and the decode must stay with the queue, or the queue's own path
 # runs to the output and back.
@@ -193,8 +213,11 @@ set register_group [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [regexp {^u_xbar/g_(input|output)\\\[([0-7])\\\]\.([a-z_]+)} $name -> side port stage] } {
+    if { $side eq "output" && $stage in {grant_q above_q select_q} } {
+      set side arbiter
+    }
     dict lappend registers $side$port $inst
-    dict set register_group $name $side$port
+    dict set register_group $name [expr {$side eq "arbiter" ? "arbiter" : "$side$port"}]
   }
 }
 
@@ -232,8 +255,11 @@ foreach inst [$block getInsts] {
   set keys [expr {[dict exists $cones $name] ? [dict get $cones $name] : {}}]
   set outputs [lsearch -all -inline $keys output*]
   set inputs [lsearch -all -inline $keys input*]
+  set arbiters [lsearch -all -inline $keys arbiter*]
   if { [llength $inputs] == 1 } {
     dict lappend members [lindex $inputs 0] $inst
+  } elseif { [llength $arbiters] > 0 } {
+    dict lappend members arbiter $inst
   } elseif { [llength $outputs] == 1 } {
     dict lappend members [lindex $outputs 0] $inst
   } else {
@@ -277,22 +303,35 @@ proc group_area { insts } {
   return $area
 }
 
-proc make_fence { name insts lx ly ux uy } {
-  upvar 1 core_lx core_lx site_width site_width
-  set lx [expr {$core_lx + ceil(($lx - $core_lx) / $site_width) * $site_width}]
-  set ux [expr {$core_lx + floor(($ux - $core_lx) / $site_width) * $site_width}]
+# a fence of one or more boxes {lx ly ux uy}, their sides moved inwards onto the site grid
+proc make_fence_boxes { name insts boxes } {
   set block [ord::get_db_block]
+  set core_lx [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+  set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [ord::microns_to_dbu $lx] [ord::microns_to_dbu $ly] \
-    [ord::microns_to_dbu $ux] [ord::microns_to_dbu $uy]
+  set box_area 0.0
+  set text {}
+  foreach box $boxes {
+    lassign $box lx ly ux uy
+    set lx [expr {$core_lx + ceil(($lx - $core_lx) / $site_width) * $site_width}]
+    set ux [expr {$core_lx + floor(($ux - $core_lx) / $site_width) * $site_width}]
+    odb::dbBox_create $region [ord::microns_to_dbu $lx] [ord::microns_to_dbu $ly] \
+      [ord::microns_to_dbu $ux] [ord::microns_to_dbu $uy]
+    set box_area [expr {$box_area + ($ux - $lx) * ($uy - $ly)}]
+    append text [format " (%.2f %.2f) (%.2f %.2f)" $lx $ly $ux $uy]
+  }
   set group [odb::dbGroup_create $region $name]
   foreach inst $insts {
     $group addInst $inst
   }
   set area [group_area $insts]
-  utl::info FLW 940 [format "fence %s: %d cells, %.0f um2 in (%.2f %.2f) (%.2f %.2f), %.0f%%" $name \
-    [llength $insts] $area $lx $ly $ux $uy [expr {100.0 * $area / (($ux - $lx) * ($uy - $ly))}]]
+  utl::info FLW 940 [format "fence %s: %d cells, %.0f um2 in%s, %.0f%%" $name \
+    [llength $insts] $area $text [expr {100.0 * $area / $box_area}]]
+}
+
+proc make_fence { name insts lx ly ux uy } {
+  make_fence_boxes $name $insts [list [list $lx $ly $ux $uy]]
 }
 
 proc band_height { insts width } {
@@ -330,12 +369,21 @@ for { set slice 0 } { $slice < 8 } { incr slice } {
 # pins, and at half fill those ends overflowed global routing across the whole spine.
 set bus_channel 2.16
 set allocator_fill 0.4
+# The crossbar's arbiters take the middle of that height at half fill, and the allocator the two
+# sides of them.
 set insts [dict get $members allocator]
 set ly [expr {$lower_top + $bus_channel}]
 set uy [expr {$upper_bottom - $bus_channel}]
 set width [expr {[group_area $insts] / ($allocator_fill * ($uy - $ly))}]
-set lx [expr {$die_ux / 2.0 - $width / 2.0}]
-make_fence allocator $insts $lx $ly [expr {$lx + $width}] $uy
+set arbiters [dict get $members arbiter]
+set arbiter_width [expr {$site_width * ceil([group_area $arbiters] / ($fill * ($uy - $ly)) / $site_width)}]
+set centre [expr {$core_lx + round(($die_ux / 2.0 - $core_lx) / $site_width) * $site_width}]
+set arbiter_lx [expr {$centre - $site_width * ceil($arbiter_width / 2.0 / $site_width)}]
+set arbiter_ux [expr {$arbiter_lx + $arbiter_width}]
+make_fence arbiter $arbiters $arbiter_lx $ly $arbiter_ux $uy
+make_fence_boxes allocator $insts [list \
+  [list [expr {$arbiter_lx - $width / 2.0}] $ly $arbiter_lx $uy] \
+  [list $arbiter_ux $ly [expr {$arbiter_ux + $width / 2.0}] $uy]]
 
 # The core reset register drives every queue, output and the allocator, clock-gate enables
 # included, in one cycle. Left to the placer it stays by the synchronizers at the west end, so it
@@ -357,12 +405,14 @@ make_fence west $insts $core_lx $ly [expr {$core_lx + $width}] [expr {$ly + $hei
 # reports only as cells it cannot place.
 set regions [$block getRegions]
 foreach region $regions {
-  set box [lindex [$region getBoundaries] 0]
   foreach other [lrange $regions [expr {[lsearch $regions $region] + 1}] end] {
-    set other_box [lindex [$other getBoundaries] 0]
-    if { [$box xMax] > [$other_box xMin] && [$other_box xMax] > [$box xMin] &&
-         [$box yMax] > [$other_box yMin] && [$other_box yMax] > [$box yMin] } {
-      utl::error FLW 942 "fences [$region getName] and [$other getName] overlap"
+    foreach box [$region getBoundaries] {
+      foreach other_box [$other getBoundaries] {
+        if { [$box xMax] > [$other_box xMin] && [$other_box xMax] > [$box xMin] &&
+             [$box yMax] > [$other_box yMin] && [$other_box yMax] > [$box yMin] } {
+          utl::error FLW 942 "fences [$region getName] and [$other getName] overlap"
+        }
+      }
     }
   }
 }

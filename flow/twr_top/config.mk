@@ -1,7 +1,8 @@
 export PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 export SLICE_VIEWS ?= $(PROJECT_ROOT)/build/twr_slice/results/asap7/twr_slice/base
-export SLICE_GDS ?= $(SLICE_VIEWS)/6_final.gds
+# the signed-off slice is the threshold-swap ECO's final stage, whose GDS the hand-off copies
+export SLICE_GDS ?= $(PROJECT_ROOT)/build/twr_slice/final.gds
 
 export PLATFORM = asap7
 export DESIGN_NAME = twr_top
