@@ -135,14 +135,17 @@ top-cts:
 # command line stops it earlier and keeps what remains. With the crossbar placed by destination and
 # M4 and M6 at a 10% adjustment, global routing of the top ends without overflow, so a route that
 # still overflows stops here; TWR_ALLOW_CONGESTION=1 keeps the congestion for detailed routing
-# instead. Repair at global route stays off: its incremental reroutes took over 20 minutes each on
-# the first pass's congested spine and have not been timed since.
+# instead. Repair at global route is on: with the clock tree's placement estimates the allocator's
+# loop read -40.0 ps, and on the global routes -110.3 ps (run record Top closure). TOP_GRT_REPAIR=0
+# leaves it out.
 TOP_ROUTE_ITERATIONS ?= 64
+TOP_GRT_REPAIR ?= 1
 TOP_GRT_ARGS ?= -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 .PHONY: top-grt top-route
 top-grt:
 	$(ORFS_TOP) clean_route
-	$(ORFS_TOP) $(SLICE_CORNERS) GLOBAL_ROUTE_ARGS='$(TOP_GRT_ARGS)' SKIP_INCREMENTAL_REPAIR=1 \
+	$(ORFS_TOP) $(SLICE_CORNERS) GLOBAL_ROUTE_ARGS='$(TOP_GRT_ARGS)' \
+	  SKIP_INCREMENTAL_REPAIR=$(if $(filter 1,$(TOP_GRT_REPAIR)),0,1) \
 	  MAX_REPAIR_ANTENNAS_ITER_GRT= do-grt
 
 top-route: top-grt

@@ -87,8 +87,20 @@ foreach x $xs {
   }
 }
 
+# The allocator and the crossbar's arbiters at the spine's centre form a cluster of their own,
+# driven from column 1's buffer. Split by column as the others, their loop paths ran from one half
+# of the H-tree to the other, and the 5% clock derates on the two branches below the root cost the
+# allocator's paths 40 ps that clock reconvergence could not recover (-40.0 ps after the tree, from
+# a launch at 598.1 ps on leaf 1 to a capture at 516.6 ps early on leaf 6). In one cluster they
+# share the clock path down to its leaf driver.
+set ::twr_centre_pattern {^(u_token_alloc/|u_xbar/g_output\\?\[[0-7]\\?\]\.(grant_q|above_q|select_q))}
+dict set cluster_slice centre 8
+
 proc twr_cluster_of { iterm } {
   upvar xs xs spine_y spine_y
+  if { [regexp $::twr_centre_pattern [[$iterm getInst] getName]] } {
+    return centre
+  }
   lassign [$iterm getAvgXY] ok px py
   set column [lindex $xs 0]
   foreach x $xs {
@@ -193,8 +205,11 @@ foreach half {0 1} {
       $iterm connect $tap
     }
     set column_net [twr_drive $block $driver_master clk_column$column $x $spine_y $tap]
-    foreach side {0 1} {
-      set key "$x $side"
+    set keys [list "$x 0" "$x 1"]
+    if { $column == 1 } {
+      lappend keys centre
+    }
+    foreach key $keys {
       set index [dict get $cluster_slice $key]
       foreach {kind prefix} {registers clk_leaf gates clk_gate} {
         set pins {}
