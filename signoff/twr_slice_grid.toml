@@ -70,6 +70,7 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# VDD and VSS, whose supply wiring the ECO extends; no signal net may change
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 2

@@ -53,8 +53,12 @@ foreach net [$block getNets] {
 }
 puts "grid eco: $unrouted of $signal_nets signal nets have no routed wire"
 
+# Keep-outs are gathered, and the router checks, 1 um beyond the boxes, so that a shape just
+# outside a box still keeps a new piece at its spacing.
+set reach [lmap area $areas { grown $area 1000 }]
+
 proc in_areas { box } {
-  foreach area $::areas {
+  foreach area $::reach {
     if { [overlaps $box $area] } {
       return 1
     }
@@ -81,22 +85,34 @@ proc markers { file } {
   return $found
 }
 
-# One box at a time: the checker over the whole slice took 31 GB.
-proc check { name } {
-  set found {}
+# The checker reads the database once a session, so each check runs in a session of its own on a
+# written copy, one box at a time (over the whole slice it took 31 GB).
+proc check { name database } {
+  set script $::report_dir/grid_eco_$name.tcl
+  set stream [open $script w]
+  puts $stream "read_db $database"
   set index 0
-  foreach area $::areas {
-    set file $::report_dir/grid_eco_${name}_$index.rpt
-    drt::check_drc -box $area -output_file $file -marker_name grid_eco_${name}_$index
-    lappend found {*}[markers $file]
+  foreach area $::reach {
+    puts $stream "drt::check_drc -box {$area} -output_file $::report_dir/grid_eco_${name}_$index.rpt \\
+      -marker_name grid_eco_$index"
     incr index
+  }
+  close $stream
+  exec openroad -no_init -threads $::env(ECO_THREADS) -exit $script > $::report_dir/grid_eco_$name.log 2>@1
+  set found {}
+  for { set index 0 } { $index < [llength $::areas] } { incr index } {
+    set file $::report_dir/grid_eco_${name}_$index.rpt
+    if { ![file exists $file] } {
+      error "grid eco: the router check wrote no $file"
+    }
+    lappend found {*}[markers $file]
   }
   return [lsort -unique $found]
 }
 
 set report_dir $::env(ECO_REPORTS)
 file mkdir $report_dir
-set before [check before]
+set before [check before $::env(ECO_START)]
 puts "grid eco: [llength $before] router markers in the boxes before the change"
 
 # Spacing kept to every shape of another net, by layer: the strap layer's wide-metal spacing
@@ -277,14 +293,22 @@ proc inside { inner outer } {
     && [lindex $inner 2] <= [lindex $outer 2] && [lindex $inner 3] <= [lindex $outer 3]}
 }
 
+# Signal wires and cell shapes get ECO_SIGNAL_EXTRA more, for the end-of-line and corner rules
+# that the supply pairs' own spacing does not meet.
+set extra [expr {round($::env(ECO_SIGNAL_EXTRA) * $dbu)}]
+
 proc free { net layer box } {
   if { ![dict exists $::spacing $layer] } {
     return 1
   }
-  set test [grown $box [dict get $::spacing $layer]]
+  set test [grown $box [expr {[dict get $::spacing $layer] + $::extra}]]
+  set close [grown $box [dict get $::spacing $layer]]
   foreach other [near $layer $test] {
     set owner [lindex $other 0]
     if { $owner == $net || ![overlaps $test [lrange $other 1 4]] } {
+      continue
+    }
+    if { $owner in {VDD VSS} && ![overlaps $close [lrange $other 1 4]] } {
       continue
     }
     if { $owner == "obstruction" } {
@@ -512,8 +536,9 @@ foreach net_name {VDD VSS} {
       }
       foreach other $others {
         lassign $other owner bx0 by0 bx1 by1
-        if { $owner != $net_name && $bx0 < $twin_x1 + $gap && $bx1 > $twin_x0 - $gap } {
-          lappend cuts [list [expr {$by0 - $gap}] [expr {$by1 + $gap}]]
+        set keep [expr {$owner in {VDD VSS} ? $gap : $gap + $extra}]
+        if { $owner != $net_name && $bx0 < $twin_x1 + $keep && $bx1 > $twin_x0 - $keep } {
+          lappend cuts [list [expr {$by0 - $keep}] [expr {$by1 + $keep}]]
         }
       }
       foreach lane $merged {
@@ -600,7 +625,6 @@ if { ![info exists new_pieces] } {
   error "grid eco: no strap fits over the hot spots"
 }
 
-
 proc touches { marker boxes } {
   set layer [lindex $marker 1]
   set box [grown [lrange $marker 2 5] 50]
@@ -617,7 +641,8 @@ foreach marker $before {
   dict set known $marker 1
 }
 for { set round 1 } { $round <= 4 } { incr round } {
-  set after [check round$round]
+  write_db $report_dir/grid_eco_round$round.odb
+  set after [check round$round $report_dir/grid_eco_round$round.odb]
   set new {}
   foreach marker $after {
     if { ![dict exists $known $marker] } {
