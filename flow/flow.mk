@@ -131,6 +131,15 @@ top-cts:
 	$(ORFS_TOP) clean_cts
 	$(ORFS_TOP) $(SLICE_CORNERS) do-cts
 
+# repair after the tree again, from the tree step's database before repair, when only the repair
+# or the useful skew ahead of it changed
+.PHONY: top-cts-repair
+top-cts-repair:
+	test -f $(TOP_RESULTS)/4_1_pre_repair.odb
+	$(ORFS_TOP) $(SLICE_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_cts_repair.tcl \
+	  RUN_LOG_NAME_STEM=4_1_cts_repair
+	cp $(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_cts.odb
+
 # Detailed routing runs to the router's own end (64 passes at most); TOP_ROUTE_ITERATIONS on make's
 # command line stops it earlier and keeps what remains. With the crossbar placed by destination and
 # M4 and M6 at a 10% adjustment, global routing of the top ends without overflow, so a route that
@@ -157,13 +166,10 @@ top-final:
 	$(ORFS_TOP) $(SLICE_CORNERS) do-finish
 	$(ORFS_TOP) do-gds
 
+# The hand-off takes the final stage of the top's threshold-swap ECO (below), as the slice's does.
 .PHONY: top-handoff
-top-handoff:
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_WORK)/final.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_WORK)/final.spef
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_WORK)/final.sdc
+top-handoff: top-vt-eco
+	for file in odb gds v spef sdc; do cp $(TOP_VT_RESULTS)/6_final.$$file $(TOP_WORK)/final.$$file; done
 
 # placed slice against the floorplan and scan plan
 .PHONY: floorplan-check
@@ -227,3 +233,38 @@ slice-vt-eco:
 	  ECO_EXTRA_LEFS=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
 	$(ORFS_SLICE) $(SLICE_CORNERS) $(VT_ECO_VARIANT) do-6_final.sdc do-6_report
 	$(ORFS_SLICE) $(VT_ECO_VARIANT) do-gds
+
+# Threshold-swap ECO on the routed top, as on the slice: sessions one corner each on sign-off's own
+# copy of the database, its SPEF and its register libraries, with the slice's view of that corner.
+TOP_VT_WORK := build/top_vt_eco
+TOP_VT_PARASITICS := build/signoff/top_route_parasitics
+TOP_VT_RESULTS := $(TOP_WORK)/results/asap7/twr_top/vt
+TOP_VT_VIEW = $(SLICE_WORK)/twr_slice_$(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical)).lib
+TOP_VT_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,RVT LVT SLVT, \
+  $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))) $(call TOP_VT_VIEW,$(1)) \
+  $(foreach vt,RVT LVT SLVT,$(TOP_VT_PARASITICS)/liberty$(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+TOP_VT_SESSION = ECO_SOURCE=$(TOP_VT_PARASITICS)/layout/final.odb ECO_SWAPS=$(TOP_VT_WORK)/swaps.txt \
+  ECO_SDC=constraints/twr_top_func.sdc ECO_EXTRA_LEFS=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  ECO_LIBS="$(call TOP_VT_LIBS,$(1))" ECO_SPEF=$(TOP_VT_PARASITICS)/parasitics/$(1).spef ECO_CORNER=$(1) \
+  ECO_ACTION=$(2) ECO_MARGIN=$(3) openroad -exit -no_init -threads 8 flow/scripts/slice_vt_eco.tcl \
+  > $(TOP_VT_WORK)/$(4)_$(1)_$(2).log 2>&1 || { tail -20 $(TOP_VT_WORK)/$(4)_$(1)_$(2).log; exit 1; }
+
+.PHONY: top-vt-eco
+top-vt-eco:
+	rm -rf $(TOP_VT_WORK) $(TOP_VT_RESULTS)
+	mkdir -p $(TOP_VT_WORK) $(TOP_VT_RESULTS)
+	for file in odb gds v spef sdc; do cp $(TOP_RESULTS)/6_final.$$file $(TOP_WORK)/final.$$file; done
+	signoff run signoff/twr_top.toml --only parasitics -j 4 --out $(TOP_VT_PARASITICS)
+	$(call TOP_VT_SESSION,SS,setup,3,1)
+	$(call TOP_VT_SESSION,FF,hold,2,2)
+	$(call TOP_VT_SESSION,TT,hold,2,3)
+	$(call TOP_VT_SESSION,SS,setup,3,4)
+	$(call TOP_VT_SESSION,FF,hold,2,5)
+	$(call TOP_VT_SESSION,SS,report,0,6)
+	$(call TOP_VT_SESSION,TT,report,0,7)
+	grep -h "^vt eco" $(TOP_VT_WORK)/*.log
+	$(ORFS_TOP) $(VT_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_vt_apply.tcl RUN_LOG_NAME_STEM=6_0_vt \
+	  ECO_SOURCE=$(TOP_RESULTS)/6_final.odb ECO_SWAPS=$(CURDIR)/$(TOP_VT_WORK)/swaps.txt \
+	  ECO_EXTRA_LEFS=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+	$(ORFS_TOP) $(SLICE_CORNERS) $(VT_ECO_VARIANT) do-6_final.sdc do-6_report
+	$(ORFS_TOP) $(VT_ECO_VARIANT) do-gds

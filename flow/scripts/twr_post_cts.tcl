@@ -26,16 +26,4 @@ twr_report_arrivals
 if { [info exists ::env(TWR_CTS_TRIAL)] } {
   error "clock tree trial: stopped before repair"
 }
-# hold buffers on the shift paths exceed the default fifth of the instances
-repair_timing_helper -max_buffer_percent 40
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-check_placement -verbose
-global_connect
-estimate_parasitics -placement
-puts "after repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+source $::env(FLOW_SCRIPTS)/twr_cts_repair.tcl

@@ -84,6 +84,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # timing (placement estimates, routed slice) measured the slice registers' mean 5.6 ps (slow) and
 # 3.3 ps (fast) later than the views predict, so the top's registers are balanced to that.
 export TWR_SLICE_INSERTION_OFFSET = 5.6 3.3
+# useful skew ahead of repair for the allocator's loop registers (top_useful_skew.tcl): wanted
+# setup slack into a delayed register, and slack kept on the paths that leave it, in ps
+export TWR_SKEW_PATTERN = ^u_token_alloc/
+export TWR_SKEW_TARGET = 40
+export TWR_SKEW_KEEP = 60
 export HOLD_SLACK_MARGIN = 3
 export SETUP_SLACK_MARGIN = 5
 
