@@ -158,7 +158,14 @@ top-grt:
 	  MAX_REPAIR_ANTENNAS_ITER_GRT= do-grt
 
 top-route: top-grt
-	$(ORFS_TOP) $(SLICE_CORNERS) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) \
+	$(MAKE) --no-print-directory top-droute
+
+# detailed routing alone, on the global route that top-grt wrote; the router writes its violation
+# report after every pass (5_route_drc.rpt-N), so that a slow convergence can be read by area
+.PHONY: top-droute
+top-droute:
+	$(ORFS_TOP) $(SLICE_CORNERS) \
+	  DETAILED_ROUTE_ARGS='-droute_end_iter $(TOP_ROUTE_ITERATIONS) -drc_report_iter_step 1' \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 .PHONY: top-final

@@ -85,3 +85,81 @@ that setup and hold are repaired on the global routes' parasitics.
 Run 1's routed database was kept as a back-end trial in a folder of its own: detailed routing, fill and the
 final stage of that database test the spine's routability and the merge of the slice GDS, while run 2 builds
 the tree again.
+
+Clock tree and global route, tree 2 (run 2, 54c1e6d)
+----------------------------------------------------
+
+With the allocator and the arbiters on leaf cluster 8 (912 registers and 32 clock gates at the centre),
+setup before repair read -98.1 ps and hold -89.0 ps; repair inserted 636 hold buffers and left::
+
+  after repair
+  worst slack max -45.02
+  worst slack min -0.58
+  tns max -901
+
+The worst path is now the allocator's place loop itself, not the tree: from next_seq_q through a chain of
+OR3 gates to the candidate place and its shift, about 880 ps of logic, with 57.4 ps of reconvergence
+recovered (16.0 ps in run 1). Global routing with repair on its routes (tree and global route together 59
+minutes) ended without overflow and read setup -61.1 ps and hold +1.38 ps. Its worst endpoints are of a
+new class, the slices' cluster-link handshakes through the top's ports (u_slice7, u_slice6 and u_slice3
+clin_valid at -61 ps, clout_ready at -47 ps), then the allocator (source 3 at -50.6 ps).
+
+The allocator's place registers 1 to 7 had 100 to 230 ps of slack on the paths that leave them (place
+register 0 had none), so a useful-skew step was written for them (flow/scripts/top_useful_skew.tcl, run 3).
+
+Detailed routing trials (runs 1 and 2)
+--------------------------------------
+
+Run 1's database (a copy) went to detailed routing with 6 threads on a loaded machine. The router's count
+fell slowly::
+
+  [INFO DRT-0199]   Number of violations = 59336.   (pass 1, 39 min 50 s)
+  [INFO DRT-0199]   Number of violations = 20782.   (pass 2, 40 min 28 s)
+  [INFO DRT-0199]   Number of violations = 17190.   (pass 3, 29 min 43 s)
+
+Run 2's detailed routing started with 8 threads beside it. Both runs, and run 3's trial of the useful-skew
+step, ended with their machine before they finished; their databases and logs were lost, and no figure
+beyond those above was read.
+
+Rebuild with the useful-skew step (run 3, 735f726)
+--------------------------------------------------
+
+The top was rebuilt from synthesis on a new machine while the slice was rebuilt beside it (the slice's
+detailed router repeated its earlier counts pass for pass, 16,726 to 0, and its threshold-swap ECO the same
+97 swaps and figures). So that the top did not wait for the routed slice, it was placed on slice views from
+the slice's placement and built its tree on views from the slice's tree stage (``make slice-abstract
+SLICE_VIEW_STAGE=3_place``, then ``4_cts``; mean register arrival 312.2 ps slow, 194.3 ps fast). The top's
+final stages and sign-off take the views of the routed slice.
+
+Placement (FLOW_CORES=6, slice views from placement) read WNS -116.1 ps and TNS -7,896.9 ps, all in the
+allocator (run 1: -41.8 ps on the routed slice's views with 8 threads), the worst from a source's moved
+register through the run logic to next_seq_q::
+
+  u_token_alloc/next_seq_q[4]$_SDFFE_PP0P_/D  858.7 974.9 -116.1 (VIOLATED)
+
+The tree put the slice pins at 271.8 ps (fast 192.2 ps), target 574.7 ps (380.6 ps), and the leaf clusters
+within 12.4 ps of the target (clock_balance.txt). Before repair, setup read -137.6 ps and hold -81.6 ps; every
+failing class but the cluster-link inputs is in the allocator (next_seq_q -137.6, place_q -116.6, taken_q
+-114.0, count_q -111.0, gnt_token -100.7 ps; u_slice*/clin_valid -11.5 to -25.1 ps). The useful-skew step
+then delayed 97 allocator registers with 115 clock buffers in six rounds; repair took 59 minutes::
+
+  useful skew: 115 clock buffers, 97 registers delayed
+  [INFO RSZ-0062] Unable to repair all setup violations.
+  [INFO RSZ-0032] Inserted 1030 hold buffers.
+  after repair
+  worst slack max -32.68
+  worst slack min -2.65
+  tns max -727.71
+
+Against run 2 (no skew, routed slice's views): setup -32.7 ps for -45.0 ps and TNS -728 ps for -901 ps, at a
+cost of 1,030 hold buffers for 636. The hold repair started at -118.2 ps on the scan inputs of delayed
+registers (u_token_alloc/gnt_token[6] SI), whose launching neighbours in the chain are not delayed.
+
+The skew was then measured on the tree's database in a slow-corner session (placement estimates): the 97
+delayed registers arrive at 632.7 to 815.9 ps (mean 691.8 ps), against a mean of 617.8 ps over the
+allocator's 1,271 other registers. One clock buffer moved a register by about 60 ps, far beyond the top
+registers' 17.5 ps window, and the latest lies 198 ps after the allocator's mean, beyond the 100 ps skew
+limit of the requirements. The step is therefore off (``TWR_SKEW_PATTERN`` empty in the top's
+configuration); a buffer small enough to stay inside the window would gain no more than the window itself.
+Run 3's database is kept as a back-end trial (detailed routing, fill, GDS merge) while run 4 repairs the same
+tree without skew (``make top-cts-repair``).

@@ -84,9 +84,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # timing (placement estimates, routed slice) measured the slice registers' mean 5.6 ps (slow) and
 # 3.3 ps (fast) later than the views predict, so the top's registers are balanced to that.
 export TWR_SLICE_INSERTION_OFFSET = 5.6 3.3
-# useful skew ahead of repair for the allocator's loop registers (top_useful_skew.tcl): wanted
-# setup slack into a delayed register, and slack kept on the paths that leave it, in ps
-export TWR_SKEW_PATTERN = ^u_token_alloc/
+# Useful skew ahead of repair for the allocator's loop registers (top_useful_skew.tcl) is off: in
+# run 3 (run record Top closure) it improved setup after the tree from -45.0 to -32.7 ps, but put 97
+# allocator registers up to 198 ps after the allocator's mean arrival, beyond the 100 ps skew limit
+# and the top registers' 17.5 ps window. TWR_SKEW_PATTERN names the registers that it may delay;
+# the target is the setup slack wanted into a delayed register, the keep the slack kept on the paths
+# that leave it, in ps.
+export TWR_SKEW_PATTERN ?=
 export TWR_SKEW_TARGET = 40
 export TWR_SKEW_KEEP = 60
 export HOLD_SLACK_MARGIN = 3
