@@ -1634,6 +1634,14 @@ pin is therefore about 404 um of wire and four buffers from the clock pin.
      - one BUFx12 for the registers and one for the clock gates of each cluster
      - a builder tree below the register driver, the gates directly
 
+The allocator and the crossbar's arbiters stand at the spine's centre between columns 1 and 2, and their registers
+and clock gates form a ninth leaf cluster of their own (912 registers and 32 clock gates), driven from column 1's
+buffer. Drawn by nearest column, they hung on both halves of the H-tree, where the 5% clock derates act on the two
+branches apart and reconvergence recovers only the part above the root (16.0 ps): the capture clock of the
+allocator's loop then arrived 81.5 ps before its launch clock (run record Top closure, run 1). No register is
+skewed on purpose: a delay of one clock buffer ahead of an allocator register moved it by about 60 ps, beyond the
+top registers' window below (run 3 of the same record).
+
 A leaf cluster holds the top's registers and clock gates nearest to one slice's column on that slice's side of the
 spine. A clock gate whose registers fall into several clusters is cloned, one copy in each, so that no gated tree
 leaves its cluster. The tree builder makes a tree only below each cluster's register driver, below every clock

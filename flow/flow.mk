@@ -150,10 +150,14 @@ top-cts-repair:
 TOP_ROUTE_ITERATIONS ?= 64
 TOP_GRT_REPAIR ?= 1
 TOP_GRT_ARGS ?= -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# Repair at global route works on the worst fifth of the failing endpoints: over all of them (run 3,
+# 256 endpoints) it was still at the first worst slack after 55 minutes, and the threshold-swap ECO
+# after routing takes the rest.
+TOP_GRT_TNS_PERCENT ?= 20
 .PHONY: top-grt top-route
 top-grt:
 	$(ORFS_TOP) clean_route
-	$(ORFS_TOP) $(SLICE_CORNERS) GLOBAL_ROUTE_ARGS='$(TOP_GRT_ARGS)' \
+	$(ORFS_TOP) $(SLICE_CORNERS) GLOBAL_ROUTE_ARGS='$(TOP_GRT_ARGS)' TNS_END_PERCENT=$(TOP_GRT_TNS_PERCENT) \
 	  SKIP_INCREMENTAL_REPAIR=$(if $(filter 1,$(TOP_GRT_REPAIR)),0,1) \
 	  MAX_REPAIR_ANTENNAS_ITER_GRT= do-grt
 

@@ -248,3 +248,21 @@ mutants                                  28 of 30, control 19 of 20
 
 Not run on this database: the project's flat timing (which judges the 17.5 ps register window),
 scan shift simulation, BIST on the final netlist, combined IR and the grid ECO.
+
+Rebuild from a clean folder (1a92041)
+-------------------------------------
+
+The slice was built again from synthesis on a new machine (``make slice-synth slice-floorplan slice-place
+slice-cts slice-route slice-final slice-handoff``, 8 threads, detailed routing 10). Every step repeated the
+earlier run: placement, the tree (after repair +15.1 ps setup, +1.8 ps hold on placement estimates), the
+detailed router's counts pass for pass (16,726, 2,789, 2,124, 98, 13, 12, 12, 0) and the threshold-swap ECO's
+97 swaps. ``signoff run signoff/twr_slice.toml`` on the result::
+
+  figures: ... synth_cells=26149 ... cell_area_um2=5933.6 wire_length_um=3.4813e+05 power_mw=49.545
+    period_ns=0.909 setup_slack_ns=0.014167 hold_slack_ns=0.002022 timed_endpoints=61510
+  SIGNOFF PASS twr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+On the same database the project's scan shift simulation passes (4 chains of 2,405 flops, 2,501 shift cycles),
+its self-test fails both broken copies on chain 1 alone, and the SLVT share is 8.7% (2,836 of 32,613 cells).
+The mutants check passes its bar with the same three survivors as before: two reset terms of clock-gate
+enables (the ingress split gate, an exchange-buffer slot gate) and the reset of a packer row register.
