@@ -266,3 +266,20 @@ On the same database the project's scan shift simulation passes (4 chains of 2,4
 its self-test fails both broken copies on chain 1 alone, and the SLVT share is 8.7% (2,836 of 32,613 cells).
 The mutants check passes its bar with the same three survivors as before: two reset terms of clock-gate
 enables (the ingress split gate, an exchange-buffer slot gate) and the reset of a packer row register.
+
+Surviving mutants
+-----------------
+
+The three survivors (5 and 22 over all modules, 97 in control logic) each take the synchronous reset away from
+registers behind a clock gate: the ingress split register, row 4 of the local staging queue and slot 3 of bank
+0's write queue. Each register is read only while a valid bit or an occupancy count, which still resets, says
+that it holds data, and each is written again before such a read. With every one of the twelve bench runs
+built four times (the RTL and one scratch copy per mutant) and an observer that prints every top port, every
+slice port (data hidden while its valid is low, as the interface reference allows) and the three registers,
+the top ports and the slice ports were identical cycle for cycle in all 36 mutant runs. Only the "any" values
+of the token request while ``tok_req_valid`` is low differ under mutant 5, and ``local_data`` with
+``local_valid`` low under mutant 22. No bench check can therefore fail on them, and none was added.
+
+Not shown: equivalence. A bounded proof on ``twr_xbuf`` alone with the gates rewritten as enables stayed
+undecided for mutant 97 after 1,100 s at frame 7, and mutant 22 was not tried at slice size. The survivors
+stay within the bars (28 of 30 and 19 of 20) and are listed here as a weakness of the bench, not of the design.

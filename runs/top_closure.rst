@@ -163,3 +163,76 @@ limit of the requirements. The step is therefore off (``TWR_SKEW_PATTERN`` empty
 configuration); a buffer small enough to stay inside the window would gain no more than the window itself.
 Run 3's database is kept as a back-end trial (detailed routing, fill, GDS merge) while run 4 repairs the same
 tree without skew (``make top-cts-repair``).
+
+Repair without skew (run 4, 1a92041)
+------------------------------------
+
+Run 3's tree, restarted from its database before repair (``make top-cts-repair``) with the step off and the
+routed slice's views (mean register arrival 316.9 ps slow, 188.4 ps fast, against 312.2 and 194.3 ps from the
+slice's tree stage), repaired in 48 minutes to::
+
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+  [INFO RSZ-0032] Inserted 668 hold buffers.
+  after repair
+  worst slack max -20.52
+  worst slack min -2.65
+  tns max -246.79
+
+===========================  ===============  ===============  ===============
+after the tree and repair    run 2            run 3 (skew)     run 4
+===========================  ===============  ===============  ===============
+setup (SS)                   -45.0 ps         -32.7 ps         -20.5 ps
+TNS                          -901 ps          -728 ps          -247 ps
+hold (FF)                    -0.58 ps         -2.65 ps         -2.65 ps
+hold buffers                 636              1,030            668
+===========================  ===============  ===============  ===============
+
+Run 4 goes on to global and detailed routing.
+
+Global routing of run 4 ended without overflow (1,453,255 um of wire; M2 38.6%, M4 41.1%, M6 38.6% of their
+resources). On its routes 270 endpoints failed setup; repair at global route on the worst fifth of them (54)
+stayed at the first worst slack, a class that repair cannot reach::
+
+      55* |       0 |      30 |       22 |      0 |     5 |    +0.0% |  -26.092 |   -36110.4 |    -1511.5 |    270 | u_slice7/clin_valid
+     180* |       1 |     115 |       53 |      2 |    16 |    +0.0% |  -26.092 |   -35673.7 |     -793.9 |    270 | u_slice7/clin_valid
+
+After 35 minutes it was stopped, and global routing ran again without repair, so that detailed routing could
+start. The cluster-link inputs are a budget split: the top's ports and the slice's pins both take 400 ps
+outside, so the top's input buffer (about 21 ps) and the 5% derates on the top's 270 ps of trunk above the
+slice pin come out of the slice's own slack at that pin. At the tree's placement estimates the path read -0.3
+ps (u_slice4/clin_valid: launch at the registers' late mean of 630.0 ps plus 400 ps, capture at the slice pin's
+early 255.6 ps plus the view's 80.7 ps setup).
+
+Without repair, the flow's report on the global routes read setup -55.7 ps (allocator, next_seq_q), hold -81.5 ps
+and TNS -3,806.8 ps. The hold misses are gated allocator registers, whose clock came out far later than the
+tree had built it. At FF::
+
+     2   35.9   24.7  136.0  213.0 ^ clk_branch0/Y (BUFx16f_ASAP7_75t_L)
+     3   43.5   24.0   42.0  254.9 ^ clk_tap1/Y (BUFx16f_ASAP7_75t_L)
+     6   41.0   18.7   43.3  298.2 ^ clk_column1/Y (BUFx12_ASAP7_75t_L)
+    32  133.3   43.6   69.9  368.1 ^ clk_gate8/Y (BUFx12_ASAP7_75t_L)
+     1    4.3   30.4  140.2  508.3 ^ u_token_alloc/g_source[6].g_entry[0].u_entry_gate/u_icg/GCLK (ICGx1_ASAP7_75t_L)
+                 9.8    1.7  542.7 ^ u_token_alloc/g_source[6].g_entry[0].entry_q[17]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                            -81.5   slack (VIOLATED)
+
+The register sits 160 ps after the fast target (380.6 ps). The other branch arm took 77.7 ps to 136.0 here, and
+the wire from the cluster's gate driver to the 32 clock gates, spread over the allocator, 140 ps. The tree and
+its balance assume M5's resistance for clock wires (``set_wire_rc -clock -layer M5``), but global routing put
+clock nets on any layer from M2. Fix: clock nets are routed on M5 to M7 only (``set_routing_layers -clock
+M5-M7`` before global routing). Global routing of the same database then ended without overflow (1,453,828 um)
+and read:
+
+==========================  ====================  ====================
+global route, no repair     any layer             clocks on M5 to M7
+==========================  ====================  ====================
+setup (SS)                  -55.7 ps              -65.3 ps
+TNS                         -3,806.8 ps           -4,935.4 ps
+hold (FF)                   -81.5 ps              -21.7 ps
+==========================  ====================  ====================
+
+The remaining hold misses are again entry registers of the allocator (u_token_alloc/g_source[7].g_entry[*]
+entry_q[18], -21.7 ps). The database with clocks on any layer was already in detailed routing (12 threads) and
+was left running to measure the router's convergence on the spine::
+
+  [INFO DRT-0199]   Number of violations = 57220.
+  [INFO DRT-0267] cpu time = 07:19:02, elapsed time = 00:40:47, memory = 17712.29 (MB), peak = 21495.56 (MB)

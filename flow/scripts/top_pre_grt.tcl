@@ -7,6 +7,12 @@
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M6 0.10
 
+# Clock nets stay on M5 to M7, whose resistance the tree and its balance assumed (set_wire_rc -clock
+# -layer M5). Routed on any layer, the gate driver of the allocator's cluster and one branch arm came
+# out slow enough at global route to put gated allocator registers 160 ps after the target at FF
+# (hold -81.5 ps, run record Top closure, run 4).
+set_routing_layers -clock M5-M7
+
 # the tree's root nets carry the builder's double-spacing rule; at the congested spine centre the
 # router drops it one net per round of five, so the first pass routes them without it
 source $::env(FLOW_SCRIPTS)/clear_ndr.tcl
