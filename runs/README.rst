@@ -43,6 +43,11 @@ slice_closure, vt ECO     ECO sessions        +14.2 (extracted)     0           
 alloc_loop, alone         detailed placement  +31.5 (loop +40.6)    0           +19.0      not run   not run  2,089
 alloc_loop, top           detailed placement  -122.9 (alloc -17.9)  -3,225      +1.7       not run   not run  133,927
 top_floorplan3            global route        -57.4 / -158.1        -22,716     -18.3      0         not run  8,055 (top)
+top_closure, 1            global route        -41.8 / -110.3        -11,996     -13.3      0         59,336   not recorded
+top_closure, 2            global route        -45.0 / -61.1         -901        +1.38      0         not run  not recorded
+top_closure, 3 (skew)     clock tree          -32.7                 -728        -2.65      not run   not run  not recorded
+top_closure, 4            global route        -20.5 / -65.3         -4,935      -21.7      0         57,220   not recorded
+slice_closure, rebuild    sign-off            +14.2 (extracted)     0           +2.0       0         0        5,934
 ========================  ==================  ====================  ==========  =========  ========  =======  ==============
 
 The two top_power_grid rows are grid-only IR runs at the top's floorplan. The first grid failed
@@ -83,3 +88,10 @@ WNS is the crossbar's, with the allocator's own worst path in parentheses.
 top_floorplan3 is the top around the larger slice, with the 63.856 um spine, the registered grant and the
 allocator of db0a477 (runs/top_floorplan3.rst). Its WNS is at placement and at global route, TNS and
 hold at global route (hold at FF), and its overflow is after global routing with M4 and M6 at 10% adjustment.
+
+The top_closure rows are the top of the current RTL (runs/top_closure.rst): WNS after the tree with placement
+estimates, then at global route (run 1 and run 4 without repair, run 2 with it), TNS and hold at the last stage
+named, hold at FF from the flow's two-corner session. Their DRC figure is the detailed router's count after its
+first pass; neither run finished routing. Run 4's global route is the one with clock nets on M5 to M7, and its
+router count is of the same placement with clocks on any layer. slice_closure, rebuild is the slice built again
+from a clean folder and signed off (cdd5c6e).

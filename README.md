@@ -15,9 +15,11 @@ signs (flow 652653e, threshold-swap ECO cbe051c, runs/slice_closure.rst): bank 0
 bank 1 in the east column, logic and routing between them.
 
 **The slice is signed off; the top is not.** `signoff run signoff/twr_slice.toml` on the routed slice
-after its threshold-swap ECO gives SIGNOFF PASS (run twr_slice at 6ecca32, figures in runs/signoff.csv). The top of the current RTL has not been routed: its floorplan around the
-larger slice is being reworked, and its recorded sign-off run (runs/top_signoff.rst) is the first pass's,
-on global routes only. `signoff/pending` lists every check that is not met, with its figure.
+after its threshold-swap ECO gives SIGNOFF PASS (run twr_slice at 6ecca32, figures in runs/signoff.csv), and
+again after a rebuild from a clean folder at cdd5c6e with the same figures. The top of the current RTL has been
+placed, given its clock tree and globally routed without overflow (runs/top_closure.rst, run 4), but it has not
+finished detailed routing, and its recorded sign-off run (runs/top_signoff.rst) is the first pass's, on global
+routes only. `signoff/pending` lists every check that is not met, with its figure.
 
 ## RTL freeze
 
@@ -52,7 +54,7 @@ region widened to fit it, it misses by 17.9 ps on 16 endpoints, against 130.5 ps
 | slice static IR (sign-off, workload power) | 0.4% | 0.186% (1.17 mV) | slice sign-off run twr_slice, 6ecca32 |
 | slice power (workload, SS) | reported | 49.5 mW (SRAMs 28.5 mW, clock 4.0 mW, leakage 1.3 mW) | slice sign-off run twr_slice, 6ecca32 |
 | slice clock | skew plan: registers within 17.5 ps of the mean | latency 362.1 ps at SS, skew 44.2 ps, port skew 23.2 ps, clock slew 36.9 ps (sign-off's clocks check passes); the 17.5 ps window is judged by the project's flat timing, which has not run on this database (at global route the registers lay 356.6 to 391.5 ps around a 375.0 ps mean, 7 of them early), **open** | slice sign-off run twr_slice, 6ecca32; runs/slice_closure.rst |
-| top timing, DRC, LVS, IR | SIGNOFF PASS | not judged: the first pass is globally routed only (10,401 units of overflow at the spine centre), so every timing check cannot run, **open** | top sign-off run (runs/top_signoff.rst), 39022b6 |
+| top timing, DRC, LVS, IR | SIGNOFF PASS | not judged: the top of the current RTL is globally routed only (0 overflow; the detailed router's first pass left 57,220 violations), so no check on extracted parasitics has run; at global route setup -65.3 ps, hold -21.7 ps at FF (flow's report), **open** | top closure run 4, 1bb5aff (runs/top_closure.rst); recorded sign-off run 39022b6 (runs/top_signoff.rst) |
 | flat timing across both levels | setup and hold >= 0, windows 17.5 / 15 / 17.5 ps | setup -54.7 ps SS, hold -86.7 ps FF; slice pins 0.9 ps; slice registers 33.1 ps, top registers 158 ps from target, **open** (top parasitics estimated) | `flat-timing`, 39022b6 |
 | APB 100 MHz, shift 100 MHz | constrained in every mode | constrained; slice sdc, constrained and exceptions checks pass | slice sign-off run, fed4802 |
 | uncertainty setup / hold | 27 / 8 ps | in every SDC | slice sign-off run, fed4802 |
@@ -60,8 +62,8 @@ region widened to fit it, it misses by 17.9 ps on 16 endpoints, against 130.5 ps
 | SLVT share | at most 35% of cells | slice 8.7% (2,836 of 32,613 cells, signed-off database); top 8.6% (first pass's final database, 39022b6) | `slvt-share` on the slice's threshold-swap ECO database, 22fb9c8; `slvt-share-final`, 39022b6 |
 | combined IR at 1.25x virus power | 3% per rail, clock cells 2% | VDD 1.765%, VSS 1.512%, clock cells 1.691% (slice) and 1.370% (top) on the final databases | `combined-ir`, 39022b6 |
 | slice cells | about 24,000 (WINDOW_DEPTH 32..96) | 26,149 synthesized at depth 64, 24,458 logic cells, 9,620 registers, 32,615 placed with taps, tree and repair; cell area 5,934 um2 (57.9%) | slice sign-off run twr_slice, 6ecca32 |
-| top cells | about 17,000 | 42,844 after flow synthesis, 38,658 without buffers and ties (sign-off's bar 51,000), **over** (crossbar 23,392, allocator 16,194) | `top-synth`, f70b1f7 |
-| full scan, chains | 4 per slice, 2 + 1 at the top | slice 4 chains of 1,570 to 1,571; top 35 chains (32 through the slices, 4,198 + 4,197 on clk, 644 on pclk); shift simulation passes on the final netlists of both levels | `scan-sim`, 39022b6 |
+| top cells | about 17,000 | 42,852 after flow synthesis (sign-off's bar 51,000), **over** (crossbar and allocator; 42,844 at f70b1f7 with 38,658 without buffers and ties) | `top-synth`, 735f726 |
+| full scan, chains | 4 per slice, 2 + 1 at the top | slice 4 chains of 2,405 (shift simulation passes on the signed-off slice, 2,501 shift cycles, cdd5c6e); top 35 chains (32 through the slices, 4,198 + 4,197 on clk, 644 on pclk); shift simulation passes on the final netlists of both levels | `scan-sim`, 39022b6 |
 | memory BIST | passes in simulation on the final netlist | passes on the final top netlist with the eight final slice netlists (done after 5,129 cycles, no slice failing, STATUS 0x3); with a stuck SRAM bit every slice fails, as it must | `bist-netlist`, `bist-netlist-selftest` (placed netlists), 39022b6 |
 | DRC, LVS, timing and IR sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: not signed off (not routed), failures by class in signoff/pending | runs/slice_closure.rst, runs/top_signoff.rst |
 
@@ -70,27 +72,27 @@ typical timing view and no power model, so SRAM power is the specification's 4 m
 
 ## Open items
 
-- The top of the current RTL is not routed.
+- The top of the current RTL is not detail-routed (runs/top_closure.rst). Its floorplan places the arbiters
+  at the spine's centre between the allocator's halves and the east-column slices' scan ports at the east end;
+  the allocator has a leaf cluster of its own, and clock nets are routed on M5 to M7. After the tree and repair
+  it reads setup -20.5 ps and hold -2.65 ps with 668 hold buffers (placement estimates), and on global routes
+  without repair setup -65.3 ps and hold -21.7 ps. The worst setup class is the allocator's place and next-id
+  loop. The cluster-link inputs (u_slice*/clin_valid, -26.1 ps at global route with repair) are a budget
+  split: the top's ports and the slice's pins both take 400 ps outside, so the top's input buffer and the
+  derates on its trunk come out of the slice's own slack. A useful-skew step for the allocator was tried and
+  is off, because it put registers 198 ps late, beyond the 100 ps skew limit. Detailed routing of the spine
+  converges slowly (57,220 violations after the first pass, 41 minutes at 12 threads).
 - The slice is signed off on the committed outline (runs/slice_closure.rst). Three causes were fixed on
   the way: the packer rows' gated clock roots, forty of them over one area, were detoured by global routing
   while double-spaced (now routed at default spacing); the ECO with new cells could not patch the routed
   database (its incremental route broke, and a second routing moved hold by 24 ps); the threshold-swap ECO
-  (97 cells) closes setup and hold without moving a wire. Its views for the top were written from this database;
-  its flat timing, scan shift, BIST and combined IR on it have not been run.
-- The top's floorplan by destination routes globally with zero overflow (10,401 units at the first pass),
-  but the crossbar's grant loop then spans the spine in one cycle: -183.1 ps at placement, +42.3 ps at
-  global route (runs/top_floorplan_destination.rst). A registered grant beside each output is in the RTL
-  and passes the bench. Placed with the larger slice, the crossbar's paths across the spine still read down
-  to -139.1 ps at global route.
-- The top's clock tree from the north-edge pin cuts hold buffers from 11,226 to 321 and keeps top
-  registers within 14.9 ps of their mean, but the slice registers sit at 476.7 ps against the 450 ps
-  budget, and flat hold at FF misses by 11.2 ps on the return-bus and cluster-link inputs
-  (runs/top_clock_tree_north.rst). It was built on the first floorplan.
-- The top around the larger slice (spine 63.856 um, die 577.584 x 308.0 um) routes globally without overflow
-  after its clock tree, with M4 and M6 at 10% routing adjustment, but reads setup -158.1 ps and hold -18.3 ps
-  there: the crossbar's request and grant across the spine, and the scan inputs to the far slices
-  (runs/top_floorplan3.rst, allocator of db0a477). It has not been detail-routed. The allocator of f70b1f7
-  misses by 17.9 ps in the top's placement (runs/allocator_loop.rst).
+  (97 cells) closes setup and hold without moving a wire. Its views for the top were written from this database.
+  Scan shift passes on it; flat timing, BIST and combined IR need the top's final database and have not run on
+  it. Three mutants survive within the bars; they change no port value in any bench run (runs/slice_closure.rst).
+- Earlier top floorplans and trees, whose failures led to the present one (the crossbar's grant loop across
+  the spine, slice 7's shift input from the west edge, the slice pins late against the budget), are recorded in
+  runs/top_floorplan_destination.rst, runs/top_clock_tree_north.rst and runs/top_floorplan3.rst. On the present
+  floorplan no crossbar or scan endpoint failed at placement (top closure, run 1).
 - The grid ECO, the hand-off views target and doc/integration.rst are written (flow/eco.mk) but have not
   run on a closed database.
 
