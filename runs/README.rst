@@ -43,7 +43,7 @@ slice_closure, vt ECO     ECO sessions        +14.2 (extracted)     0           
 alloc_loop, alone         detailed placement  +31.5 (loop +40.6)    0           +19.0      not run   not run  2,089
 alloc_loop, top           detailed placement  -122.9 (alloc -17.9)  -3,225      +1.7       not run   not run  133,927
 top_floorplan3            global route        -57.4 / -158.1        -22,716     -18.3      0         not run  8,055 (top)
-top_closure, 1            global route        -41.8 / -110.3        -11,996     -13.3      0         59,336   not recorded
+top_closure, 1            global route        -43.3 / -110.3        -11,996     -13.3      0         59,336   not recorded
 top_closure, 2            global route        -45.0 / -61.1         -901        +1.38      0         not run  not recorded
 top_closure, 3 (skew)     clock tree          -32.7                 -728        -2.65      not run   not run  not recorded
 top_closure, 4            global route        -20.5 / -65.3         -4,935      -21.7      0         57,220   not recorded
