@@ -236,3 +236,14 @@ was left running to measure the router's convergence on the spine::
 
   [INFO DRT-0199]   Number of violations = 57220.
   [INFO DRT-0267] cpu time = 07:19:02, elapsed time = 00:40:47, memory = 17712.29 (MB), peak = 21495.56 (MB)
+  [INFO DRT-0199]   Number of violations = 18692.
+  [INFO DRT-0267] cpu time = 07:41:05, elapsed time = 00:45:17, memory = 18683.80 (MB), peak = 22844.84 (MB)
+
+The second pass left 18,692 (20,782 in run 1's trial). Its report (``5_route_drc.rpt-1.rpt``), counted by 50 x 20
+um window, puts the violations at the spine's centre, inside the allocator's two boxes and the arbiter region
+(x 198 to 379 um, y 120 to 180 um): the six worst windows hold 9,376 of them, and they are end-of-line keep-out,
+spacing and shorts on M2 to M4 (M3 spacing 3,114, M2 and M4 end-of-line 2,790 and 2,661, M4 shorts 1,684), with
+few on M5 to M7. The long source buses along the spine are not the cause; the local wiring of the allocator's
+16,223 cells, packed into 2,104 um2 at 40% before the tree, repair and hold buffers, is. The next floorplan
+should give the allocator a larger region or a lower density there. The run ended with the session in its third
+pass, so no routed database, DRC, LVS or extracted timing of the top exists yet.
