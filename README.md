@@ -80,8 +80,9 @@ typical timing view and no power model, so SRAM power is the specification's 4 m
   loop. The cluster-link inputs (u_slice*/clin_valid, -26.1 ps at global route with repair) are a budget
   split: the top's ports and the slice's pins both take 400 ps outside, so the top's input buffer and the
   derates on its trunk come out of the slice's own slack. A useful-skew step for the allocator was tried and
-  is off, because it put registers 198 ps late, beyond the 100 ps skew limit. Detailed routing of the spine
-  converges slowly (57,220 violations after the first pass, 41 minutes at 12 threads).
+  is off, because it put registers 198 ps late, beyond the 100 ps skew limit. Detailed routing converges slowly
+  (57,220 violations after the first pass, 18,692 after the second, about 45 minutes a pass at 12 threads),
+  nearly all of them on M2 to M4 inside the allocator's region at the spine's centre, which needs more area.
 - The slice is signed off on the committed outline (runs/slice_closure.rst). Three causes were fixed on
   the way: the packer rows' gated clock roots, forty of them over one area, were detoured by global routing
   while double-spaced (now routed at default spacing); the ECO with new cells could not patch the routed
