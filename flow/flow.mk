@@ -144,15 +144,13 @@ top-cts-repair:
 # command line stops it earlier and keeps what remains. With the crossbar placed by destination and
 # M4 and M6 at a 10% adjustment, global routing of the top ends without overflow, so a route that
 # still overflows stops here; TWR_ALLOW_CONGESTION=1 keeps the congestion for detailed routing
-# instead. Repair at global route is on: with the clock tree's placement estimates the allocator's
-# loop read -40.0 ps, and on the global routes -110.3 ps (run record Top closure). TOP_GRT_REPAIR=0
-# leaves it out.
+# instead. Repair at global route is off: in run 4 of the run record Top closure it stayed at the
+# first worst slack, the cluster-link inputs that repair cannot reach, and was stopped after 35
+# minutes on the worst fifth of the endpoints (55 minutes on all of them in run 3). TOP_GRT_REPAIR=1
+# switches it on, over TOP_GRT_TNS_PERCENT of the failing endpoints.
 TOP_ROUTE_ITERATIONS ?= 64
-TOP_GRT_REPAIR ?= 1
+TOP_GRT_REPAIR ?= 0
 TOP_GRT_ARGS ?= -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
-# Repair at global route works on the worst fifth of the failing endpoints: over all of them (run 3,
-# 256 endpoints) it was still at the first worst slack after 55 minutes, and the threshold-swap ECO
-# after routing takes the rest.
 TOP_GRT_TNS_PERCENT ?= 20
 .PHONY: top-grt top-route
 top-grt:
