@@ -54,7 +54,7 @@ region widened to fit it, it misses by 17.9 ps on 16 endpoints, against 130.5 ps
 | slice static IR (sign-off, workload power) | 0.4% | 0.186% (1.17 mV) | slice sign-off run twr_slice, 6ecca32 |
 | slice power (workload, SS) | reported | 49.5 mW (SRAMs 28.5 mW, clock 4.0 mW, leakage 1.3 mW) | slice sign-off run twr_slice, 6ecca32 |
 | slice clock | skew plan: registers within 17.5 ps of the mean | latency 362.1 ps at SS, skew 44.2 ps, port skew 23.2 ps, clock slew 36.9 ps (sign-off's clocks check passes); the 17.5 ps window is judged by the project's flat timing, which has not run on this database (at global route the registers lay 356.6 to 391.5 ps around a 375.0 ps mean, 7 of them early), **open** | slice sign-off run twr_slice, 6ecca32; runs/slice_closure.rst |
-| top timing, DRC, LVS, IR | SIGNOFF PASS | not judged: the top of the current RTL is globally routed only (0 overflow; the detailed router's first pass left 57,220 violations), so no check on extracted parasitics has run; at global route setup -65.3 ps, hold -21.7 ps at FF (flow's report), **open** | top closure run 4, 1bb5aff (runs/top_closure.rst); recorded sign-off run 39022b6 (runs/top_signoff.rst) |
+| top timing, DRC, LVS, IR | SIGNOFF PASS | not judged: the top of the current RTL is globally routed only (0 overflow; the detailed router's first two passes, on the global route before the clock-layer change, left 57,220 and 18,692 violations), so no check on extracted parasitics has run; at global route setup -65.3 ps, hold -21.7 ps at FF (flow's report), **open** | top closure run 4, 1bb5aff (runs/top_closure.rst); recorded sign-off run 39022b6 (runs/top_signoff.rst) |
 | flat timing across both levels | setup and hold >= 0, windows 17.5 / 15 / 17.5 ps | setup -54.7 ps SS, hold -86.7 ps FF; slice pins 0.9 ps; slice registers 33.1 ps, top registers 158 ps from target, **open** (top parasitics estimated) | `flat-timing`, 39022b6 |
 | APB 100 MHz, shift 100 MHz | constrained in every mode | constrained; slice sdc, constrained and exceptions checks pass | slice sign-off run, fed4802 |
 | uncertainty setup / hold | 27 / 8 ps | in every SDC | slice sign-off run, fed4802 |
@@ -80,9 +80,11 @@ typical timing view and no power model, so SRAM power is the specification's 4 m
   loop. The cluster-link inputs (u_slice*/clin_valid, -26.1 ps at global route with repair) are a budget
   split: the top's ports and the slice's pins both take 400 ps outside, so the top's input buffer and the
   derates on its trunk come out of the slice's own slack. A useful-skew step for the allocator was tried and
-  is off, because it put registers 198 ps late, beyond the 100 ps skew limit. Detailed routing converges slowly
-  (57,220 violations after the first pass, 18,692 after the second, about 45 minutes a pass at 12 threads),
-  nearly all of them on M2 to M4 inside the allocator's region at the spine's centre, which needs more area.
+  is off, because it put registers 198 ps late, beyond the 100 ps skew limit. Detailed routing of the same placement,
+  globally routed before the clock-layer change, converges slowly (57,220 violations after the first pass,
+  18,692 after the second, about 45 minutes a pass at 12 threads), nearly all of them on M2 to M4 inside the
+  allocator's region at the spine's centre, which needs more area. The database with clocks on M5 to M7 has
+  not been detail-routed.
 - The slice is signed off on the committed outline (runs/slice_closure.rst). Three causes were fixed on
   the way: the packer rows' gated clock roots, forty of them over one area, were detoured by global routing
   while double-spaced (now routed at default spacing); the ECO with new cells could not patch the routed
