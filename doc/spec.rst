@@ -1430,7 +1430,8 @@ slice s, centred under the slice's egress data pins. The multiplexer and output 
 a band centred under the ingress data pins of slice d. Each source then drives one bus of 138 bits (payload,
 last, token and bank) along the spine to the eight multiplexers, and no cut across the spine carries a bus
 twice. The eight arbiters (request masking, rotating priority, and the grant, select and priority registers)
-stand together at the centre of the spine, between the two halves of the allocator. A request runs from its
+stand at the centre of the spine, those of outputs 0 to 3 in the gap between the lower row's bands there and
+those of outputs 4 to 7 in the upper row's, below and above the allocator. A request runs from its
 queue to the arbiter in one cycle, and the registered grant runs back to the queue's pop, pointer and clock-gate
 enables in the next. With each arbiter beside its destination, both paths spanned the spine: at global route
 slice 4's request into output 7's arbiter missed setup by 133.6 ps and output 4's grant into queue 7's entry
@@ -1440,7 +1441,8 @@ for it. The spine registers between multiplexer and output register are left
 to the placer, which puts them beside their outputs. The token allocator stands at the centre of the spine.
 The APB registers, the configuration crossing and the test controller stand at the west end, next to their
 pins. The reset synchronizers are left to the placer, and the core reset register, which reaches every queue,
-output and the allocator in one cycle, is held at the centre of the spine under the allocator.
+output and the allocator in one cycle, is held at the centre of the spine under the allocator, between it
+and the lower arbiters.
 
 Each group is held by an exclusive placement region. Registers are found by name. A gate joins the queue whose
 fan-in cone alone contains it, else the arbiters if an arbiter's cone contains it, else the output whose cone
@@ -1448,11 +1450,14 @@ alone contains it. The queue is tried first because
 synthesis shares the destination decode between a queue's target register and its request to the output, and
 that decode must stay with the queue. A gate in several cones or in none, such as a bus buffer behind a head
 register, joins the group whose registers alone drive it. A band is 48 um wide and the west group 40 um, and
-each height is the group's cell area at half fill in whole rows. The allocator takes the height between the two
-rows of bands, less a channel of 2.16 um on each side for the source buses and the spine registers, and the
-width that its area needs at 40% fill. It is filled less than the bands because its cells crowd towards the two
-ends that face the slices' token pins. The boxes follow the netlist. For RTL with the registered grant they
-are:
+each height is the group's cell area at half fill in whole rows. The allocator takes one box with the height
+between the two rows of bands, less a channel of 2.16 um on each side for the source buses and the spine
+registers, and the width that its area needs at 35% fill. It is filled less than the bands because its cells
+crowd towards the two ends that face the slices' token pins. It is one box because its run logic sits at its
+centre: with the arbiters between two halves of it, legalization split that logic across the arbiters' box and
+the place loop lost 225 ps (run record Top closure, run 5). Each row's arbiters take the height of the row's
+input bands and the width that their area needs at 35% fill, centred in the gap between the bands. The boxes
+follow the netlist. For RTL with the registered grant they are:
 
 .. list-table:: Placement regions (um)
    :header-rows: 1
@@ -1472,14 +1477,19 @@ are:
      - Xs + 69.39 to Xs + 117.35
      - as the input queues
      - 6.48
-   * - arbiters of the eight outputs
-     - 1,637
-     - 282.26 to 295.27
-     - 138.24 to 169.56
-     - 31.32
+   * - arbiters of outputs 0 to 3
+     - 858
+     - 277.13 to 300.40
+     - 123.12 to 136.08
+     - 12.96
+   * - arbiters of outputs 4 to 7
+     - 779
+     - 277.94 to 299.54
+     - 171.72 to 184.68
+     - 12.96
    * - token allocator
      - 16,223
-     - 198.29 to 282.26 and 295.27 to 379.24
+     - 192.83 to 384.75
      - 138.24 to 169.56
      - 31.32
    * - core reset register
@@ -1493,8 +1503,8 @@ are:
      - 139.32 to 168.48
      - 29.16
 
-Xs is 4.32 + 145.152 * (s mod 4) for slice s. The bands and the arbiters fill their boxes to 49 to 50% and the
-allocator to 40%.
+Xs is 4.32 + 145.152 * (s mod 4) for slice s. The bands fill their boxes to 49 to 50%, and the arbiters and
+the allocator to 35%.
 The spine's middle, about 35 um high, holds the allocator at the centre and is left to the spine registers and
 to the buffers that placement and repair add elsewhere.
 

@@ -144,19 +144,21 @@ top-cts-repair:
 # command line stops it earlier and keeps what remains. With the crossbar placed by destination and
 # M4 and M6 at a 10% adjustment, global routing of the top ends without overflow, so a route that
 # still overflows stops here; TWR_ALLOW_CONGESTION=1 keeps the congestion for detailed routing
-# instead. Repair at global route is off: in run 4 of the run record Top closure it stayed at the
-# first worst slack, the cluster-link inputs that repair cannot reach, and was stopped after 35
-# minutes on the worst fifth of the endpoints (55 minutes on all of them in run 3). TOP_GRT_REPAIR=1
-# switches it on, over TOP_GRT_TNS_PERCENT of the failing endpoints.
+# instead. Repair at global route is of hold alone (top_pre_grt.tcl): in run 4 of the run record Top
+# closure setup repair there stayed at the first worst slack, the cluster-link inputs that repair
+# cannot reach, and was stopped after 35 minutes on the worst fifth of the endpoints (55 minutes on
+# all of them in run 3), and hold waits behind it. On run 4's tree, hold alone took 9 minutes, 247
+# buffers and hold from -21.7 to +0.13 ps at FF, setup unchanged. TOP_GRT_REPAIR=1 repairs both,
+# over TOP_GRT_TNS_PERCENT of the failing endpoints, and TOP_GRT_REPAIR=0 neither.
 TOP_ROUTE_ITERATIONS ?= 64
-TOP_GRT_REPAIR ?= 0
+TOP_GRT_REPAIR ?= hold
 TOP_GRT_ARGS ?= -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 TOP_GRT_TNS_PERCENT ?= 20
 .PHONY: top-grt top-route
 top-grt:
 	$(ORFS_TOP) clean_route
 	$(ORFS_TOP) $(SLICE_CORNERS) GLOBAL_ROUTE_ARGS='$(TOP_GRT_ARGS)' TNS_END_PERCENT=$(TOP_GRT_TNS_PERCENT) \
-	  SKIP_INCREMENTAL_REPAIR=$(if $(filter 1,$(TOP_GRT_REPAIR)),0,1) \
+	  SKIP_INCREMENTAL_REPAIR=$(if $(filter 1 hold,$(TOP_GRT_REPAIR)),0,1) TWR_GRT_REPAIR=$(TOP_GRT_REPAIR) \
 	  MAX_REPAIR_ANTENNAS_ITER_GRT= do-grt
 
 top-route: top-grt

@@ -247,3 +247,64 @@ few on M5 to M7. The long source buses along the spine are not the cause; the lo
 16,223 cells, packed into 2,104 um2 at 40% before the tree, repair and hold buffers, is. The next floorplan
 should give the allocator a larger region or a lower density there. The run ended with the session in its third
 pass, so no routed database, DRC, LVS or extracted timing of the top exists yet.
+
+Allocator floorplan (run 5)
+---------------------------
+
+Run 4's global routes were measured by layer over the allocator (route guides counted per 0.57 um cell against
+its tracks; the counts include pin access, so they read high, but compare like with like). The same count of
+the slice, whose detailed routing ends clean, is given for reference::
+
+  region                        M2     M3     M4     M5     M6     M7
+  allocator, west box           68%    56%    70%    45%    57%    22%
+  arbiters (between the boxes)  76%    64%    74%    34%    58%     7%
+  allocator, east box           72%    51%    67%    21%    57%     6%
+  spine west of the allocator   44%    26%    50%    19%    33%     4%
+  spine east of the allocator   49%    22%    49%    13%    18%     4%
+  slice (twr_slice, routed)     35%    36%    39%    25%    31%     0%
+
+At placement the allocator's cells stood at 37% of their boxes on average, and up to 59% next to the arbiters
+(4.32 um bins of 3_place), so the load over the allocator is its own wiring on top of the spine's through
+traffic. Three floorplans were tried from the same synthesized netlist:
+
+- Allocator at 30% in boxes that take the whole height of the spine's centre, where there are no bands
+  between output 1 and input 2 (and 5 and 6), and grow east and west into what the bands leave. Detailed
+  placement failed: 532 cells could not be placed (``DPL-0036``), all of them free cells (repair buffers of
+  the allocator and the crossbar, the source buses' wire buffers) that global placement had put in the
+  centre, x 240 to 350 um, y 125 to 150 um, where no row was left outside a fence. With 4.32 um channels
+  instead of 2.16 um, 23 cells failed the region check (``DPL-0008``) where the region's boxes abut.
+- The run-4 shape at 30% (allocator 167.56 to 279.50 and 298.08 to 410.02 um, arbiters at 35% between them):
+  placed, but WNS -166.7 ps (run 4: -116.1 ps). Before legalization the same database read +11.3 ps. Global
+  placement had put the allocator's run logic (``u_token_alloc/u_run``) in the middle, inside the arbiters'
+  box, and legalization moved it to both sides of that box: ``u_run/_257_`` from x 288.9 to 298.1 um,
+  ``u_run/_271_`` from 288.2 to 278.9 um, and the place loop through them went from 797.5 to 1,022.7 ps.
+  The arbiters' box between the halves was also the worst window of run 4's detailed routing (1,713 of the
+  first pass's violations in 8.64 um).
+- The allocator in one box at the centre and the arbiters apart from it, those of outputs 0 to 3 in the gap
+  between the lower row's bands at the centre and those of outputs 4 to 7 in the upper row's (35% fill).
+  Tried at 30% and at 35% allocator fill.
+
+==========================================  =============  ==============  ==============
+placement (3_place, slow corner, ideal)     run 4 (40%)    one box, 30%    one box, 35%
+==========================================  =============  ==============  ==============
+WNS                                         -116.1 ps      -117.9 ps       -63.2 ps
+TNS                                         -7,896.9 ps    -10,909.1 ps    -2,898.7 ps
+worst endpoint                              next_seq_q     gnt_token[7]    taken_q[18]
+==========================================  =============  ==============  ==============
+
+Each placement was then routed globally in a query session (clock nets left out, M4 and M6 at 10%), and the
+guides counted as above, as mean and 95th percentile of each layer's tracks::
+
+  region (x, y in um)                      run 4 (40%)              one box, 35%
+  allocator, 200-380 x 138-170             M2 64/130 M3 51/95       M2 62/137 M3 51/95
+                                           M4 65/84  M6 55/90       M4 65/84  M6 55/90
+  spine centre below it, 267-309 x 123-138 M2 40/68  M4 67/76       M2 51/109 M4 67/84
+  spine, 60-160 x 123-185                  M2 41/82  M4 46/76       M2 40/82  M4 46/76
+
+The allocator's fill does not move these figures: at the spine's centre M4 and M6 carry two thirds and more
+than half of their tracks with or without allocator cells below them (the centre below the allocator, free in
+run 4, reads the same), so their load is the source buses' traffic across the centre, not the allocator's own
+wiring. The one-box floorplan at 35% is kept for its timing (``allocator_fill`` 0.35 in
+``flow/scripts/top_floorplan.tcl``); it is not expected to route with fewer violations than run 4 for the
+reason of density, but its arbiters no longer sit between the allocator's halves, the worst window of run 4's
+router. Run 5 goes on from this placement to the tree (``make top-cts``).

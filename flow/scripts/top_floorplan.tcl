@@ -208,6 +208,11 @@ proc fanin_boundary { inst } {
   return $found
 }
 
+# the arbiters of the lower row's outputs (0 to 3) and of the upper row's (4 to 7)
+proc arbiter_group { port } {
+  return [expr {$port < 4 ? "arbiter_lower" : "arbiter_upper"}]
+}
+
 set registers [dict create]
 set register_group [dict create]
 foreach inst [$block getInsts] {
@@ -217,7 +222,7 @@ foreach inst [$block getInsts] {
       set side arbiter
     }
     dict lappend registers $side$port $inst
-    dict set register_group $name [expr {$side eq "arbiter" ? "arbiter" : "$side$port"}]
+    dict set register_group $name [expr {$side eq "arbiter" ? [arbiter_group $port] : "$side$port"}]
   }
 }
 
@@ -259,7 +264,7 @@ foreach inst [$block getInsts] {
   if { [llength $inputs] == 1 } {
     dict lappend members [lindex $inputs 0] $inst
   } elseif { [llength $arbiters] > 0 } {
-    dict lappend members arbiter $inst
+    dict lappend members [arbiter_group [string range [lindex $arbiters 0] 7 end]] $inst
   } elseif { [llength $outputs] == 1 } {
     dict lappend members [lindex $outputs 0] $inst
   } else {
@@ -365,25 +370,68 @@ for { set slice 0 } { $slice < 8 } { incr slice } {
 
 # The allocator takes the height between the two rows of bands, less a channel on each side for
 # the source buses and the spine registers, and the width that its area needs at that height.
-# It is filled to 40% only: its cells crowd towards the two ends that face the slices' token
-# pins, and at half fill those ends overflowed global routing across the whole spine.
+# It is filled to 35% only. At half fill its ends, where its cells crowd towards the slices'
+# token pins, overflowed global routing across the whole spine; at 40% (run 4 of the run record
+# Top closure) global routing ended without overflow, but the detailed router's second pass left
+# 18,692 violations on M2 to M4 over the allocator and the arbiters between its halves.
+# The arbiters stand apart from it, so that the allocator's run logic at its centre is not cut
+# in two: with the arbiters' box between the halves, legalization moved run-logic gates from
+# the middle, where global placement had put them, to both sides of that box, and its loop lost
+# 225 ps (-166.7 ps against +11.3 ps before legalization, at 30% fill; run 5). In one box the
+# allocator placed at -63.2 ps at 35% and -117.9 ps at 30%, and both loaded the global routes
+# over it alike (M2 62%, M4 65%, M6 55%, as at 40%), so 35% is kept.
 set bus_channel 2.16
-set allocator_fill 0.4
-# The crossbar's arbiters take the middle of that height at half fill, and the allocator the two
-# sides of them.
+set allocator_fill 0.35
 set insts [dict get $members allocator]
 set ly [expr {$lower_top + $bus_channel}]
 set uy [expr {$upper_bottom - $bus_channel}]
 set width [expr {[group_area $insts] / ($allocator_fill * ($uy - $ly))}]
-set arbiters [dict get $members arbiter]
-set arbiter_width [expr {$site_width * ceil([group_area $arbiters] / ($fill * ($uy - $ly)) / $site_width)}]
 set centre [expr {$core_lx + round(($die_ux / 2.0 - $core_lx) / $site_width) * $site_width}]
-set arbiter_lx [expr {$centre - $site_width * ceil($arbiter_width / 2.0 / $site_width)}]
-set arbiter_ux [expr {$arbiter_lx + $arbiter_width}]
-make_fence arbiter $arbiters $arbiter_lx $ly $arbiter_ux $uy
-make_fence_boxes allocator $insts [list \
-  [list [expr {$arbiter_lx - $width / 2.0}] $ly $arbiter_lx $uy] \
-  [list $arbiter_ux $ly [expr {$arbiter_ux + $width / 2.0}] $uy]]
+make_fence allocator $insts [expr {$centre - $width / 2.0}] $ly [expr {$centre + $width / 2.0}] $uy
+
+# The arbiters of each row's outputs take the height of that row's bands at the spine's centre,
+# in the gap between the bands there, at 35% fill, with a channel to the bands on each side.
+set arbiter_fill 0.35
+foreach group {arbiter_lower arbiter_upper} {
+  set insts [dict get $members $group]
+  if { $group eq "arbiter_lower" } {
+    set ly $band_bottom
+    set uy $lower_top
+  } else {
+    set ly $upper_bottom
+    set uy $band_top
+  }
+  set gap_lx $core_lx
+  set gap_ux $die_ux
+  foreach region [$block getRegions] {
+    if { ![regexp {^(input|output)_[0-9]+$} [$region getName]] } {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      set box_ly [ord::dbu_to_microns [$box yMin]]
+      set box_uy [ord::dbu_to_microns [$box yMax]]
+      if { $box_uy <= $ly || $box_ly >= $uy } {
+        continue
+      }
+      set box_lx [ord::dbu_to_microns [$box xMin]]
+      set box_ux [ord::dbu_to_microns [$box xMax]]
+      if { $box_ux <= $centre } {
+        set gap_lx [expr {max($gap_lx, $box_ux)}]
+      } elseif { $box_lx >= $centre } {
+        set gap_ux [expr {min($gap_ux, $box_lx)}]
+      } else {
+        utl::error FLW 945 "band [$region getName] covers the spine's centre"
+      }
+    }
+  }
+  set arbiter_width [expr {$site_width * ceil([group_area $insts] / ($arbiter_fill * ($uy - $ly)) / $site_width)}]
+  set lx [expr {$centre - $site_width * ceil($arbiter_width / 2.0 / $site_width)}]
+  set ux [expr {$lx + $arbiter_width}]
+  if { $lx < $gap_lx + $bus_channel || $ux > $gap_ux - $bus_channel } {
+    utl::error FLW 946 "$group needs $arbiter_width um between the bands at the centre, which leave [expr {$gap_ux - $gap_lx}] um"
+  }
+  make_fence $group $insts $lx $ly $ux $uy
+}
 
 # The core reset register drives every queue, output and the allocator, clock-gate enables
 # included, in one cycle. Left to the placer it stays by the synchronizers at the west end, so it

@@ -34,3 +34,14 @@ if { [info exists ::env(TWR_ALLOW_CONGESTION)] && [llength [info commands ::twr_
     return [::twr_global_route {*}$args]
   }
 }
+
+# Hold alone on the global routes (TOP_GRT_REPAIR=hold): setup repair there stays at the cluster-link
+# inputs, which it cannot reach, and hold waits behind it (run 4 of the run record Top closure). Hold
+# repair runs without -allow_setup_violations, so it does not push a path into a setup miss.
+if { [info exists ::env(TWR_GRT_REPAIR)] && $::env(TWR_GRT_REPAIR) eq "hold" &&
+     [llength [info commands ::twr_repair_timing_helper]] == 0 } {
+  rename ::repair_timing_helper ::twr_repair_timing_helper
+  proc ::repair_timing_helper { args } {
+    return [::twr_repair_timing_helper -hold {*}$args]
+  }
+}
