@@ -308,3 +308,58 @@ wiring. The one-box floorplan at 35% is kept for its timing (``allocator_fill`` 
 ``flow/scripts/top_floorplan.tcl``); it is not expected to route with fewer violations than run 4 for the
 reason of density, but its arbiters no longer sit between the allocator's halves, the worst window of run 4's
 router. Run 5 goes on from this placement to the tree (``make top-cts``).
+
+Run 5's tree (c8bdca3, ``make top-cts``, 27 minutes) put the slice pins at 275.7 ps slow (195.3 ps fast) against a
+target of 583.1 ps (378.1 ps), the slices in the second column (1 and 2) 16 ps after the others, and the top's
+8,837 clk registers at -6.7 to +21.3 ps from the target (clock_balance.txt). Before repair setup read -157.3 ps
+(``taken_q[18]``) and hold -78.7 ps. Setup repair (243 endpoints, 64 buffers, 102 cells resized, 9 minutes)
+ended at -2.0 ps, only the cluster-link inputs left (``u_slice6/clin_valid``, 6 endpoints, -4.5 ps in all), and
+hold repair inserted 690 buffers (run 4: 668). Legalization then took setup back to -33.2 ps and TNS -1,453.7
+ps, every class in the allocator::
+
+  CLASS   10    -33.2 u_token_alloc/... -> u_token_alloc/next_seq_q[*]$_SDFFE_PP0P_/D
+  CLASS   14    -27.5 u_token_alloc/... -> u_token_alloc/taken_q[*]$_SDFF_PP0_/D
+  CLASS   18    -26.2 u_token_alloc/... -> u_token_alloc/g_source[*].count_q[*]$_SDFF_PP0_/D
+  CLASS   60    -21.4 u_token_alloc/... -> u_token_alloc/g_source[*].place_q[*]$_SDFF_PP0_/D
+  CLASS    6     -3.7 clin_valid[*] -> u_slice*/clin_valid
+
+Cause: the cells that repair adds belong to no placement group, and legalization keeps a cell of no group out of
+every exclusive region. 1,276 buffers in the allocator's hierarchy and the 690 hold buffers were free cells, so
+each buffer that repair had put on an allocator net inside the allocator's box was moved out of it. Fix:
+``flow/scripts/join_fences.tcl``, before every legalization after placement (placement's own, after the tree's
+repair, and inside global routing's repair), adds a free cell to a group when everything that it drives is in
+that group and it stands within 20 um of the group's region; repeaters along the long buses stay free. On run
+5's tree database it joined 1,338 cells to the allocator, 11 and 6 to the arbiters and 36 to 105 to each band
+and the west group. The repair after the tree was run again from the database before repair (``make
+top-cts-repair``).
+
+With the fix (``make top-cts-repair``, 28 minutes), repair ended at -2.0 ps before legalization as before, the
+join added 1,253 cells to the allocator and 6 to 105 to each other group, and legalization kept the result::
+
+  [INFO RSZ-0032] Inserted 526 hold buffers.
+  [INFO FLW-0950] free cells joined to their fences: ... allocator 1253 ...
+  after repair
+  worst slack max -4.45
+  worst slack min -3.46
+  tns max -17.19
+
+==========================  ===============  ==========================  ==========================
+after the tree and repair   run 4            run 5, before the join      run 5, with the join
+==========================  ===============  ==========================  ==========================
+setup (SS)                  -20.5 ps         -33.2 ps                    -4.45 ps
+TNS                         -247 ps          -1,453.7 ps                 -17.2 ps
+hold (FF)                   -2.65 ps         -3.00 ps                    -3.46 ps
+hold buffers                668              690                         526
+==========================  ===============  ==========================  ==========================
+
+The only failing setup class is the cluster-link inputs (``clin_valid[*] -> u_slice*/clin_valid``, 6 endpoints,
+-4.4 ps); every allocator path passes. The cluster-link path was read in full (u_slice6/clin_valid): the
+port's input delay is taken from the register nearest the mean arrival (``u_xbar/g_output[6].spine_payload_q
+[118]``, 630.3 ps late) and the slice pin captures at 252.2 ps early. Their clock paths share the top's trunk
+down to ``clk_tap2`` (278.2 ps late, 243.2 ps early), but the report credits no clock reconvergence pessimism
+(0.0 ps) to a path whose launch is an input delay with a reference pin, so the derates on that shared trunk
+(35.0 ps) stay in the path, with the port's input buffer (20.7 ps) and the slice's view setup (80.7 ps at the
+pin). Register-to-register paths over the same trunk are credited (57.2 ps on the trunk in run 4's reports).
+The paths the other way, from the slices into the top, keep +21.3 ps (``xeg_valid`` into the arbiters) and
++46.6 ps (``tok_req_*`` into the allocator) at placement estimates, so moving the slices' clock against the top's
+registers would trade one for the other.

@@ -45,3 +45,13 @@ if { [info exists ::env(TWR_GRT_REPAIR)] && $::env(TWR_GRT_REPAIR) eq "hold" &&
     return [::twr_repair_timing_helper -hold {*}$args]
   }
 }
+
+# The cells that repair adds at global route join the fences of the cells that they drive before
+# each legalization (join_fences.tcl).
+if { [llength [info commands ::twr_detailed_placement]] == 0 } {
+  rename ::detailed_placement ::twr_detailed_placement
+  proc ::detailed_placement { args } {
+    source $::env(FLOW_SCRIPTS)/join_fences.tcl
+    return [::twr_detailed_placement {*}$args]
+  }
+}

@@ -5,6 +5,8 @@ if { [info exists ::env(TWR_SKEW_PATTERN)] && $::env(TWR_SKEW_PATTERN) ne "" } {
 }
 # hold buffers on the shift paths exceed the default fifth of the instances
 repair_timing_helper -max_buffer_percent 40
+# the cells that repair added join the fences of the cells that they drive
+source $::env(FLOW_SCRIPTS)/join_fences.tcl
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -58,6 +58,7 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_post_pdn.tcl
 # placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/top_pre_resize.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/join_fences.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export SCAN_CHAINS = clk {32 33} pclk {34}
 export PLACE_DENSITY = 0.60
