@@ -363,3 +363,56 @@ pin). Register-to-register paths over the same trunk are credited (57.2 ps on th
 The paths the other way, from the slices into the top, keep +21.3 ps (``xeg_valid`` into the arbiters) and
 +46.6 ps (``tok_req_*`` into the allocator) at placement estimates, so moving the slices' clock against the top's
 registers would trade one for the other.
+
+Global routing of run 5 (``make top-grt``, hold repair only, 31 minutes) ended without overflow: 1,483,996 um of
+wire; M2 34.6%, M4 41.5%, M6 42.5% of their resources. Repair design fixed 18 slew and 1 capacitance violations
+(28 buffers), and hold repair started from 1,501 failing endpoints and inserted 349 buffers in 15 minutes. The
+flow's report, and the same database read in a two-corner query session with ``scan_en`` at 0::
+
+  worst slack max -64.82
+  worst slack min -1.52
+  tns max -2334.18
+
+  CLASS    1    -64.8 u_token_alloc/... -> scan_out[*]
+  CLASS   39    -44.8 u_token_alloc/... -> u_token_alloc/g_source[*].place_q[*]$_SDFF_PP0_/D
+  CLASS   37    -43.2 u_xbar/... -> u_xbar/g_output[*].above_q[*]$_SDFFE_PP0P_/D
+  CLASS    6    -40.4 u_token_alloc/... -> u_token_alloc/gnt_token[*]$_SDFF_PP0_/D
+  CLASS    9    -23.8 u_xbar/... -> u_xbar/g_output[*].select_q[*]$_SDFFE_PP0P_/D
+  CLASS    4    -23.6 u_xbar/... -> u_xbar/g_input[*].g_entry[*].u_entry_gate/u_icg/ENA
+  ...
+  CLASS    4    -11.8 clin_valid[*] -> u_slice*/clin_valid
+  CLASS    3     -8.3 u_slice*/xeg_valid -> u_xbar/g_output[*].above_q[*]$_SDFFE_PP0P_/D
+  CLASS    3     -4.3 clout_ready[*] -> u_slice*/clout_ready
+
+Three causes were read from the paths:
+
+- ``scan_out[33]``: after the tree the scan reorder ended chain 33 on an allocator register
+  (``g_source[4].place_q[2]``), and the scan output's buffer was put beside that register, 290 um from the
+  port on the west edge. It drove the wire at a slew of 1,022 ps (340 ps of wire delay), and repair design at
+  global route did not buffer the port's net. Fix (``TWR_SCAN_OUT_AT_PORT`` in the top's configuration,
+  ``flow/scripts/scan_restitch.tcl``): a buffer beside the last register keeps the wire off its functional
+  net, the port's buffer stands at the port, and repair buffers the wire between them. It is in the flow for
+  the next tree; run 5's database, already in detailed routing, has the old buffer.
+- Clock latency at global route: the registers' late arrivals (slow corner, derated) spread from 620-648 ps
+  at placement estimates to 626-695 ps on the global routes (allocator 650-695 ps, arbiters 657-668 ps, input
+  queues 626-682 ps), and the slice pins from 288-305 ps to 285-320 ps. The tree was balanced on M5's
+  resistance and the clock nets are routed on M5 to M7, each sink through a via stack from M1.
+- On-chip variation between clusters: each leaf cluster carries its own chain of delay buffers from its tap
+  (``clk_tap2`` -> ``clk_pad3`` ... ``clk_pad26``, ``clk_pad176`` -> ``clk_leaf6`` on the cluster-link path
+  above), so two clusters share only the root and the first branch. On ``u_xbar/g_input[7].count_q[1]`` ->
+  ``u_xbar/g_output[4].above_q[4]`` (-43.2 ps) the launch reads 653.3 ps late and the capture 573.3 ps early,
+  with 16.0 ps of reconvergence credit: the 5% derates on some 600 ps of unshared latency cost about 45 ps on
+  every path between clusters. The request wires from queue 7 to the arbiters at the centre run at slews of
+  120 to 147 ps, and setup repair has not run on the global routes.
+
+The fix for the last cause is in the tree's structure, not in repair: the delay that brings the top's registers
+to the slices' latency should be shared, one chain from the root at the spine's centre before the top's
+clusters branch off, so that paths between the top's clusters are credited for most of their latency. It has
+not been built. Run 5's global route went on to detailed routing (12 threads) to measure the router on the new
+floorplan.
+
+The scan-output fix was tried on a copy of run 5's placement through the whole tree stage (``make top-cts``
+with ``TWR_SCAN_OUT_AT_PORT=1``): chain 33 again ends on ``u_token_alloc/g_source[4].place_q[2]``, its near
+buffer stands beside it (x 269.1 um) and the port's buffer at the west edge (x 3.1 um, sized by repair to
+BUFx4f); scan_out[32] and [34] alike. After the tree and repair that copy reads setup -4.45 ps, TNS -17.2 ps,
+hold -3.69 ps, as run 5. It has not been routed.

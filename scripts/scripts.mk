@@ -35,6 +35,15 @@ slice-picture:
 	openroad -no_init -no_splash -exit build/picture/write_def.tcl > build/picture/write_def.log
 	IN=build/picture/slice_place.def OUT=runs/slice_place.png LEFS="$(PICTURE_LEFS)" klayout -zz -r scripts/layout_picture.py
 
+# layout picture of the placed top (slices as their abstracts), for the run record
+.PHONY: top-picture
+top-picture:
+	mkdir -p build/picture
+	echo 'read_db $(TOP_RESULTS)/3_place.odb; write_def build/picture/top_place.def; exit' > build/picture/write_top_def.tcl
+	openroad -no_init -no_splash -exit build/picture/write_top_def.tcl > build/picture/write_top_def.log
+	IN=build/picture/top_place.def OUT=runs/top_place.png LEFS="$(PICTURE_LEFS) $(SLICE_RESULTS)/twr_slice.lef" \
+	  WIDTH=900 HEIGHT=480 klayout -zz -r scripts/layout_picture.py
+
 # layout pictures of the routed levels from their GDS
 .PHONY: final-pictures
 final-pictures:

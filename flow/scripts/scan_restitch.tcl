@@ -143,9 +143,29 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
     $out_port connect $port_net
     set port_buf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_${chain}_buf"]
     lassign [[$last_new findITerm QN] getAvgXY] ok bx by
+    set source_net [[$last_new findITerm QN] getNet]
+    if { [info exists ::env(TWR_SCAN_OUT_AT_PORT)] && $::env(TWR_SCAN_OUT_AT_PORT) } {
+      # The last flop may stand far from its port (in run 5 of the top, an allocator register 290
+      # um from scan_out[33] on the west edge, whose buffer beside the flop drove the wire at a
+      # slew of 1,022 ps, -64.8 ps at global route). A buffer beside the flop keeps the long wire
+      # off the flop's functional net, and the port's buffer stands at the port; repair buffers
+      # the wire between them.
+      set near_buf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_${chain}_near"]
+      $near_buf setLocation $bx $by
+      $near_buf setPlacementStatus PLACED
+      set wire_net [odb::dbNet_create $block "scan_out_${chain}_wire"]
+      [$near_buf findITerm A] connect $source_net
+      [$near_buf findITerm Y] connect $wire_net
+      set source_net $wire_net
+      set core [$block getCoreArea]
+      set pin_box [$out_port getBBox]
+      set margin [ord::microns_to_dbu 2.0]
+      set bx [expr {max([$core xMin] + $margin, min([$core xMax] - $margin, ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
+      set by [expr {max([$core yMin] + $margin, min([$core yMax] - $margin, ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
+    }
     $port_buf setLocation $bx $by
     $port_buf setPlacementStatus PLACED
-    [$port_buf findITerm A] connect [[$last_new findITerm QN] getNet]
+    [$port_buf findITerm A] connect $source_net
     [$port_buf findITerm Y] connect $port_net
     puts $restitch_report "chain $chain clock $clock length [llength $new_order] leaf groups [dict size $groups] last [$last_new getName]"
   }

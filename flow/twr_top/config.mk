@@ -61,6 +61,8 @@ export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/top_pre_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/join_fences.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export SCAN_CHAINS = clk {32 33} pclk {34}
+# the scan outputs' buffers stand at their ports (scan_restitch.tcl)
+export TWR_SCAN_OUT_AT_PORT = 1
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
 

@@ -17,7 +17,7 @@ bank 1 in the east column, logic and routing between them.
 **The slice is signed off; the top is not.** `signoff run signoff/twr_slice.toml` on the routed slice
 after its threshold-swap ECO gives SIGNOFF PASS (run twr_slice at 6ecca32, figures in runs/signoff.csv), and
 again after a rebuild from a clean folder at cdd5c6e with the same figures. The top of the current RTL has been
-placed, given its clock tree and globally routed without overflow (runs/top_closure.rst, run 4), but it has not
+placed, given its clock tree and globally routed without overflow (runs/top_closure.rst, run 5), but it has not
 finished detailed routing, and its recorded sign-off run (runs/top_signoff.rst) is the first pass's, on global
 routes only. `signoff/pending` lists every check that is not met, with its figure.
 
@@ -54,7 +54,7 @@ region widened to fit it, it misses by 17.9 ps on 16 endpoints, against 130.5 ps
 | slice static IR (sign-off, workload power) | 0.4% | 0.186% (1.17 mV) | slice sign-off run twr_slice, 6ecca32 |
 | slice power (workload, SS) | reported | 49.5 mW (SRAMs 28.5 mW, clock 4.0 mW, leakage 1.3 mW) | slice sign-off run twr_slice, 6ecca32 |
 | slice clock | skew plan: registers within 17.5 ps of the mean | latency 362.1 ps at SS, skew 44.2 ps, port skew 23.2 ps, clock slew 36.9 ps (sign-off's clocks check passes); the 17.5 ps window is judged by the project's flat timing, which has not run on this database (at global route the registers lay 356.6 to 391.5 ps around a 375.0 ps mean, 7 of them early), **open** | slice sign-off run twr_slice, 6ecca32; runs/slice_closure.rst |
-| top timing, DRC, LVS, IR | SIGNOFF PASS | not judged: the top of the current RTL is globally routed only (0 overflow; the detailed router's first two passes, on the global route before the clock-layer change, left 57,220 and 18,692 violations), so no check on extracted parasitics has run; at global route setup -65.3 ps, hold -21.7 ps at FF (flow's report), **open** | top closure run 4, 1bb5aff (runs/top_closure.rst); recorded sign-off run 39022b6 (runs/top_signoff.rst) |
+| top timing, DRC, LVS, IR | SIGNOFF PASS | not judged: the top of the current RTL is globally routed (0 overflow, 1,483,996 um) and in detailed routing, so no check on extracted parasitics has run; after the tree and repair setup -4.45 ps (cluster-link inputs only), hold -3.46 ps; at global route setup -64.8 ps, hold -1.52 ps at FF (flow's report), **open** | top closure run 5, d5607ee (runs/top_closure.rst); recorded sign-off run 39022b6 (runs/top_signoff.rst) |
 | flat timing across both levels | setup and hold >= 0, windows 17.5 / 15 / 17.5 ps | setup -54.7 ps SS, hold -86.7 ps FF; slice pins 0.9 ps; slice registers 33.1 ps, top registers 158 ps from target, **open** (top parasitics estimated) | `flat-timing`, 39022b6 |
 | APB 100 MHz, shift 100 MHz | constrained in every mode | constrained; slice sdc, constrained and exceptions checks pass | slice sign-off run, fed4802 |
 | uncertainty setup / hold | 27 / 8 ps | in every SDC | slice sign-off run, fed4802 |
@@ -72,19 +72,23 @@ typical timing view and no power model, so SRAM power is the specification's 4 m
 
 ## Open items
 
-- The top of the current RTL is not detail-routed (runs/top_closure.rst). Its floorplan places the arbiters
-  at the spine's centre between the allocator's halves and the east-column slices' scan ports at the east end;
-  the allocator has a leaf cluster of its own, and clock nets are routed on M5 to M7. After the tree and repair
-  it reads setup -20.5 ps and hold -2.65 ps with 668 hold buffers (placement estimates), and on global routes
-  without repair setup -65.3 ps and hold -21.7 ps. The worst setup class is the allocator's place and next-id
-  loop. The cluster-link inputs (u_slice*/clin_valid, -26.1 ps at global route with repair) are a budget
-  split: the top's ports and the slice's pins both take 400 ps outside, so the top's input buffer and the
-  derates on its trunk come out of the slice's own slack. A useful-skew step for the allocator was tried and
-  is off, because it put registers 198 ps late, beyond the 100 ps skew limit. Detailed routing of the same placement,
-  globally routed before the clock-layer change, converges slowly (57,220 violations after the first pass,
-  18,692 after the second, about 45 minutes a pass at 12 threads), nearly all of them on M2 to M4 inside the
-  allocator's region at the spine's centre, which needs more area. The database with clocks on M5 to M7 has
-  not been detail-routed.
+- The top of the current RTL is not detail-routed (runs/top_closure.rst, run 5). Its floorplan places the
+  allocator in one box at the spine's centre at 35% fill, the arbiters of each row's outputs in the gap between
+  that row's bands at the centre, and the east-column slices' scan ports at the east end; the allocator has a
+  leaf cluster of its own, clock nets are routed on M5 to M7, and cells that repair adds join the fence of the
+  cells that they drive. After the tree and repair it reads setup -4.45 ps and hold -3.46 ps with 526 hold
+  buffers (placement estimates); on global routes, with hold repaired there (349 buffers), setup -64.8 ps and
+  hold -1.52 ps. The worst setup path is a scan output whose buffer stood 290 um from its port (fixed in the
+  flow for the next tree); then the allocator (-44.8 ps) and the requests into the arbiters (-43.2 ps), where
+  the 5% derates on some 600 ps of clock latency that two leaf clusters do not share cost about 45 ps a path.
+  The next tree should share the delay that brings the top's registers to the slices' latency, one chain from
+  the root before the top's clusters branch off. The cluster-link inputs (u_slice*/clin_valid, -11.8 ps at
+  global route) get no reconvergence credit, because their launch is an input delay with a reference pin; the
+  35 ps of derates on the shared trunk, the port's input buffer and the slice's 80.7 ps view setup remain in
+  the path. A useful-skew step for the allocator was tried and is off, because it put registers 198 ps late,
+  beyond the 100 ps skew limit. Run 4's detailed routing (57,220 violations after the first pass, 18,692 after
+  the second) was concentrated over the allocator and the arbiters between its halves; run 5's detailed routing
+  is recorded pass by pass in the run record.
 - The slice is signed off on the committed outline (runs/slice_closure.rst). Three causes were fixed on
   the way: the packer rows' gated clock roots, forty of them over one area, were detoured by global routing
   while double-spaced (now routed at default spacing); the ECO with new cells could not patch the routed
