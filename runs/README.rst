@@ -47,6 +47,7 @@ top_closure, 1            global route        -43.3 / -110.3        -11,996     
 top_closure, 2            global route        -45.0 / -61.1         -901        +1.38      0         not run  not recorded
 top_closure, 3 (skew)     clock tree          -32.7                 -728        -2.65      not run   not run  not recorded
 top_closure, 4            global route        -20.5 / -65.3         -4,935      -21.7      0         57,220   not recorded
+top_closure, 5            global route        -4.45 / -64.8         -2,334      -1.52      0         62,100   not recorded
 slice_closure, rebuild    sign-off            +14.2 (extracted)     0           +2.0       0         0        5,934
 ========================  ==================  ====================  ==========  =========  ========  =======  ==============
 
@@ -93,5 +94,6 @@ The top_closure rows are the top of the current RTL (runs/top_closure.rst): WNS 
 estimates, then at global route (run 1 and run 4 without repair, run 2 with it), TNS and hold at the last stage
 named, hold at FF from the flow's two-corner session. Their DRC figure is the detailed router's count after its
 first pass; neither run finished routing. Run 4's global route is the one with clock nets on M5 to M7, and its
-router count is of the same placement with clocks on any layer. slice_closure, rebuild is the slice built again
+router count is of the same placement with clocks on any layer. Run 5 (allocator in one box, arbiters by row,
+d5607ee) repairs hold at global route; its router count after the second pass was 19,975. slice_closure, rebuild is the slice built again
 from a clean folder and signed off (cdd5c6e).

@@ -416,3 +416,23 @@ with ``TWR_SCAN_OUT_AT_PORT=1``): chain 33 again ends on ``u_token_alloc/g_sourc
 buffer stands beside it (x 269.1 um) and the port's buffer at the west edge (x 3.1 um, sized by repair to
 BUFx4f); scan_out[32] and [34] alike. After the tree and repair that copy reads setup -4.45 ps, TNS -17.2 ps,
 hold -3.69 ps, as run 5. It has not been routed.
+
+Detailed routing of run 5 (12 threads, ``make top-droute``)::
+
+  [INFO DRT-0199]   Number of violations = 62100.
+  [INFO DRT-0267] cpu time = 07:50:40, elapsed time = 00:44:15, memory = 18662.96 (MB), peak = 22051.93 (MB)
+  [INFO DRT-0199]   Number of violations = 19975.
+  [INFO DRT-0267] cpu time = 08:10:10, elapsed time = 00:48:36, memory = 19218.72 (MB), peak = 23562.93 (MB)
+
+Run 4's database, globally routed again with clocks on M5 to M7 and hold repaired there, was routed beside it
+for its first pass (10 threads) and left 57,884. Run 5's second pass, counted by 50 x 20 um window
+(``5_route_drc.rpt-1.rpt``), again puts the violations at the spine's centre, x 200 to 350 um over its whole
+height (the six worst windows 1,100 to 1,766 each), on M2 to M4: end-of-line keep-out 7,433 (M2 2,955, M4
+2,879), spacing 5,185 (M3 3,248), shorts 3,621 (M4 1,850). The new floorplan changed neither the count nor the
+place, which agrees with the guide counts above: the load at the centre is the source buses' traffic across
+it on M4 and M6 with the allocator's and the arbiters' local wiring under it, and it does not depend on the
+allocator's fill or on where the arbiters stand. The next step is in the spine's cross-section at the
+centre, not in the allocator's box: the spine height's derivation (specification, Spine height) counts 1,626
+wires across the centre against 32.34 tracks per um after a 25% adjustment, while global routing was allowed
+90% of M4 and M6 there. The run was stopped in its third pass when the session ended; no routed top database
+exists yet.

@@ -54,7 +54,7 @@ region widened to fit it, it misses by 17.9 ps on 16 endpoints, against 130.5 ps
 | slice static IR (sign-off, workload power) | 0.4% | 0.186% (1.17 mV) | slice sign-off run twr_slice, 6ecca32 |
 | slice power (workload, SS) | reported | 49.5 mW (SRAMs 28.5 mW, clock 4.0 mW, leakage 1.3 mW) | slice sign-off run twr_slice, 6ecca32 |
 | slice clock | skew plan: registers within 17.5 ps of the mean | latency 362.1 ps at SS, skew 44.2 ps, port skew 23.2 ps, clock slew 36.9 ps (sign-off's clocks check passes); the 17.5 ps window is judged by the project's flat timing, which has not run on this database (at global route the registers lay 356.6 to 391.5 ps around a 375.0 ps mean, 7 of them early), **open** | slice sign-off run twr_slice, 6ecca32; runs/slice_closure.rst |
-| top timing, DRC, LVS, IR | SIGNOFF PASS | not judged: the top of the current RTL is globally routed (0 overflow, 1,483,996 um) and in detailed routing, so no check on extracted parasitics has run; after the tree and repair setup -4.45 ps (cluster-link inputs only), hold -3.46 ps; at global route setup -64.8 ps, hold -1.52 ps at FF (flow's report), **open** | top closure run 5, d5607ee (runs/top_closure.rst); recorded sign-off run 39022b6 (runs/top_signoff.rst) |
+| top timing, DRC, LVS, IR | SIGNOFF PASS | not judged: the top of the current RTL is globally routed (0 overflow, 1,483,996 um) and not detail-routed (19,975 violations after the router's second pass), so no check on extracted parasitics has run; after the tree and repair setup -4.45 ps (cluster-link inputs only), hold -3.46 ps; at global route setup -64.8 ps, hold -1.52 ps at FF (flow's report), **open** | top closure run 5, d5607ee (runs/top_closure.rst); recorded sign-off run 39022b6 (runs/top_signoff.rst) |
 | flat timing across both levels | setup and hold >= 0, windows 17.5 / 15 / 17.5 ps | setup -54.7 ps SS, hold -86.7 ps FF; slice pins 0.9 ps; slice registers 33.1 ps, top registers 158 ps from target, **open** (top parasitics estimated) | `flat-timing`, 39022b6 |
 | APB 100 MHz, shift 100 MHz | constrained in every mode | constrained; slice sdc, constrained and exceptions checks pass | slice sign-off run, fed4802 |
 | uncertainty setup / hold | 27 / 8 ps | in every SDC | slice sign-off run, fed4802 |
@@ -86,9 +86,10 @@ typical timing view and no power model, so SRAM power is the specification's 4 m
   global route) get no reconvergence credit, because their launch is an input delay with a reference pin; the
   35 ps of derates on the shared trunk, the port's input buffer and the slice's 80.7 ps view setup remain in
   the path. A useful-skew step for the allocator was tried and is off, because it put registers 198 ps late,
-  beyond the 100 ps skew limit. Run 4's detailed routing (57,220 violations after the first pass, 18,692 after
-  the second) was concentrated over the allocator and the arbiters between its halves; run 5's detailed routing
-  is recorded pass by pass in the run record.
+  beyond the 100 ps skew limit. Detailed routing converges slowly on both floorplans (run 4: 57,220 violations after the first pass,
+  18,692 after the second; run 5: 62,100 and 19,975, about 45 minutes a pass at 12 threads), at the spine's
+  centre on M2 to M4, where the source buses load M4 and M6 whatever the allocator's fill: the next step is the
+  spine's cross-section at the centre.
 - The slice is signed off on the committed outline (runs/slice_closure.rst). Three causes were fixed on
   the way: the packer rows' gated clock roots, forty of them over one area, were detoured by global routing
   while double-spaced (now routed at default spacing); the ECO with new cells could not patch the routed
