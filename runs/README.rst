@@ -47,7 +47,12 @@ top_closure, 1            global route        -43.3 / -110.3        -11,996     
 top_closure, 2            global route        -45.0 / -61.1         -901        +1.38      0         not run  not recorded
 top_closure, 3 (skew)     clock tree          -32.7                 -728        -2.65      not run   not run  not recorded
 top_closure, 4            global route        -20.5 / -65.3         -4,935      -21.7      0         57,220   not recorded
+top_closure, 5 tall box   detailed placement  failed (DPL-0036)     not timed   not timed  not run   not run  not recorded
+top_closure, 5 split 30%  detailed placement  -166.7                -21,639     +6.89      not run   not run  not recorded
+top_closure, 5 box 30%    detailed placement  -117.9                -10,909     +7.73      not run   not run  not recorded
+top_closure, 4 hold GRT   global route        -65.3                 -4,976      +0.13      0         57,884   not recorded
 top_closure, 5            global route        -4.45 / -64.8         -2,334      -1.52      0         62,100   not recorded
+top_closure, 5 scan copy  clock tree          -4.45                 -17.2       -3.69      not run   not run  not recorded
 slice_closure, rebuild    sign-off            +14.2 (extracted)     0           +2.0       0         0        5,934
 ========================  ==================  ====================  ==========  =========  ========  =======  ==============
 
@@ -95,5 +100,9 @@ estimates, then at global route (run 1 and run 4 without repair, run 2 with it),
 named, hold at FF from the flow's two-corner session. Their DRC figure is the detailed router's count after its
 first pass; neither run finished routing. Run 4's global route is the one with clock nets on M5 to M7, and its
 router count is of the same placement with clocks on any layer. Run 5 (allocator in one box, arbiters by row,
-d5607ee) repairs hold at global route; its router count after the second pass was 19,975. slice_closure, rebuild is the slice built again
+d5607ee) repairs hold at global route; its router count after the second pass was 19,975. The three rows before it are
+run 5's floorplan trials at placement (allocator boxes over the spine's whole centre height, which left 532
+free cells unplaced; the run-4 shape at 30%; one box at 30%), with hold before repair; run 4 hold GRT is run
+4's tree routed again globally with hold repair at global route, its router count after the first pass; run 5
+scan copy is run 5's placement through the tree with the scan outputs' buffers at their ports (116a419). slice_closure, rebuild is the slice built again
 from a clean folder and signed off (cdd5c6e).
