@@ -3,6 +3,11 @@ set pclk_period 10000
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period $pclk_period [get_ports pclk]
 
+# The slice's timing view has no transition limit on its pins, so repair left the nets into the
+# slices unbuffered (3.2 ns at slice 7's mbist_start after placement). The cell library's 320 ps
+# is held there too.
+set_max_transition 320 [current_design]
+
 # test_mode, scan_en and mbist_en stay free here, so that the flow repairs shift and bist paths too
 
 # the flow reads a copy of this file from its results folder, so the shared part is found from the project root

@@ -54,18 +54,18 @@ for sign-off at the chip.
 Physical interface
 ==================
 
-.. list-table:: Outline (first pass, ``make outline``)
+.. list-table:: Outline
    :header-rows: 1
 
    * - level
      - die, um
      - core, um
    * - ``twr_top``
-     - 503.280 x 286.880
-     - 501.120 x 284.580
+     - 577.584 x 329.888
+     - 575.424 x 327.728
    * - ``twr_slice``
-     - 114.912 x 109.080
-     - 112.752 x 106.920
+     - 133.488 x 117.720
+     - 131.328 x 115.560
 
 Signal pins of the top, by edge and layer (first pass, top final database):
 
@@ -366,7 +366,7 @@ The grid ECO adds straps of the same widths between the existing pairs over each
 M7 at the top, with their via stacks.
 
 The chip must place bumps on the block's 50 um lattice, starting 25 um from the lower-left die corner, VDD and VSS
-in a checkerboard with VDD at (25, 25), each a 20 um pad on M9: 30 bumps a rail. The sign-off configuration of the
+in a checkerboard with VDD at (25, 25), each a 20 um pad on M9: 33 bumps a rail. The sign-off configuration of the
 top lists their centres. The grid was sized for that lattice and no other feed.
 
 .. list-table:: Power at SS

@@ -1416,10 +1416,10 @@ tracks (0.192 um) per bit, the bus spans 98.3 um of the 117.72 um edge.
 Top
 ---
 
-The top is 577.584 x 308.0 um, with its core 1.08 um inside the die edge. Slices 0 to 3 form the lower row
+The top is 577.584 x 329.888 um, with its core 1.08 um inside the die edge. Slices 0 to 3 form the lower row
 from west to east in R0 and slices 4 to 7 the upper row in MX, 11.664 um apart. The slice is 133.488 x 117.72 um,
-so the rows are 4 * 133.488 + 3 * 11.664 = 568.944 um wide and, with the 63.856 um spine, 2 * 117.72 + 63.856 =
-299.296 um high. Margins of 4.32 um (west and east) and 4.352 um (south and north) hold the port buffers. Slice
+so the rows are 4 * 133.488 + 3 * 11.664 = 568.944 um wide and, with the 85.744 um spine, 2 * 117.72 + 85.744 =
+321.184 um high. Margins of 4.32 um (west and east) and 4.352 um (south and north) hold the port buffers. Slice
 origins lie on the 0.432 um grid of sites and M5 tracks in x and on the M6 track grid in y in both orientations,
 so every slice pin lands on a track. Rows exist only in the spine and in the margins, and the channels carry
 only the return buses as straight wires.
@@ -1470,7 +1470,7 @@ follow the netlist. For RTL with the registered grant they are:
    * - input queue s
      - 1,615 to 1,755
      - Xs + 14.63 to Xs + 62.59
-     - up from 123.12 (lower row), down from 184.68 (upper row)
+     - up from 123.12 (lower row), down from 206.55 (upper row)
      - 12.96 to 13.23
    * - output d
      - 932 to 934
@@ -1485,13 +1485,13 @@ follow the netlist. For RTL with the registered grant they are:
    * - arbiters of outputs 4 to 7
      - 779
      - 277.94 to 299.54
-     - 171.72 to 184.68
+     - 193.59 to 206.55
      - 12.96
    * - token allocator
      - 16,223
-     - 192.83 to 384.75
-     - 138.24 to 169.56
-     - 31.32
+     - 232.31 to 345.28
+     - 138.24 to 191.43
+     - 53.19
    * - core reset register
      - 1
      - 286.79 to 290.79
@@ -1500,12 +1500,12 @@ follow the netlist. For RTL with the registered grant they are:
    * - APB, configuration crossing, test controller
      - 3,219
      - 1.08 to 41.04
-     - 139.32 to 168.48
+     - 150.39 to 179.55
      - 29.16
 
 Xs is 4.32 + 145.152 * (s mod 4) for slice s. The bands fill their boxes to 49 to 50%, and the arbiters and
 the allocator to 35%.
-The spine's middle, about 35 um high, holds the allocator at the centre and is left to the spine registers and
+The spine's middle, about 57 um high, holds the allocator at the centre and is left to the spine registers and
 to the buffers that placement and repair add elsewhere.
 
 Spine height
@@ -1572,18 +1572,18 @@ allocator. The spine's horizontal tracks are on M2, M4 and M6:
 One M2 track in each row lies under the follow-pin rail. The VDD and VSS straps on M6 (0.288 um wide, 0.096 um
 apart, every 2.7 um) cover 12 of the 42.2 tracks of each pitch. Pin access is allowed half of M2 in the spine's
 rows, and the 25% is the platform's routing adjustment. A cut may use at most 80% of what is left, 25.87 wires
-per um, so the cut between columns 0 and 1 needs 1,652 / 25.87 = 63.85 um. The spine is 63.856 um, the lowest
-height above that at which the upper row's origin stays on the M6 track grid. For the 117.72 um slice that is
-a spine height of 0.048 um above a multiple of 0.064 um.
+per um, so the cut between columns 0 and 1 needs 1,652 / 25.87 = 63.85 um. The allocator stands across the
+centre, and with its own nets the worst cut through it carries 1,626 + 592 = 2,218 wires, which need
+2,218 / 25.87 = 85.74 um. The spine is 85.744 um, the lowest height above that at which the upper row's origin
+stays on the M6 track grid. For the 117.72 um slice that is a spine height of 0.048 um above a multiple of
+0.064 um.
 
-The cuts through the allocator do not meet that rule. With its own nets the worst of them carries 1,626 + 592 =
-2,218 wires, which would need a spine of 85.7 um. A spine of 85.744 um was placed once. The placer spread the
-crossbar's bus buffers and spine registers over the free middle of the taller spine, and the cuts carried more
-wires than before, so the spine keeps the crossbar's height. Global routing of the top instead gives M4 and M6
-an adjustment of 10%, which adds 4.8 tracks in each um of spine height. The long straight runs of the source
-buses on those layers need fewer spare tracks than the local wiring that the platform's 25% provides for. With
-it the top routes globally after its clock tree without overflow, where 25% left 2,723 units after five rounds
-and 15% left 8 units after 25 (run record Top floorplan for the larger slice).
+A spine of 63.856 um, sized for the cut between columns 0 and 1 alone, routed globally only with M4 and M6 at an
+adjustment of 10% (25% left 2,723 units of overflow after five rounds and 15% left 8 units after 25). The
+detailed router then left 18,692 and 19,975 violations after two passes, all at the spine's centre on M2 to M4
+(run record Top closure, runs 4 and 5). A spine of 85.744 um placed before the crossbar had placement regions
+let the placer spread bus buffers and spine registers over its free middle. The regions now hold the queues,
+the outputs, the arbiters and the allocator, and global routing uses the platform's 25% on every layer.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -1604,7 +1604,7 @@ and 15% left 8 units after 25 (run record Top floorplan for the larger slice).
        ``scan_out`` of slices 2, 3, 6 and 7
 
 The return-bus pins line up with the slice bits, so each bus crosses every channel as straight wires. The spine band
-of the west edge carries 127 pins and that of the east edge 32, in 59.9 um each. A slice's chains leave at the
+of the west edge carries 127 pins and that of the east edge 32, in 81.7 um each. A slice's chains leave at the
 nearer end of the spine: from the west edge, slice 7's shift input spanned the die and missed setup by 158.1 ps at
 global route (run record Top floorplan for the larger slice, run 5). The top has 4,304 signal pins.
 
@@ -1612,12 +1612,12 @@ Clock tree
 ==========
 
 The clock pin sits in the middle of the north edge, over the channel between slices 5 and 6. An input buffer
-beside the pin drives one wire down the channel, about 154 um, to the root buffer at the spine's centre. The
+beside the pin drives one wire down the channel, about 165 um, to the root buffer at the spine's centre. The
 channel has no rows, so that wire carries no repeater. From the root an H-tree of equal arms runs along the
 spine's centre line: one column pitch (145.2 um) to a branch buffer at the middle of each half-row, and half a pitch
 (72.6 um) on to a tap at each column centre. Each tap drives the two slice ``clk`` pins above and below it, half a
-spine (about 32 um) away, and one column buffer for the top's leaf clusters beside those two slices. Every slice
-pin is therefore about 404 um of wire and four buffers from the clock pin.
+spine (about 43 um) away, and one column buffer for the top's leaf clusters beside those two slices. Every slice
+pin is therefore about 426 um of wire and four buffers from the clock pin.
 
 .. list-table:: Clock tree levels
    :header-rows: 1
@@ -1770,11 +1770,11 @@ SRAM M4 power pins, and M6 horizontal straps, which are the slice's power pins. 
 whole die, joining the slice M6 pins and the spine grid, and M8 and M9 straps that carry only power from the bumps.
 
 Bumps sit on a 50 um grid starting 25 um from the lower-left die corner, VDD and VSS in a checkerboard, each a
-20 um pad on M9. The 500 x 290 um die has 10 x 6 = 60 sites, 30 per rail, so each rail has one bump for every
-5,000 um2 (4,833 um2 on this die).
+20 um pad on M9. The 577.584 x 329.888 um die has 11 x 6 = 66 sites, 33 per rail, so each rail has one bump for
+every 5,000 um2 of the lattice (5,774 um2 on this die, whose north and east strips are narrower than a pitch).
 
 Each macro counts 4 mW (estimate, the models carry no power). A slice's four macros draw 16 mW over 11,872 um2,
-1.35 W/mm2, and the 32 macros draw 128 mW, 203 mA at 0.63 V or 6.8 mA per VDD bump before any logic. Logic power
+1.35 W/mm2, and the 32 macros draw 128 mW, 203 mA at 0.63 V or 6.2 mA per VDD bump before any logic. Logic power
 comes from the bench's sustained run.
 
 The static drop limit is 3% per rail at 1.25 times virus power, in every slice and the top. The levels' drops add,

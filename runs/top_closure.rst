@@ -436,3 +436,63 @@ centre, not in the allocator's box: the spine height's derivation (specification
 wires across the centre against 32.34 tracks per um after a 25% adjustment, while global routing was allowed
 90% of M4 and M6 there. The run was stopped in its third pass when the session ended; no routed top database
 exists yet.
+
+Run 6: the spine at the height of the allocator's cut
+-----------------------------------------------------
+
+Runs 4 and 5 route globally only with M4 and M6 at a 10% adjustment, and both leave about 20,000 violations at
+the spine's centre after the router's second pass. The specification's derivation of the spine height counts
+2,218 wires across the worst cut through the allocator, which need 85.74 um at the platform's 25% adjustment
+and 80% use, and the spine had been held at 63.856 um, the height for the cut between columns 0 and 1. Run 6
+takes the spine to 85.744 um (die 577.584 x 329.888 um) and global routing back to the platform's 25% on every
+layer (``TWR_SPINE_ADJUSTMENT``). The bands and arbiters keep their boxes at the slice edges; the allocator's
+box takes the height between the bands, 232.31-345.28 x 138.24-191.43 um (53.19 um high, 35%).
+
+Timing-driven global placement, as in every earlier run, came out at -757.0 ps after placement::
+
+  u_token_alloc/_18503_ (OA31x2, x 309.4 um)
+    -> wire47680 (x 350.6) -> wire47679 (x 438.1) -> place37027 (x 530.5) -> wire47671 (x 434.8)
+    -> u_token_alloc/_18504_ (NAND2x1, x 318.6)
+
+Both ends of that net stand in the allocator's box (x 232 to 345 um). The buffers that the timing-driven
+placer adds (``place*``) belong to no group, so the exclusive regions keep them out of every box, and the
+allocator's own nets ran out to x 530 um and back. Placement without the timing-driven mode
+(``GPL_TIMING_DRIVEN = 0`` in the top's configuration) leaves buffering to repair after global placement,
+whose buffers join their fences before legalization (``join_fences.tcl``).
+
+That placement left the nets into the slices unbuffered: repair found no slew limit at the slice's pins, whose
+view has none, and slice 7's ``mbist_start`` arrived with a 3.2 ns slew (-441.7 ps). The setup repair after the
+tree then worked through the config and test nets one endpoint at a time (-85.6 ps at ``u_slice3/cfg_capacity[14]``
+after 290 rounds) and was stopped. The flow SDC now holds the library's 320 ps at every pin
+(``set_max_transition 320 [current_design]``). Placement again from the global placement's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - WNS (ps)
+     - TNS (ps)
+     - worst
+   * - run 5 (63.856 um spine, timing-driven)
+     - -63.2
+     - -2,898.7
+     - allocator ``taken_q[18]``
+   * - run 6, timing-driven
+     - -757.0
+     - -164,349
+     - allocator ``gnt_token[3]``, buffers outside the box
+   * - run 6, not timing-driven
+     - -441.7
+     - -10,681
+     - ``u_slice7/mbist_start``, unbuffered
+   * - run 6, not timing-driven, 320 ps at the slice pins
+     - -118.2
+     - -7,090.9
+     - allocator ``g_source[3].place_q[0]``, 22 levels of logic
+
+The tree (``make top-cts``, 51 minutes, of which 35 in repair) put the slice pins at 289.3 ps slow (210.9 ps fast)
+against a target of 596.7 ps (393.6 ps) and the top's 8,837 clk registers at -14.2 to +25.3 ps from it; both are
+14 ps later than in run 5, for the longer wire from the clock pin and the taller spine. Before repair setup read
+-241.1 ps and hold -96.5 ps. Setup repair (270 endpoints, 35 minutes against 9 in run 5) ended at -13.2 ps, with
+only the cluster-link inputs left (``u_slice6/clin_valid``, 12 endpoints, -45.5 ps in all), and hold repair
+inserted 729 buffers. After legalization setup reads -16.4 ps (TNS -152.1 ps) and hold -24.9 ps.

@@ -1,11 +1,10 @@
 # horizontal capacity of the spine
-# The spine's horizontal wires are mostly long straight runs of the source buses on M4 and M6, with
-# few vias, so those layers keep 10% of their tracks spare, not the platform's 25%. With 25% the
-# cuts through the allocator ended five rounds with 2,723 units of overflow, and with 15% 8 units
-# were left after 25 rounds, all at the allocator's west edge. M2 keeps 25%, because pin access
-# takes much of it.
-set_global_routing_layer_adjustment M4 0.10
-set_global_routing_layer_adjustment M6 0.10
+# The spine's height is derived for the platform's 25% adjustment (TWR_SPINE_ADJUSTMENT). The 63.856 um
+# spine routed globally only with 10% on M4 and M6 (25% left 2,723 units of overflow after five
+# rounds, 15% 8 units after 25), and the detailed router then left about 20,000 violations at the
+# spine's centre after two passes.
+set_global_routing_layer_adjustment M4 $::env(TWR_SPINE_ADJUSTMENT)
+set_global_routing_layer_adjustment M6 $::env(TWR_SPINE_ADJUSTMENT)
 
 # Clock nets stay on M5 to M7, whose resistance the tree and its balance assumed (set_wire_rc -clock
 # -layer M5). Routed on any layer, the gate driver of the allocator's cluster and one branch arm came

@@ -38,15 +38,15 @@ export TWR_DFF_LIB = $(WC_NLDM_DFF_LIB_FILE)
 export CLOCK_GATE_MIN_FLOPS = 8
 
 # floorplan
-# Two rows of four slices with 11.664 um channels and a 63.856 um spine. The slice origins sit on
+# Two rows of four slices with 11.664 um channels and an 85.744 um spine. The slice origins sit on
 # the 0.432 um grid of sites and M5 tracks in x, and on the M6 track grid in y for both orientations,
 # which holds for a spine 0.048 um above a multiple of 0.064 um.
-export DIE_AREA = 0 0 577.584 308.0
-export CORE_AREA = 1.08 1.08 576.504 306.92
+export DIE_AREA = 0 0 577.584 329.888
+export CORE_AREA = 1.08 1.08 576.504 328.808
 export TOP_MARGIN_X = 4.32
 export TOP_MARGIN_Y = 4.352
 export TOP_CHANNEL = 11.664
-export TOP_SPINE = 63.856
+export TOP_SPINE = 85.744
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
@@ -64,6 +64,11 @@ export SCAN_CHAINS = clk {32 33} pclk {34}
 # the scan outputs' buffers stand at their ports (scan_restitch.tcl)
 export TWR_SCAN_OUT_AT_PORT = 1
 export PLACE_DENSITY = 0.60
+# Global placement is not timing-driven. Its buffers are not members of any fence, so the exclusive
+# regions pushed those on the allocator's own nets out of the allocator's box, up to 185 um away
+# (placement WNS -757 ps on the 85.744 um spine). repair_design after global placement buffers
+# inside the boxes, and join_fences.tcl adds those buffers to the fences before legalization.
+export GPL_TIMING_DRIVEN = 0
 export TNS_END_PERCENT = 100
 
 # corners for the tree, repair and routing: slow for setup, fast for hold, slice views in both
@@ -102,6 +107,8 @@ export SETUP_SLACK_MARGIN = 5
 # routing and the final stage: M8 and M9 carry the grid, and the platform gives them no resistance
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_grt.tcl
+# global-route adjustment of M4 and M6 in top_pre_grt.tcl
+export TWR_SPINE_ADJUSTMENT ?= 0.25
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_post_grt.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl
 export ADDITIONAL_GDS = $(SLICE_GDS)
