@@ -496,3 +496,33 @@ against a target of 596.7 ps (393.6 ps) and the top's 8,837 clk registers at -14
 -241.1 ps and hold -96.5 ps. Setup repair (270 endpoints, 35 minutes against 9 in run 5) ended at -13.2 ps, with
 only the cluster-link inputs left (``u_slice6/clin_valid``, 12 endpoints, -45.5 ps in all), and hold repair
 inserted 729 buffers. After legalization setup reads -16.4 ps (TNS -152.1 ps) and hold -24.9 ps.
+
+Global routing (``make top-grt``, 62 minutes, 48 of them in hold repair) ended without overflow at the platform's
+25% on every layer::
+
+  M2             1774956        678374           38.22%             0 /  0 /  0
+  M4             1637472        634483           38.75%             0 /  0 /  0
+  M6              957001        360384           37.66%             0 /  0 /  0
+  Total          8885919       2829443           31.84%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 1767422 um
+
+M4 and M6 carry 39% and 38% of their capacity over the die, against a 10% adjustment and 90% allowed on the
+63.856 um spine. Hold repair found 2,224 endpoints (run 5: 349 buffers) and left hold at -27.2 ps at FF. Setup,
+not repaired at global route (``TOP_GRT_REPAIR`` = hold), reads -135.7 ps, TNS -4,730.9 ps (failing classes
+from ``find_timing_paths``, worst slack each)::
+
+  CLASS    1   -135.7 u_reset/... -> u_xbar/g_output[*].spine_valid_q$_SDFF_PP0_/D
+  CLASS    2   -132.2 u_reset/... -> u_slice*/rst_n
+  CLASS    4   -114.0 u_reset/... -> u_xbar/g_input[*].count_q[*]$_SDFF_PP0_/D
+  CLASS    2   -106.6 u_test_ctrl/... -> u_slice*/mbist_start
+  CLASS   62    -57.3 u_token_alloc/... -> u_token_alloc/g_source[*].place_q[*]$_SDFF_PP0_/D
+  CLASS    8    -40.3 clin_valid[*] -> u_slice*/clin_valid
+  CLASS   20    -34.1 u_token_alloc/... -> u_token_alloc/taken_q[*]$_SDFF_PP0_/D
+
+The worst class is the core reset register's: its clock arrives at 753.4 ps on the global routes against
+623.6 ps at the output register that it resets, 130 ps late, where the tree's balance had put every top
+register within 25 ps of the target. The register stands alone in its fence under the allocator, and its
+clock comes from the leaf driver of its column's cluster. Its data path (885 ps over some 200 um of reset
+buffers) would close against a balanced clock. That, the test controller's ``mbist_start`` to the far slices
+and the allocator are the setup work after routing; the detailed router took the database as it is, with 12
+threads, to measure the spine's routability.
