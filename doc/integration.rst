@@ -62,7 +62,7 @@ Physical interface
      - core, um
    * - ``twr_top``
      - 577.584 x 329.888
-     - 575.424 x 327.728
+     - 575.424 x 327.510
    * - ``twr_slice``
      - 133.488 x 117.720
      - 131.328 x 115.560

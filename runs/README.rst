@@ -54,6 +54,10 @@ top_closure, 4 hold GRT   global route        -65.3                 -4,976      
 top_closure, 5            global route        -4.45 / -64.8         -2,334      -1.52      0         62,100   not recorded
 top_closure, 5 scan copy  clock tree          -4.45                 -17.2       -3.69      not run   not run  not recorded
 slice_closure, rebuild    sign-off            +14.2 (extracted)     0           +2.0       0         0        5,934
+top_closure, 6 TD place   detailed placement  -757.0                -164,349    not timed  not run   not run  not recorded
+top_closure, 6 no TD      detailed placement  -441.7                -10,681     not timed  not run   not run  not recorded
+top_closure, 6 place      detailed placement  -118.2                -7,091      +8.68      not run   not run  135,558
+top_closure, 6            global route        -16.4 / -135.7        -4,731      -27.2      0         46,595   not recorded
 ========================  ==================  ====================  ==========  =========  ========  =======  ==============
 
 The two top_power_grid rows are grid-only IR runs at the top's floorplan. The first grid failed
@@ -106,3 +110,8 @@ free cells unplaced; the run-4 shape at 30%; one box at 30%), with hold before r
 4's tree routed again globally with hold repair at global route, its router count after the first pass; run 5
 scan copy is run 5's placement through the tree with the scan outputs' buffers at their ports (116a419). slice_closure, rebuild is the slice built again
 from a clean folder and signed off (cdd5c6e).
+Run 5's router was later taken to a third pass, 16,690 violations. The run 6 rows are the 85.744 um spine
+(ea9da1f): placement with the timing-driven placer, whose buffers stood outside the allocator's box; without
+it, when the nets into the slices had no transition limit; and with the 320 ps limit, the placement that went on
+(area from its report). Run 6's WNS is after the tree and legalization, then at global route, hold at FF after
+hold repair at global route, and its DRC figure the router's count after its first pass (12 threads).

@@ -526,3 +526,37 @@ clock comes from the leaf driver of its column's cluster. Its data path (885 ps 
 buffers) would close against a balanced clock. That, the test controller's ``mbist_start`` to the far slices
 and the allocator are the setup work after routing; the detailed router took the database as it is, with 12
 threads, to measure the spine's routability.
+
+Detailed routing of run 6 (``make top-droute``, 12 threads)::
+
+  [INFO DRT-0199]   Number of violations = 46595.
+  [INFO DRT-0267] cpu time = 06:14:12, elapsed time = 00:37:26, memory = 20084.48 (MB), peak = 24286.61 (MB)
+
+The count at each tenth of the first pass against run 5's, both in the same order over the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - first pass
+     - 20%
+     - 40%
+     - 60%
+     - 80%
+     - end
+   * - run 5, 63.856 um spine
+     - 13,790
+     - 19,316
+     - 34,797
+     - 41,953
+     - 62,100
+   * - run 6, 85.744 um spine
+     - 8,888
+     - 13,426
+     - 23,823
+     - 30,976
+     - 46,595
+
+The taller spine takes a quarter to a third off the count everywhere, but the first pass still leaves tens of
+thousands. Run 5's router, taken on to a third pass beside this run (6 threads, from its global route), left
+19,975 and then 16,690, 12,000 of them in the spine's centre (x 200 to 350 um, y 120 to 180 um), on M2, M3 and M4
+alike (end-of-line keep-out 5,912, spacing 4,547, shorts 3,043). It was then stopped to give run 6 the cores.

@@ -17,9 +17,9 @@ bank 1 in the east column, logic and routing between them.
 **The slice is signed off; the top is not.** `signoff run signoff/twr_slice.toml` on the routed slice
 after its threshold-swap ECO gives SIGNOFF PASS (run twr_slice at 6ecca32, figures in runs/signoff.csv), and
 again after a rebuild from a clean folder at cdd5c6e with the same figures. The top of the current RTL has been
-placed, given its clock tree and globally routed without overflow (runs/top_closure.rst, run 5), but it has not
-finished detailed routing, and its recorded sign-off run (runs/top_signoff.rst) is the first pass's, on global
-routes only. `signoff/pending` lists every check that is not met, with its figure.
+placed, given its clock tree and globally routed without overflow on a spine of 85.744 um (runs/top_closure.rst,
+run 6), but it has not finished detailed routing, and its recorded sign-off run (runs/top_signoff.rst) is the
+first pass's, on global routes only. `signoff/pending` lists every check that is not met, with its figure.
 
 ## RTL freeze
 
@@ -38,7 +38,7 @@ region widened to fit it, it misses by 17.9 ps on 16 endpoints, against 130.5 ps
 | level | die (um) | core (um) | utilization at floorplan | source |
 |---|---|---|---|---|
 | twr_slice | 133.488 x 117.720 | 131.328 x 115.560 | 53% (8,041 um2 with taps and macros) | slice floorplan at 025fd84 |
-| twr_top | 577.584 x 308.0 | 575.424 x 305.640 | 75.6% with the slices | top floorplan (runs/top_floorplan3.rst), spine 63.856 um |
+| twr_top | 577.584 x 329.888 | 575.424 x 327.510 | 70.5% with the slices | top floorplan of ea9da1f (runs/top_closure.rst, run 6), spine 85.744 um |
 
 ## Targets
 
@@ -54,7 +54,7 @@ region widened to fit it, it misses by 17.9 ps on 16 endpoints, against 130.5 ps
 | slice static IR (sign-off, workload power) | 0.4% | 0.186% (1.17 mV) | slice sign-off run twr_slice, 6ecca32 |
 | slice power (workload, SS) | reported | 49.5 mW (SRAMs 28.5 mW, clock 4.0 mW, leakage 1.3 mW) | slice sign-off run twr_slice, 6ecca32 |
 | slice clock | skew plan: registers within 17.5 ps of the mean | latency 362.1 ps at SS, skew 44.2 ps, port skew 23.2 ps, clock slew 36.9 ps (sign-off's clocks check passes); the 17.5 ps window is judged by the project's flat timing, which has not run on this database (at global route the registers lay 356.6 to 391.5 ps around a 375.0 ps mean, 7 of them early), **open** | slice sign-off run twr_slice, 6ecca32; runs/slice_closure.rst |
-| top timing, DRC, LVS, IR | SIGNOFF PASS | not judged: the top of the current RTL is globally routed (0 overflow, 1,483,996 um) and not detail-routed (19,975 violations after the router's second pass), so no check on extracted parasitics has run; after the tree and repair setup -4.45 ps (cluster-link inputs only), hold -3.46 ps; at global route setup -64.8 ps, hold -1.52 ps at FF (flow's report), **open** | top closure run 5, d5607ee (runs/top_closure.rst); recorded sign-off run 39022b6 (runs/top_signoff.rst) |
+| top timing, DRC, LVS, IR | SIGNOFF PASS | not judged: the top of the current RTL is globally routed (0 overflow, 1,767,422 um) and not detail-routed (46,595 violations after the router's first pass, against 62,100 on the 63.856 um spine), so no check on extracted parasitics has run; after the tree and repair setup -16.4 ps, hold -24.9 ps; at global route setup -135.7 ps (core reset register's clock 130 ps late), hold -27.2 ps at FF (flow's report), **open** | top closure run 6, ea9da1f (runs/top_closure.rst); recorded sign-off run 39022b6 (runs/top_signoff.rst) |
 | flat timing across both levels | setup and hold >= 0, windows 17.5 / 15 / 17.5 ps | setup -54.7 ps SS, hold -86.7 ps FF; slice pins 0.9 ps; slice registers 33.1 ps, top registers 158 ps from target, **open** (top parasitics estimated) | `flat-timing`, 39022b6 |
 | APB 100 MHz, shift 100 MHz | constrained in every mode | constrained; slice sdc, constrained and exceptions checks pass | slice sign-off run, fed4802 |
 | uncertainty setup / hold | 27 / 8 ps | in every SDC | slice sign-off run, fed4802 |
@@ -72,24 +72,21 @@ typical timing view and no power model, so SRAM power is the specification's 4 m
 
 ## Open items
 
-- The top of the current RTL is not detail-routed (runs/top_closure.rst, run 5). Its floorplan places the
-  allocator in one box at the spine's centre at 35% fill, the arbiters of each row's outputs in the gap between
-  that row's bands at the centre, and the east-column slices' scan ports at the east end; the allocator has a
-  leaf cluster of its own, clock nets are routed on M5 to M7, and cells that repair adds join the fence of the
-  cells that they drive. After the tree and repair it reads setup -4.45 ps and hold -3.46 ps with 526 hold
-  buffers (placement estimates); on global routes, with hold repaired there (349 buffers), setup -64.8 ps and
-  hold -1.52 ps. The worst setup path is a scan output whose buffer stood 290 um from its port (fixed in the
-  flow for the next tree); then the allocator (-44.8 ps) and the requests into the arbiters (-43.2 ps), where
-  the 5% derates on some 600 ps of clock latency that two leaf clusters do not share cost about 45 ps a path.
-  The next tree should share the delay that brings the top's registers to the slices' latency, one chain from
-  the root before the top's clusters branch off. The cluster-link inputs (u_slice*/clin_valid, -11.8 ps at
-  global route) get no reconvergence credit, because their launch is an input delay with a reference pin; the
-  35 ps of derates on the shared trunk, the port's input buffer and the slice's 80.7 ps view setup remain in
-  the path. A useful-skew step for the allocator was tried and is off, because it put registers 198 ps late,
-  beyond the 100 ps skew limit. Detailed routing converges slowly on both floorplans (run 4: 57,220 violations after the first pass,
-  18,692 after the second; run 5: 62,100 and 19,975, about 45 minutes a pass at 12 threads), at the spine's
-  centre on M2 to M4, where the source buses load M4 and M6 whatever the allocator's fill: the next step is the
-  spine's cross-section at the centre.
+- The top of the current RTL is not detail-routed (runs/top_closure.rst, run 6). Its spine is now 85.744 um,
+  the height that the specification derives for the worst cut through the allocator, and global routing uses the
+  platform's 25% adjustment on every layer; it routes globally without overflow (M4 39%, M6 38%). The detailed
+  router's first pass left 46,595 violations, against 62,100 on the 63.856 um spine (run 5, whose router went on
+  to 19,975 and 16,690 after its second and third passes, all at the spine's centre on M2 to M4). Global placement
+  is no longer timing-driven, because its buffers belong to no fence and the exclusive regions pushed those on the
+  allocator's own nets out of its box, and the flow SDC holds 320 ps at the slice pins, whose view has no limit.
+  On the global routes setup reads -135.7 ps: the core reset register, alone in its fence under the allocator,
+  gets its clock 130 ps after the registers it resets, although the tree's balance had put every top register
+  within 25 ps of the target. Next come the test controller's `mbist_start` into the far slices (-106.6 ps), the
+  allocator (-57.3 ps) and the cluster-link inputs (-40.3 ps), which get no reconvergence credit because their
+  launch is an input delay with a reference pin. Hold is -27.2 ps at FF after repair. Paths between the top's
+  leaf clusters still carry the 5% derates on the latency that the clusters do not share (about 45 ps a path in
+  run 5); the next tree should share the delay chain from the root. A useful-skew step for the allocator was
+  tried and is off, because it put registers 198 ps late, beyond the 100 ps skew limit.
 - The slice is signed off on the committed outline (runs/slice_closure.rst). Three causes were fixed on
   the way: the packer rows' gated clock roots, forty of them over one area, were detoured by global routing
   while double-spaced (now routed at default spacing); the ECO with new cells could not patch the routed
