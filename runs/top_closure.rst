@@ -557,6 +557,53 @@ The count at each tenth of the first pass against run 5's, both in the same orde
      - 46,595
 
 The taller spine takes a quarter to a third off the count everywhere, but the first pass still leaves tens of
-thousands. Run 5's router, taken on to a third pass beside this run (6 threads, from its global route), left
+thousands. The second pass (32.6 minutes, peak 25.2 GB) left 14,504 (run 5: 19,975)::
+
+  [INFO DRT-0199]   Number of violations = 14504.
+  [INFO DRT-0267] cpu time = 05:47:48, elapsed time = 00:32:34, memory = 21146.03 (MB), peak = 25162.69 (MB)
+
+Counted by 50 x 20 um window (``5_route_drc.rpt-1.rpt``), the violations are no longer held at the spine's
+centre. The two worst windows are the lower row's bands of column 2, x 350 to 450 um and y 120 to 140 um
+(1,359 and 1,199, over input queue 2's and output 2's boxes), then the upper row's bands at y 200 to 220 um
+(593 to 651 in four windows) and the allocator's box (361 to 611 in five). By type and layer they are as in
+run 5: end-of-line keep-out 5,405 (M2 2,307, M4 1,788), spacing 3,990 (M3 2,702), shorts 2,059 (M4 844, M2
+763). Run 5's router, taken on to a third pass beside this run (6 threads, from its global route), left
 19,975 and then 16,690, 12,000 of them in the spine's centre (x 200 to 350 um, y 120 to 180 um), on M2, M3 and M4
 alike (end-of-line keep-out 5,912, spacing 4,547, shorts 3,043). It was then stopped to give run 6 the cores.
+
+Route guides of run 6, counted per 0.57 um cell against each layer's tracks (mean, and the 95th percentile of
+the cells), show where the load moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region (um)
+     - M2
+     - M3
+     - M4
+     - M6
+   * - allocator's box, 232-345 x 138-191
+     - 69% (p95 123%)
+     - 53% (95%)
+     - 53% (76%)
+     - 41% (67%)
+   * - centre under it, 267-309 x 123-138
+     - 61% (116%)
+     - 33% (77%)
+     - 56% (76%)
+     - 36% (67%)
+   * - spine west of it, 60-190 x 125-200
+     - 38% (68%)
+     - 24% (63%)
+     - 32% (59%)
+     - 20% (56%)
+
+On the 63.856 um spine the centre read M2 62%, M4 65% and M6 55%. The taller spine has taken M4 and M6 at the
+centre down to about half and two fifths of their tracks, and what is left is the allocator's own wiring on M2
+and M3, where the most loaded twentieth of the route cells over it asks for more M2 than the layer has. Its cells stand at 35% of
+the box. Run 6's global placement, repaired and legalized again on a copy with one site of padding on each side of the allocator's
+cells (the cells named with brackets, its registers among them, were not found by the padding command and went
+unpadded) gave the same guide counts over the box, M2 63.2% against 63.0% for the unpadded placement, each
+routed globally without the tree. Global routing does not see the spacing that pin access needs, so the
+detailed router must judge the padding, and the allocator's fill (30% and 35% also gave the same counts in
+run 5) is the other lever left. Neither has been routed.
