@@ -607,3 +607,16 @@ unpadded) gave the same guide counts over the box, M2 63.2% against 63.0% for th
 routed globally without the tree. Global routing does not see the spacing that pin access needs, so the
 detailed router must judge the padding, and the allocator's fill (30% and 35% also gave the same counts in
 run 5) is the other lever left. Neither has been routed.
+
+.. image:: top_guides_run5.png
+
+.. image:: top_guides.png
+
+Share of the M2, M4 and M6 tracks that the global route's guides take in each 0.57 um cell, from dark blue
+(empty) to red (at or over the tracks), north up: run 5 (upper, 63.856 um spine) and run 6 (lower, 85.744 um).
+Slices block these layers and read empty. Run 5 has 1,528 cells at or over the tracks, over the allocator and
+the bands at the centre; run 6 has 652, over the allocator's box and in thin rows along the output bands, with
+one patch in the lower row's bands of column 2 where the router's second pass left its worst windows. Made by
+``make top-guide-map`` (``scripts/guide_map.py``, ``GUIDE_MAP_DIE`` and ``TOP_WORK`` for run 5's copy). The
+congestion pictures of the Top floorplan by destination record were drawn by a script that the repository
+does not keep.

@@ -44,6 +44,14 @@ top-picture:
 	IN=build/picture/top_place.def OUT=runs/top_place.png LEFS="$(PICTURE_LEFS) $(SLICE_RESULTS)/twr_slice.lef" \
 	  WIDTH=900 HEIGHT=480 klayout -zz -r scripts/layout_picture.py
 
+# horizontal load of the top's global route (M2, M4 and M6 guides per 0.57 um cell against their tracks)
+GUIDE_MAP_DIE ?= $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA = //p' flow/twr_top/config.mk))
+GUIDE_MAP_OUT ?= runs/top_guides.png
+.PHONY: top-guide-map
+top-guide-map:
+	python3 scripts/guide_map.py $(TOP_RESULTS)/route.guide $(GUIDE_MAP_OUT) \
+	  --width $(word 1,$(GUIDE_MAP_DIE)) --height $(word 2,$(GUIDE_MAP_DIE))
+
 # layout pictures of the routed levels from their GDS
 .PHONY: final-pictures
 final-pictures:
