@@ -567,7 +567,12 @@ centre. The two worst windows are the lower row's bands of column 2, x 350 to 45
 (1,359 and 1,199, over input queue 2's and output 2's boxes), then the upper row's bands at y 200 to 220 um
 (593 to 651 in four windows) and the allocator's box (361 to 611 in five). By type and layer they are as in
 run 5: end-of-line keep-out 5,405 (M2 2,307, M4 1,788), spacing 3,990 (M3 2,702), shorts 2,059 (M4 844, M2
-763). Run 5's router, taken on to a third pass beside this run (6 threads, from its global route), left
+763). The third pass (22.9 minutes) left 11,460 (run 5: 16,690). Both windows over the lower bands of
+column 2 held their count (1,324 and 1,282 after the third pass), where the others fell by a fifth. Nearly all
+their violations are on the crossbar's own nets there, the multiplexer of output 2 and its buffers
+(``u_xbar/_NNNNN_``, ``u_xbar/netNNNN``, ``g_output[2].payload``), on M2 to M4: output 2's band takes the eight
+source buses' 1,104 inputs into 48 x 6.48 um at half fill. The next attempt is a lower fill for the output
+bands, which makes them taller. Run 5's router, taken on to a third pass beside this run (6 threads, from its global route), left
 19,975 and then 16,690, 12,000 of them in the spine's centre (x 200 to 350 um, y 120 to 180 um), on M2, M3 and M4
 alike (end-of-line keep-out 5,912, spacing 4,547, shorts 3,043). It was then stopped to give run 6 the cores.
 
