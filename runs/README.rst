@@ -114,4 +114,4 @@ Run 5's router was later taken to a third pass, 16,690 violations. The run 6 row
 (ea9da1f): placement with the timing-driven placer, whose buffers stood outside the allocator's box; without
 it, when the nets into the slices had no transition limit; and with the 320 ps limit, the placement that went on
 (area from its report). Run 6's WNS is after the tree and legalization, then at global route, hold at FF after
-hold repair at global route, and its DRC figure the router's count after its first pass (12 threads); after its second it left 14,504 and after its third 11,460.
+hold repair at global route, and its DRC figure the router's count after its first pass (12 threads); after its second it left 14,504, after its third 11,460 and after its fourth 2,276.

@@ -571,8 +571,15 @@ run 5: end-of-line keep-out 5,405 (M2 2,307, M4 1,788), spacing 3,990 (M3 2,702)
 column 2 held their count (1,324 and 1,282 after the third pass), where the others fell by a fifth. Nearly all
 their violations are on the crossbar's own nets there, the multiplexer of output 2 and its buffers
 (``u_xbar/_NNNNN_``, ``u_xbar/netNNNN``, ``g_output[2].payload``), on M2 to M4: output 2's band takes the eight
-source buses' 1,104 inputs into 48 x 6.48 um at half fill. The next attempt is a lower fill for the output
-bands, which makes them taller. Run 5's router, taken on to a third pass beside this run (6 threads, from its global route), left
+source buses' 1,104 inputs into 48 x 6.48 um at half fill. The router's fourth pass then cleared most
+of them::
+
+  [INFO DRT-0199]   Number of violations = 2276.
+  [INFO DRT-0267] cpu time = 02:23:23, elapsed time = 00:23:57, memory = 19745.14 (MB), peak = 25162.69 (MB)
+
+From 11,460 to 2,276, so the router converges on the taller spine; run 5's was stopped after its third pass
+and its convergence there is not known. If output 2's band is still where the last violations stay, a lower
+fill for the output bands, which makes them taller, is the next attempt. Run 5's router, taken on to a third pass beside this run (6 threads, from its global route), left
 19,975 and then 16,690, 12,000 of them in the spine's centre (x 200 to 350 um, y 120 to 180 um), on M2, M3 and M4
 alike (end-of-line keep-out 5,912, spacing 4,547, shorts 3,043). It was then stopped to give run 6 the cores.
 

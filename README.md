@@ -54,7 +54,7 @@ region widened to fit it, it misses by 17.9 ps on 16 endpoints, against 130.5 ps
 | slice static IR (sign-off, workload power) | 0.4% | 0.186% (1.17 mV) | slice sign-off run twr_slice, 6ecca32 |
 | slice power (workload, SS) | reported | 49.5 mW (SRAMs 28.5 mW, clock 4.0 mW, leakage 1.3 mW) | slice sign-off run twr_slice, 6ecca32 |
 | slice clock | skew plan: registers within 17.5 ps of the mean | latency 362.1 ps at SS, skew 44.2 ps, port skew 23.2 ps, clock slew 36.9 ps (sign-off's clocks check passes); the 17.5 ps window is judged by the project's flat timing, which has not run on this database (at global route the registers lay 356.6 to 391.5 ps around a 375.0 ps mean, 7 of them early), **open** | slice sign-off run twr_slice, 6ecca32; runs/slice_closure.rst |
-| top timing, DRC, LVS, IR | SIGNOFF PASS | not judged: the top of the current RTL is globally routed (0 overflow, 1,767,422 um) and not detail-routed (46,595, 14,504 and 11,460 violations after the router's first three passes, against 62,100, 19,975 and 16,690 on the 63.856 um spine), so no check on extracted parasitics has run; after the tree and repair setup -16.4 ps, hold -24.9 ps; at global route setup -135.7 ps (core reset register's clock 130 ps late), hold -27.2 ps at FF (flow's report), **open** | top closure run 6, ea9da1f (runs/top_closure.rst); recorded sign-off run 39022b6 (runs/top_signoff.rst) |
+| top timing, DRC, LVS, IR | SIGNOFF PASS | not judged: the top of the current RTL is globally routed (0 overflow, 1,767,422 um) and not detail-routed (46,595, 14,504, 11,460 and 2,276 violations after the router's first four passes, against 62,100, 19,975 and 16,690 after three on the 63.856 um spine), so no check on extracted parasitics has run; after the tree and repair setup -16.4 ps, hold -24.9 ps; at global route setup -135.7 ps (core reset register's clock 130 ps late), hold -27.2 ps at FF (flow's report), **open** | top closure run 6, ea9da1f (runs/top_closure.rst); recorded sign-off run 39022b6 (runs/top_signoff.rst) |
 | flat timing across both levels | setup and hold >= 0, windows 17.5 / 15 / 17.5 ps | setup -54.7 ps SS, hold -86.7 ps FF; slice pins 0.9 ps; slice registers 33.1 ps, top registers 158 ps from target, **open** (top parasitics estimated) | `flat-timing`, 39022b6 |
 | APB 100 MHz, shift 100 MHz | constrained in every mode | constrained; slice sdc, constrained and exceptions checks pass | slice sign-off run, fed4802 |
 | uncertainty setup / hold | 27 / 8 ps | in every SDC | slice sign-off run, fed4802 |
@@ -75,10 +75,10 @@ typical timing view and no power model, so SRAM power is the specification's 4 m
 - The top of the current RTL is not detail-routed (runs/top_closure.rst, run 6). Its spine is now 85.744 um,
   the height that the specification derives for the worst cut through the allocator, and global routing uses the
   platform's 25% adjustment on every layer; it routes globally without overflow (M4 39%, M6 38%). The detailed
-  router left 46,595, 14,504 and 11,460 violations after its first three passes, against 62,100, 19,975 and
-  16,690 on the 63.856 um spine (run 5, all at the spine's centre on M2 to M4). The worst windows are now over
-  output 2's band, where the eight source buses' 1,104 inputs enter 48 x 6.48 um at half fill, and they did not
-  fall in the third pass: the next attempt is a lower fill for the output bands.
+  router left 46,595, 14,504, 11,460 and 2,276 violations after its first four passes, against 62,100, 19,975
+  and 16,690 after three on the 63.856 um spine (run 5, all at the spine's centre on M2 to M4), so it converges
+  on the taller spine; it had not ended when this was written. The worst windows of its third pass were over
+  output 2's band, where the eight source buses' 1,104 inputs enter 48 x 6.48 um at half fill.
   Global routing counts M2 over the allocator at 63 to 69% of its tracks whether or not its cells are padded,
   so the padding and the allocator's fill are left for the detailed router to judge. Global placement
   is no longer timing-driven, because its buffers belong to no fence and the exclusive regions pushed those on the
