@@ -2,10 +2,10 @@
 """Draw the horizontal load of a global route (route.guide) per 0.57 um cell as a PNG."""
 
 import argparse
-import struct
-import zlib
 
 import numpy as np
+
+import combined_ir
 
 parser = argparse.ArgumentParser()
 parser.add_argument("guide")
@@ -41,19 +41,9 @@ blue = np.clip(1.5 - 2.0 * load, 0.0, 1.0)
 picture = (np.stack([red, green, blue], axis=2) * 255).astype(np.uint8)
 picture = picture.repeat(args.scale, axis=0).repeat(args.scale, axis=1)
 
+# the combined IR check's writer, which names the generating script in the file
+combined_ir.SOURCE = "scripts/guide_map.py"
+combined_ir.write_png(args.png, picture)
 
-def chunk(kind, data):
-    body = kind + data
-    return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-
-height, width, _ = picture.shape
-raw = b"".join(b"\x00" + picture[row].tobytes() for row in range(height))
-with open(args.png, "wb") as out:
-    out.write(b"\x89PNG\r\n\x1a\n")
-    out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-    out.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-    out.write(chunk(b"IEND", b""))
-
-print(f"{args.png}: {width} x {height}, mean load {demand.mean() / tracks:.3f}, "
+print(f"{args.png}: {picture.shape[1]} x {picture.shape[0]}, mean load {demand.mean() / tracks:.3f}, "
       f"cells at or over the tracks {int((demand >= tracks).sum())}")
