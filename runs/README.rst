@@ -58,6 +58,7 @@ top_closure, 6 TD place   detailed placement  -757.0                -164,349    
 top_closure, 6 no TD      detailed placement  -441.7                -10,681     not timed  not run   not run  not recorded
 top_closure, 6 place      detailed placement  -118.2                -7,091      +8.68      not run   not run  135,558
 top_closure, 6            global route        -16.4 / -135.7        -4,731      -27.2      0         46,595   not recorded
+top_closure, 6 pad copy   global route        not timed             not timed   not timed  0         not run  not recorded
 ========================  ==================  ====================  ==========  =========  ========  =======  ==============
 
 The two top_power_grid rows are grid-only IR runs at the top's floorplan. The first grid failed
@@ -113,5 +114,5 @@ from a clean folder and signed off (cdd5c6e).
 Run 5's router was later taken to a third pass, 16,690 violations. The run 6 rows are the 85.744 um spine
 (ea9da1f): placement with the timing-driven placer, whose buffers stood outside the allocator's box; without
 it, when the nets into the slices had no transition limit; and with the 320 ps limit, the placement that went on
-(area from its report). Run 6's WNS is after the tree and legalization, then at global route, hold at FF after
+(area from its report); 6 pad copy is that global placement legalized again with the allocator's cells padded and routed globally without the tree, whose guides over the allocator matched the unpadded placement's. Run 6's WNS is after the tree and legalization, then at global route, hold at FF after
 hold repair at global route, and its DRC figure the router's count after its first pass (12 threads); after its second it left 14,504, after its third 11,460 and after its fourth 2,276.

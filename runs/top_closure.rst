@@ -464,7 +464,11 @@ That placement left the nets into the slices unbuffered: repair found no slew li
 view has none, and slice 7's ``mbist_start`` arrived with a 3.2 ns slew (-441.7 ps). The setup repair after the
 tree then worked through the config and test nets one endpoint at a time (-85.6 ps at ``u_slice3/cfg_capacity[14]``
 after 290 rounds) and was stopped. The flow SDC now holds the library's 320 ps at every pin
-(``set_max_transition 320 [current_design]``). Placement again from the global placement's database:
+(``set_max_transition 320 [current_design]``). Run 6 did not repeat synthesis and floorplan for it: the line
+was appended to the floorplan's copy of the SDC (``2_floorplan.sdc``) in the build folder, and repair and
+legalization ran again from the global placement's database, which the limit does not change without the
+timing-driven mode. A rebuild from the committed files carries the line from synthesis on; it has not been
+run. Placement again from the global placement's database:
 
 .. list-table::
    :header-rows: 1
