@@ -105,5 +105,51 @@ proc twr_join_fences { } {
     append text " $name $count"
   }
   utl::info FLW 950 "free cells joined to their fences:[expr {$text eq "" ? " none" : $text}]"
+  twr_pull_into_fences
+}
+
+# Every member of a group that stands outside its region moves to the nearest place inside it
+# before legalization. A joined cell can stand up to TWR_JOIN_DISTANCE um outside. In run 6 of the
+# run record Top closure, 67 cells joined output 2's group so, up to 29.5 um from its box, and
+# legalization then packed that group against both ends of its box: 92 to 101% of the area in the
+# outer 4 um columns, 4 to 20% in the middle ones, while every other band stayed between 45 and
+# 70%. The detailed router's last 819 violations of that run lay in the two packed ends. With the
+# members moved into the box first, legalization of the same placement left output 2's band at
+# 50 to 65% in every column.
+proc twr_pull_into_fences { } {
+  set block [ord::get_db_block]
+  set moved 0
+  set farthest 0
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if { $region eq "NULL" } {
+      continue
+    }
+    foreach inst [$group getInsts] {
+      if { [$inst isFixed] } {
+        continue
+      }
+      set box [$inst getBBox]
+      set width [expr {[$box xMax] - [$box xMin]}]
+      set height [expr {[$box yMax] - [$box yMin]}]
+      set best {}
+      foreach boundary [$region getBoundaries] {
+        set x [expr {min(max([$box xMin], [$boundary xMin]), [$boundary xMax] - $width)}]
+        set y [expr {min(max([$box yMin], [$boundary yMin]), [$boundary yMax] - $height)}]
+        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+        if { $best eq {} || $distance < [lindex $best 0] } {
+          set best [list $distance $x $y]
+        }
+      }
+      lassign $best distance x y
+      if { $distance > 0 } {
+        $inst setLocation $x $y
+        incr moved
+        set farthest [expr {max($farthest, $distance)}]
+      }
+    }
+  }
+  utl::info FLW 951 [format "group members moved into their regions: %d, the farthest by %.1f um" \
+    $moved [ord::dbu_to_microns $farthest]]
 }
 twr_join_fences

@@ -92,8 +92,11 @@ foreach x $xs {
 # of the H-tree to the other, and the 5% clock derates on the two branches below the root cost the
 # allocator's paths 40 ps that clock reconvergence could not recover (-40.0 ps after the tree, from
 # a launch at 598.1 ps on leaf 1 to a capture at 516.6 ps early on leaf 6). In one cluster they
-# share the clock path down to its leaf driver.
-set ::twr_centre_pattern {^(u_token_alloc/|u_xbar/g_output\\?\[[0-7]\\?\]\.(grant_q|above_q|select_q))}
+# share the clock path down to its leaf driver. The core reset register, fenced at the spine's
+# centre, belongs to that cluster too: in column 2's cluster its leaf buffer stood 71 um away, and
+# at global route of run 6 its clock arrived at 753.4 ps against 623.6 ps at its captures (setup
+# -135.7 ps, the worst path of that run).
+set ::twr_centre_pattern {^(u_token_alloc/|u_reset/func_rst|u_xbar/g_output\\?\[[0-7]\\?\]\.(grant_q|above_q|select_q))}
 dict set cluster_slice centre 8
 
 proc twr_cluster_of { iterm } {
