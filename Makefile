@@ -69,7 +69,7 @@ handoff:
 # scripts; every target runs and the first failure is reported at the end
 SIGNOFF_CHECKS := signoff-slice signoff-top floorplan-check placed-check slvt-share-final xcheck xcheck-selftest \
   scan-sim scan-sim-selftest bist-netlist bist-netlist-selftest flat-timing flat-timing-selftest \
-  combined-ir combined-ir-selftest outline
+  combined-ir combined-ir-selftest outline fence-fill
 
 signoff: handoff
 	$(MAKE) -k signoff-run

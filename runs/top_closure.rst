@@ -636,3 +636,68 @@ one patch in the lower row's bands of column 2 where the router's second pass le
 ``make top-guide-map`` (``scripts/guide_map.py``, ``GUIDE_MAP_DIE`` and ``TOP_WORK`` for run 5's copy). The
 congestion pictures of the Top floorplan by destination record were drawn by a script that the repository
 does not keep.
+
+Run 6: the router's last violations and output 2's packed band
+--------------------------------------------------------------
+
+The first detailed route of run 6 went on past its fourth pass and stopped during its eighth, when the
+machine's session ended, without writing a database. Its log and reports were kept::
+
+  [INFO DRT-0199]   Number of violations = 1298.
+  [INFO DRT-0199]   Number of violations = 1045.
+  [INFO DRT-0199]   Number of violations = 987.
+  [INFO DRT-0199]   Number of violations = 819.
+
+Passes 5 to 7 took 10.2, 9.1 and 6.9 minutes. After the seventh pass (``5_route_drc.rpt-7.rpt``, each marker counted
+at its centre) every violation but four lies in output 2's band
+(x 364.01-411.97, y 123.12-129.60 um), and within it in two clusters: 612 between x 396 and 412 um and 139
+between 364 and 376 um. By type: end-of-line keep-out 338, shorts 196, metal spacing 122, end-of-line
+spacing 75, cut spacing 68; M3 265, M4 226, M2 169. The nets are output 2's multiplexer (``u_xbar/_NNNNN_``,
+``u_xbar/netNNNN``, ``g_output[2].payload``), its leaf clock net and the rails.
+
+The placement explains the two clusters. The area of the placed cells in each 4 um column of the band's box
+(3_place, percent of the column):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - output 2, columns from x 364 um
+     - output 6 (same x, upper row)
+   * - global placement (3_3)
+     - 48 53 52 56 51 51 54 51 53 55 52 46
+     - 48 51 49 46 51 49 48 48 52 47 54 44
+   * - after repair (3_4, not legal)
+     - 99 130 123 84 72 70 73 61 61 71 58 65
+     - 70 130 142 99 74 66 65 65 63 54 58 73
+   * - legalized (3_5 = 3_place)
+     - 99 93 82 52 8 13 18 9 42 82 89 96
+     - 61 54 57 63 48 63 57 56 65 48 59 54
+
+Legalization took output 2's cells out of the middle of the box and packed them against both ends; every
+other band stays between 37 and 84%. The column counts of 3_4 include the free repeaters and spine registers
+that legalization moves out of the box, which is why they exceed 100%. Legalization alone was repeated on
+run 6's 3_4 database in scratch sessions (their scripts are not kept in the repository), with the flow's own
+settings and one change at a time:
+
+- with ``join_fences.tcl`` as in the flow: output 2 packed as above (the flow's result, repeated exactly);
+- one site of padding on every output band's cell: still packed (89 84 77 68 10 18 19 12 ...);
+- every output box 4.32 um taller: packed harder (95 88 36 0 6 22 ...);
+- free cells inside the boxes moved out first (4,052 cells): unchanged, so they are not the cause;
+- without ``join_fences.tcl``: even, 44 to 52% in every column;
+- with ``join_fences.tcl`` and every group member moved into its region's box first: even, 50 to 65%.
+
+``join_fences.tcl`` joins a free repair buffer to a group when the buffer drives only that group's cells and
+stands within 20 um of its region; 67 joined output 2's group, and the farthest of the 492 members across all
+groups that stood outside their box was 29.5 um away. Legalization then packs that whole group against its
+box's ends. The script now moves every member into its region before each legalization (``FLW-0951``, 555f9d5),
+and ``make fence-fill`` (``scripts/fence_fill.tcl``) measures each region's fill in 4 um columns and fails a
+column over 90%. On run 6's placement it fails, as it should::
+
+  FENCE_FILL output_2       over: mean 57%, worst column 98% at x 366.0 um, 4 of 12 columns over 90%
+  FENCE_FILL FAIL: 1 of 21 regions have columns over 90.0% (build/twr_top/results/asap7/twr_top/base/3_place.odb)
+
+Every other region of run 6 reads at most 72% in any column. The same commit puts the core reset register
+into the centre clock cluster (``twr_centre_pattern`` in ``top_trunk.tcl``): in column 2's cluster its leaf
+driver stood 71 um away, and on the global routes its clock arrived at 753.4 ps against 623.6 ps at its
+captures (setup -135.7 ps, run 6's worst path).

@@ -79,3 +79,15 @@ slvt-share-final:
 	cp build/slvt_share.log build/slvt_share_slice.log
 	$(MAKE) --no-print-directory slvt-share SLVT_DB=$(TOP_WORK)/final.odb
 	cp build/slvt_share.log build/slvt_share_top.log
+
+# Fill of the top's placement regions in 4 um columns, on the placed and the final database: a
+# column over 90% fails (scripts/fence_fill.tcl). FENCE_DBS on make's command line names others.
+FENCE_DBS ?= $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/final.odb
+.PHONY: fence-fill
+fence-fill:
+	mkdir -p build/fence_fill
+	status=0; index=0; for db in $(FENCE_DBS); do index=$$((index + 1)); \
+	  FENCE_DB=$$db openroad -no_init -no_splash -exit scripts/fence_fill.tcl > build/fence_fill/$$index.log 2>&1 || status=1; \
+	  grep '^FENCE_FILL' build/fence_fill/$$index.log | tail -1; \
+	  grep -q '^FENCE_FILL PASS' build/fence_fill/$$index.log || status=1; \
+	done; exit $$status
