@@ -649,7 +649,7 @@ machine's session ended, without writing a database. Its log and reports were ke
   [INFO DRT-0199]   Number of violations = 819.
 
 Passes 5 to 7 took 10.2, 9.1 and 6.9 minutes. After the seventh pass (``5_route_drc.rpt-7.rpt``, each marker counted
-at its centre) every violation but four lies in output 2's band
+at its centre by ``scripts/drc_windows.py``) every violation but four lies in output 2's band
 (x 364.01-411.97, y 123.12-129.60 um), and within it in two clusters: 612 between x 396 and 412 um and 139
 between 364 and 376 um. By type: end-of-line keep-out 338, shorts 196, metal spacing 122, end-of-line
 spacing 75, cut spacing 68; M3 265, M4 226, M2 169. The nets are output 2's multiplexer (``u_xbar/_NNNNN_``,
