@@ -131,6 +131,7 @@ Yosys (read_slang built in), Verilator 5, Icarus Verilog 13 and KLayout; `make m
 | `make slvt-share` | SLVT share of a database (SLVT_DB) |
 | `make slice-picture`, `make final-pictures` | the layout pictures |
 | `make top-guide-map` | the horizontal load of the top's global route per 0.57 um cell (runs/top_guides.png) |
+| `make fence-fill` | fill of each of the top's placement regions in 4 um columns on the placed and final databases (FENCE_DBS); a column over 90% fails |
 
 `build/` is a scratch folder; every result is rebuilt from the committed files.
 
