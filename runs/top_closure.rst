@@ -701,3 +701,55 @@ Every other region of run 6 reads at most 72% in any column. The same commit put
 into the centre clock cluster (``twr_centre_pattern`` in ``top_trunk.tcl``): in column 2's cluster its leaf
 driver stood 71 um away, and on the global routes its clock arrived at 753.4 ps against 623.6 ps at its
 captures (setup -135.7 ps, run 6's worst path).
+
+Run 7: members inside their boxes, the reset register in the centre cluster, setup repaired at global route
+----------------------------------------------------------------------------------------------------------
+
+Run 7 rebuilds the top from the committed files of 555f9d5 (``make top-synth top-floorplan top-place top-cts``,
+3 threads, in a folder of its own), so the flow SDC's transition limit now comes from synthesis on, and global
+routing repairs setup as well as hold (``make top-grt TOP_GRT_REPAIR=1``, 20% of the failing endpoints). The
+floorplan's fences are run 6's to the hundredth of a micron.
+
+Placement: WNS -119.6 ps, TNS -7,313 ps (run 6: -118.2 and -7,091), hold +8.65 ps; legalization moved 492 group
+members into their boxes (``FLW-0951``, the farthest 29.5 um), and ``make fence-fill`` passes on 3_place (output 2's
+band at most 64% in any column, every band at most 73%) and on 4_cts, where run 6's 4_cts fails with 6 of output
+2's 12 columns over 90%.
+
+Tree (``make top-cts``, 85 minutes at 3 threads, of which 66 in repair): slice pins at 289.4 ps slow (210.9 ps
+fast) against a target of 596.8 ps (393.7 ps). Before repair setup -150.7 ps (run 6: -241.1) and hold -95.1 ps;
+repair ended at -13.2 ps with the cluster-link inputs only, inserted 778 hold buffers, and after legalization
+setup reads -18.7 ps (TNS -126.8 ps) and hold -19.0 ps.
+
+Global route (``make top-grt TOP_GRT_REPAIR=1``, 116 minutes at 3 threads, 87 of them in hold repair), no
+overflow::
+
+  M2             1775095        670391           37.77%             0 /  0 /  0
+  M3             2050725        623615           30.41%             0 /  0 /  0
+  M4             1637472        625011           38.17%             0 /  0 /  0
+  M6              957001        366365           38.28%             0 /  0 /  0
+  Total          8886058       2801954           31.53%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 1747707 um
+
+Setup repair on the global routes started at -168.9 ps (``u_slice7/mbist_start``, 149 endpoints, TNS -3,483 ps)
+and ended at -44.1 ps with 16 endpoints, all cluster-link inputs (TNS -373 ps); hold repair found 2,450
+endpoints at -101.0 ps and left -23.5 ps on one scan input (``g_input[6].head_q[89]/SI``) with 319 buffers.
+The failing classes on the database that global routing wrote (slow and fast loaded, ``find_timing_paths``,
+worst slack each)::
+
+  CLASS    8    -44.1 clin_valid[*] -> u_slice*/clin_valid
+  CLASS    7    -32.5 clout_ready[*] -> u_slice*/clout_ready
+  CLASS    2    -30.3 u_reset/... -> u_slice*/rst_n
+  CLASS   22    -13.3 u_token_alloc/... -> u_token_alloc/g_source[*].place_q[*]$_SDFF_PP0_/D
+  CLASS    1     -8.2 u_token_alloc/... -> u_token_alloc/next_seq_q[*]$_SDFF_PP0_/D
+  CLASS    2     -6.9 u_token_alloc/... -> u_token_alloc/taken_q[*]$_SDFF_PP0_/D
+
+Setup reads -44.1 ps (TNS -605 ps) against run 6's -135.7 ps (-4,731 ps), and hold -6.6 ps. The core reset
+register's class is gone. What remains first is a budget split, not a placement: ``clin_valid[6]`` enters at
+400 ps after the registers' mean arrival (690.1 ps), passes the port buffer and 5 ps of wire (28.7 ps in all) and
+reaches the slice pin, whose view asks for 80.7 ps of setup against a pin clock of 287.3 ps. The slice closes its
+own clin inputs against the same 400 ps budget, so the top's port buffer and wire have no room; the slice's
+input budget must leave them some (a slice change, not made yet). The guide map of run 7 (``make top-guide-map``
+with ``TOP_WORK`` of run 7's folder) has 542 cells at or over the tracks against run 6's 652, and the thin rows
+along the output bands now look alike in all eight bands:
+
+.. image:: top_guides_run7.png
