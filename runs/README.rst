@@ -59,6 +59,9 @@ top_closure, 6 no TD      detailed placement  -441.7                -10,681     
 top_closure, 6 place      detailed placement  -118.2                -7,091      +8.68      not run   not run  135,558
 top_closure, 6            global route        -16.4 / -135.7        -4,731      -27.2      0         46,595   not recorded
 top_closure, 6 pad copy   global route        not timed             not timed   not timed  0         not run  not recorded
+top_closure, 6 routed     detailed route      not timed             not timed   not timed  0         118      not recorded
+top_closure, 7 place      detailed placement  -119.6                -7,313      +8.65      not run   not run  135,558
+top_closure, 7            global route        -18.7 / -44.1         -605        -6.6       0         not run  not recorded
 ========================  ==================  ====================  ==========  =========  ========  =======  ==============
 
 The two top_power_grid rows are grid-only IR runs at the top's floorplan. The first grid failed

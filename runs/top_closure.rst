@@ -702,6 +702,17 @@ into the centre clock cluster (``twr_centre_pattern`` in ``top_trunk.tcl``): in 
 driver stood 71 um away, and on the global routes its clock arrived at 753.4 ps against 623.6 ps at its
 captures (setup -135.7 ps, run 6's worst path).
 
+Run 6's detailed route was then run again from its global route with the passes capped
+(``make top-droute FLOW_CORES=12 TOP_ROUTE_ITERATIONS=14``, 4 hours 22 minutes, peak 25.5 GB), so that a routed
+database is written. At the same 12 threads it repeats the first run's counts pass for pass, and goes on::
+
+  46595 14504 11460 2276 1298 1045 987 819 758 699 423 294 182 157 118
+
+The last 118 (metal spacing 42, end-of-line keep-out 41, shorts 19; M3 41, M4 22, M2 21) are all in output 2's
+band but one (106 in x 400-450 um, 11 in x 350-400 um), and antenna checking after the router found no violation.
+From the tenth pass on the router clears a seventh to two fifths of them a pass; the cap stopped it there, and
+run 6's database keeps them. It is the first routed database of the current RTL's top.
+
 Run 7: members inside their boxes, the reset register in the centre cluster, setup repaired at global route
 ----------------------------------------------------------------------------------------------------------
 

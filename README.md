@@ -17,9 +17,9 @@ bank 1 in the east column, logic and routing between them.
 **The slice is signed off; the top is not.** `signoff run signoff/twr_slice.toml` on the routed slice
 after its threshold-swap ECO gives SIGNOFF PASS (run twr_slice at 6ecca32, figures in runs/signoff.csv), and
 again after a rebuild from a clean folder at cdd5c6e with the same figures. The top of the current RTL has been
-placed, given its clock tree and globally routed without overflow on a spine of 85.744 um (runs/top_closure.rst,
-run 6), but it has not finished detailed routing, and its recorded sign-off run (runs/top_signoff.rst) is the
-first pass's, on global routes only. `signoff/pending` lists every check that is not met, with its figure.
+placed, given its clock tree and routed on a spine of 85.744 um (runs/top_closure.rst, run 6), with 118 router
+violations left in one output band whose placement was packed; run 7 fixes that packing and is in detailed
+routing. The top's recorded sign-off run (runs/top_signoff.rst) is still the first pass's, on global routes only. `signoff/pending` lists every check that is not met, with its figure.
 
 ## RTL freeze
 
@@ -54,7 +54,7 @@ region widened to fit it, it misses by 17.9 ps on 16 endpoints, against 130.5 ps
 | slice static IR (sign-off, workload power) | 0.4% | 0.186% (1.17 mV) | slice sign-off run twr_slice, 6ecca32 |
 | slice power (workload, SS) | reported | 49.5 mW (SRAMs 28.5 mW, clock 4.0 mW, leakage 1.3 mW) | slice sign-off run twr_slice, 6ecca32 |
 | slice clock | skew plan: registers within 17.5 ps of the mean | latency 362.1 ps at SS, skew 44.2 ps, port skew 23.2 ps, clock slew 36.9 ps (sign-off's clocks check passes); the 17.5 ps window is judged by the project's flat timing, which has not run on this database (at global route the registers lay 356.6 to 391.5 ps around a 375.0 ps mean, 7 of them early), **open** | slice sign-off run twr_slice, 6ecca32; runs/slice_closure.rst |
-| top timing, DRC, LVS, IR | SIGNOFF PASS | not judged: the top of the current RTL is globally routed (0 overflow, 1,767,422 um) and not detail-routed (46,595, 14,504, 11,460 and 2,276 violations after the router's first four passes, against 62,100, 19,975 and 16,690 after three on the 63.856 um spine), so no check on extracted parasitics has run; after the tree and repair setup -16.4 ps, hold -24.9 ps; at global route setup -135.7 ps (core reset register's clock 130 ps late), hold -27.2 ps at FF (flow's report), **open** | top closure run 6, ea9da1f (runs/top_closure.rst); recorded sign-off run 39022b6 (runs/top_signoff.rst) |
+| top timing, DRC, LVS, IR | SIGNOFF PASS | not judged on a clean route. Run 6 (ea9da1f) is detail-routed with 118 router violations left after 15 passes (46,595 after the first), all but one in output 2's band, whose cells legalization had packed against the box's ends; its final stage and sign-off run are under way. Run 7 (555f9d5) fixes that packing (every band at most 73% in any 4 um column, `fence-fill`), puts the reset register in the centre clock cluster and repairs setup at global route: 0 overflow, 1,747,707 um, setup -44.1 ps (cluster-link inputs: the slice's clin budget leaves no room for the top's port buffer), TNS -605 ps, hold -6.6 ps, against run 6's -135.7 ps, -4,731 ps and -27.2 ps; its detailed route is under way, **open** | top closure runs 6 and 7 (runs/top_closure.rst), e8f0e3d; recorded sign-off run 39022b6 (runs/top_signoff.rst) |
 | flat timing across both levels | setup and hold >= 0, windows 17.5 / 15 / 17.5 ps | setup -54.7 ps SS, hold -86.7 ps FF; slice pins 0.9 ps; slice registers 33.1 ps, top registers 158 ps from target, **open** (top parasitics estimated) | `flat-timing`, 39022b6 |
 | APB 100 MHz, shift 100 MHz | constrained in every mode | constrained; slice sdc, constrained and exceptions checks pass | slice sign-off run, fed4802 |
 | uncertainty setup / hold | 27 / 8 ps | in every SDC | slice sign-off run, fed4802 |
@@ -72,25 +72,22 @@ typical timing view and no power model, so SRAM power is the specification's 4 m
 
 ## Open items
 
-- The top of the current RTL is not detail-routed (runs/top_closure.rst, run 6). Its spine is now 85.744 um,
+- The top of the current RTL is not routed clean (runs/top_closure.rst, runs 6 and 7). Its spine is 85.744 um,
   the height that the specification derives for the worst cut through the allocator, and global routing uses the
-  platform's 25% adjustment on every layer; it routes globally without overflow (M4 39%, M6 38%). The detailed
-  router left 46,595, 14,504, 11,460 and 2,276 violations after its first four passes, against 62,100, 19,975
-  and 16,690 after three on the 63.856 um spine (run 5, all at the spine's centre on M2 to M4), so it converges
-  on the taller spine; it had not ended when this was written. The worst windows of its third pass were over
-  output 2's band, where the eight source buses' 1,104 inputs enter 48 x 6.48 um at half fill.
-  Global routing counts M2 over the allocator at 63 to 69% of its tracks whether or not its cells are padded,
-  so the padding and the allocator's fill are left for the detailed router to judge. Global placement
-  is no longer timing-driven, because its buffers belong to no fence and the exclusive regions pushed those on the
-  allocator's own nets out of its box, and the flow SDC holds 320 ps at the slice pins, whose view has no limit.
-  On the global routes setup reads -135.7 ps: the core reset register, alone in its fence under the allocator,
-  gets its clock 130 ps after the registers it resets, although the tree's balance had put every top register
-  within 25 ps of the target. Next come the test controller's `mbist_start` into the far slices (-106.6 ps), the
-  allocator (-57.3 ps) and the cluster-link inputs (-40.3 ps), which get no reconvergence credit because their
-  launch is an input delay with a reference pin. Hold is -27.2 ps at FF after repair. Paths between the top's
-  leaf clusters still carry the 5% derates on the latency that the clusters do not share (about 45 ps a path in
-  run 5); the next tree should share the delay chain from the root. A useful-skew step for the allocator was
-  tried and is off, because it put registers 198 ps late, beyond the 100 ps skew limit.
+  platform's 25% adjustment on every layer without overflow. Run 6's detailed router, capped at 15 passes, left 118
+  violations, all but one in output 2's band. Legalization had packed that band's cells to 92-101% of its outer
+  4 um columns and 4-20% of its middle ones, because `join_fences.tcl` joined repair buffers to the group up to
+  29.5 um outside its box; group members now move into their boxes before each legalization, and `make fence-fill`
+  fails any region column over 90% (run 6's placement fails it, run 7's passes at placement, tree and global route).
+  Run 7 also puts the core reset register into the centre clock cluster (run 6: its clock 130 ps late, -135.7 ps)
+  and repairs setup at global route: setup -44.1 ps, TNS -605 ps, hold -6.6 ps at global route. What fails there
+  first is a budget split between the levels: a cluster-link input enters 400 ps after the registers' mean arrival,
+  and the slice closes its own clin inputs against the same 400 ps, so the top's port buffer and 5 ps of wire
+  (28.7 ps) have no room; the slice's input budget has to leave them some, which means closing the slice again.
+  Run 7's detailed route and its sign-off are the next step. Paths between the top's leaf clusters still carry the
+  5% derates on the latency that the clusters do not share; a shared delay chain from the root has not been built.
+  A useful-skew step for the allocator was tried and is off, because it put registers 198 ps late, beyond the
+  100 ps skew limit.
 - The slice is signed off on the committed outline (runs/slice_closure.rst). Three causes were fixed on
   the way: the packer rows' gated clock roots, forty of them over one area, were detoured by global routing
   while double-spaced (now routed at default spacing); the ECO with new cells could not patch the routed
