@@ -54,7 +54,7 @@ region widened to fit it, it misses by 17.9 ps on 16 endpoints, against 130.5 ps
 | slice static IR (sign-off, workload power) | 0.4% | 0.186% (1.17 mV) | slice sign-off run twr_slice, 6ecca32 |
 | slice power (workload, SS) | reported | 49.5 mW (SRAMs 28.5 mW, clock 4.0 mW, leakage 1.3 mW) | slice sign-off run twr_slice, 6ecca32 |
 | slice clock | skew plan: registers within 17.5 ps of the mean | latency 362.1 ps at SS, skew 44.2 ps, port skew 23.2 ps, clock slew 36.9 ps (sign-off's clocks check passes); the 17.5 ps window is judged by the project's flat timing, which has not run on this database (at global route the registers lay 356.6 to 391.5 ps around a 375.0 ps mean, 7 of them early), **open** | slice sign-off run twr_slice, 6ecca32; runs/slice_closure.rst |
-| top timing, DRC, LVS, IR | SIGNOFF PASS | not signed off. Run 6 (ea9da1f) is routed with 118 router violations left after 15 passes, all but one in output 2's band, whose cells legalization had packed against the box's ends. A sign-off run on its final database: equiv, rtl, gatesim, power, parasitics, corners, grid, crossings and macros pass; setup -150.3 ps at SS (reset register's clock), hold -24.0 ps SS / -28.9 ps FF, 90 slew pins over 320 ps at SS, 15 LVS shorts and the router's violations in that band, two drivers on three scan outputs (fixed in the flow, 1c625ce), IR stopped at misplaced VSS feed points (VDD 4.19%; fixed, b2f9135); clocks, sdc, constrained and exceptions had no verdict yet and drc was not run. Run 7 (555f9d5) fixes the packing (every band at most 73% in any 4 um column, `fence-fill`), clocks the reset register from the centre cluster and repairs setup at global route: 0 overflow, setup -44.1 ps (cluster-link inputs: the slice's clin budget leaves no room for the top's port buffer), TNS -605 ps, hold -6.6 ps; its detailed route was stopped after two passes (44,301 and 12,919 against run 6's 46,595 and 14,504), **open** | top closure runs 6 and 7 (runs/top_closure.rst); sign-off run build/signoff/twr_top_run6 at 5f6dd53 on ea9da1f's database |
+| top timing, DRC, LVS, IR | SIGNOFF PASS | not signed off. Run 6 (ea9da1f) is routed with 118 router violations left after 15 passes, all but one in output 2's band, whose cells legalization had packed against the box's ends. A sign-off run on its final database: equiv, rtl, gatesim, power, parasitics, corners, grid, crossings and macros pass; setup -150.3 ps at SS (reset register's clock), hold -24.0 ps SS / -28.9 ps FF, 90 slew pins over 320 ps at SS, 15 LVS shorts and the router's violations in that band, two drivers on three scan outputs (fixed in the flow, 1c625ce), IR stopped at misplaced VSS feed points (VDD 4.19%; fixed, b2f9135); sdc, constrained, exceptions and levels pass; clocks fails on the reset register's clock slew (103.0 ps at TT) and port skew at one allocator output (49.7 ps against 45.45); drc was not run. Run 7 (555f9d5) fixes the packing (every band at most 73% in any 4 um column, `fence-fill`), clocks the reset register from the centre cluster and repairs setup at global route: 0 overflow, setup -44.1 ps (cluster-link inputs: the slice's clin budget leaves no room for the top's port buffer), TNS -605 ps, hold -6.6 ps; its detailed route was stopped after two passes (44,301 and 12,919 against run 6's 46,595 and 14,504), **open** | top closure runs 6 and 7 (runs/top_closure.rst); sign-off run build/signoff/twr_top_run6 at 5f6dd53 on ea9da1f's database |
 | flat timing across both levels | setup and hold >= 0, windows 17.5 / 15 / 17.5 ps | on run 6's final netlists: setup -150.9 ps SS, hold -20.8 ps SS / -28.9 ps FF; slice pins 10.3 ps; slice registers 23.9 ps SS, 16.7 ps FF; top registers up to 140.7 ps from target; return-bus hops positive but one (hold -10.8 ps at FF) and failing on 508 of 512 bits found, **open** | `flat-timing` on run 6 (ea9da1f database), 5bba265 |
 | APB 100 MHz, shift 100 MHz | constrained in every mode | constrained; slice sdc, constrained and exceptions checks pass | slice sign-off run, fed4802 |
 | uncertainty setup / hold | 27 / 8 ps | in every SDC | slice sign-off run, fed4802 |
