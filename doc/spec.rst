@@ -1182,7 +1182,11 @@ In test_mode the three reset synchronizers are bypassed, and each slice also byp
 takes its reset straight from its ``rst_n`` port, so that the reset is controlled from the pin in scan capture. The
 slices then enter and leave reset one edge before the top's core logic. In that cycle no transfer passes, because
 ``cfg_valid`` is still low and the slices' outputs hold their reset values. In func and bist test_mode is 0, so the
-bypass paths are not timed there. In shift they are timed at 10 ns.
+bypass paths are not timed there. The shift procedure holds ``rst_n`` and ``presetn`` high, and the shift mode
+holds them so by case analysis, so no mode times the bypass paths: in shift they carry no transition, and with
+``presetn`` free the bypass made ``presetn`` to ``apb_pready`` a combinational path that the 909 ps crossing bound
+and the 4 ns APB output budget together cannot meet (-3.368 ns on the first routed top). Those paths are at most
+0.28 ns long there, well inside the 10 ns test period in which a capture would use them.
 
 Every reset needs its clock running. The minimum lengths below assume that ``clk`` and ``pclk`` both run during
 ``rst_n`` and during ``presetn``.

@@ -45,6 +45,18 @@ if { [info exists ::env(TWR_GRT_REPAIR)] && $::env(TWR_GRT_REPAIR) eq "hold" &&
   }
 }
 
+# The top's clock balance is trimmed again on the global routes (top_grt_clock_balance.tcl), ahead of
+# the first repair there, so that repair and the legalization after it see the balanced tree. It
+# runs with repair at global route only (TOP_GRT_REPAIR 1 or hold), since that legalizes its pads.
+if { [info exists ::env(TWR_GRT_CLOCK_BALANCE)] && $::env(TWR_GRT_CLOCK_BALANCE) &&
+     [llength [info commands ::twr_repair_design_helper]] == 0 } {
+  rename ::repair_design_helper ::twr_repair_design_helper
+  proc ::repair_design_helper { args } {
+    source $::env(FLOW_SCRIPTS)/top_grt_clock_balance.tcl
+    return [::twr_repair_design_helper {*}$args]
+  }
+}
+
 # The cells that repair adds at global route join the fences of the cells that they drive before
 # each legalization (join_fences.tcl).
 if { [llength [info commands ::twr_detailed_placement]] == 0 } {

@@ -110,6 +110,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_grt.tcl
 # global-route adjustment of M4 and M6 in top_pre_grt.tcl
 export TWR_SPINE_ADJUSTMENT ?= 0.25
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_post_grt.tcl
+# the clock balance trimmed again on the global routes, ahead of repair there (top_pre_grt.tcl)
+export TWR_GRT_CLOCK_BALANCE ?= 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_report.tcl
 export ADDITIONAL_GDS = $(SLICE_GDS)
 export SKIP_REPORT_METRICS = 1

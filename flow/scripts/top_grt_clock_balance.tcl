@@ -1,0 +1,117 @@
+# The top's clock balance again on the global routes, ahead of repair there. The tree's balance
+# (top_clock_balance.tcl) is measured with placement estimates and the clock wires at M5's
+# resistance. On run 7's global routes the slice pins came 25 ps later than that estimate and every
+# leaf cluster of the top 19 to 50 ps later still, so the top's registers stood up to 59 ps after
+# the slice registers' mean at SS (run record Top closure). Here each unit's own pads are trimmed
+# again, measured on the global routes, and the report goes to clock_balance_grt.txt.
+set block [ord::get_db_block]
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+
+proc twr_update_timing { } {
+  # reroutes the nets that the trims changed, then times on the global routes
+  estimate_parasitics -global_routing
+  sta::worst_slack_cmd max
+}
+
+source $::env(FLOW_SCRIPTS)/top_clock_units.tcl
+
+# new pads are numbered after the tree's
+foreach inst [$block getInsts] {
+  if { [regexp {^clk_pad(\d+)$} [$inst getName] -> number] && $number >= $::twr_pads } {
+    set ::twr_pads [expr { $number + 1 }]
+  }
+}
+
+set insertion [twr_slice_insertion]
+set slice_pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "twr_slice" } {
+    lappend slice_pins [$inst getName]/clk
+  }
+}
+if { [llength $slice_pins] != 8 } {
+  error "expected eight slice clock pins, found [llength $slice_pins]"
+}
+
+# a unit's own pads: the chain of balance pads (clk_padN) that drives its clock pin
+proc twr_own_pads { iterm } {
+  set pads {}
+  while { 1 } {
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver eq "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^clk_pad\d+$} [$inst getName]] } {
+      break
+    }
+    set pads [linsert $pads 0 $inst]
+    set iterm [$inst findITerm A]
+  }
+  return $pads
+}
+
+# gates below a net, through balance pads
+proc twr_gates_below { net } {
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      lappend gates $inst
+    } elseif { [regexp {^clk_pad\d+$} [$inst getName]] } {
+      lappend gates {*}[twr_gates_below [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $gates
+}
+
+# units as the tree's balance made them: each leaf driver and each clock gate on clk, and the leaf
+# driver and the gates of pclk, each with the pads that it has of its own
+set units [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [regexp {^clk_leaf\d+$} $name] || $name eq "pclk_leaf" } {
+    set pin [$inst findITerm A]
+    dict set units $name [dict create pin $pin column "" pads [twr_own_pads $pin] \
+      clock [expr { $name eq "pclk_leaf" ? "pclk" : "clk" }] \
+      registers [twr_registers_below [[$inst findITerm Y] getNet]]]
+  } elseif { [regexp {^clk_gate\d+$} $name] } {
+    foreach gate [twr_gates_below [[$inst findITerm Y] getNet]] {
+      set pin [$gate findITerm CLK]
+      dict set units [$gate getName] [dict create pin $pin column "" pads [twr_own_pads $pin] clock clk \
+        registers [twr_registers_below [[$gate findITerm GCLK] getNet]]]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] && ![dict exists $units [$inst getName]] } {
+    set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+    if { [llength $clocks] && [get_name [lindex $clocks 0]] eq "pclk" } {
+      set pin [$inst findITerm CLK]
+      dict set units [$inst getName] [dict create pin $pin column "" pads [twr_own_pads $pin] clock pclk \
+        registers [twr_registers_below [[$inst findITerm GCLK] getNet]]]
+    }
+  }
+}
+set registers 0
+dict for {name unit} $units {
+  incr registers [llength [dict get $unit registers]]
+}
+puts "clock balance on the global routes: [dict size $units] units, $registers registers"
+
+twr_balance_report $units $slice_pins $insertion $::env(REPORTS_DIR)/clock_balance_grt_before.txt
+twr_trim_units units $slice_pins $insertion 12
+twr_balance_report $units $slice_pins $insertion $::env(REPORTS_DIR)/clock_balance_grt.txt
+foreach file {clock_balance_grt_before.txt clock_balance_grt.txt} {
+  set f [open $::env(REPORTS_DIR)/$file]
+  foreach line [split [read $f] "\n"] {
+    if { [string match "slice pins:*" $line] || [string match "top clk registers*" $line] } {
+      puts "$file: $line"
+    }
+  }
+  close $f
+}
