@@ -291,7 +291,9 @@ between ``scan_in[k]`` and ``scan_out[k]``, clocked on the rising edge of its cl
      - not inverted
 
 A chain with an odd number of flops inverts, since each SDFHx1 passes QN to the next SI. The bit shifted in
-first comes out first, after the chain length in shift cycles. The order of flops inside a chain follows their
+first comes out first, after the chain length in shift cycles. During shift the chip must hold ``rst_n`` and
+``presetn`` high, with ``test_mode`` and ``scan_en`` high: the shift mode of sign-off holds both resets so, and
+times no path from them (in test_mode the reset bypass reaches ``apb_pready`` through logic alone). The order of flops inside a chain follows their
 placement and leaf clock net and changes with every layout, so test patterns must be generated from the final
 netlist of the release. The top's ``scan_out[34:32]`` are driven only after layout; the RTL ties them low. No
 ATPG patterns are delivered.

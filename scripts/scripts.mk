@@ -45,7 +45,9 @@ top-picture:
 	  WIDTH=900 HEIGHT=480 klayout -zz -r scripts/layout_picture.py
 
 # horizontal load of the top's global route (M2, M4 and M6 guides per 0.57 um cell against their tracks)
-GUIDE_MAP_DIE ?= $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA = //p' flow/twr_top/config.mk))
+PROJECT_ROOT ?= $(CURDIR)
+include flow/twr_top/outline.mk
+GUIDE_MAP_DIE ?= $(TWR_TOP_DIE)
 GUIDE_MAP_OUT ?= runs/top_guides.png
 .PHONY: top-guide-map
 top-guide-map:

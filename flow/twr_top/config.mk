@@ -40,13 +40,12 @@ export CLOCK_GATE_MIN_FLOPS = 8
 # floorplan
 # Two rows of four slices with 11.664 um channels and an 85.744 um spine. The slice origins sit on
 # the 0.432 um grid of sites and M5 tracks in x, and on the M6 track grid in y for both orientations,
-# which holds for a spine 0.048 um above a multiple of 0.064 um.
-export DIE_AREA = 0 0 577.584 329.888
-export CORE_AREA = 1.08 1.08 576.504 328.808
-export TOP_MARGIN_X = 4.32
-export TOP_MARGIN_Y = 4.352
-export TOP_CHANNEL = 11.664
-export TOP_SPINE = 85.744
+# which holds for a spine 0.048 um above a multiple of 0.064 um. The die follows from the slice's
+# outline, the margins, the channels and the spine (577.584 x 329.888 um), its core 1.08 um inside.
+include $(PROJECT_ROOT)/flow/twr_top/outline.mk
+export TOP_MARGIN_X TOP_MARGIN_Y TOP_CHANNEL TOP_SPINE
+export DIE_AREA = 0 0 $(TWR_TOP_DIE)
+export CORE_AREA = 1.08 1.08 $(TWR_TOP_CORE_END)
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
