@@ -88,6 +88,11 @@ flat-timing-selftest:
 	  > $(FLAT_WORK)/selftest/missing.log 2>&1
 	grep '^FLAT slow inputs' $(FLAT_WORK)/selftest/missing.log
 	grep -q '^FLAT slow inputs *FAIL' $(FLAT_WORK)/selftest/missing.log
+	sed '0,/SDFHx1_ASAP7_75t_L /s//SDFHx1_ASAP7_75t_Q /' $(FLAT_SLICE_NETLIST) > $(FLAT_WORK)/selftest/no_view.v
+	! $(call FLAT_RUN,$(FLAT_TOP_NETLIST),$(FLAT_WORK)/selftest/no_view.v,$(FLAT_TOP_SPEF),$(FLAT_SLICE_SPEF),$(FLAT_WORK)/selftest,slow) \
+	  > $(FLAT_WORK)/selftest/no_view.log 2>&1
+	grep '^FLAT slow views' $(FLAT_WORK)/selftest/no_view.log
+	grep -q '^FLAT slow views *FAIL' $(FLAT_WORK)/selftest/no_view.log
 ifeq ($(FLAT_CLOCKS),propagated)
 	awk -v inst='$(FLAT_BAD_INSTANCE)' -v pin=clk -v factor=2000 '$(FLAT_SCALE_AWK)' $(FLAT_TOP_SPEF) \
 	  > $(FLAT_WORK)/selftest/top_clock.spef

@@ -29,15 +29,14 @@ foreach name {FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_TOP_SPEF FLAT_SLICE_SPEF 
 set corner_tag [dict get {slow SS fast FF} $corner]
 set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
 set libs {}
-foreach vt {L SL} {
+# RVT too: the threshold-swap ECO puts RVT cells into the slice, and the SDC's driving cell is RVT
+foreach vt {L SL R} {
   lappend libs $lib_dir/asap7sc7p5t_AO_${vt}VT_${corner_tag}_nldm_211120.lib.gz
   lappend libs $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner_tag}_nldm_220122.lib.gz
   lappend libs $lib_dir/asap7sc7p5t_OA_${vt}VT_${corner_tag}_nldm_211120.lib.gz
   lappend libs $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner_tag}_nldm_211120.lib.gz
   lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner_tag}_nldm_220123.lib
 }
-# the boundary driving cell of the SDC
-lappend libs $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner_tag}_nldm_220122.lib.gz
 # the SRAM has one typical view, read at both corners
 lappend libs $lib_dir/fakeram_256x64.lib
 foreach lib $libs {
@@ -59,6 +58,16 @@ foreach slice $slices {
   lappend linked [llength [get_cells -quiet $slice/*]]
 }
 verdict link [expr {[tcl::mathfunc::min {*}$linked] > 0}] "cells in u_slice0 to u_slice7: $linked"
+# A cell without a Liberty view is linked as a black box, with neither arcs nor checks, and only a warning
+# says so: every leaf cell must have its view. (Run on run 6's netlists without the RVT views, 20 RVT flops
+# and 8 RVT AND gates of each slice were black boxes, among them four return-bus stage registers.)
+set black [dict create]
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical]} continue
+  if {[get_property $cell liberty_cell] in {"" NULL}} { dict incr black [get_property $cell ref_name] }
+}
+verdict views [expr {[dict size $black] == 0}] [expr {[dict size $black] ? "cells without a Liberty view: $black" : "every leaf cell has a Liberty view"}]
+if {[dict size $black]} { exit 2 }
 puts "FLAT $corner linked ([elapsed])"
 
 # The top SPEF must come first. OpenSTA keeps one network per flat net: a slice SPEF read afterwards joins
