@@ -28,7 +28,7 @@ COMBINED_IR_SLICE_SPEF ?= build/twr_slice/final.spef
 COMBINED_IR_TOP_SPEF ?=
 
 COMBINED_IR_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(COMBINED_IR_THREADS) \
-  PROJECT_ROOT=$(CURDIR) WORK_HOME=$(CURDIR)/$(COMBINED_IR_OUT)/orfs run \
+  PROJECT_ROOT=$(CURDIR) WORK_HOME=$(CURDIR)/$(COMBINED_IR_OUT)/orfs ASAP7_USE_VT="LVT SLVT RVT" run \
   RUN_SCRIPT=$(CURDIR)/scripts/combined_ir.tcl
 COMBINED_IR_ENV = IR_OUT=$(CURDIR)/$(COMBINED_IR_OUT) IR_SUPPLY=0.63 IR_SCALE=$(COMBINED_IR_SCALE) \
   IR_SRAM_POWER=0.004 IR_PAD=$(COMBINED_IR_PAD) IR_PYTHON=python3 \
@@ -61,7 +61,8 @@ COMBINED_IR_SLICE_RTL := $(addprefix $(COMBINED_IR_SOURCE)/,$(shell python3 -c \
 COMBINED_IR_TOP_RTL := $(filter-out $(COMBINED_IR_SLICE_RTL),$(sort $(wildcard $(COMBINED_IR_SOURCE)/rtl/*.sv))) \
   $(COMBINED_IR_SOURCE)/rtl/twr_clock_gate.sv
 COMBINED_IR_BENCH := $(addprefix $(COMBINED_IR_SOURCE)/,model/twr_model.sv tb/fakeram_256x64.sv tb/twr_tb.sv)
-COMBINED_IR_LIBS = $(foreach vt,LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+# RVT too: the threshold-swap ECO puts RVT cells into the routed levels
+COMBINED_IR_LIBS = $(foreach vt,LVT SLVT RVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 COMBINED_IR_VERILATOR = verilator --cc --exe --build --timing -j $(COMBINED_IR_THREADS) --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD --top-module twr_tb --prefix Vbench \
   --x-initial unique --x-assign unique -I$(COMBINED_IR_SOURCE)/rtl -I$(COMBINED_IR_SOURCE)/model \

@@ -147,6 +147,10 @@ if { $::env(IR_STEP) == "power" } {
       incr sram_count
       set clock 0
     } elseif { $signals > 0 } {
+      # a cell without a Liberty view would count no power
+      if { [sta::find_liberty_cell [$master getName]] == "NULL" } {
+        error "combined ir: $name is a [$master getName], which has no Liberty view"
+      }
       set power [lindex [sta::instance_power [sta::find_instance $name] $scene] 3]
       set logic_power [expr {$logic_power + $power}]
     } else {
