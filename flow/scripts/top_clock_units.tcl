@@ -1,6 +1,10 @@
 # Procedures shared by the top's clock balance after the tree (top_clock_balance.tcl) and on the
 # global routes (top_grt_clock_balance.tcl). Each caller defines twr_update_timing, which sets the
-# parasitics that the balance is measured with.
+# parasitics that the balance is measured with, and may define twr_before_changes, which each trim
+# round calls after its measurement and ahead of its changes.
+if { [llength [info commands ::twr_before_changes]] == 0 } {
+  proc ::twr_before_changes { } { }
+}
 
 set ::twr_pads 0
 
@@ -154,6 +158,7 @@ proc twr_trim_units { units_name slice_pins insertion rounds } {
   upvar 1 $units_name units
   for { set round 0 } { $round < $rounds } { incr round } {
     lassign [twr_measure $units $slice_pins $insertion] pins target errors
+    twr_before_changes
     set changes 0
     dict for {name unit} $units {
       set error [list [dict get $errors $name slow] [dict get $errors $name fast]]

@@ -8,10 +8,22 @@ set block [ord::get_db_block]
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 
+# Each round's changes stand between global_route -start_incremental and -end_incremental, so that
+# the router routes the nets that they make or change before the next measurement; without that the
+# estimator kept the changed nets pending, and the repair after this stopped with EST-0104
+# (inconsistent parasitics state).
+set ::twr_grt_incremental 0
 proc twr_update_timing { } {
-  # reroutes the nets that the trims changed, then times on the global routes
+  if { $::twr_grt_incremental } {
+    global_route -end_incremental
+    set ::twr_grt_incremental 0
+  }
   estimate_parasitics -global_routing
   sta::worst_slack_cmd max
+}
+proc twr_before_changes { } {
+  global_route -start_incremental
+  set ::twr_grt_incremental 1
 }
 
 source $::env(FLOW_SCRIPTS)/top_clock_units.tcl
