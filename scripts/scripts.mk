@@ -58,7 +58,7 @@ top-guide-map:
 .PHONY: final-pictures
 final-pictures:
 	IN=$(SLICE_WORK)/final.gds OUT=runs/slice_final.png klayout -zz -r scripts/layout_picture.py
-	IN=$(TOP_WORK)/final.gds OUT=runs/top_final.png WIDTH=900 HEIGHT=520 klayout -zz -r scripts/layout_picture.py
+	IN=$(TOP_WORK)/final.gds OUT=runs/top_final.png WIDTH=900 HEIGHT=520 SHOW='20 30 40 50 60 70 235' klayout -zz -r scripts/layout_picture.py
 
 # share of SLVT cells in a placed or routed database
 .PHONY: slvt-share
