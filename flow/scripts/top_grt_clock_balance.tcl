@@ -127,3 +127,10 @@ foreach file {clock_balance_grt_before.txt clock_balance_grt.txt} {
   }
   close $f
 }
+
+# After these edits repair_design stopped with EST-0104 (inconsistent parasitics state), with and
+# without the incremental routing around them; in a scratch session on run 7's global routes one
+# added and one removed pad reproduced it, and an estimate from placement ahead of the estimate from
+# the global routes cleared it. The repair that follows then starts from the global routes.
+estimate_parasitics -placement
+estimate_parasitics -global_routing

@@ -101,6 +101,9 @@ export TWR_SKEW_PATTERN ?=
 export TWR_SKEW_TARGET = 40
 export TWR_SKEW_KEEP = 60
 export HOLD_SLACK_MARGIN = 3
+# Repair keeps slew 20% inside the limit: run 7, repaired at global route with no margin, kept 83 pins
+# over the flow SDC's 320 ps at SS once extracted (worst 374.1 ps, crossbar repeaters).
+export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 5
 
 # routing and the final stage: M8 and M9 carry the grid, and the platform gives them no resistance
