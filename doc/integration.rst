@@ -7,9 +7,10 @@ copies of the hardened slice ``twr_slice`` in two rows of four around a spine wi
 allocator, the APB registers and the test controller. The chip sees only ``twr_top``. The slice views are
 delivered as well, because the top's GDS, timing views and flat timing are built from them.
 
-Figures marked with a run name come from the first full pass (slice routed and signed, top globally routed
-only, Culross-TWR specification and the run records of the project). A rebuild with the revisions of the plan is
-under way, and those figures will change with it. Ports and registers are defined in the Culross-TWR interface
+Each figure names the run that made it. "First pass" figures come from the first full pass (slice routed and
+signed, top globally routed only); "run 7" figures from the top's first database without a router violation
+(run records of the project, Top closure), which is not signed off: its open items stand under Known misses and
+limitations at the end of this note. Ports and registers are defined in the Culross-TWR interface
 document, which this note does not repeat.
 
 Hand-off views
@@ -47,9 +48,10 @@ level (``twr_slice``, ``twr_top``).
        file from its own folder
 
 The timing views are written from the block's own extracted parasitics. Paths that touch the SRAM use its
-typical-only view with a 10% derate and are estimates. The top of the first pass is not detail-routed, so its
-parasitics come from placement and the make target stops before it copies a top SPEF. That view set is not fit
-for sign-off at the chip.
+typical-only view with a 10% derate and are estimates. The view set has been built only from the first pass,
+whose top was not detail-routed, so its top parasitics came from placement and the make target stopped before it
+copied a top SPEF. Run 7's top is detail-routed, and the view set has not been built from it yet. No view set is
+fit for sign-off at the chip until the top is signed off.
 
 Physical interface
 ==================
@@ -192,8 +194,11 @@ budgets are the specification's and hold in func and bist. In shift they apply w
 
 Inputs are timed with a BUFx2 driver and outputs with a 10 fF load, 27 ps of setup and 8 ps of hold uncertainty,
 and a 5% derate. ``rst_n``, ``presetn`` and ``mbist_en`` are asynchronous and are synchronized inside the block.
-Every cluster-link port goes straight into or out of a register at the slice's south edge, and every return-bus
-bit takes exactly four ``clk`` cycles from ``l2r0_in`` to ``l2r0_out``.
+Every cluster-link output leaves a register at the slice's south edge. Of the inputs, ``clin_data`` and
+``clin_last`` enter registers directly, ``clin_valid`` also reaches the clock-gate enable of the ingress buffer
+and ``clout_ready`` the hold multiplexers of the output register and the output flit counter, so those two use
+their whole budget (see Known misses and limitations). Every return-bus bit takes exactly four ``clk`` cycles
+from ``l2r0_in`` to ``l2r0_out``.
 
 Resets
 ======
@@ -244,8 +249,8 @@ Modes
      - 1
      - 0
      - 10 ns
-     - set ``test_mode`` and ``scan_en`` before the first shift edge and hold them; the reset synchronizers are
-       bypassed, so ``rst_n`` acts directly
+     - set ``test_mode`` and ``scan_en`` before the first shift edge and hold them, with ``rst_n`` and
+       ``presetn`` high; the reset synchronizers are bypassed, so a reset acts directly
    * - bist
      - 0
      - 0

@@ -1731,10 +1731,15 @@ Every mode is timed at SS (setup and hold) and FF (hold) with a setup uncertaint
      - 4 ns
      - 5.97 ns
 
-The slice takes the top's cluster-link budget unchanged, which leaves nothing in the budget for the top's wire from
-the die edge to the slice edge (about 9 um) or for pin skew. Every cluster-link port goes straight into or out of a
-plain register at the slice's south edge, whose real path is far shorter than 482 ps, and the flat timing script
-times the sum.
+The slice takes the top's cluster-link budget unchanged, which leaves nothing in the budget for the top's port
+buffer and wire from the die edge to the slice edge (about 9 um) or for pin skew. Every cluster-link output leaves a
+plain register at the slice's south edge, and ``clin_data`` and ``clin_last`` enter registers with more than 300 ps
+to spare, but ``clin_valid`` also reaches the clock-gate enable of the ingress buffer (+31.4 ps at SS in the
+signed-off slice, every logic cell on that path already SLVT) and ``clout_ready`` the hold multiplexers of the
+output register and the output flit counter (+43.9 ps). On run 7's routed top the port buffer and wire take 42.5 ps
+and ``clin_valid`` misses by 49.0 ps at SS, most of it because the top's registers, whose mean arrival is the input
+delay's reference, stood later than the slice registers (run record Top closure). The flat timing script times the
+sum. Leaving the top a share of this budget needs a new slice closure.
 
 A return-bus hop runs from the ``twr_l2r_stage`` register of one slice to that of its east neighbour and has
 882 ps. Each half is counted from its own slice's mean clock arrival, so the slice's internal skew is inside the

@@ -64,6 +64,8 @@ top_closure, 7 place      detailed placement  -119.6                -7,313      
 top_closure, 7            global route        -18.7 / -44.1         -605        -6.6       0         not run  not recorded
 top_closure, 6 sign-off   sign-off, partial   -150.3 (extracted)    -8,038      -28.9      0         118      not recorded
 top_closure, 7 droute     detailed route (2)  not timed             not timed   not timed  0         12,919   not recorded
+top_closure, 7 routed     detailed route (9)  not timed             not timed   not timed  0         0        not recorded
+top_closure, 7 sign-off   sign-off, partial   -49.0 (extracted)     -2,006      -15.5      0         0        not recorded
 ========================  ==================  ====================  ==========  =========  ========  =======  ==============
 
 The two top_power_grid rows are grid-only IR runs at the top's floorplan. The first grid failed
