@@ -34,12 +34,17 @@ set_propagated_clock [all_clocks]
 # a load set after the SPEF is timed wrongly until the SPEF is read again
 twr_read_spef
 
+# the worst slack over every path group (a path a group: the top has clk, pclk and its max-delay bounds)
 proc twr_slack { delay } {
   set paths [find_timing_paths -path_delay $delay -group_path_count 1]
   if { [llength $paths] == 0 } {
     return 0.0
   }
-  return [get_property [lindex $paths 0] slack]
+  set worst [get_property [lindex $paths 0] slack]
+  foreach path $paths {
+    set worst [expr { min($worst, [get_property $path slack]) }]
+  }
+  return $worst
 }
 
 proc twr_flavour { master flavour } {
