@@ -14,12 +14,21 @@ The picture shows the routed slice of RTL 02f9eed on the committed outline, from
 signs (flow 652653e, threshold-swap ECO cbe051c, runs/slice_closure.rst): bank 0 macros in the west column,
 bank 1 in the east column, logic and routing between them.
 
-**The slice is signed off; the top is not.** `signoff run signoff/twr_slice.toml` on the routed slice
-after its threshold-swap ECO gives SIGNOFF PASS (run twr_slice at 6ecca32, figures in runs/signoff.csv), and
-again after a rebuild from a clean folder at cdd5c6e with the same figures. The top of the current RTL has been
-placed, given its clock tree and routed on a spine of 85.744 um (runs/top_closure.rst, run 6), with 118 router
-violations left in one output band whose placement was packed; run 7 fixes that packing and is in detailed
-routing. The top's recorded sign-off run (runs/top_signoff.rst) is still the first pass's, on global routes only. `signoff/pending` lists every check that is not met, with its figure.
+![routed twr_top](runs/top_final.png)
+
+The top's run 7 from its final GDS (M2 to M7 only, `make final-pictures`): the eight slices in two rows with
+their SRAM columns, and the spine between them, where the crossbar, the allocator and the APB registers are placed
+and routed.
+
+**The slice is signed off; the top is not.** `signoff run signoff/twr_slice.toml` on the routed slice after
+its threshold-swap ECO gives SIGNOFF PASS (run twr_slice at 6ecca32, figures in runs/signoff.csv), and again
+after a rebuild from a clean folder at cdd5c6e with the same figures. The top's run 7 (555f9d5) is its first
+routed database without a router violation (nine passes, runs/top_closure.rst). A sign-off run on its final
+database at bad8166 (every check but drc and the RTL-level coverage, mutants and faults) passes routing, lvs,
+structure, equiv, rtl, gatesim, power, grid, crossings, sdc, constrained, exceptions, levels and goals, and
+leaves slack (setup -49.0 ps at SS, hold -15.5 ps at FF), electrical (83 slew pins), clocks (7 clock pins at
+63.3 ps at TT) and ir (VSS 3.745%) open; its drc is judged in a run of its own. The top is not signed off.
+`signoff/pending` lists every check that is not met, with its figure.
 
 ## RTL freeze
 
@@ -54,13 +63,13 @@ region widened to fit it, it misses by 17.9 ps on 16 endpoints, against 130.5 ps
 | slice static IR (sign-off, workload power) | 0.4% | 0.186% (1.17 mV) | slice sign-off run twr_slice, 6ecca32 |
 | slice power (workload, SS) | reported | 49.5 mW (SRAMs 28.5 mW, clock 4.0 mW, leakage 1.3 mW) | slice sign-off run twr_slice, 6ecca32 |
 | slice clock | skew plan: registers within 17.5 ps of the mean | latency 362.1 ps at SS, skew 44.2 ps, port skew 23.2 ps, clock slew 36.9 ps (sign-off's clocks check passes); the 17.5 ps window is judged by the project's flat timing, which has not run on this database (at global route the registers lay 356.6 to 391.5 ps around a 375.0 ps mean, 7 of them early), **open** | slice sign-off run twr_slice, 6ecca32; runs/slice_closure.rst |
-| top timing, DRC, LVS, IR | SIGNOFF PASS | not signed off. Run 6 (ea9da1f) is routed with 118 router violations left after 15 passes, all but one in output 2's band, whose cells legalization had packed against the box's ends. A sign-off run on its final database: equiv, rtl, gatesim, power, parasitics, corners, grid, crossings and macros pass; setup -150.3 ps at SS (reset register's clock), hold -24.0 ps SS / -28.9 ps FF, 90 slew pins over 320 ps at SS, 15 LVS shorts and the router's violations in that band, two drivers on three scan outputs (fixed in the flow, 1c625ce), IR stopped at misplaced VSS feed points (VDD 4.19%; fixed, b2f9135); sdc, constrained, exceptions and levels pass; clocks fails on the reset register's clock slew (103.0 ps at TT) and port skew at one allocator output (49.7 ps against 45.45); drc was not run. Run 7 (555f9d5) fixes the packing (every band at most 73% in any 4 um column, `fence-fill`), clocks the reset register from the centre cluster and repairs setup at global route: 0 overflow, setup -44.1 ps (cluster-link inputs: the slice's clin budget leaves no room for the top's port buffer), TNS -605 ps, hold -6.6 ps; its detailed route was stopped after two passes (44,301 and 12,919 against run 6's 46,595 and 14,504), **open** | top closure runs 6 and 7 (runs/top_closure.rst); sign-off run build/signoff/twr_top_run6 at 5f6dd53 on ea9da1f's database |
+| top timing, DRC, LVS, IR | SIGNOFF PASS | not signed off. Run 7 (555f9d5) routes clean (router 0 after nine passes, no antenna violation, 1.62 m of wire). Its sign-off run: routing, lvs, structure, equiv, rtl, gatesim, power (467.44 mW), grid, crossings, sdc, constrained, exceptions, levels and goals pass; setup -49.0 ps at SS (cluster-link inputs, allocator loop; TNS -2,006 ps, 130 endpoints), hold -7.1 ps TT / -15.5 ps FF (92 endpoints), 83 slew pins over 320 ps at SS, 7 clock pins over 60 ps at TT (63.3 ps; port skew passes), IR VSS 3.745% / VDD 3.231% against 2%; the KLayout drc deck runs separately, **open** | top closure run 7 (runs/top_closure.rst); sign-off run build/signoff/twr_top_run7 at bad8166 |
 | flat timing across both levels | setup and hold >= 0, windows 17.5 / 15 / 17.5 ps | on run 6's final netlists: setup -150.9 ps SS, hold -20.8 ps SS / -28.9 ps FF; slice pins 10.3 ps; slice registers 23.9 ps SS, 16.7 ps FF; top registers up to 140.7 ps from target; return-bus hops positive but one (hold -10.8 ps at FF) and failing on 508 of 512 bits found, **open** | `flat-timing` on run 6 (ea9da1f database), 5bba265 |
 | APB 100 MHz, shift 100 MHz | constrained in every mode | constrained; slice sdc, constrained and exceptions checks pass | slice sign-off run, fed4802 |
 | uncertainty setup / hold | 27 / 8 ps | in every SDC | slice sign-off run, fed4802 |
 | port budgets | clin/clout 400 ps, l2r 450 ps, APB 4 ns | in every SDC | `make early`, eb7a924; slice sign-off run, fed4802 |
 | SLVT share | at most 35% of cells | slice 8.7% (2,836 of 32,613 cells, signed-off database); top 8.6% (first pass's final database, 39022b6) | `slvt-share` on the slice's threshold-swap ECO database, 22fb9c8; `slvt-share-final`, 39022b6 |
-| combined IR at 1.25x virus power | 3% per rail, clock cells 2% | VDD 1.765%, VSS 1.512%, clock cells 1.691% (slice) and 1.370% (top) on the final databases | `combined-ir`, 39022b6 |
+| combined IR at 1.25x virus power | 3% per rail, clock cells 2% | run 7 with the signed-off slice and workload activity: VDD 2.069% (slice cells) / 1.835% (top cells), VSS 1.562% / 1.326%; clock cells 2.041% VDD at a slice clock buffer (**over** 2%), 0.981% at the top. The script solves with the platform LEF's resistances, which give vias none; sign-off's ir on the same database reads two to three times its drop (**weakness**) | `eco-maps-before` (combined IR) on run 7, 3961609 |
 | slice cells | about 24,000 (WINDOW_DEPTH 32..96) | 26,149 synthesized at depth 64, 24,458 logic cells, 9,620 registers, 32,615 placed with taps, tree and repair; cell area 5,934 um2 (57.9%) | slice sign-off run twr_slice, 6ecca32 |
 | top cells | about 17,000 | 42,852 after flow synthesis (sign-off's bar 51,000), **over** (crossbar and allocator; 42,844 at f70b1f7 with 38,658 without buffers and ties) | `top-synth`, 735f726 |
 | full scan, chains | 4 per slice, 2 + 1 at the top | slice 4 chains of 2,405 (shift simulation passes on the signed-off slice, 2,501 shift cycles, cdd5c6e); top 35 chains (32 through the slices, 4,198 + 4,197 on clk, 644 on pclk); shift simulation passes on the final netlists of both levels | `scan-sim`, 39022b6 |
