@@ -28,7 +28,7 @@ COMBINED_IR_SLICE_SPEF ?= build/twr_slice/final.spef
 COMBINED_IR_TOP_SPEF ?=
 
 COMBINED_IR_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(COMBINED_IR_THREADS) \
-  PROJECT_ROOT=$(CURDIR) WORK_HOME=$(CURDIR)/$(COMBINED_IR_OUT)/orfs ASAP7_USE_VT="LVT SLVT RVT" run \
+  PROJECT_ROOT=$(CURDIR) WORK_HOME=$(CURDIR)/$(COMBINED_IR_OUT)/orfs ASAP7_USE_VT="$(COMBINED_IR_VT)" run \
   RUN_SCRIPT=$(CURDIR)/scripts/combined_ir.tcl
 COMBINED_IR_ENV = IR_OUT=$(CURDIR)/$(COMBINED_IR_OUT) IR_SUPPLY=0.63 IR_SCALE=$(COMBINED_IR_SCALE) \
   IR_SRAM_POWER=0.004 IR_PAD=$(COMBINED_IR_PAD) IR_PYTHON=python3 \
@@ -62,6 +62,7 @@ COMBINED_IR_TOP_RTL := $(filter-out $(COMBINED_IR_SLICE_RTL),$(sort $(wildcard $
   $(COMBINED_IR_SOURCE)/rtl/twr_clock_gate.sv
 COMBINED_IR_BENCH := $(addprefix $(COMBINED_IR_SOURCE)/,model/twr_model.sv tb/fakeram_256x64.sv tb/twr_tb.sv)
 # RVT too: the threshold-swap ECO puts RVT cells into the routed levels
+COMBINED_IR_VT ?= LVT SLVT RVT
 COMBINED_IR_LIBS = $(foreach vt,LVT SLVT RVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 COMBINED_IR_VERILATOR = verilator --cc --exe --build --timing -j $(COMBINED_IR_THREADS) --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD --top-module twr_tb --prefix Vbench \
@@ -115,7 +116,13 @@ $(COMBINED_IR_WORK)/top.csv: $(COMBINED_IR_WORK)/top/bench
 COMBINED_IR_ACTIVITY_FILES = $(if $(filter workload,$(COMBINED_IR_SLICE_ACTIVITY)),$(COMBINED_IR_WORK)/slice.csv) \
   $(if $(filter workload,$(COMBINED_IR_TOP_ACTIVITY)),$(COMBINED_IR_WORK)/top.csv)
 
-.PHONY: combined-ir combined-ir-selftest combined-ir-activity
+.PHONY: combined-ir combined-ir-selftest combined-ir-activity combined-ir-slice-power
+# the slice's power step alone, for the self-test
+combined-ir-slice-power:
+	mkdir -p $(COMBINED_IR_OUT)
+	$(COMBINED_IR_SLICE) IR_STEP=power $(COMBINED_IR_ORFS) RUN_LOG_NAME_STEM=slice_power \
+	  > $(COMBINED_IR_OUT)/slice_power.log 2>&1
+
 combined-ir-activity: $(COMBINED_IR_ACTIVITY_FILES)
 
 combined-ir: $(COMBINED_IR_ACTIVITY_FILES)
@@ -148,3 +155,8 @@ combined-ir-selftest:
 	set -o pipefail; ! python3 scripts/combined_ir.py judge --run build/combined_ir/selftest_missing --scale 3.0 \
 	  --pictures build/combined_ir/selftest_missing/pictures | tee build/combined_ir/selftest_missing/verdict.txt
 	grep -q 'top_VSS.csv is missing' build/combined_ir/selftest_missing/verdict.txt
+	# without the RVT views the power step must stop on the slice's RVT cells
+	rm -rf build/combined_ir/selftest_views
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) combined-ir-slice-power COMBINED_IR_VT="LVT SLVT" \
+	  COMBINED_IR_SLICE_ACTIVITY=vectorless COMBINED_IR_OUT=build/combined_ir/selftest_views
+	grep 'which has no Liberty view' build/combined_ir/selftest_views/slice_power.log
