@@ -64,7 +64,7 @@ region widened to fit it, it misses by 17.9 ps on 16 endpoints, against 130.5 ps
 | slice power (workload, SS) | reported | 49.5 mW (SRAMs 28.5 mW, clock 4.0 mW, leakage 1.3 mW) | slice sign-off run twr_slice, 6ecca32 |
 | slice clock | skew plan: registers within 17.5 ps of the mean | latency 362.1 ps at SS, skew 44.2 ps, port skew 23.2 ps, clock slew 36.9 ps (sign-off's clocks check passes); the 17.5 ps window is judged by the project's flat timing, which has not run on this database (at global route the registers lay 356.6 to 391.5 ps around a 375.0 ps mean, 7 of them early), **open** | slice sign-off run twr_slice, 6ecca32; runs/slice_closure.rst |
 | top timing, DRC, LVS, IR | SIGNOFF PASS | not signed off. Run 7 (555f9d5) routes clean (router 0 after nine passes, no antenna violation, 1.62 m of wire). Its sign-off run: routing, lvs, structure, equiv, rtl, gatesim, power (467.44 mW), grid, crossings, sdc, constrained, exceptions, levels and goals pass; setup -49.0 ps at SS (cluster-link inputs, allocator loop; TNS -2,006 ps, 130 endpoints), hold -7.1 ps TT / -15.5 ps FF (92 endpoints), 83 slew pins over 320 ps at SS, 7 clock pins over 60 ps at TT (63.3 ps; port skew passes), IR VSS 3.745% / VDD 3.231% against 2%; the KLayout drc deck runs separately, **open** | top closure run 7 (runs/top_closure.rst); sign-off run build/signoff/twr_top_run7 at bad8166 |
-| flat timing across both levels | setup and hold >= 0, windows 17.5 / 15 / 17.5 ps | on run 6's final netlists: setup -150.9 ps SS, hold -20.8 ps SS / -28.9 ps FF; slice pins 10.3 ps; slice registers 23.9 ps SS, 16.7 ps FF; top registers up to 140.7 ps from target; return-bus hops positive but one (hold -10.8 ps at FF) and failing on 508 of 512 bits found, **open** | `flat-timing` on run 6 (ea9da1f database), 5bba265 |
+| flat timing across both levels | setup and hold >= 0, windows 17.5 / 15 / 17.5 ps | on run 7's final netlists: setup -46.2 ps SS (allocator loop), hold -4.1 ps SS / -23.3 ps FF; every inner return-bus hop passes over all 512 bits, the row-end inputs miss hold (-18.5 ps FF); slice pins 13.5 ps; slice registers 23.9 ps SS, 16.7 ps FF; top registers up to 114.3 ps from target, **open** | `flat-timing` on run 7 (555f9d5 database), 28d3a77 |
 | APB 100 MHz, shift 100 MHz | constrained in every mode | constrained; slice sdc, constrained and exceptions checks pass | slice sign-off run, fed4802 |
 | uncertainty setup / hold | 27 / 8 ps | in every SDC | slice sign-off run, fed4802 |
 | port budgets | clin/clout 400 ps, l2r 450 ps, APB 4 ns | in every SDC | `make early`, eb7a924; slice sign-off run, fed4802 |
@@ -74,30 +74,25 @@ region widened to fit it, it misses by 17.9 ps on 16 endpoints, against 130.5 ps
 | top cells | about 17,000 | 42,852 after flow synthesis (sign-off's bar 51,000), **over** (crossbar and allocator; 42,844 at f70b1f7 with 38,658 without buffers and ties) | `top-synth`, 735f726 |
 | full scan, chains | 4 per slice, 2 + 1 at the top | slice 4 chains of 2,405 (shift simulation passes on the signed-off slice, 2,501 shift cycles, cdd5c6e); top 35 chains (32 through the slices, 4,198 + 4,197 on clk, 644 on pclk); shift simulation passes on the final netlists of both levels | `scan-sim`, 39022b6 |
 | memory BIST | passes in simulation on the final netlist | passes on the final top netlist with the eight final slice netlists (done after 5,129 cycles, no slice failing, STATUS 0x3); with a stuck SRAM bit every slice fails, as it must | `bist-netlist`, `bist-netlist-selftest` (placed netlists), 39022b6 |
-| DRC, LVS, timing and IR sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: not signed off (not routed), failures by class in signoff/pending | runs/slice_closure.rst, runs/top_signoff.rst |
+| DRC, LVS, timing and IR sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: not signed off (run 7 routed clean, LVS and routing pass; slack, electrical, clocks and IR open), failures by class in signoff/pending | runs/slice_closure.rst, runs/top_closure.rst |
 
 Figures marked estimate rest on a grid-only analysis or on the SRAM's abstract model. The SRAM macro has only a
 typical timing view and no power model, so SRAM power is the specification's 4 mW a macro.
 
 ## Open items
 
-- The top of the current RTL is not routed clean (runs/top_closure.rst, runs 6 and 7). Its spine is 85.744 um,
-  the height that the specification derives for the worst cut through the allocator, and global routing uses the
-  platform's 25% adjustment on every layer without overflow. Run 6's detailed router, capped at 15 passes, left 118
-  violations, all but one in output 2's band. Legalization had packed that band's cells to 92-101% of its outer
-  4 um columns and 4-20% of its middle ones, because `join_fences.tcl` joined repair buffers to the group up to
-  29.5 um outside its box; group members now move into their boxes before each legalization, and `make fence-fill`
-  fails any region column over 90% (run 6's placement fails it, run 7's passes at placement, tree and global route).
-  Run 7 also puts the core reset register into the centre clock cluster (run 6: its clock 130 ps late, -135.7 ps)
-  and repairs setup at global route: setup -44.1 ps, TNS -605 ps, hold -6.6 ps at global route. What fails there
-  first is a budget split between the levels: a cluster-link input enters 400 ps after the registers' mean arrival,
-  and the slice closes its own clin inputs against the same 400 ps, so the top's port buffer and 5 ps of wire
-  (28.7 ps) have no room; the slice's input budget has to leave them some, which means closing the slice again.
-  Run 7's detailed route (stopped after two passes, 12,919 violations against run 6's 14,504) and its sign-off
-  are the next step. Paths between the top's leaf clusters still carry the
-  5% derates on the latency that the clusters do not share; a shared delay chain from the root has not been built.
-  A useful-skew step for the allocator was tried and is off, because it put registers 198 ps late, beyond the
-  100 ps skew limit.
+- The top is routed clean (run 7, 555f9d5: the router's nine passes end at 0 violations) but not signed off
+  (runs/top_closure.rst). Its sign-off run leaves: setup at the cluster-link inputs (-49.0 ps) and the
+  allocator's loop (-46.2 ps), hold at FF (-15.5 ps), 83 slew pins over 320 ps, 7 clock pins over 60 ps at TT,
+  and IR (VSS 3.745% against 2%). The cluster-link misses have two parts: the top's registers, the input delay's
+  reference, stood up to 113 ps after the slice registers' mean once the clock was global-routed (the tree's
+  balance had used placement estimates), and the slice uses its whole 400 ps clin budget on clin_valid and
+  clout_ready. `top_grt_clock_balance.tcl` trims the balance again on the global routes (run 8, in progress from
+  run 7's tree), the top's repair now keeps a 20% slew margin, and the threshold-swap ECO on run 7 is signed in a
+  run of its own. The IR miss has not been analysed; the project's combined IR script gives vias no resistance
+  and reads lower than sign-off. Leaving the top a share of the cluster-link budget needs a new slice closure, as
+  does the slice registers' 17.5 ps window (23.9 ps at SS in flat timing). A shared delay chain from the clock
+  root has not been built.
 - The slice is signed off on the committed outline (runs/slice_closure.rst). Three causes were fixed on
   the way: the packer rows' gated clock roots, forty of them over one area, were detoured by global routing
   while double-spaced (now routed at default spacing); the ECO with new cells could not patch the routed
