@@ -66,6 +66,7 @@ top_closure, 6 sign-off   sign-off, partial   -150.3 (extracted)    -8,038      
 top_closure, 7 droute     detailed route (2)  not timed             not timed   not timed  0         12,919   not recorded
 top_closure, 7 routed     detailed route (9)  not timed             not timed   not timed  0         0        not recorded
 top_closure, 7 sign-off   sign-off, partial   -49.0 (extracted)     -2,006      -15.5      0         0        not recorded
+top_closure, 7 vt ECO     sign-off, partial   -49.0 (extracted)     -488        -6.2       0         0        not recorded
 top_closure, 8            global route        -30.1                 -215        +0.15      0         not run  not recorded
 ========================  ==================  ====================  ==========  =========  ========  =======  ==============
 
