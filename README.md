@@ -23,12 +23,13 @@ and routed.
 **The slice is signed off; the top is not.** `signoff run signoff/twr_slice.toml` on the routed slice after
 its threshold-swap ECO gives SIGNOFF PASS (run twr_slice at 6ecca32, figures in runs/signoff.csv), and again
 after a rebuild from a clean folder at cdd5c6e with the same figures. The top's run 7 (555f9d5) is its first
-routed database without a router violation (nine passes, runs/top_closure.rst). A sign-off run on its final
-database at bad8166 (every check but drc and the RTL-level coverage, mutants and faults) passes routing, lvs,
-structure, equiv, rtl, gatesim, power, grid, crossings, sdc, constrained, exceptions, levels and goals, and
-leaves slack (setup -49.0 ps at SS, hold -15.5 ps at FF), electrical (83 slew pins), clocks (7 clock pins at
-63.3 ps at TT) and ir (VSS 3.745%) open; its drc is judged in a run of its own. The top is not signed off.
-`signoff/pending` lists every check that is not met, with its figure.
+routed database without a router violation (nine passes, runs/top_closure.rst). Signed after its
+threshold-swap ECO (sign-off run twr_top_run7vt at 6e4177c, every check but the RTL-level coverage, mutants
+and faults), it passes drc, lvs, routing, structure, equiv, rtl, gatesim, power, grid, crossings, sdc,
+constrained, exceptions, levels and goals, and leaves slack (setup -49.0 ps at SS at the cluster-link inputs
+only, hold -6.2 ps at FF), electrical (83 slew pins), clocks (7 clock pins at 63.3 ps at TT) and ir (VSS
+3.745% against 2%) open. The top is not signed off. `signoff/pending` lists every check that is not met, with
+its figure.
 
 ## RTL freeze
 
@@ -63,7 +64,7 @@ region widened to fit it, it misses by 17.9 ps on 16 endpoints, against 130.5 ps
 | slice static IR (sign-off, workload power) | 0.4% | 0.186% (1.17 mV) | slice sign-off run twr_slice, 6ecca32 |
 | slice power (workload, SS) | reported | 49.5 mW (SRAMs 28.5 mW, clock 4.0 mW, leakage 1.3 mW) | slice sign-off run twr_slice, 6ecca32 |
 | slice clock | skew plan: registers within 17.5 ps of the mean | latency 362.1 ps at SS, skew 44.2 ps, port skew 23.2 ps, clock slew 36.9 ps (sign-off's clocks check passes); the 17.5 ps window is judged by the project's flat timing, which has not run on this database (at global route the registers lay 356.6 to 391.5 ps around a 375.0 ps mean, 7 of them early), **open** | slice sign-off run twr_slice, 6ecca32; runs/slice_closure.rst |
-| top timing, DRC, LVS, IR | SIGNOFF PASS | not signed off. Run 7 (555f9d5) routes clean (router 0 after nine passes, no antenna violation, 1.62 m of wire). Its sign-off run: routing, lvs, structure, equiv, rtl, gatesim, power (467.44 mW), grid, crossings, sdc, constrained, exceptions, levels and goals pass; setup -49.0 ps at SS (cluster-link inputs, allocator loop; TNS -2,006 ps, 130 endpoints), hold -7.1 ps TT / -15.5 ps FF (92 endpoints), 83 slew pins over 320 ps at SS, 7 clock pins over 60 ps at TT (63.3 ps; port skew passes), IR VSS 3.745% / VDD 3.231% against 2%; the KLayout drc deck runs separately, **open** | top closure run 7 (runs/top_closure.rst); sign-off run build/signoff/twr_top_run7 at bad8166 |
+| top timing, DRC, LVS, IR | SIGNOFF PASS | not signed off. Run 7 (555f9d5) routes clean (router 0 after nine passes, no antenna violation, 1.62 m of wire). Signed after its threshold-swap ECO (755 cells): drc (deck on 383 of 1,914 windows, nothing beyond a stock block's 17 rules), lvs, routing, structure, equiv, rtl, gatesim, power (467.51 mW), grid, crossings, sdc, constrained, exceptions, levels and goals pass; setup -49.0 ps at SS at the cluster-link inputs only (23 endpoints, TNS -488 ps; -2,006 ps over 130 before the ECO), hold -6.2 ps at FF (18 endpoints), 83 slew pins over 320 ps at SS, 7 clock pins at 63.3 ps at TT (port skew passes), IR VSS 3.745% / VDD 3.231% against 2%, **open**. Run 8 (c6c1064) reads -30.1 ps at global route, cluster-link inputs only | top closure runs 7 and 8 (runs/top_closure.rst); sign-off runs build/signoff/twr_top_run7 at bad8166 and twr_top_run7vt at 6e4177c |
 | flat timing across both levels | setup and hold >= 0, windows 17.5 / 15 / 17.5 ps | on run 7's final netlists: setup -46.2 ps SS (allocator loop), hold -4.1 ps SS / -23.3 ps FF; every inner return-bus hop passes over all 512 bits, the row-end inputs miss hold (-18.5 ps FF); slice pins 13.5 ps; slice registers 23.9 ps SS, 16.7 ps FF; top registers up to 114.3 ps from target, **open** | `flat-timing` on run 7 (555f9d5 database), 28d3a77 |
 | APB 100 MHz, shift 100 MHz | constrained in every mode | constrained; slice sdc, constrained and exceptions checks pass | slice sign-off run, fed4802 |
 | uncertainty setup / hold | 27 / 8 ps | in every SDC | slice sign-off run, fed4802 |
