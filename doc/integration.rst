@@ -413,12 +413,12 @@ Known misses and limitations
 The top is not signed off. On run 7's routed database (its sign-off run and the project's own scripts, run
 record Top closure) these remain open; ``signoff/pending`` keeps each with its figure:
 
-- Setup at SS: the cluster-link inputs ``clin_valid`` (-49.0 ps) and ``clout_ready`` (-36.9 ps), and the token
-  allocator's loop (-46.2 ps before the threshold-swap ECO). The cluster-link misses come from the top's
+- Setup at SS: the cluster-link inputs ``clin_valid`` (-49.0 ps) and ``clout_ready`` (-36.9 ps); the token
+  allocator's loop (-46.2 ps) passes after the threshold-swap ECO. The cluster-link misses come from the top's
   registers standing later than the slice registers on the routed clock tree, and from the slice using the whole
   400 ps budget on those two inputs, which leaves the top's port buffer and wire none.
-- Hold at FF: -15.5 ps before the threshold-swap ECO on scan inputs of the crossbar's input queues and on the
-  allocator's request FIFOs; in flat timing -23.3 ps on cluster-link data into the slices and -6.0 and -18.5 ps
+- Hold at FF: -6.2 ps after the threshold-swap ECO (-15.5 ps before it) on slice token requests into the
+  allocator's request FIFOs; in flat timing (before the ECO) -23.3 ps on cluster-link data into the slices and -6.0 and -18.5 ps
   at the row-end return-bus inputs.
 - Slew: 83 pins over 320 ps at SS in the crossbar's repeaters; clock slew 63.3 ps at 7 clock pins at TT.
 - Static IR: sign-off reads VSS 3.745% and VDD 3.231% against 2% at the top, worst in the upper-right slice
@@ -427,5 +427,6 @@ record Top closure) these remain open; ``signoff/pending`` keeps each with its f
 - Clock windows in flat timing: top registers up to 114.3 ps from the target latency at SS, slice registers
   within 23.9 ps of their slice's mean at SS (window 17.5 ps); the slice pins stay within 13.5 ps.
 - The top's cell count (42,844 synthesized) is 2.5 times the plan's estimate of 17,000.
-- The KLayout DRC deck has not finished a run on a routed top; the router left no violation.
+- DRC: the router left no violation, and sign-off's deck, run on 383 of the top's 1,914 windows after the
+  threshold-swap ECO, finds nothing beyond the 17 rules that stock blocks break too.
 - SRAM power and timing are estimates (typical-only view, no power model).
