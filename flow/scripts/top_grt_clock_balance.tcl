@@ -1,17 +1,16 @@
 # The top's clock balance again on the global routes, ahead of repair there. The tree's balance
 # (top_clock_balance.tcl) is measured with placement estimates and the clock wires at M5's
 # resistance. On run 7's global routes the slice pins came 25 ps later than that estimate and every
-# leaf cluster of the top 19 to 50 ps later still, so the top's registers stood up to 59 ps after
-# the slice registers' mean at SS (run record Top closure). Here each unit's own pads are trimmed
+# leaf cluster of the top 19 to 50 ps later still, so the top's registers stood up to 113 ps after
+# their target at SS (run record Top closure). Here each unit's own pads are trimmed
 # again, measured on the global routes, and the report goes to clock_balance_grt.txt.
 set block [ord::get_db_block]
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 
 # Each round's changes stand between global_route -start_incremental and -end_incremental, so that
-# the router routes the nets that they make or change before the next measurement; without that the
-# estimator kept the changed nets pending, and the repair after this stopped with EST-0104
-# (inconsistent parasitics state).
+# the router routes the nets that they make or change before the next measurement. (That alone did
+# not keep the repair after this from stopping with EST-0104; see the end of this script.)
 set ::twr_grt_incremental 0
 proc twr_update_timing { } {
   if { $::twr_grt_incremental } {
