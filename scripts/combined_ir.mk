@@ -63,7 +63,7 @@ COMBINED_IR_TOP_RTL := $(filter-out $(COMBINED_IR_SLICE_RTL),$(sort $(wildcard $
 COMBINED_IR_BENCH := $(addprefix $(COMBINED_IR_SOURCE)/,model/twr_model.sv tb/fakeram_256x64.sv tb/twr_tb.sv)
 # RVT too: the threshold-swap ECO puts RVT cells into the routed levels
 COMBINED_IR_VT ?= LVT SLVT RVT
-COMBINED_IR_LIBS = $(foreach vt,LVT SLVT RVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+COMBINED_IR_LIBS = $(foreach vt,$(COMBINED_IR_VT),$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 COMBINED_IR_VERILATOR = verilator --cc --exe --build --timing -j $(COMBINED_IR_THREADS) --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD --top-module twr_tb --prefix Vbench \
   --x-initial unique --x-assign unique -I$(COMBINED_IR_SOURCE)/rtl -I$(COMBINED_IR_SOURCE)/model \
