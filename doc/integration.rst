@@ -421,9 +421,11 @@ record Top closure) these remain open; ``signoff/pending`` keeps each with its f
   allocator's request FIFOs; in flat timing (before the ECO) -23.3 ps on cluster-link data into the slices and -6.0 and -18.5 ps
   at the row-end return-bus inputs.
 - Slew: 83 pins over 320 ps at SS in the crossbar's repeaters; clock slew 63.3 ps at 7 clock pins at TT.
-- Static IR: sign-off reads VSS 3.745% and VDD 3.231% against 2% at the top, worst in the upper-right slice
-  beside its SRAM column. The project's combined script reads lower (2.069%), because it gives vias no resistance;
-  its clock-cell figure, 2.041% at a slice clock buffer, is over 2% even so.
+- Static IR: sign-off reads VSS 3.745% and VDD 3.231% against 2% at the top, worst on the centre line of the
+  upper-right slice. Sign-off hangs each slice pin's current on one node at the pin's centre, so its worst
+  node lies in the middle of every slice; the project's combined script, which spreads each slice's current over
+  the M7 vias, reads lower (2.069% at 1.25 times the power). Its clock-cell figure, 2.041% at a slice clock
+  buffer, is over 2% even so.
 - Clock windows in flat timing: top registers up to 114.3 ps from the target latency at SS, slice registers
   within 23.9 ps of their slice's mean at SS (window 17.5 ps); the slice pins stay within 13.5 ps.
 - The top's cell count (42,844 synthesized) is 2.5 times the plan's estimate of 17,000.

@@ -22,14 +22,13 @@ and routed.
 
 **The slice is signed off; the top is not.** `signoff run signoff/twr_slice.toml` on the routed slice after
 its threshold-swap ECO gives SIGNOFF PASS (run twr_slice at 6ecca32, figures in runs/signoff.csv), and again
-after a rebuild from a clean folder at cdd5c6e with the same figures. The top's run 7 (555f9d5) is its first
-routed database without a router violation (nine passes, runs/top_closure.rst). Signed after its
-threshold-swap ECO (sign-off run twr_top_run7vt at 6e4177c, every check but the RTL-level coverage, mutants
-and faults), it passes drc, lvs, routing, structure, equiv, rtl, gatesim, power, grid, crossings, sdc,
-constrained, exceptions, levels and goals, and leaves slack (setup -49.0 ps at SS at the cluster-link inputs
-only, hold -6.2 ps at FF), electrical (83 slew pins), clocks (7 clock pins at 63.3 ps at TT) and ir (VSS
-3.745% against 2%) open. The top is not signed off. `signoff/pending` lists every check that is not met, with
-its figure.
+after a rebuild from a clean folder at cdd5c6e with the same figures. The top's run 8 (run 7's tree, balanced
+again on its global routes, 87aacca) routes without a router violation in nine passes (runs/top_closure.rst).
+Signed after its threshold-swap ECO (sign-off run twr_top_run8vt at 502a163, every check but the RTL-level
+coverage, mutants and faults), it passes drc, lvs, routing, structure, equiv, rtl, gatesim, power, grid,
+crossings, sdc, constrained, exceptions, levels and goals, and leaves slack (setup -14.9 ps at SS, hold -3.8 ps
+at FF), electrical (9 slew pins), clocks (1 clock pin at 67.1 ps at TT) and ir (VSS 3.744% against 2%) open.
+The top is not signed off. `signoff/pending` lists every check that is not met, with its figure.
 
 ## RTL freeze
 
@@ -64,13 +63,13 @@ region widened to fit it, it misses by 17.9 ps on 16 endpoints, against 130.5 ps
 | slice static IR (sign-off, workload power) | 0.4% | 0.186% (1.17 mV) | slice sign-off run twr_slice, 6ecca32 |
 | slice power (workload, SS) | reported | 49.5 mW (SRAMs 28.5 mW, clock 4.0 mW, leakage 1.3 mW) | slice sign-off run twr_slice, 6ecca32 |
 | slice clock | skew plan: registers within 17.5 ps of the mean | latency 362.1 ps at SS, skew 44.2 ps, port skew 23.2 ps, clock slew 36.9 ps (sign-off's clocks check passes); the 17.5 ps window is judged by the project's flat timing, which has not run on this database (at global route the registers lay 356.6 to 391.5 ps around a 375.0 ps mean, 7 of them early), **open** | slice sign-off run twr_slice, 6ecca32; runs/slice_closure.rst |
-| top timing, DRC, LVS, IR | SIGNOFF PASS | not signed off. Run 7 (555f9d5) routes clean (router 0 after nine passes, no antenna violation, 1.62 m of wire). Signed after its threshold-swap ECO (755 cells): drc (deck on 383 of 1,914 windows, nothing beyond a stock block's 17 rules), lvs, routing, structure, equiv, rtl, gatesim, power (467.51 mW), grid, crossings, sdc, constrained, exceptions, levels and goals pass; setup -49.0 ps at SS at the cluster-link inputs only (23 endpoints, TNS -488 ps; -2,006 ps over 130 before the ECO), hold -6.2 ps at FF (18 endpoints), 83 slew pins over 320 ps at SS, 7 clock pins at 63.3 ps at TT (port skew passes), IR VSS 3.745% / VDD 3.231% against 2%, **open**. Run 8 (c6c1064) reads -30.1 ps at global route, cluster-link inputs only | top closure runs 7 and 8 (runs/top_closure.rst); sign-off runs build/signoff/twr_top_run7 at bad8166 and twr_top_run7vt at 6e4177c |
+| top timing, DRC, LVS, IR | SIGNOFF PASS | not signed off. Run 8 (87aacca flow) routes clean (router 0 after nine passes, no antenna violation, 1.61 m of wire). Signed after its threshold-swap ECO (492 cells): drc (deck on 383 of 1,914 windows, nothing beyond a stock block's 17 rules), lvs, routing, structure, equiv, rtl, gatesim, power (466.77 mW), grid, crossings, sdc, constrained, exceptions, levels and goals pass; setup -14.9 ps at SS (15 endpoints, TNS -116 ps: the allocator's loop, clin_valid[6], a crossbar valid register), hold -3.8 ps at FF (58 endpoints, cluster-link data into the slices), 9 slew pins over 320 ps at SS, 1 clock pin at 67.1 ps at TT, IR VSS 3.744% / VDD 3.230% against 2%, **open**. Run 7 after its ECO: setup -49.0 ps, hold -6.2 ps, 83 slew pins | top closure runs 7 and 8 (runs/top_closure.rst); sign-off runs build/signoff/twr_top_run7vt at 6e4177c and twr_top_run8vt at 502a163 |
 | flat timing across both levels | setup and hold >= 0, windows 17.5 / 15 / 17.5 ps | on run 7's final netlists: setup -46.2 ps SS (allocator loop), hold -4.1 ps SS / -23.3 ps FF; every inner return-bus hop passes over all 512 bits, the row-end inputs miss hold (-18.5 ps FF); slice pins 13.5 ps; slice registers 23.9 ps SS, 16.7 ps FF; top registers up to 114.3 ps from target, **open** | `flat-timing` on run 7 (555f9d5 database), 28d3a77 |
 | APB 100 MHz, shift 100 MHz | constrained in every mode | constrained; slice sdc, constrained and exceptions checks pass | slice sign-off run, fed4802 |
 | uncertainty setup / hold | 27 / 8 ps | in every SDC | slice sign-off run, fed4802 |
 | port budgets | clin/clout 400 ps, l2r 450 ps, APB 4 ns | in every SDC | `make early`, eb7a924; slice sign-off run, fed4802 |
 | SLVT share | at most 35% of cells | slice 8.7% (2,836 of 32,613 cells, signed-off database); top 8.6% (first pass's final database, 39022b6) | `slvt-share` on the slice's threshold-swap ECO database, 22fb9c8; `slvt-share-final`, 39022b6 |
-| combined IR at 1.25x virus power | 3% per rail, clock cells 2% | run 7 with the signed-off slice and workload activity: VDD 2.069% (slice cells) / 1.835% (top cells), VSS 1.562% / 1.326%; clock cells 2.041% VDD at a slice clock buffer (**over** 2%), 0.981% at the top. The script solves with the platform LEF's resistances, which give vias none; sign-off's ir on the same database reads two to three times its drop (**weakness**) | `eco-maps-before` (combined IR) on run 7, 3961609 |
+| combined IR at 1.25x virus power | 3% per rail, clock cells 2% | run 7 with the signed-off slice and workload activity: VDD 2.069% (slice cells) / 1.835% (top cells), VSS 1.562% / 1.326%; clock cells 2.041% VDD at a slice clock buffer (**over** 2%), 0.981% at the top. It spreads each slice's current over the M7 vias, where sign-off's ir hangs it on one node at each slice pin's centre (runs/top_closure.rst, Static IR at the top) | `eco-maps-before` (combined IR) on run 7, 3961609 |
 | slice cells | about 24,000 (WINDOW_DEPTH 32..96) | 26,149 synthesized at depth 64, 24,458 logic cells, 9,620 registers, 32,615 placed with taps, tree and repair; cell area 5,934 um2 (57.9%) | slice sign-off run twr_slice, 6ecca32 |
 | top cells | about 17,000 | 42,852 after flow synthesis (sign-off's bar 51,000), **over** (crossbar and allocator; 42,844 at f70b1f7 with 38,658 without buffers and ties) | `top-synth`, 735f726 |
 | full scan, chains | 4 per slice, 2 + 1 at the top | slice 4 chains of 2,405 (shift simulation passes on the signed-off slice, 2,501 shift cycles, cdd5c6e); top 35 chains (32 through the slices, 4,198 + 4,197 on clk, 644 on pclk); shift simulation passes on the final netlists of both levels | `scan-sim`, 39022b6 |
@@ -82,18 +81,16 @@ typical timing view and no power model, so SRAM power is the specification's 4 m
 
 ## Open items
 
-- The top is routed clean (run 7, 555f9d5: the router's nine passes end at 0 violations) but not signed off
-  (runs/top_closure.rst). Its sign-off run leaves: setup at the cluster-link inputs (-49.0 ps) and the
-  allocator's loop (-46.2 ps), hold at FF (-15.5 ps), 83 slew pins over 320 ps, 7 clock pins over 60 ps at TT,
-  and IR (VSS 3.745% against 2%). The cluster-link misses have two parts: the top's registers, the input delay's
-  reference, stood up to 113 ps after the slice registers' mean once the clock was global-routed (the tree's
-  balance had used placement estimates), and the slice uses its whole 400 ps clin budget on clin_valid and
-  clout_ready. `top_grt_clock_balance.tcl` trims the balance again on the global routes (run 8, in progress from
-  run 7's tree), the top's repair now keeps a 20% slew margin, and the threshold-swap ECO on run 7 is signed in a
-  run of its own. The IR miss has not been analysed; the project's combined IR script gives vias no resistance
-  and reads lower than sign-off. Leaving the top a share of the cluster-link budget needs a new slice closure, as
-  does the slice registers' 17.5 ps window (23.9 ps at SS in flat timing). A shared delay chain from the clock
-  root has not been built.
+- The top is routed clean (run 8: the router's nine passes end at 0 violations) but not signed off
+  (runs/top_closure.rst). Its sign-off run after the threshold-swap ECO leaves: setup -14.9 ps at SS (the
+  allocator's loop, `clin_valid[6]` and a crossbar valid register), hold -3.8 ps at FF (cluster-link data into
+  the slices), 9 slew pins over 320 ps, 1 clock pin over 60 ps at TT, and IR (VSS 3.744% against 2%). The
+  cluster-link input misses because the slice uses its whole 400 ps clin budget and the top's port buffer and
+  wire take 39.4 ps more; leaving the top that share needs a new slice closure, as does the slice registers'
+  17.5 ps window (23.9 ps at SS in flat timing on run 7). Sign-off's IR hangs each slice pin's current on one
+  node at the pin's centre: with the slices idle the top's own cells drop 1.017% in a trial on run 7, and with
+  the pins spreading their current the worst node reads 1.535%. A shared delay chain from the clock root has
+  not been built.
 - The slice is signed off on the committed outline (runs/slice_closure.rst). Three causes were fixed on
   the way: the packer rows' gated clock roots, forty of them over one area, were detoured by global routing
   while double-spaced (now routed at default spacing); the ECO with new cells could not patch the routed
