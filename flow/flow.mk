@@ -279,3 +279,34 @@ top-vt-eco:
 	  ECO_EXTRA_LEFS=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
 	$(ORFS_TOP) $(SLICE_CORNERS) $(VT_ECO_VARIANT) do-6_final.sdc do-6_report
 	$(ORFS_TOP) $(VT_ECO_VARIANT) do-gds
+
+# Timing ECO on the routed top after its threshold-swap ECO (flow/scripts/top_timing_eco.tcl): new
+# and resized cells for the setup, hold and slew misses that a swap cannot reach, only their nets
+# routed again. It starts from the vt variant's final database and sign-off's SPEF of it, and
+# writes 6_1_fill of the teco variant, whose final stage and GDS then stand in build/twr_top/final.*.
+# On run 8 it has not yet written a database: its router needs about 27 GB, and run beside other jobs
+# it was stopped by the memory limit (runs/top_closure.rst, Run 8: timing ECO on the routed top).
+TOP_TECO_RESULTS := $(TOP_WORK)/results/asap7/twr_top/teco
+TOP_TECO_PARASITICS ?= build/signoff/top_vt_parasitics
+TOP_TECO_SETUP_MARGIN ?= 3
+TOP_TECO_HOLD_MARGIN ?= 3
+TOP_TECO_SLEW_MARGIN ?= 5
+TOP_TECO_ROUTE_ITERATIONS ?= 20
+TECO_VARIANT = FLOW_VARIANT=teco ASAP7_USE_VT="LVT SLVT RVT"
+.PHONY: top-timing-eco top-timing-eco-parasitics
+top-timing-eco-parasitics:
+	for file in odb gds v spef sdc; do cp $(TOP_VT_RESULTS)/6_final.$$file $(TOP_WORK)/final.$$file; done
+	signoff run signoff/twr_top.toml --only parasitics -j 4 --out $(TOP_TECO_PARASITICS)
+
+top-timing-eco:
+	test -f $(TOP_TECO_PARASITICS)/parasitics/SS.spef
+	rm -rf $(TOP_TECO_RESULTS)
+	mkdir -p $(TOP_TECO_RESULTS)
+	$(ORFS_TOP) $(SLICE_CORNERS) $(TECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_timing_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_timing_eco ECO_SOURCE=$(TOP_VT_RESULTS)/6_final.odb \
+	  ECO_SPEF_DIR=$(CURDIR)/$(TOP_TECO_PARASITICS)/parasitics ECO_SETUP_MARGIN=$(TOP_TECO_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(TOP_TECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(TOP_TECO_SLEW_MARGIN) \
+	  ECO_ROUTE_ITERATIONS=$(TOP_TECO_ROUTE_ITERATIONS)
+	$(ORFS_TOP) $(SLICE_CORNERS) $(TECO_VARIANT) do-6_final.sdc do-6_report
+	$(ORFS_TOP) $(TECO_VARIANT) do-gds
+	for file in odb gds v spef sdc; do cp $(TOP_TECO_RESULTS)/6_final.$$file $(TOP_WORK)/final.$$file; done
