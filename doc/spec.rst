@@ -1827,9 +1827,9 @@ Hot spots
 
 A hot spot is a connected group of map bins (2 um in the slice, 5 um at the top) whose worst cell is within 80% of
 the level's peak. Each level's own drop is mapped: the slice fed at its M6 pins, the top at its bumps with every
-slice drawing its current at its pins. The maps of the first pass, at 1.25 times virus power, give these spots
-(slice routed, top globally routed, top activity with every input and slice output toggling each cycle, because
-the first-pass top netlist fails the bench at slice 5's exchange data bit 74 before the measured window):
+slice drawing its current at its pins. The maps before the change (``make eco-maps-before``, on the top's run 8
+after its threshold-swap ECO and the signed-off slice, both with the bench's workload activity, at 1.25 times
+virus power) give these spots:
 
 .. list-table:: Hot spots before the grid ECO (% of 0.63 V at 1.25 times)
    :header-rows: 1
@@ -1842,64 +1842,71 @@ the first-pass top netlist fails the bench at slice 5's exchange data bit 74 bef
      - cells, worst clock cell near
    * - slice
      - VDD
-     - 0 to 4, 8 to 12
-     - 0.296%
-     - return-bus input and hold buffers at the row ends under bank 0, no clock cell within 5 um
+     - 110 to 112, 68 to 70
+     - 0.204%
+     - return-bus output buffers, leaf buffer at 0.198% (1.563% combined)
    * - slice
      - VDD
-     - 112 to 114, 98 to 100
-     - 0.259%
-     - return-bus output buffers above bank 1, leaf buffer at 0.070% (0.936% combined)
+     - 112 to 114, 16 to 18
+     - 0.204%
+     - a register leaf buffer at x = 113 um, 0.204% (2.041% combined)
    * - slice
      - VDD
-     - 112 to 114, 10 to 12
-     - 0.252%
-     - return-bus output buffers under bank 1, leaf buffer at 0.095% (1.190% combined)
-   * - slice
-     - VSS
-     - 0 to 2, 6 to 12
+     - 0 to 4, 114 to 116
      - 0.199%
-     - return-bus input buffers under bank 0, no clock cell
+     - input buffers at the west edge, no clock cell
+   * - slice
+     - VSS
+     - 112 to 114, 50 to 52
+     - 0.236%
+     - a register leaf buffer at x = 113 um, 0.236% (1.321% combined)
+   * - slice
+     - VSS
+     - 112 to 114, 16 to 18
+     - 0.208%
+     - a register leaf buffer at x = 113 um, 0.208% (1.517% combined)
    * - top
      - VDD
-     - 250 to 300, 110 to 160
-     - 1.564%
-     - crossbar east of the spine centre, the worst cell a register leaf buffer at 1.564%
+     - 565 to 580, 265 to 330
+     - 1.993%
+     - u_slice7's pins at the east edge, no top clock cell
    * - top
      - VDD
-     - 195 to 250, 150 to 175
-     - 1.390%
-     - crossbar output registers, leaf buffer at 1.379%
-   * - top
-     - VDD
-     - 160 to 205, 110 to 150
-     - 1.375%
-     - crossbar input queues and allocator, clock gate buffer at 1.375%
+     - 540 to 560, 270 to 330
+     - 1.868%
+     - u_slice7's pins, no top clock cell
    * - top
      - VSS
-     - 0 to 5, 210 to 245
-     - 1.293%
-     - hold buffers at the west end of the spine, no clock cell
+     - 550 to 565, 0 to 65
+     - 1.484%
+     - u_slice3's pins, no top clock cell
    * - top
      - VSS
-     - 160 to 250, 110 to 170
-     - 1.291%
-     - crossbar, input-queue clock buffer at 1.283%
+     - 570 to 580, 0 to 55
+     - 1.326%
+     - output port buffers at the east edge, no clock cell
 
-The reorder window is not a hot spot: its cells peak below 0.11% in the slice. The slice's spots lie at the ends
-of the rows above and below the macro columns, where the rails run 1.1 um past the outermost M5 strap to the core
-edge and the return-bus buffers draw the most current. The top's lie in the crossbar at the spine centre, where the
-M7 straps stand 10.8 um apart and the M6 straps carry the current between them.
+(Two smaller slice VDD spots at 0.183% and 0.181% and a top VSS spot at 1.219% beside u_slice7's pins complete
+the map.) The reorder window is not a hot spot. The slice's spots lie beside the east macro column and at the row ends of the west edge;
+the top's at its east edge, where the last bumps stand 52 um from the die edge and the slices' current
+reaches the bumps over M7 to M9.
+
+Sign-off's static IR at the top finds its worst nodes elsewhere: it hangs each slice pin's current on one node at
+the pin's centre, so its worst node lies on the centre line of every slice (VSS 3.744% on the top's run 8 after
+its threshold-swap ECO), where the combined map, which spreads the slice's current over the M7 vias, has no spot.
 
 The grid ECO adds straps of the same width on the strap layer of each level between the existing pairs over every
-spot, half a pair pitch across (0.864 um in the slice on M5, 5.376 um at the top on M7), with copies of the
-existing straps' via stacks, in tracks that no signal wire, pin or cell shape uses. It leaves cells, signal
-wiring, pins and outline as routed, which its own sign-off configuration checks against the routed database.
-Its targets, set from the maps above, are:
+spot whose peak exceeds the level's target, with copies of the existing straps' via stacks, in tracks that no
+signal wire, pin or cell shape uses: in the slice on M5, half a pair pitch across (0.864 um) and at 0.432 and
+1.296 um; at the top on M7, at 2.688, 5.376 and 8.064 um, which puts a pair every 2.7 um where the grid has one
+every 10.8 um. At the top the straps also cover the outline of every slice, for sign-off's nodes at the slice
+centres. The ECO leaves cells, signal wiring, pins and outline as routed, which its own sign-off configuration
+checks against the routed database. Its targets, set from the maps above, are:
 
-* every slice spot at most 0.25% at 1.25 times, 15% below the worst spot, since halving the strap pitch at a row
-  end halves the length of rail that feeds it while the via stacks stay;
-* every top spot at most 1.5% at 1.25 times, the top's design target, which the crossbar spot misses by 0.06%.
+* every slice spot at most 0.25% at 1.25 times. Every slice spot already lies under it, so the slice keeps its
+  signed database unchanged;
+* every top spot at most 1.5% at 1.25 times, the top's design target, which the two VDD spots at u_slice7's
+  pins miss by 0.49% and 0.37%.
 
 The combined IR script measures each spot again in the same boxes after the ECO and fails a level whose spot
 exceeds its target.

@@ -6,10 +6,10 @@ ECO_SLICE_FROM ?= build/twr_slice
 ECO_TOP_FROM ?= build/twr_top
 # rtl/, model/ and tb/ of the release that made the routed databases, for the workload run
 ECO_SOURCE ?= .
-# The first-pass top netlist fails the bench at slice 5's exchange bit 74 long before the measured
-# window, so the top takes every input and slice output toggling each cycle until a top netlist
-# passes the bench.
-ECO_TOP_ACTIVITY ?= inputs
+# Both levels take the bench's workload activity. ECO_TOP_ACTIVITY = inputs makes every top input and
+# slice output toggle each cycle instead, as for a top netlist that fails the bench (the first pass's
+# did, at slice 5's exchange bit 74).
+ECO_TOP_ACTIVITY ?= workload
 ECO_START := build/eco/start
 ECO_MAPS := build/eco/maps
 ECO_SLICE_WORK := $(CURDIR)/build/eco/twr_slice
@@ -23,8 +23,9 @@ ECO_HANDOFF := build/handoff
 ECO_SLICE_TARGET ?= 0.25
 ECO_TOP_TARGET ?= 1.50
 
+# Both routed databases hold RVT cells from their threshold-swap ECOs.
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(ECO_THREADS) \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)' PROJECT_ROOT=$(CURDIR) FLOW_VARIANT=$(ECO_VARIANT)
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' PROJECT_ROOT=$(CURDIR) FLOW_VARIANT=$(ECO_VARIANT) ASAP7_USE_VT="LVT SLVT RVT"
 ECO_ORFS_SLICE = $(ECO_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/twr_slice/config.mk WORK_HOME=$(ECO_SLICE_WORK)
 ECO_ORFS_TOP = $(ECO_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/twr_top/config.mk WORK_HOME=$(ECO_TOP_WORK) \
   SLICE_VIEWS=$(ECO_SLICE_RESULTS)
@@ -63,14 +64,26 @@ eco-maps-after:
 	  COMBINED_IR_SPOTS=$(ECO_MAPS)/before/hot_spots.csv \
 	  COMBINED_IR_TARGETS="slice=$(ECO_SLICE_TARGET) top=$(ECO_TOP_TARGET)"
 
+# Spots whose peak lies under their level's target get no strap, and a level with none keeps its
+# database unchanged (the slice's, at 0.204% VDD and 0.236% VSS against 0.25% before the change with
+# the top's run 8). Over the top, the straps also cover every slice (ECO_TOP_BLOCKS): sign-off's ir hangs each
+# slice pin's current on one node at the pin's centre, so its worst node lies in the middle of
+# every slice, where the combined map, which spreads the slice's current over the M7 vias, finds no
+# hot spot. Twins at three shifts fill the M7 pitch (10.8 um) with a pair every 2.7 um over the
+# slices; in trials on run 7's signed database sign-off's VSS drop went from 3.745% to 3.159% with
+# one shift and to 2.883% with three (runs/top_closure.rst).
+ECO_TOP_BLOCKS ?= twr_slice
+ECO_TOP_SHIFT ?= 2.688 5.376 8.064
 # The new straps copy the geometry of the grid's own, half a pair pitch across, so that they keep
 # its tracks and via arrays: M5 at the slice, M7 at the top. Spacing is the strap layer's
 # wide-metal rule and the thinner layers' end-of-line keep-out, rounded up.
-ECO_SLICE_SETTINGS = ECO_LEVEL=slice ECO_LAYER=M5 ECO_SHIFT="0.432 0.864 1.296" ECO_MARGIN=3.0 ECO_UP_VIAS=V5 \
+ECO_SLICE_SETTINGS = ECO_LEVEL=slice ECO_TARGET=$(ECO_SLICE_TARGET) ECO_BLOCKS= ECO_LAYER=M5 \
+  ECO_SHIFT="0.432 0.864 1.296" ECO_MARGIN=3.0 ECO_UP_VIAS=V5 \
   ECO_DOWN_LAYER=M2 ECO_DOWN_VIAS=V2 ECO_SIGNAL_EXTRA=0.05 ECO_THREADS=$(ECO_THREADS) \
   ECO_MIN_LENGTH=1.0 ECO_KEEP_OUT=fakeram_256x64 ECO_MACRO_HALO=0.5 \
   ECO_SPACING="M2 0.04 V2 0.03 M3 0.04 V3 0.05 M4 0.08 V4 0.05 M5 0.072 V5 0.05 M6 0.08"
-ECO_TOP_SETTINGS = ECO_LEVEL=top ECO_LAYER=M7 ECO_SHIFT=5.376 ECO_MARGIN=7.0 ECO_UP_VIAS=V7 \
+ECO_TOP_SETTINGS = ECO_LEVEL=top ECO_TARGET=$(ECO_TOP_TARGET) ECO_BLOCKS="$(ECO_TOP_BLOCKS)" ECO_LAYER=M7 \
+  ECO_SHIFT="$(ECO_TOP_SHIFT)" ECO_MARGIN=7.0 ECO_UP_VIAS=V7 \
   ECO_DOWN_LAYER=M6 ECO_DOWN_VIAS=V6 ECO_SIGNAL_EXTRA=0.05 ECO_THREADS=$(ECO_THREADS) \
   ECO_MIN_LENGTH=7.0 ECO_KEEP_OUT= ECO_MACRO_HALO=0 \
   ECO_SPACING="M6 0.08 V6 0.05 M7 0.08 V7 0.08 M8 0.15"
@@ -101,10 +114,10 @@ slice-eco-views:
 	$(ECO_ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_STAGE=6_final ABSTRACT_CORNER=fast CORNER=BC
 
-# The top's first pass carries global routes only, so its ECO sees no signal wire on M7 and
-# must run again once the top is detail-routed. Until then its final report estimates parasitics
-# from the global routes (ECO_TOP_REPORT = SKIP_DETAILED_ROUTE=1), as the first pass did.
-ECO_TOP_REPORT ?= SKIP_DETAILED_ROUTE=1
+# The top's final report extracts the detail-routed database. ECO_TOP_REPORT = SKIP_DETAILED_ROUTE=1
+# estimates parasitics from global routes instead, for a top that carries global routes only (whose
+# ECO sees no signal wire on M7 and must run again once it is detail-routed).
+ECO_TOP_REPORT ?=
 top-grid-eco: $(ECO_MAPS)/before/hot_spots.csv
 	test -f $(ECO_SLICE_RESULTS)/twr_slice_slow.lib || { echo "run slice-grid-eco slice-eco-views first"; exit 1; }
 	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_WORK)/logs

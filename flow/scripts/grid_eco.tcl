@@ -18,12 +18,26 @@ proc grown { box by } {
 }
 
 # hot spot boxes of this level, both rails together
+# A spot whose peak already lies under the level's target (ECO_TARGET, % of the supply) needs no
+# strap. ECO_BLOCKS names masters whose every instance's outline is a box as well, for drop that
+# the combined map does not place (see flow/eco.mk).
 set stream [open $::env(ECO_SPOTS) r]
 set columns [split [gets $stream] ,]
 set areas {}
+set spots 0
+set under 0
 while { [gets $stream line] >= 0 } {
   set row [split $line ,]
   if { [lindex $row [lsearch $columns level]] != $::env(ECO_LEVEL) } {
+    continue
+  }
+  incr spots
+  set peak [lindex $row [lsearch $columns peak_pct]]
+  if { ![string is double -strict $peak] } {
+    error "grid eco: $::env(ECO_SPOTS) gives the peak '$peak' in: $line"
+  }
+  if { $peak < $::env(ECO_TARGET) } {
+    incr under
     continue
   }
   set box {}
@@ -33,10 +47,27 @@ while { [gets $stream line] >= 0 } {
   lappend areas [grown $box $margin]
 }
 close $stream
-if { [llength $areas] == 0 } {
+if { $spots == 0 } {
   error "grid eco: $::env(ECO_SPOTS) lists no $::env(ECO_LEVEL) hot spot"
 }
-puts "grid eco: [llength $areas] hot spot boxes of the $::env(ECO_LEVEL), grown by $::env(ECO_MARGIN) um"
+puts "grid eco: $spots hot spots of the $::env(ECO_LEVEL), $under of them under the target of $::env(ECO_TARGET)%"
+set blocks 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] in $::env(ECO_BLOCKS) } {
+    set bounds [$inst getBBox]
+    lappend areas [grown [list [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]] $margin]
+    incr blocks
+  }
+}
+if { [llength $::env(ECO_BLOCKS)] > 0 && $blocks == 0 } {
+  error "grid eco: no instance of $::env(ECO_BLOCKS)"
+}
+if { [llength $areas] == 0 } {
+  puts "grid eco: nothing over the target, the database is written unchanged"
+  write_db $::env(ECO_OUT)
+  exit
+}
+puts "grid eco: [llength $areas] boxes ($blocks block outlines), grown by $::env(ECO_MARGIN) um"
 
 # Signal nets without wires mean a database with global routes only, whose free tracks the
 # search below cannot see.

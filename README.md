@@ -64,7 +64,7 @@ region widened to fit it, it misses by 17.9 ps on 16 endpoints, against 130.5 ps
 | slice power (workload, SS) | reported | 49.5 mW (SRAMs 28.5 mW, clock 4.0 mW, leakage 1.3 mW) | slice sign-off run twr_slice, 6ecca32 |
 | slice clock | skew plan: registers within 17.5 ps of the mean | latency 362.1 ps at SS, skew 44.2 ps, port skew 23.2 ps, clock slew 36.9 ps (sign-off's clocks check passes); the 17.5 ps window is judged by the project's flat timing, which has not run on this database (at global route the registers lay 356.6 to 391.5 ps around a 375.0 ps mean, 7 of them early), **open** | slice sign-off run twr_slice, 6ecca32; runs/slice_closure.rst |
 | top timing, DRC, LVS, IR | SIGNOFF PASS | not signed off. Run 8 (87aacca flow) routes clean (router 0 after nine passes, no antenna violation, 1.61 m of wire). Signed after its threshold-swap ECO (492 cells): drc (deck on 383 of 1,914 windows, nothing beyond a stock block's 17 rules), lvs, routing, structure, equiv, rtl, gatesim, power (466.77 mW), grid, crossings, sdc, constrained, exceptions, levels and goals pass; setup -14.9 ps at SS (15 endpoints, TNS -116 ps: the allocator's loop, clin_valid[6], a crossbar valid register), hold -3.8 ps at FF (58 endpoints, cluster-link data into the slices), 9 slew pins over 320 ps at SS, 1 clock pin at 67.1 ps at TT, IR VSS 3.744% / VDD 3.230% against 2%, **open**. Run 7 after its ECO: setup -49.0 ps, hold -6.2 ps, 83 slew pins | top closure runs 7 and 8 (runs/top_closure.rst); sign-off runs build/signoff/twr_top_run7vt at 6e4177c and twr_top_run8vt at 502a163 |
-| flat timing across both levels | setup and hold >= 0, windows 17.5 / 15 / 17.5 ps | on run 7's final netlists: setup -46.2 ps SS (allocator loop), hold -4.1 ps SS / -23.3 ps FF; every inner return-bus hop passes over all 512 bits, the row-end inputs miss hold (-18.5 ps FF); slice pins 13.5 ps; slice registers 23.9 ps SS, 16.7 ps FF; top registers up to 114.3 ps from target, **open** | `flat-timing` on run 7 (555f9d5 database), 28d3a77 |
+| flat timing across both levels | setup and hold >= 0, windows 17.5 / 15 / 17.5 ps | on run 8's final netlists after the threshold-swap ECO: setup -27.9 ps SS (`clin_valid[6]`; slice-to-top paths -2.4 to -9.3 ps), hold +4.4 ps SS / -23.0 ps FF (cluster-link data into the slices, TNS -6,343 ps); every inner return-bus hop passes over all 512 bits, the row-end inputs miss hold at FF (-6.0 and -11.1 ps); slice pins 13.4 ps; slice registers 23.9 ps SS, 16.7 ps FF; top registers up to 40.9 ps from target (114.3 ps on run 7), **open** | `flat-timing` on run 8 (87aacca flow, 502a163 checkout) |
 | APB 100 MHz, shift 100 MHz | constrained in every mode | constrained; slice sdc, constrained and exceptions checks pass | slice sign-off run, fed4802 |
 | uncertainty setup / hold | 27 / 8 ps | in every SDC | slice sign-off run, fed4802 |
 | port budgets | clin/clout 400 ps, l2r 450 ps, APB 4 ns | in every SDC | `make early`, eb7a924; slice sign-off run, fed4802 |
