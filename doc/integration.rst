@@ -8,8 +8,8 @@ allocator, the APB registers and the test controller. The chip sees only ``twr_t
 delivered as well, because the top's GDS, timing views and flat timing are built from them.
 
 Each figure names the run that made it. "First pass" figures come from the first full pass (slice routed and
-signed, top globally routed only); "run 7" figures from the top's first database without a router violation
-(run records of the project, Top closure), which is not signed off: its open items stand under Known misses and
+signed, top globally routed only); "run 7" and "run 8" figures from the top's databases without a router
+violation (run records of the project, Top closure), which are not signed off: its open items stand under Known misses and
 limitations at the end of this note. Ports and registers are defined in the Culross-TWR interface
 document, which this note does not repeat.
 
@@ -410,25 +410,24 @@ must be budgeted by the chip.
 Known misses and limitations
 ============================
 
-The top is not signed off. On run 7's routed database (its sign-off run and the project's own scripts, run
-record Top closure) these remain open; ``signoff/pending`` keeps each with its figure:
+The top is not signed off. On run 8's routed database after its threshold-swap ECO and the grid ECO (its sign-off
+runs and the project's own scripts, run record Top closure) these remain open; ``signoff/pending`` keeps each
+with its figure:
 
-- Setup at SS: the cluster-link inputs ``clin_valid`` (-49.0 ps) and ``clout_ready`` (-36.9 ps); the token
-  allocator's loop (-46.2 ps) passes after the threshold-swap ECO. The cluster-link misses come from the top's
-  registers standing later than the slice registers on the routed clock tree, and from the slice using the whole
-  400 ps budget on those two inputs, which leaves the top's port buffer and wire none.
-- Hold at FF: -6.2 ps after the threshold-swap ECO (-15.5 ps before it) on slice token requests into the
-  allocator's request FIFOs; in flat timing (before the ECO) -23.3 ps on cluster-link data into the slices and -6.0 and -18.5 ps
-  at the row-end return-bus inputs.
-- Slew: 83 pins over 320 ps at SS in the crossbar's repeaters; clock slew 63.3 ps at 7 clock pins at TT.
-- Static IR: sign-off reads VSS 3.745% and VDD 3.231% against 2% at the top, worst on the centre line of the
-  upper-right slice. Sign-off hangs each slice pin's current on one node at the pin's centre, so its worst
-  node lies in the middle of every slice; the project's combined script, which spreads each slice's current over
-  the M7 vias, reads lower (2.069% at 1.25 times the power). Its clock-cell figure, 2.041% at a slice clock
-  buffer, is over 2% even so.
-- Clock windows in flat timing: top registers up to 114.3 ps from the target latency at SS, slice registers
-  within 23.9 ps of their slice's mean at SS (window 17.5 ps); the slice pins stay within 13.5 ps.
+- Setup at SS: -14.9 ps on 15 endpoints: the token allocator's loop, the cluster-link input ``clin_valid[6]``
+  (-14.3 ps) and a crossbar valid register. The cluster-link input misses because the slice uses its whole 400 ps
+  budget on it and the top's port buffer and wire take 39.4 ps more.
+- Hold at FF: -5.2 ps on 88 endpoints, cluster-link data into the slices (-3.8 ps before the grid ECO); in flat
+  timing -23.0 ps there, and -6.0 and -11.1 ps at the row-end return-bus inputs.
+- Slew: 9 pins over 320 ps at SS in the crossbar's repeaters; clock slew 67.1 ps at 1 clock pin at TT.
+- Static IR: sign-off reads VSS 2.881% and VDD 2.197% against 2% at the top after the grid ECO (3.744% and
+  3.230% before it), worst on the centre line of the upper-right slice. Sign-off hangs each slice pin's current
+  on one node at the pin's centre, so its worst node lies in the middle of every slice; the project's combined
+  script, which spreads each slice's current over the M7 vias, reads 1.684% at 1.25 times the power, every clock
+  cell within 2% (1.677%), and the top's east-edge hot spots at 1.623% against their 1.5% design target.
+- Clock windows in flat timing: top registers up to 40.9 ps from the target latency at SS, slice registers
+  within 23.9 ps of their slice's mean at SS (window 17.5 ps); the slice pins stay within 13.4 ps.
 - The top's cell count (42,844 synthesized) is 2.5 times the plan's estimate of 17,000.
 - DRC: the router left no violation, and sign-off's deck, run on 383 of the top's 1,914 windows after the
-  threshold-swap ECO, finds nothing beyond the 17 rules that stock blocks break too.
+  threshold-swap ECO (runs 7 and 8), finds nothing beyond the 17 rules that stock blocks break too.
 - SRAM power and timing are estimates (typical-only view, no power model).

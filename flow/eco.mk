@@ -31,7 +31,7 @@ ECO_ORFS_TOP = $(ECO_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/twr_top/config.mk WORK_H
   SLICE_VIEWS=$(ECO_SLICE_RESULTS)
 
 # routed databases before the change, which the ECO and its frozen check start from
-ECO_SLICE_FILES := final.odb final.v final.spef final.sdc synth.v twr_slice.lef twr_slice_slow.lib \
+ECO_SLICE_FILES := final.odb final.gds final.v final.spef final.sdc synth.v twr_slice.lef twr_slice_slow.lib \
   twr_slice_typical.lib twr_slice_fast.lib
 ECO_TOP_FILES := final.odb final.v final.sdc synth.v
 
@@ -100,19 +100,31 @@ slice-grid-eco: $(ECO_MAPS)/before/hot_spots.csv
 	  ECO_SPOTS=$(ECO_MAPS)/before/hot_spots.csv ECO_OUT=$(ECO_SLICE_RESULTS)/6_1_fill.odb \
 	  ECO_REPORTS=$(ECO_SLICE_WORK)/reports openroad -no_init -threads $(ECO_THREADS) -exit \
 	  flow/scripts/grid_eco.tcl 2>&1 | tee $(ECO_SLICE_WORK)/logs/grid_eco.log
-	cp $(ECO_SLICE_RESULTS)/6_1_fill.sdc $(ECO_SLICE_RESULTS)/6_final.sdc
-	$(ECO_ORFS_SLICE) $(SLICE_CORNERS) do-6_report
-	$(ECO_ORFS_SLICE) do-gds
+	if grep -q '^grid eco: nothing over the target' $(ECO_SLICE_WORK)/logs/grid_eco.log; then \
+	  for kind in odb gds v spef sdc; do cp $(ECO_START)/twr_slice/final.$$kind $(ECO_SLICE_RESULTS)/6_final.$$kind || exit 1; done; \
+	  for view in $(ECO_SLICE_VIEWS); do cp $(ECO_START)/twr_slice/$$view $(ECO_SLICE_RESULTS)/ || exit 1; done; \
+	else \
+	  cp $(ECO_SLICE_RESULTS)/6_1_fill.sdc $(ECO_SLICE_RESULTS)/6_final.sdc && \
+	  $(ECO_ORFS_SLICE) $(SLICE_CORNERS) do-6_report && $(ECO_ORFS_SLICE) do-gds || exit 1; \
+	fi
 	for kind in odb gds v spef sdc; do cp $(ECO_SLICE_RESULTS)/6_final.$$kind $(ECO_SLICE_WORK)/final.$$kind; done
 
-# slice views of the changed database, one session a corner, for the top and the hand-off
+# A slice that the ECO left unchanged keeps its signed files and views, byte for byte: the top's
+# sign-off finds the slice's own run by its GDS, and counts each copy with that run's power (with
+# a slice GDS written again it found none, and the slices drew nothing: runs/top_closure.rst).
+# slice views of a changed database, one session a corner, for the top and the hand-off
+ECO_SLICE_VIEWS := twr_slice.lef twr_slice_slow.lib twr_slice_typical.lib twr_slice_fast.lib
 slice-eco-views:
-	$(ECO_ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_STAGE=6_final ABSTRACT_CORNER=slow CORNER=WC
-	$(ECO_ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_STAGE=6_final ABSTRACT_CORNER=typical CORNER=TC
-	$(ECO_ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_STAGE=6_final ABSTRACT_CORNER=fast CORNER=BC
+	if grep -q '^grid eco: nothing over the target' $(ECO_SLICE_WORK)/logs/grid_eco.log; then \
+	  echo "slice-eco-views: the slice is unchanged, its signed views stand"; \
+	else \
+	  $(ECO_ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_STAGE=6_final ABSTRACT_CORNER=slow CORNER=WC && \
+	  $(ECO_ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_STAGE=6_final ABSTRACT_CORNER=typical CORNER=TC && \
+	  $(ECO_ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_STAGE=6_final ABSTRACT_CORNER=fast CORNER=BC || exit 1; \
+	fi
 
 # The top's final report extracts the detail-routed database. ECO_TOP_REPORT = SKIP_DETAILED_ROUTE=1
 # estimates parasitics from global routes instead, for a top that carries global routes only (whose

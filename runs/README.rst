@@ -70,6 +70,7 @@ top_closure, 7 vt ECO     sign-off, partial   -49.0 (extracted)     -488        
 top_closure, 8            global route        -30.1                 -215        +0.15      0         not run  not recorded
 top_closure, 8 routed     detailed route (9)  not timed             not timed   not timed  0         0        not recorded
 top_closure, 8 vt ECO     sign-off, partial   -14.9 (extracted)     -116        -3.8       0         0        not recorded
+top_closure, 8 grid ECO   sign-off, partial   -14.9 (extracted)     -117        -5.2       0         0        not recorded
 ========================  ==================  ====================  ==========  =========  ========  =======  ==============
 
 The two top_power_grid rows are grid-only IR runs at the top's floorplan. The first grid failed

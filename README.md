@@ -28,7 +28,10 @@ Signed after its threshold-swap ECO (sign-off run twr_top_run8vt at 502a163, eve
 coverage, mutants and faults), it passes drc, lvs, routing, structure, equiv, rtl, gatesim, power, grid,
 crossings, sdc, constrained, exceptions, levels and goals, and leaves slack (setup -14.9 ps at SS, hold -3.8 ps
 at FF), electrical (9 slew pins), clocks (1 clock pin at 67.1 ps at TT) and ir (VSS 3.744% against 2%) open.
-The top is not signed off. `signoff/pending` lists every check that is not met, with its figure.
+The grid ECO (`make top-grid-eco`: M7 straps at three shifts over every slice and the east-edge hot spots, the
+slice unchanged) takes sign-off's drop to VSS 2.881% / VDD 2.197% (runs twr_top_grid_run8 and
+twr_top_grid_run8_ir at e15fd43's checkout; frozen, routing and lvs pass on it), still over 2%. The top is not
+signed off. `signoff/pending` lists every check that is not met, with its figure.
 
 ## RTL freeze
 
@@ -63,13 +66,13 @@ region widened to fit it, it misses by 17.9 ps on 16 endpoints, against 130.5 ps
 | slice static IR (sign-off, workload power) | 0.4% | 0.186% (1.17 mV) | slice sign-off run twr_slice, 6ecca32 |
 | slice power (workload, SS) | reported | 49.5 mW (SRAMs 28.5 mW, clock 4.0 mW, leakage 1.3 mW) | slice sign-off run twr_slice, 6ecca32 |
 | slice clock | skew plan: registers within 17.5 ps of the mean | latency 362.1 ps at SS, skew 44.2 ps, port skew 23.2 ps, clock slew 36.9 ps (sign-off's clocks check passes); the 17.5 ps window is judged by the project's flat timing, which has not run on this database (at global route the registers lay 356.6 to 391.5 ps around a 375.0 ps mean, 7 of them early), **open** | slice sign-off run twr_slice, 6ecca32; runs/slice_closure.rst |
-| top timing, DRC, LVS, IR | SIGNOFF PASS | not signed off. Run 8 (87aacca flow) routes clean (router 0 after nine passes, no antenna violation, 1.61 m of wire). Signed after its threshold-swap ECO (492 cells): drc (deck on 383 of 1,914 windows, nothing beyond a stock block's 17 rules), lvs, routing, structure, equiv, rtl, gatesim, power (466.77 mW), grid, crossings, sdc, constrained, exceptions, levels and goals pass; setup -14.9 ps at SS (15 endpoints, TNS -116 ps: the allocator's loop, clin_valid[6], a crossbar valid register), hold -3.8 ps at FF (58 endpoints, cluster-link data into the slices), 9 slew pins over 320 ps at SS, 1 clock pin at 67.1 ps at TT, IR VSS 3.744% / VDD 3.230% against 2%, **open**. Run 7 after its ECO: setup -49.0 ps, hold -6.2 ps, 83 slew pins | top closure runs 7 and 8 (runs/top_closure.rst); sign-off runs build/signoff/twr_top_run7vt at 6e4177c and twr_top_run8vt at 502a163 |
+| top timing, DRC, LVS, IR | SIGNOFF PASS | not signed off. Run 8 (87aacca flow) routes clean (router 0 after nine passes, no antenna violation, 1.61 m of wire). Signed after its threshold-swap ECO (492 cells): drc (deck on 383 of 1,914 windows, nothing beyond a stock block's 17 rules), lvs, routing, structure, equiv, rtl, gatesim, power (466.77 mW), grid, crossings, sdc, constrained, exceptions, levels and goals pass; setup -14.9 ps at SS (15 endpoints, TNS -116 ps: the allocator's loop, clin_valid[6], a crossbar valid register), hold -3.8 ps at FF (58 endpoints, cluster-link data into the slices), 9 slew pins over 320 ps at SS, 1 clock pin at 67.1 ps at TT, IR VSS 3.744% / VDD 3.230% against 2%, **open**. After the grid ECO: IR VSS 2.881% / VDD 2.197%, hold -5.2 ps at FF (88 endpoints), frozen passes, the rest as before. Run 7 after its ECO: setup -49.0 ps, hold -6.2 ps, 83 slew pins | top closure runs 7 and 8 (runs/top_closure.rst); sign-off runs build/signoff/twr_top_run7vt at 6e4177c and twr_top_run8vt at 502a163; grid ECO: twr_top_grid_run8 and twr_top_grid_run8_ir at e15fd43 |
 | flat timing across both levels | setup and hold >= 0, windows 17.5 / 15 / 17.5 ps | on run 8's final netlists after the threshold-swap ECO: setup -27.9 ps SS (`clin_valid[6]`; slice-to-top paths -2.4 to -9.3 ps), hold +4.4 ps SS / -23.0 ps FF (cluster-link data into the slices, TNS -6,343 ps); every inner return-bus hop passes over all 512 bits, the row-end inputs miss hold at FF (-6.0 and -11.1 ps); slice pins 13.4 ps; slice registers 23.9 ps SS, 16.7 ps FF; top registers up to 40.9 ps from target (114.3 ps on run 7), **open** | `flat-timing` on run 8 (87aacca flow, 502a163 checkout) |
 | APB 100 MHz, shift 100 MHz | constrained in every mode | constrained; slice sdc, constrained and exceptions checks pass | slice sign-off run, fed4802 |
 | uncertainty setup / hold | 27 / 8 ps | in every SDC | slice sign-off run, fed4802 |
 | port budgets | clin/clout 400 ps, l2r 450 ps, APB 4 ns | in every SDC | `make early`, eb7a924; slice sign-off run, fed4802 |
 | SLVT share | at most 35% of cells | slice 8.7% (2,836 of 32,613 cells, signed-off database); top 8.6% (first pass's final database, 39022b6) | `slvt-share` on the slice's threshold-swap ECO database, 22fb9c8; `slvt-share-final`, 39022b6 |
-| combined IR at 1.25x virus power | 3% per rail, clock cells 2% | run 7 with the signed-off slice and workload activity: VDD 2.069% (slice cells) / 1.835% (top cells), VSS 1.562% / 1.326%; clock cells 2.041% VDD at a slice clock buffer (**over** 2%), 0.981% at the top. It spreads each slice's current over the M7 vias, where sign-off's ir hangs it on one node at each slice pin's centre (runs/top_closure.rst, Static IR at the top) | `eco-maps-before` (combined IR) on run 7, 3961609 |
+| combined IR at 1.25x virus power | 3% per rail, clock cells 2%; hot spots 0.25% slice, 1.5% top | run 8 after the grid ECO with the signed slice and workload activity: VDD 1.684% (slice cells) / 1.581% (top cells), VSS 1.301% / 1.183%; clock cells 1.677% at a slice clock buffer, 0.931% at the top (pass); before the ECO 2.069% / 1.835%, clock cells 2.041% (over). Top hot spots at u_slice7's pins 1.623% and 1.546% against the 1.5% target (1.993% and 1.868% before), **over**; slice spots 0.236% (pass). It spreads each slice's current over the M7 vias, where sign-off's ir hangs it on one node at each slice pin's centre (runs/top_closure.rst, Static IR at the top) | `eco-maps-before`, `eco-maps-after` on run 8, e15fd43 |
 | slice cells | about 24,000 (WINDOW_DEPTH 32..96) | 26,149 synthesized at depth 64, 24,458 logic cells, 9,620 registers, 32,615 placed with taps, tree and repair; cell area 5,934 um2 (57.9%) | slice sign-off run twr_slice, 6ecca32 |
 | top cells | about 17,000 | 42,852 after flow synthesis (sign-off's bar 51,000), **over** (crossbar and allocator; 42,844 at f70b1f7 with 38,658 without buffers and ties) | `top-synth`, 735f726 |
 | full scan, chains | 4 per slice, 2 + 1 at the top | slice 4 chains of 2,405 (shift simulation passes on the signed-off slice, 2,501 shift cycles, cdd5c6e); top 35 chains (32 through the slices, 4,198 + 4,197 on clk, 644 on pclk); shift simulation passes on the final netlists of both levels | `scan-sim`, 39022b6 |
@@ -82,14 +85,16 @@ typical timing view and no power model, so SRAM power is the specification's 4 m
 ## Open items
 
 - The top is routed clean (run 8: the router's nine passes end at 0 violations) but not signed off
-  (runs/top_closure.rst). Its sign-off run after the threshold-swap ECO leaves: setup -14.9 ps at SS (the
-  allocator's loop, `clin_valid[6]` and a crossbar valid register), hold -3.8 ps at FF (cluster-link data into
-  the slices), 9 slew pins over 320 ps, 1 clock pin over 60 ps at TT, and IR (VSS 3.744% against 2%). The
-  cluster-link input misses because the slice uses its whole 400 ps clin budget and the top's port buffer and
-  wire take 39.4 ps more; leaving the top that share needs a new slice closure, as does the slice registers'
-  17.5 ps window (23.9 ps at SS in flat timing on run 7). Sign-off's IR hangs each slice pin's current on one
-  node at the pin's centre: with the slices idle the top's own cells drop 1.017% in a trial on run 7, and with
-  the pins spreading their current the worst node reads 1.535%. A shared delay chain from the clock root has
+  (runs/top_closure.rst). After its threshold-swap ECO and the grid ECO, sign-off leaves: setup -14.9 ps at SS
+  (the allocator's loop, `clin_valid[6]` and a crossbar valid register), hold -5.2 ps at FF (cluster-link data
+  into the slices; -3.8 ps before the grid ECO, not yet traced), 9 slew pins over 320 ps, 1 clock pin over 60 ps
+  at TT, and IR (VSS 2.881% against 2%; 3.744% before the grid ECO). The cluster-link input misses because the
+  slice uses its whole 400 ps clin budget and the top's port buffer and wire take 39.4 ps more; leaving the top
+  that share needs a new slice closure, as does the slice registers' 17.5 ps window (23.9 ps at SS in flat
+  timing). Sign-off's IR hangs each slice pin's current on one node at the pin's centre: with the slices idle the
+  top's own cells drop 1.017% in a trial on run 7, and with the pins spreading their current the worst node reads
+  1.535%. The timing ECO with new cells (`make top-timing-eco`) has not yet written a database: its router needs
+  about 27 GB and was stopped by the memory limit beside other jobs. A shared delay chain from the clock root has
   not been built.
 - The slice is signed off on the committed outline (runs/slice_closure.rst). Three causes were fixed on
   the way: the packer rows' gated clock roots, forty of them over one area, were detoured by global routing
@@ -102,8 +107,9 @@ typical timing view and no power model, so SRAM power is the specification's 4 m
   the spine, slice 7's shift input from the west edge, the slice pins late against the budget), are recorded in
   runs/top_floorplan_destination.rst, runs/top_clock_tree_north.rst and runs/top_floorplan3.rst. On the present
   floorplan no crossbar or scan endpoint failed at placement (top closure, run 1).
-- The grid ECO, the hand-off views target and doc/integration.rst are written (flow/eco.mk) but have not
-  run on a closed database.
+- The grid ECO has run on run 8 (top changed, slice carried unchanged) and its database is signed by its own
+  configuration (twr_top_grid); the main configuration has not yet signed it, and the slice's grid configuration
+  has not run. The hand-off views target (`make handoff-views`) has not run on a closed database.
 
 ## Use
 
