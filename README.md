@@ -30,7 +30,7 @@ crossings, sdc, constrained, exceptions, levels and goals, and leaves slack (set
 at FF), electrical (9 slew pins), clocks (1 clock pin at 67.1 ps at TT) and ir (VSS 3.744% against 2%) open.
 The grid ECO (`make top-grid-eco`: M7 straps at three shifts over every slice and the east-edge hot spots, the
 slice unchanged) takes sign-off's drop to VSS 2.881% / VDD 2.197% (runs twr_top_grid_run8 and
-twr_top_grid_run8_ir at e15fd43's checkout; frozen, routing and lvs pass on it), still over 2%. The top is not
+twr_top_grid_run8_ir at e15fd43's checkout; frozen, routing, lvs and drc pass on it), still over 2%. The top is not
 signed off. `signoff/pending` lists every check that is not met, with its figure.
 
 ## RTL freeze
@@ -66,7 +66,7 @@ region widened to fit it, it misses by 17.9 ps on 16 endpoints, against 130.5 ps
 | slice static IR (sign-off, workload power) | 0.4% | 0.186% (1.17 mV) | slice sign-off run twr_slice, 6ecca32 |
 | slice power (workload, SS) | reported | 49.5 mW (SRAMs 28.5 mW, clock 4.0 mW, leakage 1.3 mW) | slice sign-off run twr_slice, 6ecca32 |
 | slice clock | skew plan: registers within 17.5 ps of the mean | latency 362.1 ps at SS, skew 44.2 ps, port skew 23.2 ps, clock slew 36.9 ps (sign-off's clocks check passes); the 17.5 ps window is judged by the project's flat timing, which has not run on this database (at global route the registers lay 356.6 to 391.5 ps around a 375.0 ps mean, 7 of them early), **open** | slice sign-off run twr_slice, 6ecca32; runs/slice_closure.rst |
-| top timing, DRC, LVS, IR | SIGNOFF PASS | not signed off. Run 8 (87aacca flow) routes clean (router 0 after nine passes, no antenna violation, 1.61 m of wire). Signed after its threshold-swap ECO (492 cells): drc (deck on 383 of 1,914 windows, nothing beyond a stock block's 17 rules), lvs, routing, structure, equiv, rtl, gatesim, power (466.77 mW), grid, crossings, sdc, constrained, exceptions, levels and goals pass; setup -14.9 ps at SS (15 endpoints, TNS -116 ps: the allocator's loop, clin_valid[6], a crossbar valid register), hold -3.8 ps at FF (58 endpoints, cluster-link data into the slices), 9 slew pins over 320 ps at SS, 1 clock pin at 67.1 ps at TT, IR VSS 3.744% / VDD 3.230% against 2%, **open**. After the grid ECO: IR VSS 2.881% / VDD 2.197%, hold -5.2 ps at FF (88 endpoints), frozen passes, the rest as before. Run 7 after its ECO: setup -49.0 ps, hold -6.2 ps, 83 slew pins | top closure runs 7 and 8 (runs/top_closure.rst); sign-off runs build/signoff/twr_top_run7vt at 6e4177c and twr_top_run8vt at 502a163; grid ECO: twr_top_grid_run8 and twr_top_grid_run8_ir at e15fd43 |
+| top timing, DRC, LVS, IR | SIGNOFF PASS | not signed off. Run 8 (87aacca flow) routes clean (router 0 after nine passes, no antenna violation, 1.61 m of wire). Signed after its threshold-swap ECO (492 cells): drc (deck on 383 of 1,914 windows, nothing beyond a stock block's 17 rules), lvs, routing, structure, equiv, rtl, gatesim, power (466.77 mW), grid, crossings, sdc, constrained, exceptions, levels and goals pass; setup -14.9 ps at SS (15 endpoints, TNS -116 ps: the allocator's loop, clin_valid[6], a crossbar valid register), hold -3.8 ps at FF (58 endpoints, cluster-link data into the slices), 9 slew pins over 320 ps at SS, 1 clock pin at 67.1 ps at TT, IR VSS 3.744% / VDD 3.230% against 2%, **open**. After the grid ECO: IR VSS 2.881% / VDD 2.197%, hold -5.2 ps at FF (88 endpoints), frozen and drc pass, the rest as before. Run 7 after its ECO: setup -49.0 ps, hold -6.2 ps, 83 slew pins | top closure runs 7 and 8 (runs/top_closure.rst); sign-off runs build/signoff/twr_top_run7vt at 6e4177c and twr_top_run8vt at 502a163; grid ECO: twr_top_grid_run8 and twr_top_grid_run8_ir at e15fd43 |
 | flat timing across both levels | setup and hold >= 0, windows 17.5 / 15 / 17.5 ps | on run 8's final netlists after the threshold-swap ECO: setup -27.9 ps SS (`clin_valid[6]`; slice-to-top paths -2.4 to -9.3 ps), hold +4.4 ps SS / -23.0 ps FF (cluster-link data into the slices, TNS -6,343 ps); every inner return-bus hop passes over all 512 bits, the row-end inputs miss hold at FF (-6.0 and -11.1 ps); slice pins 13.4 ps; slice registers 23.9 ps SS, 16.7 ps FF; top registers up to 40.9 ps from target (114.3 ps on run 7), **open** | `flat-timing` on run 8 (87aacca flow, 502a163 checkout) |
 | APB 100 MHz, shift 100 MHz | constrained in every mode | constrained; slice sdc, constrained and exceptions checks pass | slice sign-off run, fed4802 |
 | uncertainty setup / hold | 27 / 8 ps | in every SDC | slice sign-off run, fed4802 |
