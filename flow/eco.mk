@@ -74,7 +74,7 @@ eco-maps-after:
 # one shift and to 2.883% with three (runs/top_closure.rst).
 ECO_TOP_BLOCKS ?= twr_slice
 ECO_TOP_SHIFT ?= 2.688 5.376 8.064
-# The new straps copy the geometry of the grid's own, half a pair pitch across, so that they keep
+# The new straps copy the geometry of the grid's own, moved across by each shift, so that they keep
 # its tracks and via arrays: M5 at the slice, M7 at the top. Spacing is the strap layer's
 # wide-metal rule and the thinner layers' end-of-line keep-out, rounded up.
 ECO_SLICE_SETTINGS = ECO_LEVEL=slice ECO_TARGET=$(ECO_SLICE_TARGET) ECO_BLOCKS= ECO_LAYER=M5 \
@@ -112,8 +112,9 @@ slice-grid-eco: $(ECO_MAPS)/before/hot_spots.csv
 # A slice that the ECO left unchanged keeps its signed files and views, byte for byte: the top's
 # sign-off finds the slice's own run by its GDS, and counts each copy with that run's power (with
 # a slice GDS written again it found none, and the slices drew nothing: runs/top_closure.rst).
-# slice views of a changed database, one session a corner, for the top and the hand-off
 ECO_SLICE_VIEWS := twr_slice.lef twr_slice_slow.lib twr_slice_typical.lib twr_slice_fast.lib
+
+# slice views of a changed database, one session a corner, for the top and the hand-off
 slice-eco-views:
 	if grep -q '^grid eco: nothing over the target' $(ECO_SLICE_WORK)/logs/grid_eco.log; then \
 	  echo "slice-eco-views: the slice is unchanged, its signed views stand"; \
