@@ -98,7 +98,8 @@ Cluster link in
      - descriptor or point flit
 
 A patch is a descriptor and ceil(N/4) point flits with ``clin_last`` on the final one. Flits of consecutive patches
-may follow each other without a gap. ``clin_ready`` does not depend on ``clin_valid`` in the same cycle. A patch
+may follow each other without a gap. Each cluster presents its own patches in increasing patch_id order (modulo
+2^16). Another order stops the block. ``clin_ready`` does not depend on ``clin_valid`` in the same cycle. A patch
 whose ``clin_last`` disagrees with N, and a patch with N = 0, are protocol errors with unspecified behaviour. What
 the design does with N = 0, which stops release at the batch's destination, is described in the Culross-TWR
 specification, Patch on the cluster link in.

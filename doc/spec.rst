@@ -197,7 +197,9 @@ A patch is one descriptor flit followed by ceil(N/4) point flits, with ``clin_la
      - attributes, 64 bits, copied into every batch header
 
 patch_id is one gapless sequence shared by all clusters. It starts at 0 after a core reset or a BIST run and wraps
-at 2^16. Point positions beyond N in the final point flit are ignored.
+at 2^16. Each cluster presents its own patches in increasing patch_id order (modulo 2^16). Another order stops the
+block, because the allocator grants each source's requests in the order they arrive. Point positions beyond N in the
+final point flit are ignored.
 
 N = 0 is outside the legal input, and no behaviour is guaranteed for it. The slice as built accepts the descriptor
 and sends a header-only batch (point count 0, last-batch flag set), requested as a surplus batch, so it goes where
@@ -282,14 +284,18 @@ staging queues, and the destination releases one flit per cycle, so a slice acce
 cycle on its cluster link in. The egress register and the local path share the F_out flits between them.
 
 The allocator adds a second bound when a patch has B >= 2 batches (see Aggregate token rate): every batch but the
-last ends the grant run of its cycle, so the block completes at most one such patch per B - 1 cycles. Among k
-slices that send identical patches in turn, a slice then accepts at most::
+last ends the grant run of its cycle, so the block completes at most one such patch per B - 1 cycles. A patch whose
+flits outrun its staging queues (more than 16 surplus flits, or more than 16 + S local ones) is granted only as fast
+as its source packs it, one flit per cycle, and the whole block waits meanwhile, so it takes about F_out cycles of
+the block. Among k slices that send identical patches in turn, a slice then accepts at most::
 
-   B = 1     F_in / F_out
-   B >= 2    F_in * min(1 / F_out, 1 / (k * (B - 1)))
+   B = 1                            F_in / F_out
+   B >= 2                           F_in * min(1 / F_out, 1 / (k * (B - 1)))
+   B >= 2, outrunning the queues    F_in / (k * F_out)
 
-flits per cycle. The table gives both bounds with all eight slices active (k = 8). The destination choice does not
-enter them.
+flits per cycle. The table gives both bounds with all eight slices active (k = 8). They hold for masks under which
+the surplus can be spread so that no destination receives more than one flit per cycle. Other masks are bound by the
+destination, whose one flit per cycle is shared among the sources that send to it.
 
 .. list-table:: Flit balance at the default depth (M = 28)
    :header-rows: 1
@@ -370,14 +376,18 @@ enter them.
      - 16385
      - 18725
      - 875
-     - 875
+     - 109
 
-An unsplit patch of at most MAX_POINTS points keeps its flit count and runs at 1000, whatever its size and masks.
+An unsplit patch of at most MAX_POINTS points keeps its flit count and runs at 1000, whatever its size, with masks
+under which the surplus can be spread so that no destination receives more than one flit per cycle. With other
+masks a destination's one flit per cycle is shared among its sources: with every mask set to 1 << 2, each of eight
+slices runs at 125.
 This includes every slice at N = 4 or N = 12 with every batch local (CAPACITY 28), and every slice at N = 4 with
 all-ones masks (CAPACITY 0), where the bound is 1000 and the grants of one run go to different destinations (see
 Grant). With all-ones masks every destination then receives one flit
 per cycle on average, which is exactly its ingress rate, so that case reaches its bound only while the spread stays
-even. A long patch tends to 875 (7/8), since every seven point flits need a header. The lowest flit balance is 500,
+even. A long patch tends to 875 (7/8) on one slice, since every seven point flits need a header. Eight slices that send
+such patches in turn run at about 109 each, because each patch holds the whole block while its source packs it. The lowest flit balance is 500,
 for a patch of at most four points that is split in two, and the allocator holds such patches at 250 with eight
 slices. The sustained workload uses unsplit 28-point patches.
 
@@ -621,6 +631,12 @@ cycle, and the last can share its cycle only with later patches. A patch of B >=
 of the whole block, and the block completes at most one such patch per B - 1 cycles whatever the number of
 sources. With k slices sending such patches in turn, each slice accepts at most F_in / (k * (B - 1)) flits per
 cycle, the second bound of the flit balance.
+
+A patch can only be granted after its batches have been packed and requested. While the block serves earlier
+patches, a source packs ahead as far as its staging queues and its four requests allow. A patch longer than that is
+granted at the rate its source packs it, one flit per cycle, and no later patch is granted meanwhile. Eight slices
+that send patches of N = 65535 in turn therefore accept about 16385 / (8 * 18725) flits per cycle each, 109 per
+kcycle, while one slice alone reaches 875.
 
 .. list-table:: Per-slice bound of the run rule with all eight slices active
    :header-rows: 1
@@ -1038,7 +1054,8 @@ Design limits
 =============
 
 The sustained workload (unsplit 28-point patches through a permutation) runs at one flit per cycle on every slice,
-and so do unsplit patches of any size with any masks, up to the bounds of the flit balance. Four limits of the
+and so do unsplit patches of any size with masks under which the surplus can be spread so that no destination
+receives more than one flit per cycle, up to the bounds of the flit balance. Four limits of the
 design can hold other traffic below those bounds.
 
 Split traffic meets head-of-line blocking in the crossbar. Each output is held by one input from a batch's header
