@@ -677,7 +677,8 @@ REMOTE_MASK bit d of SLICE_CFG[s] enables slice d as a destination of slice s's 
 surplus on slice s. CAPACITY is the number of points of each patch that slice s keeps for its own cluster.
 
 SLICE_STAT[s] and STATUS[0] are snapshots from the status handshake, at most 87 ns old (Culross-TWR specification,
-Status handshake). Each register is loaded whole, so a read returns either the old or the new snapshot. SLICE_STAT
+Status handshake), also during and after a core reset, when they read 0 until the configuration has been loaded
+again. Each register is loaded whole, so a read returns either the old or the new snapshot. SLICE_STAT
 shows the slice's ``stat_in_flits`` and ``stat_out_flits``.
 
 Collisions and concurrent events
@@ -724,14 +725,16 @@ Collisions and concurrent events
      - The read takes the bank unless the bank's write queue holds four flits. Then the write takes it and the read
        waits one cycle.
    * - All-ones REMOTE_MASK.
-     - The slices are ranked by free window entries at the start of the previous cycle (most first, the lower
-       index on a tie), the own slice included. The head of patch seq goes to the slice of rank ((seq - p) mod 8)
-       mod n, where p is next_seq in the previous cycle and n is the number of enabled slices (eight here). The
-       positions of one run therefore take the ranks in turn, and when next_seq did not advance in the previous
-       cycle, position 0 takes the slice that had the most free entries. A run in which every source has the
-       all-ones mask sends its grants to different slices. Surplus to the own slice crosses the crossbar.
+     - A head goes to the slice with the most free window entries at the start of the previous cycle, a tie going
+       to the first in the order s, s + 1, ..., s + 7, the own slice included. It passes over the slices that the
+       heads at lower positions of its run chose, unless they cover every enabled slice. A request that is not yet
+       a head takes the slice matched to its source: in source order, the most free slice that no lower source
+       holds. The heads of a run that were already heads a cycle before it go to different slices, while a
+       request that arrives in the cycle before its run can share a slice with them. Surplus to the own slice
+       crosses the crossbar.
    * - REMOTE_MASK with several bits but not all.
-     - As for all-ones, with ranks among the enabled slices only and n their number.
+     - As for all-ones, among the enabled slices only. Sources whose masks share slices, such as {s, s + 4} on
+       slices s and s + 4, spread their grants over them.
    * - REMOTE_MASK with only the own bit, or 0.
      - Surplus batches go to the own slice through the egress and the crossbar, not the local path.
    * - Too few free entries at the chosen destination. Position 0 of a run needs free[d] >= 1 and a later

@@ -379,17 +379,16 @@ destination, whose one flit per cycle is shared among the sources that send to i
      - 109
 
 An unsplit patch of at most MAX_POINTS points keeps its flit count and runs at 1000, whatever its size, with masks
-under which the surplus can be spread so that no destination receives more than one flit per cycle. With other
+under which the surplus can be spread so that no destination receives more than one flit per cycle. This includes
+every slice at N = 4 or N = 12 with every batch local (CAPACITY 28), and every slice at N = 4 with all-ones masks
+(CAPACITY 0), where the bound is 1000 and the heads of one run spread over the slices (see Grant). With other
 masks a destination's one flit per cycle is shared among its sources: with every mask set to 1 << 2, each of eight
-slices runs at 125.
-This includes every slice at N = 4 or N = 12 with every batch local (CAPACITY 28), and every slice at N = 4 with
-all-ones masks (CAPACITY 0), where the bound is 1000 and the grants of one run go to different destinations (see
-Grant). With all-ones masks every destination then receives one flit
-per cycle on average, which is exactly its ingress rate, so that case reaches its bound only while the spread stays
-even. A long patch tends to 875 (7/8) on one slice, since every seven point flits need a header. Eight slices that send
-such patches in turn run at about 109 each, because each patch holds the whole block while its source packs it. The lowest flit balance is 500,
-for a patch of at most four points that is split in two, and the allocator holds such patches at 250 with eight
-slices. The sustained workload uses unsplit 28-point patches.
+slices runs at 125. With all-ones masks every destination then receives one flit per cycle on average, which is
+exactly its ingress rate, so that case reaches its bound only while the spread stays even. A long patch tends to
+875 (7/8) on one slice, since every seven point flits need a header. Eight slices that send such patches in turn
+run at about 109 each, because each patch holds the whole block while its source packs it. The lowest flit balance
+is 500, for a patch of at most four points that is split in two, and the allocator holds such patches at 250 with
+eight slices. The sustained workload uses unsplit 28-point patches.
 
 Ordering
 ========
@@ -473,6 +472,10 @@ State
      - 0
      - destination of the head of source s and of the request that would replace it, one-hot, and whether the
        head was replaced
+   * - match[s]
+     - 8
+     - none
+     - slice matched to source s, one-hot, for the request that would replace its head
    * - decision[s]
      - 1 + 3 + 3 + 1
      - 0
@@ -492,26 +495,39 @@ holds patch next_seq + k + 1. A source therefore takes at most one grant a cycle
 that is not the last batch of its patch, because the next batch of that patch waits in the same queue. Patch ids
 are unique, so at most one head holds each of them.
 
-The destination d of the head at position k is chosen as follows:
+The destination d of a request of source s is chosen as follows:
 
 * ``remote`` = 0, or REMOTE_MASK[s] = 0: d = s.
 * REMOTE_MASK[s] with one bit set: that slice.
-* otherwise the enabled slices are ranked by free[d] at the start of the previous cycle, most first and the
-  lower index on a tie, and d is the slice of rank i = ((seq - p) mod 8) mod n among them, where seq is the
-  head's patch_id, p is next_seq in the previous cycle and n is the number of enabled slices. The own slice is a
-  candidate when its bit is set.
+* otherwise the enabled slice with the most free entries, where a tie goes to the first such slice in the order
+  s, s + 1, ..., s + 7 (modulo 8), and the own slice is a candidate when its bit is set. A head passes over the
+  slices that the heads at lower run positions chose, and a head without a position passes over the slices of all
+  eight positions. If those cover all its enabled slices, it takes the most free of them all the same.
+* for a request that is not yet the head, the slice matched to its source, match[s]. The sources are matched in
+  index order: each takes its most free enabled slice that no lower source holds, or its most free enabled slice
+  if all are held. Every source holds its match, whether it has a request or not, and a source with REMOTE_MASK 0
+  holds its own slice.
 
-The choice is made one cycle ahead. In each cycle the allocator ranks the destinations of every source by the
-free counts of that cycle, which do not yet include its grants, and computes two destinations per source: one for
-the head, and one for the request that replaces the head if it is granted (the second queue entry, or the
-arriving request when the queue holds one entry or none). Both are registered in choice[s], and the next cycle
-takes one of them by whether the head moved. The ranks, the mask and n come from the same cycle (the copy of
-REMOTE_MASK beside the allocator), so a mask write cannot match two destinations or none.
+The choice is made one cycle ahead, from registers alone. In each cycle the allocator orders every pair of slices
+by the free counts of that cycle, which do not yet include its grants, and computes two destinations per source:
+one for the head and one for the request that replaces the head if it is granted (the second queue entry, or the
+arriving request when the queue holds one entry or none). The head's destination comes from the registered
+choices and positions of the current heads. A head at a lower position is either granted in this cycle, so that
+its grant is missing from the free counts, or stands ahead of it in the next run. The replacing request takes
+match[s], in which each source reads the lower sources' matches of the previous cycle, so that no chain runs
+through the eight sources and the match settles within eight cycles of a change of masks or free counts. Requests
+that arrive together cannot see each other's patch_id, so the match spreads them by source rather than by
+position. Both destinations are registered in choice[s], and the next cycle takes one of them by whether the head
+moved. The arriving patch_id, the cycle's grants and the advance of next_seq enter neither. The order and the mask
+come from the same cycle (the copy of REMOTE_MASK beside the allocator), and the order is strict, so a mask write
+cannot select two destinations or none.
 
-With a the advance of next_seq in the previous cycle, a head at position k has i = ((k + a) mod 8) mod n, so the
-positions of one run take the ranks in turn and its grants spread over the enabled slices in rank order instead
-of all going to the slice that led. When next_seq did not advance, position 0 takes the slice that had the most
-free entries, as a single grant would. A one-bit mask gives n = 1 and i = 0.
+The heads of one run that were already heads in the cycle before it therefore take different slices as long as
+their masks leave one free. A request that became the head only in that cycle takes its source's match, which the
+other heads do not pass over, so it can share a slice with them. A head that follows a cycle of one grant passes
+over that grant's slice and otherwise takes the most free one, so a slice that falls behind draws the next
+grants. Unsplit patches then run at their flit balance under every mask that lets the
+surplus spread (see Flit balance). A one-bit mask always gives that slice.
 
 Position 0 is granted only if free[d] >= 1, and a later position only if free[d] >= 8, with free[d] as at the start
 of the cycle. A run makes at most eight grants, so a later position needs no count of the grants before it to the
@@ -539,7 +555,7 @@ apart, the previous cycle's grants, so no subtraction lies in the loop. next_tok
 the second stage, so computing them a cycle after the decision changes no value.
 
 At 909 ps, the 27 ps setup uncertainty and about 23 ps of scan flip-flop setup leave about 860 ps for the
-loop. Its longest path starts at the register that records whether the head moved, selects the choice, tests the
+loop. Its path through every stage starts at the register that records whether the head moved, selects the choice, tests the
 credit, forms the run and counts the grants of each destination up to the run's end:
 
 .. list-table:: Grant loop at 909 ps, allocator placed alone with scan flip-flops at SS, wires estimated from
@@ -550,33 +566,34 @@ credit, forms the run and counts the grants of each destination up to the run's 
      - logic
      - delay (ps)
    * - head moved
-     - clock to output, fanout of nine
-     - 98.7
+     - clock to output and a placement buffer
+     - 154.4
    * - choice and credit
      - select between the two registered choices, AND with the flag of position 0 or of later positions, OR over
        the eight destinations
-     - 183.5
+     - 164.5
    * - run
      - credited and closing heads at each position, prefix over eight positions
-     - 203.7
+     - 183.2
    * - run's end
-     - granted positions and the one-hot end of the run, fanout of 22
-     - 141.0
+     - granted positions and the one-hot end of the run
+     - 126.6
    * - grant count
      - end of the run selects the count of earlier choices for each destination
-     - 169.1
+     - 151.7
    * - reset
      - synchronous reset of the count register
-     - 22.9
+     - 22.5
    * - total
-     - arrival at the count register, against 859.5 ps required
-     - 818.9
+     - arrival at the count register, against 853.6 ps required
+     - 802.9
 
-The path ends with 40.6 ps of slack. The other loop registers close with more: the update of next_seq with 62.4 ps,
-the positions with 63.3 ps and the credit flags with 77.6 ps. The high part of next_seq steps by a select between
-the register and its increment, which are both ready before the run ends, so no carry runs through the loop. The
-request inputs, with 40% of the period outside (363.6 ps), reach the registered choice of the request that would
-replace the head with 31.5 ps and the positions with 44.6 ps. Placed in the spine of the top, the loop has less
+The path ends with 50.7 ps of slack. The other loop registers close with 48.4 ps (the request queues' counts),
+50.5 ps (the positions), 59.9 ps (next_seq) and 89.8 ps (the credit flags). The high part of next_seq steps by a
+select between the register and its increment, which are both ready before the run ends, so no carry runs through
+the loop. The destination choice lies outside the loop and closes with 65.3 ps for the head, 128.3 ps for the
+request that would replace it and 150.9 ps for the match. The request inputs, with 40% of the period outside
+(363.6 ps), reach that choice only through the remote bit, with 157.2 ps, and the positions with 120.8 ps. Placed in the spine of the top, the loop has less
 margin than this, because its eight sources and their registers spread over a wider region (runs, Allocator grant
 loop).
 
@@ -1167,10 +1184,15 @@ Status handshake
 The same scheme runs from clk to pclk and sends a new snapshot as soon as the previous one is acknowledged. The
 snapshot holds loaded and the 16-bit flit counters of every slice. It has no reset, so that a core reset cannot
 change it while the pclk half may still be capturing it. The clk half's request toggle is reset with the core. The
-pclk half's acknowledge copies its synchronized request in every cycle without a reset, and the pclk half captures
-nothing while the APB logic is in reset. The clk half sends nothing while the core is in reset or while it sees
-``presetn`` low. One transfer takes at most 4 pclk periods plus 4 clk cycles, so a value read in STATUS[0] or
-SLICE_STAT is at most 8 pclk periods plus 8 clk cycles (87 ns) old.
+pclk half's acknowledge copies its synchronized request in every cycle without a reset. The clk half sends nothing
+while the core is in reset or while it sees ``presetn`` low. One transfer takes at most 4 pclk periods plus 4 clk
+cycles, so a value read in STATUS[0] or SLICE_STAT is at most 8 pclk periods plus 8 clk cycles (87 ns) old.
+
+The pclk half's copy, which STATUS[0] and SLICE_STAT read, is cleared while the APB logic is in reset and while
+loaded, synchronized into pclk, is low. A core reset clears loaded and the flit counters on its first edge, and no
+set follows until it ends, so the copy is cleared within 4 pclk periods of that edge and then reads the core's
+state, 0, until the first set captured after the configuration has been loaded again. That set arrives within one
+transfer of the synchronized loaded rising, so the bound above holds through a core reset.
 
 Resets
 ======
@@ -1178,9 +1200,10 @@ Resets
 ``rst_n`` (core) and ``presetn`` (APB) are active-low inputs, asynchronous to the clocks. ASAP7 has no scan flop
 with an asynchronous reset, so every flop is reset synchronously by an active-high ``rst`` derived from the
 registered reset. The exceptions are the synchronizer flops, SRAM data path registers (whose use is qualified by
-reset valid bits), ``twr_l2r_stage``, which has no reset at all, and in the handshakes the two acknowledge toggles
-and the status snapshot (see Clocks and clock-domain crossings). A clock gate opens while its domain is in reset,
-so gated flops see the reset too.
+reset valid bits), ``twr_l2r_stage``, which has no reset at all, the allocator's match registers, which take their
+value from the cleared masks one edge after those reset, and in the handshakes the two acknowledge toggles and the
+status snapshot (see Clocks and clock-domain crossings). A clock gate opens while its domain is in reset, so gated
+flops see the reset too.
 
 Some storage is cleared through the register that writes it, one edge after that register resets: the crossbar's
 input queues (from the slices' egress registers), its spine registers (from the select registers, through the
@@ -1220,7 +1243,9 @@ What each reset does
    * - ``rst_n`` alone
      - Every clk-domain register of the slices and the top is reset: patches, batches and flits in flight are lost,
        windows, tokens, next_seq, credits and flit counters return to their reset values, and ``loaded`` falls.
-       ``clin_ready`` is low from the reset until the configuration arrives again. The APB registers keep their
+       STATUS[0] and SLICE_STAT read 0 from shortly after the first reset edge until a status set arrives after
+       the configuration (see Status handshake). ``clin_ready`` is low from the reset until the configuration
+       arrives again. The APB registers keep their
        values and APB accesses complete as usual. The clk half requests the configuration, and ``clin_ready``
        rises within 4 pclk periods plus 9 clk cycles (48.2 ns) of ``rst_n`` rising. The first patch afterwards
        carries patch_id 0.

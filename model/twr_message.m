@@ -16,14 +16,14 @@
 --   and local steps
 --   the registers that carry a release credit back to the allocator, which
 --   only hold back grants
---   the allocator's tie-break towards the lower index when two destinations
---   have as many free entries, which the model leaves to the checker, so that
---   the two slices are symmetric
 -- left out otherwise: start banks, write queues, the one flit a cycle of the
--- buffer ingress and the match pipeline (cycle model), patch_id wrap, masks
+-- buffer ingress and the match pipeline (cycle model), the destination choice
+-- a cycle ahead from the previous cycle's free entries, patch_id wrap, masks
 -- without a remote destination, and five or more patches, which take longer
 -- than five minutes. the crossbar flit's priority at the buffer ingress is kept:
--- a local flit waits while a crossbar flit for its slice can move.
+-- a local flit waits while a crossbar flit for its slice can move. a tie of
+-- free entries goes to the source's own slice, which keeps the two slices
+-- symmetric.
 --
 -- every rule but "finished" advances the workload, so the state graph has no
 -- cycle and the stuck-state check shows that every state can reach the end.
@@ -223,12 +223,10 @@ begin
   return n;
 end;
 
--- destination of the request at position k of a run: the enabled
--- destination of rank k among the source's enabled ones, rank 0 having the
--- most free entries at the start of the cycle. with both slices enabled,
--- first is the slice of rank 0, which the rule chooses among the slices
--- that the allocator could rank first.
-function destination(s: slice_t; remote: boolean; k: 0..SLICES-1; first: slice_t): slice_t;
+-- destination of the head at position k of a run, below being the choice at
+-- position 0 when k = 1. with both slices enabled, position 0 takes the one
+-- with more free entries and position 1 the one that position 0 left.
+function destination(s: slice_t; remote: boolean; k: 0..SLICES-1; below: slice_t): slice_t;
 var d: slice_t;
 begin
   if !remote | enabled_count(s) = 0 then
@@ -242,24 +240,17 @@ begin
     end;
     return d;
   end;
-  if k % 2 = 0 then
-    return first;
-  end;
+  d := s;
   for x: slice_t do
-    if x != first then
+    if (k > 0 & x != below) | (k = 0 & free[x] > free[s]) then
       d := x;
     end;
   end;
   return d;
 end;
 
-function ranks_first(d: slice_t): boolean;
-begin
-  return forall x: slice_t do free[x] <= free[d] end;
-end;
-
 -- the first n positions of this cycle's run can all be granted
-function run_ready(n: run_t; first: slice_t): boolean;
+function run_ready(n: run_t): boolean;
 var s: slice_t;
 var taken: array[slice_t] of 0..SLICES;
 var d: slice_t;
@@ -286,7 +277,11 @@ begin
           end;
         end;
       end;
-      d := destination(s, requests[s][0].remote, k, first);
+      if k = 0 then
+        d := destination(s, requests[s][0].remote, k, s);
+      else
+        d := destination(s, requests[s][0].remote, k, d);
+      end;
       if free[d] <= taken[d] then
         return false;
       end;
@@ -476,10 +471,9 @@ end;
 
 -- allocator grants the run of heads that continues api order from next_seq,
 -- at most one per source, destinations and free entries counted in run order
-ruleset n: run_t; first: slice_t do
+ruleset n: run_t do
   rule "grant"
-    ranks_first(first)
-    & run_ready(n, first) & (n < SLICES -> !run_ready(n + 1, first))
+    run_ready(n) & (n < SLICES -> !run_ready(n + 1))
   ==>
   var source: array[0..SLICES-1] of slice_t;
   var dest: array[0..SLICES-1] of slice_t;
@@ -487,7 +481,11 @@ ruleset n: run_t; first: slice_t do
     for k: 0..SLICES-1 do
       if k < n then
         source[k] := holder_of(next_seq + k);
-        dest[k] := destination(source[k], requests[source[k]][0].remote, k, first);
+        if k = 0 then
+          dest[k] := destination(source[k], requests[source[k]][0].remote, k, source[k]);
+        else
+          dest[k] := destination(source[k], requests[source[k]][0].remote, k, dest[k - 1]);
+        end;
       else
         undefine source[k];
         undefine dest[k];

@@ -173,12 +173,10 @@ begin
   return n;
 end;
 
--- destination of the request at position k of a run: the enabled
--- destination of rank k among the source's enabled ones, rank 0 having the
--- most free entries at the start of the cycle. with both slices enabled,
--- first is the slice of rank 0, which the rule chooses among the slices
--- that the allocator could rank first.
-function destination(s: slice_t; remote: boolean; k: 0..SLICES-1; first: slice_t): slice_t;
+-- destination of the head at position k of a run, below being the choice at
+-- position 0 when k = 1. with both slices enabled, position 0 takes the one
+-- with more free entries and position 1 the one that position 0 left.
+function destination(s: slice_t; remote: boolean; k: 0..SLICES-1; below: slice_t): slice_t;
 var d: slice_t;
 begin
   if !remote | enabled_count(s) = 0 then
@@ -192,20 +190,13 @@ begin
     end;
     return d;
   end;
-  if k % 2 = 0 then
-    return first;
-  end;
+  d := s;
   for x: slice_t do
-    if x != first then
+    if (k > 0 & x != below) | (k = 0 & free[x] > free[s]) then
       d := x;
     end;
   end;
   return d;
-end;
-
-function ranks_first(d: slice_t): boolean;
-begin
-  return forall x: slice_t do free[x] <= free[d] end;
 end;
 
 function all_done(): boolean;
@@ -382,17 +373,17 @@ end;
 
 -- allocator grants any request whose destination has room, keeping only the
 -- order of one source's requests to the same destination
-ruleset s: slice_t; i: place_t; first: slice_t do
+ruleset s: slice_t; i: place_t do
   rule "grant"
-    i < pending[s] & ranks_first(first)
-    & free[destination(s, requests[s][i].remote, 0, first)] > 0
+    i < pending[s]
+    & free[destination(s, requests[s][i].remote, 0, s)] > 0
     & forall j: place_t do
-        j < i -> destination(s, requests[s][j].remote, 0, first)
-                   != destination(s, requests[s][i].remote, 0, first)
+        j < i -> destination(s, requests[s][j].remote, 0, s)
+                   != destination(s, requests[s][i].remote, 0, s)
       end
   ==>
   begin
-    grant(s, i, destination(s, requests[s][i].remote, 0, first));
+    grant(s, i, destination(s, requests[s][i].remote, 0, s));
   end;
 end;
 

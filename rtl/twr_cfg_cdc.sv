@@ -179,17 +179,22 @@ module twr_cfg_cdc (
 
   assign status_capture = (status_req_sync ^ status_ack_q) & !apb_rst;
 
+  // A core reset clears loaded and the counters but stops the clk half from sending, so the copy is cleared
+  // while the synchronized loaded is low. Sets captured before the reset are then never read after it.
+  logic status_clear;
   logic apb_status_clk;
+
+  assign status_clear = apb_rst | !loaded_sync;
 
   twr_clock_gate u_apb_status_gate (
     .clk        (pclk),
-    .enable     (status_capture | apb_rst),
+    .enable     (status_capture | status_clear),
     .test_enable(scan_en),
     .gated_clk  (apb_status_clk)
   );
 
   always_ff @(posedge apb_status_clk) begin
-    if (apb_rst) begin
+    if (status_clear) begin
       apb_loaded <= 1'b0;
       apb_stat_in_flits <= 128'd0;
       apb_stat_out_flits <= 128'd0;

@@ -25,17 +25,12 @@ module twr_token_alloc #(
   // The configuration register stands at the west end of the spine; this copy beside the allocator keeps
   // that wire out of the one-cycle grant loop.
   logic [63:0] remote_mask_q;
-  logic [3:0]  enabled_count_q [8];
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 8; s++) begin
-      if (rst) begin
-        remote_mask_q[8*s +: 8] <= 8'd0;
-        enabled_count_q[s] <= 4'd0;
-      end else begin
-        remote_mask_q[8*s +: 8] <= remote_mask[8*s +: 8];
-        enabled_count_q[s] <= 4'($countones(remote_mask[8*s +: 8]));
-      end
+    if (rst) begin
+      remote_mask_q <= 64'd0;
+    end else begin
+      remote_mask_q <= remote_mask;
     end
   end
 
@@ -83,23 +78,84 @@ module twr_token_alloc #(
     end
   end
 
-  // rank of each destination among a source's enabled ones, by free entries at the start of the cycle
-  // ahead[d][e] is set when e ranks before d: more free entries, or as many and a lower index.
-  logic [7:0]  ahead [8];
-  logic [23:0] rank [8];
+  // order of each pair of destinations by free entries at the start of the cycle
+  // For e below d, lead[16*d + 2*e +: 2] is {free[e] > free[d], free[e] >= free[d]}. A tie goes to the
+  // destination nearest after the source, so e goes first on the upper bit when the source lies in (e, d]
+  // and on the lower bit otherwise.
+  logic [127:0] lead;
 
   always_comb begin
-    for (int d = 0; d < 8; d++) begin
-      ahead[d][d] = 1'b0;
+    lead = '0;
+    for (int d = 1; d < 8; d++) begin
       for (int e = 0; e < d; e++) begin
-        ahead[d][e] = free_now[e] >= free_now[d];
-        ahead[e][d] = !ahead[d][e];
+        lead[16*d + 2*e +: 2] = {free_now[e] > free_now[d], free_now[e] >= free_now[d]};
       end
     end
-    for (int s = 0; s < 8; s++) begin
-      for (int d = 0; d < 8; d++) begin
-        rank[s][3*d +: 3] = 3'($countones(remote_mask_q[8*s +: 8] & ahead[d]));
+  end
+
+  // the most free destination of a set, for one source
+  function automatic logic [7:0] most_free(logic [7:0] set, logic [127:0] order, int source);
+    logic [7:0] outranked;
+
+    outranked = 8'd0;
+    for (int d = 1; d < 8; d++) begin
+      for (int e = 0; e < d; e++) begin
+        logic e_first;
+
+        e_first = order[16*d + 2*e + ((e < source && source <= d) ? 1 : 0)];
+        outranked[d] = outranked[d] | (set[e] & e_first);
+        outranked[e] = outranked[e] | (set[d] & !e_first);
       end
+    end
+    return set & ~outranked;
+  endfunction
+
+  // destinations chosen below each position of this cycle's run
+  // column[k][d] is set when the head at position k chose d, and claimed[m] gathers positions 0 to m - 1.
+  // These heads are granted in this cycle, before the free counts show it, or stand ahead in the next run.
+  logic [7:0] column [8];
+  logic [7:0] claimed [9];
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      column[k] = 8'd0;
+      for (int s = 0; s < 8; s++) begin
+        column[k] = column[k] | (choice[s] & {8{place[s][k]}});
+      end
+    end
+    claimed[0] = 8'd0;
+    for (int m = 1; m <= 8; m++) begin
+      claimed[m] = claimed[m - 1] | column[m - 1];
+    end
+  end
+
+  // destinations of arriving requests, matched in source order
+  // Requests that arrive together are decided together in the next cycle, before any of them is a head, so
+  // each source takes the most free enabled destination that no lower source took, or the most free one when
+  // all are taken. Each source reads the lower sources' matches of the last cycle, so the match settles
+  // within eight cycles of a change and no chain runs through the eight sources. It has no reset, since the
+  // cleared masks settle it in one cycle.
+  logic [7:0] match [8];
+  logic [7:0] match_q [8];
+
+  always_comb begin
+    logic [7:0] matched;
+
+    matched = 8'd0;
+    for (int s = 0; s < 8; s++) begin
+      logic [7:0] mask;
+      logic [7:0] open;
+
+      mask = remote_mask_q[8*s +: 8];
+      open = mask & ~matched;
+      match[s] = (mask == 8'd0) ? 8'(1 << s) : most_free((open != 8'd0) ? open : mask, lead, s);
+      matched = matched | match_q[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      match_q[s] <= match[s];
     end
   end
 
@@ -171,11 +227,9 @@ module twr_token_alloc #(
     assign head_last[s] = head[17];
     assign head_odd[s] = head[16];
 
-    // offsets and rank indices of the head and of the request that would replace it
+    // offsets of the head and of the request that would replace it
     logic [15:0] head_near;
     logic [15:0] candidate_near;
-    logic [2:0]  head_index;
-    logic [2:0]  candidate_index;
 
     twr_token_place u_head_place (
       .valid         (head_valid),
@@ -183,9 +237,7 @@ module twr_token_alloc #(
       .next_seq      (next_seq_q),
       .next_high_plus(next_high_plus),
       .wrap          (wrap),
-      .enabled_count (enabled_count_q[s]),
-      .near          (head_near),
-      .index         (head_index)
+      .near          (head_near)
     );
 
     twr_token_place u_candidate_place (
@@ -194,9 +246,7 @@ module twr_token_alloc #(
       .next_seq      (next_seq_q),
       .next_high_plus(next_high_plus),
       .wrap          (wrap),
-      .enabled_count (enabled_count_q[s]),
-      .near          (candidate_near),
-      .index         (candidate_index)
+      .near          (candidate_near)
     );
 
     // next cycle's place: the offset of the next head less this cycle's completed patches
@@ -210,28 +260,36 @@ module twr_token_alloc #(
       .place_next    (place_next)
     );
 
-    // next cycle's destination: the own slice, or the enabled destination whose rank matches the index
+    // next cycle's destination: the own slice, or the most free enabled one
+    // The head passes over destinations chosen at lower positions, or at any position when it has none,
+    // unless all of its own are chosen. The request that would replace it takes its source's match, so the
+    // arriving seq stays out of the choice.
     logic [7:0] mask;
+    logic [7:0] head_claimed;
+    logic [7:0] head_open;
     logic [7:0] head_choice;
     logic [7:0] candidate_choice;
-
-    assign mask = remote_mask_q[8*s +: 8];
-
-    always_comb begin
-      for (int d = 0; d < 8; d++) begin
-        head_choice[d] = (head[18] & (mask != 8'd0)) ? (mask[d] & (rank[s][3*d +: 3] == head_index))
-                                                     : (d == s);
-        candidate_choice[d] = (candidate_remote & (mask != 8'd0))
-                              ? (mask[d] & (rank[s][3*d +: 3] == candidate_index)) : (d == s);
-      end
-    end
-
-    // Both destinations are registered, and the next cycle selects one by whether the head moved, which
-    // keeps head_free away from the rank compare.
     logic [7:0] place_q;
     logic [7:0] head_choice_q;
     logic [7:0] candidate_choice_q;
     logic       moved_q;
+
+    assign mask = remote_mask_q[8*s +: 8];
+
+    always_comb begin
+      head_claimed = claimed[8] & {8{place_q == 8'd0}};
+      for (int k = 0; k < 8; k++) begin
+        head_claimed = head_claimed | (claimed[k] & {8{place_q[k]}});
+      end
+    end
+
+    assign head_open = mask & ~head_claimed;
+    assign head_choice = (head[18] & (mask != 8'd0)) ? most_free((head_open != 8'd0) ? head_open : mask, lead, s)
+                                                     : 8'(1 << s);
+    assign candidate_choice = (candidate_remote & (mask != 8'd0)) ? match[s] : 8'(1 << s);
+
+    // Both destinations are registered, and the next cycle selects one by whether the head moved, which
+    // keeps head_free away from the destination choice.
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -301,23 +359,13 @@ module twr_token_alloc #(
     end
   end
 
-  // positions that chose each destination, and how many of them come before each position
-  // column[k][d] is set when the head at position k chose d. The run grants a prefix of the positions,
-  // so the grants to d are the count before the run's end.
-  logic [7:0] column [8];
+  // how many positions before each one chose each destination
+  // The run grants a prefix of the positions, so the grants to d are the count before the run's end.
   logic [3:0] preceding [8][9];
   logic [8:0] run_end;
   logic [3:0] taken_count [8];
 
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      for (int d = 0; d < 8; d++) begin
-        column[k][d] = 1'b0;
-        for (int s = 0; s < 8; s++) begin
-          column[k][d] = column[k][d] | (place[s][k] & choice[s][d]);
-        end
-      end
-    end
     run_end[0] = !granted_place[0];
     for (int m = 1; m < 8; m++) begin
       run_end[m] = granted_place[m - 1] & !granted_place[m];

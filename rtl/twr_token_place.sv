@@ -4,9 +4,7 @@ module twr_token_place (
   input  logic [15:0] next_seq,
   input  logic [11:0] next_high_plus,
   input  logic [15:0] wrap,
-  input  logic [3:0]  enabled_count,
-  output logic [15:0] near,
-  output logic [2:0]  index
+  output logic [15:0] near
 );
 
   // offset from next_seq, one-hot when it is below 16
@@ -22,18 +20,6 @@ module twr_token_place (
   always_comb begin
     for (int k = 0; k < 16; k++) begin
       near[k] = (low == 4'(k)) & (wrap[k] ? next_block : same_block);
-    end
-  end
-
-  // rank of the destination: the offset modulo 8, then modulo the enabled count
-  logic [2:0] offset;
-
-  assign offset = low[2:0];
-
-  always_comb begin
-    index = offset;
-    for (int m = 1; m < 8; m++) begin
-      if (enabled_count == 4'(m)) index = 3'(offset % 3'(m));
     end
   end
 

@@ -87,3 +87,57 @@ Not closed or not checked: the allocator still misses by 17.9 ps in the top. Pla
 run to run at the same logic (the choice registers read -37.3 ps at db0a477 and +35.4 ps at f70b1f7 without a
 change to their logic). The top's worst path is the crossbar's (``u_xbar/g_input[0].target_q``), untouched here.
 The region that fits the larger allocator is a trial, not a floorplan. No clock tree, hold repair or routing ran.
+
+Destination choice by free entries and lower positions
+------------------------------------------------------
+
+Under multi-bit masks the rank rule sent the heads of sources with the same enabled set to one slice. With masks
+{s, s + 4} and CAPACITY 0, sources s and s + 4 sit at positions k and k + 4, whose indices are equal modulo 2,
+and both took the same rank. With one grant a cycle and a steady advance the index stayed at 1, so every grant
+went to the less free slice. The new rule takes the most free enabled slice and passes over the slices that lower
+positions of the run chose, and the request that would replace a head takes a match made in source order
+(specification, Token allocator, Grant). Rates from a scratch copy of the bench, each cluster offering patch
+8m + s back to back, accepted flits per kcycle, least to most over the eight slices:
+
+=====================  ================  =========  ================  =========
+REMOTE_MASK            N = 28, before    after      N = 4, before     after
+=====================  ================  =========  ================  =========
+{s, s+4}               613 to 618        1000       558 to 560        1000
+{s+1, s+5}             613 to 618        1000       558 to 560        1000
+{s, s+1}               846 to 851        1000       669 to 672        1000
+{s, s+2}               639 to 646        1000       590 to 593        1000
+{s, s+1, s+2}          708 to 713        1000       745 to 747        1000
+{s..s+3}               652 to 661        1000       651 to 653        1000
+{s, s+2, s+4, s+6}     621 to 628        1000       600 to 601        1000
+{s..s+6}               640 to 647        1000       659 to 662        1000
+all-ones, {s+1..s+7}   1000              1000       1000              1000
+permutations           1000              1000       1000              1000
+=====================  ================  =========  ================  =========
+
+The bench's ``+test=local`` run now holds the first four masks at both sizes against 1000. With random-order
+traffic outside the bench, all-ones masks lose 5.6% at N = 4 (3,838 to 3,622 flits per kcycle over the eight
+slices) and about 3% at N = 4 to 28, while the listed masks and random masks gain 3 to 15%.
+
+The allocator alone, with the same scratch flow as above through placement (scan flip-flops, SS, placement
+parasitics), slack in ps:
+
+=======================================  ================  ===============
+path                                     before            after
+=======================================  ================  ===============
+loop, to the grant count                 +57.2             +50.7
+loop, to next_seq                        +77.7             +59.9
+loop, to the positions                   +53.0             +50.5
+loop, to the request counts              +59.3             +48.4
+loop, to the credit flags                +72.2             +89.8
+registers to the head's choice           +71.9             +65.3
+registers to the replacing choice        +76.0             +128.3
+inputs to the replacing choice           +21.4 (req_seq)   +157.2 (req_remote)
+registers to the match                   not present       +150.9
+req_seq to the positions                 +68.1             +120.8
+=======================================  ================  ===============
+
+The loop's logic is unchanged; its 6 to 19 ps losses lie within the spread between placements noted above, and the
+pass-over adds load to the registered choices that the loop also reads. The arriving patch_id no longer reaches a
+choice register. The allocator fell from 16,075 to 15,328 cells after flow synthesis (1,988 to 1,915 um2). A
+match that settled within one cycle, as a chain through the eight sources, missed by 613 ps at floorplan and was
+not taken. Not run: the allocator in the top's floorplan; that is the next top run.

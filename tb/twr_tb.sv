@@ -18,6 +18,9 @@ module twr_tb;
   localparam int STATUS_AGE_PCLK = 8;
   localparam int STATUS_AGE_CLK = 8;
 
+  // a handshake at the port reaches the flit counters through the slice's input register and the counter itself
+  localparam int COUNTER_LATENCY = 2;
+
   // BIST, in clk cycles
   localparam int BIST_EXIT_CYCLES = 7;
   localparam int MBIST_MIN_CYCLES = 5120;
@@ -225,6 +228,28 @@ module twr_tb;
   logic [1023:0] l2r_history[$];
   longint unsigned l2r_checked;
 
+  // status snapshot history
+  typedef struct {
+    logic [31:0] value;
+    realtime start;
+    realtime stop;
+  } held_t;
+  localparam int LOADED = SLICES;
+  bit watch_on;
+  // the history array is padded to a power of two, because Verilator 5.046 loses queue updates made through a
+  // variable index into an array of any other size
+  held_t held[2 * SLICES][$];
+  logic [15:0] watch_in[SLICES];
+  logic [15:0] watch_out[SLICES];
+  realtime watch_fall;
+  realtime watch_rise;
+  bit watch_reload;
+  int status_reads[SLICES + 1];
+  int stale_reads[SLICES + 1];
+  string first_stale[SLICES + 1];
+  real oldest_read;
+  bit status_reading;
+
   // traffic generator
   bit traffic_on;
   logic [7:0] traffic_sources;
@@ -403,8 +428,8 @@ module twr_tb;
 
     if (index == 0 && expected_destination.exists(id)) begin
       if (destination != expected_destination[id])
-        fail($sformatf("patch %0d (source %0d, mask %h) released by slice %0d, the rank rule gives slice %0d", id,
-                       record.patch.source, record.masks[0], destination, expected_destination[id]));
+        fail($sformatf("patch %0d (source %0d, mask %h) released by slice %0d, the allocator's rule gives slice %0d",
+                       id, record.patch.source, record.masks[0], destination, expected_destination[id]));
       expected_destination.delete(id);
     end
 
@@ -639,6 +664,68 @@ module twr_tb;
     end
   end
 
+  // status history, the counters from the handshakes at the ports and loaded from the resets. The bench cannot see
+  // the edge on which a core reset clears them, so the old values stand until the ports go quiet and zero stands
+  // from the fall of rst_n.
+  function automatic void close_held(int field, realtime stop);
+    if (held[field].size() > 0 && held[field][held[field].size() - 1].stop < 0.0)
+      held[field][held[field].size() - 1].stop = stop;
+  endfunction
+
+  function automatic void push_held(int field, logic [31:0] value, realtime start);
+    held_t entry;
+    entry.value = value;
+    entry.start = start;
+    entry.stop = -1.0;
+    held[field].push_back(entry);
+  endfunction
+
+  function automatic void watch_step();
+    realtime edge_time;
+    logic [15:0] count_in;
+    logic [15:0] count_out;
+    edge_time = $realtime + period_ns / 2.0;
+    if (hold_age == 1) watch_fall = $realtime - period_ns;
+    if (functional_age == 1) watch_rise = $realtime - period_ns;
+
+    if (hold_age == QUIET_LATENCY) begin
+      for (int f = 0; f <= SLICES; f++) begin
+        close_held(f, $realtime);
+        push_held(f, 32'h0, watch_fall);
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        watch_in[s] = 16'h0;
+        watch_out[s] = 16'h0;
+      end
+      watch_reload = 1'b1;
+    end
+    if (hold_age == 0 && watch_reload && clin_ready != 8'h00) begin
+      close_held(LOADED, $realtime);
+      push_held(LOADED, 32'h1, watch_rise);
+      watch_reload = 1'b0;
+    end
+
+    for (int s = 0; s < SLICES; s++) begin
+      count_in = watch_in[s] + 16'(clin_valid[s] && clin_ready[s] === 1'b1);
+      count_out = watch_out[s] + 16'(clout_valid[s] === 1'b1 && clout_ready[s]);
+      if (count_in != watch_in[s] || count_out != watch_out[s]) begin
+        close_held(s, edge_time);
+        push_held(s, {count_out, count_in}, edge_time);
+        watch_in[s] = count_in;
+        watch_out[s] = count_out;
+      end
+    end
+
+    for (int f = 0; f <= SLICES; f++)
+      while (held[f].size() > 1 && held[f][0].stop >= 0.0 && held[f][0].stop < $realtime - 5000.0)
+        void'(held[f].pop_front());
+  endfunction
+
+  initial forever begin
+    @(tick);
+    if (watch_on) watch_step();
+  end
+
   // APB reset check, pclk side
   always @(negedge pclk) begin
     if (!presetn) begin
@@ -795,6 +882,7 @@ module twr_tb;
   bit arg_allow_wait;
   logic [31:0] result_data;
   logic result_error;
+  realtime result_time;
   int arg_slice;
   logic [7:0] arg_mask;
   logic [15:0] arg_capacity;
@@ -835,6 +923,7 @@ module twr_tb;
       @(negedge pclk);
     end
     result_data = apb_prdata;
+    result_time = $realtime;
     result_error = apb_pslverr;
     if (waits > 0 && !arg_allow_wait) fail($sformatf("APB access to %h took %0d wait states", arg_address, waits));
     if (arg_check && result_error !== arg_error)
@@ -1610,6 +1699,167 @@ module twr_tb;
     check_stats("reset");
   endtask
 
+  function automatic real status_age_ns();
+    return STATUS_AGE_PCLK * PCLK_NS + STATUS_AGE_CLK * period_ns;
+  endfunction
+
+  function automatic real stale_ns();
+    return status_age_ns() + COUNTER_LATENCY * period_ns;
+  endfunction
+
+  // age of a value at done
+  function automatic real value_age(int field, logic [31:0] value, realtime done);
+    real age;
+    age = 1.0e9;
+    foreach (held[field][i]) begin
+      if (held[field][i].value != value || held[field][i].start > done) continue;
+      if (held[field][i].stop < 0.0 || held[field][i].stop >= done) return 0.0;
+      if (done - held[field][i].stop < age) age = done - held[field][i].stop;
+    end
+    return age;
+  endfunction
+
+  function automatic void watch_begin();
+    for (int f = 0; f <= SLICES; f++) held[f].delete();
+    for (int s = 0; s < SLICES; s++) begin
+      watch_in[s] = stat_in[s][15:0];
+      watch_out[s] = stat_out[s][15:0];
+      push_held(s, {watch_out[s], watch_in[s]}, 0.0);
+    end
+    push_held(LOADED, 32'h1, 0.0);
+    watch_reload = 1'b0;
+    watch_on = 1'b1;
+  endfunction
+
+  function automatic void stale_begin();
+    for (int f = 0; f <= SLICES; f++) begin
+      status_reads[f] = 0;
+      stale_reads[f] = 0;
+    end
+    oldest_read = 0.0;
+  endfunction
+
+  function automatic string field_name(int field);
+    return (field == LOADED) ? "STATUS[0]" : $sformatf("SLICE_STAT[%0d]", field);
+  endfunction
+
+  // STATUS for the field LOADED, else SLICE_STAT[field]. The access completes on the rising pclk edge 4 ns after
+  // the sample, and the age counts to that edge. Without align the setup phase follows the previous access at once.
+  task automatic status_read(int field, bit align = 1'b1);
+    logic [31:0] value;
+    realtime done;
+    real age;
+    set_apb(1'b0, (field == LOADED) ? ADDR_STATUS : ADDR_SLICE_STAT + 12'(4 * field), 32'h0, 1'b1, 1'b0, 32'h0,
+            32'h0, align, 1'b0);
+    serve(DO_APB);
+    value = (field == LOADED) ? {31'h0, result_data[0]} : result_data;
+    done = result_time + PCLK_NS / 2.0 - 1.0;
+    age = value_age(field, value, done);
+    status_reads[field]++;
+    if (age < 1.0e9 && age > oldest_read) oldest_read = age;
+    if (age > stale_ns()) begin
+      if (stale_reads[field] == 0)
+        first_stale[field] = $sformatf("%h in the read completed %0.1f ns after rst_n fell, %s", value,
+                                       done - watch_fall, (age < 1.0e9) ? $sformatf("last held %0.1f ns before", age)
+                                                                        : "never held");
+      stale_reads[field]++;
+    end
+  endtask
+
+  function automatic void stale_report(string what);
+    int stat_stale;
+    int stat_reads;
+    int worst;
+    stat_stale = 0;
+    stat_reads = 0;
+    worst = 0;
+    for (int f = 0; f <= SLICES; f++)
+      if (stale_reads[f] > 0)
+        $display("  %s: %0d of %0d reads of %s older than %0.1f ns, first %s", what, stale_reads[f], status_reads[f],
+                 field_name(f), stale_ns(), first_stale[f]);
+    for (int s = 0; s < SLICES; s++) begin
+      stat_stale += stale_reads[s];
+      stat_reads += status_reads[s];
+      if (stale_reads[s] > stale_reads[worst]) worst = s;
+    end
+    $display("%s: %0d reads of STATUS and %0d of SLICE_STAT, oldest value %0.1f ns", what, status_reads[LOADED],
+             stat_reads, oldest_read);
+    if (stale_reads[LOADED] > 0)
+      fail($sformatf("%s: STATUS[0] older than %0.1f ns in %0d of %0d reads, first %s", what, stale_ns(),
+                     stale_reads[LOADED], status_reads[LOADED], first_stale[LOADED]));
+    if (stat_stale > 0)
+      fail($sformatf("%s: SLICE_STAT older than %0.1f ns in %0d of %0d reads, first SLICE_STAT[%0d] %s", what,
+                     stale_ns(), stat_stale, stat_reads, worst, first_stale[worst]));
+  endfunction
+
+  // loaded back after the reload
+  task automatic reload_check(string what);
+    while ($realtime < rst_release_time + ready_after_reset_ns() + status_age_ns()) @(tick);
+    status_read(LOADED);
+    if (result_data[0] !== 1'b1)
+      fail($sformatf("%s: STATUS %h %0.1f ns after rst_n rose, loaded should be back", what, result_data,
+                     result_time - rst_release_time));
+  endtask
+
+  // status registers through core resets
+  task automatic status_through_reset();
+    int k;
+    watch_begin();
+
+    // a long rst_n after one patch per cluster, read from 1 us into it
+    program_config(pinned_config(0, derangement_shift()));
+    probe(8'hff, MAX_POINTS, "one patch per cluster before a long rst_n");
+    #100.0;
+    stale_begin();
+    fork
+      pulse_rst(2000);
+      begin
+        wait (rst_n === 1'b0);
+        #1000.0;
+        status_read(LOADED);
+        k = 1;
+        while (rst_n !== 1'b1 || $realtime < rst_release_time + 100.0) begin
+          status_read((k == 0) ? LOADED : k - 1, 1'b0);
+          k = (k + 1) % (SLICES + 1);
+        end
+      end
+    join
+    reload_check("long rst_n");
+    stale_report("long rst_n");
+
+    // minimum rst_n under random traffic
+    program_config(random_config(1'b0, 80));
+    set_traffic(8'hff, 1, 120, 0, 90);
+    traffic_on = 1'b1;
+    stale_begin();
+    for (int reset = 0; reset < 8; reset++) begin
+      wait_cycles($urandom_range(300, 150));
+      status_reading = 1'b1;
+      fork
+        begin
+          #(40.0 + 6.2 * reset);
+          pulse_rst(RESET_CLK_CYCLES);
+          #150.0;
+          status_reading = 1'b0;
+        end
+        begin
+          status_read(0);
+          k = 1;
+          while (status_reading) begin
+            status_read(k, 1'b0);
+            k = (k + 1) % SLICES;
+          end
+        end
+      join
+      reload_check($sformatf("minimum rst_n %0d", reset));
+    end
+    traffic_on = 1'b0;
+    wait_drain(3000, "traffic through minimum rst_n");
+    set_traffic(8'h00, 1, 1, 0, 100);
+    stale_report("minimum rst_n under traffic");
+    watch_on = 1'b0;
+  endtask
+
   // a register write starts a configuration transfer, and a reset lands at each cycle of it
   task automatic test_reset_cdc();
     int slice;
@@ -1654,6 +1904,7 @@ module twr_tb;
       settle_config(1'b1);
       probe(8'hff, 60, $sformatf("probe, presetn %0d cycles into the load after rst_n", offsets[i]));
     end
+    status_through_reset();
     check_stats("reset_cdc");
   endtask
 
@@ -2023,83 +2274,197 @@ module twr_tb;
              singles, runs, latency);
   endtask
 
-  // runs of eight single-batch surplus patches under masks of two to eight bits and then all ones, with every link
-  // out stalled so that the free counts move only with the grants. The run's first patch comes late, so the other
-  // heads wait in their queues and nothing is granted in the cycle before the run. The head at position k then
-  // takes the slice of rank k mod n among its enabled ones. Batches of four flits or more keep their entries,
-  // because a stalled link out lets at most three flits be read.
+  // the allocator's destination rule as the bench works it out: free entries as the allocator counts them, the
+  // masks, and each source's head with its run position, FAR when it is 8 or more patch ids ahead or NO_HEAD
+  localparam int NO_HEAD = -2;
+  localparam int FAR = -1;
+  localparam int LATE = 40;
+  int model_free[SLICES];
+  logic [7:0] model_mask[SLICES];
+  int head_place[SLICES];
+  int head_choice[SLICES];
+
+  function automatic int most_free(logic [7:0] set, int source);
+    int best;
+    int d;
+    best = -1;
+    for (int i = 0; i < SLICES; i++) begin
+      d = (source + i) % SLICES;
+      if (set[d] && (best < 0 || model_free[d] > model_free[best])) best = d;
+    end
+    return best;
+  endfunction
+
+  function automatic int open_slice(int source, logic [7:0] taken);
+    logic [7:0] mask;
+    mask = model_mask[source];
+    if (mask == 8'h00) return source;
+    return most_free(((mask & ~taken) != 8'h00) ? (mask & ~taken) : mask, source);
+  endfunction
+
+  // match of a source once the free counts and masks have held for eight cycles
+  function automatic int matched_slice(int source);
+    logic [7:0] held;
+    held = 8'h00;
+    for (int s = 0; s < source; s++) held[open_slice(s, held)] = 1'b1;
+    return open_slice(source, held);
+  endfunction
+
+  // the heads' choices for the next cycle, from this cycle's choices and positions
+  function automatic void step_choices();
+    logic [7:0] below[SLICES + 1];
+    int next[SLICES];
+    below[0] = 8'h00;
+    for (int k = 0; k < SLICES; k++) begin
+      below[k + 1] = below[k];
+      for (int s = 0; s < SLICES; s++) if (head_place[s] == k) below[k + 1][head_choice[s]] = 1'b1;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      next[s] = -1;
+      if (head_place[s] != NO_HEAD) next[s] = open_slice(s, below[(head_place[s] == FAR) ? SLICES : head_place[s]]);
+    end
+    head_choice = next;
+  endfunction
+
+  // runs of single-batch surplus patches whose heads wait in their queues, every link out stalled so that the free
+  // counts move only with the grants. Batches of four flits or more keep their entries, because a stalled link out
+  // lets at most three flits be read. The patch at offset 0 comes late, after the waiting heads have settled their
+  // choices one position a cycle, and takes its source's match, as it is no head when the run's choices are made.
+  // A split run leaves offset hole to the second patch of a source in the first part and puts a head at offset 8,
+  // without a position. The heads of the second part choose in the cycle that grants the first part, so they pass
+  // over the late patch's slice as well, and the head at offset 8 passes over every slice chosen in that cycle.
   task automatic destination_runs();
     config_t value;
-    int free_count[SLICES];
-    int ranked[$];
-    int enabled[$];
+    int runs[5] = '{4, 3, 3, 3, 6};
+    logic [7:0] shared[SLICES] = '{8'h03, 8'h03, 8'h03, 8'h0c, 8'h30, 8'h38, 8'h40, 8'hc0};
+    int order[SLICES];
+    int offsets[$];
+    int settled[SLICES];
     int granted[SLICES];
-    int runs;
+    int destination;
+    int hole;
     int anchor;
-    int source;
     int step;
-    int late;
     int bits;
+    int shift;
     int checked;
+    int split_runs;
+    int run_count;
     int least;
     logic [15:0] id;
     checked = 0;
+    split_runs = 0;
+    run_count = 0;
     least = WINDOW_DEPTH;
-    for (int d = 0; d < SLICES; d++) free_count[d] = WINDOW_DEPTH;
-    for (int setting = 0; setting < 4; setting++) begin
+    foreach (runs[setting]) begin
+
+      // windows of two to eight slices, {s, s+4}, shared and one-bit masks, all ones
       for (int s = 0; s < SLICES; s++) begin
-        bits = 2 + (s + 3 * setting) % 7;
+        bits = 2 + (s + 6 * setting) % 7;
+        shift = (3 * s + 2 * setting) % SLICES;
         value.capacity[s] = 16'd0;
-        value.remote_mask[s] = 8'((((1 << bits) - 1) << ((3 * s + setting) % SLICES)) |
-                                  (((1 << bits) - 1) >> (SLICES - (3 * s + setting) % SLICES)));
-        if (setting == 3) value.remote_mask[s] = 8'hff;
+        case (setting)
+          0, 1: value.remote_mask[s] = rotated(8'((1 << bits) - 1), shift);
+          2: value.remote_mask[s] = rotated(8'h11, s);
+          3: value.remote_mask[s] = shared[s];
+          default: value.remote_mask[s] = 8'hff;
+        endcase
+        model_mask[s] = value.remote_mask[s];
       end
       program_config(value);
-      if (setting == 0) begin
-        wait_cycles(8);
-        for (int d = 0; d < SLICES; d++) stall[d] = 1'b1;
+      wait_cycles(16);
+      for (int d = 0; d < SLICES; d++) begin
+        stall[d] = 1'b1;
+        model_free[d] = WINDOW_DEPTH;
       end
 
-      // all-ones masks put every source once at position 7
-      runs = (setting == 3) ? SLICES : 4;
-      for (int run = 0; run < runs; run++) begin
-        ranked.delete();
-        for (int d = 0; d < SLICES; d++) begin
-          int position;
-          position = 0;
-          while (position < ranked.size() && free_count[ranked[position]] >= free_count[d]) position++;
-          ranked.insert(position, d);
-        end
-
+      for (int run = 0; run < runs[setting]; run++) begin
         anchor = run + 3 * setting;
         step = 2 * ((run + setting) % 4) + 1;
-        late = 1 + 4 * (run % 2);
+        hole = (run % 2 == 1) ? 2 + (run + setting) % 6 : SLICES;
+        for (int k = 0; k < SLICES; k++) order[k] = (anchor + (k + 1) * step) % SLICES;
+
+        // sources by offset from the late patch
+        offsets.delete();
+        for (int k = 0; k < hole; k++) offsets.push_back(order[k]);
+        if (hole < SLICES) begin
+          offsets.push_back(order[1 + (run / 2) % (hole - 1)]);
+          for (int k = hole; k < SLICES; k++) offsets.push_back(order[k]);
+          split_runs++;
+        end
+
+        // waiting heads, settled
+        for (int s = 0; s < SLICES; s++) begin
+          head_place[s] = NO_HEAD;
+          head_choice[s] = s;
+        end
+        for (int k = 1; k < offsets.size(); k++)
+          if (head_place[offsets[k]] == NO_HEAD) head_place[offsets[k]] = (k < SLICES) ? k : FAR;
+        repeat (SLICES + 1) step_choices();
+        settled = head_choice;
+
+        // the cycle that grants the late patch
+        head_place[offsets[0]] = 0;
+        head_choice[offsets[0]] = matched_slice(offsets[0]);
+        step_choices();
+
         for (int d = 0; d < SLICES; d++) granted[d] = 0;
-        for (int k = 0; k < SLICES; k++) begin
-          source = (anchor + (k + 1) * step) % SLICES;
-          id = 16'(issue_patch(source, $urandom_range(MAX_POINTS, 12)));
-          if (k == 0) pace_next[source] = cycle_n + 1 + longint'(late);
-          enabled.delete();
-          foreach (ranked[r]) if (value.remote_mask[source][ranked[r]]) enabled.push_back(ranked[r]);
-          expected_destination[id] = enabled[k % enabled.size()];
-          granted[expected_destination[id]]++;
+        foreach (offsets[k]) begin
+          if (k == 0 || k == hole) destination = matched_slice(offsets[k]);
+          else if (k < hole) destination = settled[offsets[k]];
+          else destination = head_choice[offsets[k]];
+          id = 16'(issue_patch(offsets[k], $urandom_range(MAX_POINTS, 12)));
+          if (k == 0) pace_next[offsets[k]] = cycle_n + 1 + longint'(LATE);
+          expected_destination[id] = destination;
+          granted[destination]++;
         end
-        wait_cycles(40);
+        wait_cycles(LATE + 40);
         for (int d = 0; d < SLICES; d++) begin
-          free_count[d] -= granted[d];
-          if (free_count[d] < least) least = free_count[d];
+          model_free[d] -= granted[d];
+          if (model_free[d] < least) least = model_free[d];
         end
-        checked += SLICES;
+        checked += offsets.size();
+        run_count++;
       end
+
+      for (int d = 0; d < SLICES; d++) stall[d] = 1'b0;
+      wait_drain(2000, "destination runs");
     end
 
-    for (int d = 0; d < SLICES; d++) stall[d] = 1'b0;
-    wait_drain(2000, "runs under multi-bit masks");
     if (expected_destination.num() != 0)
-      fail($sformatf("%0d patches of the multi-bit mask runs were never checked", expected_destination.num()));
+      fail($sformatf("%0d patches of the destination runs were never checked", expected_destination.num()));
     expected_destination.delete();
-    $display("destination runs: %0d surplus batches, each at the slice of its rank, down to %0d free entries", checked,
-             least);
+    $display("destination runs: %0d surplus batches in %0d runs (%0d split) at their slices, down to %0d free entries",
+             checked, run_count, split_runs, least);
+  endtask
+
+  function automatic logic [7:0] rotated(logic [7:0] pattern, int shift);
+    return 8'({pattern, pattern} >> (SLICES - shift));
+  endfunction
+
+  // unsplit surplus patches from every cluster with each mask rotated to its slice, so every destination is
+  // enabled by as many sources as a mask has bits and an even spread keeps every link at one flit a cycle. Both
+  // resets start each case, which gives slice s the patch ids 8m + s.
+  task automatic mask_spread();
+    logic [7:0] shapes[6];
+    string names[6] = '{"{s, s+4}", "{s+1, s+5}", "{s, s+1}", "{s..s+6}", "all ones", "permutation"};
+    int counts[2] = '{MAX_POINTS, 4};
+    string what;
+    shapes = '{8'h11, 8'h22, 8'h03, 8'h7f, 8'hff, 8'(1 << derangement_shift())};
+    foreach (shapes[shape]) begin
+      foreach (counts[i]) begin
+        overlap_resets(0, RESET_CLK_CYCLES, 0, PRESET_PCLK_CYCLES);
+        wait_ready(8'hff, later_release(), ready_after_reset_ns(), "both resets before a mask spread case");
+        for (int s = 0; s < SLICES; s++) write_slice_config(s, rotated(shapes[shape], s), 16'd0);
+        settle_config(1'b1);
+
+        what = $sformatf("masks %s, N=%0d", names[shape], counts[i]);
+        measure_rounds(what, 8'hff, counts[i], counts[i], 1000, 4000);
+        check_least($sformatf("%s accepted", what), rate_in, 8'hff, with_margin(FULL_RATE));
+        check_least($sformatf("%s released", what), rate_out, 8'hff, with_margin(FULL_RATE));
+        wait_drain(1500, what);
+      end
+    end
   endtask
 
   // short batches from all eight slices, one grant per source and cycle
@@ -2108,7 +2473,7 @@ module twr_tb;
     int figure;
     int bound;
     int total;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 90000;
 
     // every batch local
     foreach (counts[i]) begin
@@ -2150,6 +2515,7 @@ module twr_tb;
 
     grant_runs();
     destination_runs();
+    mask_spread();
     check_stats("local");
   endtask
 
