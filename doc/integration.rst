@@ -264,8 +264,9 @@ Scan
 ====
 
 Every flop is a scan flop (SDFHx1, which has only QN) except the synchronizer flops. There are 35 chains, each
-between ``scan_in[k]`` and ``scan_out[k]``, clocked on the rising edge of its clock with ``scan_en`` high
-(first pass, final netlists, ``make scan-sim``):
+between ``scan_in[k]`` and ``scan_out[k]``, clocked on the rising edge of its clock with ``scan_en`` high. Chains 0
+to 31 run through the slices, four a slice, and are traced from the signed-off slice's final netlist (``make
+scan-sim`` on the slice rebuilt from a clean folder with the files of f1a20f5):
 
 .. list-table::
    :header-rows: 1
@@ -274,26 +275,18 @@ between ``scan_in[k]`` and ``scan_out[k]``, clocked on the rising edge of its cl
      - clock
      - length
      - output
-   * - ``4s + k``, k = 0, 1, 3 (slice s, chains 0, 1, 3)
+   * - ``4s + k``, k = 0 to 3 (slice s, chain k)
      - ``clk``
-     - 1,571
+     - 2,405
      - inverted
-   * - ``4s + 2`` (slice s, chain 2)
+   * - 32 and 33
      - ``clk``
-     - 1,570
-     - not inverted
-   * - 32
-     - ``clk``
-     - 4,198
-     - not inverted
-   * - 33
-     - ``clk``
-     - 4,197
-     - inverted
+     - from the top's final netlist, not yet traced for the current design
+     - as the length gives
    * - 34
      - ``pclk``
-     - 644
-     - not inverted
+     - from the top's final netlist, not yet traced for the current design
+     - as the length gives
 
 A chain with an odd number of flops inverts, since each SDFHx1 passes QN to the next SI. The bit shifted in
 first comes out first, after the chain length in shift cycles. During shift the chip must hold ``rst_n`` and
@@ -334,9 +327,8 @@ Each slice runs March C- on its four macros, with a solid and a checkerboard bac
      - 11
 
 With the configuration loaded, STATUS reads 0x0000_0003 after a pass and 0x0000_0007 after a failure. The fail
-bit does not tell which slice failed. The run passes in simulation on the final top netlist with the eight final
-slice netlists (done after 5,129 cycles), and a stuck SRAM bit makes every slice fail (``make bist-netlist
-bist-netlist-selftest``, first pass).
+bit does not tell which slice failed. The simulation of this sequence on the final netlists (``make bist-netlist
+bist-netlist-selftest``) has not yet run on a final top netlist of the current design.
 
 Power
 =====

@@ -264,6 +264,15 @@ detailed router's counts pass for pass (16,726, 2,789, 2,124, 98, 13, 12, 12, 0)
 
 On the same database the project's scan shift simulation passes (4 chains of 2,405 flops, 2,501 shift cycles),
 its self-test fails both broken copies on chain 1 alone, and the SLVT share is 8.7% (2,836 of 32,613 cells).
+
+A third build from a clean folder on another new machine, with the files of f1a20f5 and the same thread counts,
+repeated it again: the tree's repair (+15.1 ps setup, +1.8 ps hold on placement estimates), the router's counts
+pass for pass and the 97 swaps, with setup +14.2 / +134.4 / +191.5 ps and hold +9.4 / +5.3 / +2.0 ps at SS / TT /
+FF in the ECO's own sessions. Synthesis to the hand-off views took 70 minutes. On its final netlist ``make
+scan-sim-slice scan-sim-selftest`` passes (4 chains of 2,405 flops, inverting, 2,501 shift cycles), and the
+self-test fails both broken copies on chain 1 alone. ``signoff run signoff/twr_slice.toml`` on it, with the top RTL and bench of
+7af2a9f (the bench runs the slice inside the top), gives SIGNOFF PASS again with the same figures (28 passed,
+setup +14.2 ps, hold +2.0 ps, 49.5 mW); mutants 27 of 30 with one proved equivalent, control 19 of 20.
 The mutants check passes its bar with the same three survivors as before: two reset terms of clock-gate
 enables (the ingress split gate, an exchange-buffer slot gate) and the reset of a packer row register.
 
