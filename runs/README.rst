@@ -71,6 +71,10 @@ top_closure, 8            global route        -30.1                 -215        
 top_closure, 8 routed     detailed route (9)  not timed             not timed   not timed  0         0        not recorded
 top_closure, 8 vt ECO     sign-off, partial   -14.9 (extracted)     -116        -3.8       0         0        not recorded
 top_closure, 8 grid ECO   sign-off, partial   -14.9 (extracted)     -117        -5.2       0         0        not recorded
+alloc_loop, 7af2a9f       detailed placement  +48.4 (loop)          0           not timed  not run   not run  1,915 (alone)
+top_closure, 9 place      detailed placement  -127.4                -7,666      +9.21      not run   not run  132,841
+top_closure, 9 tree       clock tree          -34.0                 -1,271      -3.37      not run   not run  not recorded
+top_closure, 9            global route        -12.7                 -77         +2.82      0         not run  not recorded
 ========================  ==================  ====================  ==========  =========  ========  =======  ==============
 
 The two top_power_grid rows are grid-only IR runs at the top's floorplan. The first grid failed
@@ -105,7 +109,7 @@ threshold-swap ECO as its corner sessions read it with sign-off's SPEF. The row 
 the first tree on that outline, whose balance pass left registers 55.1 ps from their mean and
 whose global route stopped with 13 units of overflow.
 
-The alloc_loop rows are the allocator of f70b1f7 alone with scan flip-flops in a scratch flow, and the
+The alloc_loop rows are the allocator of f70b1f7 (and of 7af2a9f, with the destination choice by free entries) alone with scan flip-flops in a scratch flow, and the
 top of the same RTL with the allocator's region widened to 126 um (runs/allocator_loop.rst). The top's
 WNS is the crossbar's, with the allocator's own worst path in parentheses.
 top_floorplan3 is the top around the larger slice, with the 63.856 um spine, the registered grant and the
@@ -128,3 +132,6 @@ Run 5's router was later taken to a third pass, 16,690 violations. The run 6 row
 it, when the nets into the slices had no transition limit; and with the 320 ps limit, the placement that went on
 (area from its report); 6 pad copy is that global placement legalized again with the allocator's cells padded and routed globally without the tree, whose guides over the allocator matched the unpadded placement's. Run 6's WNS is after the tree and legalization, then at global route, hold at FF after
 hold repair at global route, and its DRC figure the router's count after its first pass (12 threads); after its second it left 14,504, after its third 11,460 and after its fourth 2,276.
+The top_closure rows up to run 8 are of the RTL before 7af2a9f. Run 9 is the top of 7af2a9f (destination choice
+and status copy) with the flow of f1a20f5, 8 threads: its tree row is after repair and legalization, its global
+route row after the clock balance on the global routes and repair, hold at FF.

@@ -16,13 +16,15 @@ bank 1 in the east column, logic and routing between them.
 
 ![routed twr_top](runs/top_final.png)
 
-The top's run 7 from its final GDS (M2 to M7 only, `make final-pictures`): the eight slices in two rows with
-their SRAM columns, and the spine between them, where the crossbar, the allocator and the APB registers are placed
-and routed.
+The top's run 7 from its final GDS (M2 to M7 only, `make final-pictures`), of the RTL before the repairs below:
+the eight slices in two rows with their SRAM columns, and the spine between them, where the crossbar, the allocator
+and the APB registers are placed and routed.
 
 **The slice is signed off; the top is not.** `signoff run signoff/twr_slice.toml` on the routed slice after
 its threshold-swap ECO gives SIGNOFF PASS (run twr_slice at 6ecca32, figures in runs/signoff.csv), and again
-after a rebuild from a clean folder at cdd5c6e with the same figures. The top's run 8 (run 7's tree, balanced
+after a rebuild from a clean folder at cdd5c6e with the same figures. The top's RTL has changed since its last
+layout (destination choice and status snapshot, see RTL freeze), so the figures below of the top's runs 7 and 8
+are of the RTL before that change, and run 9 of the present RTL has not yet been routed. The top's run 8 (run 7's tree, balanced
 again on its global routes, 87aacca) routes without a router violation in nine passes (runs/top_closure.rst).
 Signed after its threshold-swap ECO (sign-off run twr_top_run8vt at 502a163, every check but the RTL-level
 coverage, mutants and faults), it passes drc, lvs, routing, structure, equiv, rtl, gatesim, power, grid,
@@ -47,6 +49,14 @@ cycle for cycle. Placed alone with scan flip-flops it closes at 909 ps (loop +40
 region widened to fit it, it misses by 17.9 ps on 16 endpoints, against 130.5 ps on 278 for the allocator of
 02f9eed (runs/allocator_loop.rst).
 
+Two faults of the top's RTL were then repaired, each shown by a bench check that fails without the repair. Under
+multi-bit masks such as {s, s + 4} the rank rule sent the heads of sources with the same enabled slices to one
+destination, and unsplit patches ran at about 614 flits per kcycle; a head now takes its most free enabled slice
+that no lower position of its run chose, and every slice runs at 1000 (`+test=local`). The allocator alone then
+closes at 909 ps with the loop at +48.4 ps and 15,328 cells (16,075 before). STATUS[0] and SLICE_STAT kept their
+snapshot from before a core reset for as long as the reset lasted; the APB side now clears its copy while the
+synchronized `loaded` is low (`+test=reset_cdc`). Neither repair touches the slice.
+
 | level | die (um) | core (um) | utilization at floorplan | source |
 |---|---|---|---|---|
 | twr_slice | 133.488 x 117.720 | 131.328 x 115.560 | 53% (8,041 um2 with taps and macros) | slice floorplan at 025fd84 |
@@ -59,7 +69,9 @@ region widened to fit it, it misses by 17.9 ps on 16 endpoints, against 130.5 ps
 | sustained rate (`FIGURE flits_per_kcycle`) | 1000 | 1000 (RTL, synthesized and final slice netlists) | bench `+test=workload`, dcc871c; slice sign-off run, fed4802 |
 | split traffic, CAPACITY 28, N = 56 | 937.5 (flit balance) | accepts 937, releases 1000 (810 and 863 before the local path) | bench `+test=split`, 02f9eed |
 | short local batches, pinned N = 4, all-ones N = 4, shared ingress | 1000 each | 1000 in every case (250 and 500 before the allocator revision) | bench `+test=local`, `+test=ingress`, 02f9eed |
-| coverage, mutants | signoff's bars | coverage 100% of lines and branches at both levels; top mutants 30 of 30, control 20 of 20 (29 of 30 with the restructured allocator before the destination check of the `local` run); slice mutants 28 of 30, control 19 of 20 | top: `make bench`, `make mutants`, 39f1cd9; slice: sign-off run twr_slice, 6ecca32 |
+| unsplit patches under multi-bit masks, CAPACITY 0 | 1000 (flit balance) | 1000 on every slice at N = 28 and N = 4 under {s, s+4}, {s+1, s+5}, {s, s+1} and {s..s+6}, beside all-ones and permutations; 614, 613, 846 and 640 at N = 28 before the destination repair | bench `+test=local`, 7af2a9f |
+| STATUS[0] and SLICE_STAT age | at most 87 ns | oldest read 58.1 ns through a minimum core reset under traffic, 0 ns through a 2,000-cycle one (before the repair: the pre-reset snapshot for the whole reset) | bench `+test=reset_cdc`, 7af2a9f |
+| coverage, mutants | signoff's bars | coverage 100% of lines and branches at both levels; top mutants 30 of 30, control 20 of 20, none surviving; slice mutants 28 of 30, control 19 of 20 | top: `make bench`, `signoff run --only mutants`, 7af2a9f; slice: sign-off run twr_slice, 6ecca32 |
 | slice setup at 909 ps, func SS / TT / FF | >= 0 | +14.2 / +134.4 / +191.5 ps (bist alike; shift +3,071 ps); -16.9 ps at SS before the ECO | slice sign-off run twr_slice, 6ecca32 |
 | slice hold, every mode | >= 0 | +9.4 ps SS, +5.3 ps TT, +2.0 ps FF (-5.1 ps at FF before the ECO) | slice sign-off run twr_slice, 6ecca32 |
 | slice DRC / LVS / routing | clean | DRC 0 (deck on 36 of 168 windows; 35,892 markers of rules that stock blocks break too), LVS pass, router 0 | slice sign-off run twr_slice, 6ecca32 |
@@ -74,9 +86,9 @@ region widened to fit it, it misses by 17.9 ps on 16 endpoints, against 130.5 ps
 | SLVT share | at most 35% of cells | slice 8.7% (2,836 of 32,613 cells, signed-off database); top 8.6% (first pass's final database, 39022b6) | `slvt-share` on the slice's threshold-swap ECO database, 22fb9c8; `slvt-share-final`, 39022b6 |
 | combined IR at 1.25x virus power | 3% per rail, clock cells 2%; hot spots 0.25% slice, 1.5% top | run 8 after the grid ECO with the signed slice and workload activity: VDD 1.684% (slice cells) / 1.581% (top cells), VSS 1.301% / 1.183%; clock cells 1.677% at a slice clock buffer, 0.931% at the top (pass); before the ECO 2.069% / 1.835%, clock cells 2.041% (over). Top hot spots at u_slice7's pins 1.623% and 1.546% against the 1.5% target (1.993% and 1.868% before), **over**; slice spots 0.236% (pass). It spreads each slice's current over the M7 vias, where sign-off's ir hangs it on one node at each slice pin's centre (runs/top_closure.rst, Static IR at the top) | `eco-maps-before`, `eco-maps-after` on run 8, e15fd43 |
 | slice cells | about 24,000 (WINDOW_DEPTH 32..96) | 26,149 synthesized at depth 64, 24,458 logic cells, 9,620 registers, 32,615 placed with taps, tree and repair; cell area 5,934 um2 (57.9%) | slice sign-off run twr_slice, 6ecca32 |
-| top cells | about 17,000 | 42,852 after flow synthesis (sign-off's bar 51,000), **over** (crossbar and allocator; 42,844 at f70b1f7 with 38,658 without buffers and ties) | `top-synth`, 735f726 |
-| full scan, chains | 4 per slice, 2 + 1 at the top | slice 4 chains of 2,405 (shift simulation passes on the signed-off slice, 2,501 shift cycles, cdd5c6e); top 35 chains (32 through the slices, 4,198 + 4,197 on clk, 644 on pclk); shift simulation passes on the final netlists of both levels | `scan-sim`, 39022b6 |
-| memory BIST | passes in simulation on the final netlist | passes on the final top netlist with the eight final slice netlists (done after 5,129 cycles, no slice failing, STATUS 0x3); with a stuck SRAM bit every slice fails, as it must | `bist-netlist`, `bist-netlist-selftest` (placed netlists), 39022b6 |
+| top cells | about 17,000 | 42,153 after flow synthesis (sign-off's bar 51,000), **over** (crossbar and allocator, 15,196 of them in the allocator); 42,852 before the destination repair | `top-synth` of run 9, 7af2a9f |
+| full scan, chains | 4 per slice, 2 + 1 at the top, shift simulation through every chain of the final netlists | slice: 4 chains of 2,405 flops on clk, inverting; shift simulation passes (2,501 shift cycles) and its self-test fails both broken copies on chain 1 alone, on the slice rebuilt from a clean folder with the files of f1a20f5. Top: not run on a final netlist of the present design (its last run, 39022b6, was of the first pass), **open** | `scan-sim-slice`, `scan-sim-selftest` on the rebuilt slice; signoff/pending `scan_sim` |
+| memory BIST | passes in simulation on the final netlist | not run on a final top netlist of the present design (its last run, 39022b6, was on the first pass's placed netlists), **open**. The RTL bench's `+test=bist` and `+test=bist_fault` pass at 7af2a9f | `bist-netlist`, `bist-netlist-selftest`; signoff/pending `bist_netlist` |
 | DRC, LVS, timing and IR sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: not signed off (run 7 routed clean, LVS and routing pass; slack, electrical, clocks and IR open), failures by class in signoff/pending | runs/slice_closure.rst, runs/top_closure.rst |
 
 Figures marked estimate rest on a grid-only analysis or on the SRAM's abstract model. The SRAM macro has only a
