@@ -1980,9 +1980,11 @@ read, and a stuck-at-0 on bit 5 of address 17 in every instance under ``+sram_st
        pinned permutation at 1000, all-ones masks at N = 4 (CAPACITY 0) against its bound of 1000, and runs of
        single-batch patches sent alone and eight together from every source position and 4-bit offset, each
        patch leaving at the latency of a patch alone after the descriptor that completes its run. Runs of eight
-       surplus patches under masks of two to eight bits and then all ones (every source once at position 7), with
-       every cluster link out stalled and the heads waiting for a late first patch, check each batch's destination
-       against the rank rule of Grant.
+       surplus patches under masks of two to eight bits, {s, s + 4}, masks that share slices and then all ones,
+       with every cluster link out stalled and the heads waiting for a late first patch, check each batch's
+       destination against the rule of Grant. Unsplit patches at N = 28 and N = 4 under the masks {s, s + 4},
+       {s + 1, s + 5}, {s, s + 1} and {s, ..., s + 6}, all ones and a permutation, every cluster offering patch
+       8m + s back to back, at 1000 accepted and released on every slice.
    * - ``+test=ingress``
      - both ingress streams at one slice: slice 1 pinned to slice 2 at CAPACITY 0 with cluster 1 offering a flit
        every second cycle while slice 2's local batches fill the other cycles, and the split permutation with
@@ -2000,7 +2002,9 @@ read, and a stuck-at-0 on bit 5 of address 17 in every instance under ``+sram_st
    * - ``+test=reset_cdc``
      - ``rst_n`` in each clk cycle of a configuration transfer, ``presetn`` and both resets in each pclk cycle of
        one, ``presetn`` during the first configuration load after ``rst_n``, all at the minimum lengths, with the
-       new configuration checked by traffic
+       new configuration checked by traffic. STATUS and every SLICE_STAT read during and after a 2,000-cycle
+       ``rst_n`` and a minimum one under traffic, each value against the flit counts and ``loaded`` seen at the
+       ports within the status age bound
    * - ``+test=apb``
      - register map, reset values, read-only and unmapped addresses, accesses during a configuration transfer,
        ``presetn`` alone with readback against behaviour, ``presetn`` alone under traffic with the written

@@ -75,6 +75,7 @@ alloc_loop, 7af2a9f       detailed placement  +48.4 (loop)          0           
 top_closure, 9 place      detailed placement  -127.4                -7,666      +9.21      not run   not run  132,841
 top_closure, 9 tree       clock tree          -34.0                 -1,271      -3.37      not run   not run  not recorded
 top_closure, 9            global route        -12.7                 -77         +2.82      0         not run  not recorded
+top_closure, 9 routed     detailed route (9)  not timed             not timed   not timed  0         0        not recorded
 ========================  ==================  ====================  ==========  =========  ========  =======  ==============
 
 The two top_power_grid rows are grid-only IR runs at the top's floorplan. The first grid failed
