@@ -265,8 +265,8 @@ Scan
 
 Every flop is a scan flop (SDFHx1, which has only QN) except the synchronizer flops. There are 35 chains, each
 between ``scan_in[k]`` and ``scan_out[k]``, clocked on the rising edge of its clock with ``scan_en`` high. Chains 0
-to 31 run through the slices, four a slice, and are traced from the signed-off slice's final netlist (``make
-scan-sim`` on the slice rebuilt from a clean folder with the files of f1a20f5):
+to 31 run through the slices, four a slice. The table is traced from the final netlists of the top's run 9 after
+its threshold-swap ECO and of the signed-off slice, on which ``make scan-sim`` passes (4,522 shift cycles):
 
 .. list-table::
    :header-rows: 1
@@ -279,14 +279,18 @@ scan-sim`` on the slice rebuilt from a clean folder with the files of f1a20f5):
      - ``clk``
      - 2,405
      - inverted
-   * - 32 and 33
+   * - 32
      - ``clk``
-     - from the top's final netlist, not yet traced for the current design
-     - as the length gives
+     - 4,426
+     - not inverted
+   * - 33
+     - ``clk``
+     - 4,425
+     - inverted
    * - 34
      - ``pclk``
-     - from the top's final netlist, not yet traced for the current design
-     - as the length gives
+     - 644
+     - not inverted
 
 A chain with an odd number of flops inverts, since each SDFHx1 passes QN to the next SI. The bit shifted in
 first comes out first, after the chain length in shift cycles. During shift the chip must hold ``rst_n`` and
@@ -327,8 +331,9 @@ Each slice runs March C- on its four macros, with a solid and a checkerboard bac
      - 11
 
 With the configuration loaded, STATUS reads 0x0000_0003 after a pass and 0x0000_0007 after a failure. The fail
-bit does not tell which slice failed. The simulation of this sequence on the final netlists (``make bist-netlist
-bist-netlist-selftest``) has not yet run on a final top netlist of the current design.
+bit does not tell which slice failed. The sequence passes in simulation on the final netlist of the top's run 9
+after its threshold-swap ECO with the eight signed-off slice netlists (done after 5,129 cycles, no slice failing,
+STATUS 0x0000_0003), and a stuck SRAM bit makes every slice fail (``make bist-netlist bist-netlist-selftest``).
 
 Power
 =====

@@ -76,6 +76,7 @@ top_closure, 9 place      detailed placement  -127.4                -7,666      
 top_closure, 9 tree       clock tree          -34.0                 -1,271      -3.37      not run   not run  not recorded
 top_closure, 9            global route        -12.7                 -77         +2.82      0         not run  not recorded
 top_closure, 9 routed     detailed route (9)  not timed             not timed   not timed  0         0        not recorded
+top_closure, 9 vt ECO     sign-off, partial   -23.9 (extracted)     -137        -25.2      0         0        not recorded
 ========================  ==================  ====================  ==========  =========  ========  =======  ==============
 
 The two top_power_grid rows are grid-only IR runs at the top's floorplan. The first grid failed
