@@ -725,16 +725,16 @@ Collisions and concurrent events
      - The read takes the bank unless the bank's write queue holds four flits. Then the write takes it and the read
        waits one cycle.
    * - All-ones REMOTE_MASK.
-     - A head goes to the slice with the most free window entries at the start of the previous cycle, a tie going
-       to the first in the order s, s + 1, ..., s + 7, the own slice included. It passes over the slices that the
-       heads at lower positions of its run chose, unless they cover every enabled slice. A request that is not yet
-       a head takes the slice matched to its source: in source order, the most free slice that no lower source
-       holds. The heads of a run that were already heads a cycle before it go to different slices, while a
-       request that arrives in the cycle before its run can share a slice with them. Surplus to the own slice
-       crosses the crossbar.
+     - Each source holds one slice for its surplus, and a request takes it when it becomes the head. The sources
+       keep their slices in source order while a slice has eight free window entries, is held by no head of another
+       source and by no lower source. Otherwise a source moves to the slice with the most free entries that no
+       other head and no lower source holds, a tie going to the first in the order s, s + 1, ..., s + 7, the own
+       slice included. A head keeps its slice while it has eight free entries and no head at a lower position
+       holds it. Once settled, the heads present in a cycle, and so the grants of one run, go to different slices.
+       Surplus to the own slice crosses the crossbar.
    * - REMOTE_MASK with several bits but not all.
      - As for all-ones, among the enabled slices only. Sources whose masks share slices, such as {s, s + 4} on
-       slices s and s + 4, spread their grants over them.
+       slices s and s + 4, hold different slices of them.
    * - REMOTE_MASK with only the own bit, or 0.
      - Surplus batches go to the own slice through the egress and the crossbar, not the local path.
    * - Too few free entries at the chosen destination. Position 0 of a run needs free[d] >= 1 and a later

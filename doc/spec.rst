@@ -475,7 +475,7 @@ State
    * - match[s]
      - 8
      - none
-     - slice matched to source s, one-hot, for the request that would replace its head
+     - slice held by source s, one-hot, for the request that becomes its head and a head that moves
    * - decision[s]
      - 1 + 3 + 3 + 1
      - 0
@@ -499,35 +499,39 @@ The destination d of a request of source s is chosen as follows:
 
 * ``remote`` = 0, or REMOTE_MASK[s] = 0: d = s.
 * REMOTE_MASK[s] with one bit set: that slice.
-* otherwise the enabled slice with the most free entries, where a tie goes to the first such slice in the order
-  s, s + 1, ..., s + 7 (modulo 8), and the own slice is a candidate when its bit is set. A head passes over the
-  slices that the heads at lower run positions chose, and a head without a position passes over the slices of all
-  eight positions. If those cover all its enabled slices, it takes the most free of them all the same.
-* for a request that is not yet the head, the slice matched to its source, match[s]. The sources are matched in
-  index order: each takes its most free enabled slice that no lower source holds, or its most free enabled slice
-  if all are held. Every source holds its match, whether it has a request or not, and a source with REMOTE_MASK 0
-  holds its own slice.
+* otherwise a slice of the source, as follows.
+
+Every source holds a slice, match[s]. The sources are matched in index order: each keeps its slice while the slice
+is enabled, has eight free entries, is held by no head of another source and is matched by no lower source.
+Otherwise it takes the enabled slice with the most free entries among those with eight free entries that are
+held by no other head and matched by no lower source, then among those with eight free entries held by no other
+head, then among those with eight free entries held by no head ahead of its own head (see below), then among all
+enabled ones. A tie goes to the first such slice in the order s, s + 1, ..., s + 7 (modulo 8), and the own slice is
+a candidate when its bit is set. A source with REMOTE_MASK 0 holds its own slice.
+
+A request takes its source's slice when it becomes the head. A head keeps its slice while the slice is enabled,
+has eight free entries and is held by no head ahead of it. Heads at lower run positions stand ahead, and for a
+head without a position, or a source without a head, every positioned head and the unpositioned heads of lower
+sources. A head that does not keep its slice takes the slice that its source held in the cycle before.
 
 The choice is made one cycle ahead, from registers alone. In each cycle the allocator orders every pair of slices
 by the free counts of that cycle, which do not yet include its grants, and computes two destinations per source:
 one for the head and one for the request that replaces the head if it is granted (the second queue entry, or the
-arriving request when the queue holds one entry or none). The head's destination comes from the registered
-choices and positions of the current heads. A head at a lower position is either granted in this cycle, so that
-its grant is missing from the free counts, or stands ahead of it in the next run. The replacing request takes
-match[s], in which each source reads the lower sources' matches of the previous cycle, so that no chain runs
-through the eight sources and the match settles within eight cycles of a change of masks or free counts. Requests
-that arrive together cannot see each other's patch_id, so the match spreads them by source rather than by
-position. Both destinations are registered in choice[s], and the next cycle takes one of them by whether the head
-moved. The arriving patch_id, the cycle's grants and the advance of next_seq enter neither. The order and the mask
-come from the same cycle (the copy of REMOTE_MASK beside the allocator), and the order is strict, so a mask write
-cannot select two destinations or none.
+arriving request when the queue holds one entry or none). Each source reads the lower sources' matches of the
+previous cycle, so that no chain runs through the eight sources, and the matches settle within eight cycles of a
+change of masks. Both destinations are registered in choice[s], and the next cycle takes one of them by whether
+the head moved. The arriving patch_id, the cycle's grants and the advance of next_seq enter neither. The order and
+the mask come from the same cycle (the copy of REMOTE_MASK beside the allocator), and the order is strict, so a
+mask write cannot select two destinations or none.
 
-The heads of one run that were already heads in the cycle before it therefore take different slices as long as
-their masks leave one free. A request that became the head only in that cycle takes its source's match, which the
-other heads do not pass over, so it can share a slice with them. A head that follows a cycle of one grant passes
-over that grant's slice and otherwise takes the most free one, so a slice that falls behind draws the next
-grants. Unsplit patches then run at their flit balance under every mask that lets the
-surplus spread (see Flit balance). A one-bit mask always gives that slice.
+Because a match avoids the slices of the other heads and of lower matches, and a head keeps it, the heads present
+in a cycle hold different slices once the matches have settled, as long as their masks leave one free. This holds
+for a request that became the head only in the cycle before its run as well. Each source then sends its surplus
+to one slice while that slice keeps eight free entries, and a source's next batch
+reaches that slice's crossbar output once its previous batch has left it, so unsplit patches run at their flit
+balance under every mask that lets the surplus spread (see Flit balance). A slice that falls below eight free
+entries loses the sources and heads that hold it to other slices with eight free entries, where there are any. A
+one-bit mask always gives that slice.
 
 Position 0 is granted only if free[d] >= 1, and a later position only if free[d] >= 8, with free[d] as at the start
 of the cycle. A run makes at most eight grants, so a later position needs no count of the grants before it to the
@@ -559,7 +563,7 @@ loop. Its path through every stage starts at the register that records whether t
 credit, forms the run and counts the grants of each destination up to the run's end:
 
 .. list-table:: Grant loop at 909 ps, allocator placed alone with scan flip-flops at SS, wires estimated from
-   placement
+   placement, on the loop logic that the present allocator keeps
    :header-rows: 1
 
    * - stage
@@ -591,11 +595,12 @@ credit, forms the run and counts the grants of each destination up to the run's 
 The path ends with 50.7 ps of slack. The other loop registers close with 48.4 ps (the request queues' counts),
 50.5 ps (the positions), 59.9 ps (next_seq) and 89.8 ps (the credit flags). The high part of next_seq steps by a
 select between the register and its increment, which are both ready before the run ends, so no carry runs through
-the loop. The destination choice lies outside the loop and closes with 65.3 ps for the head, 128.3 ps for the
-request that would replace it and 150.9 ps for the match. The request inputs, with 40% of the period outside
-(363.6 ps), reach that choice only through the remote bit, with 157.2 ps, and the positions with 120.8 ps. Placed in the spine of the top, the loop has less
-margin than this, because its eight sources and their registers spread over a wider region (runs, Allocator grant
-loop).
+the loop. The destination choice lies outside the loop, and reads its own copy of the selected choice and its own
+eight-entry test of the free counts, so that it adds no load to the loop's registers. The request inputs, with
+40% of the period outside (363.6 ps), reach that choice only through the remote bit. Placed in the spine of the
+top, the loop has less margin than alone, because its eight sources and their registers spread over a wider
+region: after the tree's repair in run 10 the loop ends at -16.1 ps and the choice at -21.2 ps, with placement
+parasitics at SS (runs, Allocator grant loop).
 
 ``tok_gnt_valid`` rises three cycles after the request's ``tok_req_valid`` at the earliest: the request is
 written into its queue in its own cycle, decided in the next one and has its token computed in the one after that.
@@ -1982,9 +1987,15 @@ read, and a stuck-at-0 on bit 5 of address 17 in every instance under ``+sram_st
        patch leaving at the latency of a patch alone after the descriptor that completes its run. Runs of eight
        surplus patches under masks of two to eight bits, {s, s + 4}, masks that share slices and then all ones,
        with every cluster link out stalled and the heads waiting for a late first patch, check each batch's
-       destination against the rule of Grant. Unsplit patches at N = 28 and N = 4 under the masks {s, s + 4},
-       {s + 1, s + 5}, {s, s + 1} and {s, ..., s + 6}, all ones and a permutation, every cluster offering patch
-       8m + s back to back, at 1000 accepted and released on every slice.
+       destination against the rule of Grant, stepped cycle by cycle from a core reset. A last setting fills slices
+       0 to 3 below eight free entries and then opens every mask to slices 0 to 5, so that sources and heads leave
+       those slices. Unsplit patches at N = 28 and N = 4 under the masks {s, s + 4}, {s + 1, s + 5}, {s, s + 1}
+       and {s, ..., s + 6}, all ones and a permutation, every cluster offering patch 8m + s back to back, at 1000
+       accepted and released on every slice. Unsplit patches dealt in turn by four, five or seven clusters, each
+       presenting its next patch in the cycle after the last flit of the previous one, under all-ones masks and
+       {s, s + 1, s + 3} at N = 4 and N = 28, at 1000 accepted on every sending slice. Seven single-batch patches
+       that wait four cycles as heads at positions 1 to 7, with slices 0, 6 and 7 at 59, 30 and 58 free entries,
+       and their late position 0, granted in one cycle to eight different slices.
    * - ``+test=ingress``
      - both ingress streams at one slice: slice 1 pinned to slice 2 at CAPACITY 0 with cluster 1 offering a flit
        every second cycle while slice 2's local batches fill the other cycles, and the split permutation with

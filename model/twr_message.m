@@ -21,9 +21,8 @@
 -- a cycle ahead from the previous cycle's free entries, patch_id wrap, masks
 -- without a remote destination, and five or more patches, which take longer
 -- than five minutes. the crossbar flit's priority at the buffer ingress is kept:
--- a local flit waits while a crossbar flit for its slice can move. a tie of
--- free entries goes to the source's own slice, which keeps the two slices
--- symmetric.
+-- a local flit waits while a crossbar flit for its slice can move. the slice
+-- that a source holds is left free, since any choice must keep api order.
 --
 -- every rule but "finished" advances the workload, so the state graph has no
 -- cycle and the stuck-state check shows that every state can reach the end.
@@ -224,9 +223,10 @@ begin
 end;
 
 -- destination of the head at position k of a run, below being the choice at
--- position 0 when k = 1. with both slices enabled, position 0 takes the one
--- with more free entries and position 1 the one that position 0 left.
-function destination(s: slice_t; remote: boolean; k: 0..SLICES-1; below: slice_t): slice_t;
+-- position 0 when k = 1. with both slices enabled, position 0 takes held, the
+-- slice that its source holds, which depends on earlier cycles and so may be
+-- either, and position 1 the one that position 0 left.
+function destination(s: slice_t; remote: boolean; k: 0..SLICES-1; below: slice_t; held: slice_t): slice_t;
 var d: slice_t;
 begin
   if !remote | enabled_count(s) = 0 then
@@ -240,9 +240,11 @@ begin
     end;
     return d;
   end;
-  d := s;
+  if k = 0 then
+    return held;
+  end;
   for x: slice_t do
-    if (k > 0 & x != below) | (k = 0 & free[x] > free[s]) then
+    if x != below then
       d := x;
     end;
   end;
@@ -250,7 +252,7 @@ begin
 end;
 
 -- the first n positions of this cycle's run can all be granted
-function run_ready(n: run_t): boolean;
+function run_ready(n: run_t; held: slice_t): boolean;
 var s: slice_t;
 var taken: array[slice_t] of 0..SLICES;
 var d: slice_t;
@@ -278,9 +280,9 @@ begin
         end;
       end;
       if k = 0 then
-        d := destination(s, requests[s][0].remote, k, s);
+        d := destination(s, requests[s][0].remote, k, s, held);
       else
-        d := destination(s, requests[s][0].remote, k, d);
+        d := destination(s, requests[s][0].remote, k, d, held);
       end;
       if free[d] <= taken[d] then
         return false;
@@ -471,9 +473,9 @@ end;
 
 -- allocator grants the run of heads that continues api order from next_seq,
 -- at most one per source, destinations and free entries counted in run order
-ruleset n: run_t do
+ruleset n: run_t; held: slice_t do
   rule "grant"
-    run_ready(n) & (n < SLICES -> !run_ready(n + 1))
+    run_ready(n, held) & (n < SLICES -> !run_ready(n + 1, held))
   ==>
   var source: array[0..SLICES-1] of slice_t;
   var dest: array[0..SLICES-1] of slice_t;
@@ -482,9 +484,9 @@ ruleset n: run_t do
       if k < n then
         source[k] := holder_of(next_seq + k);
         if k = 0 then
-          dest[k] := destination(source[k], requests[source[k]][0].remote, k, source[k]);
+          dest[k] := destination(source[k], requests[source[k]][0].remote, k, source[k], held);
         else
-          dest[k] := destination(source[k], requests[source[k]][0].remote, k, dest[k - 1]);
+          dest[k] := destination(source[k], requests[source[k]][0].remote, k, dest[k - 1], held);
         end;
       else
         undefine source[k];

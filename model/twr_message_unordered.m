@@ -174,9 +174,10 @@ begin
 end;
 
 -- destination of the head at position k of a run, below being the choice at
--- position 0 when k = 1. with both slices enabled, position 0 takes the one
--- with more free entries and position 1 the one that position 0 left.
-function destination(s: slice_t; remote: boolean; k: 0..SLICES-1; below: slice_t): slice_t;
+-- position 0 when k = 1. with both slices enabled, position 0 takes held, the
+-- slice that its source holds, which depends on earlier cycles and so may be
+-- either, and position 1 the one that position 0 left.
+function destination(s: slice_t; remote: boolean; k: 0..SLICES-1; below: slice_t; held: slice_t): slice_t;
 var d: slice_t;
 begin
   if !remote | enabled_count(s) = 0 then
@@ -190,9 +191,11 @@ begin
     end;
     return d;
   end;
-  d := s;
+  if k = 0 then
+    return held;
+  end;
   for x: slice_t do
-    if (k > 0 & x != below) | (k = 0 & free[x] > free[s]) then
+    if x != below then
       d := x;
     end;
   end;
@@ -373,17 +376,17 @@ end;
 
 -- allocator grants any request whose destination has room, keeping only the
 -- order of one source's requests to the same destination
-ruleset s: slice_t; i: place_t do
+ruleset s: slice_t; i: place_t; held: slice_t do
   rule "grant"
     i < pending[s]
-    & free[destination(s, requests[s][i].remote, 0, s)] > 0
+    & free[destination(s, requests[s][i].remote, 0, s, held)] > 0
     & forall j: place_t do
-        j < i -> destination(s, requests[s][j].remote, 0, s)
-                   != destination(s, requests[s][i].remote, 0, s)
+        j < i -> destination(s, requests[s][j].remote, 0, s, held)
+                   != destination(s, requests[s][i].remote, 0, s, held)
       end
   ==>
   begin
-    grant(s, i, destination(s, requests[s][i].remote, 0, s));
+    grant(s, i, destination(s, requests[s][i].remote, 0, s, held));
   end;
 end;
 

@@ -72,9 +72,13 @@ module twr_token_alloc #(
   logic [7:0] later_ok_q;
   logic [6:0] free_now [8];
 
+  // The choice reads its own eight-entry test of the count, which keeps the credit flags' load in the loop low.
+  logic [7:0] eight_free;
+
   always_comb begin
     for (int d = 0; d < 8; d++) begin
       free_now[d] = total_q[d] - 7'(taken_q[d]);
+      eight_free[d] = free_now[d] >= 7'd8;
     end
   end
 
@@ -110,11 +114,8 @@ module twr_token_alloc #(
     return set & ~outranked;
   endfunction
 
-  // destinations chosen below each position of this cycle's run
-  // column[k][d] is set when the head at position k chose d, and claimed[m] gathers positions 0 to m - 1.
-  // These heads are granted in this cycle, before the free counts show it, or stand ahead in the next run.
+  // destination chosen at each position of this cycle's run, for the grant count
   logic [7:0] column [8];
-  logic [7:0] claimed [9];
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
@@ -123,18 +124,47 @@ module twr_token_alloc #(
         column[k] = column[k] | (choice[s] & {8{place[s][k]}});
       end
     end
+  end
+
+  // slices held by the heads
+  // held[s] is the destination of the head of source s in this cycle, or none without a head. claimed[m]
+  // gathers the heads at positions 0 to m - 1, other[s] the heads of the other sources, and unplaced_earlier[s]
+  // the heads of lower sources that have no position. The heads at lower positions are granted in this cycle,
+  // before the free counts show it, or stand ahead in the next run.
+  logic [7:0] held [8];
+  logic [7:0] claimed [9];
+  logic [7:0] other [8];
+  logic [7:0] unplaced_earlier [8];
+
+  always_comb begin
     claimed[0] = 8'd0;
     for (int m = 1; m <= 8; m++) begin
-      claimed[m] = claimed[m - 1] | column[m - 1];
+      claimed[m] = claimed[m - 1];
+      for (int s = 0; s < 8; s++) begin
+        claimed[m] = claimed[m] | (held[s] & {8{place[s][m - 1]}});
+      end
+    end
+    for (int s = 0; s < 8; s++) begin
+      other[s] = 8'd0;
+      unplaced_earlier[s] = 8'd0;
+      for (int t = 0; t < 8; t++) begin
+        if (t != s) begin
+          other[s] = other[s] | held[t];
+        end
+        if (t < s) begin
+          unplaced_earlier[s] = unplaced_earlier[s] | (held[t] & {8{place[t] == 8'd0}});
+        end
+      end
     end
   end
 
-  // destinations of arriving requests, matched in source order
-  // Requests that arrive together are decided together in the next cycle, before any of them is a head, so
-  // each source takes the most free enabled destination that no lower source took, or the most free one when
-  // all are taken. Each source reads the lower sources' matches of the last cycle, so the match settles
-  // within eight cycles of a change and no chain runs through the eight sources. It has no reset, since the
-  // cleared masks settle it in one cycle.
+  // slice held by each source, matched in source order
+  // A source keeps its slice while the slice is enabled, has eight free entries, and no other head and no lower
+  // source holds it. Otherwise it takes the most free such slice, then the most free slice with eight free
+  // entries that no other head holds, then one that no head ahead of its own holds, then any enabled one. Each
+  // source reads the lower sources' matches of the last cycle, so no chain runs through the eight sources. It has
+  // no reset, since the cleared masks settle it in one cycle.
+  logic [7:0] ahead [8];
   logic [7:0] match [8];
   logic [7:0] match_q [8];
 
@@ -144,11 +174,18 @@ module twr_token_alloc #(
     matched = 8'd0;
     for (int s = 0; s < 8; s++) begin
       logic [7:0] mask;
+      logic [7:0] unheld;
       logic [7:0] open;
+      logic [7:0] behind;
 
       mask = remote_mask_q[8*s +: 8];
-      open = mask & ~matched;
-      match[s] = (mask == 8'd0) ? 8'(1 << s) : most_free((open != 8'd0) ? open : mask, lead, s);
+      unheld = mask & eight_free & ~other[s];
+      open = unheld & ~matched;
+      behind = mask & eight_free & ~ahead[s];
+      match[s] = (mask == 8'd0) ? 8'(1 << s)
+               : ((match_q[s] & open) != 8'd0) ? match_q[s]
+               : most_free((open != 8'd0) ? open : (unheld != 8'd0) ? unheld : (behind != 8'd0) ? behind : mask,
+                           lead, s);
       matched = matched | match_q[s];
     end
   end
@@ -260,13 +297,14 @@ module twr_token_alloc #(
       .place_next    (place_next)
     );
 
-    // next cycle's destination: the own slice, or the most free enabled one
-    // The head passes over destinations chosen at lower positions, or at any position when it has none,
-    // unless all of its own are chosen. The request that would replace it takes its source's match, so the
-    // arriving seq stays out of the choice.
+    // next cycle's destination: the own slice, the present one, or the source's slice
+    // A head keeps its slice while the slice has eight free entries and no head ahead of it holds the slice, so
+    // that heads which wait together never leave one slice together. Heads at lower positions stand ahead, and
+    // for a head without a position every positioned head and the unpositioned heads of lower sources. A head
+    // that moves takes the source's slice of this cycle, and the request that would replace it the next one, so
+    // the arriving seq stays out of the choice.
     logic [7:0] mask;
-    logic [7:0] head_claimed;
-    logic [7:0] head_open;
+    logic [7:0] kept;
     logic [7:0] head_choice;
     logic [7:0] candidate_choice;
     logic [7:0] place_q;
@@ -277,15 +315,14 @@ module twr_token_alloc #(
     assign mask = remote_mask_q[8*s +: 8];
 
     always_comb begin
-      head_claimed = claimed[8] & {8{place_q == 8'd0}};
+      ahead[s] = (claimed[8] | unplaced_earlier[s]) & {8{place_q == 8'd0}};
       for (int k = 0; k < 8; k++) begin
-        head_claimed = head_claimed | (claimed[k] & {8{place_q[k]}});
+        ahead[s] = ahead[s] | (claimed[k] & {8{place_q[k]}});
       end
     end
 
-    assign head_open = mask & ~head_claimed;
-    assign head_choice = (head[18] & (mask != 8'd0)) ? most_free((head_open != 8'd0) ? head_open : mask, lead, s)
-                                                     : 8'(1 << s);
+    assign kept = held[s] & mask & eight_free & ~ahead[s];
+    assign head_choice = !(head[18] & (mask != 8'd0)) ? 8'(1 << s) : (kept != 8'd0) ? kept : match_q[s];
     assign candidate_choice = (candidate_remote & (mask != 8'd0)) ? match[s] : 8'(1 << s);
 
     // Both destinations are registered, and the next cycle selects one by whether the head moved, which
@@ -307,6 +344,10 @@ module twr_token_alloc #(
 
     assign place[s] = place_q;
     assign choice[s] = moved_q ? candidate_choice_q : head_choice_q;
+
+    // The destination choice reads its own copy of the selected choice, written as a product of sums so that
+    // synthesis does not merge it with the select that the grant loop reads.
+    assign held[s] = (candidate_choice_q | {8{!moved_q}}) & (head_choice_q | {8{moved_q}}) & {8{head_valid}};
   end
 
   // credit: position 0 needs one free entry, a later one eight, more than the positions before it can take

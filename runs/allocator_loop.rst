@@ -141,3 +141,100 @@ pass-over adds load to the registered choices that the loop also reads. The arri
 choice register. The allocator fell from 16,075 to 15,328 cells after flow synthesis (1,988 to 1,915 um2). A
 match that settled within one cycle, as a chain through the eight sources, missed by 613 ps at floorplan and was
 not taken. Not run: the allocator in the top's floorplan; that is the next top run.
+
+Destination choice by held slices
+---------------------------------
+
+Under the rule above, runs still shared slices when fewer than eight clusters sent, or when heads waited together.
+A request that became the head in the cycle before its run took its source's match, which the other heads did not
+pass over, and heads that left one slice in the same cycle all passed over the same lower positions and took the
+same next slice. With patches dealt in turn the run waits for its position 0, whose request arrives last, so that
+case was the common one.
+
+Each source now holds a slice: it keeps it while the slice has eight free entries and no other head and no lower
+source holds it, and otherwise takes the most free one that none of them holds (specification, Token allocator,
+Grant). A head keeps its slice until a head ahead of it holds the slice, and a request takes its source's slice
+when it becomes the head. Once settled, the heads present in a cycle hold different slices, and each source sends
+its surplus to one slice, which its next batch reaches once the previous one has left.
+
+Accepted flits per kcycle, least over the sending slices, CAPACITY 0, each listed cluster presenting its next
+patch in the cycle after the last flit of the previous one, patch ids dealt in the listed order (``+test=local``,
+``dealt_rounds``; the first case over 4,000 cycles after 1,000, the others over 2,000 after 500):
+
+===========================  ==============  ====  =============  ==========
+clusters                     REMOTE_MASK     N     7af2a9f        after
+===========================  ==============  ====  =============  ==========
+5, 4, 2, 1, 6                all ones        28    869            1000
+7, 6, 0, 3, 1, 2, 5          all ones        4     596            1000
+7, 6, 0, 3, 1, 2, 5          all ones        28    660            1000
+7, 6, 0, 3                   all ones        4     782            1000
+7, 6, 0, 3, 1                all ones        4     683            1000
+7, 6, 0, 3                   {s, s+1, s+3}   4     897            1000
+7, 6, 0, 3, 1                {s, s+1, s+3}   4     837            1000
+7, 6, 0, 3, 1, 2, 5          {s, s+1, s+3}   4     761            1000
+7, 6, 0, 3, 1, 2, 5          {s, s+1, s+3}   28    837            1000
+===========================  ==============  ====  =============  ==========
+
+Heads that wait together (``heads_together``): slices 0, 6 and 7 hold 59, 30 and 58 free entries, seven
+single-batch patches p + 1 to p + 7 arrive in one cycle on clusters 6, 2, 7, 3, 0, 1 and 5, and patch p comes four
+cycles later on cluster 4. The eight are granted in one cycle. Before, p + 5, p + 6, p + 7 and p went to slice 5 and
+slices 0, 6 and 7 received none; after, the eight leave from eight different slices (4, 6, 2, 7, 3, 0, 1 and 5 in
+patch order).
+
+All eight clusters in index order at N = 28 and N = 4 under {s, s+4}, {s+1, s+5}, {s, s+1}, {s, s+2},
+{s, s+1, s+2}, {s..s+3}, {s, s+2, s+4, s+6}, {s..s+6}, all ones and {s+1..s+7} stay at 1000 on every slice (scratch
+copy of the bench). With random-order traffic from all eight clusters (each patch's cluster drawn at random, a
+queue of two patches a cluster), accepted flits per kcycle summed over the eight slices:
+
+==================  ====  ===================  ================  =====
+REMOTE_MASK         N     rank rule, f1a20f5   7af2a9f           after
+==================  ====  ===================  ================  =====
+all ones            4     3,811                3,541             4,093
+all ones            12    4,105                4,250             4,545
+all ones            28    3,999                4,041             4,698
+{s, s+4}            4     3,881                4,116             4,119
+{s, s+4}            12    4,454                4,499             4,430
+{s, s+4}            28    4,036                4,415             4,678
+{s, s+1, s+3}       4     3,848                3,905             4,117
+{s, s+1, s+3}       12    4,146                4,455             4,526
+{s, s+1, s+3}       28    3,688                4,173             4,605
+==================  ====  ===================  ================  =====
+
+The one loss is 1.5%, under {s, s+4} at N = 12. A source whose slice
+falls below eight free entries moves to the most free slice that no other head holds, so a slow destination still
+loses its sources.
+
+Timing of the held-slice choice in the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first syntheses of the new choice in the top's flow (make top-synth top-floorplan top-place, FLOW_CORES=12)
+lost the loop to the choice's load on the loop's registers. WNS at placement, before any repair, on the loop's
+``place_q`` and ``taken_q`` endpoints:
+
+==========================================================================  ===============
+choice logic                                                                WNS / TNS (ps)
+==========================================================================  ===============
+keep and match tested on the credit flag ``later_ok_q`` that the run reads   -247.5 / -27,096
+own eight-entry test of ``free_now`` instead                                 -159.9 / -13,131
+both registered choices tested for credit before the select                  -323.2 / -38,877
+held slices read through the choice select's own copy (merged by synthesis)  -232.4 / -22,018
+the copy written as a product of sums, and the keep reading the copy         -159.6 / -14,247
+the copy in a module of its own (not taken)                                  -194.6 / -29,368
+run 9 (RTL 7af2a9f), for reference                                           -127.4 / -7,666
+==========================================================================  ===============
+
+The fifth row is run 10. After the tree and its repair (make top-cts, 52 minutes, 3,365 hold buffers), with
+placement parasitics and propagated clocks at SS, the allocator's register groups read (scratch report on
+4_cts.odb)::
+
+  group place_q                88 pins worst    -16.1 ps
+  group taken_q                32 pins worst    -15.2 ps
+  group count_q                24 pins worst     -0.7 ps
+  group next_seq_q             16 pins worst     16.9 ps
+  group later_ok_q              8 pins worst     -6.5 ps
+  group head_choice_q          64 pins worst     44.7 ps
+  group candidate_choice_q     64 pins worst    -21.2 ps
+  group match_q                64 pins worst    -10.0 ps
+
+The loop is within 16.1 ps of closing, against -34.0 ps for run 9's whole top after its tree. The choice for the
+request that replaces a head now reads the held slices of the other heads, and misses by 21.2 ps.

@@ -187,10 +187,11 @@ module twr_tb;
   // destination that the allocator's rule gives a single-batch patch, where the bench can work it out
   int expected_destination[logic [15:0]];
 
-  // cycles of each patch's descriptor and of its first flit out
+  // cycles of each patch's descriptor and of its first flit out, and the slice it left from
   bit latency_on;
   longint unsigned accepted_cycle[logic [15:0]];
   longint unsigned released_cycle[logic [15:0]];
+  int released_slice[logic [15:0]];
 
   // configuration as the registers hold it and as the core may hold it
   config_t regs;
@@ -260,6 +261,7 @@ module twr_tb;
   int traffic_next_source;
   bit workload_on;
   logic [7:0] rounds_sources;
+  int rounds_order[$];
   int rounds_min_n;
   int rounds_max_n;
   int rounds_depth;
@@ -602,7 +604,10 @@ module twr_tb;
       stat_out[d]++;
       if (batch_flits[d].size() == 0) begin
         batch_source[d] = int'(data[52:50]);
-        if (latency_on && !released_cycle.exists(data[15:0])) released_cycle[data[15:0]] = cycle_n;
+        if (latency_on && !released_cycle.exists(data[15:0])) begin
+          released_cycle[data[15:0]] = cycle_n;
+          released_slice[data[15:0]] = d;
+        end
       end
       exchanged_flits[batch_source[d]]++;
       batch_flits[d].push_back(data);
@@ -1291,8 +1296,12 @@ module twr_tb;
       if (workload_on) begin
         for (int s = 0; s < SLICES; s++) begin
           if (rounds_sources[s] && queued(s) < rounds_depth) begin
-            for (int t = 0; t < SLICES; t++)
-              if (rounds_sources[t]) void'(issue_patch(t, $urandom_range(rounds_max_n, rounds_min_n)));
+            if (rounds_order.size() > 0) begin
+              foreach (rounds_order[i]) void'(issue_patch(rounds_order[i], $urandom_range(rounds_max_n, rounds_min_n)));
+            end else begin
+              for (int t = 0; t < SLICES; t++)
+                if (rounds_sources[t]) void'(issue_patch(t, $urandom_range(rounds_max_n, rounds_min_n)));
+            end
             break;
           end
         end
@@ -1313,7 +1322,7 @@ module twr_tb;
     end
   endtask
 
-  // sustained rounds: one patch per listed cluster per round, in slice order
+  // sustained rounds: one patch per listed cluster per round, in slice order unless rounds_order lists the clusters
   task automatic start_rounds(logic [7:0] sources, int min_n, int max_n, int depth);
     rounds_sources = sources;
     rounds_min_n = min_n;
@@ -1366,6 +1375,7 @@ module twr_tb;
     traffic_next_source = -1;
     workload_on = 1'b0;
     rounds_sources = 8'h00;
+    rounds_order.delete();
     rounds_min_n = 1;
     rounds_max_n = 1;
     rounds_depth = 2;
@@ -2274,74 +2284,232 @@ module twr_tb;
              singles, runs, latency);
   endtask
 
-  // the allocator's destination rule as the bench works it out: free entries as the allocator counts them, the
-  // masks, and each source's head with its run position, FAR when it is 8 or more patch ids ahead or NO_HEAD
-  localparam int NO_HEAD = -2;
-  localparam int FAR = -1;
+  // the allocator's destination rule as the bench works it out, one step a clk cycle: free entries as the allocator
+  // counts them, the masks, the slice each source holds, and the request queues of a run with each head's slice and
+  // run position, FAR when it is 8 or more patch ids ahead of next_seq, or NO_HEAD. A source without a head keeps in
+  // choice the slice that a request becoming its head would take. It is a class because Verilator inlines a module
+  // function at every call site.
+  class destination_rule;
+    localparam int NO_HEAD = -2;
+    localparam int FAR = -1;
+    localparam int SETTLE_CYCLES = 2 * SLICES;
+    int free[SLICES];
+    logic [7:0] mask[SLICES];
+    int match[SLICES];
+    int place[SLICES];
+    int choice[SLICES];
+    logic [15:0] queue[SLICES][$];
+    logic [15:0] next_seq;
+    int destination[logic [15:0]];
+    int least;
+    int head_moves;
+    int low_moves;
+    int tier_moves[4];
+    int empty_waits;
+
+    function new();
+      least = WINDOW_DEPTH;
+      head_moves = 0;
+      low_moves = 0;
+      tier_moves = '{default: 0};
+      empty_waits = 0;
+      reset();
+    endfunction
+
+    function void reset();
+      for (int s = 0; s < SLICES; s++) begin
+        free[s] = WINDOW_DEPTH;
+        mask[s] = 8'h00;
+        match[s] = s;
+        place[s] = NO_HEAD;
+        choice[s] = s;
+        queue[s].delete();
+      end
+    endfunction
+
+    function int most_free(logic [7:0] set, int source);
+      int best;
+      int d;
+      best = -1;
+      for (int i = 0; i < SLICES; i++) begin
+        d = (source + i) % SLICES;
+        if (set[d] && (best < 0 || free[d] > free[best])) best = d;
+      end
+      return best;
+    endfunction
+
+    function void place_heads();
+      logic [15:0] offset;
+      for (int s = 0; s < SLICES; s++) begin
+        place[s] = NO_HEAD;
+        if (queue[s].size() == 0) continue;
+        offset = queue[s][0] - next_seq;
+        place[s] = (offset < 16'(SLICES)) ? int'(offset) : FAR;
+      end
+    endfunction
+
+    function void take(int slice);
+      free[slice]--;
+      if (free[slice] < least) least = free[slice];
+    endfunction
+
+    function bit waiting();
+      for (int s = 0; s < SLICES; s++) if (queue[s].size() != 0) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // slices held by the heads ahead of a source's head
+    // A source without a head is taken as a head without a position.
+    function logic [7:0] heads_ahead(int source);
+      logic [7:0] ahead;
+      bit positioned;
+      ahead = 8'h00;
+      positioned = place[source] >= 0;
+      for (int s = 0; s < SLICES; s++) begin
+        if (s == source || place[s] == NO_HEAD) continue;
+        if (positioned ? (place[s] >= 0 && place[s] < place[source]) : (place[s] >= 0 || s < source))
+          ahead[choice[s]] = 1'b1;
+      end
+      return ahead;
+    endfunction
+
+    // a source's slice in the next cycle
+    function int next_match(int source);
+      logic [7:0] eight;
+      logic [7:0] heads;
+      logic [7:0] lower;
+      logic [7:0] unheld;
+      logic [7:0] open;
+      logic [7:0] behind;
+      logic [7:0] tiers[4];
+      int tier;
+      int current;
+      int slice;
+      current = match[source];
+      if (mask[source] == 8'h00) return source;
+      eight = 8'h00;
+      heads = 8'h00;
+      lower = 8'h00;
+      for (int s = 0; s < SLICES; s++) begin
+        eight[s] = free[s] >= 8;
+        if (s < source) lower[match[s]] = 1'b1;
+        if (s != source && place[s] != NO_HEAD) heads[choice[s]] = 1'b1;
+      end
+      unheld = mask[source] & eight & ~heads;
+      open = unheld & ~lower;
+      behind = mask[source] & eight & ~heads_ahead(source);
+      if (open[current]) return current;
+
+      // most free slice of the first tier that is not empty
+      tiers = '{open, unheld, behind, mask[source]};
+      tier = 0;
+      while (tiers[tier] == 8'h00) tier++;
+      slice = most_free(tiers[tier], source);
+      if (slice != current) tier_moves[tier]++;
+      if (mask[source][current] && !heads[current] && !lower[current] && slice != current) low_moves++;
+      return slice;
+    endfunction
+
+    // one clk cycle of the allocator
+    function void step();
+      int source_slices[SLICES];
+      int head_slices[SLICES];
+      logic [7:0] granted;
+      logic [7:0] ahead;
+      int source;
+      int slice;
+
+      // this cycle's run
+      granted = 8'h00;
+      for (int k = 0; k < SLICES; k++) begin
+        source = -1;
+        for (int s = 0; s < SLICES; s++) if (place[s] == k) source = s;
+        if (source >= 0 && k == 0 && free[choice[source]] == 0) empty_waits++;
+        if (source < 0 || free[choice[source]] < ((k == 0) ? 1 : 8)) break;
+        granted[source] = 1'b1;
+      end
+
+      // next slices of the sources and heads
+      for (int s = 0; s < SLICES; s++) source_slices[s] = next_match(s);
+      for (int s = 0; s < SLICES; s++) begin
+        slice = choice[s];
+        ahead = heads_ahead(s);
+        head_slices[s] = source_slices[s];
+        if (place[s] != NO_HEAD && !granted[s]) begin
+          head_slices[s] = (mask[s][slice] && free[slice] >= 8 && !ahead[slice]) ? slice : match[s];
+          if (head_slices[s] != slice) head_moves++;
+        end
+      end
+
+      for (int s = 0; s < SLICES; s++) begin
+        if (!granted[s]) continue;
+        slice = choice[s];
+        destination[queue[s].pop_front()] = slice;
+        take(slice);
+        next_seq++;
+      end
+      match = source_slices;
+      choice = head_slices;
+      place_heads();
+    endfunction
+
+    // steps until the slices hold, in fewer cycles than the bench leaves for it
+    function bit settle();
+      int last_match[SLICES];
+      int last_choice[SLICES];
+      bit still;
+      for (int n = 0; n < SETTLE_CYCLES; n++) begin
+        last_match = match;
+        last_choice = choice;
+        step();
+        still = 1'b1;
+        for (int s = 0; s < SLICES; s++) if (match[s] != last_match[s] || choice[s] != last_choice[s]) still = 1'b0;
+        if (still) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // steps until every queued head is granted
+    function bit grant_run();
+      for (int n = 0; n < SETTLE_CYCLES && waiting(); n++) step();
+      return !waiting();
+    endfunction
+  endclass
+
   localparam int LATE = 40;
-  int model_free[SLICES];
-  logic [7:0] model_mask[SLICES];
-  int head_place[SLICES];
-  int head_choice[SLICES];
 
-  function automatic int most_free(logic [7:0] set, int source);
-    int best;
-    int d;
-    best = -1;
-    for (int i = 0; i < SLICES; i++) begin
-      d = (source + i) % SLICES;
-      if (set[d] && (best < 0 || model_free[d] > model_free[best])) best = d;
-    end
-    return best;
-  endfunction
-
-  function automatic int open_slice(int source, logic [7:0] taken);
-    logic [7:0] mask;
-    mask = model_mask[source];
-    if (mask == 8'h00) return source;
-    return most_free(((mask & ~taken) != 8'h00) ? (mask & ~taken) : mask, source);
-  endfunction
-
-  // match of a source once the free counts and masks have held for eight cycles
-  function automatic int matched_slice(int source);
-    logic [7:0] held;
-    held = 8'h00;
-    for (int s = 0; s < source; s++) held[open_slice(s, held)] = 1'b1;
-    return open_slice(source, held);
-  endfunction
-
-  // the heads' choices for the next cycle, from this cycle's choices and positions
-  function automatic void step_choices();
-    logic [7:0] below[SLICES + 1];
-    int next[SLICES];
-    below[0] = 8'h00;
-    for (int k = 0; k < SLICES; k++) begin
-      below[k + 1] = below[k];
-      for (int s = 0; s < SLICES; s++) if (head_place[s] == k) below[k + 1][head_choice[s]] = 1'b1;
-    end
+  // masks written one source at a time, each settled in the rule before the next
+  task automatic write_masks(destination_rule rule, logic [7:0] masks[SLICES]);
     for (int s = 0; s < SLICES; s++) begin
-      next[s] = -1;
-      if (head_place[s] != NO_HEAD) next[s] = open_slice(s, below[(head_place[s] == FAR) ? SLICES : head_place[s]]);
+      write_slice_config(s, masks[s], 16'd0);
+      settle_config();
+      rule.mask[s] = masks[s];
+      if (!rule.settle()) fail($sformatf("destination runs: the slices do not settle after the mask of slice %0d", s));
     end
-    head_choice = next;
-  endfunction
+  endtask
 
   // runs of single-batch surplus patches whose heads wait in their queues, every link out stalled so that the free
   // counts move only with the grants. Batches of four flits or more keep their entries, because a stalled link out
-  // lets at most three flits be read. The patch at offset 0 comes late, after the waiting heads have settled their
-  // choices one position a cycle, and takes its source's match, as it is no head when the run's choices are made.
-  // A split run leaves offset hole to the second patch of a source in the first part and puts a head at offset 8,
-  // without a position. The heads of the second part choose in the cycle that grants the first part, so they pass
-  // over the late patch's slice as well, and the head at offset 8 passes over every slice chosen in that cycle.
+  // lets at most three flits be read. The patch at offset 0 comes late, after the waiting heads have settled, and
+  // takes the slice that its source holds then. A split run leaves offset hole to the second patch of a source in the
+  // first part, and every other one offset hole + 1 as well to that of another, which puts one or two heads 8 or more
+  // patch ids ahead, without a position until the first part is granted. The last setting first fills slices 0 to 3
+  // to nine free entries through one-bit masks and then opens every mask to slices 0 to 5, so that its runs start
+  // with four sources on slices about to fall below eight free entries and two empty slices beside them. Its later
+  // runs leave the eight sources only slices 4 and 5 with eight free entries, so that most sources share them with
+  // lower matches or other heads. After ten runs each source gets its own mix of slices 0 to 3 (below eight free
+  // entries), 4 and 5, and the untouched 6 and 7, so that heads wait at later positions on slices below eight, the
+  // late patch passes over the unpositioned heads of lower sources, and a slice matched by a lower source goes before
+  // a freer one that a head behind holds.
   task automatic destination_runs();
+    destination_rule rule;
     config_t value;
-    int runs[5] = '{4, 3, 3, 3, 6};
+    int runs[6] = '{4, 3, 3, 3, 6, 13};
     logic [7:0] shared[SLICES] = '{8'h03, 8'h03, 8'h03, 8'h0c, 8'h30, 8'h38, 8'h40, 8'hc0};
+    logic [7:0] mixed[SLICES] = '{8'h0f, 8'hff, 8'hc0, 8'hf3, 8'hfc, 8'h0c, 8'hfc, 8'h0f};
+    logic [15:0] ids[$];
     int order[SLICES];
     int offsets[$];
-    int settled[SLICES];
-    int granted[SLICES];
-    int destination;
     int hole;
     int anchor;
     int step;
@@ -2350,15 +2518,15 @@ module twr_tb;
     int checked;
     int split_runs;
     int run_count;
-    int least;
-    logic [15:0] id;
+    int filled;
     checked = 0;
     split_runs = 0;
     run_count = 0;
-    least = WINDOW_DEPTH;
+    filled = 0;
+    rule = new();
     foreach (runs[setting]) begin
 
-      // windows of two to eight slices, {s, s+4}, shared and one-bit masks, all ones
+      // windows of two to eight slices, {s, s+4}, shared and one-bit masks, all ones, one-bit masks to slices 0 to 3
       for (int s = 0; s < SLICES; s++) begin
         bits = 2 + (s + 6 * setting) % 7;
         shift = (3 * s + 2 * setting) % SLICES;
@@ -2367,18 +2535,36 @@ module twr_tb;
           0, 1: value.remote_mask[s] = rotated(8'((1 << bits) - 1), shift);
           2: value.remote_mask[s] = rotated(8'h11, s);
           3: value.remote_mask[s] = shared[s];
-          default: value.remote_mask[s] = 8'hff;
+          4: value.remote_mask[s] = 8'hff;
+          default: value.remote_mask[s] = 8'(1 << (s % 4));
         endcase
-        model_mask[s] = value.remote_mask[s];
       end
+
+      // rst_n after the writes, so that the masks reach the allocator in one set, with every source at its own slice
+      // Masks that arrive in several sets can leave the sources on slices that depend on how the writes were grouped.
       program_config(value);
-      wait_cycles(16);
-      for (int d = 0; d < SLICES; d++) begin
-        stall[d] = 1'b1;
-        model_free[d] = WINDOW_DEPTH;
+      pulse_rst(RESET_CLK_CYCLES);
+      wait_ready(8'hff, rst_release_time, ready_after_reset_ns(), "rst_n before destination runs");
+      rule.reset();
+      for (int s = 0; s < SLICES; s++) rule.mask[s] = value.remote_mask[s];
+      if (!rule.settle()) fail("destination runs: the slices do not settle after the masks");
+      for (int d = 0; d < SLICES; d++) stall[d] = 1'b1;
+
+      // slices 0 to 3 filled to nine free entries, then the masks opened one write at a time
+      if (setting == 5) begin
+        for (int k = 0; k < 4 * (WINDOW_DEPTH - 9); k++) begin
+          expected_destination[16'(issue_patch(k % SLICES, 12))] = k % 4;
+          rule.take(k % 4);
+          filled++;
+        end
+        for (int s = 0; s < SLICES; s++) while (queued(s) != 0) wait_cycles(1);
+        wait_cycles(60);
+        write_masks(rule, '{default: 8'h3f});
       end
 
       for (int run = 0; run < runs[setting]; run++) begin
+        if (setting == 5 && run == 10) write_masks(rule, mixed);
+
         anchor = run + 3 * setting;
         step = 2 * ((run + setting) % 4) + 1;
         hole = (run % 2 == 1) ? 2 + (run + setting) % 6 : SLICES;
@@ -2389,53 +2575,50 @@ module twr_tb;
         for (int k = 0; k < hole; k++) offsets.push_back(order[k]);
         if (hole < SLICES) begin
           offsets.push_back(order[1 + (run / 2) % (hole - 1)]);
+          if (hole > 2 && (run / 2) % 2 == 1) offsets.push_back(order[1 + (run / 2 + 1) % (hole - 1)]);
           for (int k = hole; k < SLICES; k++) offsets.push_back(order[k]);
           split_runs++;
         end
+        ids.delete();
+        foreach (offsets[k]) begin
+          ids.push_back(16'(issue_patch(offsets[k], $urandom_range(MAX_POINTS, 12))));
+          if (k == 0) pace_next[offsets[k]] = cycle_n + 1 + longint'(LATE);
+        end
+
+        // slices settled between runs
+        if (!rule.settle()) fail($sformatf("destination runs: the slices do not settle before patch %0d", ids[0]));
 
         // waiting heads, settled
-        for (int s = 0; s < SLICES; s++) begin
-          head_place[s] = NO_HEAD;
-          head_choice[s] = s;
-        end
-        for (int k = 1; k < offsets.size(); k++)
-          if (head_place[offsets[k]] == NO_HEAD) head_place[offsets[k]] = (k < SLICES) ? k : FAR;
-        repeat (SLICES + 1) step_choices();
-        settled = head_choice;
+        rule.next_seq = ids[0];
+        for (int k = 1; k < offsets.size(); k++) rule.queue[offsets[k]].push_back(ids[k]);
+        rule.place_heads();
+        if (!rule.settle())
+          fail($sformatf("destination runs: the slices do not settle while patch %0d is late", ids[0]));
 
-        // the cycle that grants the late patch
-        head_place[offsets[0]] = 0;
-        head_choice[offsets[0]] = matched_slice(offsets[0]);
-        step_choices();
+        // the late patch and the cycles that grant the run
+        rule.queue[offsets[0]].push_back(ids[0]);
+        rule.place_heads();
+        if (!rule.grant_run()) fail($sformatf("destination runs: the run from patch %0d is not granted", ids[0]));
+        foreach (rule.destination[id]) expected_destination[id] = rule.destination[id];
+        rule.destination.delete();
 
-        for (int d = 0; d < SLICES; d++) granted[d] = 0;
-        foreach (offsets[k]) begin
-          if (k == 0 || k == hole) destination = matched_slice(offsets[k]);
-          else if (k < hole) destination = settled[offsets[k]];
-          else destination = head_choice[offsets[k]];
-          id = 16'(issue_patch(offsets[k], $urandom_range(MAX_POINTS, 12)));
-          if (k == 0) pace_next[offsets[k]] = cycle_n + 1 + longint'(LATE);
-          expected_destination[id] = destination;
-          granted[destination]++;
-        end
         wait_cycles(LATE + 40);
-        for (int d = 0; d < SLICES; d++) begin
-          model_free[d] -= granted[d];
-          if (model_free[d] < least) least = model_free[d];
-        end
         checked += offsets.size();
         run_count++;
       end
 
       for (int d = 0; d < SLICES; d++) stall[d] = 1'b0;
       wait_drain(2000, "destination runs");
+      if (expected_destination.num() != 0)
+        fail($sformatf("%0d patches of the destination runs were never checked", expected_destination.num()));
     end
 
-    if (expected_destination.num() != 0)
-      fail($sformatf("%0d patches of the destination runs were never checked", expected_destination.num()));
-    expected_destination.delete();
     $display("destination runs: %0d surplus batches in %0d runs (%0d split) at their slices, down to %0d free entries",
-             checked, run_count, split_runs, least);
+             checked, run_count, split_runs, rule.least);
+    $display("  %0d batches filling slices 0 to 3, %0d moves of a waiting head, %0d sources leaving a slice below eight",
+             filled, rule.head_moves, rule.low_moves);
+    $display("  sources moving by tier %0d %0d %0d %0d, %0d cycles of position 0 on a slice without a free entry",
+             rule.tier_moves[0], rule.tier_moves[1], rule.tier_moves[2], rule.tier_moves[3], rule.empty_waits);
   endtask
 
   function automatic logic [7:0] rotated(logic [7:0] pattern, int shift);
@@ -2467,13 +2650,165 @@ module twr_tb;
     end
   endtask
 
+  // unsplit surplus patches dealt in turn by a list of clusters, the others idle. Both resets start each case, so
+  // the i-th of k listed clusters takes the patch ids km + i. The first case deals over its own five clusters, the
+  // others over the first four, five or seven of one scrambled order.
+  task automatic dealt_rounds();
+    int five[5] = '{5, 4, 2, 1, 6};
+    int seven[7] = '{7, 6, 0, 3, 1, 2, 5};
+    logic [7:0] shapes[9] = '{8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'h0b, 8'h0b, 8'h0b, 8'h0b};
+    int counts[9] = '{MAX_POINTS, 4, MAX_POINTS, 4, 4, 4, 4, 4, MAX_POINTS};
+    int sizes[9] = '{5, 7, 7, 4, 5, 4, 5, 7, 7};
+    logic [7:0] sources;
+    string clusters;
+    string shape;
+    string what;
+    int least;
+    int most;
+    int which;
+    int worst;
+    worst = FULL_RATE;
+    foreach (shapes[c]) begin
+      overlap_resets(0, RESET_CLK_CYCLES, 0, PRESET_PCLK_CYCLES);
+      wait_ready(8'hff, later_release(), ready_after_reset_ns(), "both resets before a dealt case");
+      for (int s = 0; s < SLICES; s++) write_slice_config(s, rotated(shapes[c], s), 16'd0);
+      settle_config(1'b1);
+
+      sources = 8'h00;
+      clusters = "";
+      for (int i = 0; i < sizes[c]; i++) begin
+        rounds_order.push_back((c == 0) ? five[i] : seven[i]);
+        sources[rounds_order[i]] = 1'b1;
+        if (i > 0) clusters = {clusters, " "};
+        clusters = {clusters, $sformatf("%0d", rounds_order[i])};
+      end
+      if (shapes[c] == 8'hff) shape = "all ones";
+      else shape = "{s, s+1, s+3}";
+      what = $sformatf("dealt by clusters %s, masks %s, N=%0d", clusters, shape, counts[c]);
+      // the first case has the full window, the others half of it to keep the gate-level runs short
+      measure_rounds(what, sources, counts[c], counts[c], (c == 0) ? 1000 : 500, (c == 0) ? 4000 : 2000);
+      rounds_order.delete();
+
+      least = 1 << 30;
+      most = 0;
+      which = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        if (!sources[s]) continue;
+        if (rate_in[s] < least) begin
+          least = rate_in[s];
+          which = s;
+        end
+        if (rate_in[s] > most) most = rate_in[s];
+      end
+      $display("  %s accepted: least %0d (slice %0d), most %0d, bound %0d", what, least, which, most,
+               with_margin(FULL_RATE));
+      check_rate($sformatf("%s accepted, slice %0d", what, which), least, with_margin(FULL_RATE));
+      if (least < worst) worst = least;
+      wait_drain(1500, what);
+    end
+    $display("FIGURE dealt_flits_per_kcycle %0d", worst);
+  endtask
+
+  // heads that waited together. Local batches held behind stalled links out leave slices 0, 6 and 7 with 59, 30
+  // and 58 free entries. Seven single-batch surplus patches then wait four cycles as heads at positions 1 to 7
+  // until the patch at position 0 arrives, and the eight must reach eight different slices. The bench sees no
+  // grant port, so the free entries follow from the batches that the stalled links held back.
+  task automatic heads_together();
+    int filled[3] = '{0, 6, 7};
+    int batches[3] = '{5, 34, 6};
+    int waiting[7] = '{6, 2, 7, 3, 0, 1, 5};
+    longint unsigned released_before[3];
+    logic [15:0] first;
+    logic [15:0] id;
+    longint unsigned due;
+    int waited;
+    logic [7:0] reached;
+    string slices;
+
+    overlap_resets(0, RESET_CLK_CYCLES, 0, PRESET_PCLK_CYCLES);
+    wait_ready(8'hff, later_release(), ready_after_reset_ns(), "both resets before the waiting heads");
+    for (int s = 0; s < SLICES; s++)
+      write_slice_config(s, 8'hff, (s == filled[0] || s == filled[1] || s == filled[2]) ? 16'(MAX_POINTS) : 16'd0);
+    settle_config(1'b1);
+
+    // local batches into stalled windows
+    foreach (filled[i]) begin
+      stall[filled[i]] = 1'b1;
+      released_before[i] = out_flits[filled[i]];
+    end
+    for (int round = 0; round < batches[1]; round++)
+      foreach (filled[i]) if (round < batches[i]) void'(issue_patch(filled[i], MAX_POINTS));
+    waited = 0;
+    while ((queued(filled[0]) + queued(filled[1]) + queued(filled[2])) > 0 && waited < 2000) begin
+      @(tick);
+      waited++;
+    end
+    if (waited >= 2000) fail("waiting heads: the local batches were not accepted within 2000 cycles");
+    wait_cycles(40);
+    for (int s = 0; s < SLICES; s++) write_slice_config(s, 8'hff, 16'd0);
+    settle_config(1'b1);
+    slices = "";
+    foreach (filled[i]) begin
+      slices = {slices, $sformatf(" %0d", WINDOW_DEPTH - batches[i])};
+      if (out_flits[filled[i]] != released_before[i])
+        fail($sformatf("waiting heads: slice %0d released flits while its link out was stalled", filled[i]));
+    end
+    $display("waiting heads: slices 0, 6 and 7 hold their local batches, free entries%s", slices);
+
+    // position 0 four cycles after the seven waiting heads, all accepted in their cycles
+    latency_on = 1'b1;
+    accepted_cycle.delete();
+    released_cycle.delete();
+    released_slice.delete();
+    due = cycle_n + 2;
+    first = 16'(issue_patch(4, 5));
+    pace_next[4] = due + 4;
+    foreach (waiting[k]) begin
+      void'(issue_patch(waiting[k], 5));
+      pace_next[waiting[k]] = due;
+    end
+    wait_cycles(12);
+    for (int k = 0; k < SLICES; k++) begin
+      id = first + 16'(k);
+      if (!accepted_cycle.exists(id))
+        fail($sformatf("waiting heads: patch %0d was not accepted", id));
+      else if (accepted_cycle[id] != due + ((k == 0) ? 4 : 0))
+        fail($sformatf("waiting heads: link in of cluster %0d not ready for patch %0d in cycle %0d, taken in %0d",
+                       (k == 0) ? 4 : waiting[k - 1], id, due + ((k == 0) ? 4 : 0), accepted_cycle[id]));
+    end
+
+    // the stalled links drain
+    wait_cycles(40);
+    foreach (filled[i]) stall[filled[i]] = 1'b0;
+    wait_drain(2000, "waiting heads");
+    latency_on = 1'b0;
+
+    // eight batches, eight slices
+    reached = 8'h00;
+    slices = "";
+    for (int k = 0; k < SLICES; k++) begin
+      id = first + 16'(k);
+      if (!released_slice.exists(id)) begin
+        fail($sformatf("waiting heads: patch %0d never left", id));
+        slices = {slices, " -"};
+        continue;
+      end
+      slices = {slices, $sformatf(" %0d", released_slice[id])};
+      if (reached[released_slice[id]])
+        fail($sformatf("waiting heads: patch %0d left slice %0d, which an earlier patch of the run took", id,
+                       released_slice[id]));
+      reached[released_slice[id]] = 1'b1;
+    end
+    $display("waiting heads: patches %0d to %0d left slices%s", first, first + 16'(SLICES - 1), slices);
+  endtask
+
   // short batches from all eight slices, one grant per source and cycle
   task automatic test_local();
     int counts[2] = '{4, 12};
     int figure;
     int bound;
     int total;
-    watchdog_cycles = 90000;
+    watchdog_cycles = 150000;
 
     // every batch local
     foreach (counts[i]) begin
@@ -2516,6 +2851,8 @@ module twr_tb;
     grant_runs();
     destination_runs();
     mask_spread();
+    dealt_rounds();
+    heads_together();
     check_stats("local");
   endtask
 

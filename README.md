@@ -31,7 +31,9 @@ sdc, constrained, exceptions, levels and goals, and leaves slack (setup -23.9 ps
 slices' request outputs into the allocator), electrical (8 slew pins, 1 capacitance pin), clocks (2 clock pins at up
 to 77.3 ps at TT) and ir (VSS 3.749% against 2%) open. Run 8, of the RTL before the repairs, read setup -14.9 ps and
 hold -3.8 ps after the same ECO, and its grid ECO took sign-off's drop to VSS 2.881% / VDD 2.197%. The top is not
-signed off. `signoff/pending` lists every check that is not met, with its figure.
+signed off. `signoff/pending` lists every check that is not met, with its figure. Run 9's RTL is that of 7af2a9f: the present allocator,
+whose destination choice differs, is laid out again as run 10, and the top's figures below stay run 9's until
+run 10 is signed.
 
 ## RTL freeze
 
@@ -47,13 +49,12 @@ cycle for cycle. Placed alone with scan flip-flops it closes at 909 ps (loop +40
 region widened to fit it, it misses by 17.9 ps on 16 endpoints, against 130.5 ps on 278 for the allocator of
 02f9eed (runs/allocator_loop.rst).
 
-Two faults of the top's RTL were then repaired, each shown by a bench check that fails without the repair. Under
-multi-bit masks such as {s, s + 4} the rank rule sent the heads of sources with the same enabled slices to one
-destination, and unsplit patches ran at about 614 flits per kcycle; a head now takes its most free enabled slice
-that no lower position of its run chose, and every slice runs at 1000 (`+test=local`). The allocator alone then
-closes at 909 ps with the loop at +48.4 ps and 15,328 cells (16,075 before). STATUS[0] and SLICE_STAT kept their
-snapshot from before a core reset for as long as the reset lasted; the APB side now clears its copy while the
-synchronized `loaded` is low (`+test=reset_cdc`). Neither repair touches the slice.
+Later repairs of the top's RTL, each shown by a bench check that fails without it, are in the run records
+(runs/allocator_loop.rst). The allocator now gives each source a slice of its own, which its heads keep, so that
+the heads of one run take different slices under every mask that lets the surplus spread (`+test=local`: patches
+dealt in turn by four to seven clusters at 1000, 596 to 897 before; seven heads that waited together and their
+late position 0 on eight slices). STATUS[0] and SLICE_STAT clear the APB side's copy while the synchronized
+`loaded` is low (`+test=reset_cdc`). None of these repairs touches the slice.
 
 | level | die (um) | core (um) | utilization at floorplan | source |
 |---|---|---|---|---|
@@ -68,6 +69,7 @@ synchronized `loaded` is low (`+test=reset_cdc`). Neither repair touches the sli
 | split traffic, CAPACITY 28, N = 56 | 937.5 (flit balance) | accepts 937, releases 1000 (810 and 863 before the local path) | bench `+test=split`, 02f9eed |
 | short local batches, pinned N = 4, all-ones N = 4, shared ingress | 1000 each | 1000 in every case (250 and 500 before the allocator revision) | bench `+test=local`, `+test=ingress`, 02f9eed |
 | unsplit patches under multi-bit masks, CAPACITY 0 | 1000 (flit balance) | 1000 on every slice at N = 28 and N = 4 under {s, s+4}, {s+1, s+5}, {s, s+1} and {s..s+6}, beside all-ones and permutations; 614, 613, 846 and 640 at N = 28 before the destination repair | bench `+test=local`, 7af2a9f |
+| unsplit patches dealt in turn by 4, 5 or 7 clusters, CAPACITY 0 | 1000 (flit balance) | 1000 on every sending slice under all-ones masks and {s, s+1, s+3} at N = 4 and N = 28 (596 to 897 on 7af2a9f); seven heads that waited four cycles and their late position 0 reach eight different slices (four on one slice on 7af2a9f) | bench `+test=local` (`dealt_rounds`, `heads_together`), this commit's RTL |
 | STATUS[0] and SLICE_STAT age | at most 87 ns | oldest read 58.1 ns through a minimum core reset under traffic, 0 ns through a 2,000-cycle one (before the repair: the pre-reset snapshot for the whole reset) | bench `+test=reset_cdc`, 7af2a9f |
 | coverage, mutants | signoff's bars | coverage 100% of lines and branches at both levels; top mutants 30 of 30, control 20 of 20, none surviving; slice mutants 28 of 30, control 19 of 20 | top: `make bench`, `signoff run --only mutants`, 7af2a9f; slice: sign-off run twr_slice, 6ecca32 |
 | slice setup at 909 ps, func SS / TT / FF | >= 0 | +14.2 / +134.4 / +191.5 ps (bist alike; shift +3,071 ps); -16.9 ps at SS before the ECO | slice sign-off run twr_slice, 6ecca32 |
