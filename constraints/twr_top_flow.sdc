@@ -24,3 +24,13 @@ set_case_analysis 0 [get_ports test_mode]
 # mode times a path from it; the flow leaves it free for hold repair of both the shift and the
 # functional inputs of the scan flops, and does not size its tree for a setup check that no mode has
 set_false_path -setup -from [get_ports scan_en]
+
+# hold margin on the slices' outputs
+# Extracted after routing, the allocator's gated entry clocks arrived about 28 ps later at FF than the flow's
+# own estimate had them (run 9: -25.2 ps in sign-off where the flow read +2.8 ps), so the flow times the slices'
+# clock-to-output arcs 20% short on early paths and repairs hold with that margin. Setup is not affected.
+# The slice's view is linked from the floorplan on, so synthesis reads no such cell.
+set slice_view [get_lib_cells -quiet */twr_slice]
+if {[llength $slice_view] > 0} {
+  set_timing_derate -early -cell_delay 0.80 $slice_view
+}

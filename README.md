@@ -69,7 +69,7 @@ late position 0 on eight slices). STATUS[0] and SLICE_STAT clear the APB side's 
 | split traffic, CAPACITY 28, N = 56 | 937.5 (flit balance) | accepts 937, releases 1000 (810 and 863 before the local path) | bench `+test=split`, 02f9eed |
 | short local batches, pinned N = 4, all-ones N = 4, shared ingress | 1000 each | 1000 in every case (250 and 500 before the allocator revision) | bench `+test=local`, `+test=ingress`, 02f9eed |
 | unsplit patches under multi-bit masks, CAPACITY 0 | 1000 (flit balance) | 1000 on every slice at N = 28 and N = 4 under {s, s+4}, {s+1, s+5}, {s, s+1} and {s..s+6}, beside all-ones and permutations; 614, 613, 846 and 640 at N = 28 before the destination repair | bench `+test=local`, 7af2a9f |
-| unsplit patches dealt in turn by 4, 5 or 7 clusters, CAPACITY 0 | 1000 (flit balance) | 1000 on every sending slice under all-ones masks and {s, s+1, s+3} at N = 4 and N = 28 (596 to 897 on 7af2a9f); seven heads that waited four cycles and their late position 0 reach eight different slices (four on one slice on 7af2a9f) | bench `+test=local` (`dealt_rounds`, `heads_together`), this commit's RTL |
+| unsplit patches dealt in turn by 4, 5 or 7 clusters, CAPACITY 0 | 1000 (flit balance) | 1000 on every sending slice under all-ones masks and {s, s+1, s+3} at N = 4 and N = 28 (596 to 897 on 7af2a9f); seven heads that waited four cycles and their late position 0 reach eight different slices (four on one slice on 7af2a9f) | bench `+test=local` (`dealt_rounds`, `heads_together`), c6176f0 |
 | STATUS[0] and SLICE_STAT age | at most 87 ns | oldest read 58.1 ns through a minimum core reset under traffic, 0 ns through a 2,000-cycle one (before the repair: the pre-reset snapshot for the whole reset) | bench `+test=reset_cdc`, 7af2a9f |
 | coverage, mutants | signoff's bars | coverage 100% of lines and branches at both levels; top mutants 30 of 30, control 20 of 20, none surviving; slice mutants 28 of 30, control 19 of 20 | top: `make bench`, `signoff run --only mutants`, 7af2a9f; slice: sign-off run twr_slice, 6ecca32 |
 | slice setup at 909 ps, func SS / TT / FF | >= 0 | +14.2 / +134.4 / +191.5 ps (bist alike; shift +3,071 ps); -16.9 ps at SS before the ECO | slice sign-off run twr_slice, 6ecca32 |
