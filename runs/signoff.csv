@@ -1,5 +1,6 @@
 name,figure,value
 twr_slice,bench_all_ones_n4_flits_per_kcycle,1000
+twr_slice,bench_dealt_flits_per_kcycle,1000
 twr_slice,bench_flits_per_kcycle,1000
 twr_slice,bench_local_n12_flits_per_kcycle,1000
 twr_slice,bench_local_n4_flits_per_kcycle,1000
