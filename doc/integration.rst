@@ -265,8 +265,8 @@ Scan
 
 Every flop is a scan flop (SDFHx1, which has only QN) except the synchronizer flops. There are 35 chains, each
 between ``scan_in[k]`` and ``scan_out[k]``, clocked on the rising edge of its clock with ``scan_en`` high. Chains 0
-to 31 run through the slices, four a slice. The table is traced from the final netlists of the top's run 9 after
-its threshold-swap ECO and of the signed-off slice, on which ``make scan-sim`` passes (4,522 shift cycles):
+to 31 run through the slices, four a slice. The table is traced from the final netlists of the top's run 10 after
+its threshold-swap ECO and of the signed-off slice, on which ``make scan-sim`` passes (4,526 shift cycles):
 
 .. list-table::
    :header-rows: 1
@@ -281,11 +281,11 @@ its threshold-swap ECO and of the signed-off slice, on which ``make scan-sim`` p
      - inverted
    * - 32
      - ``clk``
-     - 4,426
+     - 4,430
      - not inverted
    * - 33
      - ``clk``
-     - 4,425
+     - 4,429
      - inverted
    * - 34
      - ``pclk``
@@ -331,7 +331,7 @@ Each slice runs March C- on its four macros, with a solid and a checkerboard bac
      - 11
 
 With the configuration loaded, STATUS reads 0x0000_0003 after a pass and 0x0000_0007 after a failure. The fail
-bit does not tell which slice failed. The sequence passes in simulation on the final netlist of the top's run 9
+bit does not tell which slice failed. The sequence passes in simulation on the final netlist of the top's run 10
 after its threshold-swap ECO with the eight signed-off slice netlists (done after 5,129 cycles, no slice failing,
 STATUS 0x0000_0003), and a stuck SRAM bit makes every slice fail (``make bist-netlist bist-netlist-selftest``).
 
@@ -407,24 +407,27 @@ must be budgeted by the chip.
 Known misses and limitations
 ============================
 
-The top is not signed off. On run 8's routed database after its threshold-swap ECO and the grid ECO (its sign-off
-runs and the project's own scripts, run record Top closure) these remain open; ``signoff/pending`` keeps each
-with its figure:
+The top is not signed off. On run 10's routed database after its threshold-swap ECO (RTL c6176f0; its sign-off
+runs and the project's own scripts, run record Top closure) these remain open; ``signoff/pending`` keeps each with
+its figure:
 
-- Setup at SS: -14.9 ps on 15 endpoints: the token allocator's loop, the cluster-link input ``clin_valid[6]``
-  (-14.3 ps) and a crossbar valid register. The cluster-link input misses because the slice uses its whole 400 ps
-  budget on it and the top's port buffer and wire take 39.4 ps more.
-- Hold at FF: -5.2 ps on 88 endpoints, cluster-link data into the slices (-3.8 ps before the grid ECO); in flat
-  timing -23.0 ps there, and -6.0 and -11.1 ps at the row-end return-bus inputs.
-- Slew: 9 pins over 320 ps at SS in the crossbar's repeaters; clock slew 67.1 ps at 1 clock pin at TT.
-- Static IR: sign-off reads VSS 2.881% and VDD 2.197% against 2% at the top after the grid ECO (3.744% and
-  3.230% before it), worst on the centre line of the upper-right slice. Sign-off hangs each slice pin's current
-  on one node at the pin's centre, so its worst node lies in the middle of every slice; the project's combined
-  script, which spreads each slice's current over the M7 vias, reads 1.684% at 1.25 times the power, every clock
-  cell within 2% (1.677%), and the top's east-edge hot spots at 1.623% against their 1.5% design target.
-- Clock windows in flat timing: top registers up to 40.9 ps from the target latency at SS, slice registers
-  within 23.9 ps of their slice's mean at SS (window 17.5 ps); the slice pins stay within 13.4 ps.
-- The top's cell count (42,844 synthesized) is 2.5 times the plan's estimate of 17,000.
-- DRC: the router left no violation, and sign-off's deck, run on 383 of the top's 1,914 windows after the
-  threshold-swap ECO (runs 7 and 8), finds nothing beyond the 17 rules that stock blocks break too.
+- Setup at SS: -37.0 ps on 51 endpoints, TNS -639 ps: the reset register into a crossbar valid register
+  (-37.0 ps), the allocator's loop (``place_q``, -35.5 ps) and its destination choice (the match -23.0 ps, the
+  replacing request's choice -20.9 ps), the crossbar's arbiters (-19.1 ps), the test controller's done flag
+  (-19.3 ps) and ``clin_valid`` of slices 3 and 6 (-3.5 and -0.6 ps; the slice uses its whole 400 ps budget on
+  them).
+- Hold: -19.5 ps at FF on 2 endpoints and -4.3 ps at SS on 1, shift-chain inputs of the allocator's entry
+  registers, whose gated clocks arrive late behind their clock gates.
+- Slew: 29 pins over 320 ps at SS, worst the clock inputs of the allocator's entry clock gates (368.7 ps); one
+  capacitance pin (23.79 fF against 23.04 fF at FF).
+- Clock slew: 69.2 ps at 3 clock pins at TT (limit 60 ps); port skew passes at every corner.
+- Static IR: sign-off reads VSS 3.757% and VDD 3.239% against 2% at the top, worst on the centre line of the
+  upper-right slice; the grid ECO, which took run 8 from 3.744% to 2.881%, has not run on run 10. Sign-off hangs
+  each slice pin's current on one node at the pin's centre, so its worst node lies in the middle of every slice.
+- Flat timing and combined IR have not run on run 10; on run 8 flat timing read slice registers within 23.9 ps of
+  their slice's mean at SS (window 17.5 ps), and combined IR read 1.684% at 1.25 times the power after the grid
+  ECO, which has not run on run 10.
+- The top's cell count (43,427 synthesized) is 2.5 times the plan's estimate of 17,000.
+- DRC: the router left no violation. Sign-off's deck on run 10 had not finished when this note was written; on
+  run 9 it ran on 383 of the top's 1,914 windows and found nothing beyond the rules that stock blocks break too.
 - SRAM power and timing are estimates (typical-only view, no power model).

@@ -77,6 +77,11 @@ top_closure, 9 tree       clock tree          -34.0                 -1,271      
 top_closure, 9            global route        -12.7                 -77         +2.82      0         not run  not recorded
 top_closure, 9 routed     detailed route (9)  not timed             not timed   not timed  0         0        not recorded
 top_closure, 9 vt ECO     sign-off, partial   -23.9 (extracted)     -137        -25.2      0         0        not recorded
+top_closure, 10 place     detailed placement  -159.6                -14,247     +9.40      not run   not run  135,706
+top_closure, 10 tree      clock tree          -25.9                 -414        -12.2      not run   not run  not recorded
+top_closure, 10           global route        -37.5                 -405        -67.3      0         not run  not recorded
+top_closure, 10 routed    detailed route (12) not timed             not timed   not timed  0         0        not recorded
+top_closure, 10 vt ECO    sign-off, partial   -37.0 (extracted)     -639        -19.5      0         0        not recorded
 ========================  ==================  ====================  ==========  =========  ========  =======  ==============
 
 The two top_power_grid rows are grid-only IR runs at the top's floorplan. The first grid failed
@@ -136,4 +141,6 @@ it, when the nets into the slices had no transition limit; and with the 320 ps l
 hold repair at global route, and its DRC figure the router's count after its first pass (12 threads); after its second it left 14,504, after its third 11,460 and after its fourth 2,276.
 The top_closure rows up to run 8 are of the RTL before 7af2a9f. Run 9 is the top of 7af2a9f (destination choice
 and status copy) with the flow of f1a20f5, 8 threads: its tree row is after repair and legalization, its global
-route row after the clock balance on the global routes and repair, hold at FF.
+route row after the clock balance on the global routes and repair, hold at FF. Run 10 is the top of c6176f0 (held slices) with the flow of
+2979c2b, 12 threads, whose SDC derates the slices' early arcs by 0.80: its tree and global-route hold figures are
+the flow's derated view at FF.

@@ -16,24 +16,23 @@ bank 1 in the east column, logic and routing between them.
 
 ![routed twr_top](runs/top_final.png)
 
-The top's run 9 (RTL 7af2a9f) from its routed GDS before the threshold-swap ECO (M2 to M7 only, the picture step of
-`make final-pictures`): the eight slices in two rows with their SRAM columns, and the spine between them, where
-the crossbar, the allocator and the APB registers are placed and routed.
+The top's run 10 (RTL c6176f0, flow of 2979c2b) from its final GDS after the threshold-swap ECO (M2 to M7 only,
+the picture step of `make final-pictures`): the eight slices in two rows with their SRAM columns, and the spine
+between them, where the crossbar, the allocator and the APB registers are placed and routed.
 
 **The slice is signed off; the top is not.** `signoff run signoff/twr_slice.toml` on the routed slice after its
-threshold-swap ECO gives SIGNOFF PASS (run twr_slice at 6ecca32, figures in runs/signoff.csv), and again after a
-rebuild from a clean folder at cdd5c6e, and at 2ac0567 on a new machine, with the same figures. The top's run 9 (RTL
-7af2a9f, with the destination choice and status repairs below, flow of f1a20f5) routes without a router violation in
-nine passes (runs/top_closure.rst). Signed after its threshold-swap ECO (`make top-handoff`, sign-off run
-twr_top_run9 with every check but drc, the RTL-level coverage, mutants and faults, frozen and rebuilt, and drc alone
-in twr_top_run9_drc), it passes drc, lvs, routing, structure, equiv, rtl, gatesim, bench, power, grid, crossings,
-sdc, constrained, exceptions, levels and goals, and leaves slack (setup -23.9 ps at SS, hold -25.2 ps at FF on the
-slices' request outputs into the allocator), electrical (8 slew pins, 1 capacitance pin), clocks (2 clock pins at up
-to 77.3 ps at TT) and ir (VSS 3.749% against 2%) open. Run 8, of the RTL before the repairs, read setup -14.9 ps and
-hold -3.8 ps after the same ECO, and its grid ECO took sign-off's drop to VSS 2.881% / VDD 2.197%. The top is not
-signed off. `signoff/pending` lists every check that is not met, with its figure. Run 9's RTL is that of 7af2a9f: the present allocator,
-whose destination choice differs, is laid out again as run 10, and the top's figures below stay run 9's until
-run 10 is signed.
+threshold-swap ECO gives SIGNOFF PASS (run twr_slice at 6ecca32, figures in runs/signoff.csv), again after a
+rebuild from a clean folder at cdd5c6e and on a new machine at 2ac0567, and with the bench of c6176f0 at e1a0c46,
+with the same figures. The top's run 10 (RTL c6176f0, whose allocator gives each source a slice of its own, flow of
+2979c2b) routes without a router violation in twelve passes (runs/top_closure.rst). Signed after its
+threshold-swap ECO (`make top-handoff`, sign-off run twr_top_run10 with every check but drc, coverage, mutants,
+faults, frozen and rebuilt), it passes lvs, routing, structure, equiv, rtl, gatesim, bench, power, grid,
+crossings, sdc, constrained, exceptions, levels and goals, and leaves slack (setup -37.0 ps at SS, hold -19.5 ps at
+FF on 2 shift-chain inputs, where run 9 missed by 25.2 ps on 421 endpoints), electrical (29 slew pins, 1
+capacitance pin), clocks (3 clock pins at up to 69.2 ps at TT) and ir (VSS 3.757% against 2%) open. drc on run 10
+runs on its own (twr_top_run10_drc) and had not finished when this README was written; it passed on run 9. The
+grid ECO and the timing ECO with new cells have not run on run 10. The top is not signed off.
+`signoff/pending` lists every check that is not met, with its figure.
 
 ## RTL freeze
 
@@ -78,17 +77,17 @@ late position 0 on eight slices). STATUS[0] and SLICE_STAT clear the APB side's 
 | slice static IR (sign-off, workload power) | 0.4% | 0.186% (1.17 mV) | slice sign-off run twr_slice, 6ecca32 |
 | slice power (workload, SS) | reported | 49.5 mW (SRAMs 28.5 mW, clock 4.0 mW, leakage 1.3 mW) | slice sign-off run twr_slice, 6ecca32 |
 | slice clock | skew plan: registers within 17.5 ps of the mean | latency 362.1 ps at SS, skew 44.2 ps, port skew 23.2 ps, clock slew 36.9 ps (sign-off's clocks check passes); the 17.5 ps window is judged by the project's flat timing, which has not run on this database (at global route the registers lay 356.6 to 391.5 ps around a 375.0 ps mean, 7 of them early), **open** | slice sign-off run twr_slice, 6ecca32; runs/slice_closure.rst |
-| top timing, DRC, LVS, IR | SIGNOFF PASS | not signed off. Run 9 (RTL 7af2a9f, flow of f1a20f5) routes clean (router 0 after nine passes, no antenna violation, 1.66 m of wire). Signed after its threshold-swap ECO (817 cells): lvs, routing, structure, equiv, rtl, gatesim, bench, power (468.16 mW), grid, crossings, sdc, constrained, exceptions, levels and goals pass; setup -23.9 ps at SS (14 endpoints, TNS -137 ps: the reset register into a crossbar valid register, the allocator's head choice, clin_valid into slices 7 and 6), hold -25.2 ps at FF (421 endpoints, the slices' request outputs into the allocator's request entries) and -4.5 ps at TT, 8 slew pins over 320 ps and 1 capacitance pin, 2 clock pins at up to 77.3 ps at TT, IR VSS 3.749% / VDD 3.234% against 2%, **open**. drc passes on run 9 in a run of its own (deck on 383 of 1,914 windows, 524,101 markers in 18 rules that stock blocks break too). Run 8 (RTL before 7af2a9f) after the same ECO: setup -14.9 ps, hold -3.8 ps, 9 slew pins, IR 3.744%, and 2.881% after its grid ECO | top closure run 9 (runs/top_closure.rst); sign-off runs build/signoff/twr_top_run9 and twr_top_run9_drc at 4d8403c's checkout; run 8: twr_top_run8vt at 502a163 |
-| flat timing across both levels | setup and hold >= 0, windows 17.5 / 15 / 17.5 ps | not run on run 9. On run 8's final netlists (RTL before 7af2a9f) after the threshold-swap ECO: setup -27.9 ps SS (`clin_valid[6]`; slice-to-top paths -2.4 to -9.3 ps), hold +4.4 ps SS / -23.0 ps FF (cluster-link data into the slices, TNS -6,343 ps); every inner return-bus hop passes over all 512 bits, the row-end inputs miss hold at FF (-6.0 and -11.1 ps); slice pins 13.4 ps; slice registers 23.9 ps SS, 16.7 ps FF; top registers up to 40.9 ps from target (114.3 ps on run 7), **open** | `flat-timing` on run 8 (87aacca flow, 502a163 checkout) |
+| top timing, DRC, LVS, IR | SIGNOFF PASS | not signed off. Run 10 (RTL c6176f0, flow of 2979c2b) routes clean (router 0 after twelve passes, no antenna violation, 1.69 m of wire). Signed after its threshold-swap ECO (852 cells): lvs, routing, structure, equiv, rtl, gatesim, bench, power (470.48 mW), grid, crossings, sdc, constrained, exceptions, levels and goals pass; setup -37.0 ps at SS (51 endpoints, TNS -639 ps: the reset register into a crossbar valid register, the allocator's loop and destination choice, the crossbar's arbiters, clin_valid of slices 3 and 6), hold -19.5 ps at FF on 2 endpoints and -4.3 ps at SS on 1 (shift-chain inputs of the allocator's entry registers), 29 slew pins over 320 ps and 1 capacitance pin, 3 clock pins at up to 69.2 ps at TT, IR VSS 3.757% / VDD 3.239% against 2%, **open**; drc not finished on run 10 (passed on run 9: 383 of 1,914 windows, nothing beyond the stock rules). Run 9 (RTL 7af2a9f) after the same ECO: setup -23.9 ps, hold -25.2 ps on 421 endpoints, IR 3.749% | top closure run 10 (runs/top_closure.rst); sign-off run build/signoff/twr_top_run10 at e1a0c46's checkout; run 9: twr_top_run9 at 4d8403c |
+| flat timing across both levels | setup and hold >= 0, windows 17.5 / 15 / 17.5 ps | not run on runs 9 and 10. On run 8's final netlists (RTL before 7af2a9f) after the threshold-swap ECO: setup -27.9 ps SS (`clin_valid[6]`; slice-to-top paths -2.4 to -9.3 ps), hold +4.4 ps SS / -23.0 ps FF (cluster-link data into the slices, TNS -6,343 ps); every inner return-bus hop passes over all 512 bits, the row-end inputs miss hold at FF (-6.0 and -11.1 ps); slice pins 13.4 ps; slice registers 23.9 ps SS, 16.7 ps FF; top registers up to 40.9 ps from target (114.3 ps on run 7), **open** | `flat-timing` on run 8 (87aacca flow, 502a163 checkout) |
 | APB 100 MHz, shift 100 MHz | constrained in every mode | constrained; slice sdc, constrained and exceptions checks pass | slice sign-off run, fed4802 |
 | uncertainty setup / hold | 27 / 8 ps | in every SDC | slice sign-off run, fed4802 |
 | port budgets | clin/clout 400 ps, l2r 450 ps, APB 4 ns | in every SDC | `make early`, eb7a924; slice sign-off run, fed4802 |
 | SLVT share | at most 35% of cells | slice 8.7% (2,836 of 32,613 cells, signed-off database); top 8.6% (first pass's final database, 39022b6) | `slvt-share` on the slice's threshold-swap ECO database, 22fb9c8; `slvt-share-final`, 39022b6 |
-| combined IR at 1.25x virus power | 3% per rail, clock cells 2%; hot spots 0.25% slice, 1.5% top | not run on run 9. Run 8 (RTL before 7af2a9f) after the grid ECO with the signed slice and workload activity: VDD 1.684% (slice cells) / 1.581% (top cells), VSS 1.301% / 1.183%; clock cells 1.677% at a slice clock buffer, 0.931% at the top (pass); before the ECO 2.069% / 1.835%, clock cells 2.041% (over). Top hot spots at u_slice7's pins 1.623% and 1.546% against the 1.5% target (1.993% and 1.868% before), **over**; slice spots 0.236% (pass). It spreads each slice's current over the M7 vias, where sign-off's ir hangs it on one node at each slice pin's centre (runs/top_closure.rst, Static IR at the top) | `eco-maps-before`, `eco-maps-after` on run 8, e15fd43 |
+| combined IR at 1.25x virus power | 3% per rail, clock cells 2%; hot spots 0.25% slice, 1.5% top | not run on runs 9 and 10. Run 8 (RTL before 7af2a9f) after the grid ECO with the signed slice and workload activity: VDD 1.684% (slice cells) / 1.581% (top cells), VSS 1.301% / 1.183%; clock cells 1.677% at a slice clock buffer, 0.931% at the top (pass); before the ECO 2.069% / 1.835%, clock cells 2.041% (over). Top hot spots at u_slice7's pins 1.623% and 1.546% against the 1.5% target (1.993% and 1.868% before), **over**; slice spots 0.236% (pass). It spreads each slice's current over the M7 vias, where sign-off's ir hangs it on one node at each slice pin's centre (runs/top_closure.rst, Static IR at the top) | `eco-maps-before`, `eco-maps-after` on run 8, e15fd43 |
 | slice cells | about 24,000 (WINDOW_DEPTH 32..96) | 26,149 synthesized at depth 64, 24,458 logic cells, 9,620 registers, 32,615 placed with taps, tree and repair; cell area 5,934 um2 (57.9%) | slice sign-off run twr_slice, 6ecca32 |
-| top cells | about 17,000 | 42,153 after flow synthesis (sign-off's bar 51,000), **over** (crossbar and allocator, 15,196 of them in the allocator); 42,852 before the destination repair | `top-synth` of run 9, 7af2a9f |
-| full scan, chains | 4 per slice, 2 + 1 at the top, shift simulation through every chain of the final netlists | 35 chains: 32 through the slices (2,405 flops each, inverting), 4,426 and 4,425 on clk, 644 on pclk; shift simulation passes through all of them (4,522 shift cycles), and on the slice alone (2,501). The self-tests fail a broken slice chain (both copies, chain 1 alone) and a broken top chain (chain 34 alone) | `scan-sim`, `scan-sim-selftest`, `scan-sim-selftest-top` on run 9's final netlists (RTL 7af2a9f) after the threshold-swap ECO and the slice rebuilt from a clean folder |
-| memory BIST | passes in simulation on the final netlist | passes on run 9's final top netlist after its threshold-swap ECO with the eight signed-off slice netlists (done after 5,129 cycles, no slice failing, STATUS 0x3); with a stuck SRAM bit every slice fails, as it must. Sign-off's gate-level `+test=bist` passes on the same netlist | `bist-netlist`, `bist-netlist-selftest` on run 9 (RTL 7af2a9f); sign-off run twr_top_run9 |
+| top cells | about 17,000 | 43,427 after flow synthesis (sign-off's bar 51,000), **over** (crossbar and allocator, 16,511 of them in the allocator's region at placement); 42,153 on run 9 | `top-synth` of run 10, c6176f0 |
+| full scan, chains | 4 per slice, 2 + 1 at the top, shift simulation through every chain of the final netlists | 35 chains: 32 through the slices (2,405 flops each, inverting), 4,430 and 4,429 on clk, 644 on pclk; shift simulation passes through all of them (4,526 shift cycles), and on the slice alone (2,501). The self-tests fail a broken slice chain (both copies, chain 1 alone) and a broken top chain (chain 34 alone) | `scan-sim`, `scan-sim-selftest`, `scan-sim-selftest-top` on run 10's final netlists (RTL c6176f0) after the threshold-swap ECO |
+| memory BIST | passes in simulation on the final netlist | passes on run 10's final top netlist after its threshold-swap ECO with the eight signed-off slice netlists (done after 5,129 cycles, no slice failing, STATUS 0x3); with a stuck SRAM bit every slice fails (8 of 8 failing, mbist_fail at the top), as it must. Sign-off's gate-level `+test=bist` passes on the same netlist | `bist-netlist`, `bist-netlist-selftest` on run 10 (RTL c6176f0); sign-off run twr_top_run10 |
 | DRC, LVS, timing and IR sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: not signed off (run 7 routed clean, LVS and routing pass; slack, electrical, clocks and IR open), failures by class in signoff/pending | runs/slice_closure.rst, runs/top_closure.rst |
 
 Figures marked estimate rest on a grid-only analysis or on the SRAM's abstract model. The SRAM macro has only a
@@ -96,26 +95,32 @@ typical timing view and no power model, so SRAM power is the specification's 4 m
 
 ## Open items
 
-- The top is routed clean (run 9: the router's nine passes end at 0 violations) but not signed off
-  (runs/top_closure.rst). After its threshold-swap ECO, sign-off leaves: setup -23.9 ps at SS (the reset
-  register into a crossbar valid register, the allocator's head choice at -21.4 ps, `clin_valid` into slices 7
-  and 6), hold -25.2 ps at FF on 421 endpoints (the slices' request outputs into the allocator's request entries,
-  paths without a logic cell that a threshold swap could slow), 8 slew pins over 320 ps and one capacitance pin,
-  2 clock pins over 60 ps at TT, and IR (VSS 3.749% against 2%). The timing ECO with new cells (`make
-  top-timing-eco`, written on run 8 at 0068737, its router about 27 GB) and the grid ECO (`make top-grid-eco`,
-  run on run 8 at e15fd43, which took that database from 3.744% to 2.881%) are the next stages on run 9; neither
-  is part of `make`'s hand-off yet. Flat timing and combined IR have not run on run 9. The cluster-link input
-  misses because the slice uses its whole 400 ps clin budget and the top's port buffer and wire take more;
-  leaving the top that share needs a new slice closure, as does the slice registers' 17.5 ps window (23.9 ps at
-  SS in flat timing on run 8). Sign-off's IR hangs each slice pin's current on one node at the pin's centre: with
-  the slices idle the top's own cells drop 1.017% in a trial on run 7, and with the pins spreading their current
-  the worst node reads 1.535%. A shared delay chain from the clock root has not been built.
+- The top is routed clean (run 10: the router's twelve passes end at 0 violations) but not signed off
+  (runs/top_closure.rst). After its threshold-swap ECO, sign-off leaves: setup -37.0 ps at SS (the reset
+  register into a crossbar valid register, the allocator's loop at -35.5 ps and its destination choice at
+  -23.0 ps, the crossbar's arbiters, `clin_valid` of slices 3 and 6), hold -19.5 ps at FF on 2 shift-chain inputs
+  of the allocator's entry registers, whose gated clocks arrive late behind their clock gates, 29 slew
+  pins over 320 ps (the clock inputs of those clock gates) and one capacitance pin, 3 clock pins over 60 ps at TT,
+  and IR (VSS 3.757% against 2%). The flow SDC's hold margin on the slices' outputs (2979c2b) took the FF hold
+  misses from 421 endpoints on run 9 to 2, at the cost of 3,365 hold buffers in the tree's repair; setup lost
+  13 ps against run 9. The timing ECO with new cells (`make top-timing-eco`, written on run 8 at 0068737, its
+  router about 27 GB) and the grid ECO (`make top-grid-eco`, run on run 8 at e15fd43, which took that database
+  from 3.744% to 2.881%) are the next stages on run 10; neither is part of `make`'s hand-off yet. drc, flat
+  timing and combined IR have not finished or run on run 10. The cluster-link input misses because the slice uses
+  its whole 400 ps clin budget and the top's port buffer and wire take more; leaving the top that share needs a
+  new slice closure, as does the slice registers' 17.5 ps window (23.9 ps at SS in flat timing on run 8).
+  Sign-off's IR hangs each slice pin's current on one node at the pin's centre: with the slices idle the top's
+  own cells drop 1.017% in a trial on run 7, and with the pins spreading their current the worst node reads
+  1.535%. A shared delay chain from the clock root has not been built.
+- Bench weaknesses: the dealt-traffic rates hold for the nine listed cluster lists only; the waiting-head check
+  sees no grant port, so it checks the eight slices but not that the eight were granted in one cycle; three of
+  the destination model's mutants are caught only by its mixed-mask runs, found by search.
 - The slice is signed off on the committed outline (runs/slice_closure.rst). Three causes were fixed on
   the way: the packer rows' gated clock roots, forty of them over one area, were detoured by global routing
   while double-spaced (now routed at default spacing); the ECO with new cells could not patch the routed
   database (its incremental route broke, and a second routing moved hold by 24 ps); the threshold-swap ECO
   (97 cells) closes setup and hold without moving a wire. Its views for the top were written from this database.
-  Scan shift and BIST pass on it inside run 9's final top; flat timing and combined IR have not run with run 9. Three mutants survive within the bars; they change no port value in any bench run (runs/slice_closure.rst).
+  Scan shift and BIST pass on it inside run 10's final top; flat timing and combined IR have not run with run 10. Three mutants survive within the bars; they change no port value in any bench run (runs/slice_closure.rst).
 - Earlier top floorplans and trees, whose failures led to the present one (the crossbar's grant loop across
   the spine, slice 7's shift input from the west edge, the slice pins late against the budget), are recorded in
   runs/top_floorplan_destination.rst, runs/top_clock_tree_north.rst and runs/top_floorplan3.rst. On the present
