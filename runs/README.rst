@@ -77,6 +77,8 @@ top_closure, 9 tree       clock tree          -34.0                 -1,271      
 top_closure, 9            global route        -12.7                 -77         +2.82      0         not run  not recorded
 top_closure, 9 routed     detailed route (9)  not timed             not timed   not timed  0         0        not recorded
 top_closure, 9 vt ECO     sign-off, partial   -23.9 (extracted)     -137        -25.2      0         0        not recorded
+top_closure, 10 trials    detailed placement  -159.9 to -323.2      to -38,877  not timed  not run   not run  not recorded
+slice_signoff, c6176f0    sign-off (again)    +14.2 (extracted)     0           +2.0       0         0        5,934
 top_closure, 10 place     detailed placement  -159.6                -14,247     +9.40      not run   not run  135,706
 top_closure, 10 tree      clock tree          -25.9                 -414        -12.2      not run   not run  not recorded
 top_closure, 10           global route        -37.5                 -405        -67.3      0         not run  not recorded
@@ -143,4 +145,6 @@ The top_closure rows up to run 8 are of the RTL before 7af2a9f. Run 9 is the top
 and status copy) with the flow of f1a20f5, 8 threads: its tree row is after repair and legalization, its global
 route row after the clock balance on the global routes and repair, hold at FF. Run 10 is the top of c6176f0 (held slices) with the flow of
 2979c2b, 12 threads, whose SDC derates the slices' early arcs by 0.80: its tree and global-route hold figures are
-the flow's derated view at FF.
+the flow's derated view at FF. The 10 trials row gathers the five syntheses of the held-slice choice that were
+not taken (runs/allocator_loop.rst, Timing of the held-slice choice in the top), and the slice_signoff row for
+c6176f0 is the signed slice judged again with that RTL's bench (SIGNOFF PASS, e1a0c46).
