@@ -2802,6 +2802,157 @@ module twr_tb;
     $display("waiting heads: patches %0d to %0d left slices%s", first, first + 16'(SLICES - 1), slices);
   endtask
 
+  function automatic logic [7:0] random_mask(int bits);
+    logic [7:0] mask;
+    mask = 8'h00;
+    while ($countones(mask) < bits) mask[$urandom_range(SLICES - 1, 0)] = 1'b1;
+    return mask;
+  endfunction
+
+  // Hall's condition over the dealing clusters: every subset of them must enable at least as many slices as it has
+  // members, or no spread with one source per destination exists. A zero mask sends to the own slice.
+  function automatic bit spread_exists(logic [7:0] masks[SLICES], int order[SLICES], int size);
+    logic [7:0] enabled;
+    int members;
+    for (int subset = 1; subset < (1 << size); subset++) begin
+      enabled = 8'h00;
+      members = 0;
+      for (int i = 0; i < size; i++) begin
+        if (!subset[i]) continue;
+        enabled |= (masks[order[i]] == 8'h00) ? 8'(1 << order[i]) : masks[order[i]];
+        members++;
+      end
+      if ($countones(enabled) < members) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string spread_name(logic [7:0] masks[SLICES], int order[SLICES], int size);
+    string text;
+    text = "masks";
+    for (int s = 0; s < SLICES; s++) text = {text, $sformatf(" %h", masks[s])};
+    text = {text, ", dealt by clusters"};
+    for (int i = 0; i < size; i++) text = {text, $sformatf(" %0d", order[i])};
+    return text;
+  endfunction
+
+  // one dealt case from both resets, CAPACITY 0 throughout and a zero mask left at its reset value. The least
+  // accepted rate over the dealing clusters comes back in least, at slice which.
+  task automatic spread_case(string what, logic [7:0] masks[SLICES], int order[SLICES], int size, int count, int warm,
+                             int window, output int least, output int which);
+    logic [7:0] sources;
+    overlap_resets(0, RESET_CLK_CYCLES, 0, PRESET_PCLK_CYCLES);
+    wait_ready(8'hff, later_release(), ready_after_reset_ns(), "both resets before a spread case");
+    for (int s = 0; s < SLICES; s++) if (masks[s] != 8'h00) write_slice_config(s, masks[s], 16'd0);
+    settle_config(1'b1);
+
+    sources = 8'h00;
+    for (int i = 0; i < size; i++) begin
+      rounds_order.push_back(order[i]);
+      sources[order[i]] = 1'b1;
+    end
+    measure_rounds(what, sources, count, count, warm, window);
+    rounds_order.delete();
+
+    least = 1 << 30;
+    which = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (sources[s] && rate_in[s] < least) begin
+        least = rate_in[s];
+        which = s;
+      end
+    end
+    wait_drain(1500, what);
+  endtask
+
+  // unsplit surplus dealt in turn under masks that leave every dealing cluster a slice of its own, so each must run
+  // at its flit balance. The first masks allow only the spread 1 to 6, 3 to 3 and 5 to 5, and the second only 0 to
+  // 4, 1 to 2, 2 to 1, 3 to 0, 4 to 3 and 5, 6 and 7 to themselves.
+  task automatic spread_cases();
+    logic [7:0] three[SLICES] = '{8'h00, 8'h48, 8'h00, 8'h28, 8'h00, 8'h20, 8'h00, 8'h00};
+    logic [7:0] eight[SLICES] = '{8'h38, 8'h16, 8'h22, 8'h15, 8'h48, 8'h20, 8'h60, 8'h90};
+    int orders[5][SLICES] = '{'{1, 3, 5, 0, 0, 0, 0, 0}, '{3, 5, 1, 0, 0, 0, 0, 0}, '{5, 1, 3, 0, 0, 0, 0, 0},
+                              '{0, 1, 2, 3, 4, 5, 6, 7}, '{0, 1, 2, 3, 4, 5, 6, 7}};
+    int sizes[5] = '{3, 3, 3, 8, 8};
+    int counts[5] = '{MAX_POINTS, MAX_POINTS, 4, MAX_POINTS, 4};
+    int warms[5] = '{1000, 500, 500, 1000, 500};
+    int windows[5] = '{4000, 2000, 2000, 4000, 2000};
+    logic [7:0] masks[SLICES];
+    string what;
+    int least;
+    int which;
+    watchdog_cycles += 25000;
+    foreach (sizes[c]) begin
+      if (sizes[c] == 3) masks = three;
+      else masks = eight;
+      what = $sformatf("spread %s, N=%0d", spread_name(masks, orders[c], sizes[c]), counts[c]);
+      if (!spread_exists(masks, orders[c], sizes[c])) fail($sformatf("%s: the masks leave no spread", what));
+      spread_case(what, masks, orders[c], sizes[c], counts[c], warms[c], windows[c], least, which);
+      $display("  %s accepted: least %0d (slice %0d), bound %0d", what, least, which, with_margin(FULL_RATE));
+      check_rate($sformatf("%s accepted, slice %0d", what, which), least, with_margin(FULL_RATE));
+    end
+  endtask
+
+  // random masks of one to five bits on every slice, two to eight clusters dealing N=28 in a random order, and only
+  // settings with a spread kept. The settings are drawn from the run seed before the first one runs, because the
+  // drivers draw from the same generator every cycle and the set would otherwise follow the timing of the design.
+  task automatic spread_sweep(int settings);
+    logic [7:0] masks[SLICES];
+    logic [7:0] drawn_masks[$];
+    int order[SLICES];
+    int drawn_orders[$];
+    int sizes[$];
+    int size;
+    int pick;
+    int swap;
+    int drawn;
+    int failing;
+    int least;
+    int which;
+    string what;
+    watchdog_cycles += settings * 2500;
+    set_traffic(8'h00, 1, 1, 0, 100);
+
+    // draw
+    void'($urandom(seed));
+    drawn = 0;
+    for (int setting = 0; setting < settings; setting++) begin
+      size = $urandom_range(SLICES, 2);
+      do begin
+        for (int s = 0; s < SLICES; s++) order[s] = s;
+        for (int i = 0; i < size; i++) begin
+          pick = $urandom_range(SLICES - 1, i);
+          swap = order[i];
+          order[i] = order[pick];
+          order[pick] = swap;
+        end
+        for (int s = 0; s < SLICES; s++) masks[s] = random_mask($urandom_range(5, 1));
+        drawn++;
+      end while (!spread_exists(masks, order, size));
+      for (int s = 0; s < SLICES; s++) begin
+        drawn_masks.push_back(masks[s]);
+        drawn_orders.push_back(order[s]);
+      end
+      sizes.push_back(size);
+    end
+
+    // run
+    failing = 0;
+    foreach (sizes[setting]) begin
+      for (int s = 0; s < SLICES; s++) begin
+        masks[s] = drawn_masks[SLICES * setting + s];
+        order[s] = drawn_orders[SLICES * setting + s];
+      end
+      what = $sformatf("spread setting %0d, %s", setting, spread_name(masks, order, sizes[setting]));
+      spread_case(what, masks, order, sizes[setting], MAX_POINTS, 300, 1000, least, which);
+      if (least < with_margin(FULL_RATE)) failing++;
+      check_rate($sformatf("%s, N=%0d accepted, least at slice %0d", what, MAX_POINTS, which), least,
+                 with_margin(FULL_RATE));
+    end
+    $display("spread sweep: %0d settings kept of %0d drawn, %0d below the bound %0d", settings, drawn, failing,
+             with_margin(FULL_RATE));
+  endtask
+
   // short batches from all eight slices, one grant per source and cycle
   task automatic test_local();
     int counts[2] = '{4, 12};
@@ -2853,6 +3004,7 @@ module twr_tb;
     mask_spread();
     dealt_rounds();
     heads_together();
+    spread_cases();
     check_stats("local");
   endtask
 
@@ -2933,6 +3085,7 @@ module twr_tb;
       traffic_on = 1'b0;
       wait_drain(5000, $sformatf("random phase %0d", phase));
     end
+    spread_sweep(64);
     check_stats("random");
   endtask
 
