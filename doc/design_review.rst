@@ -65,7 +65,8 @@ Covering runs are named by their bench plusargs, by model, or by flow run.
        back with it and is removed by row 13: the allocator grants a run of up to one request per source a cycle,
        and the heads hold different slices, each source its own, so the grants of one run spread over the
        destinations and the bound at N = 4 is 1000.
-     - ``+test=local`` (all-ones masks at N = 4 against 1000), ``+test=split``
+     - ``+test=local`` (all-ones masks at N = 4 against 1000; patches dealt by three and by eight clusters whose
+       spread needs a lower source to move), ``+test=random`` (64 random spreadable masks), ``+test=split``
    * - 7
      - CAPACITY 28, N = 56: 15 flits in and 16 out, so the least rate is 937 per kcycle against 1000.
      - major
@@ -158,9 +159,9 @@ Covering runs are named by their bench plusargs, by model, or by flow run.
      - critical
      - The allocator grants, each cycle, the run of FIFO heads that continues API order from next_seq, at most one
        per source and ending after a head that is not the last batch of its patch. Tokens, start banks and free
-       entries of each destination advance in run order, and each source holds an enabled destination that no other
-       head and no lower source holds, which its heads keep. Grants come from one register per source, three cycles after the
-       request.
+       entries of each destination advance in run order, and each source holds an enabled destination that no source
+       of higher rank holds, pressing a lower one to move where only that gives every sending source its own, and
+       its heads keep it. Grants come from one register per source, three cycles after the request.
      - ``+test=local`` (N = 4 and N = 12 with every batch local at 1000, N = 4 through a pinned permutation at
        1000, all-ones masks at N = 4 against 1000), the message model (runs of two grants, to one destination and
        to both)

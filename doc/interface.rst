@@ -725,16 +725,19 @@ Collisions and concurrent events
      - The read takes the bank unless the bank's write queue holds four flits. Then the write takes it and the read
        waits one cycle.
    * - All-ones REMOTE_MASK.
-     - Each source holds one slice for its surplus, and a request takes it when it becomes the head. The sources
-       keep their slices in source order while a slice has eight free window entries, is held by no head of another
-       source and by no lower source. Otherwise a source moves to the slice with the most free entries that no
-       other head and no lower source holds, a tie going to the first in the order s, s + 1, ..., s + 7, the own
-       slice included. A head keeps its slice while it has eight free entries and no head at a lower position
-       holds it. Once settled, the heads present in a cycle, and so the grants of one run, go to different slices.
-       Surplus to the own slice crosses the crossbar.
+     - Each source holds one slice for its surplus, and a request takes it when it becomes the head. A source
+       keeps its slice while the slice had eight free window entries a cycle earlier and no source of higher rank
+       holds it: a source that pressed for the slice, then the other sources with recent surplus requests, then
+       idle ones, each in index order. Otherwise it moves to the slice with the most free entries that no other
+       source holds, then that no other active source holds, and if all are taken it presses for a taken slice
+       whose holder can move on along a chain that ends at a free slice. A tie goes to the first in the order s,
+       s + 1, ..., s + 7, the own slice included. A head keeps its slice while it has eight free entries and no
+       head at a lower position holds it. Once the active sources' slices have settled and the heads have taken
+       them, the grants of one run go to different slices. Surplus to the own slice crosses the crossbar.
    * - REMOTE_MASK with several bits but not all.
-     - As for all-ones, among the enabled slices only. Sources whose masks share slices, such as {s, s + 4} on
-       slices s and s + 4, hold different slices of them.
+     - As for all-ones, among the enabled slices only. Active sources whose masks let each hold a slice of its
+       own, such as {3, 6}, {3, 5} and {5} on slices 1, 3 and 5, come to hold different slices (6, 3 and 5), a
+       lower source giving up a slice that a higher one needs where it has another.
    * - REMOTE_MASK with only the own bit, or 0.
      - Surplus batches go to the own slice through the egress and the crossbar, not the local path.
    * - Too few free entries at the chosen destination. Position 0 of a run needs free[d] >= 1 and a later

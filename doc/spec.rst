@@ -476,6 +476,22 @@ State
      - 8
      - none
      - slice held by source s, one-hot, for the request that becomes its head and a head that moves
+   * - press[s]
+     - 1
+     - 0
+     - source s pressed for its match in the previous cycle
+   * - quiet[s]
+     - 5
+     - 31
+     - cycles since source s was last busy, saturating at 31 (idle)
+   * - distance[d]
+     - 3
+     - 7
+     - distance of slice d from a free slice, 7 for none
+   * - order, usable
+     - 56 + 8
+     - none
+     - order of every pair of slices by free entries and the test free[d] >= 8, both of the previous cycle
    * - decision[s]
      - 1 + 3 + 3 + 1
      - 0
@@ -501,33 +517,57 @@ The destination d of a request of source s is chosen as follows:
 * REMOTE_MASK[s] with one bit set: that slice.
 * otherwise a slice of the source, as follows.
 
-Every source holds a slice, match[s]. The sources are matched in index order: each keeps its slice while the slice
-is enabled, has eight free entries, is held by no head of another source and is matched by no lower source.
-Otherwise it takes the enabled slice with the most free entries among those with eight free entries that are
-held by no other head and matched by no lower source, then among those with eight free entries held by no other
-head, then among those with eight free entries held by no head ahead of its own head (see below), then among all
-enabled ones. A tie goes to the first such slice in the order s, s + 1, ..., s + 7 (modulo 8), and the own slice is
-a candidate when its bit is set. A source with REMOTE_MASK 0 holds its own slice.
+Every source holds a slice, match[s]. A source whose REMOTE_MASK is not 0 is busy in a cycle in which it has a
+surplus head or a surplus request arrives. A source is active in the 31 cycles that follow a busy cycle, whatever
+its mask is by then, and idle otherwise. The sources that hold one slice are ranked: first the active sources that pressed for a slice in the
+previous cycle (see below), then the other active sources, then the idle ones, each group in index order. A slice is
+usable by source s when REMOTE_MASK[s] enables it and it had eight free entries at the start of the previous cycle.
+
+A source keeps its slice while the slice is usable and no source of higher rank holds it. Otherwise it takes the
+most free slice of the first of these sets that is not empty:
+
+#. usable slices that no other source holds;
+#. usable slices that no other active source holds;
+#. for an active source only, the usable slices at a distance of at most k from a free slice (see below), for the
+   least k from 1 to 6 that gives any, so that a slice still at distance 0 counts as at 1; the source presses for
+   the slice it takes from this set;
+#. usable slices;
+#. enabled slices.
+
+The most free slice is the one with the most free entries at the start of the previous cycle. A tie goes to the
+first such slice in the order s, s + 1, ..., s + 7 (modulo 8), and the own slice is a candidate when its bit is set.
+A source with REMOTE_MASK 0 holds its own slice. Each source reads every source's match, press and activity of the
+previous cycle, so no chain runs through the eight sources.
+
+The distance of a slice is 0 when it had eight free entries at the start of the previous cycle and no active source
+holds it. A slice that had eight free entries and is held by an active source is one more than the least distance
+of the other usable slices of the highest ranked active source that holds it, when that distance is below 6. Every
+other slice is at distance 7, which stands for none. The distances are registered, computed each cycle from the
+previous cycle's distances and matches. A source that presses for a slice ranks first on it in the next cycle, so
+the source that held it moves to another of its usable slices, to a free one at distance 1 or, pressing in turn, to
+one a step nearer a free slice. A chain of presses thus ends on a free slice within six cycles while the matches
+and free counts stand still, and the active sources come to hold different slices whenever their masks let each of
+them hold a usable slice of its own.
 
 A request takes its source's slice when it becomes the head. A head keeps its slice while the slice is enabled,
 has eight free entries and is held by no head ahead of it. Heads at lower run positions stand ahead, and for a
 head without a position, or a source without a head, every positioned head and the unpositioned heads of lower
 sources. A head that does not keep its slice takes the slice that its source held in the cycle before.
 
-The choice is made one cycle ahead, from registers alone. In each cycle the allocator orders every pair of slices
-by the free counts of that cycle, which do not yet include its grants, and computes two destinations per source:
-one for the head and one for the request that replaces the head if it is granted (the second queue entry, or the
-arriving request when the queue holds one entry or none). Each source reads the lower sources' matches of the
-previous cycle, so that no chain runs through the eight sources, and the matches settle within eight cycles of a
-change of masks. Both destinations are registered in choice[s], and the next cycle takes one of them by whether
-the head moved. The arriving patch_id, the cycle's grants and the advance of next_seq enter neither. The order and
-the mask come from the same cycle (the copy of REMOTE_MASK beside the allocator), and the order is strict, so a
-mask write cannot select two destinations or none.
+The choice is made one cycle ahead, from registers alone. Each source computes two destinations: one for the head
+and one for the request that replaces the head if it is granted (the second queue entry, or the arriving request
+when the queue holds one entry or none). The head's test of eight free entries reads the free counts of the cycle,
+which do not yet include its grants. The matches read the order of every pair of slices and the eight-entry tests
+that were registered from the previous cycle's counts. Both destinations are registered in choice[s], and the next
+cycle takes one of them by whether the head moved. The arriving patch_id, the cycle's grants and the advance of
+next_seq enter neither. The order is strict, so a mask write cannot select two destinations or none.
 
-Because a match avoids the slices of the other heads and of lower matches, and a head keeps it, the heads present
-in a cycle hold different slices once the matches have settled, as long as their masks leave one free. This holds
-for a request that became the head only in the cycle before its run as well. Each source then sends its surplus
-to one slice while that slice keeps eight free entries, and a source's next batch
+A match ignores the heads, and a head keeps its slice until a head ahead takes it. The heads present in a cycle
+therefore hold different slices when each of them took its slice after the matches of the active sources had
+settled on different slices. A head that took its slice earlier can share it with a head that took it later, until
+the head behind moves to its source's slice, and a request that became the head in the cycle before its run is
+granted on its source's slice in that run whatever slices the later heads hold. Once the heads hold the matches,
+each source sends its surplus to one slice while that slice keeps eight free entries, and a source's next batch
 reaches that slice's crossbar output once its previous batch has left it, so unsplit patches run at their flit
 balance under every mask that lets the surplus spread (see Flit balance). A slice that falls below eight free
 entries loses the sources and heads that hold it to other slices with eight free entries, where there are any. A
@@ -563,44 +603,45 @@ loop. Its path through every stage starts at the register that records whether t
 credit, forms the run and counts the grants of each destination up to the run's end:
 
 .. list-table:: Grant loop at 909 ps, allocator placed alone with scan flip-flops at SS, wires estimated from
-   placement, on the loop logic that the present allocator keeps
+   placement
    :header-rows: 1
 
    * - stage
      - logic
      - delay (ps)
    * - head moved
-     - clock to output and a placement buffer
-     - 154.4
+     - clock to output, an inverter and a placement buffer
+     - 175.8
    * - choice and credit
      - select between the two registered choices, AND with the flag of position 0 or of later positions, OR over
        the eight destinations
-     - 164.5
+     - 143.6
    * - run
      - credited and closing heads at each position, prefix over eight positions
-     - 183.2
+     - 248.9
    * - run's end
      - granted positions and the one-hot end of the run
-     - 126.6
+     - 130.8
    * - grant count
      - end of the run selects the count of earlier choices for each destination
-     - 151.7
+     - 73.3
    * - reset
      - synchronous reset of the count register
-     - 22.5
+     - 46.0
    * - total
-     - arrival at the count register, against 853.6 ps required
-     - 802.9
+     - arrival at the count register, against 858.3 ps required
+     - 818.5
 
-The path ends with 50.7 ps of slack. The other loop registers close with 48.4 ps (the request queues' counts),
-50.5 ps (the positions), 59.9 ps (next_seq) and 89.8 ps (the credit flags). The high part of next_seq steps by a
-select between the register and its increment, which are both ready before the run ends, so no carry runs through
-the loop. The destination choice lies outside the loop, and reads its own copy of the selected choice and its own
-eight-entry test of the free counts, so that it adds no load to the loop's registers. The request inputs, with
-40% of the period outside (363.6 ps), reach that choice only through the remote bit. Placed in the spine of the
-top, the loop has less margin than alone, because its eight sources and their registers spread over a wider
-region: after the tree's repair in run 10 the loop ends at -16.1 ps and the choice at -21.2 ps, with placement
-parasitics at SS (runs, Allocator grant loop).
+The path ends with 39.9 ps of slack. The other loop registers close with 38.1 ps (the request queues' counts),
+59.0 ps (the positions), 67.5 ps (next_seq) and 58.4 ps (the credit flags). Placed alone, the loop's slack moves
+by about 20 ps from one synthesis to the next as the placer spreads the same logic differently. The high part of
+next_seq steps by a select between the register and its increment, which are both ready before the run ends, so
+no carry runs through the loop. The destination choice lies outside the loop. The matches read only their own
+registers, the registered order of the slices and their registered eight-entry tests, so they close with 111.4 ps
+alone, and the heads' choice reads its own copy of the selected choice, closing with 95.9 ps. The request inputs,
+with 40% of the period outside (363.6 ps), reach the choice only through the remote bit. Placed in the spine of the
+top, the loop has less margin than alone, because its eight sources and their registers spread over a wider region
+(runs, Allocator grant loop).
 
 ``tok_gnt_valid`` rises three cycles after the request's ``tok_req_valid`` at the earliest: the request is
 written into its queue in its own cycle, decided in the next one and has its token computed in the one after that.
@@ -1206,7 +1247,8 @@ Resets
 with an asynchronous reset, so every flop is reset synchronously by an active-high ``rst`` derived from the
 registered reset. The exceptions are the synchronizer flops, SRAM data path registers (whose use is qualified by
 reset valid bits), ``twr_l2r_stage``, which has no reset at all, the allocator's match registers, which take their
-value from the cleared masks one edge after those reset, and in the handshakes the two acknowledge toggles and the
+value from the cleared masks one edge after those reset, the allocator's registered order and eight-entry tests,
+which are loaded from the free counts on every edge, and in the handshakes the two acknowledge toggles and the
 status snapshot (see Clocks and clock-domain crossings). A clock gate opens while its domain is in reset, so gated
 flops see the reset too.
 
@@ -1995,7 +2037,10 @@ read, and a stuck-at-0 on bit 5 of address 17 in every instance under ``+sram_st
        presenting its next patch in the cycle after the last flit of the previous one, under all-ones masks and
        {s, s + 1, s + 3} at N = 4 and N = 28, at 1000 accepted on every sending slice. Seven single-batch patches
        that wait four cycles as heads at positions 1 to 7, with slices 0, 6 and 7 at 59, 30 and 58 free entries,
-       and their late position 0, granted in one cycle to eight different slices.
+       and their late position 0, granted in one cycle to eight different slices. Unsplit patches at N = 28 and
+       N = 4 dealt in turn by clusters 1, 3 and 5 under the masks {3, 6}, {3, 5} and {5}, and by all eight clusters
+       under the masks 0x38, 0x16, 0x22, 0x15, 0x48, 0x20, 0x60 and 0x90, whose spread needs a lower source to
+       leave a slice for another of its own, at 1000 accepted on every sending slice.
    * - ``+test=ingress``
      - both ingress streams at one slice: slice 1 pinned to slice 2 at CAPACITY 0 with cluster 1 offering a flit
        every second cycle while slice 2's local batches fill the other cycles, and the split permutation with
@@ -2030,7 +2075,10 @@ read, and a stuck-at-0 on bit 5 of address 17 in every instance under ``+sram_st
        gaps inside batches, reuse of every slot, four sources into one slice with random odd batches, every
        window slot of every slice filled twice with the cluster links out stalled
    * - ``+test=random``
-     - random configurations, sources, patch sizes, gaps and back-pressure, checked against the reference model
+     - random configurations, sources, patch sizes, gaps and back-pressure, checked against the reference model.
+       Then 64 random settings, each from both resets, of two to eight clusters dealing unsplit patches of
+       N = 28 in turn under masks of one to five random bits on every slice, drawn where every set of sending
+       clusters enables at least as many slices as it has members, at 1000 accepted on every sending slice
 
 Protocol models
 ---------------

@@ -222,11 +222,10 @@ begin
   return n;
 end;
 
--- destination of the head at position k of a run, below being the choice at
--- position 0 when k = 1. with both slices enabled, position 0 takes held, the
--- slice that its source holds, which depends on earlier cycles and so may be
--- either, and position 1 the one that position 0 left.
-function destination(s: slice_t; remote: boolean; k: 0..SLICES-1; below: slice_t; held: slice_t): slice_t;
+-- destination of the head at position k of a run. with both slices enabled,
+-- the slices that the heads hold depend on earlier cycles, so position 0 takes
+-- held and position 1 second, each either slice, the same one included.
+function destination(s: slice_t; remote: boolean; k: 0..SLICES-1; held: slice_t; second: slice_t): slice_t;
 var d: slice_t;
 begin
   if !remote | enabled_count(s) = 0 then
@@ -243,16 +242,11 @@ begin
   if k = 0 then
     return held;
   end;
-  for x: slice_t do
-    if x != below then
-      d := x;
-    end;
-  end;
-  return d;
+  return second;
 end;
 
 -- the first n positions of this cycle's run can all be granted
-function run_ready(n: run_t; held: slice_t): boolean;
+function run_ready(n: run_t; held: slice_t; second: slice_t): boolean;
 var s: slice_t;
 var taken: array[slice_t] of 0..SLICES;
 var d: slice_t;
@@ -279,11 +273,7 @@ begin
           end;
         end;
       end;
-      if k = 0 then
-        d := destination(s, requests[s][0].remote, k, s, held);
-      else
-        d := destination(s, requests[s][0].remote, k, d, held);
-      end;
+      d := destination(s, requests[s][0].remote, k, held, second);
       if free[d] <= taken[d] then
         return false;
       end;
@@ -473,9 +463,9 @@ end;
 
 -- allocator grants the run of heads that continues api order from next_seq,
 -- at most one per source, destinations and free entries counted in run order
-ruleset n: run_t; held: slice_t do
+ruleset n: run_t; held: slice_t; second: slice_t do
   rule "grant"
-    run_ready(n, held) & (n < SLICES -> !run_ready(n + 1, held))
+    run_ready(n, held, second) & (n < SLICES -> !run_ready(n + 1, held, second))
   ==>
   var source: array[0..SLICES-1] of slice_t;
   var dest: array[0..SLICES-1] of slice_t;
@@ -483,11 +473,7 @@ ruleset n: run_t; held: slice_t do
     for k: 0..SLICES-1 do
       if k < n then
         source[k] := holder_of(next_seq + k);
-        if k = 0 then
-          dest[k] := destination(source[k], requests[source[k]][0].remote, k, source[k], held);
-        else
-          dest[k] := destination(source[k], requests[source[k]][0].remote, k, dest[k - 1], held);
-        end;
+        dest[k] := destination(source[k], requests[source[k]][0].remote, k, held, second);
       else
         undefine source[k];
         undefine dest[k];

@@ -173,11 +173,10 @@ begin
   return n;
 end;
 
--- destination of the head at position k of a run, below being the choice at
--- position 0 when k = 1. with both slices enabled, position 0 takes held, the
--- slice that its source holds, which depends on earlier cycles and so may be
--- either, and position 1 the one that position 0 left.
-function destination(s: slice_t; remote: boolean; k: 0..SLICES-1; below: slice_t; held: slice_t): slice_t;
+-- destination of the head at position k of a run. with both slices enabled,
+-- the slices that the heads hold depend on earlier cycles, so position 0 takes
+-- held and position 1 second, each either slice, the same one included.
+function destination(s: slice_t; remote: boolean; k: 0..SLICES-1; held: slice_t; second: slice_t): slice_t;
 var d: slice_t;
 begin
   if !remote | enabled_count(s) = 0 then
@@ -194,12 +193,7 @@ begin
   if k = 0 then
     return held;
   end;
-  for x: slice_t do
-    if x != below then
-      d := x;
-    end;
-  end;
-  return d;
+  return second;
 end;
 
 function all_done(): boolean;
@@ -379,14 +373,14 @@ end;
 ruleset s: slice_t; i: place_t; held: slice_t do
   rule "grant"
     i < pending[s]
-    & free[destination(s, requests[s][i].remote, 0, s, held)] > 0
+    & free[destination(s, requests[s][i].remote, 0, held, held)] > 0
     & forall j: place_t do
-        j < i -> destination(s, requests[s][j].remote, 0, s, held)
-                   != destination(s, requests[s][i].remote, 0, s, held)
+        j < i -> destination(s, requests[s][j].remote, 0, held, held)
+                   != destination(s, requests[s][i].remote, 0, held, held)
       end
   ==>
   begin
-    grant(s, i, destination(s, requests[s][i].remote, 0, s, held));
+    grant(s, i, destination(s, requests[s][i].remote, 0, held, held));
   end;
 end;
 

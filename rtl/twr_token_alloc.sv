@@ -82,19 +82,22 @@ module twr_token_alloc #(
     end
   end
 
-  // order of each pair of destinations by free entries at the start of the cycle
-  // For e below d, lead[16*d + 2*e +: 2] is {free[e] > free[d], free[e] >= free[d]}. A tie goes to the
+  // order of each pair of destinations by free entries at the start of the previous cycle
+  // For e below d, lead_q[16*d + 2*e +: 2] is {free[e] > free[d], free[e] >= free[d]}. A tie goes to the
   // destination nearest after the source, so e goes first on the upper bit when the source lies in (e, d]
-  // and on the lower bit otherwise.
-  logic [127:0] lead;
+  // and on the lower bit otherwise. The matches read this order and eight_free_q a cycle late, which keeps the
+  // count's subtraction out of their path.
+  logic [127:0] lead_q;
+  logic [7:0]   eight_free_q;
 
-  always_comb begin
-    lead = '0;
+  always_ff @(posedge clk) begin
+    lead_q <= '0;
     for (int d = 1; d < 8; d++) begin
       for (int e = 0; e < d; e++) begin
-        lead[16*d + 2*e +: 2] = {free_now[e] > free_now[d], free_now[e] >= free_now[d]};
+        lead_q[16*d + 2*e +: 2] <= {free_now[e] > free_now[d], free_now[e] >= free_now[d]};
       end
     end
+    eight_free_q <= eight_free;
   end
 
   // the most free destination of a set, for one source
@@ -128,12 +131,11 @@ module twr_token_alloc #(
 
   // slices held by the heads
   // held[s] is the destination of the head of source s in this cycle, or none without a head. claimed[m]
-  // gathers the heads at positions 0 to m - 1, other[s] the heads of the other sources, and unplaced_earlier[s]
-  // the heads of lower sources that have no position. The heads at lower positions are granted in this cycle,
-  // before the free counts show it, or stand ahead in the next run.
+  // gathers the heads at positions 0 to m - 1, and unplaced_earlier[s] the heads of lower sources that have no
+  // position. The heads at lower positions are granted in this cycle, before the free counts show it, or stand
+  // ahead in the next run.
   logic [7:0] held [8];
   logic [7:0] claimed [9];
-  logic [7:0] other [8];
   logic [7:0] unplaced_earlier [8];
 
   always_comb begin
@@ -145,54 +147,148 @@ module twr_token_alloc #(
       end
     end
     for (int s = 0; s < 8; s++) begin
-      other[s] = 8'd0;
       unplaced_earlier[s] = 8'd0;
-      for (int t = 0; t < 8; t++) begin
-        if (t != s) begin
-          other[s] = other[s] | held[t];
-        end
-        if (t < s) begin
-          unplaced_earlier[s] = unplaced_earlier[s] | (held[t] & {8{place[t] == 8'd0}});
-        end
+      for (int t = 0; t < s; t++) begin
+        unplaced_earlier[s] = unplaced_earlier[s] | (held[t] & {8{place[t] == 8'd0}});
       end
     end
   end
 
-  // slice held by each source, matched in source order
-  // A source keeps its slice while the slice is enabled, has eight free entries, and no other head and no lower
-  // source holds it. Otherwise it takes the most free such slice, then the most free slice with eight free
-  // entries that no other head holds, then one that no head ahead of its own holds, then any enabled one. Each
-  // source reads the lower sources' matches of the last cycle, so no chain runs through the eight sources. It has
-  // no reset, since the cleared masks settle it in one cycle.
+  // active sources
+  // A source with an enabled mask is active from a surplus request until 31 cycles after its last surplus head.
+  // Only active sources own their slices, so an idle source never keeps a slice from a sending one.
+  logic [7:0] busy;
+  logic [4:0] quiet_q [8];
+  logic [7:0] active;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      if (rst) begin
+        quiet_q[s] <= 5'd31;
+      end else if (busy[s]) begin
+        quiet_q[s] <= 5'd0;
+      end else if (quiet_q[s] != 5'd31) begin
+        quiet_q[s] <= quiet_q[s] + 5'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      active[s] = quiet_q[s] != 5'd31;
+    end
+  end
+
+  // slice held by each source
+  // A source keeps its slice while the slice is enabled and has eight free entries and no source of higher rank
+  // holds it. An active source that pressed for its slice in the cycle before ranks first, then active sources in
+  // index order, and an idle source ranks below every active one. Otherwise the source takes the most free slice
+  // with eight free entries that no other source holds, then one that no other active source holds, then, if it
+  // is active, one held by an active source that can move on to a free slice (it presses for it), then one that no
+  // head ahead of its own holds, then any enabled one. The matches of the previous cycle are read, so no chain
+  // runs through the eight sources. It has no reset, since the cleared masks settle it in one cycle.
   logic [7:0] ahead [8];
   logic [7:0] match [8];
   logic [7:0] match_q [8];
+  logic [7:0] press;
+  logic [7:0] press_q;
+  logic [7:0] outranked [8];
+  logic [7:0] matched_other [8];
+  logic [7:0] owned_other [8];
+  logic [7:0] owned;
 
   always_comb begin
-    logic [7:0] matched;
+    owned = 8'd0;
+    for (int s = 0; s < 8; s++) begin
+      outranked[s] = 8'd0;
+      matched_other[s] = 8'd0;
+      owned_other[s] = 8'd0;
+      for (int t = 0; t < 8; t++) begin
+        if (t != s) begin
+          if (active[s] ? (active[t] & (press_q[t] ? (!press_q[s] | t < s) : (!press_q[s] & t < s)))
+                        : (active[t] | t < s)) begin
+            outranked[s] = outranked[s] | match_q[t];
+          end
+          matched_other[s] = matched_other[s] | match_q[t];
+          owned_other[s] = owned_other[s] | (match_q[t] & {8{active[t]}});
+        end
+      end
+      owned = owned | (match_q[s] & {8{active[s]}});
+    end
+  end
 
-    matched = 8'd0;
+  // distance of each slice from a free slice, along sources that can move to another of their slices
+  // A slice with eight free entries that no active source holds is at 0. A held slice is one more than the
+  // nearest other slice of the source that ranks first on it, up to 6, and has no distance beyond that. near_q[d]
+  // holds the distance as a thermometer code, bit k set for a distance of k or less. The distances settle a cycle
+  // after the matches, so a source presses only along a path that leads to a free slice.
+  logic [6:0] near_q [8];
+  logic [5:0] exit_near [8];
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      logic [7:0] others;
+
+      others = remote_mask_q[8*s +: 8] & eight_free_q & ~match_q[s];
+      exit_near[s] = 6'd0;
+      for (int d = 0; d < 8; d++) begin
+        exit_near[s] = exit_near[s] | (near_q[d][5:0] & {6{others[d]}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < 8; d++) begin
+      logic [6:0] near;
+
+      near = {7{eight_free_q[d] & !owned[d]}};
+      for (int s = 0; s < 8; s++) begin
+        if (eight_free_q[d] && active[s] && match_q[s][d] && !outranked[s][d]) begin
+          near[6:1] = near[6:1] | exit_near[s];
+        end
+      end
+      near_q[d] <= rst ? 7'd0 : near;
+    end
+  end
+
+  always_comb begin
     for (int s = 0; s < 8; s++) begin
       logic [7:0] mask;
-      logic [7:0] unheld;
-      logic [7:0] open;
-      logic [7:0] behind;
+      logic [7:0] usable;
+      logic [7:0] unmatched;
+      logic [7:0] unowned;
+      logic [7:0] nearest;
+      logic       keep;
 
       mask = remote_mask_q[8*s +: 8];
-      unheld = mask & eight_free & ~other[s];
-      open = unheld & ~matched;
-      behind = mask & eight_free & ~ahead[s];
+      usable = mask & eight_free_q;
+      unmatched = usable & ~matched_other[s];
+      unowned = usable & ~owned_other[s];
+      nearest = 8'd0;
+      for (int k = 6; k >= 1; k--) begin
+        logic [7:0] level;
+
+        for (int d = 0; d < 8; d++) begin
+          level[d] = usable[d] & near_q[d][k];
+        end
+        if (level != 8'd0) begin
+          nearest = level;
+        end
+      end
+      nearest = nearest & {8{active[s]}};
+      keep = (match_q[s] & usable & ~outranked[s]) != 8'd0;
       match[s] = (mask == 8'd0) ? 8'(1 << s)
-               : ((match_q[s] & open) != 8'd0) ? match_q[s]
-               : most_free((open != 8'd0) ? open : (unheld != 8'd0) ? unheld : (behind != 8'd0) ? behind : mask,
-                           lead, s);
-      matched = matched | match_q[s];
+               : keep ? match_q[s]
+               : most_free((unmatched != 8'd0) ? unmatched : (unowned != 8'd0) ? unowned
+                           : (nearest != 8'd0) ? nearest : (usable != 8'd0) ? usable : mask, lead_q, s);
+      press[s] = (mask != 8'd0) & !keep & (unowned == 8'd0) & (nearest != 8'd0);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
       match_q[s] <= match[s];
+      press_q[s] <= !rst & press[s];
     end
   end
 
@@ -228,6 +324,7 @@ module twr_token_alloc #(
     assign candidate_remote = (count_q[2:1] != 2'd0) ? second[18] : arrival[18];
     assign candidate_valid = (count_q[2:1] != 2'd0) | req_valid[s];
     assign head_free = !head_valid | granted[s];
+    assign busy[s] = (remote_mask_q[8*s +: 8] != 8'd0) & ((head_valid & head[18]) | (req_valid[s] & req_remote[s]));
 
     always_ff @(posedge clk) begin
       if (rst) begin

@@ -238,3 +238,65 @@ placement parasitics and propagated clocks at SS, the allocator's register group
 
 The loop is within 16.1 ps of closing, against -34.0 ps for run 9's whole top after its tree. The choice for the
 request that replaces a head now reads the held slices of the other heads, and misses by 21.2 ps.
+
+Matches that press for a slice
+------------------------------
+
+The held-slice rule matched the sources in index order, and a source left its slice only when the slice fell
+below eight free entries, left its mask, was matched by a lower source or was held by another source's head. A
+source whose own head always waits for its turn kept its slice for good, and a higher source that needed that
+slice could only press through its own head, which took the higher source's match only when its request arrived,
+by which time the match had returned to a slice that no lower source held. The match therefore found no spread
+that needed a lower source to give up its slice for another of its own. Clusters 1, 3 and 5 with the masks
+{3, 6}, {3, 5} and {5} (case C) settled on slices 3, 5 and 5, and each ran at 500.
+
+Each source is now active for 31 cycles after its last surplus request or head, and ranks on a slice behind a
+source that pressed for it in the cycle before and behind lower active sources, idle sources last. A source that
+finds every usable slice taken by active sources presses for the one nearest a free slice, along sources that can
+each move to another of their slices. Each slice's distance is registered and computed from the previous cycle's,
+so a chain of presses moves one source a cycle and ends at a free slice. The matches no longer read the heads, and
+read the order of the slices by free entries and the eight-entry tests a cycle late (specification, Token
+allocator, Grant).
+
+Accepted flits per kcycle, least over the sending clusters, CAPACITY 0, each sending cluster presenting its next
+patch in the cycle after the last flit of the previous one (``+test=local``, ``spread_cases``; ``+test=random``,
+``spread_sweep``):
+
+=========================================  ===================================  =====  ===========  =======
+clusters, dealt in this order              REMOTE_MASK                          N      acbb9fb      after
+=========================================  ===================================  =====  ===========  =======
+1, 3, 5                                    {3, 6}, {3, 5}, {5} on 1, 3, 5       28     500          1000
+3, 5, 1                                    the same                             28     500          1000
+5, 1, 3                                    the same                             4      500          1000
+0 to 7                                     0x38 0x16 0x22 0x15 0x48 0x20 0x60   28     500          1000
+                                           0x90
+0 to 7                                     the same                             4      500          1000
+64 random settings, 2 to 8 clusters        1 to 5 random bits, spreadable       28     2 below 980  none
+=========================================  ===================================  =====  ===========  =======
+
+In scratch copies of the bench, 180 further random spreadable settings at N = 28 and 50 at N = 4 all ran at
+1000 on every sending cluster with this RTL, where 4 of 60 drawn the same way ran at 498 or 499 on acbb9fb. The
+bench's dealt, waiting-head and mask-spread cases stay at 1000 and on eight slices.
+
+The allocator alone in the scratch flow above (scan flip-flops, SS, placement parasitics), slack in ps. The
+first version read the current free counts and kept the tier of slices that no head ahead holds; the second
+dropped that tier, the third read the order and eight-entry tests a cycle late, and the fourth holds the
+distances as thermometer codes, so that a distance is an OR over the source's slices instead of a minimum:
+
+=====================================  ========  ========  ========  ========  ========
+path                                   c6176f0   first     second    third     fourth
+=====================================  ========  ========  ========  ========  ========
+cells                                  17,095    20,238    19,919    19,484    19,899
+loop, to the grant count               +47.5     +14.1     +51.0     +61.2     +39.9
+loop, to the positions                 +42.4     +10.6     +54.1     +69.0     +59.0
+loop, to the request counts            +54.2     +3.7      +37.6     +48.6     +38.1
+loop, to next_seq                      +74.7     +19.8     +55.6     +53.3     +67.5
+registers to the head's choice         +100.3    +92.1     +42.5     +57.6     +95.9
+registers to the replacing choice      +40.4     -5.7      -13.2     +73.6     +105.2
+registers to the match                 +45.1     -0.2      -4.2      +79.8     +111.4
+worst                                  +40.4     -5.7      -13.2     +45.9     +38.1
+=====================================  ========  ========  ========  ========  ========
+
+The fourth is the RTL. The first lost the loop too, because the pass-over of the heads ahead hung the match on the
+registers that the loop reads. With the order registered, the count's subtraction and comparisons left the match's
+path, and the worst path of the third was the distance update itself.

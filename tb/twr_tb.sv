@@ -2285,33 +2285,43 @@ module twr_tb;
   endtask
 
   // the allocator's destination rule as the bench works it out, one step a clk cycle: free entries as the allocator
-  // counts them, the masks, the slice each source holds, and the request queues of a run with each head's slice and
-  // run position, FAR when it is 8 or more patch ids ahead of next_seq, or NO_HEAD. A source without a head keeps in
-  // choice the slice that a request becoming its head would take. It is a class because Verilator inlines a module
-  // function at every call site.
+  // counts them and as it ordered them in the cycle before, the masks, each source's slice, press and quiet count,
+  // each slice's distance, and the request queues of a run with each head's slice and run position, FAR when it is
+  // 8 or more patch ids ahead of next_seq, or NO_HEAD. A source without a head keeps in choice the slice that a
+  // request becoming its head would take. It is a class because Verilator inlines a module function at every call
+  // site.
   class destination_rule;
     localparam int NO_HEAD = -2;
     localparam int FAR = -1;
+    localparam int IDLE = 31;
+    localparam int NONE = 7;
     localparam int SETTLE_CYCLES = 2 * SLICES;
     int free[SLICES];
+    int ordered[SLICES];
     logic [7:0] mask[SLICES];
     int match[SLICES];
+    bit press[SLICES];
+    int quiet[SLICES];
+    int distance[SLICES];
     int place[SLICES];
     int choice[SLICES];
     logic [15:0] queue[SLICES][$];
+    logic [15:0] arriving[SLICES][$];
     logic [15:0] next_seq;
     int destination[logic [15:0]];
     int least;
     int head_moves;
-    int low_moves;
-    int tier_moves[4];
+    int outranked_moves;
+    int presses;
+    int set_moves[5];
     int empty_waits;
 
     function new();
       least = WINDOW_DEPTH;
       head_moves = 0;
-      low_moves = 0;
-      tier_moves = '{default: 0};
+      outranked_moves = 0;
+      presses = 0;
+      set_moves = '{default: 0};
       empty_waits = 0;
       reset();
     endfunction
@@ -2319,11 +2329,16 @@ module twr_tb;
     function void reset();
       for (int s = 0; s < SLICES; s++) begin
         free[s] = WINDOW_DEPTH;
+        ordered[s] = WINDOW_DEPTH;
         mask[s] = 8'h00;
         match[s] = s;
+        press[s] = 1'b0;
+        quiet[s] = IDLE;
+        distance[s] = NONE;
         place[s] = NO_HEAD;
         choice[s] = s;
         queue[s].delete();
+        arriving[s].delete();
       end
     endfunction
 
@@ -2333,7 +2348,7 @@ module twr_tb;
       best = -1;
       for (int i = 0; i < SLICES; i++) begin
         d = (source + i) % SLICES;
-        if (set[d] && (best < 0 || free[d] > free[best])) best = d;
+        if (set[d] && (best < 0 || ordered[d] > ordered[best])) best = d;
       end
       return best;
     endfunction
@@ -2353,9 +2368,33 @@ module twr_tb;
       if (free[slice] < least) least = free[slice];
     endfunction
 
+    // a surplus request that reaches the allocator in the next step
+    function void arrive(int source, logic [15:0] id);
+      arriving[source].push_back(id);
+    endfunction
+
     function bit waiting();
-      for (int s = 0; s < SLICES; s++) if (queue[s].size() != 0) return 1'b1;
+      for (int s = 0; s < SLICES; s++) if (queue[s].size() != 0 || arriving[s].size() != 0) return 1'b1;
       return 1'b0;
+    endfunction
+
+    function bit active(int source);
+      return mask[source] != 8'h00 && quiet[source] != IDLE;
+    endfunction
+
+    // pressing active sources, then other active ones, then idle ones, each in index order
+    function bit outranks(int higher, int lower);
+      int rank_higher;
+      int rank_lower;
+      rank_higher = active(higher) ? (press[higher] ? 0 : 1) : 2;
+      rank_lower = active(lower) ? (press[lower] ? 0 : 1) : 2;
+      return rank_higher < rank_lower || (rank_higher == rank_lower && higher < lower);
+    endfunction
+
+    function logic [7:0] usable(int source);
+      logic [7:0] eight;
+      for (int d = 0; d < SLICES; d++) eight[d] = ordered[d] >= 8;
+      return mask[source] & eight;
     endfunction
 
     // slices held by the heads ahead of a source's head
@@ -2373,47 +2412,75 @@ module twr_tb;
       return ahead;
     endfunction
 
-    // a source's slice in the next cycle
-    function int next_match(int source);
-      logic [7:0] eight;
-      logic [7:0] heads;
-      logic [7:0] lower;
-      logic [7:0] unheld;
+    // a source's slice in the next cycle and whether it presses for it
+    function int next_match(int source, output bit pressing);
       logic [7:0] open;
-      logic [7:0] behind;
-      logic [7:0] tiers[4];
-      int tier;
+      logic [7:0] held;
+      logic [7:0] owned;
+      logic [7:0] nearest;
+      logic [7:0] sets[5];
       int current;
+      int closest;
+      int set;
       int slice;
+      bit outranked;
+      pressing = 1'b0;
       current = match[source];
       if (mask[source] == 8'h00) return source;
-      eight = 8'h00;
-      heads = 8'h00;
-      lower = 8'h00;
-      for (int s = 0; s < SLICES; s++) begin
-        eight[s] = free[s] >= 8;
-        if (s < source) lower[match[s]] = 1'b1;
-        if (s != source && place[s] != NO_HEAD) heads[choice[s]] = 1'b1;
+      open = usable(source);
+      held = 8'h00;
+      owned = 8'h00;
+      outranked = 1'b0;
+      for (int t = 0; t < SLICES; t++) begin
+        if (t == source) continue;
+        held[match[t]] = 1'b1;
+        if (active(t)) owned[match[t]] = 1'b1;
+        if (match[t] == current && outranks(t, source)) outranked = 1'b1;
       end
-      unheld = mask[source] & eight & ~heads;
-      open = unheld & ~lower;
-      behind = mask[source] & eight & ~heads_ahead(source);
-      if (open[current]) return current;
+      if (open[current] && !outranked) return current;
 
-      // most free slice of the first tier that is not empty
-      tiers = '{open, unheld, behind, mask[source]};
-      tier = 0;
-      while (tiers[tier] == 8'h00) tier++;
-      slice = most_free(tiers[tier], source);
-      if (slice != current) tier_moves[tier]++;
-      if (mask[source][current] && !heads[current] && !lower[current] && slice != current) low_moves++;
+      // usable slices at the least distance from 1 to 6, for an active source
+      nearest = 8'h00;
+      closest = NONE;
+      for (int d = 0; d < SLICES; d++)
+        if (open[d] && distance[d] >= 1 && distance[d] < closest) closest = distance[d];
+      if (active(source) && closest < NONE)
+        for (int d = 0; d < SLICES; d++) nearest[d] = open[d] && distance[d] == closest;
+
+      // most free slice of the first set that is not empty
+      sets = '{open & ~held, open & ~owned, nearest, open, mask[source]};
+      set = 0;
+      while (sets[set] == 8'h00) set++;
+      slice = most_free(sets[set], source);
+      pressing = set == 2;
+      if (slice != current) set_moves[set]++;
+      if (open[current] && slice != current) outranked_moves++;
       return slice;
+    endfunction
+
+    // a slice's distance in the next cycle
+    function int next_distance(int slice);
+      int first;
+      int nearest;
+      logic [7:0] others;
+      if (ordered[slice] < 8) return NONE;
+      first = -1;
+      for (int t = 0; t < SLICES; t++)
+        if (active(t) && match[t] == slice && (first < 0 || outranks(t, first))) first = t;
+      if (first < 0) return 0;
+      others = usable(first);
+      others[slice] = 1'b0;
+      nearest = NONE;
+      for (int d = 0; d < SLICES; d++) if (others[d] && distance[d] < nearest) nearest = distance[d];
+      return (nearest < 6) ? nearest + 1 : NONE;
     endfunction
 
     // one clk cycle of the allocator
     function void step();
       int source_slices[SLICES];
       int head_slices[SLICES];
+      int distances[SLICES];
+      bit pressing[SLICES];
       logic [7:0] granted;
       logic [7:0] ahead;
       int source;
@@ -2429,8 +2496,12 @@ module twr_tb;
         granted[source] = 1'b1;
       end
 
-      // next slices of the sources and heads
-      for (int s = 0; s < SLICES; s++) source_slices[s] = next_match(s);
+      // next slices of the sources and heads, and the distances
+      for (int s = 0; s < SLICES; s++) begin
+        source_slices[s] = next_match(s, pressing[s]);
+        if (pressing[s]) presses++;
+      end
+      for (int d = 0; d < SLICES; d++) distances[d] = next_distance(d);
       for (int s = 0; s < SLICES; s++) begin
         slice = choice[s];
         ahead = heads_ahead(s);
@@ -2441,6 +2512,14 @@ module twr_tb;
         end
       end
 
+      // quiet counts, from a surplus head or an arriving request
+      for (int s = 0; s < SLICES; s++) begin
+        if (mask[s] != 8'h00 && (queue[s].size() != 0 || arriving[s].size() != 0)) quiet[s] = 0;
+        else if (quiet[s] != IDLE) quiet[s]++;
+      end
+
+      // order of this cycle's free entries, then its grants
+      ordered = free;
       for (int s = 0; s < SLICES; s++) begin
         if (!granted[s]) continue;
         slice = choice[s];
@@ -2448,35 +2527,54 @@ module twr_tb;
         take(slice);
         next_seq++;
       end
+      for (int s = 0; s < SLICES; s++) while (arriving[s].size() != 0) queue[s].push_back(arriving[s].pop_front());
       match = source_slices;
+      press = pressing;
+      distance = distances;
       choice = head_slices;
       place_heads();
     endfunction
 
-    // steps until the slices hold, in fewer cycles than the bench leaves for it
-    function bit settle();
+    // steps until a step changes nothing, which includes every source idle, and returns the steps or -1
+    function int settle(int limit);
       int last_match[SLICES];
       int last_choice[SLICES];
+      int last_distance[SLICES];
+      bit last_press[SLICES];
+      int last_quiet[SLICES];
+      int last_ordered[SLICES];
       bit still;
-      for (int n = 0; n < SETTLE_CYCLES; n++) begin
+      for (int n = 1; n <= limit; n++) begin
         last_match = match;
         last_choice = choice;
+        last_distance = distance;
+        last_press = press;
+        last_quiet = quiet;
+        last_ordered = ordered;
         step();
-        still = 1'b1;
-        for (int s = 0; s < SLICES; s++) if (match[s] != last_match[s] || choice[s] != last_choice[s]) still = 1'b0;
-        if (still) return 1'b1;
+        still = !waiting();
+        for (int s = 0; s < SLICES; s++)
+          if (match[s] != last_match[s] || choice[s] != last_choice[s] || distance[s] != last_distance[s] ||
+              press[s] != last_press[s] || quiet[s] != last_quiet[s] || ordered[s] != last_ordered[s])
+            still = 1'b0;
+        if (still) return n;
       end
-      return 1'b0;
+      return -1;
     endfunction
 
-    // steps until every queued head is granted
-    function bit grant_run();
-      for (int n = 0; n < SETTLE_CYCLES && waiting(); n++) step();
-      return !waiting();
+    // steps until every queued head is granted, and returns the steps or -1
+    function int grant_run();
+      for (int n = 0; n <= SETTLE_CYCLES; n++) begin
+        if (!waiting()) return n;
+        step();
+      end
+      return -1;
     endfunction
   endclass
 
   localparam int LATE = 40;
+  localparam int RUN_CYCLES = LATE + 80;
+  localparam int OVERLAP_CYCLES = LATE + 24;
 
   // masks written one source at a time, each settled in the rule before the next
   task automatic write_masks(destination_rule rule, logic [7:0] masks[SLICES]);
@@ -2484,23 +2582,26 @@ module twr_tb;
       write_slice_config(s, masks[s], 16'd0);
       settle_config();
       rule.mask[s] = masks[s];
-      if (!rule.settle()) fail($sformatf("destination runs: the slices do not settle after the mask of slice %0d", s));
+      if (rule.settle(rule.SETTLE_CYCLES) < 0)
+        fail($sformatf("destination runs: the slices do not settle after the mask of slice %0d", s));
     end
   endtask
 
   // runs of single-batch surplus patches whose heads wait in their queues, every link out stalled so that the free
   // counts move only with the grants. Batches of four flits or more keep their entries, because a stalled link out
-  // lets at most three flits be read. The patch at offset 0 comes late, after the waiting heads have settled, and
-  // takes the slice that its source holds then. A split run leaves offset hole to the second patch of a source in the
-  // first part, and every other one offset hole + 1 as well to that of another, which puts one or two heads 8 or more
-  // patch ids ahead, without a position until the first part is granted. The last setting first fills slices 0 to 3
-  // to nine free entries through one-bit masks and then opens every mask to slices 0 to 5, so that its runs start
-  // with four sources on slices about to fall below eight free entries and two empty slices beside them. Its later
-  // runs leave the eight sources only slices 4 and 5 with eight free entries, so that most sources share them with
-  // lower matches or other heads. After ten runs each source gets its own mix of slices 0 to 3 (below eight free
-  // entries), 4 and 5, and the untouched 6 and 7, so that heads wait at later positions on slices below eight, the
-  // late patch passes over the unpositioned heads of lower sources, and a slice matched by a lower source goes before
-  // a freer one that a head behind holds.
+  // lets at most three flits be read. The first patch of every source but one is taken in one cycle, so that their
+  // requests reach the allocator together, and the patch at offset 0 comes LATE cycles later and takes the slice
+  // that its source holds then. A split run leaves offset hole to the second patch of a source in the first part,
+  // and every other one offset hole + 1 as well to that of another, which puts one or two heads 8 or more patch ids
+  // ahead, without a position until the first part is granted. The rule steps every cycle from one run's first
+  // requests to the next run's, which come 64 to 79 cycles later while the sources of the last run fall idle. Only
+  // before a mask write does a run wait until every source is idle and the slices hold. The last setting first fills
+  // slices 0 to 3 to nine free entries through one-bit masks and then opens every mask to slices 0 to 5, so that its
+  // runs start with four sources on slices about to fall below eight free entries and two empty slices beside them.
+  // Its later runs leave the eight sources only slices 4 and 5 with eight free entries, so that the active sources
+  // press each other until the distances run out and then share them. After ten runs each source gets its own mix
+  // of slices 0 to 3 (below eight free entries), 4 and 5, and the untouched 6 and 7, so that heads wait at later
+  // positions on slices below eight and the late patch passes over the unpositioned heads of lower sources.
   task automatic destination_runs();
     destination_rule rule;
     config_t value;
@@ -2510,6 +2611,12 @@ module twr_tb;
     logic [15:0] ids[$];
     int order[SLICES];
     int offsets[$];
+    int arrival[$];
+    int after[SLICES];
+    int count;
+    int gap;
+    int still_active;
+    longint unsigned next_first;
     int hole;
     int anchor;
     int step;
@@ -2523,6 +2630,8 @@ module twr_tb;
     split_runs = 0;
     run_count = 0;
     filled = 0;
+    still_active = 0;
+    latency_on = 1'b1;
     rule = new();
     foreach (runs[setting]) begin
 
@@ -2547,8 +2656,9 @@ module twr_tb;
       wait_ready(8'hff, rst_release_time, ready_after_reset_ns(), "rst_n before destination runs");
       rule.reset();
       for (int s = 0; s < SLICES; s++) rule.mask[s] = value.remote_mask[s];
-      if (!rule.settle()) fail("destination runs: the slices do not settle after the masks");
+      if (rule.settle(rule.SETTLE_CYCLES) < 0) fail("destination runs: the slices do not settle after the masks");
       for (int d = 0; d < SLICES; d++) stall[d] = 1'b1;
+      next_first = 0;
 
       // slices 0 to 3 filled to nine free entries, then the masks opened one write at a time
       if (setting == 5) begin
@@ -2558,12 +2668,17 @@ module twr_tb;
           filled++;
         end
         for (int s = 0; s < SLICES; s++) while (queued(s) != 0) wait_cycles(1);
-        wait_cycles(60);
+        wait_cycles(RUN_CYCLES);
+        accepted_cycle.delete();
+        if (rule.settle(rule.SETTLE_CYCLES) < 0) fail("destination runs: the slices do not settle after the fill");
         write_masks(rule, '{default: 8'h3f});
       end
 
       for (int run = 0; run < runs[setting]; run++) begin
-        if (setting == 5 && run == 10) write_masks(rule, mixed);
+        if (setting == 5 && run == 10) begin
+          write_masks(rule, mixed);
+          next_first = 0;
+        end
 
         anchor = run + 3 * setting;
         step = 2 * ((run + setting) % 4) + 1;
@@ -2579,30 +2694,51 @@ module twr_tb;
           for (int k = hole; k < SLICES; k++) offsets.push_back(order[k]);
           split_runs++;
         end
+
+        // each patch's request, in cycles after the first ones
+        // A slice requests a single-batch patch a fixed number of cycles after it takes the descriptor, so the cycles
+        // at which the descriptors are taken stand for the requests and are checked after the run.
         ids.delete();
+        arrival.delete();
+        after = '{default: 0};
         foreach (offsets[k]) begin
-          ids.push_back(16'(issue_patch(offsets[k], $urandom_range(MAX_POINTS, 12))));
+          count = $urandom_range(MAX_POINTS, 12);
+          ids.push_back(16'(issue_patch(offsets[k], count)));
+          arrival.push_back((k == 0) ? LATE : after[offsets[k]]);
+          after[offsets[k]] += 1 + (count + 3) / 4;
           if (k == 0) pace_next[offsets[k]] = cycle_n + 1 + longint'(LATE);
         end
 
-        // slices settled between runs
-        if (!rule.settle()) fail($sformatf("destination runs: the slices do not settle before patch %0d", ids[0]));
-
-        // waiting heads, settled
+        // every cycle from the first requests to those of the next run, which come while some sources are still
+        // active, except before a mask write
+        gap = (setting == 5 && run == 9) ? RUN_CYCLES : OVERLAP_CYCLES + (5 * run + 3 * setting) % 16;
         rule.next_seq = ids[0];
-        for (int k = 1; k < offsets.size(); k++) rule.queue[offsets[k]].push_back(ids[k]);
-        rule.place_heads();
-        if (!rule.settle())
-          fail($sformatf("destination runs: the slices do not settle while patch %0d is late", ids[0]));
-
-        // the late patch and the cycles that grant the run
-        rule.queue[offsets[0]].push_back(ids[0]);
-        rule.place_heads();
-        if (!rule.grant_run()) fail($sformatf("destination runs: the run from patch %0d is not granted", ids[0]));
+        for (int n = 0; n < gap; n++) begin
+          foreach (offsets[k]) if (arrival[k] == n) rule.arrive(offsets[k], ids[k]);
+          rule.step();
+        end
+        if (rule.waiting()) fail($sformatf("destination runs: the run from patch %0d is not granted", ids[0]));
         foreach (rule.destination[id]) expected_destination[id] = rule.destination[id];
         rule.destination.delete();
+        for (int s = 0; s < SLICES; s++) if (rule.active(s)) still_active++;
+        if (gap == RUN_CYCLES && rule.settle(1) < 0)
+          fail($sformatf("destination runs: the slices do not settle within %0d cycles of patch %0d", gap, ids[1]));
 
-        wait_cycles(LATE + 40);
+        wait_cycles(gap);
+        foreach (ids[k]) begin
+          if (!accepted_cycle.exists(ids[k]) || !accepted_cycle.exists(ids[1]))
+            fail($sformatf("destination runs: patch %0d not accepted", ids[k]));
+          else if (accepted_cycle[ids[k]] != accepted_cycle[ids[1]] + longint'(arrival[k]))
+            fail($sformatf("destination runs: patch %0d accepted %0d cycles after patch %0d, the rule has %0d", ids[k],
+                           longint'(accepted_cycle[ids[k]]) - longint'(accepted_cycle[ids[1]]), ids[1], arrival[k]));
+        end
+        if (next_first != 0 && accepted_cycle[ids[1]] != next_first)
+          fail($sformatf("destination runs: patch %0d accepted at cycle %0d, the rule has %0d", ids[1],
+                         accepted_cycle[ids[1]], next_first));
+        next_first = accepted_cycle[ids[1]] + longint'(gap);
+        accepted_cycle.delete();
+        released_cycle.delete();
+        released_slice.delete();
         checked += offsets.size();
         run_count++;
       end
@@ -2615,10 +2751,16 @@ module twr_tb;
 
     $display("destination runs: %0d surplus batches in %0d runs (%0d split) at their slices, down to %0d free entries",
              checked, run_count, split_runs, rule.least);
-    $display("  %0d batches filling slices 0 to 3, %0d moves of a waiting head, %0d sources leaving a slice below eight",
-             filled, rule.head_moves, rule.low_moves);
-    $display("  sources moving by tier %0d %0d %0d %0d, %0d cycles of position 0 on a slice without a free entry",
-             rule.tier_moves[0], rule.tier_moves[1], rule.tier_moves[2], rule.tier_moves[3], rule.empty_waits);
+    $display("  %0d batches filling slices 0 to 3, %0d moves of a waiting head, %0d presses, %0d sources outranked",
+             filled, rule.head_moves, rule.presses, rule.outranked_moves);
+    $display("  sources moving by choice set %0d %0d %0d %0d %0d, %0d cycles of position 0 on a slice without a free entry",
+             rule.set_moves[0], rule.set_moves[1], rule.set_moves[2], rule.set_moves[3], rule.set_moves[4],
+             rule.empty_waits);
+    $display("  %0d sources still active when the next run's requests came", still_active);
+    latency_on = 1'b0;
+    accepted_cycle.delete();
+    released_cycle.delete();
+    released_slice.delete();
   endtask
 
   function automatic logic [7:0] rotated(logic [7:0] pattern, int shift);

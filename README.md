@@ -49,10 +49,13 @@ region widened to fit it, it misses by 17.9 ps on 16 endpoints, against 130.5 ps
 02f9eed (runs/allocator_loop.rst).
 
 Later repairs of the top's RTL, each shown by a bench check that fails without it, are in the run records
-(runs/allocator_loop.rst). The allocator now gives each source a slice of its own, which its heads keep, so that
+(runs/allocator_loop.rst). The allocator gives each source a slice of its own, which its heads keep, so that
 the heads of one run take different slices under every mask that lets the surplus spread (`+test=local`: patches
 dealt in turn by four to seven clusters at 1000, 596 to 897 before; seven heads that waited together and their
-late position 0 on eight slices). STATUS[0] and SLICE_STAT clear the APB side's copy while the synchronized
+late position 0 on eight slices). A source whose slices are all taken presses a lower one to move to another of
+its own where a chain of such moves ends at a free slice (`+test=local`: clusters 1, 3 and 5 under {3, 6},
+{3, 5} and {5}, and all eight under masks whose spread needs that, at 1000, 500 before; `+test=random`: 64 random
+spreadable settings, 2 of them below the bound before). STATUS[0] and SLICE_STAT clear the APB side's copy while the synchronized
 `loaded` is low (`+test=reset_cdc`). None of these repairs touches the slice.
 
 | level | die (um) | core (um) | utilization at floorplan | source |
@@ -69,6 +72,7 @@ late position 0 on eight slices). STATUS[0] and SLICE_STAT clear the APB side's 
 | short local batches, pinned N = 4, all-ones N = 4, shared ingress | 1000 each | 1000 in every case (250 and 500 before the allocator revision) | bench `+test=local`, `+test=ingress`, 02f9eed |
 | unsplit patches under multi-bit masks, CAPACITY 0 | 1000 (flit balance) | 1000 on every slice at N = 28 and N = 4 under {s, s+4}, {s+1, s+5}, {s, s+1} and {s..s+6}, beside all-ones and permutations; 614, 613, 846 and 640 at N = 28 before the destination repair | bench `+test=local`, 7af2a9f |
 | unsplit patches dealt in turn by 4, 5 or 7 clusters, CAPACITY 0 | 1000 (flit balance) | 1000 on every sending slice under all-ones masks and {s, s+1, s+3} at N = 4 and N = 28 (596 to 897 on 7af2a9f); seven heads that waited four cycles and their late position 0 reach eight different slices (four on one slice on 7af2a9f) | bench `+test=local` (`dealt_rounds`, `heads_together`), c6176f0 |
+| unsplit patches whose spread needs a lower source to leave its slice, CAPACITY 0 | 1000 (flit balance) | 1000 on every sending cluster for clusters 1, 3, 5 under {3, 6}, {3, 5}, {5} (three dealing orders, N = 28 and N = 4) and for all eight clusters under 0x38, 0x16, 0x22, 0x15, 0x48, 0x20, 0x60, 0x90 (N = 28 and N = 4), 500 on acbb9fb; 64 random spreadable settings of 2 to 8 clusters at N = 28 all at the bound, 2 below it on acbb9fb | bench `+test=local` (`spread_cases`), `+test=random` (`spread_sweep`), RTLCOMMIT |
 | STATUS[0] and SLICE_STAT age | at most 87 ns | oldest read 58.1 ns through a minimum core reset under traffic, 0 ns through a 2,000-cycle one (before the repair: the pre-reset snapshot for the whole reset) | bench `+test=reset_cdc`, 7af2a9f |
 | coverage, mutants | signoff's bars | coverage 100% of lines and branches at both levels; top mutants 30 of 30, control 20 of 20, none surviving; slice mutants 28 of 30, control 19 of 20 | top: `make bench`, `signoff run --only mutants`, 7af2a9f; slice: sign-off run twr_slice, 6ecca32 |
 | slice setup at 909 ps, func SS / TT / FF | >= 0 | +14.2 / +134.4 / +191.5 ps (bist alike; shift +3,071 ps); -16.9 ps at SS before the ECO | slice sign-off run twr_slice, 6ecca32 |
