@@ -32,7 +32,8 @@ FF on 2 shift-chain inputs, where run 9 missed by 25.2 ps on 421 endpoints), ele
 capacitance pin), clocks (3 clock pins at up to 69.2 ps at TT) and ir (VSS 3.757% against 2%) open. drc passes
 on run 10 in a run of its own (twr_top_run10_drc: 529,970 markers in 17 rules that stock blocks break too). The
 grid ECO and the timing ECO with new cells have not run on run 10. The top is not signed off.
-`signoff/pending` lists every check that is not met, with its figure.
+`signoff/pending` lists every check that is not met, with its figure. The allocator of ca96da0 (matches that
+press for a slice) is not yet in a routed top: run 10 and its figures are of c6176f0's RTL.
 
 ## RTL freeze
 
@@ -72,7 +73,7 @@ spreadable settings, 2 of them below the bound before). STATUS[0] and SLICE_STAT
 | short local batches, pinned N = 4, all-ones N = 4, shared ingress | 1000 each | 1000 in every case (250 and 500 before the allocator revision) | bench `+test=local`, `+test=ingress`, 02f9eed |
 | unsplit patches under multi-bit masks, CAPACITY 0 | 1000 (flit balance) | 1000 on every slice at N = 28 and N = 4 under {s, s+4}, {s+1, s+5}, {s, s+1} and {s..s+6}, beside all-ones and permutations; 614, 613, 846 and 640 at N = 28 before the destination repair | bench `+test=local`, 7af2a9f |
 | unsplit patches dealt in turn by 4, 5 or 7 clusters, CAPACITY 0 | 1000 (flit balance) | 1000 on every sending slice under all-ones masks and {s, s+1, s+3} at N = 4 and N = 28 (596 to 897 on 7af2a9f); seven heads that waited four cycles and their late position 0 reach eight different slices (four on one slice on 7af2a9f) | bench `+test=local` (`dealt_rounds`, `heads_together`), c6176f0 |
-| unsplit patches whose spread needs a lower source to leave its slice, CAPACITY 0 | 1000 (flit balance) | 1000 on every sending cluster for clusters 1, 3, 5 under {3, 6}, {3, 5}, {5} (three dealing orders, N = 28 and N = 4) and for all eight clusters under 0x38, 0x16, 0x22, 0x15, 0x48, 0x20, 0x60, 0x90 (N = 28 and N = 4), 500 on acbb9fb; 64 random spreadable settings of 2 to 8 clusters at N = 28 all at the bound, 2 below it on acbb9fb | bench `+test=local` (`spread_cases`), `+test=random` (`spread_sweep`), RTLCOMMIT |
+| unsplit patches whose spread needs a lower source to leave its slice, CAPACITY 0 | 1000 (flit balance) | 1000 on every sending cluster for clusters 1, 3, 5 under {3, 6}, {3, 5}, {5} (three dealing orders, N = 28 and N = 4) and for all eight clusters under 0x38, 0x16, 0x22, 0x15, 0x48, 0x20, 0x60, 0x90 (N = 28 and N = 4), 500 on acbb9fb; 64 random spreadable settings of 2 to 8 clusters at N = 28 all at the bound, 2 below it on acbb9fb | bench `+test=local` (`spread_cases`), `+test=random` (`spread_sweep`), ca96da0 |
 | STATUS[0] and SLICE_STAT age | at most 87 ns | oldest read 58.1 ns through a minimum core reset under traffic, 0 ns through a 2,000-cycle one (before the repair: the pre-reset snapshot for the whole reset) | bench `+test=reset_cdc`, 7af2a9f |
 | coverage, mutants | signoff's bars | coverage 100% of lines and branches at both levels; top mutants 30 of 30, control 20 of 20, none surviving; slice mutants 28 of 30, control 19 of 20 | top: `make bench`, `signoff run --only mutants`, 7af2a9f; slice: sign-off run twr_slice, 6ecca32 |
 | slice setup at 909 ps, func SS / TT / FF | >= 0 | +14.2 / +134.4 / +191.5 ps (bist alike; shift +3,071 ps); -16.9 ps at SS before the ECO | slice sign-off run twr_slice, 6ecca32 |
