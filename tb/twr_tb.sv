@@ -2378,8 +2378,9 @@ module twr_tb;
       return 1'b0;
     endfunction
 
+    // active whatever the mask is now, since busy already needed a mask
     function bit active(int source);
-      return mask[source] != 8'h00 && quiet[source] != IDLE;
+      return quiet[source] != IDLE;
     endfunction
 
     // pressing active sources, then other active ones, then idle ones, each in index order
@@ -2439,13 +2440,15 @@ module twr_tb;
       end
       if (open[current] && !outranked) return current;
 
-      // usable slices at the least distance from 1 to 6, for an active source
+      // usable slices within the least distance from 1 to 6, for an active source
+      // A slice still at distance 0 counts as at 1, because its holder's match has not yet reached the distances.
       nearest = 8'h00;
       closest = NONE;
       for (int d = 0; d < SLICES; d++)
-        if (open[d] && distance[d] >= 1 && distance[d] < closest) closest = distance[d];
+        if (open[d] && distance[d] < NONE && (distance[d] > 1 ? distance[d] : 1) < closest)
+          closest = (distance[d] > 1) ? distance[d] : 1;
       if (active(source) && closest < NONE)
-        for (int d = 0; d < SLICES; d++) nearest[d] = open[d] && distance[d] == closest;
+        for (int d = 0; d < SLICES; d++) nearest[d] = open[d] && distance[d] <= closest;
 
       // most free slice of the first set that is not empty
       sets = '{open & ~held, open & ~owned, nearest, open, mask[source]};
