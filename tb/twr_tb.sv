@@ -2604,13 +2604,21 @@ module twr_tb;
   // Its later runs leave the eight sources only slices 4 and 5 with eight free entries, so that the active sources
   // press each other until the distances run out and then share them. After ten runs each source gets its own mix
   // of slices 0 to 3 (below eight free entries), 4 and 5, and the untouched 6 and 7, so that heads wait at later
-  // positions on slices below eight and the late patch passes over the unpositioned heads of lower sources.
+  // positions on slices below eight and the late patch passes over the unpositioned heads of lower sources. The
+  // chain setting fills each slice through its own one-bit mask until it has the free entries given in fill, then
+  // gives every source the slices {s, s+2, s+3}, and after four runs {s, s+2} or {s, s+3}. Its runs are not split.
+  // The late patch comes after five cycles and the other requests within 19 cycles of the first, so that grants take
+  // slices below eight free entries while heads are still arriving, and the active sources press along chains
+  // towards the slices of sources that are not yet busy.
   task automatic destination_runs();
     destination_rule rule;
     config_t value;
-    int runs[6] = '{4, 3, 3, 3, 6, 13};
+    int runs[7] = '{4, 3, 3, 3, 6, 13, 8};
     logic [7:0] shared[SLICES] = '{8'h03, 8'h03, 8'h03, 8'h0c, 8'h30, 8'h38, 8'h40, 8'hc0};
     logic [7:0] mixed[SLICES] = '{8'h0f, 8'hff, 8'hc0, 8'hf3, 8'hfc, 8'h0c, 8'hfc, 8'h0f};
+    int fill[SLICES] = '{11, 8, 64, 10, 64, 11, 10, 11};
+    logic [7:0] chains[2][SLICES];
+    int late;
     logic [15:0] ids[$];
     int order[SLICES];
     int offsets[$];
@@ -2629,6 +2637,10 @@ module twr_tb;
     int split_runs;
     int run_count;
     int filled;
+    for (int s = 0; s < SLICES; s++) begin
+      chains[0][s] = rotated(8'h0d, s);
+      chains[1][s] = rotated((s % 2 == 0) ? 8'h05 : 8'h09, s);
+    end
     checked = 0;
     split_runs = 0;
     run_count = 0;
@@ -2639,6 +2651,7 @@ module twr_tb;
     foreach (runs[setting]) begin
 
       // windows of two to eight slices, {s, s+4}, shared and one-bit masks, all ones, one-bit masks to slices 0 to 3
+      // and to the own slice
       for (int s = 0; s < SLICES; s++) begin
         bits = 2 + (s + 6 * setting) % 7;
         shift = (3 * s + 2 * setting) % SLICES;
@@ -2648,7 +2661,8 @@ module twr_tb;
           2: value.remote_mask[s] = rotated(8'h11, s);
           3: value.remote_mask[s] = shared[s];
           4: value.remote_mask[s] = 8'hff;
-          default: value.remote_mask[s] = 8'(1 << (s % 4));
+          5: value.remote_mask[s] = 8'(1 << (s % 4));
+          default: value.remote_mask[s] = 8'(1 << s);
         endcase
       end
 
@@ -2677,15 +2691,35 @@ module twr_tb;
         write_masks(rule, '{default: 8'h3f});
       end
 
+      // every slice filled through its own source, then the chain masks
+      if (setting == 6) begin
+        for (int d = 0; d < SLICES; d++)
+          for (int k = fill[d]; k < WINDOW_DEPTH; k++) begin
+            expected_destination[16'(issue_patch(d, 12))] = d;
+            rule.take(d);
+            filled++;
+          end
+        for (int s = 0; s < SLICES; s++) while (queued(s) != 0) wait_cycles(1);
+        wait_cycles(RUN_CYCLES);
+        accepted_cycle.delete();
+        if (rule.settle(rule.SETTLE_CYCLES) < 0) fail("destination runs: the slices do not settle after the fill");
+        write_masks(rule, chains[0]);
+      end
+
       for (int run = 0; run < runs[setting]; run++) begin
         if (setting == 5 && run == 10) begin
           write_masks(rule, mixed);
           next_first = 0;
         end
+        if (setting == 6 && run == 4) begin
+          write_masks(rule, chains[1]);
+          next_first = 0;
+        end
 
         anchor = run + 3 * setting;
         step = 2 * ((run + setting) % 4) + 1;
-        hole = (run % 2 == 1) ? 2 + (run + setting) % 6 : SLICES;
+        hole = (run % 2 == 1 && setting < 6) ? 2 + (run + setting) % 6 : SLICES;
+        late = (setting == 6) ? 5 : LATE;
         for (int k = 0; k < SLICES; k++) order[k] = (anchor + (k + 1) * step) % SLICES;
 
         // sources by offset from the late patch
@@ -2707,14 +2741,17 @@ module twr_tb;
         foreach (offsets[k]) begin
           count = $urandom_range(MAX_POINTS, 12);
           ids.push_back(16'(issue_patch(offsets[k], count)));
-          arrival.push_back((k == 0) ? LATE : after[offsets[k]]);
+          if (k == 0) arrival.push_back(late);
+          else if (setting == 6 && k > 1) arrival.push_back((2 * k + 5 * run) % 20);
+          else arrival.push_back(after[offsets[k]]);
           after[offsets[k]] += 1 + (count + 3) / 4;
-          if (k == 0) pace_next[offsets[k]] = cycle_n + 1 + longint'(LATE);
+          if (k == 0 || (setting == 6 && arrival[k] > 0)) pace_next[offsets[k]] = cycle_n + 1 + longint'(arrival[k]);
         end
 
         // every cycle from the first requests to those of the next run, which come while some sources are still
         // active, except before a mask write
-        gap = (setting == 5 && run == 9) ? RUN_CYCLES : OVERLAP_CYCLES + (5 * run + 3 * setting) % 16;
+        gap = OVERLAP_CYCLES + (5 * run + 3 * setting) % 16;
+        if ((setting == 5 && run == 9) || (setting == 6 && run == 3)) gap = RUN_CYCLES;
         rule.next_seq = ids[0];
         for (int n = 0; n < gap; n++) begin
           foreach (offsets[k]) if (arrival[k] == n) rule.arrive(offsets[k], ids[k]);
@@ -2754,7 +2791,7 @@ module twr_tb;
 
     $display("destination runs: %0d surplus batches in %0d runs (%0d split) at their slices, down to %0d free entries",
              checked, run_count, split_runs, rule.least);
-    $display("  %0d batches filling slices 0 to 3, %0d moves of a waiting head, %0d presses, %0d sources outranked",
+    $display("  %0d batches filling slices, %0d moves of a waiting head, %0d presses, %0d sources outranked",
              filled, rule.head_moves, rule.presses, rule.outranked_moves);
     $display("  sources moving by choice set %0d %0d %0d %0d %0d, %0d cycles of position 0 on a slice without a free entry",
              rule.set_moves[0], rule.set_moves[1], rule.set_moves[2], rule.set_moves[3], rule.set_moves[4],
