@@ -2031,7 +2031,9 @@ read, and a stuck-at-0 on bit 5 of address 17 in every instance under ``+sram_st
        with every cluster link out stalled and the heads waiting for a late first patch, check each batch's
        destination against the rule of Grant, stepped cycle by cycle from a core reset. A last setting fills slices
        0 to 3 below eight free entries and then opens every mask to slices 0 to 5, so that sources and heads leave
-       those slices. Unsplit patches at N = 28 and N = 4 under the masks {s, s + 4}, {s + 1, s + 5}, {s, s + 1}
+       those slices. Another fills the slices to 8 to 11 free entries and runs patches under {s, s + 2, s + 3} and
+       then {s, s + 2} or {s, s + 3}, their requests spread over 19 cycles, so that presses run along chains of
+       sources while heads take slices that fall below eight free entries. Unsplit patches at N = 28 and N = 4 under the masks {s, s + 4}, {s + 1, s + 5}, {s, s + 1}
        and {s, ..., s + 6}, all ones and a permutation, every cluster offering patch 8m + s back to back, at 1000
        accepted and released on every slice. Unsplit patches dealt in turn by four, five or seven clusters, each
        presenting its next patch in the cycle after the last flit of the previous one, under all-ones masks and

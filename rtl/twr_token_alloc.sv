@@ -180,13 +180,13 @@ module twr_token_alloc #(
   end
 
   // slice held by each source
-  // A source keeps its slice while the slice is enabled and has eight free entries and no source of higher rank
-  // holds it. An active source that pressed for its slice in the cycle before ranks first, then active sources in
-  // index order, and an idle source ranks below every active one. Otherwise the source takes the most free slice
-  // with eight free entries that no other source holds, then one that no other active source holds, then, if it
-  // is active, one held by an active source that can move on to a free slice (it presses for it), then one that no
-  // head ahead of its own holds, then any enabled one. The matches of the previous cycle are read, so no chain
-  // runs through the eight sources. It has no reset, since the cleared masks settle it in one cycle.
+  // A source keeps its slice while the slice is enabled, had eight free entries a cycle before and no source of
+  // higher rank holds it. An active source that pressed for its slice in the cycle before ranks first, then active
+  // sources in index order, and an idle source ranks below every active one. Otherwise the source takes the most free
+  // slice with eight free entries that no other source holds, then one that no other active source holds, then, if it
+  // is active, one held by an active source that can move on to a free slice (it presses for it), then any with eight
+  // free entries, then any enabled one. The matches of the previous cycle are read, so no chain runs through the
+  // eight sources. It has no reset, since the cleared masks settle it in one cycle.
   logic [7:0] ahead [8];
   logic [7:0] match [8];
   logic [7:0] match_q [8];
