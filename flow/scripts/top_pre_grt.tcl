@@ -19,11 +19,20 @@ source $::env(FLOW_SCRIPTS)/clear_ndr.tcl
 # With TWR_ALLOW_CONGESTION set, the congestion that global routing leaves is kept for detailed
 # routing, as in the first pass. With no repair at global route and no power recovery, the flow's
 # incremental pair has nothing to reroute, and its closing call would reject the congestion: both
-# become no-ops, and the full call accepts the congestion.
+# become no-ops, and the full call accepts the congestion. TWR_ALLOW_CONGESTION=repair keeps the
+# incremental pair for the nets that repair changes and lets its closing call accept the congestion.
 if { [info exists ::env(TWR_ALLOW_CONGESTION)] && [llength [info commands ::twr_global_route]] == 0 } {
   rename ::global_route ::twr_global_route
   proc ::global_route { args } {
-    if { [lsearch -exact $args -start_incremental] >= 0 || [lsearch -exact $args -end_incremental] >= 0 } {
+    set keep_incremental [expr {$::env(TWR_ALLOW_CONGESTION) eq "repair"}]
+    if { [lsearch -exact $args -start_incremental] >= 0 } {
+      if { !$keep_incremental } {
+        puts "global_route $args: skipped, nothing to reroute in the first pass"
+        return
+      }
+      return [::twr_global_route {*}$args]
+    }
+    if { [lsearch -exact $args -end_incremental] >= 0 && !$keep_incremental } {
       puts "global_route $args: skipped, nothing to reroute in the first pass"
       return
     }

@@ -37,3 +37,5 @@ proc out_and_back { column_width flops } {
 
 set column_width [expr {100 * [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]}]
 stitch_scan_chains [list column_order $column_width] [list out_and_back $column_width]
+
+source $::env(FLOW_SCRIPTS)/top_port_buffers.tcl
