@@ -2984,6 +2984,57 @@ module twr_tb;
     $display("waiting heads: patches %0d to %0d left slices%s", first, first + 16'(SLICES - 1), slices);
   endtask
 
+  // ties in free entries between two slices, each holding one local batch behind a stalled link out. A source that
+  // lies between them enables both, and its surplus patch must reach the upper slice, the first after it. The count
+  // of 63 has bit 3 set, which a comparison that loses that bit of the upper count turns into a lead for the lower
+  // slice.
+  task automatic tied_slices();
+    int tied[4] = '{0, 3, 1, 7};
+    int sources[2] = '{2, 4};
+    logic [15:0] ids[2];
+    int waited;
+
+    overlap_resets(0, RESET_CLK_CYCLES, 0, PRESET_PCLK_CYCLES);
+    wait_ready(8'hff, later_release(), ready_after_reset_ns(), "both resets before the tied slices");
+
+    // one local batch each
+    foreach (tied[i]) begin
+      stall[tied[i]] = 1'b1;
+      void'(issue_patch(tied[i], 12));
+    end
+    waited = 0;
+    while (queued(0) + queued(1) + queued(3) + queued(7) > 0 && waited < 200) begin
+      @(tick);
+      waited++;
+    end
+    if (waited >= 200) fail("tied slices: the local batches were not accepted within 200 cycles");
+    wait_cycles(40);
+
+    // surplus from between each pair
+    foreach (sources[k]) write_slice_config(sources[k], 8'((1 << tied[2 * k]) | (1 << tied[2 * k + 1])), 16'd0);
+    settle_config(1'b1);
+    latency_on = 1'b1;
+    accepted_cycle.delete();
+    released_cycle.delete();
+    released_slice.delete();
+    foreach (sources[k]) ids[k] = 16'(issue_patch(sources[k], 5));
+    wait_cycles(40);
+    foreach (tied[i]) stall[tied[i]] = 1'b0;
+    wait_drain(500, "tied slices");
+    latency_on = 1'b0;
+
+    foreach (sources[k]) begin
+      if (!released_slice.exists(ids[k]))
+        fail($sformatf("tied slices: patch %0d never left", ids[k]));
+      else if (released_slice[ids[k]] != tied[2 * k + 1])
+        fail($sformatf("tied slices: patch %0d from slice %0d left slice %0d, the tie of %0d and %0d goes to %0d",
+                       ids[k], sources[k], released_slice[ids[k]], tied[2 * k], tied[2 * k + 1], tied[2 * k + 1]));
+      else
+        $display("tied slices: slices %0d and %0d at %0d free entries, patch %0d from slice %0d left slice %0d",
+                 tied[2 * k], tied[2 * k + 1], WINDOW_DEPTH - 1, ids[k], sources[k], released_slice[ids[k]]);
+    end
+  endtask
+
   function automatic logic [7:0] random_mask(int bits);
     logic [7:0] mask;
     mask = 8'h00;
@@ -3186,6 +3237,7 @@ module twr_tb;
     mask_spread();
     dealt_rounds();
     heads_together();
+    tied_slices();
     spread_cases();
     check_stats("local");
   endtask
