@@ -2039,7 +2039,9 @@ read, and a stuck-at-0 on bit 5 of address 17 in every instance under ``+sram_st
        presenting its next patch in the cycle after the last flit of the previous one, under all-ones masks and
        {s, s + 1, s + 3} at N = 4 and N = 28, at 1000 accepted on every sending slice. Seven single-batch patches
        that wait four cycles as heads at positions 1 to 7, with slices 0, 6 and 7 at 59, 30 and 58 free entries,
-       and their late position 0, granted in one cycle to eight different slices. Unsplit patches at N = 28 and
+       and their late position 0, granted in one cycle to eight different slices. Slices 0, 1, 3 and 7 at 63 free
+       entries each, and surplus patches from source 2 under {0, 3} and from source 4 under {1, 7}, which must
+       reach slices 3 and 7, the first of each tied pair after the source. Unsplit patches at N = 28 and
        N = 4 dealt in turn by clusters 1, 3 and 5 under the masks {3, 6}, {3, 5} and {5}, and by all eight clusters
        under the masks 0x38, 0x16, 0x22, 0x15, 0x48, 0x20, 0x60 and 0x90, whose spread needs a lower source to
        leave a slice for another of its own, at 1000 accepted on every sending slice.
