@@ -119,7 +119,12 @@ typical timing view and no power model, so SRAM power is the specification's 4 m
   1.535%. A shared delay chain from the clock root has not been built.
 - Bench weaknesses: the dealt-traffic rates hold for the nine listed cluster lists only; the waiting-head check
   sees no grant port, so it checks the eight slices but not that the eight were granted in one cycle; three of
-  the destination model's mutants are caught only by its mixed-mask runs, found by search.
+  the destination model's mutants are caught only by its mixed-mask runs, found by search. The random spread
+  sweep (`+test=random`) keeps 64 settings, of which only 2 ran below the bound before the pressing rule, so it
+  has little margin against a partial repair, and it checks accepted rates only, over 1,000 cycles after 300.
+  The destination runs' chain setting was found by a search against scratch mutants of the rule; nine of its
+  catches rest on one sequence of patches, which has not been traced cycle by cycle. A mutant that skips the
+  fourth choice set cannot be caught, since the most free enabled slice is a usable one whenever one is.
 - The slice is signed off on the committed outline (runs/slice_closure.rst). Three causes were fixed on
   the way: the packer rows' gated clock roots, forty of them over one area, were detoured by global routing
   while double-spaced (now routed at default spacing); the ECO with new cells could not patch the routed
