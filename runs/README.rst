@@ -84,6 +84,11 @@ top_closure, 10 tree      clock tree          -25.9                 -414        
 top_closure, 10           global route        -37.5                 -405        -67.3      0         not run  not recorded
 top_closure, 10 routed    detailed route (12) not timed             not timed   not timed  0         0        not recorded
 top_closure, 10 vt ECO    sign-off, partial   -37.0 (extracted)     -639        -19.5      0         0        not recorded
+slice_signoff, df59b05    sign-off (again)    +14.2 (extracted)     0           +2.0       0         0        5,934
+top_closure, 11 place     detailed placement  -166.9                -13,499     +9.57      not run   not run  133,305
+top_closure, 11 tree      clock tree          -24.8                 -561        -2.84      not run   not run  not recorded
+top_closure, 11 grt       global route        stopped               stopped     stopped    12,435    not run  not recorded
+top_closure, 11 grt kept  global route        -27.2                 -683        -1.38      6,036     not run  not recorded
 ========================  ==================  ====================  ==========  =========  ========  =======  ==============
 
 The two top_power_grid rows are grid-only IR runs at the top's floorplan. The first grid failed

@@ -276,6 +276,12 @@ setup +14.2 ps, hold +2.0 ps, 49.5 mW); mutants 27 of 30 with one proved equival
 The mutants check passes its bar with the same three survivors as before: two reset terms of clock-gate
 enables (the ingress split gate, an exchange-buffer slot gate) and the reset of a packer row register.
 
+With the RTL and bench of df59b05 (the allocator's matches that press for a slice, the spread cases, the random
+spread sweep and the tied-slice check, all run through the slice's bench), ``signoff run signoff/twr_slice.toml
+-j 4`` on the same database (out build/signoff/twr_slice_df59, 42 minutes beside the top's global route) gives
+SIGNOFF PASS again: 28 passed, setup +14.2 ps, hold +2.0 ps, 49.5 mW, every bench figure 1000, and the same three
+surviving mutants.
+
 Surviving mutants
 -----------------
 
