@@ -407,9 +407,11 @@ must be budgeted by the chip.
 Known misses and limitations
 ============================
 
-The top is not signed off. On run 10's routed database after its threshold-swap ECO (RTL c6176f0; its sign-off
-runs and the project's own scripts, run record Top closure) these remain open; ``signoff/pending`` keeps each with
-its figure:
+The top is not signed off, and the present RTL has no signed top database. Its allocator (matches that press for
+a slice, ca96da0) is in run 11, which is being routed (run record Top closure); run 10, whose allocator is the
+earlier held-slice version of c6176f0, is the last routed and signed top. On run 10's routed database after its
+threshold-swap ECO (its sign-off runs and the project's own scripts) these remain open; ``signoff/pending`` keeps
+each with its figure:
 
 - Setup at SS: -37.0 ps on 51 endpoints, TNS -639 ps: the reset register into a crossbar valid register
   (-37.0 ps), the allocator's loop (``place_q``, -35.5 ps) and its destination choice (the match -23.0 ps, the
@@ -427,7 +429,8 @@ its figure:
 - Flat timing and combined IR have not run on run 10; on run 8 flat timing read slice registers within 23.9 ps of
   their slice's mean at SS (window 17.5 ps), and combined IR read 1.684% at 1.25 times the power after the grid
   ECO, which has not run on run 10.
-- The top's cell count (43,427 synthesized) is 2.5 times the plan's estimate of 17,000.
+- The top's cell count (46,183 synthesized in run 11, 43,427 in run 10) is 2.7 times the plan's estimate of
+  17,000.
 - DRC: the router left no violation, and sign-off's deck on run 10 finds nothing beyond the 17 rules that stock
   blocks break too.
 - SRAM power and timing are estimates (typical-only view, no power model).

@@ -76,7 +76,7 @@ spreadable settings, 2 of them below the bound before). STATUS[0] and SLICE_STAT
 | unsplit patches dealt in turn by 4, 5 or 7 clusters, CAPACITY 0 | 1000 (flit balance) | 1000 on every sending slice under all-ones masks and {s, s+1, s+3} at N = 4 and N = 28 (596 to 897 on 7af2a9f); seven heads that waited four cycles and their late position 0 reach eight different slices (four on one slice on 7af2a9f) | bench `+test=local` (`dealt_rounds`, `heads_together`), c6176f0 |
 | unsplit patches whose spread needs a lower source to leave its slice, CAPACITY 0 | 1000 (flit balance) | 1000 on every sending cluster for clusters 1, 3, 5 under {3, 6}, {3, 5}, {5} (three dealing orders, N = 28 and N = 4) and for all eight clusters under 0x38, 0x16, 0x22, 0x15, 0x48, 0x20, 0x60, 0x90 (N = 28 and N = 4), 500 on acbb9fb; 64 random spreadable settings of 2 to 8 clusters at N = 28 all at the bound, 2 below it on acbb9fb | bench `+test=local` (`spread_cases`), `+test=random` (`spread_sweep`), ca96da0 |
 | STATUS[0] and SLICE_STAT age | at most 87 ns | oldest read 58.1 ns through a minimum core reset under traffic, 0 ns through a 2,000-cycle one (before the repair: the pre-reset snapshot for the whole reset) | bench `+test=reset_cdc`, 7af2a9f |
-| coverage, mutants | signoff's bars | coverage 100% of lines and branches at both levels; top mutants 30 of 30, control 20 of 20, none surviving; slice mutants 28 of 30, control 19 of 20 | top: `make bench`, `signoff run --only mutants`, 7af2a9f; slice: sign-off run twr_slice, 6ecca32 |
+| coverage, mutants | signoff's bars | coverage 100% of lines and branches at both levels; top mutants 30 of 30 (one more proved equivalent), control 20 of 20, none surviving (an order comparison of the allocator survived at a17f2a8 and is caught by the tied-slice check since d4dbbd4); slice mutants 28 of 30 (one more proved equivalent), control 19 of 20, the three known survivors | top: CI's `make bench` and `make mutants` on a clean clone of 8c70e19; slice: sign-off run twr_slice_df59, df59b05 |
 | slice setup at 909 ps, func SS / TT / FF | >= 0 | +14.2 / +134.4 / +191.5 ps (bist alike; shift +3,071 ps); -16.9 ps at SS before the ECO | slice sign-off run twr_slice, 6ecca32 |
 | slice hold, every mode | >= 0 | +9.4 ps SS, +5.3 ps TT, +2.0 ps FF (-5.1 ps at FF before the ECO) | slice sign-off run twr_slice, 6ecca32 |
 | slice DRC / LVS / routing | clean | DRC 0 (deck on 36 of 168 windows; 35,892 markers of rules that stock blocks break too), LVS pass, router 0 | slice sign-off run twr_slice, 6ecca32 |
@@ -91,7 +91,7 @@ spreadable settings, 2 of them below the bound before). STATUS[0] and SLICE_STAT
 | SLVT share | at most 35% of cells | slice 8.7% (2,836 of 32,613 cells, signed-off database); top 8.6% (first pass's final database, 39022b6) | `slvt-share` on the slice's threshold-swap ECO database, 22fb9c8; `slvt-share-final`, 39022b6 |
 | combined IR at 1.25x virus power | 3% per rail, clock cells 2%; hot spots 0.25% slice, 1.5% top | not run on runs 9 and 10. Run 8 (RTL before 7af2a9f) after the grid ECO with the signed slice and workload activity: VDD 1.684% (slice cells) / 1.581% (top cells), VSS 1.301% / 1.183%; clock cells 1.677% at a slice clock buffer, 0.931% at the top (pass); before the ECO 2.069% / 1.835%, clock cells 2.041% (over). Top hot spots at u_slice7's pins 1.623% and 1.546% against the 1.5% target (1.993% and 1.868% before), **over**; slice spots 0.236% (pass). It spreads each slice's current over the M7 vias, where sign-off's ir hangs it on one node at each slice pin's centre (runs/top_closure.rst, Static IR at the top) | `eco-maps-before`, `eco-maps-after` on run 8, e15fd43 |
 | slice cells | about 24,000 (WINDOW_DEPTH 32..96) | 26,149 synthesized at depth 64, 24,458 logic cells, 9,620 registers, 32,615 placed with taps, tree and repair; cell area 5,934 um2 (57.9%) | slice sign-off run twr_slice, 6ecca32 |
-| top cells | about 17,000 | 43,427 after flow synthesis (sign-off's bar 51,000), **over** (crossbar and allocator, 16,511 of them in the allocator's region at placement); 42,153 on run 9 | `top-synth` of run 10, c6176f0 |
+| top cells | about 17,000 | 46,183 after flow synthesis (sign-off's bar 51,000), **over** (crossbar and allocator, 19,267 of them in the allocator's region at floorplan); 43,427 on run 10, 42,153 on run 9 | `top-synth` of run 11, ca96da0 |
 | full scan, chains | 4 per slice, 2 + 1 at the top, shift simulation through every chain of the final netlists | 35 chains: 32 through the slices (2,405 flops each, inverting), 4,430 and 4,429 on clk, 644 on pclk; shift simulation passes through all of them (4,526 shift cycles), and on the slice alone (2,501). The self-tests fail a broken slice chain (both copies, chain 1 alone) and a broken top chain (chain 34 alone) | `scan-sim`, `scan-sim-selftest`, `scan-sim-selftest-top` on run 10's final netlists (RTL c6176f0) after the threshold-swap ECO |
 | memory BIST | passes in simulation on the final netlist | passes on run 10's final top netlist after its threshold-swap ECO with the eight signed-off slice netlists (done after 5,129 cycles, no slice failing, STATUS 0x3); with a stuck SRAM bit every slice fails (8 of 8 failing, mbist_fail at the top), as it must. Sign-off's gate-level `+test=bist` passes on the same netlist | `bist-netlist`, `bist-netlist-selftest` on run 10 (RTL c6176f0); sign-off run twr_top_run10 |
 | DRC, LVS, timing and IR sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (last at df59b05); top: not signed off (run 10 routed clean, DRC, LVS and routing pass; slack, electrical, clocks and IR open), failures by class in signoff/pending | slice sign-off run twr_slice_df59, df59b05; top runs twr_top_run10 and twr_top_run10_drc, 2bfb598 and 28b8ac1 (runs/top_closure.rst) |
