@@ -34,7 +34,12 @@ capacitance pin), clocks (3 clock pins at up to 69.2 ps at TT) and ir (VSS 3.757
 on run 10 in a run of its own (twr_top_run10_drc: 529,970 markers in 17 rules that stock blocks break too). The
 grid ECO and the timing ECO with new cells have not run on run 10. The top is not signed off.
 `signoff/pending` lists every check that is not met, with its figure. The allocator of ca96da0 (matches that
-press for a slice) is not yet in a routed top: run 10 and its figures are of c6176f0's RTL.
+press for a slice) is not yet in a routed top: run 10 and its figures are of c6176f0's RTL. Run 11 of the present
+RTL overflowed global routing in the east margin, where global placement had pulled return-bus port buffers away
+from their pins; it went on to detailed routing with that congestion kept, and a trial with the buffers moved
+beside their pins (`flow/scripts/top_port_buffers.tcl`, now in the flow) routed globally without overflow. At
+global route, run 11's matches and replacing choice time 6 to 15 ps better than run 10's, while its grant loop
+misses by 46.6 ps through 63 ps of clock skew between the loop's registers (runs/top_closure.rst, Run 11).
 
 ## RTL freeze
 
