@@ -106,6 +106,11 @@ typical timing view and no power model, so SRAM power is the specification's 4 m
 
 ## Open items
 
+- The present RTL (allocator of ca96da0) has no routed and signed top: run 11 reached detailed routing with the
+  east-margin congestion that the port-buffer move now avoids, and its grant loop misses at global route through
+  81 ps of clock spread among the loop's registers, from one branch of the tree builder's below the allocator's
+  leaf driver; a tree that balances those registers among themselves is the next change. Its timing and grid ECOs,
+  sign-off, flat timing, combined IR and the netlist simulations are still to run.
 - The top is routed clean (run 10: the router's twelve passes end at 0 violations) but not signed off
   (runs/top_closure.rst). After its threshold-swap ECO, sign-off leaves: setup -37.0 ps at SS (the reset
   register into a crossbar valid register, the allocator's loop at -35.5 ps and its destination choice at
