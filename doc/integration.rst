@@ -408,10 +408,10 @@ Known misses and limitations
 ============================
 
 The top is not signed off, and the present RTL has no signed top database. Its allocator (matches that press for a
-slice, ca96da0) is in run 11, which reached detailed routing and is not signed (run record Top closure); run 10,
-whose allocator is the earlier held-slice version of c6176f0, is the last routed and signed top. On run 10's routed
-database after its threshold-swap ECO (its sign-off runs and the project's own scripts) these remain open;
-``signoff/pending`` keeps each with its figure:
+slice, ca96da0) is in run 11, whose detailed routing stalled at 1,319 violations in the east margin and was stopped
+(run record Top closure); run 10, whose allocator is the earlier held-slice version of c6176f0, is the last routed
+and signed top. On run 10's routed database after its threshold-swap ECO (its sign-off runs and the project's own
+scripts) these remain open; ``signoff/pending`` keeps each with its figure:
 
 - Setup at SS: -37.0 ps on 51 endpoints, TNS -639 ps: the reset register into a crossbar valid register
   (-37.0 ps), the allocator's loop (``place_q``, -35.5 ps) and its destination choice (the match -23.0 ps, the

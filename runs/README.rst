@@ -89,6 +89,8 @@ top_closure, 11 place     detailed placement  -166.9                -13,499     
 top_closure, 11 tree      clock tree          -24.8                 -561        -2.84      not run   not run  not recorded
 top_closure, 11 grt       global route        stopped               stopped     stopped    12,435    not run  not recorded
 top_closure, 11 grt kept  global route        -27.2                 -683        -1.38      6,036     not run  not recorded
+top_closure, 11 droute    detailed route (9)  not timed             not timed   not timed  6,036     1,319    not recorded
+top_closure, 11 trial     global route        -211.7 (no repair)    -19,261     not timed  0         not run  136,067
 ========================  ==================  ====================  ==========  =========  ========  =======  ==============
 
 The two top_power_grid rows are grid-only IR runs at the top's floorplan. The first grid failed

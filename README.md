@@ -36,7 +36,8 @@ grid ECO and the timing ECO with new cells have not run on run 10. The top is no
 `signoff/pending` lists every check that is not met, with its figure. The allocator of ca96da0 (matches that
 press for a slice) is not yet in a routed top: run 10 and its figures are of c6176f0's RTL. Run 11 of the present
 RTL overflowed global routing in the east margin, where global placement had pulled return-bus port buffers away
-from their pins; it went on to detailed routing with that congestion kept, and a trial with the buffers moved
+from their pins; detailed routing with that congestion kept stalled there at 1,319 violations after nine passes
+and was stopped, and a trial with the buffers moved
 beside their pins (`flow/scripts/top_port_buffers.tcl`, now in the flow) routed globally without overflow. At
 global route, run 11's matches and replacing choice time 6 to 15 ps better than run 10's, while its grant loop
 misses by 46.6 ps through 63 ps of clock skew between the loop's registers (runs/top_closure.rst, Run 11).
@@ -106,8 +107,9 @@ typical timing view and no power model, so SRAM power is the specification's 4 m
 
 ## Open items
 
-- The present RTL (allocator of ca96da0) has no routed and signed top: run 11 reached detailed routing with the
-  east-margin congestion that the port-buffer move now avoids, and its grant loop misses at global route through
+- The present RTL (allocator of ca96da0) has no routed and signed top: run 11's detailed routing, which started
+  from the east-margin congestion that the port-buffer move now avoids, stalled there at 1,319 violations after
+  nine passes and was stopped, and its grant loop misses at global route through
   81 ps of clock spread among the loop's registers, from one branch of the tree builder's below the allocator's
   leaf driver; a tree that balances those registers among themselves is the next change. Its timing and grid ECOs,
   sign-off, flat timing, combined IR and the netlist simulations are still to run.
