@@ -2444,9 +2444,11 @@ module twr_tb;
       // A slice still at distance 0 counts as at 1, because its holder's match has not yet reached the distances.
       nearest = 8'h00;
       closest = NONE;
-      for (int d = 0; d < SLICES; d++)
-        if (open[d] && distance[d] < NONE && (distance[d] > 1 ? distance[d] : 1) < closest)
-          closest = (distance[d] > 1) ? distance[d] : 1;
+      for (int d = 0; d < SLICES; d++) begin
+        int reach;
+        reach = (distance[d] > 1) ? distance[d] : 1;
+        if (open[d] && distance[d] < NONE && reach < closest) closest = reach;
+      end
       if (active(source) && closest < NONE)
         for (int d = 0; d < SLICES; d++) nearest[d] = open[d] && distance[d] <= closest;
 
@@ -2590,6 +2592,15 @@ module twr_tb;
     end
   endtask
 
+  // the fill's batches accepted, the slices settled, then the masks written
+  task automatic open_after_fill(destination_rule rule, logic [7:0] masks[SLICES]);
+    for (int s = 0; s < SLICES; s++) while (queued(s) != 0) wait_cycles(1);
+    wait_cycles(RUN_CYCLES);
+    accepted_cycle.delete();
+    if (rule.settle(rule.SETTLE_CYCLES) < 0) fail("destination runs: the slices do not settle after the fill");
+    write_masks(rule, masks);
+  endtask
+
   // runs of single-batch surplus patches whose heads wait in their queues, every link out stalled so that the free
   // counts move only with the grants. Batches of four flits or more keep their entries, because a stalled link out
   // lets at most three flits be read. The first patch of every source but one is taken in one cycle, so that their
@@ -2684,11 +2695,7 @@ module twr_tb;
           rule.take(k % 4);
           filled++;
         end
-        for (int s = 0; s < SLICES; s++) while (queued(s) != 0) wait_cycles(1);
-        wait_cycles(RUN_CYCLES);
-        accepted_cycle.delete();
-        if (rule.settle(rule.SETTLE_CYCLES) < 0) fail("destination runs: the slices do not settle after the fill");
-        write_masks(rule, '{default: 8'h3f});
+        open_after_fill(rule, '{default: 8'h3f});
       end
 
       // every slice filled through its own source, then the chain masks
@@ -2699,11 +2706,7 @@ module twr_tb;
             rule.take(d);
             filled++;
           end
-        for (int s = 0; s < SLICES; s++) while (queued(s) != 0) wait_cycles(1);
-        wait_cycles(RUN_CYCLES);
-        accepted_cycle.delete();
-        if (rule.settle(rule.SETTLE_CYCLES) < 0) fail("destination runs: the slices do not settle after the fill");
-        write_masks(rule, chains[0]);
+        open_after_fill(rule, chains[0]);
       end
 
       for (int run = 0; run < runs[setting]; run++) begin
