@@ -24,17 +24,13 @@ source $::env(FLOW_SCRIPTS)/clear_ndr.tcl
 if { [info exists ::env(TWR_ALLOW_CONGESTION)] && [llength [info commands ::twr_global_route]] == 0 } {
   rename ::global_route ::twr_global_route
   proc ::global_route { args } {
-    set keep_incremental [expr {$::env(TWR_ALLOW_CONGESTION) eq "repair"}]
-    if { [lsearch -exact $args -start_incremental] >= 0 } {
-      if { !$keep_incremental } {
-        puts "global_route $args: skipped, nothing to reroute in the first pass"
-        return
-      }
-      return [::twr_global_route {*}$args]
-    }
-    if { [lsearch -exact $args -end_incremental] >= 0 && !$keep_incremental } {
+    set start [expr {[lsearch -exact $args -start_incremental] >= 0}]
+    if { ($start || [lsearch -exact $args -end_incremental] >= 0) && $::env(TWR_ALLOW_CONGESTION) ne "repair" } {
       puts "global_route $args: skipped, nothing to reroute in the first pass"
       return
+    }
+    if { $start } {
+      return [::twr_global_route {*}$args]
     }
     if { [lsearch -exact $args -allow_congestion] < 0 } {
       lappend args -allow_congestion
