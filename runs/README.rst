@@ -91,6 +91,8 @@ top_closure, 11 grt       global route        stopped               stopped     
 top_closure, 11 grt kept  global route        -27.2                 -683        -1.38      6,036     not run  not recorded
 top_closure, 11 droute    detailed route (9)  not timed             not timed   not timed  6,036     1,319    not recorded
 top_closure, 11 trial     global route        -211.7 (no repair)    -19,261     not timed  0         not run  136,067
+top_closure, 11 trial     clock tree, trial   -222.0 (no repair)    not run     not run    not run   not run  not recorded
+alloc_loop, ca96da0       detailed placement  +39.9 (loop)          0           not timed  not run   not run  not recorded
 ========================  ==================  ====================  ==========  =========  ========  =======  ==============
 
 The two top_power_grid rows are grid-only IR runs at the top's floorplan. The first grid failed
@@ -100,7 +102,11 @@ VSS 1.175% (Top power grid at floorplan).
 Clock tree, routing and sign-off rows: the clock-tree rows are after repair, with placement
 estimates at SS (hold at FF); slice_signoff is signoff's own extraction and timing, hold at FF;
 top_signoff ran on global routes only (Top routing), so its DRC row is not a routed figure.
-Overflow is in units of track demand, or in gcells (gc).
+Overflow is in units of track demand, or in gcells (gc). Run 11's two global-route rows are the round stopped
+at 12,435 units and the one kept with its congestion; its trial rows are the placement with the return-bus port
+buffers moved beside their pins (global route before repair) and that placement's tree built again with
+``-balance_levels`` (before repair). alloc_loop, ca96da0 is the allocator alone with the pressing matches, the
+fourth version in its record.
 
 Each run that decided something has a record: Slice size against WINDOW_DEPTH, Slice power grid
 at floorplan, Slice synthesis mapping (the adder map run), Slice placement (the other slice
