@@ -7,6 +7,7 @@ if { $::env(DESIGN_NAME) eq "twr_slice" } {
   source $::env(FLOW_SCRIPTS)/slice_clock_balance.tcl
 }
 if { [info exists ::twr_clock_taps] } {
+  source $::env(FLOW_SCRIPTS)/top_leaf_balance.tcl
   source $::env(FLOW_SCRIPTS)/top_clock_balance.tcl
 }
 

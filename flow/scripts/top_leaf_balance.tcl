@@ -1,0 +1,212 @@
+# The builder's leaves below each register driver of the top brought together, ahead of the
+# balance of the units to the target (top_clock_balance.tcl).
+#
+# The builder centres its tree on the leaf driver, which stands at its cluster's centroid. In the
+# centre cluster the allocator's registers crowd along the top and bottom edges of its box, the
+# centroid lies near the top edge, and the builder's branches to the bottom edge carry about 55 um
+# more wire than those to the top: the allocator's grant loop was clocked 81 ps apart at run 11's
+# global route, and 64 to 71 ps apart in trees built on its placement, whether the allocator or
+# only its loop registers had a driver of their own (run record Top closure, run 12). Here every
+# builder buffer that drives registers (a leaf) is padded at its input until its registers' mean
+# arrival comes within a pad's step of the latest leaf of the same tree, at both corners.
+
+set block [ord::get_db_block]
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+
+proc twr_update_timing { } {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+source $::env(FLOW_SCRIPTS)/top_clock_units.tcl
+
+set ::twr_leaf_pads 0
+proc twr_leaf_pad { iterm master } {
+  set block [ord::get_db_block]
+  lassign [$iterm getAvgXY] ok x y
+  set name clk_leafpad$::twr_leaf_pads
+  incr ::twr_leaf_pads
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+  set net [$iterm getNet]
+  [$pad findITerm A] connect $net
+  set next [odb::dbNet_create $block ${name}_net]
+  $next setSigType CLOCK
+  [$pad findITerm Y] connect $next
+  $iterm disconnect
+  $iterm connect $next
+  return $pad
+}
+
+# builder buffers below a net whose output reaches a register directly
+proc twr_leaf_buffers { net } {
+  set leaves {}
+  set todo [list $net]
+  while { [llength $todo] > 0 } {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { ![string match BUF* [[$inst getMaster] getName]] } {
+        continue
+      }
+      set next [[$inst findITerm Y] getNet]
+      if { $next eq "NULL" } {
+        continue
+      }
+      set registers 0
+      foreach load [$next getITerms] {
+        if { [$load isInputSignal] && [string match *DF* [[[$load getInst] getMaster] getName]] } {
+          incr registers
+        }
+      }
+      if { $registers > 0 } {
+        lappend leaves $inst
+      } else {
+        lappend todo $next
+      }
+    }
+  }
+  return $leaves
+}
+
+# trees: each register driver of the top (clk_leafN) and its builder leaves
+set trees [dict create]
+foreach inst [$block getInsts] {
+  if { ![regexp {^clk_leaf\d+$} [$inst getName]] } {
+    continue
+  }
+  set leaves [dict create]
+  foreach leaf [twr_leaf_buffers [[$inst findITerm Y] getNet]] {
+    dict set leaves [$leaf getName] [dict create pin [$leaf findITerm A] pads {} \
+      registers [twr_registers_below [[$leaf findITerm Y] getNet] 0]]
+  }
+  if { [dict size $leaves] > 1 } {
+    dict set trees [$inst getName] $leaves
+  }
+}
+
+# Each tree's target is its latest leaf before any pad, so that the target does not rise with the
+# pads that overshoot it.
+set ::twr_leaf_targets [dict create]
+proc twr_leaf_errors { trees } {
+  twr_update_timing
+  set errors [dict create]
+  dict for {tree leaves} $trees {
+    set means [dict create]
+    set latest ""
+    dict for {name leaf} $leaves {
+      set mean [twr_mean_at [dict get $leaf registers]]
+      dict set means $name $mean
+      if { $latest eq "" || [dict get $mean slow] > [dict get $latest slow] } {
+        set latest $mean
+      }
+    }
+    if { ![dict exists $::twr_leaf_targets $tree] } {
+      dict set ::twr_leaf_targets $tree $latest
+    }
+    set latest [dict get $::twr_leaf_targets $tree]
+    dict for {name mean} $means {
+      dict set errors $tree $name [list [expr { [dict get $latest slow] - [dict get $mean slow] }] \
+        [expr { [dict get $latest fast] - [dict get $mean fast] }]]
+    }
+  }
+  return $errors
+}
+
+# latest leaf less earliest at SS
+proc twr_leaf_spread { errors tree } {
+  set times {}
+  dict for {name error} [dict get $errors $tree] {
+    lappend times [lindex $error 0]
+  }
+  set times [lsort -real $times]
+  return [expr { [lindex $times end] - [lindex $times 0] }]
+}
+
+set errors [twr_leaf_errors $trees]
+set before [dict create]
+dict for {tree leaves} $trees {
+  dict set before $tree [twr_leaf_spread $errors $tree]
+}
+
+# Each round adds, removes or resizes one pad of each leaf, whichever leaves the smaller error at
+# the worse of the two corners, as the units' trims do.
+for { set round 0 } { $round < 6 } { incr round } {
+  if { $round > 0 } {
+    set errors [twr_leaf_errors $trees]
+  }
+  set changes 0
+  dict for {tree leaves} $trees {
+    dict for {name leaf} $leaves {
+      set error [dict get $errors $tree $name]
+      set best_worse [expr { [twr_worse $error {0 0}] - 1.0 }]
+      set best {}
+      dict for {master delays} $::twr_pad_delays {
+        set worse [twr_worse $error $delays]
+        if { $worse < $best_worse } {
+          set best_worse $worse
+          set best [list add $master]
+        }
+      }
+      foreach pad [dict get $leaf pads] {
+        set now [dict get $::twr_pad_delays [[$pad getMaster] getName]]
+        set worse [twr_worse $error [list [expr { -[lindex $now 0] }] [expr { -[lindex $now 1] }]]]
+        if { $worse < $best_worse } {
+          set best_worse $worse
+          set best [list remove $pad]
+        }
+        dict for {master delays} $::twr_pad_delays {
+          set change [list [expr { [lindex $delays 0] - [lindex $now 0] }] [expr { [lindex $delays 1] - [lindex $now 1] }]]
+          set worse [twr_worse $error $change]
+          if { $worse < $best_worse } {
+            set best_worse $worse
+            set best [list swap $pad $master]
+          }
+        }
+      }
+      if { [llength $best] == 0 } {
+        continue
+      }
+      incr changes
+      set pads [dict get $leaf pads]
+      switch [lindex $best 0] {
+        add {
+          lappend pads [twr_leaf_pad [dict get $leaf pin] [lindex $best 1]]
+        }
+        remove {
+          set pads [lsearch -all -inline -not -exact $pads [lindex $best 1]]
+          twr_unpad [lindex $best 1]
+        }
+        swap {
+          [lindex $best 1] swapMaster [[ord::get_db] findMaster [lindex $best 2]]
+        }
+      }
+      dict set trees $tree $name pads $pads
+    }
+  }
+  puts "leaf balance round $round: $changes leaves changed"
+  if { $changes == 0 } {
+    break
+  }
+}
+
+set errors [twr_leaf_errors $trees]
+set report [open $::env(REPORTS_DIR)/clock_leaf_balance.txt w]
+puts $report "builder leaves below each register driver: leaves, pads, latest leaf less earliest at SS before and after, ps"
+dict for {tree leaves} $trees {
+  set pads 0
+  dict for {name leaf} $leaves {
+    incr pads [llength [dict get $leaf pads]]
+  }
+  set line [format "%-12s %3d leaves %4d pads %7.1f -> %7.1f" $tree [dict size $leaves] $pads \
+    [dict get $before $tree] [twr_leaf_spread $errors $tree]]
+  puts $report $line
+  puts "leaf balance: $line"
+}
+close $report
