@@ -282,6 +282,13 @@ spread sweep and the tied-slice check, all run through the slice's bench), ``sig
 SIGNOFF PASS again: 28 passed, setup +14.2 ps, hold +2.0 ps, 49.5 mW, every bench figure 1000, and the same three
 surviving mutants.
 
+The slice was rebuilt from a clean folder at 7300e24 (``make slice-synth`` to ``make slice-handoff``, 75 minutes,
+beside the top's trial trees): the route ended at 0 violations, and the threshold-swap ECO read setup -16.9 ps
+and hold -5.1 ps at FF before it and +14.2 ps and +2.0 ps after it with the same 97 swaps. ``signoff run
+signoff/twr_slice.toml -j 3`` on it (out build/signoff/twr_slice_s35, 51 minutes beside the top's tree and
+global route) gives SIGNOFF PASS with the same figures: 28 passed, setup +14.2 ps, hold +2.0 ps, 49.5 mW, IR
+0.186%, mutants 28 of 30 (one more proved equivalent), control 19 of 20, the same three survivors.
+
 Surviving mutants
 -----------------
 

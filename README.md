@@ -23,8 +23,8 @@ between them, where the crossbar, the allocator and the APB registers are placed
 **The slice is signed off; the top is not.** `signoff run signoff/twr_slice.toml` on the routed slice after its
 threshold-swap ECO gives SIGNOFF PASS (run twr_slice at 6ecca32, figures in runs/signoff.csv), again after a
 rebuild from a clean folder at cdd5c6e and on a new machine at 2ac0567, with the bench of c6176f0 at e1a0c46, and
-with the RTL and bench of df59b05 (the pressing allocator and its checks run through the slice's bench), with the
-same figures. The top's run 10 (RTL c6176f0, whose allocator gives each source a slice of its own, flow of
+with the RTL and bench of df59b05 (the pressing allocator and its checks run through the slice's bench), and
+after a rebuild from a clean folder at 7300e24 (run twr_slice_s35), with the same figures. The top's run 10 (RTL c6176f0, whose allocator gives each source a slice of its own, flow of
 2979c2b) routes without a router violation in twelve passes (runs/top_closure.rst). Signed after its
 threshold-swap ECO (`make top-handoff`, sign-off run twr_top_run10 with every check but drc, coverage, mutants,
 faults, frozen and rebuilt), it passes lvs, routing, structure, equiv, rtl, gatesim, bench, power, grid,
@@ -100,7 +100,7 @@ spreadable settings, 2 of them below the bound before). STATUS[0] and SLICE_STAT
 | top cells | about 17,000 | 46,183 after flow synthesis (sign-off's bar 51,000), **over** (crossbar and allocator, 19,267 of them in the allocator's region at floorplan); 43,427 on run 10, 42,153 on run 9 | `top-synth` of run 11, ca96da0 |
 | full scan, chains | 4 per slice, 2 + 1 at the top, shift simulation through every chain of the final netlists | 35 chains: 32 through the slices (2,405 flops each, inverting), 4,430 and 4,429 on clk, 644 on pclk; shift simulation passes through all of them (4,526 shift cycles), and on the slice alone (2,501). The self-tests fail a broken slice chain (both copies, chain 1 alone) and a broken top chain (chain 34 alone) | `scan-sim`, `scan-sim-selftest`, `scan-sim-selftest-top` on run 10's final netlists (RTL c6176f0) after the threshold-swap ECO |
 | memory BIST | passes in simulation on the final netlist | passes on run 10's final top netlist after its threshold-swap ECO with the eight signed-off slice netlists (done after 5,129 cycles, no slice failing, STATUS 0x3); with a stuck SRAM bit every slice fails (8 of 8 failing, mbist_fail at the top), as it must. Sign-off's gate-level `+test=bist` passes on the same netlist | `bist-netlist`, `bist-netlist-selftest` on run 10 (RTL c6176f0); sign-off run twr_top_run10 |
-| DRC, LVS, timing and IR sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (last at df59b05); top: not signed off (run 10 routed clean, DRC, LVS and routing pass; slack, electrical, clocks and IR open), failures by class in signoff/pending | slice sign-off run twr_slice_df59, df59b05; top runs twr_top_run10 and twr_top_run10_drc, 2bfb598 and 28b8ac1 (runs/top_closure.rst) |
+| DRC, LVS, timing and IR sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (last at 7300e24, run twr_slice_s35, after a rebuild from a clean folder); top: not signed off (run 10 routed clean, DRC, LVS and routing pass; slack, electrical, clocks and IR open), failures by class in signoff/pending | slice sign-off run twr_slice_s35, 7300e24; top runs twr_top_run10 and twr_top_run10_drc, 2bfb598 and 28b8ac1 (runs/top_closure.rst) |
 
 Figures marked estimate rest on a grid-only analysis or on the SRAM's abstract model. The SRAM macro has only a
 typical timing view and no power model, so SRAM power is the specification's 4 mW a macro.
