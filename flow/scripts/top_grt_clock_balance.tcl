@@ -45,6 +45,91 @@ if { [llength $slice_pins] != 8 } {
   error "expected eight slice clock pins, found [llength $slice_pins]"
 }
 
+# The taps first. On run 12's global routes the slice pins of the west taps arrived 418 to 428 ps
+# and those of the east taps 370 to 380 ps at SS, where the tree's estimate had all eight at 287 to
+# 288 ps, and the units' one target then left the west columns 25 ps early and the east ones 25 ps
+# late against their own slices. Each tap is padded at its input until its slice pins come within a
+# pad's step of the latest tap's, as the units are trimmed below.
+set taps [dict create]
+foreach inst [$block getInsts] {
+  if { ![regexp {^clk_tap\d+$} [$inst getName]] } {
+    continue
+  }
+  set pins {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "twr_slice" } {
+      lappend pins [[$iterm getInst] getName]/clk
+    }
+  }
+  if { [llength $pins] == 0 } {
+    error "tap [$inst getName] drives no slice"
+  }
+  dict set taps [$inst getName] [dict create pin [$inst findITerm A] pins $pins pads {}]
+}
+if { [dict size $taps] != 4 } {
+  error "expected four clock taps, found [dict size $taps]"
+}
+proc twr_tap_errors { taps } {
+  twr_update_timing
+  set means [dict create]
+  set latest ""
+  dict for {name tap} $taps {
+    set mean [twr_mean_at [dict get $tap pins]]
+    dict set means $name $mean
+    if { $latest eq "" || [dict get $mean slow] > [dict get $latest slow] } {
+      set latest $mean
+    }
+  }
+  return [dict map {name mean} $means {
+    list [expr { [dict get $latest slow] - [dict get $mean slow] }] [expr { [dict get $latest fast] - [dict get $mean fast] }]
+  }]
+}
+for { set round 0 } { $round < 4 } { incr round } {
+  set errors [twr_tap_errors $taps]
+  twr_before_changes
+  set changes 0
+  dict for {name tap} $taps {
+    set error [dict get $errors $name]
+    puts [format "tap balance round %d: %s %.1f ps slow, %.1f ps fast before the latest tap" $round $name {*}$error]
+    set best_worse [expr { [twr_worse $error {0 0}] - 1.0 }]
+    set best {}
+    dict for {master delays} $::twr_pad_delays {
+      set worse [twr_worse $error $delays]
+      if { $worse < $best_worse } {
+        set best_worse $worse
+        set best [list add $master]
+      }
+    }
+    foreach pad [dict get $tap pads] {
+      set now [dict get $::twr_pad_delays [[$pad getMaster] getName]]
+      dict for {master delays} $::twr_pad_delays {
+        set change [list [expr { [lindex $delays 0] - [lindex $now 0] }] [expr { [lindex $delays 1] - [lindex $now 1] }]]
+        set worse [twr_worse $error $change]
+        if { $worse < $best_worse } {
+          set best_worse $worse
+          set best [list swap $pad $master]
+        }
+      }
+    }
+    if { [llength $best] == 0 } {
+      continue
+    }
+    incr changes
+    if { [lindex $best 0] eq "add" } {
+      dict set taps $name pads [concat [dict get $tap pads] [list [twr_pad_input [dict get $tap pin] [lindex $best 1]]]]
+    } else {
+      [lindex $best 1] swapMaster [[ord::get_db] findMaster [lindex $best 2]]
+    }
+  }
+  if { $changes == 0 } {
+    break
+  }
+}
+dict for {name error} [twr_tap_errors $taps] {
+  puts [format "tap balance: %s %d pads, %.1f ps slow, %.1f ps fast before the latest tap" $name \
+    [llength [dict get $taps $name pads]] {*}$error]
+}
+
 # a unit's own pads: the chain of balance pads (clk_padN) that drives its clock pin
 proc twr_own_pads { iterm } {
   set pads {}
