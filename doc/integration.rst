@@ -408,8 +408,9 @@ Known misses and limitations
 ============================
 
 The top is not signed off, and the present RTL has no signed top database. Its allocator (matches that press for a
-slice, ca96da0) is in run 11, whose detailed routing stalled at 1,319 violations in the east margin and was stopped
-(run record Top closure); run 10, whose allocator is the earlier held-slice version of c6176f0, is the last routed
+slice, ca96da0) is in run 11, whose detailed routing stalled at 1,319 violations in the east margin and was stopped,
+and in run 12, which routed globally without overflow but has not been routed in detail (setup -49.8 ps and hold
+misses to -146.8 ps at global route; run record Top closure); run 10, whose allocator is the earlier held-slice version of c6176f0, is the last routed
 and signed top. On run 10's routed database after its threshold-swap ECO (its sign-off runs and the project's own
 scripts) these remain open; ``signoff/pending`` keeps each with its figure:
 
