@@ -92,6 +92,10 @@ top_closure, 11 grt kept  global route        -27.2                 -683        
 top_closure, 11 droute    detailed route (9)  not timed             not timed   not timed  6,036     1,319    not recorded
 top_closure, 11 trial     global route        -211.7 (no repair)    -19,261     not timed  0         not run  136,067
 top_closure, 11 trial     clock tree, trial   -222.0 (no repair)    not run     not run    not run   not run  not recorded
+top_closure, 12 place     detailed placement  -168.4                -13,646     +9.57      not run   not run  136,067
+top_closure, 12 tree      clock tree          -19.3                 -528        -4.83      not run   not run  not recorded
+top_closure, 12           global route        -49.8 (repaired)      not timed   -126.5     0         not run  not recorded
+top_closure, 12 taps      global route, trial -137.6 (no repair)    -6,638      -149.0     0         not run  not recorded
 alloc_loop, ca96da0       detailed placement  +39.9 (loop)          0           not timed  not run   not run  not recorded
 ========================  ==================  ====================  ==========  =========  ========  =======  ==============
 
