@@ -116,8 +116,11 @@ typical timing view and no power model, so SRAM power is the specification's 4 m
   than the tree's estimate and unevenly: the trunk's west half 50 ps after its east half, and the allocator's
   cluster and entry clock gates 45 to 136 ps after the target with no pad left to remove, so repair there stayed
   at setup -49.8 ps (`u_slice3/clout_ready`) and met hold misses to -146.8 ps on the entry registers' shift inputs.
-  A tap balance on the global routes (78ffc4f, not in run 12) evens the trunk's halves to 3.9 ps; a tree that keeps
-  the allocator's cluster and entry gates on time on the global routes is still to be found. Detailed routing,
+  The cause read so far: global routing's rounds that remove overflow (16 in run 12) move the clock nets off
+  M5 to M7 (the root net's west arm runs on M2 from the root), while a route with no such round keeps them there,
+  and touching the nets between incremental calls does not route them again. A tap balance on the global routes
+  (78ffc4f, not in run 12) evens the trunk's halves to 3.9 ps; keeping the clock nets on their layers through the
+  congestion rounds is the next change and has not been found. Detailed routing,
   the threshold-swap, timing and grid ECOs, sign-off, flat timing, combined IR and the netlist simulations of
   the present RTL are still to run.
 - The top is routed clean (run 10: the router's twelve passes end at 0 violations) but not signed off
