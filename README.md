@@ -34,9 +34,8 @@ capacitance pin), clocks (3 clock pins at up to 69.2 ps at TT) and ir (VSS 3.757
 on run 10 in a run of its own (twr_top_run10_drc: 529,970 markers in 17 rules that stock blocks break too). The
 grid ECO and the timing ECO with new cells have not run on run 10. The top is not signed off.
 `signoff/pending` lists every check that is not met, with its figure. The allocator of ca96da0 (matches that
-press for a slice) is not yet in a routed top: the last finished layout is run 10, and it and its figures are of c6176f0's RTL,
-whose allocator runs
-case C of the pressing rule (clusters 1, 3 and 5 under {3, 6}, {3, 5} and {5}) at 500 flits per 1,000 cycles
+press for a slice) is not yet in a routed top: the last finished layout is run 10, and it and its figures are of
+c6176f0's RTL, whose allocator runs case C of the pressing rule (clusters 1, 3 and 5 under {3, 6}, {3, 5} and {5}) at 500 flits per 1,000 cycles
 where the present RTL runs it at 1000. Run 12 of the present RTL (flow of 7300e24, runs/top_closure.rst) moves the
 return-bus port buffers beside their pins and pads the tree builder's leaves, which brought the grant loop's
 registers within 17 to 22 ps of each other after the tree (81 ps in run 11) and the loop to -18.6 ps (-46.2 ps);
