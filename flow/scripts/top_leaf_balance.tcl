@@ -5,10 +5,11 @@
 # centre cluster the allocator's registers crowd along the top and bottom edges of its box, the
 # centroid lies near the top edge, and the builder's branches to the bottom edge carry about 55 um
 # more wire than those to the top: the allocator's grant loop was clocked 81 ps apart at run 11's
-# global route, and 64 to 71 ps apart in trees built on its placement, whether the allocator or
-# only its loop registers had a driver of their own (run record Top closure, run 12). Here every
-# builder buffer that drives registers (a leaf) is padded at its input until its registers' mean
-# arrival comes within a pad's step of the latest leaf of the same tree, at both corners.
+# global route and 64 to 71 ps apart in a tree built on its placement, and further apart still when
+# the allocator or only its loop registers had a driver of their own (run record Top closure, run
+# 12). Here every builder buffer that drives registers (a leaf) is padded at its input until its
+# registers' mean arrival comes within a pad's step of the latest leaf of the same tree, at both
+# corners.
 
 set block [ord::get_db_block]
 source /opt/signoff/sdc.tcl
