@@ -1747,14 +1747,18 @@ top registers' window below (run 3 of the same record).
 
 A leaf cluster holds the top's registers and clock gates nearest to one slice's column on that slice's side of the
 spine. A clock gate whose registers fall into several clusters is cloned, one copy in each, so that no gated tree
-leaves its cluster. The tree builder makes a tree only below each cluster's register driver, below every clock
-gate and for ``pclk``. Delay buffers ahead of each column buffer, each register driver and each clock gate then
-bring every group of top registers to the target latency, the mean arrival of the slice registers, which is the
-slice pins' arrival plus the slice's insertion delay. A slice takes that delay inside its own tree, so the top's
-registers need the same amount after the tap, and both halves of every path between a slice and the top registers
-beside it part only at the tap. The ``pclk`` gates and the ungated ``pclk`` registers are padded to the latest of
-them. Hold buffers repair the paths that remain after this balance and do not balance the tree. The SRAM clock
-pins hang on the register tree. Flops and clock buffers use LVT.
+leaves its cluster. The tree builder makes a tree only below each cluster's register driver, below every clock gate
+and for ``pclk``. Delay buffers ahead of the builder's buffers that drive registers first bring the leaves of each
+register driver's tree within a buffer's step of its latest leaf, since the builder centres its tree on the driver
+and leaves the far side of an unevenly filled cluster late (the allocator's cluster spread over 45 to 67 ps before
+this; run record Top closure, run 12). Delay buffers ahead of each column buffer, each register driver and each
+clock gate then bring every group of top registers to the target latency, the mean arrival of the slice registers,
+which is the slice pins' arrival plus the slice's insertion delay. A slice takes that delay inside its own tree, so
+the top's registers need the same amount after the tap, and both halves of every path between a slice and the top
+registers beside it part only at the tap. The ``pclk`` gates and the ungated ``pclk`` registers are padded to the
+latest of them. On the global routes the four taps are first padded to the latest of them, and the units' own delay
+buffers are trimmed again to the target. Hold buffers repair the paths that remain after this balance and do not
+balance the tree. The SRAM clock pins hang on the register tree. Flops and clock buffers use LVT.
 
 The budget from the clock pin to any register is about 450 ps at SS. The signed-off slice's insertion delay from
 its views is 316.9 ps at SS (mean over its 9,620 registers, no driving cell at its pin), which leaves about 133 ps
