@@ -91,7 +91,7 @@ spreadable settings, 2 of them below the bound before). STATUS[0] and SLICE_STAT
 | slice static IR (sign-off, workload power) | 0.4% | 0.186% (1.17 mV) | slice sign-off run twr_slice, 6ecca32 |
 | slice power (workload, SS) | reported | 49.5 mW (SRAMs 28.5 mW, clock 4.0 mW, leakage 1.3 mW) | slice sign-off run twr_slice, 6ecca32 |
 | slice clock | skew plan: registers within 17.5 ps of the mean | latency 362.1 ps at SS, skew 44.2 ps, port skew 23.2 ps, clock slew 36.9 ps (sign-off's clocks check passes); the 17.5 ps window is judged by the project's flat timing, which has not run on this database (at global route the registers lay 356.6 to 391.5 ps around a 375.0 ps mean, 7 of them early), **open** | slice sign-off run twr_slice, 6ecca32; runs/slice_closure.rst |
-| top timing, DRC, LVS, IR | SIGNOFF PASS | not signed off. The present RTL (ca96da0) has no routed top: run 11's detailed routing stopped at 1,319 violations in the east margin after nine passes (735d30e); run 12 (flow of 7300e24) reached global routing without overflow, with setup -49.8 ps and hold misses to -146.8 ps there, and has not been routed in detail, **open**. Run 10 (RTL c6176f0, flow of 2979c2b) routes clean (router 0 after twelve passes, no antenna violation, 1.69 m of wire). Signed after its threshold-swap ECO (852 cells): lvs, routing, structure, equiv, rtl, gatesim, bench, power (470.48 mW), grid, crossings, sdc, constrained, exceptions, levels and goals pass; setup -37.0 ps at SS (51 endpoints, TNS -639 ps: the reset register into a crossbar valid register, the allocator's loop and destination choice, the crossbar's arbiters, clin_valid of slices 3 and 6), hold -19.5 ps at FF on 2 endpoints and -4.3 ps at SS on 1 (shift-chain inputs of the allocator's entry registers), 29 slew pins over 320 ps and 1 capacitance pin, 3 clock pins at up to 69.2 ps at TT, IR VSS 3.757% / VDD 3.239% against 2%, **open**; drc passes on run 10 in a run of its own (529,970 markers in 17 rules that stock blocks break too). Run 9 (RTL 7af2a9f) after the same ECO: setup -23.9 ps, hold -25.2 ps on 421 endpoints, IR 3.749% | top closure run 10 (runs/top_closure.rst); sign-off run build/signoff/twr_top_run10 at e1a0c46's checkout; run 9: twr_top_run9 at 4d8403c |
+| top timing, DRC, LVS, IR | SIGNOFF PASS | not signed off. The present RTL (ca96da0) has no routed top: run 11's detailed routing stopped at 1,319 violations in the east margin after nine passes (735d30e); run 12 (flow of 7300e24) reached global routing without overflow, with setup -49.8 ps and hold misses to -146.8 ps there, and has not been routed in detail, **open**. Run 10 (RTL c6176f0, flow of 2979c2b) routes clean (router 0 after twelve passes, no antenna violation, 1.69 m of wire). Signed after its threshold-swap ECO (852 cells): lvs, routing, structure, equiv, rtl, gatesim, bench, power (470.48 mW), grid, crossings, sdc, constrained, exceptions, levels and goals pass; setup -37.0 ps at SS (51 endpoints, TNS -639 ps: the reset register into a crossbar valid register, the allocator's loop and destination choice, the crossbar's arbiters, clin_valid of slices 3 and 6), hold -19.5 ps at FF on 2 endpoints and -4.3 ps at SS on 1 (shift-chain inputs of the allocator's entry registers), 29 slew pins over 320 ps and 1 capacitance pin, 3 clock pins at up to 69.2 ps at TT, IR VSS 3.757% / VDD 3.239% against 2%, **open**; drc passes on run 10 in a run of its own (529,970 markers in 17 rules that stock blocks break too). Run 9 (RTL 7af2a9f) after the same ECO: setup -23.9 ps, hold -25.2 ps on 421 endpoints, IR 3.749% | top closure run 10 (runs/top_closure.rst); sign-off run build/signoff/twr_top_run10 at e1a0c46's checkout; run 9: twr_top_run9 at 4d8403c; run 12: top closure run 12 at 7300e24 (tree and global route, runs/top_closure.rst) |
 | flat timing across both levels | setup and hold >= 0, windows 17.5 / 15 / 17.5 ps | not run on runs 9 and 10. On run 8's final netlists (RTL before 7af2a9f) after the threshold-swap ECO: setup -27.9 ps SS (`clin_valid[6]`; slice-to-top paths -2.4 to -9.3 ps), hold +4.4 ps SS / -23.0 ps FF (cluster-link data into the slices, TNS -6,343 ps); every inner return-bus hop passes over all 512 bits, the row-end inputs miss hold at FF (-6.0 and -11.1 ps); slice pins 13.4 ps; slice registers 23.9 ps SS, 16.7 ps FF; top registers up to 40.9 ps from target (114.3 ps on run 7), **open** | `flat-timing` on run 8 (87aacca flow, 502a163 checkout) |
 | APB 100 MHz, shift 100 MHz | constrained in every mode | constrained; slice sdc, constrained and exceptions checks pass | slice sign-off run, fed4802 |
 | uncertainty setup / hold | 27 / 8 ps | in every SDC | slice sign-off run, fed4802 |
