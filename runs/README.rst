@@ -96,6 +96,8 @@ top_closure, 12 place     detailed placement  -168.4                -13,646     
 top_closure, 12 tree      clock tree          -19.3                 -528        -4.83      not run   not run  not recorded
 top_closure, 12           global route        -49.8 (repaired)      not timed   -126.5     0         not run  not recorded
 top_closure, 12 taps      global route, trial -137.6 (no repair)    -6,638      -149.0     0         not run  not recorded
+top_closure, 12 trees     clock tree, trial   -468.5 to -469.6      not timed   -521.8     not run   not run  not recorded
+top_closure, 12 layers    global route, trial not timed             not timed   not timed  not read  not run  not recorded
 alloc_loop, ca96da0       detailed placement  +39.9 (loop)          0           not timed  not run   not run  not recorded
 ========================  ==================  ====================  ==========  =========  ========  =======  ==============
 
