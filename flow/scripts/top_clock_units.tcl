@@ -65,12 +65,13 @@ proc twr_registers_below { net { through_gates 1 } } {
   return $registers
 }
 
-# one delay buffer ahead of an input pin
-proc twr_pad_input { iterm master } {
+# one delay buffer ahead of an input pin, named by a prefix and a global counter
+proc twr_pad_input { iterm master { prefix clk_pad } { counter ::twr_pads } } {
+  upvar #0 $counter count
   set block [ord::get_db_block]
   lassign [$iterm getAvgXY] ok x y
-  set name clk_pad$::twr_pads
-  incr ::twr_pads
+  set name $prefix$count
+  incr count
   set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $pad setLocation $x $y
   $pad setPlacementStatus PLACED
@@ -152,6 +153,57 @@ proc twr_worse { errors delays } {
   return [expr { max(abs($slow - $slow_delay), abs($fast - $fast_delay)) }]
 }
 
+# The change to one pad chain that leaves the smaller error at the worse of the two corners, at
+# least 1 ps better than no change: {add MASTER}, {remove PAD} (when removable), {swap PAD MASTER},
+# or {} for none.
+proc twr_best_change { error pads { removable 1 } } {
+  set best_worse [expr { [twr_worse $error {0 0}] - 1.0 }]
+  set best {}
+  dict for {master delays} $::twr_pad_delays {
+    set worse [twr_worse $error $delays]
+    if { $worse < $best_worse } {
+      set best_worse $worse
+      set best [list add $master]
+    }
+  }
+  foreach pad $pads {
+    set now [dict get $::twr_pad_delays [[$pad getMaster] getName]]
+    if { $removable } {
+      set worse [twr_worse $error [list [expr { -[lindex $now 0] }] [expr { -[lindex $now 1] }]]]
+      if { $worse < $best_worse } {
+        set best_worse $worse
+        set best [list remove $pad]
+      }
+    }
+    dict for {master delays} $::twr_pad_delays {
+      set change [list [expr { [lindex $delays 0] - [lindex $now 0] }] [expr { [lindex $delays 1] - [lindex $now 1] }]]
+      set worse [twr_worse $error $change]
+      if { $worse < $best_worse } {
+        set best_worse $worse
+        set best [list swap $pad $master]
+      }
+    }
+  }
+  return $best
+}
+
+# makes a change of twr_best_change on the chain ahead of a pin and returns the chain's new pads
+proc twr_apply_change { best pin pads { prefix clk_pad } { counter ::twr_pads } } {
+  switch [lindex $best 0] {
+    add {
+      lappend pads [twr_pad_input $pin [lindex $best 1] $prefix $counter]
+    }
+    remove {
+      set pads [lsearch -all -inline -not -exact $pads [lindex $best 1]]
+      twr_unpad [lindex $best 1]
+    }
+    swap {
+      [lindex $best 1] swapMaster [[ord::get_db] findMaster [lindex $best 2]]
+    }
+  }
+  return $pads
+}
+
 # Trims: each round adds, removes or resizes one pad of each unit, whichever leaves the smaller
 # error at the worse of the two corners.
 proc twr_trim_units { units_name slice_pins insertion rounds } {
@@ -161,50 +213,13 @@ proc twr_trim_units { units_name slice_pins insertion rounds } {
     twr_before_changes
     set changes 0
     dict for {name unit} $units {
-      set error [list [dict get $errors $name slow] [dict get $errors $name fast]]
-      set best_worse [expr { [twr_worse $error {0 0}] - 1.0 }]
-      set best {}
-      dict for {master delays} $::twr_pad_delays {
-        set worse [twr_worse $error $delays]
-        if { $worse < $best_worse } {
-          set best_worse $worse
-          set best [list add $master]
-        }
-      }
-      foreach pad [dict get $unit pads] {
-        set now [dict get $::twr_pad_delays [[$pad getMaster] getName]]
-        set worse [twr_worse $error [list [expr { -[lindex $now 0] }] [expr { -[lindex $now 1] }]]]
-        if { $worse < $best_worse } {
-          set best_worse $worse
-          set best [list remove $pad]
-        }
-        dict for {master delays} $::twr_pad_delays {
-          set change [list [expr { [lindex $delays 0] - [lindex $now 0] }] [expr { [lindex $delays 1] - [lindex $now 1] }]]
-          set worse [twr_worse $error $change]
-          if { $worse < $best_worse } {
-            set best_worse $worse
-            set best [list swap $pad $master]
-          }
-        }
-      }
+      set best [twr_best_change [list [dict get $errors $name slow] [dict get $errors $name fast]] \
+        [dict get $unit pads]]
       if { [llength $best] == 0 } {
         continue
       }
       incr changes
-      dict with units $name {
-        switch [lindex $best 0] {
-          add {
-            lappend pads [twr_pad_input $pin [lindex $best 1]]
-          }
-          remove {
-            set pads [lsearch -all -inline -not -exact $pads [lindex $best 1]]
-            twr_unpad [lindex $best 1]
-          }
-          swap {
-            [lindex $best 1] swapMaster [[ord::get_db] findMaster [lindex $best 2]]
-          }
-        }
-      }
+      dict set units $name pads [twr_apply_change $best [dict get $unit pin] [dict get $unit pads]]
     }
     puts "trim round $round: $changes units changed"
     if { $changes == 0 } {

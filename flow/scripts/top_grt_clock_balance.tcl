@@ -91,35 +91,13 @@ for { set round 0 } { $round < 4 } { incr round } {
   dict for {name tap} $taps {
     set error [dict get $errors $name]
     puts [format "tap balance round %d: %s %.1f ps slow, %.1f ps fast before the latest tap" $round $name {*}$error]
-    set best_worse [expr { [twr_worse $error {0 0}] - 1.0 }]
-    set best {}
-    dict for {master delays} $::twr_pad_delays {
-      set worse [twr_worse $error $delays]
-      if { $worse < $best_worse } {
-        set best_worse $worse
-        set best [list add $master]
-      }
-    }
-    foreach pad [dict get $tap pads] {
-      set now [dict get $::twr_pad_delays [[$pad getMaster] getName]]
-      dict for {master delays} $::twr_pad_delays {
-        set change [list [expr { [lindex $delays 0] - [lindex $now 0] }] [expr { [lindex $delays 1] - [lindex $now 1] }]]
-        set worse [twr_worse $error $change]
-        if { $worse < $best_worse } {
-          set best_worse $worse
-          set best [list swap $pad $master]
-        }
-      }
-    }
+    # a tap's pads only grow or change size: the latest tap is the target
+    set best [twr_best_change $error [dict get $tap pads] 0]
     if { [llength $best] == 0 } {
       continue
     }
     incr changes
-    if { [lindex $best 0] eq "add" } {
-      dict set taps $name pads [concat [dict get $tap pads] [list [twr_pad_input [dict get $tap pin] [lindex $best 1]]]]
-    } else {
-      [lindex $best 1] swapMaster [[ord::get_db] findMaster [lindex $best 2]]
-    }
+    dict set taps $name pads [twr_apply_change $best [dict get $tap pin] [dict get $tap pads]]
   }
   if { $changes == 0 } {
     break

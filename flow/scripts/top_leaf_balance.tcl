@@ -23,23 +23,6 @@ proc twr_update_timing { } {
 source $::env(FLOW_SCRIPTS)/top_clock_units.tcl
 
 set ::twr_leaf_pads 0
-proc twr_leaf_pad { iterm master } {
-  set block [ord::get_db_block]
-  lassign [$iterm getAvgXY] ok x y
-  set name clk_leafpad$::twr_leaf_pads
-  incr ::twr_leaf_pads
-  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $pad setLocation $x $y
-  $pad setPlacementStatus PLACED
-  set net [$iterm getNet]
-  [$pad findITerm A] connect $net
-  set next [odb::dbNet_create $block ${name}_net]
-  $next setSigType CLOCK
-  [$pad findITerm Y] connect $next
-  $iterm disconnect
-  $iterm connect $next
-  return $pad
-}
 
 # builder buffers below a net whose output reaches a register directly
 proc twr_leaf_buffers { net } {
@@ -145,50 +128,13 @@ for { set round 0 } { $round < 6 } { incr round } {
   set changes 0
   dict for {tree leaves} $trees {
     dict for {name leaf} $leaves {
-      set error [dict get $errors $tree $name]
-      set best_worse [expr { [twr_worse $error {0 0}] - 1.0 }]
-      set best {}
-      dict for {master delays} $::twr_pad_delays {
-        set worse [twr_worse $error $delays]
-        if { $worse < $best_worse } {
-          set best_worse $worse
-          set best [list add $master]
-        }
-      }
-      foreach pad [dict get $leaf pads] {
-        set now [dict get $::twr_pad_delays [[$pad getMaster] getName]]
-        set worse [twr_worse $error [list [expr { -[lindex $now 0] }] [expr { -[lindex $now 1] }]]]
-        if { $worse < $best_worse } {
-          set best_worse $worse
-          set best [list remove $pad]
-        }
-        dict for {master delays} $::twr_pad_delays {
-          set change [list [expr { [lindex $delays 0] - [lindex $now 0] }] [expr { [lindex $delays 1] - [lindex $now 1] }]]
-          set worse [twr_worse $error $change]
-          if { $worse < $best_worse } {
-            set best_worse $worse
-            set best [list swap $pad $master]
-          }
-        }
-      }
+      set best [twr_best_change [dict get $errors $tree $name] [dict get $leaf pads]]
       if { [llength $best] == 0 } {
         continue
       }
       incr changes
-      set pads [dict get $leaf pads]
-      switch [lindex $best 0] {
-        add {
-          lappend pads [twr_leaf_pad [dict get $leaf pin] [lindex $best 1]]
-        }
-        remove {
-          set pads [lsearch -all -inline -not -exact $pads [lindex $best 1]]
-          twr_unpad [lindex $best 1]
-        }
-        swap {
-          [lindex $best 1] swapMaster [[ord::get_db] findMaster [lindex $best 2]]
-        }
-      }
-      dict set trees $tree $name pads $pads
+      dict set trees $tree $name pads [twr_apply_change $best [dict get $leaf pin] [dict get $leaf pads] \
+        clk_leafpad ::twr_leaf_pads]
     }
   }
   puts "leaf balance round $round: $changes leaves changed"
